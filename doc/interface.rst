@@ -1,0 +1,581 @@
+MDB core interface
+==================
+
+This note specifies what is seen at the ports and registers of ``mdb_core`` and of its lane partition ``mdb_lane``.
+Behaviour is given in clock cycles of the named clock. Where two requests can meet on one address or resource, the
+outcome is stated, or the order is stated to be free.
+
+Conventions
+-----------
+
+- A host word is 64 bits, 8 DQ by 8 UI. Bit ``8*d + u`` is DQ ``d``, UI ``u``. UI 0 is the first UI on the wire.
+- A lane word is 32 bits, 4 DQ by 8 UI, with the same bit order. Lane DQ ``d`` of an even lane is host DQ ``d``, and of
+  an odd lane host DQ ``d + 4``.
+- Rank 0 is lanes 0 and 1, rank 1 is lanes 2 and 3. The even lane of a rank carries ``host_*[31:0]`` and the odd lane
+  ``host_*[63:32]``.
+- A delay code is 6 bits. DQ ``d`` of a code bus is bits ``[6*d+5:6*d]``.
+- A map point is 8 bits, ``{vref[2:0], shadow[4:0]}``.
+- "Cycle n" of a port means the clock period in which a value stands on the port. A value driven in cycle n is sampled
+  at the rising edge that ends cycle n.
+- All resets are active low. "The hclk domain is in reset" means from the falling edge of ``hrst_n`` until the second
+  rising ``hclk`` edge after ``hrst_n`` rises (the reset synchronizer). The same holds for ``rrstK_n`` with ``rclkK``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Domain
+   * - ``hclk``
+     - 941.18 ps
+     - host side, maps, register file, lane read and write FIFO host sides, lane comparators
+   * - ``rclk0`` to ``rclk3``
+     - 1882.35 ps
+     - DRAM side of lane K
+   * - ``fclk``
+     - 4.0 ns
+     - AHB-Lite slave
+   * - ``hrst_n``
+     - asynchronous assert
+     - hclk domain of the top and of every lane
+   * - ``rrst0_n`` to ``rrst3_n``
+     - asynchronous assert
+     - rclk domain of lane K
+   * - ``ahb_hresetn``
+     - released on an ``fclk`` edge
+     - AHB-Lite slave and the fclk side of the register bridge
+
+All clocks are asynchronous to each other. The RAM contents are never reset.
+
+Top ports
+---------
+
+Host PHY (hclk)
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``host_wr_valid``, ``host_wr_rank``
+     - in
+     - A write word for the rank stands on ``host_wr_data`` in this cycle.
+   * - ``host_wr_data[63:0]``
+     - in
+     - Write data.
+   * - ``host_wr_shadow[63:0]``
+     - in
+     - The PHY's shadow samples of the same write word, compared with ``host_wr_data`` whenever ``host_wr_valid`` is 1.
+   * - ``host_rd_req``, ``host_rd_rank``
+     - in
+     - Release one read word of the rank.
+   * - ``host_rd_data[63:0]``, ``host_rd_valid``
+     - out
+     - Read word, valid only when both lanes of the rank returned a word.
+   * - ``host_dly_code[47:0]``
+     - out
+     - Main delay code of each host DQ.
+   * - ``host_shadow_code[4:0]``, ``host_vref_step[2:0]``
+     - out
+     - Shadow sampler code and Vref step, the host point.
+
+Write path. A write word in cycle n is sent to both lanes of its rank, or to neither. It is sent if, for both lanes,
+the lane is ready and the top's credit count for that lane is not zero. Otherwise the word is dropped whole,
+``WR_DROPS`` counts it and ``STATUS.wr_drop`` is set. A lane's word leaves the lane on ``dramK_wr_data``
+(see Lane write path) in the order it was written. There is no back-pressure to the host.
+
+Read path. A request in cycle n pops one word from both lanes of the rank. The read word appears on ``host_rd_data``
+in cycle n + 7 with ``host_rd_valid`` = 1 when both lanes returned a word. If only one lane or none returned one,
+``host_rd_valid`` is 0 in that cycle, ``STATUS.rd_underflow`` is set and ``RD_UNDERFLOWS`` counts the slot. A cycle
+with no request has ``host_rd_valid`` = 0 and counts nothing. ``host_rd_data`` is ``{odd lane word, even lane word}``
+when valid, and zero otherwise.
+
+The host schedules its requests. A word's capture edge is the later of the two rclk edges at which its lanes sample
+it with ``dramK_rd_valid`` = 1. A request made in the fourth hclk cycle after the capture edge, or later, finds the
+word in both lanes, so its ``host_rd_valid`` cycle ends at most 11 hclk after the capture edge when the request is
+made that early. The host programs its release latency between 11 and 14 hclk, and every word must reach
+``host_rd_data`` within 14 hclk (13.18 ns) of its capture edge.
+
+Rank read state. Each rank is either aligned or resynchronizing. A rank enters resynchronizing when either of its
+lanes raises ``rd_error`` (its rclk domain was reset, its read FIFO overflowed, or its read side is not ready). While
+resynchronizing, requests to the rank pop nothing, return ``host_rd_valid`` = 0, set ``STATUS.rd_underflow`` and count
+in ``RD_UNDERFLOWS``, and both lanes of the rank are flushed (``rd_flush`` = 1). The rank returns to aligned after both
+lanes have shown ``rd_idle`` = 1 for 8 consecutive hclk cycles, and then ``STATUS.resync`` of the rank is set once.
+The first request accepted in the cycle after the return pops both lanes. A DRAM read burst that is still arriving
+keeps the rank resynchronizing, so the host must leave a gap of at least 8 hclk in the rank's read traffic after a
+lane reset or an overflow.
+
+Code outputs. ``host_dly_code``, ``host_shadow_code`` and ``host_vref_step`` are the registers ``HOST_DLY0``,
+``HOST_DLY1`` and ``HOST_POINT`` directly, so a register write or a recentering step appears on them in the cycle after
+the register changes.
+
+Host comparison. For every cycle with ``host_wr_valid`` = 1, the mismatch word ``host_wr_data ^ host_wr_shadow`` adds
+1 to each of the 64 host counters ``HCNT[8*d+u]`` whose bit is 1, saturating at 65535. It also forms one point for each
+of maps 4 and 5: per DQ, the number of mismatching UIs (0 to 8), tagged with the host point that stood on
+``host_shadow_code`` and ``host_vref_step`` ``HOST_TIMING.phy_latency`` cycles earlier (0 means the same cycle). Map 4
+takes DQ 0 to 3, map 5 DQ 4 to 7. A dropped write word is compared too.
+
+DRAM PHY, lane K (rclkK)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dramK_*`` is the lane's ``dq_*`` port with the same name (see Lane ports).
+
+Loopback and training bus (hclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lbt_out`` in cycle n + 2 equals ``lbt_in`` in cycle n. Both stages are zero while the hclk domain is in reset, so
+``lbt_out`` is zero until two cycles after the reset ends.
+
+AHB-Lite (fclk)
+~~~~~~~~~~~~~~~
+
+The slave follows AHB-Lite with a 16-bit address and 32-bit data.
+
+- A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 in its address phase. IDLE and BUSY
+  transfers get a zero-wait OKAY.
+- ``ahb_hburst`` and ``ahb_hprot`` are ignored. A burst is a sequence of single transfers.
+- Only word transfers are served. A transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other than 0,
+  gets an ERROR.
+- Every taken transfer inserts wait states while it crosses to hclk and back. The data phase ends with
+  ``ahb_hreadyout`` = 1 and OKAY, or with the two-cycle ERROR: ``ahb_hresp`` = 1 for two cycles with
+  ``ahb_hreadyout`` = 0 in the first and 1 in the second.
+- ``ahb_hrdata`` is valid in the last cycle of an OKAY read and zero otherwise.
+- ``ahb_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, re-timed into fclk (two fclk cycles late).
+
+Scan
+~~~~
+
+``scan_mode`` = 1 bypasses the reset synchronizers, so the reset ports reset their flops directly. With ``scan_en`` = 1
+every flop outside the synchronizers shifts, ``scan_in[i]`` to ``scan_out[i]``, on the clock of its chain. The chains
+never mix clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 2K
+     - ``hclk``
+     - hclk flops of lane K
+   * - 2K + 1
+     - ``rclkK``
+     - rclk flops of lane K
+   * - 8, 9
+     - ``hclk``
+     - hclk flops of the top, split by location
+   * - 10
+     - ``fclk``
+     - fclk flops of the top
+
+In ``func`` both scan inputs are 0. The RTL ties ``scan_out`` to 0; the chains are stitched in the layout.
+
+Register map
+------------
+
+Addresses are byte addresses on ``ahb_haddr``. Every register is 32 bits and sits in the hclk domain. Unlisted bits
+read 0 and ignore writes. An address in no listed range reads 0 and ignores writes, with OKAY. "W1C" bits are cleared
+by writing 1.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access and meaning
+   * - 0x000
+     - ``ID``
+     - [31:0]
+     - 0x4D444231
+     - RO
+   * - 0x004
+     - ``STATUS``
+     - [0] rd_underflow, [1] wr_drop, [2] resync rank 0, [3] resync rank 1, [8] host_done, [9] dram_done
+     - 0
+     - W1C sticky flags. host_done and dram_done are set when a recentering sweep of that side ends.
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - [9:0]
+     - 0
+     - RW, one enable for each ``STATUS`` bit.
+   * - 0x00C
+     - ``RD_UNDERFLOWS``
+     - [15:0]
+     - 0
+     - RO, saturating count of invalid read slots. Any write clears it.
+   * - 0x010
+     - ``WR_DROPS``
+     - [15:0]
+     - 0
+     - RO, saturating count of dropped write words. Any write clears it.
+   * - 0x014
+     - ``RANK_STATE``
+     - [1:0] rank resynchronizing, [7:4] lane ``rd_error`` as the top sees it, [11:8] lane code pending
+     - 0
+     - RO
+   * - 0x020
+     - ``HOST_DLY0``
+     - [5:0], [13:8], [21:16], [29:24]: DQ 0 to 3
+     - 32 each
+     - RW. Owned by the recentering controller while ``RC_CTRL.host_en`` is 1.
+   * - 0x024
+     - ``HOST_DLY1``
+     - the same for DQ 4 to 7
+     - 32 each
+     - RW, as ``HOST_DLY0``.
+   * - 0x028
+     - ``HOST_POINT``
+     - [4:0] shadow, [10:8] vref
+     - shadow 16, vref 4
+     - RW, as ``HOST_DLY0``.
+   * - 0x02C
+     - ``HOST_TIMING``
+     - [2:0] phy_latency
+     - 0
+     - RW
+   * - 0x030 + 8K
+     - ``DRAM_DLY[K]``
+     - [5:0], [13:8], [21:16], [29:24]: DQ 0 to 3 of lane K
+     - 32 each
+     - RW. Owned by the recentering controller while ``RC_CTRL.dram_en`` is 1.
+   * - 0x034 + 8K
+     - ``DRAM_POINT[K]``
+     - [4:0] shadow, [10:8] vref
+     - shadow 16, vref 4
+     - RW, as ``DRAM_DLY[K]``.
+   * - 0x050
+     - ``RC_CTRL``
+     - [0] host_en, [1] dram_en, [10:8] eval_vref
+     - 0
+     - RW
+   * - 0x054
+     - ``RC_DWELL``
+     - [15:0]
+     - 64
+     - RW, hclk cycles per point. 0 acts as 1.
+   * - 0x058
+     - ``RC_SWEEPS``
+     - [15:0] host sweeps, [31:16] DRAM sweeps
+     - 0
+     - RO, wrapping counts of completed sweeps.
+   * - 0x060
+     - ``MAP_RUN``
+     - [5:0]
+     - 0
+     - RW, one run bit for each map.
+   * - 0x064
+     - ``MAP_CLEAR``
+     - [5:0]
+     - 0
+     - WO, writing 1 starts the clear of that map. Reads 0.
+   * - 0x068
+     - ``MAP_STATUS``
+     - [5:0] busy, [13:8] clearing
+     - 0
+     - RO. busy is ``MAP_RUN`` or a point still in the pipeline or clearing.
+   * - 0x070
+     - ``HCNT_CLEAR``
+     - [0]
+     - 0
+     - WO, writing 1 clears all 64 host counters. Reads 0.
+   * - 0x100 + 4i
+     - ``HCNT[i]``
+     - [15:0]
+     - 0
+     - RO, host mismatch counter of DQ ``i/8``, UI ``i%8``, for i from 0 to 63.
+   * - 0x1000 + 0x100K + 4a
+     - lane K register ``a``
+     - see Lane registers
+     -
+     - Lane K, word address ``a`` from 0 to 63.
+   * - 0x8000 + 0x400M + 8w + 4h
+     - map M, word w, half h
+     - [31:0]
+     - not reset
+     - RO, M from 0 to 5, w from 0 to 127, h 0 for bits [31:0] and 1 for [63:32].
+
+AHB responses
+~~~~~~~~~~~~~
+
+Every taken transfer gets OKAY except these, which get ERROR and change nothing:
+
+- a transfer that is not a word, or is unaligned;
+- a write to ``HOST_DLY0``, ``HOST_DLY1`` or ``HOST_POINT`` while ``RC_CTRL.host_en`` is 1;
+- a write to ``DRAM_DLY[K]`` or ``DRAM_POINT[K]`` while ``RC_CTRL.dram_en`` is 1;
+- a write to ``MAP_RUN`` that sets a run bit of a map that is clearing;
+- a write to ``MAP_CLEAR`` that names a map that is busy or clearing (the whole write is refused);
+- a read of a map word while that map is busy or clearing, and any write to the map range;
+- every transfer while the hclk domain is in reset, including one already waiting when the reset starts.
+
+Writes to ``RC_CTRL`` and to the code registers are ordered as they arrive: a write that clears ``host_en`` followed by a
+write to ``HOST_DLY0`` succeeds.
+
+Map read and clear
+~~~~~~~~~~~~~~~~~~
+
+A map word read returns the 32-bit half named by the address. The word address of a point is
+``{vref, shadow[4:1]}`` and ``shadow[0]`` selects the half, so the read at word ``w`` and half ``h`` returns point
+``{w[6:4], w[3:0], h}``. Byte ``d`` of the half is the saturating 8-bit count of DQ ``d`` of the map (for map 5, host
+DQ ``d + 4``).
+
+A clear writes zeros to all 128 words, one a cycle, in 128 hclk from the cycle after the write reaches the register
+file. The map is clearing, and so busy, until the last zero is written. While a map is clearing, its points are
+discarded, a read of it and a ``MAP_RUN`` write that sets its bit get ERROR, and a second clear gets ERROR.
+
+Map accumulation
+~~~~~~~~~~~~~~~~
+
+While a map's run bit is 1, every point delivered to it adds its four per-DQ counts into the addressed half, each count
+saturating at 255. Points arrive back to back, one per hclk per map, and points to the same word or half in
+consecutive cycles all count. While the run bit is 0, points are discarded. Clearing the run bit lets the points
+already accepted (at most three) finish, and the map stays busy until they are written.
+
+Map sources: map K (K from 0 to 3) takes lane K's points, map 4 host DQ 0 to 3 and map 5 host DQ 4 to 7.
+
+Recentering controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+The host side and the DRAM side are independent sequencers with the same rules. While a side's enable is 1, it owns
+that side's code registers and changes them itself.
+
+- A sweep visits every point, Vref step 0 to 7 in the outer loop and shadow code 0 to 31 in the inner one, and holds
+  each point for ``RC_DWELL`` hclk. The point is written to ``HOST_POINT`` (host side) or to all four ``DRAM_POINT[K]``
+  (DRAM side).
+- For the row ``vref = RC_CTRL.eval_vref`` it records, for each DQ and shadow code, whether a word tagged with that
+  point was seen and whether any of them mismatched on that DQ. The host side watches the points of maps 4 and 5
+  (whether or not the maps run), and the DRAM side watches each lane's points. The record is cleared when a sweep
+  starts.
+- After the last point, the sequencer waits 64 hclk for tagged words still in flight. For each DQ whose row has at
+  least one shadow code seen without a mismatch, with ``lo`` the least and ``hi`` the greatest such code,
+  ``centre = (lo + hi) >> 1``. If ``centre`` is above 16 the DQ's main delay code goes up by 1, if below 16 it goes
+  down by 1, saturating at 63 and 0. A DQ with no passing code keeps its code.
+- The sweep count in ``RC_SWEEPS`` goes up, ``STATUS.host_done`` or ``STATUS.dram_done`` is set, and a new sweep starts
+  while the enable is still 1.
+- Clearing the enable stops the sequencer at once and leaves the codes as they are. Setting it starts a sweep from
+  point 0.
+- The controller never starts, stops, reads or clears a map. A map that is clearing is simply busy to software.
+
+A DRAM-side code change is sent to each lane with ``code_req`` in the cycle after the register changes, and
+``RANK_STATE.code pending`` of lane K is 1 from then until ``code_ack`` returns.
+
+Lane ports
+----------
+
+DRAM PHY (rclk)
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``dq_rd_valid``, ``dq_rd_data[31:0]``, ``dq_rd_shadow[31:0]``
+     - in
+     - A read word from the PHY, with its shadow samples.
+   * - ``dq_wr_valid``, ``dq_wr_data[31:0]``
+     - out
+     - A write word to the PHY.
+   * - ``dq_dly_code[23:0]``, ``dq_shadow_code[4:0]``, ``dq_vref_step[2:0]``
+     - out
+     - Codes of the lane's DQ, in rclk registers. Reset values: delay 32, shadow 16, vref 4.
+
+Lane read path. A word presented in rclk cycle c with ``dq_rd_valid`` = 1 is the capture ``n``. Its tag is the value of
+``{dq_vref_step, dq_shadow_code}`` in cycle ``c - L``, with ``L`` = ``LANE_TIMING.phy_latency``. Bit-slip by ``s``
+(``LANE_SLIP.rd_slip`` of the DQ) forms the aligned word ``A_n``: UI ``u`` of ``A_n`` is UI ``u - s`` of capture ``n``
+if ``u >= s``, else UI ``u + 8 - s`` of capture ``n - 1``. Capture ``n - 1`` is the last earlier word with
+``dq_rd_valid`` = 1 since the rclk domain left reset, and zero with tag 0 when there is none. The main and the shadow
+samples are slipped alike. The tag of ``A_n`` is the tag of capture ``n``. A shadow bit taken from capture ``n - 1``
+whose tag differs from the tag of capture ``n`` is replaced by the main bit, so it never counts as a mismatch.
+
+``A_n`` enters the read FIFO (8 words of main, shadow and tag). A word that finds the FIFO full is lost and sets
+``rd_error``.
+
+DRAM-side codes. ``dq_dly_code``, ``dq_shadow_code`` and ``dq_vref_step`` change only together, to the codes of one
+request (see Code crossing). After the rclk domain leaves reset they hold their reset values until the lane has resent
+the codes held on its hclk side.
+
+Lane write path. Write words leave in the order they were pushed, one per rclk while a burst runs, with
+``dq_wr_valid`` = 1. A burst starts ``LANE_TIMING.wr_latency`` rclk cycles (1 to 15; 0 acts as 1) after the rclk side
+first sees the FIFO non-empty, and ends in the first cycle that finds the FIFO empty. Write bit-slip by ``s``
+(``LANE_SLIP.wr_slip``) sends UI ``u`` of word ``D_n`` on UI ``u + s`` when ``u + s < 8``, and on UI ``u + s - 8`` of
+the next word sent otherwise, where the word after the last of a burst is the first of the next burst. So output word
+``O_n`` has UI ``u`` = UI ``u - s`` of ``D_n`` if ``u >= s``, else UI ``u + 8 - s`` of ``D_{n-1}``, and ``D_{-1}``
+is zero. ``dq_wr_data`` is zero outside a burst.
+
+Host side (hclk)
+~~~~~~~~~~~~~~~~
+
+Every hclk input is registered on entry and every hclk output leaves a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``rd_pop``
+     - in
+     - Pop one word. The word, or ``rd_valid`` = 0, appears 2 cycles later.
+   * - ``rd_data[31:0]``, ``rd_valid``
+     - out
+     - The popped word's main samples.
+   * - ``rd_flush``
+     - in
+     - While 1, every word at the FIFO head is discarded, owed pops are cleared, pops are ignored and ``rd_error`` is
+       cleared unless its cause persists.
+   * - ``rd_idle``
+     - out
+     - The read FIFO is empty, no pop is owed, the lane is ready and ``rd_error`` is 0.
+   * - ``rd_error``
+     - out
+     - Sticky: the rclk domain was reset, or a word was lost to a full FIFO, since the last flush. Held at 1 while the
+       lane is not ready.
+   * - ``wr_push``, ``wr_data[31:0]``
+     - in
+     - Push one write word. A push to a full FIFO is lost and sets ``LANE_STATUS.wr_overflow``.
+   * - ``wr_space[4:0]``
+     - out
+     - Free write FIFO entries as the hclk side sees them; 0 while the lane is not ready.
+   * - ``map_valid``, ``map_point[7:0]``, ``map_count[11:0]``
+     - out
+     - One lane map point: per DQ d, ``map_count[3d+2:3d]`` mismatches (0 to 4).
+   * - ``code_dly``, ``code_shadow``, ``code_vref``, ``code_req``
+     - in
+     - New DRAM-side codes, taken in the cycle that ``code_req`` is 1.
+   * - ``code_ack``
+     - out
+     - One-cycle pulse: the codes of the last request now stand on the ``dq_*`` code ports.
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
+     - in
+     - Register access, one a cycle at most.
+   * - ``cfg_rdata[31:0]``
+     - out
+     - Read data, 2 cycles after ``cfg_valid``, zero otherwise.
+
+Pops. A pop that finds the FIFO empty makes ``rd_valid`` = 0 and is owed: the next word to reach the FIFO head is
+discarded, once for each owed pop. Owed pops saturate at 7. A pop and a discard never meet, because a discard takes the
+head before the pop is looked at.
+
+Lane comparison. Every word delivered with ``rd_valid`` = 1 forms the mismatch word ``main ^ shadow`` of its aligned
+word. Each 1 bit adds 1 to the lane counter ``CNT[8*d+u]`` (saturating at 65535). The word also gives two map points
+with its tag, on consecutive hclk: first UI 0 to 3, then UI 4 to 7, each with per-DQ counts of mismatching UIs (0 to
+4). A buffer holds two words. A word that finds it full gives no points and counts in ``LANE_STATUS.map_drops``.
+With one pop every other hclk on average, no point is lost.
+
+Write credits. ``wr_space`` falls in the cycle after a push enters the lane and rises two or more cycles after a word
+leaves on the rclk side. The top counts every push it has sent that ``wr_space`` does not yet show, so it never pushes
+into a full FIFO.
+
+Ready. The lane is ready when both domains are out of reset, the codes held on the hclk side have been resent and
+acknowledged since the rclk domain last left reset, and ``2 * L + 4`` hclk cycles have passed since that
+acknowledge. While not ready, the write FIFO and read FIFO are held empty, ``wr_space`` is 0 and ``rd_error`` is 1.
+
+Code crossing. The hclk side keeps the latest requested codes. When a request arrives while none is in flight they
+are sent at once; a request that arrives while one is in flight is merged into the held codes and sent when the
+acknowledge returns. ``code_ack`` pulses for each send. After either domain leaves reset the held codes (reset values
+after an hclk reset, the last requested ones after an rclk reset) are sent once without a request.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Word addresses on ``cfg_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Bits
+     - Reset
+     - Access and meaning
+   * - 0
+     - ``LANE_SLIP``
+     - [2:0], [6:4], [10:8], [14:12] rd_slip of DQ 0 to 3; [18:16], [22:20], [26:24], [30:28] wr_slip of DQ 0 to 3
+     - 0
+     - RW. Sampled by the rclk side through a synchronizer; change it only with the lane idle.
+   * - 1
+     - ``LANE_TIMING``
+     - [2:0] phy_latency, [11:8] wr_latency
+     - phy_latency 0, wr_latency 4
+     - RW, as ``LANE_SLIP``.
+   * - 2
+     - ``LANE_STATUS``
+     - [0] rd_overflow, [1] wr_overflow, [2] rclk_reset_seen; [11:8] rd_peak (RO); [31:16] map_drops (RO)
+     - 0
+     - [2:0] W1C sticky. rd_peak is the largest read FIFO occupancy seen by the hclk side since the last write to this
+       register. Any write clears rd_peak and map_drops.
+   * - 3
+     - ``CNT_CLEAR``
+     - [0]
+     - 0
+     - WO, writing 1 clears the 32 counters. Reads 0.
+   * - 16 + i
+     - ``CNT[i]``
+     - [15:0]
+     - 0
+     - RO, lane counter of DQ ``i/8``, UI ``i%8``, for i from 0 to 31.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A counter increments in the cycle that it is read
+     - The read returns the value before the increment.
+   * - A counter increments in the cycle that a clear is written
+     - The clear wins; that increment is lost.
+   * - A push to a full write FIFO
+     - The push is lost, ``LANE_STATUS.wr_overflow`` is set. The top's credits prevent it in normal operation.
+   * - A pop of an empty read FIFO
+     - ``rd_valid`` = 0 and the pop is owed (Pops).
+   * - A read slot where one lane of the rank is empty
+     - ``host_rd_valid`` = 0, underflow flagged and counted, the empty lane owes the pop and the other lane's word is
+       consumed, so both stay on the same word.
+   * - A host write to a rank without credit in both lanes, or with a lane not ready
+     - Dropped whole and counted.
+   * - The recentering controller and a register write to one of its codes
+     - The write gets ERROR while the side is enabled; the controller's value stands.
+   * - A map point, a register read and a clear of one map
+     - A read or clear is refused (ERROR) while the map is busy. Points are discarded while it clears.
+   * - Two map points to one word in consecutive cycles
+     - Both count; the second sees the first through forwarding.
+   * - An AHB transfer while the hclk domain is in reset
+     - Two-cycle ERROR, including a transfer that was waiting when the reset started.
+   * - An AHB transfer in the first fclk cycle after ``ahb_hresetn`` rises
+     - Taken and served normally.
+   * - ``ahb_hresetn`` falls while a transfer is crossing
+     - The transfer ends. A write that had reached the hclk side takes effect, otherwise it does not.
+   * - ``code_req`` while a request is in flight
+     - Merged and sent after the acknowledge.
+
+Resets of one domain
+--------------------
+
+``hrst_n`` alone. The top's hclk registers and every lane's hclk side take their reset values. Both FIFOs of every lane
+are held empty, so the rclk sides stop sending write words and discard read words. Host outputs are zero except the
+codes, which show their reset values. Maps keep their RAM contents but stop (run bits 0). AHB transfers get ERROR. After
+release, the lanes resend their held codes (reset values), and each lane is ready ``2 * L + 4`` hclk after the
+acknowledge, about 20 hclk. Host requests in the first cycle after the reset ends are taken: a write is dropped until
+its lanes are ready, a read returns ``host_rd_valid`` = 0 until its rank has resynchronized.
+
+``rrstK_n`` alone. Lane K's rclk side resets, its ``dq_*`` outputs show reset values, and both its FIFOs are held
+empty. Its rank resynchronizes and its writes are dropped while the lane is not ready. After release the lane resends
+the held codes and is ready ``2 * L + 4`` hclk after the acknowledge. Words written to the other lane of the rank
+before the reset still leave that lane.
+
+``ahb_hresetn`` alone. The AHB slave returns to idle and ``ahb_hreadyout`` is 1 from the reset on. The hclk engine,
+maps, codes and recentering go on. The first transfer after release is taken in the first cycle.
