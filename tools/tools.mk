@@ -1,0 +1,21 @@
+# TOOL VERSIONS
+# They join every stage's content stamp, so a new tool release rebuilds.
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
+
+# SYNTHESIS
+# $(1) log file; design, sources, libraries and constraints come from the
+# environment of the recipe.
+synthesize = gatesyn --run-record $(basename $(1)).run.json tools/synth.tcl > $(1) 2>&1 \
+  || { tail -n 30 $(1); exit 1; }
+
+# LAYOUT
+# $(1) stage script, $(2) log file
+layout = laypnr -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
+  || { tail -n 30 $(2); exit 1; }
+
+# SIMULATION
+# The testbench defines BENCH_LIST (a file list), BENCH_TOP, BENCH_SEED and
+# BENCH_ARGS for its regression, and SIM_LIST, SIM_TOP, SIM_SEED and SIM_ARGS
+# for a single run.
+run_bench = poppy sim -f $(BENCH_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_ARGS)
+run_sim = poppy sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
