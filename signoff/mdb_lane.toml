@@ -1,0 +1,121 @@
+include = "signoff/mdb_lane.limits.toml"
+design = "designs/mdb_lane.json"
+
+[files]
+synth = "build/mdb_lane/synth.v"
+def = "build/mdb_lane/final.def"
+gds = "build/mdb_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mdb_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdb_lane.shift.sdc"]
+
+# The lane is tested inside the top, whose maps hold the register file.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# CLOCKS
+# The specification gives no uncertainty in shift, so the functional values stand.
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "rclk"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.050]
+
+# PORT BUDGETS
+# hclk ports are registered on both sides, and the top balances its flops and the lane's to one insertion, so both
+# registers of a boundary path share one mean arrival. Each side takes half of the 941 ps period less the 30 ps
+# setup uncertainty, 455 ps, for its own clock-to-output or setup, its wires and the 30 ps by which a port
+# register may lie from its level's mean.
+# dq_ ports abut the top's south-edge port buffers, so the top's part of a DRAM PHY path is one buffer and under
+# 3 um of wire. We allow it 40 ps over the top's budgets, which gives 790 ps in and 460 ps out.
+# scan_ ports run from the top's west edge to the lane's north edge. In shift they get 1 ns over the top's 2 ns for
+# those wires, and in func 40% of the period, twice the top's 20%. Other ports keep the top's 2 ns in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "dq_*"
+modes = ["func"]
+input_ns = [0.0, 0.790]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n", "rrst_n"]
+modes = ["func"]
+reason = "the PHY resets are asserted at any time and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hclk_reset_sync.held", "rclk_reset_sync.held", "host_reset_on_rclk.held"]
+modes = ["func"]
+reason = "each FIFO side takes the other domain's reset through a reset synchronizer, and the host side also waits for the echo of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rd_fifo.g_entry*.entry_word", "u_wr_fifo.g_entry*.entry_word"]
+reason = "a FIFO entry is read only after the synchronized write pointer shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.sent_codes"]
+reason = "the sent codes stay still from the send toggle until its acknowledge, and rclk loads them when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_fifo.write_gray", "u_rd_fifo.read_gray", "u_wr_fifo.write_gray", "u_wr_fifo.read_gray"]
+reason = "FIFO pointers cross in a code that changes one bit a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_fifo.overflow_toggle", "u_regs.send_toggle", "u_regs.acknowledge_toggle"]
+reason = "the overflow event and the code handshake cross as toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.rd_slip_setting", "u_regs.wr_slip_setting", "u_regs.phy_latency_setting", "u_regs.wr_latency_setting"]
+reason = "LANE_SLIP and LANE_TIMING are quasi-static and change only while the lane is idle"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
