@@ -1,0 +1,272 @@
+include tools/tools.mk
+
+MAKEFLAGS += --no-builtin-rules
+
+LEVELS := mdb_lane mdb_core
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: all synth floorplan place images abstract check-floorplan check-floorplan-bad bench sim clean FORCE \
+  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-global $(level)-place $(level)-equiv) \
+  mdb_lane-equiv-bad check-flow-bad
+
+BUILD := build
+THREADS ?= 8
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+SDC_DIR ?= /opt/signoff
+
+all: place images
+
+# KIT
+# Vt flavours by their LEF tag; the Liberty names add VT. RVT comes first and
+# gives the units.
+VT_TAGS := R L SL
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SS_LIBS := $(foreach vt,$(VT_TAGS), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Fractional-drive cells crowd the pins, scan flops and clock gates come from
+# the scan swap and the RTL, and flops without a QN scan twin are barred.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# LEVELS
+LANE_RTL := rtl/mdb_lane.sv rtl/lane_rx.sv rtl/lane_rd_fifo.sv rtl/lane_cmp.sv rtl/lane_wr_fifo.sv rtl/lane_tx.sv \
+  rtl/lane_regs.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+CORE_RTL := rtl/mdb_core.sv rtl/host_if.sv rtl/rank_mux.sv rtl/host_cmp.sv rtl/map_acc.sv rtl/map_ram.sv \
+  rtl/recenter.sv rtl/ahb_slave.sv rtl/reg_bridge.sv rtl/core_regs.sv rtl/lbt_pipe.sv \
+  rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/mdb_lane.sv
+
+RTL_mdb_lane := $(LANE_RTL)
+RTL_mdb_core := $(CORE_RTL)
+BLACKBOXES_mdb_lane :=
+BLACKBOXES_mdb_core := mdb_lane
+FUNC_SDC_mdb_lane ?= constraints/mdb_lane.func.sdc
+FUNC_SDC_mdb_core ?= constraints/mdb_core.func.sdc
+
+# The top's synthesis takes the lane as a black box. Its layout takes the lane
+# as a block through the abstract and timing model of the placed lane.
+LANE_LEF := $(BUILD)/mdb_lane/3_place.lef
+LANE_LIB := $(BUILD)/mdb_lane/3_place.lib
+MACRO_LEFS_mdb_lane :=
+MACRO_LEFS_mdb_core := $(RAM_LEF) $(LANE_LEF)
+SYNTH_LIBS_mdb_lane :=
+SYNTH_LIBS_mdb_core := $(RAM_LIB)
+MACRO_LIBS_mdb_lane :=
+MACRO_LIBS_mdb_core := $(RAM_LIB) $(LANE_LIB)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or settings changes, never on
+# dates alone: the stamp is rewritten only when the sum differs.
+# $(1) stamp, $(2) input files, $(3) settings
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new \
+  && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(VT_TAGS) $(DONT_USE)
+FLOW_COMMON := flow/load.tcl flow/$$*.tcl
+
+export PLATFORM_DIR THREADS
+export TECH_LEF CELL_LEFS SDC_DIR
+
+# SYNTHESIS
+$(BUILD)/%/1_synth.stamp: $$(RTL_$$*) $$(FUNC_SDC_$$*) tools/synth.tcl FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(BLACKBOXES_$*) $(SYNTH_LIBS_$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synthesis: $*"
+	@DESIGN=$* RTL_FILES="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	  LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_$*)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+	  DONT_USE="$(DONT_USE)" SDC_FILE=$(FUNC_SDC_$*) REPORTS_DIR=$(@D)/reports NETLIST=$@ STAGES_DIR=$(@D)/1_synth_stages \
+	  $(call synthesize,$(@D)/logs/1_synth.log)
+
+# LAYOUT STAGES
+# $(1) stage script; the input database is the order-only prerequisite, so
+# that a rebuilt input with the same content reruns nothing.
+stage = mkdir -p $(@D)/logs $(@D)/reports && echo "$(@F): $*" && \
+  LEVEL=$* INPUT=$| OUTPUT=$@ REPORTS_DIR=$(@D)/reports SDC_FILE=$(FUNC_SDC_$*) \
+  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+  $(call layout,$(1),$(@D)/logs/$(@F).log)
+
+LAYOUT_SETTINGS = $(SETTINGS) $(MACRO_LEFS_$*) $(MACRO_LIBS_$*)
+
+$(BUILD)/%/2_1_outline.stamp: $(BUILD)/%/1_synth.v $$(FUNC_SDC_$$*) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) flow/floorplan.tcl \
+  $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/2_1_outline.odb: $(BUILD)/%/2_1_outline.stamp | $(BUILD)/%/1_synth.v
+	@$(call stage,flow/floorplan.tcl)
+
+$(BUILD)/%/2_2_scan.stamp: $(BUILD)/%/2_1_outline.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.stamp | $(BUILD)/%/2_1_outline.odb
+	@$(call stage,flow/scan_swap.tcl)
+
+$(BUILD)/%/2_3_taps.stamp: $(BUILD)/%/2_2_scan.odb flow/taps.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/2_3_taps.odb: $(BUILD)/%/2_3_taps.stamp | $(BUILD)/%/2_2_scan.odb
+	@$(call stage,flow/taps.tcl)
+
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/2_3_taps.odb flow/grid.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp | $(BUILD)/%/2_3_taps.odb
+	@$(call stage,flow/grid.tcl)
+
+$(BUILD)/%/3_1_global.stamp: $(BUILD)/%/2_floorplan.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/3_1_global.odb: $(BUILD)/%/3_1_global.stamp | $(BUILD)/%/2_floorplan.odb
+	@$(call stage,flow/global_place.tcl)
+
+$(BUILD)/%/3_2_stitch.stamp: $(BUILD)/%/3_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/3_2_stitch.odb: $(BUILD)/%/3_2_stitch.stamp | $(BUILD)/%/3_1_global.odb
+	@$(call stage,flow/scan_stitch.tcl)
+
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/3_2_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp | $(BUILD)/%/3_2_stitch.odb
+	@$(call stage,flow/detail_place.tcl)
+
+# ABSTRACT AND TIMING MODEL
+# The placed partition's views serve the top's layout, each written in a
+# session of its own.
+$(BUILD)/%/3_place.lef.stamp: $(BUILD)/%/3_place.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/3_place.lef: $(BUILD)/%/3_place.lef.stamp | $(BUILD)/%/3_place.odb
+	@$(call stage,flow/abstract.tcl)
+
+$(BUILD)/%/3_place.lib.stamp: $(BUILD)/%/3_place.odb flow/timing_model.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/3_place.lib: $(BUILD)/%/3_place.lib.stamp | $(BUILD)/%/3_place.odb
+	@$(call stage,flow/timing_model.tcl)
+
+# LAYOUT PICTURES
+# The open OpenROAD draws them from the DEF, since it can't read the router's
+# database.
+$(BUILD)/%_place.png.stamp: $(BUILD)/%/3_place.odb flow/image.tcl FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(MACRO_LEFS_$*))
+$(BUILD)/%_place.png: $(BUILD)/%_place.png.stamp
+	@echo "picture: $*"
+	@LEVEL=$* DEF=$(BUILD)/$*/3_place.def IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/image.log; exit 1; }
+
+# LEVEL AND STAGE TARGETS
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-global: $(BUILD)/$(level)/3_2_stitch.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/3_place.odb))
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LEVELS),$(level)-place)
+abstract: $(LANE_LEF) $(LANE_LIB)
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)_place.png)
+
+# NETLIST AND EQUIVALENCE
+# The last netlist of the CI flow, after global placement and the scan stitch,
+# is proved equal to the RTL with scan held off. The copy for the proof has no
+# scan outputs, which the RTL ties off.
+CLOCKS_mdb_lane := hclk rclk
+CLOCKS_mdb_core := hclk rclk0 rclk1 rclk2 rclk3 fclk
+SCAN_ENABLE := scan_en
+SCAN_OUTPUTS := scan_out
+EQUIV_BUDGET_S ?= 900
+
+$(BUILD)/%/3_2_stitch.v.stamp: $(BUILD)/%/3_2_stitch.odb flow/netlist.tcl $(FLOW_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(SCAN_OUTPUTS))
+$(BUILD)/%/3_2_stitch.v: $(BUILD)/%/3_2_stitch.v.stamp | $(BUILD)/%/3_2_stitch.odb
+	@export SCAN_OUTPUTS="$(SCAN_OUTPUTS)" FUNCTIONAL_OUTPUT=$(@:.v=.func.v); $(call stage,flow/netlist.tcl)
+
+# $(1) level
+equiv_settings = DESIGN=$(1) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+  LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_$(1))" STAGES_DIR=$(BUILD)/$(1)/1_synth_stages CLOCKS="$(CLOCKS_$(1))" \
+  SCAN_ENABLE="$(SCAN_ENABLE)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" BUDGET_S=$(EQUIV_BUDGET_S)
+
+$(foreach level,$(LEVELS),$(level)-equiv): %-equiv: $(BUILD)/%/3_2_stitch.v
+	@echo "equivalence: $*"
+	@$(call equiv_settings,$*) WORK_DIR=$(BUILD)/$*/equiv NETLIST=$(BUILD)/$*/3_2_stitch.func.v $(equivalence)
+
+# The bad case must be found different (exit 1), not merely left unproved.
+mdb_lane-equiv-bad: $(BUILD)/mdb_lane/3_2_stitch.v
+	@mkdir -p $(BUILD)/check
+	@tclsh tests/cases/equiv_bad_netlist.tcl $(BUILD)/mdb_lane/3_2_stitch.func.v $(BUILD)/check/mdb_lane_equiv_bad.v
+	@echo "equivalence: mdb_lane with one gate changed"
+	@status=0; $(call equiv_settings,mdb_lane) WORK_DIR=$(BUILD)/check/mdb_lane_equiv_bad \
+	  NETLIST=$(BUILD)/check/mdb_lane_equiv_bad.v $(equivalence) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mdb_lane-equiv-bad: exit $$status on a changed netlist, where 1 was due"; exit 1; fi
+	@echo "mdb_lane-equiv-bad: the changed netlist was found different"
+
+# FLOW CHECKS
+# Each bad case runs one stage on good inputs with one fault, and must stop
+# that stage with every message that its file expects.
+# $(1) case file, $(2) level, $(3) stage script, $(4) input, $(5) settings
+flow_case = name=$(basename $(notdir $(1))); log=$(BUILD)/check/$$name.log; \
+  if LEVEL=$(2) INPUT=$(4) OUTPUT=$(BUILD)/check/$$name.odb REPORTS_DIR=$(BUILD)/check SDC_FILE=$(FUNC_SDC_$(2)) \
+      LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_$(2))" MACRO_LEFS="$(MACRO_LEFS_$(2))" $(5) $(call layout_run,$(3),$$log); then \
+    echo "check-flow-bad: $$name passed $(3)"; exit 1; \
+  fi; \
+  test -n "$$(sed -n 's/^\# expect //p' $(1))" || { echo "check-flow-bad: $(1) expects nothing"; exit 1; }; \
+  sed -n 's/^\# expect //p' $(1) | while read -r phrase; do \
+    grep -q "$$phrase" $$log || { echo "check-flow-bad: $$name not caught: $$phrase"; exit 1; }; \
+  done || exit 1; \
+  echo "check-flow-bad: $$name stopped $(3)"
+
+check-flow-bad: $(BUILD)/mdb_lane/1_synth.v $(BUILD)/mdb_lane/2_floorplan.odb $(BUILD)/mdb_core/1_synth.v \
+  $(BUILD)/mdb_core/3_2_stitch.odb
+	@mkdir -p $(BUILD)/check
+	@$(call flow_case,tests/cases/lane_unconstrained.sdc,mdb_lane,flow/floorplan.tcl,$(BUILD)/mdb_lane/1_synth.v, \
+	  SDC_FILE=tests/cases/lane_unconstrained.sdc)
+	@$(call flow_case,tests/cases/lane_unmatched.sdc,mdb_lane,flow/floorplan.tcl,$(BUILD)/mdb_lane/1_synth.v, \
+	  SDC_FILE=tests/cases/lane_unmatched.sdc)
+	@LEVEL=mdb_lane INPUT=$(BUILD)/mdb_lane/2_floorplan.odb OUTPUT=$(BUILD)/check/supply_swap_input.odb \
+	  REPORTS_DIR=$(BUILD)/check SDC_FILE= LIB_FILES="$(SS_LIBS)" MACRO_LEFS= \
+	  $(call layout,tests/cases/supply_swap.tcl,$(BUILD)/check/supply_swap_input.log)
+	@$(call flow_case,tests/cases/supply_swap.tcl,mdb_lane,flow/global_place.tcl,$(BUILD)/check/supply_swap_input.odb,)
+	@LEVEL=mdb_core INPUT=$(BUILD)/mdb_core/3_2_stitch.odb OUTPUT=$(BUILD)/check/ram_grid_cut_input.odb \
+	  REPORTS_DIR=$(BUILD)/check SDC_FILE= LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" MACRO_LEFS="$(MACRO_LEFS_mdb_core)" \
+	  $(call layout,tests/cases/ram_grid_cut.tcl,$(BUILD)/check/ram_grid_cut_input.log)
+	@$(call flow_case,tests/cases/ram_grid_cut.tcl,mdb_core,flow/detail_place.tcl,$(BUILD)/check/ram_grid_cut_input.odb,)
+	@$(call flow_case,tests/cases/core_macro_bad.tcl,mdb_core,flow/floorplan.tcl,$(BUILD)/mdb_core/1_synth.v, \
+	  SETTINGS=tests/cases/core_macro_bad.tcl)
+
+# FLOORPLAN CHECK
+check_floorplan = openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+check-floorplan-%: $(BUILD)/%/3_place.odb
+	@LEVEL=$* DEF=$(BUILD)/$*/3_place.def FLOORPLAN_DEF=$(BUILD)/$*/2_floorplan.def MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(check_floorplan)
+
+# The bad case must fail, and fail on each rule that it breaks.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/check
+	@if LEVEL=mdb_lane DEF=tests/cases/floorplan_bad.def FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
+	    SETTINGS=tests/cases/floorplan_bad.tcl MACRO_LEFS= \
+	    $(check_floorplan) > $(BUILD)/check/floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
+	@grep -c '^FAIL' $(BUILD)/check/floorplan_bad.log | xargs echo "check-floorplan-bad: failures found:"
+	@for rule in $$(sed -n 's/^# expect //p' tests/cases/floorplan_bad.tcl); do \
+	  grep -q "^FAIL $$rule" $(BUILD)/check/floorplan_bad.log || { echo "check-floorplan-bad: $$rule not caught"; exit 1; }; \
+	done
+
+# SIMULATION
+bench:
+	@test -n "$(BENCH_LIST)" || { echo "bench: the testbench defines no BENCH_LIST"; exit 1; }
+	$(run_bench)
+
+sim:
+	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }
+	$(run_sim)
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png*
+
+FORCE:

@@ -1,0 +1,101 @@
+set level $env(LEVEL)
+set platform $env(PLATFORM_DIR)
+set reports $env(REPORTS_DIR)
+set stage [file rootname [file tail $env(OUTPUT)]]
+
+# LIBRARIES
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# LEVEL SETTINGS
+# SETTINGS names another file for a trial or a test case.
+source [expr {[info exists env(SETTINGS)] ? $env(SETTINGS) : "flow/$level.tcl"}]
+
+# DESIGN
+if {[file extension $env(INPUT)] eq ".v"} {
+  read_verilog $env(INPUT)
+  link_design $level
+} else {
+  read_db $env(INPUT)
+}
+
+# CONSTRAINTS
+# A stage that remakes instances reads no constraints, as their exceptions
+# would not follow the new instances. A constraint that names nothing is only
+# a warning to the timer, so any warning of the read stops the stage, as it
+# stops synthesis.
+if {![info exists skip_constraints]} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $env(SDC_FILE)} message]
+  set sdc_log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  set warnings [regexp -all -inline -line -nocase {^.*warning.*$} $sdc_log]
+  if {[llength $warnings] > 0} {
+    error "constraints that match nothing or do nothing in $env(SDC_FILE): [join $warnings {; }]"
+  }
+}
+source $platform/setRC.tcl
+
+# Scan flops come from the swap and clock gates from the RTL, so repair may
+# only resize them; fractional-drive cells crowd the pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFHQN*}
+
+# CHECKS
+# Every endpoint is timed, every register clocked and no loop is left. The
+# timer only warns, so its report is read back and any line stops the stage.
+proc check_constraints {} {
+  set report $::reports/${::stage}_check_setup.txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set in [open $report]
+  set findings [string trim [read $in]]
+  close $in
+  if {$findings ne ""} {
+    puts $findings
+    error "the constraints leave endpoints or registers untimed, see $report"
+  }
+  puts "constraints: every endpoint timed"
+}
+
+# Every supply pin of every instance is on a supply net of its own kind.
+proc check_supply_pins {} {
+  set faults {}
+  set pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] supply pins unconnected or on the other supply: [lrange $faults 0 9]"
+  }
+  puts "supply pins: all $pins connected"
+}
+
+# Both supply nets are joined throughout, macros and placed cells included.
+proc check_supply_grid {} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "supply net $net is not connected throughout: $message"
+    }
+  }
+}
+
+proc save_stage {} {
+  write_db $::env(OUTPUT)
+  write_def [file rootname $::env(OUTPUT)].def
+}
