@@ -145,7 +145,11 @@ The slave follows AHB-Lite with a 16-bit address and 32-bit data.
   ``ahb_hreadyout`` = 1 and OKAY, or with the two-cycle ERROR: ``ahb_hresp`` = 1 for two cycles with
   ``ahb_hreadyout`` = 0 in the first and 1 in the second.
 - ``ahb_hrdata`` is valid in the last cycle of an OKAY read and zero otherwise.
-- ``ahb_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, re-timed into fclk (two fclk cycles late).
+- ``ahb_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, registered in hclk and re-timed into fclk, so it
+  follows ``STATUS`` one hclk and two fclk cycles late.
+- A top register access takes 5 wait states and a lane register or map access 6, counted from the address phase.
+  The first transfers after an hclk reset take about 10 more, because the hclk side serves nothing for 40 hclk after
+  its reset, so that a request raised just before the fclk side saw the reset is never carried out after its ERROR.
 
 Scan
 ~~~~
@@ -315,7 +319,11 @@ Every taken transfer gets OKAY except these, which get ERROR and change nothing:
 - a write to ``MAP_RUN`` that sets a run bit of a map that is clearing;
 - a write to ``MAP_CLEAR`` that names a map that is busy or clearing (the whole write is refused);
 - a read of a map word while that map is busy or clearing, and any write to the map range;
-- every transfer while the hclk domain is in reset, including one already waiting when the reset starts.
+- every transfer while the hclk domain is in reset, including one already waiting when the reset starts. The fclk
+  side sees the end of the reset through a synchronizer, so transfers taken at the first and second fclk edges after
+  the hclk domain leaves reset also get ERROR, one at the third edge may get either answer, and from the fourth edge
+  on transfers are served. An hclk reset shorter than one fclk period may pass unseen by the fclk side, and a transfer
+  waiting then is served with OKAY after the reset.
 
 Writes to ``RC_CTRL`` and to the code registers are ordered as they arrive: a write that clears ``host_en`` followed by a
 write to ``HOST_DLY0`` succeeds.
@@ -355,7 +363,9 @@ that side's code registers and changes them itself.
   point was seen and whether any of them mismatched on that DQ. The host side watches the points of maps 4 and 5
   (whether or not the maps run), and the DRAM side watches each lane's points. The record is cleared when a sweep
   starts.
-- After the last point, the sequencer waits 64 hclk for tagged words still in flight. For each DQ whose row has at
+- After the last point, the sequencer waits 64 hclk for tagged words still in flight. Words are recorded during the
+  sweep and this wait only. The evaluation then takes 9 hclk on the host side and 17 on the DRAM side, and a code
+  register is written only where a code moves. For each DQ whose row has at
   least one shadow code seen without a mismatch, with ``lo`` the least and ``hi`` the greatest such code,
   ``centre = (lo + hi) >> 1``. If ``centre`` is above 16 the DQ's main delay code goes up by 1, if below 16 it goes
   down by 1, saturating at 63 and 0. A DQ with no passing code keeps its code.
@@ -365,7 +375,8 @@ that side's code registers and changes them itself.
   point 0.
 - The controller never starts, stops, reads or clears a map. A map that is clearing is simply busy to software.
 
-A DRAM-side code change is sent to each lane with ``code_req`` in the cycle after the register changes, and
+A DRAM-side code register write is sent to its lane with ``code_req`` in the first cycle that shows the new value,
+even when the value is unchanged, and
 ``RANK_STATE.code pending`` of lane K is 1 from then until ``code_ack`` returns.
 
 Lane ports
@@ -400,6 +411,9 @@ whose tag differs from the tag of capture ``n`` is replaced by the main bit, so 
 
 ``A_n`` enters the read FIFO (8 words of main, shadow and tag). A word that finds the FIFO full is lost and sets
 ``rd_error``.
+
+Write bit-slip history. ``D_{-1}`` and the previous capture of the read path return to zero only when the rclk domain
+is reset.
 
 DRAM-side codes. ``dq_dly_code``, ``dq_shadow_code`` and ``dq_vref_step`` change only together, to the codes of one
 request (see Code crossing). After the rclk domain leaves reset they hold their reset values until the lane has resent
@@ -446,7 +460,8 @@ Every hclk input is registered on entry and every hclk output leaves a register.
      - Push one write word. A push to a full FIFO is lost and sets ``LANE_STATUS.wr_overflow``.
    * - ``wr_space[4:0]``
      - out
-     - Free write FIFO entries as the hclk side sees them; 0 while the lane is not ready.
+     - Free write FIFO entries as the hclk side sees them; 0 while the lane is not ready. A push is lost, without
+       setting ``wr_overflow``, while the lane is not ready.
    * - ``map_valid``, ``map_point[7:0]``, ``map_count[11:0]``
      - out
      - One lane map point: per DQ d, ``map_count[3d+2:3d]`` mismatches (0 to 4).
@@ -465,21 +480,27 @@ Every hclk input is registered on entry and every hclk output leaves a register.
 
 Pops. A pop that finds the FIFO empty makes ``rd_valid`` = 0 and is owed: the next word to reach the FIFO head is
 discarded, once for each owed pop. Owed pops saturate at 7. A pop and a discard never meet, because a discard takes the
-head before the pop is looked at.
+head before the pop is looked at. At most one word reaches the head per hclk, because rclk is the slower clock, and
+a flush discards one word per cycle. ``rd_data`` is zero when ``rd_valid`` is 0, and ``map_point`` and ``map_count``
+are zero when ``map_valid`` is 0.
 
 Lane comparison. Every word delivered with ``rd_valid`` = 1 forms the mismatch word ``main ^ shadow`` of its aligned
 word. Each 1 bit adds 1 to the lane counter ``CNT[8*d+u]`` (saturating at 65535). The word also gives two map points
 with its tag, on consecutive hclk: first UI 0 to 3, then UI 4 to 7, each with per-DQ counts of mismatching UIs (0 to
-4). A buffer holds two words. A word that finds it full gives no points and counts in ``LANE_STATUS.map_drops``.
+4). For a pop in cycle p at the lane port, the points appear in cycles p + 4 and p + 5 when the buffer is empty. A
+buffer holds two words, and a word that arrives in the cycle a slot frees is taken. A word that finds it full gives no
+points and counts in ``LANE_STATUS.map_drops``, which saturates at 65535. Three pops in a row give all their points
+and a fourth in a row is dropped.
 With one pop every other hclk on average, no point is lost.
 
-Write credits. ``wr_space`` falls in the cycle after a push enters the lane and rises two or more cycles after a word
-leaves on the rclk side. The top counts every push it has sent that ``wr_space`` does not yet show, so it never pushes
+Write credits. A push that stands on ``wr_push`` in cycle n is counted in ``wr_space`` from cycle n + 2, and a word
+that leaves on the rclk side shows there a few hclk later, through the pointer synchronizer. The top counts every push it has sent that ``wr_space`` does not yet show, so it never pushes
 into a full FIFO.
 
 Ready. The lane is ready when both domains are out of reset, the codes held on the hclk side have been resent and
 acknowledged since the rclk domain last left reset, and ``2 * L + 4`` hclk cycles have passed since that
-acknowledge. While not ready, the write FIFO and read FIFO are held empty, ``wr_space`` is 0 and ``rd_error`` is 1.
+acknowledge, so ``wr_space`` leaves 0 ``2 * L + 5`` cycles after the ``code_ack`` pulse. While not ready, the write
+FIFO and read FIFO are held empty, ``wr_space`` is 0, ``rd_error`` is 1, and the read side acts as during a flush.
 
 Code crossing. The hclk side keeps the latest requested codes. When a request arrives while none is in flight they
 are sent at once; a request that arrives while one is in flight is merged into the held codes and sent when the
@@ -535,9 +556,13 @@ Meeting requests
    * - Requests that meet
      - Outcome
    * - A counter increments in the cycle that it is read
-     - The read returns the value before the increment.
+     - The read returns the value before the increment. For a lane counter, a read with ``cfg_valid`` in cycle n sees
+       the words delivered up to cycle n - 1.
+   * - A sticky status event in the cycle of a write that clears its bit
+     - The event wins and the bit stays set.
    * - A counter increments in the cycle that a clear is written
-     - The clear wins; that increment is lost.
+     - The clear wins; that increment is lost. For a lane, ``CNT_CLEAR`` with ``cfg_valid`` in cycle n loses the words
+       delivered in cycle n.
    * - A push to a full write FIFO
      - The push is lost, ``LANE_STATUS.wr_overflow`` is set. The top's credits prevent it in normal operation.
    * - A pop of an empty read FIFO
@@ -567,7 +592,8 @@ Resets of one domain
 
 ``hrst_n`` alone. The top's hclk registers and every lane's hclk side take their reset values. Both FIFOs of every lane
 are held empty, so the rclk sides stop sending write words and discard read words. Host outputs are zero except the
-codes, which show their reset values. Maps keep their RAM contents but stop (run bits 0). AHB transfers get ERROR. After
+codes, which show their reset values. Maps keep their RAM contents but stop (run bits 0), and a clear in progress
+stops part way, so the map must be cleared again. AHB transfers get ERROR. After
 release, the lanes resend their held codes (reset values), and each lane is ready ``2 * L + 4`` hclk after the
 acknowledge, about 20 hclk. Host requests in the first cycle after the reset ends are taken: a write is dropped until
 its lanes are ready, a read returns ``host_rd_valid`` = 0 until its rank has resynchronized.
@@ -577,5 +603,6 @@ empty. Its rank resynchronizes and its writes are dropped while the lane is not 
 the held codes and is ready ``2 * L + 4`` hclk after the acknowledge. Words written to the other lane of the rank
 before the reset still leave that lane.
 
-``ahb_hresetn`` alone. The AHB slave returns to idle and ``ahb_hreadyout`` is 1 from the reset on. The hclk engine,
+``ahb_hresetn`` alone. The AHB slave returns to idle, and ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the
+reset on, since the reset drives them directly. The hclk engine,
 maps, codes and recentering go on. The first transfer after release is taken in the first cycle.

@@ -1,0 +1,196 @@
+MDB core integration notes
+==========================
+
+The MDB core is delivered as one hard block, ``mdb_core``, with its four ``mdb_lane`` partitions and six map RAMs
+inside. The host-side PHY abuts its north edge, the four DRAM-side PHY nibbles sit on its south edge in PHY order, and
+the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and training bus enters on the north edge and
+leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
+floorplan and clocking in *MDB core plan*.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Corners or modes
+   * - GDS
+     - Core layout with the lane layouts merged
+     -
+   * - LEF
+     - Core abstract, pins and obstructions on M1 to M7
+     -
+   * - Liberty
+     - Core timing model, clock insertion included
+     - SS (0.63 V, 100 C) and FF
+   * - Netlist
+     - Verilog of the top and of the lane
+     -
+   * - SPEF
+     - Parasitics of the top and of the lane
+     - SS and FF
+   * - SDC
+     - Constraints of the core
+     - ``func`` and ``shift``
+   * - Skew schedule
+     - Each scheduled hclk offset with the path it serves
+     - SS and FF
+
+The map RAMs (``fakeregfile_128x64``) come with a LEF and a typical Liberty view only, and with no layout. The GDS
+leaves them as references that the chip flow must fill. Timing through them rests on the typical view with a 10% derate
+and is an estimate.
+
+The core routes and carries its supply on M1 to M7, so chip routing over it must stay on M8 and above.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin edge
+     - Insertion to the core's flops
+     - Neighbours that must align
+   * - ``hclk``
+     - 941.18 ps
+     - north, north of centre
+     - 595 ps at SS, other corners in the Liberty view
+     - host PHY and ``lbt_`` neighbours
+   * - ``rclk0`` to ``rclk3``
+     - 1882.35 ps
+     - south, under lane K
+     - in the Liberty view
+     - DRAM-side PHY of nibble K
+   * - ``fclk``
+     - 4.0 ns
+     - west
+     - in the Liberty view
+     - AHB-Lite fabric
+
+The clocks are asynchronous to each other, and the chip need not balance one against another. All hclk sinks of the
+core, the lane flops included, sit at a common insertion of 595 ps at SS, apart from the scheduled RAM offset, which
+stays inside the core.
+
+Port budgets count from the mean arrival of the core's leaf clock, not from its clock pin. Each neighbour must
+therefore clock its I/O registers from a clock aligned with the core's leaf clock at each corner. For hclk this means
+the host PHY and the ``lbt_`` neighbours take a clock whose insertion matches the core's 595 ps at SS and tracks it at
+FF. A neighbour clocked from the core's hclk pin instead would be off by the whole insertion, more than half a period,
+and its setup and hold with the core would fail although the core signs off.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Requirement
+   * - ``hrst_n``
+     - hclk, top and lanes
+     - Asserted at any time, released at any time. The core synchronizes the release.
+   * - ``rrst0_n`` to ``rrst3_n``
+     - rclk of lane K
+     - As ``hrst_n``
+   * - ``ahb_hresetn``
+     - fclk, AHB slave and bridge
+     - Released on an ``fclk`` edge, timed as an AHB input
+
+Each reset can be applied alone, with the others running. Traffic may resume in the first cycle after a reset, but
+write words are dropped and read slots are invalid until the lanes are ready and their ranks have resynchronized, as
+*MDB core interface* states (Resets of one domain, Rank read state). The host must also leave the read gap that the
+interface requires after a lane reset or a read overflow.
+
+Port budgets
+------------
+
+Budgets are the external delay outside the core, counted from the mean leaf clock arrival. Minimum delays are 0.
+Every port is modelled as driven by ``BUFx4_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input
+     - Output
+     - Load
+   * - ``host_``
+     - north
+     - ``hclk``
+     - 330 ps
+     - 330 ps
+     - 5 fF
+   * - ``dramK_``
+     - south, under lane K
+     - ``rclkK``
+     - 750 ps
+     - 420 ps
+     - 5 fF
+   * - ``lbt_in``, ``lbt_out``
+     - north in, south out
+     - ``hclk``
+     - 470 ps
+     - 470 ps
+     - 5 fF
+   * - ``ahb_``
+     - west
+     - ``fclk``
+     - 1.8 ns
+     - 1.8 ns
+     - 10 fF
+   * - ``scan_``
+     - west
+     - shift clocks
+     - 2.0 ns in ``shift``
+     - 2.0 ns in ``shift``
+     - 5 fF
+
+Scan chains
+-----------
+
+The core has 11 scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``, with ``scan_en`` and ``scan_mode``. Shift
+runs at 10 ns on the clock of each chain. Chains 2K and 2K + 1 are lane K's hclk and rclk chains, 8 and 9 are the
+top's hclk chains and 10 is the fclk chain. In ``scan_mode`` the reset synchronizers are bypassed, so the test
+controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+   * - 0, 2, 4, 6
+     - ``hclk``
+     - to be filled after chain stitching
+   * - 1, 3, 5, 7
+     - ``rclk0`` to ``rclk3``
+     - to be filled after chain stitching
+   * - 8, 9
+     - ``hclk``
+     - to be filled after chain stitching
+   * - 10
+     - ``fclk``
+     - to be filled after chain stitching
+
+Loopback and training bus
+-------------------------
+
+``lbt_in[143:0]`` enters on the north edge and ``lbt_out[143:0]`` leaves on the south edge, two hclk later. The two
+pipeline stages belong to the core, and the latency is fixed at two cycles. The bus crosses the die on M7 over the
+lanes. Both stages are zero while the hclk domain is in reset. The receivers on the south side are hclk neighbours and
+fall under the clock alignment requirement above.
+
+Power
+-----
+
+The supply pins are the core's M7 straps. Inside, the top grid on M6 and M7 feeds the lanes' M5 straps and the RAMs'
+M4 pins. The static IR-drop limit of 3% per rail is used entirely inside the core, 1.5% in the lanes and 1.5% at the
+top, counted from the M7 pins. Drop in the chip grid up to those pins adds to it and must be budgeted by the chip.
+Each map RAM is counted at 5 mW, and the six sit together in the west part of the core. The core's power at the
+workload activity is reported with its sign-off run.

@@ -1,0 +1,650 @@
+MDB core plan
+=============
+
+The MDB core is the digital part of an MRDIMM data buffer. It carries one host byte at 8,500 MT/s to and from two
+pseudo-ranks at 4,250 MT/s, and it measures the data eye of each DQ while that traffic runs. The host-side and
+DRAM-side PHYs stay outside the core. They hand us 8-UI words per DQ together with shadow samples taken at a
+programmable offset and Vref step. We compare the shadow samples with the main samples to fill pass maps and to keep
+the main delay codes centred in the eye. The target is ASAP7 at a 1.0625 GHz host clock, with about 98,000 placed
+instances and six SRAMs.
+
+The core has two levels. The top, ``mdb_core``, holds the host interface, the rank mux, the host comparator, the six
+pass maps, the recentering controller, the register port and the loopback and training pipeline. The lane,
+``mdb_lane``, is a hardened partition placed four times (``u_lane0`` to ``u_lane3``), and each lane serves one
+DRAM-side nibble. Rank 0 is lanes 0 and 1 and rank 1 is lanes 2 and 3. The even lane of a rank carries host DQ 0 to 3
+and the odd lane DQ 4 to 7.
+
+A host word is 64 bits per hclk. A lane word is 32 bits per rclk, at half the host rate, so one rank carries one host
+word per rclk. The rank mux alternates the ranks to use every hclk in both directions, with no bubble at a rank
+switch. Ports, registers and their cycle-level behaviour are specified in *MDB core interface*, and we do not repeat
+them here.
+
+Levels and units
+----------------
+
+.. list-table:: Lane units (``mdb_lane``)
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``lane_rx``
+     - rclk
+     - PHY capture register, per-DQ read bit-slip of 0 to 7 UI applied alike to main and shadow samples, point tag of
+       each word
+   * - ``lane_rd_fifo``
+     - rclk to hclk
+     - Read retiming FIFO, 8 entries of 72 bits (32 main, 32 shadow, 8-bit tag)
+   * - ``lane_cmp``
+     - hclk
+     - Main XOR shadow of each popped word, 32 saturating mismatch counters (4 DQ by 8 UI), two map points per word
+   * - ``lane_wr_fifo``
+     - hclk to rclk
+     - Write retiming FIFO, ``FIFO_DEPTH`` entries of 32 bits, with burst release
+   * - ``lane_tx``
+     - rclk
+     - Per-DQ write bit-slip and PHY output register
+   * - ``lane_regs``
+     - hclk, rclk
+     - Lane registers on the ``cfg_`` bus, status, DRAM-side code crossing
+
+.. list-table:: Top units (``mdb_core``)
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``host_if``
+     - hclk
+     - Host input and output registers, host-side code outputs
+   * - ``rank_mux``
+     - hclk
+     - Write credits, steering of write words to a rank's two lanes, pops of a rank's two lanes, rank read state
+   * - ``host_cmp``
+     - hclk
+     - Host write data against host shadow samples, 64 mismatch counters (8 DQ by 8 UI), points for maps 4 and 5
+   * - ``map_acc`` (six)
+     - hclk
+     - Read, forward, add and write back one map point per hclk per map
+   * - ``recenter``
+     - hclk
+     - Host-side and DRAM-side sweep sequencers, pass record, main code steps
+   * - ``ahb_slave``
+     - fclk
+     - AHB-Lite 32-bit slave
+   * - ``reg_bridge``
+     - fclk, hclk
+     - Request and acknowledge crossing to the hclk register bus, which reaches the top registers, the maps and each
+       lane's ``cfg_`` port
+   * - ``lbt_pipe``
+     - hclk
+     - 144-bit loopback and training bus, two stages
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the wrappers ``map_ram``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``. The clock gate is an ICGx1 whose test enable is ``scan_en``.
+
+FIFO pointers use a code that changes one bit per step at any even depth, the middle 2 x DEPTH codes of a reflected
+Gray sequence. A plain Gray count fails at a depth that is not a power of two, because its wrap changes several bits
+(Gray 47 to Gray 0 changes three), and the synchronizer can then capture a false pointer. A bench assertion checks
+every pointer update.
+
+We started from 21,000 cells per lane and 14,000 at the top. Counting registers gives a different picture:
+
+.. list-table:: Size estimates
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Registers, counted
+     - Cells implied
+     - First synthesis
+   * - ``mdb_lane``
+     - 21,000
+     - about 2,300
+     - 10,000 to 13,000
+     - to be filled from the first synthesis
+   * - ``mdb_core``, without lanes
+     - 14,000
+     - about 2,900
+     - to be filled from the first synthesis
+     - to be filled from the first synthesis
+
+A lane holds the write FIFO (512 flops at depth 16), the read FIFO (576), the counters (512), and the capture, slip,
+tag, pointer and boundary registers. The top holds more registers than a lane, 1,024 of them in the host counters. If
+the first synthesis confirms the lower lane figure, the planned sizes here are corrected. We add no logic to reach a
+size. ``FIFO_DEPTH`` is set once after the first synthesis, within 8 to 24, weighing lane area against the drift
+margin in the write path table. It is a default in the RTL, not an override at instantiation.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Clocks
+   * - ``hclk``
+     - 941.18 ps
+     - north edge, north of centre
+     - top datapath, maps, register file, lane FIFO host sides, lane comparators
+   * - ``rclk0`` to ``rclk3``
+     - 1882.35 ps
+     - south edge, under lane K
+     - lane capture and bit-slip, FIFO DRAM sides, PHY output registers
+   * - ``fclk``
+     - 4.0 ns
+     - west edge
+     - AHB-Lite slave, fclk side of the register bridge
+
+- All clocks are treated as asynchronous to each other. rclk is mesochronous to hclk, but it is not timed
+  against it.
+- Each crossing goes through a synchronizer wrapper or a FIFO. In the constraints a crossing is bounded by
+  ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` between the named endpoints. We use no clock
+  groups, because they would remove the bound.
+- The modes are ``func`` and ``shift``. In ``shift`` all clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1
+  by case analysis. In ``func`` both are 0.
+- There is one active-low reset per domain. ``hrst_n`` and ``rrst0_n`` to ``rrst3_n`` come from the PHYs. They are
+  asserted asynchronously and released through a reset synchronizer in each level that uses them. ``ahb_hresetn`` is
+  the fabric's HRESETn, released on an ``fclk`` edge, so it is timed as an AHB input and needs no synchronizer.
+- Datapath flops take a synchronous reset, because the ASAP7 scan flops have no reset pin. In ``scan_mode`` the reset
+  synchronizers are bypassed.
+- A FIFO is held empty while either of its domains is in reset. Each side sees the other side's reset through a
+  synchronizer and releases its pointer only when both are out.
+- Configuration registers live in the hclk domain. The bridge handshake restarts only when both the fclk and the hclk
+  domain are out of reset.
+
+What a reset of one domain alone does is given under Special cases.
+
+Read path
+---------
+
+Each lane captures one PHY word per rclk, applies the read bit-slip, tags the word and writes it into its read FIFO.
+The host releases words with ``host_rd_req`` and ``host_rd_rank``, and each request pops one word from both lanes of the
+rank. A lane returns ``rd_valid`` with ``rd_data``, and ``host_rd_valid`` is the AND of the two.
+
+.. list-table:: Read latency at the least FIFO occupancy
+   :header-rows: 1
+
+   * - Stage
+     - hclk
+   * - Capture register to bit-slip register (one rclk)
+     - 2
+   * - Bit-slip register to FIFO write and pointer update (one rclk)
+     - 2
+   * - Write pointer synchronizer, two flops and the rclk to hclk phase
+     - 3
+   * - FIFO read and lane output register
+     - 1
+   * - Top boundary register
+     - 1
+   * - Rank mux register
+     - 1
+   * - Host output register
+     - 1
+   * - Total, capture edge to the end of the ``host_rd_valid`` cycle
+     - 11
+
+The first three stages take 7 hclk to make a word visible to the hclk side. A request needs 3 hclk to reach the FIFO
+read (host input register, pop register at the top, lane input register) and the last four stages to reach
+``host_rd_data``. A request in the fourth hclk cycle after the capture edge is therefore the earliest that finds the
+word in both lanes, and its data leave at 11 hclk.
+
+The host programs a release latency R between 11 and 14 hclk, counted from the capture edge to the end of the
+``host_rd_valid`` cycle. The lower bound is the structure above. The upper bound is the specification's limit of
+14 hclk, which is why the FIFO and the rank mux cannot take another stage. Whatever R adds above 11 is margin for late
+drift, because a word that arrives up to R - 11 hclk later than the host expects is still found. A later word gives an
+invalid slot, and the lane that was popped while empty owes the pop and discards its next word, so both lanes of the
+rank stay on the same word.
+
+The read FIFO depth follows from R. A word is written about 4 hclk after its capture edge and, at R = 14, read in the
+tenth cycle, so it stays at most 7 hclk in the FIFO. A lane receives one word per 2 hclk, so at most four entries are
+in use. We make the FIFO 8 deep to leave room for the read pointer synchronizer and an early word. More depth could
+not be used. ``LANE_STATUS.rd_peak`` reports the largest occupancy seen, and the workload run checks it.
+
+Write path
+----------
+
+A host write word goes to both lanes of its rank or to neither. The top keeps a credit count for each lane, taken
+from ``wr_space`` less the pushes that ``wr_space`` does not show yet, and it pushes only when both lanes are ready and
+have credit. Otherwise the word is dropped whole and counted. There is no back-pressure towards the host PHY.
+
+The rclk side of the write FIFO does not send a word as soon as it arrives. It starts a burst
+``LANE_TIMING.wr_latency`` rclk cycles (4 by default) after it first sees the FIFO non-empty, then sends one word per
+rclk with ``dq_wr_valid`` = 1, and ends the burst in the first cycle that finds the FIFO empty. While the host writes
+the rank at its steady rate of one word per rclk, the FIFO stays about ``wr_latency`` words full as the rclk side sees
+it, and the burst reaches the PHY without holes.
+
+Strobe drift moves that occupancy. When the rclk side gains on the host words (late drift of the words), the FIFO
+drains, and a hole appears once the drift passes ``wr_latency`` rclk. When the words gain on the rclk side (early
+drift), the FIFO fills until the top runs out of credit and drops words, which to first order leaves
+``FIFO_DEPTH - wr_latency`` rclk. The two pointer synchronizers and the credit loop hold about 5 entries that the hclk
+side still counts as used, and these come out of the early margin. A host burst that writes one rank on consecutive
+hclk cycles also takes from it, one entry per two words.
+
+.. list-table:: Drift absorbed by the write FIFO at ``wr_latency`` = 4
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - Late drift
+     - Early drift, first order
+     - Early drift less synchronizer entries, about
+   * - 8
+     - 4 rclk (7.5 ns)
+     - 4 rclk (7.5 ns)
+     - none
+   * - 16 (planned)
+     - 4 rclk (7.5 ns)
+     - 12 rclk (22.6 ns)
+     - 7 rclk (13 ns)
+   * - 24
+     - 4 rclk (7.5 ns)
+     - 20 rclk (37.6 ns)
+     - 15 rclk (28 ns)
+
+At depth 8 the default ``wr_latency`` leaves no early margin, so a depth-8 build must program a lower value and split
+about 3 rclk between late and early drift. The write drift run measures both margins at the chosen depth and in the
+depth-8 and depth-24 builds. The depth chosen after the first synthesis replaces the planned row, with the margins
+that run measures.
+
+Both lanes of a rank receive their push in the same hclk cycle. Each lane's rclk side sees it through its
+synchronizer and on its rclk phase, so the two lanes start a burst within one rclk of each other. The DRAM-side
+PHY's write levelling absorbs that offset. Inside a lane the write bit-slip moves each DQ by 0 to 7 UI and carries the
+UIs that pass the word end into the next word sent.
+
+Comparison and maps
+-------------------
+
+Each word popped with ``rd_valid`` = 1 forms main XOR shadow of its aligned word in ``lane_cmp``. Each set bit counts
+into one of the 32 lane counters. The word also gives two map points on consecutive hclk, UI 0 to 3 and then UI 4 to 7,
+each carrying the word's tag and a per-DQ count of mismatching UIs (0 to 4). A lane is popped once per two hclk on
+average, so two points per word give each lane map one point per hclk. A two-word buffer takes back-to-back pops.
+
+``host_cmp`` compares each host write word with ``host_wr_shadow``, counts into 64 host counters and gives one point
+per word to map 4 (DQ 0 to 3) and map 5 (DQ 4 to 7), with per-DQ counts of 0 to 8. Its tag is the host point in force
+``HOST_TIMING.phy_latency`` cycles earlier.
+
+The rclk side tags each captured word with the shadow code and Vref step that stood on its code ports
+``LANE_TIMING.phy_latency`` rclk earlier, and the tag travels through the FIFO with the word. A map point is therefore
+exact whatever the crossing delay.
+
+Map layout
+~~~~~~~~~~
+
+Each map is one ``fakeregfile_128x64`` with one read and one write port, a 218 ps access and a typical view only. A map
+holds 256 points, 8 Vref steps by 32 shadow codes, and each point is four 8-bit per-DQ counts. Two points share a
+64-bit word. The word address is ``{vref, shadow[4:1]}``, ``shadow[0]`` picks the 32-bit half, and the write mask
+covers that half only. Maps 0 to 3 belong to lanes 0 to 3, map 4 to host DQ 0 to 3 and map 5 to host DQ 4 to 7.
+
+Accumulate pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Both RAM ports run on hclk. One point enters per hclk, and points to one word in consecutive cycles all count.
+
+.. list-table:: Pipeline of one point, request t
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - The request (point, four counts, valid) stands in the request register. Its word address is compared with those
+       of requests t - 1 and t - 2, and the results are registered.
+   * - End of t
+     - The RAM read port samples the word address.
+   * - t + 1
+     - Read data arrive. The forwarding mux picks the accumulator if request t - 1 hit the same word, else the
+       write-back register if request t - 2 did, else the RAM. Four saturating 8-bit adds change the addressed half and
+       the other half passes through.
+   * - End of t + 1
+     - The accumulator loads the 64-bit word.
+   * - t + 2
+     - The accumulator drives the write port, and the RAM is written at the end of the cycle. The write-back register
+       takes a copy of the same word.
+
+Request t - 1 has not been written when request t reads, and the write of request t - 2 falls on the same edge as the
+read of request t, where the RAM returns the old word. Hence the two forwarding sources. The accumulator and the
+write-back register hold the whole 64-bit word, so a point that follows its neighbour in the same word sees the
+neighbour's half with its latest count. Registering the address compares a cycle early keeps them out of the loop from
+RAM data through the mux and adds to the accumulator, which is the critical path of the top.
+
+While a map's run bit is 0 its points are discarded. Clearing the run bit lets the points already accepted, at most
+three, finish. A clear writes zeros through the write port, one word per hclk. Counts saturate at 255, and at the
+default dwell a point at full mismatch saturates within one dwell. The maps therefore show where the eye closes but
+not how far. The recentering decision uses its pass record and is not affected.
+
+Recentering controller
+----------------------
+
+The host side and the DRAM side have independent sequencers with the same rules, given in *MDB core interface*
+(Recentering controller). In short:
+
+- While a side is enabled it owns that side's code registers. A register write to them gets ERROR.
+- A sweep visits the 256 points, Vref outer and shadow code inner, and holds each for ``RC_DWELL`` hclk. A sweep takes
+  256 x ``RC_DWELL`` + 64 hclk, about 15.5 us at the default dwell.
+- For the row ``RC_CTRL.eval_vref`` it records per DQ and shadow code whether tagged words were seen and whether any
+  mismatched.
+- At the end of a sweep each DQ's main delay code moves one step towards the centre of its passing shadow codes. A DQ
+  with no passing code keeps its code. One sweep moves a code by one step at most.
+- The controller never starts, stops, reads or clears a map. Maps stay under software control.
+
+DRAM-side code crossing
+-----------------------
+
+DRAM-side codes reach a lane on ``code_dly``, ``code_shadow`` and ``code_vref`` with ``code_req``. The hclk side of
+``lane_regs`` keeps the latest requested codes. A request is sent when none is in flight, and the lane holds the codes
+stable until ``code_ack`` returns from the rclk side. A change that arrives meanwhile is merged into the held codes and
+sent when the acknowledge returns. The rclk side moves all its code outputs together, so the PHY does not see half of a
+change. The top shows the pending state of each lane in ``RANK_STATE``.
+
+Special cases
+-------------
+
+Rank read resynchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Owed pops keep a rank aligned through ordinary underflow, but they cannot repair a lane that lost words while the
+other lane of its rank kept them. A lane therefore raises ``rd_error`` when its rclk domain was reset, when its read
+FIFO overflowed, or while it is not ready. The rank then enters resynchronizing:
+
+- The top stops popping the rank and drives ``rd_flush`` to both its lanes, which discard each word that reaches the
+  FIFO head and clear their owed pops.
+- Requests to the rank return ``host_rd_valid`` = 0 and count as underflow.
+- The rank returns to aligned after both lanes show ``rd_idle`` for 8 consecutive hclk, and ``STATUS`` records the
+  resynchronization.
+
+The two lanes of a rank receive one DRAM word on their respective rclk edges, less than one rclk apart, and their write
+pointer synchronizers add up to one hclk more. Their arrival of one word thus differs by about 3 hclk at most. An idle
+window of 8 hclk in both lanes is longer than that, so no word can be discarded in one lane and kept in the other. A
+read burst still arriving keeps the rank resynchronizing, and the host must leave the gap in its read traffic that
+*MDB core interface* requires (Rank read state).
+
+Resets of one clock domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. The port-level rules and the cycles are in
+*MDB core interface* (Resets of one domain, Ready, AHB responses). The tables below add what happens inside.
+
+.. list-table:: ``hrst_n`` alone
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - While in reset
+     - After the reset ends
+   * - Host write port
+     - Not taken
+     - Taken from the first cycle, but dropped and counted until both lanes of the rank are ready
+   * - Host read port
+     - Not taken, ``host_rd_valid`` = 0
+     - Taken from the first cycle, invalid and counted until the rank has resynchronized
+   * - ``lbt_`` bus
+     - Both stages zero
+     - ``lbt_in`` taken from the first cycle, so ``lbt_out`` follows two cycles later
+   * - AHB port
+     - Two-cycle ERROR, a waiting transfer included
+     - The fclk side sees the release through a two-flop reset synchronizer, two to three fclk cycles after ``hrst_n``
+       rises and always after the hclk domain is out. A transfer whose address phase is sampled at the fourth
+       ``fclk`` edge after ``hrst_n`` rises or later is served. One sampled at the third edge may get either answer.
+   * - Lane FIFOs, all lanes
+     - Held empty, so the rclk sides send no write words and discard read words
+     - Released when the lane is ready
+   * - Maps
+     - RAM contents kept, run bits 0, points in the pipeline lost. A clear in progress stops part way, so that map must
+       be cleared again.
+     - Stopped until software sets a run bit
+   * - Codes
+     - Registers take reset values, host code outputs show them at once
+     - Lanes resend their held codes, now reset values, to the DRAM-side PHY
+   * - Counters and status
+     - Host and lane counters, ``RD_UNDERFLOWS``, ``WR_DROPS``, ``RC_SWEEPS``, ``STATUS`` and ``LANE_STATUS`` cleared,
+       recentering off
+     - Count from the first cycle
+
+.. list-table:: ``rrstK_n`` alone
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - While in reset
+     - After the reset ends
+   * - ``dramK_`` read input
+     - Ignored
+     - Captured from the first rclk cycle, and the slip history starts afresh. Words are discarded until the lane is
+       ready.
+   * - ``dramK_`` write output
+     - ``dramK_wr_valid`` = 0, the lane's held write words are lost
+     - Bursts resume with words pushed after the lane is ready
+   * - ``dramK_`` code outputs
+     - Reset values
+     - The held codes are resent, after which the PHY again has the trained codes
+   * - Rank of lane K
+     - Resynchronizing, and its writes are dropped and counted. Words already written to the other lane still leave,
+       so the DRAM receives only that nibble of them.
+     - Aligned after the flush window once lane K is ready
+   * - Lane K hclk side
+     - Registers and counters are kept. ``LANE_STATUS.rclk_reset_seen`` is set.
+     - No change
+   * - Other lanes, maps, recentering
+     - Go on. Map K and the DRAM-side record receive no points from lane K.
+     - No change
+
+.. list-table:: ``ahb_hresetn`` alone
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - While in reset
+     - After the reset ends
+   * - AHB port
+     - Slave idle, ``ahb_hreadyout`` = 1. A transfer crossing to hclk ends, and a write that had reached the hclk side
+       takes effect.
+     - Served from the first fclk cycle
+   * - ``ahb_irq``
+     - 0
+     - Follows ``STATUS`` again two fclk cycles later
+   * - hclk and rclk domains
+     - Go on, maps, codes and recentering included
+     - No change
+
+Code resend after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An rclk reset returns the lane's code outputs to their reset values while the registers still hold the trained codes.
+To close that gap the lane resends its held codes once, without a request, when either of its domains leaves reset.
+After an hclk reset these are reset values, after an rclk reset the last requested ones. The lane stays not ready until
+the acknowledge has returned and the ready delay of *MDB core interface* (Ready) has passed. That delay covers the
+PHY latency of ``LANE_TIMING.phy_latency`` rclk and the return of the acknowledge, so no word captured under the reset
+codes is accepted. While not ready, writes to the rank are dropped and the rank stays resynchronizing.
+
+Bit-slip across a point change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read slip of ``s`` UI builds the aligned word from the first ``8 - s`` UIs of capture n and the last ``s`` UIs of
+capture n - 1, and the word carries the tag of capture n. When a sweep changes the point between the two captures, the
+shadow bits from capture n - 1 were sampled at the old setting. The lane therefore replaces a shadow bit from capture
+n - 1 by its main bit when the tags of the two captures differ, so that bit does not count as a mismatch. The cost is
+that the first word of each point compares only ``8 - s`` UIs per DQ, a slight bias towards pass at one word per
+point.
+
+Map clear
+~~~~~~~~~
+
+A map is busy while it clears. A run-bit write, a read and a second clear of that map get ERROR until the last zero is
+written, and points to it are discarded. ``MAP_STATUS`` shows the clearing state separately from busy, so software can
+poll for the end of a clear. The recentering controller does not touch the maps, so it cannot meet a clear.
+
+Floorplan
+---------
+
+- The die is a rectangle about 2.2:1, wider than tall. Lanes 0 to 3 stand in a row along the south edge, west to east
+  in PHY order, all R0, with 6 um channels (12 um at most).
+- A full-width north strip holds ``host_if`` under the host pins in DQ order, ``rank_mux`` above the lanes' north
+  edges, ``host_cmp``, ``recenter`` and the first ``lbt_`` stage. ``ahb_slave`` and ``reg_bridge`` sit at its west end
+  beside the AHB pins.
+- A west block, from the north strip to the south edge, holds the six RAMs in columns facing each other, the west column
+  MY and the east R0, so that all pin edges face a shared column of ``map_acc`` logic about 10 um wide.
+- A 3 um south margin holds the top's port buffers and the second ``lbt_`` stage. ``lbt_out`` leaves under the
+  channels.
+- Lanes route on M1 to M5 only. The top routes over them on M6 and M7, and ``lbt_`` crosses the die on M7, so it takes
+  no channel tracks.
+
+The outline is solved from the first synthesis of both levels and frozen with the RTL. The free variables are the
+north strip height, the lane aspect, the channel width and the RAM arrangement, either two columns of three RAMs
+(100.8 um high) or RAMs two high (67.2 um). The outline must satisfy:
+
+- lane footprint = lane cell area / 0.58
+- die area - 4 x lane footprint = (top cell area + RAM area) / 0.52
+- die height = strip height + lane height + 3 um, with the RAM stack no taller than lane height + 3 um
+- die width = west block width + 4 x lane width + channels, about 2.2 x die height
+
+.. list-table:: Floorplan sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - RAM area
+     - 6 x 8.36 um x 33.6 um
+     - 1,685 um\ :sup:`2`
+   * - Lane cell area
+     - first synthesis
+     - to be filled from the first synthesis
+   * - Lane footprint, width and height
+     - 58% utilization, aspect free
+     - to be filled from the first synthesis
+   * - Top cell area
+     - first synthesis
+     - to be filled from the first synthesis
+   * - Top area
+     - 52% utilization, RAMs included
+     - to be filled from the first synthesis
+   * - North strip height
+     - free
+     - to be filled from the first synthesis
+   * - RAM arrangement and west block width
+     - three high or two high
+     - to be filled from the first synthesis
+   * - Channel width
+     - 6 um planned, 12 um at most
+     - to be filled from the first synthesis
+   * - Die width and height
+     - about 2.2:1
+     - to be filled from the first synthesis
+
+Clock tree and skew schedule
+----------------------------
+
+hclk enters north of centre. The top tree drives each lane's ``hclk`` pin, the RAM and accumulator cluster and the
+top's registers. Each lane builds its hclk tree at its level, and the top balances all hclk sinks to a common
+insertion of 595 ps at SS, so lane flops see 595 ps. The lane's abstract gives the delay from its ``hclk`` pin to
+its flops, and the top drives that pin early by the same amount. rclkK enters under lane K and has its tree inside the
+lane. fclk has a small tree in the north-west.
+
+Skew on hclk across the hierarchy stays within 100 ps outside the scheduled offsets, and each offset is at most 120 ps.
+Host bus and lane boundary registers get no offset. Hold at FF there is the known cost and is paid in hold buffers.
+
+.. list-table:: Skew schedule (planned)
+   :header-rows: 1
+
+   * - Sinks
+     - Offset at SS
+     - Offset at FF
+     - Path served
+   * - RAM clock pins of the six maps (read and write)
+     - 100 to 120 ps early
+     - at least 30 ps early
+     - Hold at the RAM inputs, which need 50 ps from a typical-only view, and setup of the map loop from RAM data to
+       the accumulator
+
+The offset is built by a shorter branch rather than by a fixed delay, so it shrinks with the corner, and at least
+30 ps of it must remain at FF. Hold from the RAM outputs into the accumulator is checked at FF. Further offsets are
+added only where a timing report shows the need, and the skew schedule report lists each with the path it serves.
+
+Scan chains do not mix clock domains. Each lane has one hclk and one rclk chain on its ``scan_`` ports, and the top
+has two hclk chains split by location and one fclk chain. Flops are swapped to scan flops after the floorplan, and the
+chains are stitched by location after global placement.
+
+Port budget reference
+---------------------
+
+Port budgets count from the mean leaf clock arrival of the port's clock, not from the clock port. With 595 ps of hclk
+insertion a budget counted from the port would be wrong by more than half a period, with outputs missing setup and
+inputs missing hold once the core sits beside its neighbours. The host PHY and each neighbour on ``lbt_`` must
+therefore clock their I/O registers from a clock aligned with the core's hclk leaf clock at each corner, and the
+DRAM-side PHY from a clock aligned with the lane's rclk leaf clock. This is a requirement on them, stated in
+*MDB core integration notes* together with the budget table. Inside the core, port registers sit close to the mean
+arrival and get no scheduled offset, so the budget holds for each bit.
+
+Power grid and IR drop
+----------------------
+
+Lanes carry a grid on M1 to M5, and their M5 straps are their supply pins. The top adds M6 and M7 over the whole die
+and joins the lanes on their M5 straps and the RAMs on their M4 pins through M5. The core's supply pins are its M7
+straps.
+
+Static drops of the two levels add, so the 3% per rail is shared out as 1.5% in the lane and 1.5% at the top. Each
+RAM is counted at 5 mW. The six RAMs sit together in the west block, and the top grid there carries their whole
+current within the top's share.
+
+Budgets
+-------
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. hclk has 30 ps setup and 10 ps hold
+uncertainty, rclk 50 ps setup uncertainty.
+
+.. list-table:: Map loop at SS
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - hclk period
+     - 941
+   * - Setup uncertainty
+     - -30
+   * - RAM access, 218 ps with the 10% derate of a typical-only view
+     - -240
+   * - Accumulator setup and OCV, allowance
+     - -70
+   * - Left for the forwarding mux and four saturating 8-bit adds, without offset
+     - about 600
+   * - RAM clock offset, least at SS
+     - +100
+   * - Left with the offset
+     - about 700
+
+- Hold buffers stay under 8% of cell area per level at FF. Each RAM has 82 input nets (two 7-bit addresses, two
+  enables, 64 data bits and two half masks). At a common insertion these would take several buffers each and use most
+  of the top's share, which is why the RAM offset is fixed. The budget then goes to the host input bus, ``lbt_in`` and
+  the lane boundary.
+- SLVT cells stay at or under 25% of cells per level. We expect them mainly in the map loop.
+- Throughput from the bench's workload run must reach 1000 per 1000 hclk for ``host_wr_words_per_kcycle``,
+  ``host_rd_words_per_kcycle`` and ``map_points_per_kcycle``, the last taken as the least over the six maps while each
+  is fed each cycle.
+
+Derived sizes and margins
+-------------------------
+
+The FIFO depths, the release latency, the drift margins, the flush window and the sweep time are derived with their
+subjects above. The remaining sizes follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - ``wr_space`` width
+     - 5 bits
+     - holds the largest ``FIFO_DEPTH`` of 24
+   * - Map saturation at full mismatch
+     - 64 lane points, 32 host points
+     - 255 over 4 or 8 per point
+   * - IR drop per level and rail
+     - 9.5 mV
+     - 1.5% of 0.63 V
+   * - RAM supply current
+     - 7.9 mA each, 48 mA in all
+     - 5 mW at 0.63 V
