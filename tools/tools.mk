@@ -9,9 +9,10 @@ synthesize = gatesyn --run-record $(basename $(1)).run.json tools/synth.tcl > $(
   || { tail -n 30 $(1); exit 1; }
 
 # LAYOUT
-# $(1) stage script, $(2) log file
-layout = laypnr -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
-  || { tail -n 30 $(2); exit 1; }
+# $(1) stage script, $(2) log file. layout_run leaves the exit status to the
+# caller, for cases that must fail.
+layout_run = laypnr -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
+layout = $(call layout_run,$(1),$(2)) || { tail -n 30 $(2); exit 1; }
 
 # SIMULATION
 # The testbench defines BENCH_LIST (a file list), BENCH_TOP, BENCH_SEED and
@@ -19,3 +20,8 @@ layout = laypnr -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
 # for a single run.
 run_bench = poppy sim -f $(BENCH_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_ARGS)
 run_sim = poppy sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+
+# EQUIVALENCE
+# Design, sources, netlist and settings come from the environment of the
+# recipe.
+equivalence = sh tools/equiv.sh
