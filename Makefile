@@ -52,9 +52,19 @@ FUNC_SDC_mdb_lane ?= constraints/mdb_lane.func.sdc
 FUNC_SDC_mdb_core ?= constraints/mdb_core.func.sdc
 
 # The top's synthesis takes the lane as a black box. Its layout takes the lane
-# as a block through the abstract and timing model of the placed lane.
+# as a block through the routed lane's abstract and timing views, or with
+# LANE_VIEWS=placed through those of the placed lane, with which the top can
+# be laid out before the lane is routed.
+LANE_VIEWS ?= routed
+ifeq ($(LANE_VIEWS),placed)
 LANE_LEF := $(BUILD)/mdb_lane/3_place.lef
 LANE_LIB := $(BUILD)/mdb_lane/3_place.lib
+LANE_FAST_LIB := $(LANE_LIB)
+else
+LANE_LEF := $(BUILD)/mdb_lane/mdb_lane.lef
+LANE_LIB := $(BUILD)/mdb_lane/mdb_lane_slow.lib
+LANE_FAST_LIB := $(BUILD)/mdb_lane/mdb_lane_fast.lib
+endif
 MACRO_LEFS_mdb_lane :=
 MACRO_LEFS_mdb_core := $(RAM_LEF) $(LANE_LEF)
 SYNTH_LIBS_mdb_lane :=
@@ -157,6 +167,133 @@ $(BUILD)/%_place.png: $(BUILD)/%_place.png.stamp
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/logs/image.log; exit 1; }
 
+# CLOCK TREE AND ROUTE
+# From the clock tree on, repair holds the fast corner too, with the kit's FF
+# Liberty beside the slow one.
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+FAST_MACRO_LIBS_mdb_lane :=
+FAST_MACRO_LIBS_mdb_core := $(RAM_LIB) $(LANE_FAST_LIB)
+ROUTE_SETTINGS = $(LAYOUT_SETTINGS) $(FAST_MACRO_LIBS_$*)
+two_corners = export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_$*)" \
+  FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_$*)"
+ROUTE_COMMON := $(FLOW_COMMON) flow/reports.tcl $$(FUNC_SDC_$$*) constraints/$$*.sdc constraints/common.sdc
+
+# The top's tree is built by scripts of its own around the builder's.
+CTS_SCRIPTS_mdb_lane :=
+CTS_SCRIPTS_mdb_core := flow/core_clock.tcl flow/clock_arrivals.tcl
+
+$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb flow/cts.tcl $$(CTS_SCRIPTS_$$*) $(ROUTE_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
+	@$(two_corners); $(call stage,flow/cts.tcl)
+
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(ROUTE_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp | $(BUILD)/%/4_cts.odb
+	@$(two_corners); $(call stage,flow/global_route.tcl)
+
+$(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb flow/route.tcl $(ROUTE_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp | $(BUILD)/%/5_1_grt.odb
+	@$(two_corners); $(call stage,flow/route.tcl)
+
+# The post-route repair passes the route on unchanged where extracted slack
+# meets the trigger.
+$(BUILD)/%/5_3_repair.stamp: $(BUILD)/%/5_2_route.odb flow/route_repair.tcl $(ROUTE_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+$(BUILD)/%/5_3_repair.odb: $(BUILD)/%/5_3_repair.stamp | $(BUILD)/%/5_2_route.odb
+	@$(two_corners); $(call stage,flow/route_repair.tcl)
+
+# FINISH
+# The final stage writes final.def, the netlists final.v and final_pg.v and
+# the parasitics final.spef beside final.odb.
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_3_repair.odb flow/finish.tcl $(ROUTE_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp | $(BUILD)/%/5_3_repair.odb
+	@$(two_corners); $(call stage,flow/finish.tcl)
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+# Sign-off reads the synthesis netlist under the name synth.v.
+$(BUILD)/%/synth.v: $(BUILD)/%/1_synth.v
+	@cp $< $@
+
+# GDS
+# KLayout merges the kit's cell layouts into the final DEF. A RAM has no
+# layout, and the top takes each lane's own GDS. The reader looks for
+# relative LEF paths beside the DEF, so they are given whole.
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_GDS_mdb_lane :=
+MACRO_GDS_mdb_core := $(BUILD)/mdb_lane/final.gds
+GDS_ALLOW_EMPTY_mdb_lane :=
+GDS_ALLOW_EMPTY_mdb_core := fakeregfile_.*
+
+$(BUILD)/%/final.gds.stamp: $(BUILD)/%/final.def $$(MACRO_GDS_$$*) flow/gds_merge.py FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(MACRO_LEFS_$*) $(GDS_ALLOW_EMPTY_$*))
+$(BUILD)/%/final.gds: $(BUILD)/%/final.gds.stamp | $(BUILD)/%/final.def
+	@echo "gds: $*"
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$| -rd gds_file=$@ -rd top_cell=$* \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*))" \
+	  -rd "cell_gds_files=$(CELL_GDS) $(MACRO_GDS_$*)" -rd "allow_empty=$(GDS_ALLOW_EMPTY_$*)" \
+	  > $(@D)/logs/final.gds.log 2>&1 || { tail -n 20 $(@D)/logs/final.gds.log; exit 1; }
+
+# LANE VIEWS
+# The routed lane's abstract and its timing views for the top, each timing
+# view written in a session of its own with one corner loaded, from the
+# constraints without port drivers.
+LANE_DIR := $(BUILD)/mdb_lane
+VIEW_LIBS_slow := $(SS_LIBS)
+VIEW_LIBS_typical := $(TT_LIBS)
+VIEW_LIBS_fast := $(FF_LIBS)
+view = mkdir -p $(LANE_DIR)/logs && echo "$(@F): mdb_lane" && \
+  LEVEL=mdb_lane INPUT=$(LANE_DIR)/final.odb OUTPUT=$@ REPORTS_DIR=$(LANE_DIR)/reports SDC_FILE=$(FUNC_SDC_mdb_lane) \
+  MACRO_LEFS="$(MACRO_LEFS_mdb_lane)" $(call layout,$(1),$(LANE_DIR)/logs/$(@F).log)
+
+LANE_VIEW_INPUTS := flow/load.tcl flow/mdb_lane.tcl $(FUNC_SDC_mdb_lane) constraints/mdb_lane.sdc constraints/common.sdc
+
+$(LANE_DIR)/mdb_lane.lef.stamp: $(LANE_DIR)/final.odb flow/abstract.tcl $(LANE_VIEW_INPUTS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS))
+$(LANE_DIR)/mdb_lane.lef: $(LANE_DIR)/mdb_lane.lef.stamp | $(LANE_DIR)/final.odb
+	@export LIB_FILES="$(SS_LIBS)"; $(call view,flow/abstract.tcl)
+
+$(LANE_DIR)/mdb_lane_%.lib.stamp: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/timing_model.tcl $(LANE_VIEW_INPUTS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(VIEW_LIBS_$*))
+$(LANE_DIR)/mdb_lane_%.lib: $(LANE_DIR)/mdb_lane_%.lib.stamp | $(LANE_DIR)/final.odb
+	@export SPEF_FILE=$(LANE_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*)"; $(call view,flow/timing_model.tcl)
+
+# ROUTED PICTURE
+$(BUILD)/%_route.png.stamp: $(BUILD)/%/final.def flow/image.tcl FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(MACRO_LEFS_$*))
+$(BUILD)/%_route.png: $(BUILD)/%_route.png.stamp | $(BUILD)/%/final.def
+	@echo "picture: $* routed"
+	@ROUTED=1 LEVEL=$* DEF=$| IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/route_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/route_image.log; exit 1; }
+
+# SKEW SCHEDULE
+# The top's skew schedule is read off its final layout with the extracted
+# parasitics.
+$(BUILD)/%/reports/skew_schedule.txt: $(BUILD)/%/final.odb $(BUILD)/%/final.spef flow/skew_schedule.tcl \
+  flow/clock_arrivals.tcl
+	@echo "skew schedule: $*"
+	@$(two_corners); LEVEL=$* INPUT=$(BUILD)/$*/final.odb OUTPUT=$@ SPEF_FILE=$(BUILD)/$*/final.spef \
+	  REPORTS_DIR=$(@D) SDC_FILE=$(FUNC_SDC_$*) MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(call layout,flow/skew_schedule.tcl,$(BUILD)/$*/logs/skew_schedule.log)
+
+CORE_DIR := $(BUILD)/mdb_core
+
+.PHONY: mdb_core-cts mdb_core-route mdb_core-final
+mdb_core-cts: $(CORE_DIR)/4_cts.odb
+mdb_core-route: $(CORE_DIR)/5_3_repair.odb
+mdb_core-final: $(CORE_DIR)/final.odb $(CORE_DIR)/final.gds $(CORE_DIR)/synth.v $(CORE_DIR)/reports/skew_schedule.txt \
+  $(BUILD)/mdb_core_route.png
+
+.PHONY: mdb_lane-cts mdb_lane-route mdb_lane-final mdb_lane-views
+mdb_lane-cts: $(LANE_DIR)/4_cts.odb
+mdb_lane-route: $(LANE_DIR)/5_3_repair.odb
+mdb_lane-final: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_DIR)/synth.v $(BUILD)/mdb_lane_route.png
+mdb_lane-views: $(LANE_DIR)/mdb_lane.lef $(foreach corner,slow typical fast,$(LANE_DIR)/mdb_lane_$(corner).lib)
+
 # LEVEL AND STAGE TARGETS
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
@@ -225,6 +362,8 @@ check-flow-bad: $(BUILD)/mdb_lane/1_synth.v $(BUILD)/mdb_lane/2_floorplan.odb $(
 	  SDC_FILE=tests/cases/lane_unconstrained.sdc)
 	@$(call flow_case,tests/cases/lane_unmatched.sdc,mdb_lane,flow/floorplan.tcl,$(BUILD)/mdb_lane/1_synth.v, \
 	  SDC_FILE=tests/cases/lane_unmatched.sdc)
+	@$(call flow_case,tests/cases/lane_unmatched_register.sdc,mdb_lane,flow/floorplan.tcl,$(BUILD)/mdb_lane/1_synth.v, \
+	  SDC_FILE=tests/cases/lane_unmatched_register.sdc)
 	@LEVEL=mdb_lane INPUT=$(BUILD)/mdb_lane/2_floorplan.odb OUTPUT=$(BUILD)/check/supply_swap_input.odb \
 	  REPORTS_DIR=$(BUILD)/check SDC_FILE= LIB_FILES="$(SS_LIBS)" MACRO_LEFS= \
 	  $(call layout,tests/cases/supply_swap.tcl,$(BUILD)/check/supply_swap_input.log)

@@ -1,4 +1,6 @@
 source flow/load.tcl
+
+# CONSTRAINT CHECK
 check_constraints
 
 set block [ord::get_db_block]
@@ -222,34 +224,18 @@ if {$level eq "mdb_core"} {
 }
 
 # MACRO CHECK
-# Every macro is fixed inside the core and clear of the others, on the site
-# grid, and each of its signal pins is centred on a track of its layer, so
-# that the router meets it straight.
+# place_macro refuses a macro out of the core or over another. Each macro
+# must also stand on the site grid, and each of its signal pins must be
+# centred on a track of its layer, so that the router meets it straight.
 set row_x [lindex [[lindex [$block getRows] 0] getOrigin] 0]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set core [$block getCoreArea]
 set macro_faults {}
-set placed_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   set name [$inst getName]
   set box [$inst getBBox]
-  if {![$inst isFixed]} {
-    lappend macro_faults "$name is not fixed"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
-      || [$box yMax] > [$core yMax]} {
-    lappend macro_faults "$name reaches out of the core"
-  }
-  foreach {other other_box} $placed_boxes {
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
-        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      lappend macro_faults "$name overlaps $other"
-    }
-  }
-  lappend placed_boxes $name $box
   if {([$box xMin] - $row_x) % $site_width != 0} {
     lappend macro_faults "$name is off the site grid at x [expr {[$box xMin] / double($dbu)}]"
   }

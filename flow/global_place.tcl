@@ -13,6 +13,9 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 report_design_area > $reports/3_1_global_area.txt
+
+# SUPPLY CHECK
+# The port buffers and the buffers of timing repair are on the supplies too.
 check_supply_pins
 
 save_stage

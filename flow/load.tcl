@@ -8,8 +8,19 @@ read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $env(LIB_FILES) {
-  read_liberty $lib
+# Stages after the clock tree repair hold at the fast corner too, so CORNERS
+# names the corners and each one's files stand in CORNER_LIB_FILES.
+if {[info exists env(CORNERS)] && $env(CORNERS) ne ""} {
+  define_corners {*}$env(CORNERS)
+  foreach corner $env(CORNERS) {
+    foreach lib $env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # LEVEL SETTINGS
@@ -28,18 +39,27 @@ if {[file extension $env(INPUT)] eq ".v"} {
 # A stage that remakes instances reads no constraints, as their exceptions
 # would not follow the new instances. A constraint that names nothing is only
 # a warning to the timer, so any warning of the read stops the stage, as it
-# stops synthesis.
-if {![info exists skip_constraints]} {
+# stops synthesis. The clock tree stage reads them again, once the port
+# budgets can follow the tree.
+proc read_constraints {} {
   utl::teeStringBegin
-  set failed [catch {read_sdc $env(SDC_FILE)} message]
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
   set sdc_log [utl::teeStringEnd]
   if {$failed} {
     error $message
   }
+  # The kit's fast RVT view gives three XOR and XNOR arcs another sense than
+  # the slow one, which the timer reports as it first links both corners
+  # during the read. That is no fault of the constraints.
   set warnings [regexp -all -inline -line -nocase {^.*warning.*$} $sdc_log]
+  set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
   if {[llength $warnings] > 0} {
-    error "constraints that match nothing or do nothing in $env(SDC_FILE): [join $warnings {; }]"
+    error "constraints that match nothing or do nothing in $::env(SDC_FILE): [join $warnings {; }]"
   }
+}
+
+if {![info exists skip_constraints]} {
+  read_constraints
 }
 source $platform/setRC.tcl
 

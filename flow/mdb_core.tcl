@@ -50,3 +50,41 @@ set partition_chains 2
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_en_buffer BUFx4_ASAP7_75t_R
 set scan_en_fanout 24
+
+# CLOCK TREE
+# The builder makes the register tree of RVT buffers. The chain and branches
+# around it are placed by core_clock.tcl.
+set clock_layers M4-M5
+set clock_buffers {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 25
+set clock_sample_step 20
+
+# SKEW SCHEDULE
+set insertion_target 595.0                       ;# ps at SS, every hclk register
+set ram_clock_offset 110.0                       ;# ps early at SS
+set chain_buffer BUFx4_ASAP7_75t_R
+set chain_first_depth 1.5
+set chain_pitch 0.27
+set tap_offset 1.08
+set tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set branch_buffer BUFx8_ASAP7_75t_R
+set clock_repeater_span 45.0
+set clock_leaf_offset 1.0
+set clock_leaf_rc 40.0
+set rclk_buffer_y [expr {[lindex $core_margin 0] + $south_margin / 2.0}]
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# Detailed routing needs a global route within 2% of the hclk period on setup.
+set route_entry_setup -19.0
+set route_entry_hold -5.0
+
+# POST-ROUTE REPAIR
+set repair_trigger 0.0
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -34,3 +34,26 @@ set scan_en_fanout 24
 
 # TIMING MODEL
 set reset_ports {hrst_n rrst_n}
+
+# CLOCK TREE
+# LVT buffers take about a sixth off the insertion that the top must allow for.
+set clock_layers M4-M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# Detailed routing needs a global route within 2% of the hclk period on setup.
+set route_entry_setup -19.0
+set route_entry_hold -5.0
+
+# POST-ROUTE REPAIR
+set repair_trigger 0.0
+
+# FILL
+# Each Vt has its own fillers, as the implant must run on beside its cells.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,11 +1,18 @@
 set block_views 1
+set clock_tree_built [info exists env(SPEF_FILE)]
 source flow/load.tcl
 
 # TIMING MODEL
 # Taken from the placed lane under ideal clocks and placement parasitics, it
 # lets the top time its paths to and from the lanes until the lane's routed
-# views replace it.
-estimate_parasitics -placement
+# views replace it. A routed view has the lane's own clock trees and its
+# extracted wires, and is written with one corner loaded.
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  read_spef $env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name mdb_lane -cell_name mdb_lane $env(OUTPUT)
 
 # RESET PORTS

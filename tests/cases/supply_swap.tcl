@@ -5,13 +5,16 @@ set skip_constraints 1
 source flow/load.tcl
 
 set block [ord::get_db_block]
-set flops [lsort [lmap inst [$block getInsts] {
-  expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
-}]]
-set victim [$block findInst [lindex $flops 0]]
-set pin [$victim findITerm VDD]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [$inst getName]
+  }
+}
+set flop [$block findInst [lindex [lsort $flops] 0]]
+set pin [$flop findITerm VDD]
 $pin disconnect
 $pin connect [$block findNet VSS]
-puts "VDD of [$victim getName] moved onto VSS"
+puts "VDD of [$flop getName] moved onto VSS"
 
 save_stage
