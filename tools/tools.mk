@@ -18,7 +18,7 @@ layout = $(call layout_run,$(1),$(2)) || { tail -n 30 $(2); exit 1; }
 # The testbench defines BENCH_LIST (a file list), BENCH_TOP, BENCH_SEED and
 # BENCH_ARGS for its regression, and SIM_LIST, SIM_TOP, SIM_SEED and SIM_ARGS
 # for a single run.
-run_bench = poppy sim -f $(BENCH_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_ARGS)
+run_bench = poppy sim -f $(BENCH_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) $$BENCH_ARGS
 run_sim = poppy sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
 # EQUIVALENCE
