@@ -181,7 +181,7 @@ ROUTE_COMMON := $(FLOW_COMMON) flow/reports.tcl $$(FUNC_SDC_$$*) constraints/$$*
 
 # The top's tree is built by scripts of its own around the builder's.
 CTS_SCRIPTS_mdb_lane :=
-CTS_SCRIPTS_mdb_core := flow/core_clock.tcl flow/clock_arrivals.tcl
+CTS_SCRIPTS_mdb_core := flow/core_clock.tcl flow/clock_schedule.tcl
 
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb flow/cts.tcl $$(CTS_SCRIPTS_$$*) $(ROUTE_COMMON) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
@@ -208,9 +208,20 @@ $(BUILD)/%/5_3_repair.odb: $(BUILD)/%/5_3_repair.stamp | $(BUILD)/%/5_2_route.od
 # FINISH
 # The final stage writes final.def, the netlists final.v and final_pg.v and
 # the parasitics final.spef beside final.odb.
-$(BUILD)/%/final.stamp: $(BUILD)/%/5_3_repair.odb flow/finish.tcl $(ROUTE_COMMON) FORCE
+# The top's skew schedule is read again on the extracted layout and put right
+# by an ECO where it is off.
+$(BUILD)/%/5_4_clock.stamp: $(BUILD)/%/5_3_repair.odb flow/core_clock_eco.tcl flow/clock_schedule.tcl \
+  $(ROUTE_COMMON) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
-$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp | $(BUILD)/%/5_3_repair.odb
+$(BUILD)/%/5_4_clock.odb: $(BUILD)/%/5_4_clock.stamp | $(BUILD)/%/5_3_repair.odb
+	@$(two_corners); $(call stage,flow/core_clock_eco.tcl)
+
+ROUTED_mdb_lane := 5_3_repair
+ROUTED_mdb_core := 5_4_clock
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/$$(ROUTED_$$*).odb flow/finish.tcl $(ROUTE_COMMON) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp | $(BUILD)/%/$$(ROUTED_$$*).odb
 	@$(two_corners); $(call stage,flow/finish.tcl)
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
@@ -274,7 +285,7 @@ $(BUILD)/%_route.png: $(BUILD)/%_route.png.stamp | $(BUILD)/%/final.def
 # The top's skew schedule is read off its final layout with the extracted
 # parasitics.
 $(BUILD)/%/reports/skew_schedule.txt: $(BUILD)/%/final.odb $(BUILD)/%/final.spef flow/skew_schedule.tcl \
-  flow/clock_arrivals.tcl
+  flow/clock_schedule.tcl
 	@echo "skew schedule: $*"
 	@$(two_corners); LEVEL=$* INPUT=$(BUILD)/$*/final.odb OUTPUT=$@ SPEF_FILE=$(BUILD)/$*/final.spef \
 	  REPORTS_DIR=$(@D) SDC_FILE=$(FUNC_SDC_$*) MACRO_LEFS="$(MACRO_LEFS_$*)" \
@@ -284,7 +295,7 @@ CORE_DIR := $(BUILD)/mdb_core
 
 .PHONY: mdb_core-cts mdb_core-route mdb_core-final
 mdb_core-cts: $(CORE_DIR)/4_cts.odb
-mdb_core-route: $(CORE_DIR)/5_3_repair.odb
+mdb_core-route: $(CORE_DIR)/5_4_clock.odb
 mdb_core-final: $(CORE_DIR)/final.odb $(CORE_DIR)/final.gds $(CORE_DIR)/synth.v $(CORE_DIR)/reports/skew_schedule.txt \
   $(BUILD)/mdb_core_route.png
 
@@ -397,9 +408,30 @@ check-floorplan-bad:
 	done
 
 # SIMULATION
-bench:
-	@test -n "$(BENCH_LIST)" || { echo "bench: the testbench defines no BENCH_LIST"; exit 1; }
-	$(run_bench)
+# The testbench runs in the simulator, one run for each test of design.json, with the kit's cell models for the
+# clock gates and the reset bypass cells that the RTL instantiates.
+BENCH_TOP := mdb_tb
+BENCH_TESTS := workload rank_drift write_fill fifo_pointers read_latency code_change map_forward lane_resets \
+  host_resets recenter registers
+BENCH_SEED ?= 1
+KIT_MODELS := $(foreach group,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020, \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+BENCH_FILES := tb/mdb_model.sv tb/mdb_tb.sv $(sort $(wildcard rtl/*.sv)) models/fakeregfile_128x64.sv $(KIT_MODELS)
+BENCH_LIST := $(BUILD)/bench/files.f
+HCLK_PERIOD_NS := 0.94118
+
+$(BENCH_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+bench: $(BENCH_LIST)
+	@for test in $(BENCH_TESTS); do \
+	  BENCH_ARGS="+test=$$test +period_ns=$(HCLK_PERIOD_NS)"; \
+	  $(run_bench) > $(BUILD)/bench/$$test.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench/$$test.log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q '^BENCH FAIL' $(BUILD)/bench/$$test.log; then echo "bench $$test: pass"; \
+	  else echo "bench $$test: FAIL (see $(BUILD)/bench/$$test.log)"; failed=1; fi; \
+	done; test -z "$$failed"
 
 sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }

@@ -25,36 +25,111 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "hclk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "rclk0", "period_ns": 1.88235, "target_ns": 1.88235},
-    {"port": "rclk1", "period_ns": 1.88235, "target_ns": 1.88235},
-    {"port": "rclk2", "period_ns": 1.88235, "target_ns": 1.88235},
-    {"port": "rclk3", "period_ns": 1.88235, "target_ns": 1.88235},
-    {"port": "fclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "hclk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "rclk0",
+      "period_ns": 1.88235,
+      "target_ns": 1.88235
+    },
+    {
+      "port": "rclk1",
+      "period_ns": 1.88235,
+      "target_ns": 1.88235
+    },
+    {
+      "port": "rclk2",
+      "period_ns": 1.88235,
+      "target_ns": 1.88235
+    },
+    {
+      "port": "rclk3",
+      "period_ns": 1.88235,
+      "target_ns": 1.88235
+    },
+    {
+      "port": "fclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "hrst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "hrst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rrst0_n", "active": "low", "sync": false},
-    {"port": "rrst1_n", "active": "low", "sync": false},
-    {"port": "rrst2_n", "active": "low", "sync": false},
-    {"port": "rrst3_n", "active": "low", "sync": false},
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "rrst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rrst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rrst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rrst3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "mdb_tb",
-    "files": ["tb/mdb_model.sv", "tb/mdb_tb.sv"],
+    "files": [
+      "tb/mdb_model.sv",
+      "tb/mdb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rank_drift",
+      "+test=write_fill",
+      "+test=fifo_pointers",
+      "+test=read_latency",
+      "+test=code_change",
+      "+test=map_forward",
+      "+test=lane_resets",
+      "+test=host_resets",
+      "+test=recenter",
+      "+test=registers"
+    ],
+    "seconds": 40
   },
   "spec": "doc/plan.rst",
   "model": "tb/mdb_model.sv",
-  "macros": ["fakeregfile_128x64", "mdb_lane"],
+  "macros": [
+    "fakeregfile_128x64",
+    "mdb_lane"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/mdb_core.tcl",
-    "sdc": ["constraints/mdb_core.func.sdc"]
+    "sdc": [
+      "constraints/mdb_core.func.sdc"
+    ]
   },
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,12 +14,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "hclk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "rclk", "period_ns": 1.88235, "target_ns": 1.88235}
+    {
+      "port": "hclk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "rclk",
+      "period_ns": 1.88235,
+      "target_ns": 1.88235
+    }
   ],
-  "reset": {"port": "hrst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "hrst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rrst_n", "active": "low", "sync": false}
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mdb_tb",
@@ -41,7 +57,20 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rank_drift",
+      "+test=write_fill",
+      "+test=fifo_pointers",
+      "+test=read_latency",
+      "+test=code_change",
+      "+test=map_forward",
+      "+test=lane_resets",
+      "+test=host_resets",
+      "+test=recenter",
+      "+test=registers"
+    ],
+    "seconds": 40
   },
   "spec": "doc/plan.rst",
   "model": "tb/mdb_model.sv",
@@ -49,8 +78,16 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/mdb_lane.tcl",
-    "sdc": ["constraints/mdb_lane.func.sdc"]
+    "sdc": [
+      "constraints/mdb_lane.func.sdc"
+    ]
   },
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -154,7 +154,8 @@ The slave follows AHB-Lite with a 16-bit address and 32-bit data.
 Scan
 ~~~~
 
-``scan_mode`` = 1 bypasses the reset synchronizers, so the reset ports reset their flops directly. With ``scan_en`` = 1
+``scan_mode`` = 1 bypasses the reset synchronizers, so a reset port asserts its domain's reset directly. Its release
+still takes two clock edges. With ``scan_en`` = 1
 every flop outside the synchronizers shifts, ``scan_in[i]`` to ``scan_out[i]``, on the clock of its chain. The chains
 never mix clocks.
 
@@ -177,7 +178,8 @@ never mix clocks.
      - ``fclk``
      - fclk flops of the top
 
-In ``func`` both scan inputs are 0. The RTL ties ``scan_out`` to 0; the chains are stitched in the layout.
+In ``func`` both scan inputs are 0. ``scan_out`` then shows the last flop of each chain and has no defined value. The
+RTL ties ``scan_out`` to 0, and the chains are stitched in the layout.
 
 Register map
 ------------

@@ -30,7 +30,9 @@ module lane_tx (
   assign bursting  = dq_wr_valid;
   assign start_now = !bursting && !waiting && fifo_ready && wr_latency <= 4'd1;
   assign wait_done = waiting && wait_left == '0;
-  assign fifo_pop  = fifo_ready && (bursting || start_now || wait_done);
+  // A word is popped only when the PHY register can send it, so the bit-slip history never holds a word that was
+  // dropped by a reset of either domain.
+  assign fifo_pop  = rclk_link_reset_n && fifo_ready && (bursting || start_now || wait_done);
 
   always_ff @(posedge rclk) begin
     if (!rclk_link_reset_n) begin

@@ -1,0 +1,422 @@
+`timescale 1ns/1ps
+
+package mdb_model_pkg;
+
+  // TOP REGISTERS
+  localparam logic [15:0] ID_ADDR            = 16'h0000;
+  localparam logic [15:0] STATUS_ADDR        = 16'h0004;
+  localparam logic [15:0] IRQ_ENABLE_ADDR    = 16'h0008;
+  localparam logic [15:0] RD_UNDERFLOWS_ADDR = 16'h000C;
+  localparam logic [15:0] WR_DROPS_ADDR      = 16'h0010;
+  localparam logic [15:0] RANK_STATE_ADDR    = 16'h0014;
+  localparam logic [15:0] HOST_DLY0_ADDR     = 16'h0020;
+  localparam logic [15:0] HOST_DLY1_ADDR     = 16'h0024;
+  localparam logic [15:0] HOST_POINT_ADDR    = 16'h0028;
+  localparam logic [15:0] HOST_TIMING_ADDR   = 16'h002C;
+  localparam logic [15:0] RC_CTRL_ADDR       = 16'h0050;
+  localparam logic [15:0] RC_DWELL_ADDR      = 16'h0054;
+  localparam logic [15:0] RC_SWEEPS_ADDR     = 16'h0058;
+  localparam logic [15:0] MAP_RUN_ADDR       = 16'h0060;
+  localparam logic [15:0] MAP_CLEAR_ADDR     = 16'h0064;
+  localparam logic [15:0] MAP_STATUS_ADDR    = 16'h0068;
+  localparam logic [15:0] HCNT_CLEAR_ADDR    = 16'h0070;
+  localparam logic [15:0] HCNT_BASE          = 16'h0100;
+  localparam logic [15:0] LANE_BASE          = 16'h1000;
+  localparam logic [15:0] MAP_BASE           = 16'h8000;
+
+  // LANE REGISTERS
+  localparam int LANE_SLIP   = 0;
+  localparam int LANE_TIMING = 1;
+  localparam int LANE_STATUS = 2;
+  localparam int CNT_CLEAR   = 3;
+  localparam int CNT_BASE    = 16;
+
+  // RESET VALUES
+  localparam logic [31:0] ID_VALUE         = 32'h4D44_4231;
+  localparam logic [5:0]  RESET_DLY        = 6'd32;
+  localparam logic [4:0]  RESET_SHADOW     = 5'd16;
+  localparam logic [2:0]  RESET_VREF       = 3'd4;
+  localparam logic [31:0] RESET_DLY_WORD   = 32'h2020_2020;
+  localparam logic [31:0] RESET_POINT_WORD = 32'h0000_0410;
+  localparam logic [31:0] RESET_DWELL      = 32'd64;
+  localparam logic [31:0] RESET_LANE_TIME  = 32'h0000_0400;
+  localparam logic [7:0]  RESET_POINT      = {RESET_VREF, RESET_SHADOW};
+  localparam logic [23:0] RESET_DLY_CODES  = {4{RESET_DLY}};
+
+  // WRITABLE BITS
+  localparam logic [31:0] DLY_MASK         = 32'h3F3F_3F3F;
+  localparam logic [31:0] POINT_MASK       = 32'h0000_071F;
+  localparam logic [31:0] RC_CTRL_MASK     = 32'h0000_0703;
+  localparam logic [31:0] LANE_SLIP_MASK   = 32'h7777_7777;
+  localparam logic [31:0] LANE_TIME_MASK   = 32'h0000_0F07;
+
+  // ADDRESS HELPERS
+  function automatic logic [15:0] dram_dly_addr(int lane);
+    return 16'h0030 + 16'(8 * lane);
+  endfunction
+
+  function automatic logic [15:0] dram_point_addr(int lane);
+    return 16'h0034 + 16'(8 * lane);
+  endfunction
+
+  function automatic int dram_lane(logic [15:0] addr);
+    return int'((addr - 16'h0030) >> 3);
+  endfunction
+
+  function automatic logic [15:0] hcnt_addr(int index);
+    return HCNT_BASE + 16'(4 * index);
+  endfunction
+
+  function automatic logic [15:0] lane_addr(int lane, int word);
+    return LANE_BASE + 16'(256 * lane) + 16'(4 * word);
+  endfunction
+
+  function automatic logic [15:0] map_addr(int map, int word, int half);
+    return MAP_BASE + 16'(1024 * map) + 16'(8 * word) + 16'(4 * half);
+  endfunction
+
+  // CODE WORDS
+  function automatic logic [23:0] dly_codes(logic [31:0] reg_word);
+    return {reg_word[29:24], reg_word[21:16], reg_word[13:8], reg_word[5:0]};
+  endfunction
+
+  function automatic logic [31:0] dly_word(logic [23:0] codes);
+    return {2'b0, codes[23:18], 2'b0, codes[17:12], 2'b0, codes[11:6], 2'b0, codes[5:0]};
+  endfunction
+
+  function automatic logic [7:0] point_of(logic [31:0] reg_word);
+    return {reg_word[10:8], reg_word[4:0]};
+  endfunction
+
+  function automatic logic [31:0] point_word(logic [7:0] point);
+    return {21'b0, point[7:5], 3'b0, point[4:0]};
+  endfunction
+
+  // BIT-SLIP
+  function automatic logic [11:0] rd_slips(logic [31:0] lane_slip);
+    return {lane_slip[14:12], lane_slip[10:8], lane_slip[6:4], lane_slip[2:0]};
+  endfunction
+
+  function automatic logic [11:0] wr_slips(logic [31:0] lane_slip);
+    return {lane_slip[30:28], lane_slip[26:24], lane_slip[22:20], lane_slip[18:16]};
+  endfunction
+
+  // UI u of the result is UI u-s of cur when u >= s, else UI u+8-s of prev, for every DQ.
+  function automatic logic [31:0] slip_word(logic [31:0] cur, logic [31:0] prev, logic [11:0] slips);
+    logic [31:0] result;
+    int s;
+    for (int d = 0; d < 4; d++) begin
+      s = int'(slips[3*d +: 3]);
+      for (int u = 0; u < 8; u++) begin
+        if (u >= s)
+          result[8*d+u] = cur[8*d+u-s];
+        else
+          result[8*d+u] = prev[8*d+u+8-s];
+      end
+    end
+    return result;
+  endfunction
+
+  // Bits of the result that come from the current word, per DQ.
+  function automatic logic [31:0] slip_cur_mask(logic [11:0] slips);
+    logic [31:0] mask;
+    for (int d = 0; d < 4; d++)
+      for (int u = 0; u < 8; u++)
+        mask[8*d+u] = (u >= int'(slips[3*d +: 3]));
+    return mask;
+  endfunction
+
+  // A shadow bit taken from the previous capture under another tag is replaced by the main bit.
+  function automatic logic [31:0] slip_shadow(logic [31:0] cur_shadow, logic [31:0] prev_main,
+                                              logic [31:0] prev_shadow, bit same_tag, logic [11:0] slips);
+    return slip_word(cur_shadow, same_tag ? prev_shadow : prev_main, slips);
+  endfunction
+
+  // COUNTS
+  function automatic int popcount(logic [7:0] bits);
+    int n = 0;
+    for (int i = 0; i < 8; i++)
+      n += int'(bits[i]);
+    return n;
+  endfunction
+
+  function automatic int lane_half_count(logic [31:0] mismatch, int dq, int half);
+    return popcount({4'b0, mismatch[8*dq + 4*half +: 4]});
+  endfunction
+
+  function automatic int host_dq_count(logic [63:0] mismatch, int dq);
+    return popcount(mismatch[8*dq +: 8]);
+  endfunction
+
+  // PHY EYE
+  // The eye is a window of shadow codes that moves down by one for each delay step above 32 and
+  // narrows by two codes on each side for every Vref step away from the evaluation row.
+  function automatic bit eye_fail(int lo, int hi, int eval_vref, logic [7:0] point, logic [5:0] dly);
+    int vref;
+    int shadow;
+    int shift;
+    int margin;
+    vref = int'(point[7:5]);
+    shadow = int'(point[4:0]);
+    shift = int'(dly) - 32;
+    margin = 2 * ((vref > eval_vref) ? vref - eval_vref : eval_vref - vref);
+    return (shadow < lo - shift + margin) || (shadow > hi - shift - margin);
+  endfunction
+
+  // MAPS
+  class mdb_map_model;
+    logic [7:0] count [6][256][4];
+    longint unsigned points [6];
+
+    function new();
+      for (int m = 0; m < 6; m++)
+        clear(m);
+    endfunction
+
+    function void clear(int map);
+      for (int p = 0; p < 256; p++)
+        for (int d = 0; d < 4; d++)
+          count[map][p][d] = 8'd0;
+      points[map] = 0;
+    endfunction
+
+    function void add(int map, logic [7:0] point, int dq_counts [4]);
+      int sum;
+      for (int d = 0; d < 4; d++) begin
+        sum = int'(count[map][point][d]) + dq_counts[d];
+        count[map][point][d] = (sum > 255) ? 8'd255 : 8'(sum);
+      end
+      points[map]++;
+    endfunction
+
+    function logic [31:0] half_word(int map, int word, int half);
+      int p;
+      p = 2 * word + half;
+      return {count[map][p][3], count[map][p][2], count[map][p][1], count[map][p][0]};
+    endfunction
+  endclass
+
+  // MISMATCH COUNTERS
+  class mdb_counter_model;
+    int unsigned host [64];
+    int unsigned lane [4][32];
+    bit          lane_known [4];
+
+    function new();
+      clear_host();
+      for (int k = 0; k < 4; k++)
+        clear_lane(k);
+    endfunction
+
+    function void clear_host();
+      for (int i = 0; i < 64; i++)
+        host[i] = 0;
+    endfunction
+
+    function void clear_lane(int k);
+      for (int i = 0; i < 32; i++)
+        lane[k][i] = 0;
+      lane_known[k] = 1'b1;
+    endfunction
+
+    function void host_word(logic [63:0] mismatch);
+      for (int i = 0; i < 64; i++)
+        if (mismatch[i] && host[i] < 65535)
+          host[i]++;
+    endfunction
+
+    function void lane_word(int k, logic [31:0] mismatch);
+      for (int i = 0; i < 32; i++)
+        if (mismatch[i] && lane[k][i] < 65535)
+          lane[k][i]++;
+    endfunction
+  endclass
+
+  // RECENTERING RECORD
+  class mdb_rc_record;
+    bit seen [16][32];
+    bit fail [16][32];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int d = 0; d < 16; d++)
+        for (int s = 0; s < 32; s++) begin
+          seen[d][s] = 1'b0;
+          fail[d][s] = 1'b0;
+        end
+    endfunction
+
+    function void note(int dq, int shadow, bit mismatch);
+      seen[dq][shadow] = 1'b1;
+      if (mismatch)
+        fail[dq][shadow] = 1'b1;
+    endfunction
+
+    function logic [5:0] next_code(int dq, logic [5:0] code);
+      int lo = -1;
+      int hi = -1;
+      int centre;
+      for (int s = 0; s < 32; s++)
+        if (seen[dq][s] && !fail[dq][s]) begin
+          if (lo < 0)
+            lo = s;
+          hi = s;
+        end
+      if (lo < 0)
+        return code;
+      centre = (lo + hi) >> 1;
+      if (centre > 16)
+        return (code == 6'd63) ? code : code + 6'd1;
+      if (centre < 16)
+        return (code == 6'd0) ? code : code - 6'd1;
+      return code;
+    endfunction
+
+    function int passing(int dq);
+      int n = 0;
+      for (int s = 0; s < 32; s++)
+        if (seen[dq][s] && !fail[dq][s])
+          n++;
+      return n;
+    endfunction
+  endclass
+
+  // CONFIGURATION REGISTERS
+  class mdb_reg_model;
+    logic [31:0] irq_enable;
+    logic [31:0] host_dly [2];
+    logic [31:0] host_point;
+    logic [31:0] host_timing;
+    logic [31:0] dram_dly [4];
+    logic [31:0] dram_point [4];
+    logic [31:0] rc_ctrl;
+    logic [31:0] rc_dwell;
+    logic [31:0] map_run;
+    logic [31:0] lane_slip [4];
+    logic [31:0] lane_timing [4];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      irq_enable = 0;
+      host_dly[0] = RESET_DLY_WORD;
+      host_dly[1] = RESET_DLY_WORD;
+      host_point = RESET_POINT_WORD;
+      host_timing = 0;
+      for (int k = 0; k < 4; k++) begin
+        dram_dly[k] = RESET_DLY_WORD;
+        dram_point[k] = RESET_POINT_WORD;
+        lane_slip[k] = 0;
+        lane_timing[k] = RESET_LANE_TIME;
+      end
+      rc_ctrl = 0;
+      rc_dwell = RESET_DWELL;
+      map_run = 0;
+    endfunction
+
+    function logic [47:0] host_dly_codes();
+      return {dly_codes(host_dly[1]), dly_codes(host_dly[0])};
+    endfunction
+
+    function int host_latency();
+      return int'(host_timing[2:0]);
+    endfunction
+
+    function int lane_latency(int k);
+      return int'(lane_timing[k][2:0]);
+    endfunction
+
+    function int dwell();
+      return (rc_dwell[15:0] == 16'd0) ? 1 : int'(rc_dwell[15:0]);
+    endfunction
+
+    // Mask of the bits that a write changes and a read returns, for the RW registers.
+    function bit rw_mask(logic [15:0] addr, output logic [31:0] mask);
+      mask = 0;
+      if (addr == IRQ_ENABLE_ADDR)
+        mask = 32'h0000_03FF;
+      else if (addr == HOST_DLY0_ADDR || addr == HOST_DLY1_ADDR)
+        mask = DLY_MASK;
+      else if (addr == HOST_POINT_ADDR)
+        mask = POINT_MASK;
+      else if (addr == HOST_TIMING_ADDR)
+        mask = 32'h0000_0007;
+      else if (addr >= 16'h0030 && addr < 16'h0050)
+        mask = addr[2] ? POINT_MASK : DLY_MASK;
+      else if (addr == RC_CTRL_ADDR)
+        mask = RC_CTRL_MASK;
+      else if (addr == RC_DWELL_ADDR)
+        mask = 32'h0000_FFFF;
+      else if (addr == MAP_RUN_ADDR)
+        mask = 32'h0000_003F;
+      else if (addr[15:10] == 6'b000100 && addr[7:2] == LANE_SLIP)
+        mask = LANE_SLIP_MASK;
+      else if (addr[15:10] == 6'b000100 && addr[7:2] == LANE_TIMING)
+        mask = LANE_TIME_MASK;
+      return mask != 0;
+    endfunction
+
+    function logic [31:0] read_rw(logic [15:0] addr);
+      if (addr == IRQ_ENABLE_ADDR)
+        return irq_enable;
+      if (addr == HOST_DLY0_ADDR)
+        return host_dly[0];
+      if (addr == HOST_DLY1_ADDR)
+        return host_dly[1];
+      if (addr == HOST_POINT_ADDR)
+        return host_point;
+      if (addr == HOST_TIMING_ADDR)
+        return host_timing;
+      if (addr >= 16'h0030 && addr < 16'h0050)
+        return addr[2] ? dram_point[dram_lane(addr)] : dram_dly[dram_lane(addr)];
+      if (addr == RC_CTRL_ADDR)
+        return rc_ctrl;
+      if (addr == RC_DWELL_ADDR)
+        return rc_dwell;
+      if (addr == MAP_RUN_ADDR)
+        return map_run;
+      if (addr[7:2] == LANE_SLIP)
+        return lane_slip[addr[9:8]];
+      return lane_timing[addr[9:8]];
+    endfunction
+
+    function void write_rw(logic [15:0] addr, logic [31:0] data);
+      logic [31:0] mask;
+      logic [31:0] value;
+      void'(rw_mask(addr, mask));
+      value = data & mask;
+      if (addr == IRQ_ENABLE_ADDR)
+        irq_enable = value;
+      else if (addr == HOST_DLY0_ADDR)
+        host_dly[0] = value;
+      else if (addr == HOST_DLY1_ADDR)
+        host_dly[1] = value;
+      else if (addr == HOST_POINT_ADDR)
+        host_point = value;
+      else if (addr == HOST_TIMING_ADDR)
+        host_timing = value;
+      else if (addr >= 16'h0030 && addr < 16'h0050) begin
+        if (addr[2])
+          dram_point[dram_lane(addr)] = value;
+        else
+          dram_dly[dram_lane(addr)] = value;
+      end
+      else if (addr == RC_CTRL_ADDR)
+        rc_ctrl = value;
+      else if (addr == RC_DWELL_ADDR)
+        rc_dwell = value;
+      else if (addr == MAP_RUN_ADDR)
+        map_run = value;
+      else if (addr[7:2] == LANE_SLIP)
+        lane_slip[addr[9:8]] = value;
+      else
+        lane_timing[addr[9:8]] = value;
+    endfunction
+  endclass
+
+endpackage

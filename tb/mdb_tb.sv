@@ -1,0 +1,3601 @@
+`timescale 1ns/1ps
+
+module mdb_tb;
+  import mdb_model_pkg::*;
+
+  // RUN CONTROL
+  string       test_name;
+  int          errors;
+  int          reported;
+  longint      checks;
+  bit          judging;                // outputs are judged once the first reset has acted
+  real         watchdog_ns;
+  logic [63:0] run_seed;
+  longint      hcycle;                 // hclk cycle in progress
+  bit          map_known [6];          // the map model holds every point the map took
+
+  // CLOCKS AND RESETS
+  logic        hclk;
+  logic        rclk [4];
+  logic        fclk;
+  logic        hrst_n;
+  logic        rrst_n [4];
+  logic        ahb_hresetn;
+
+  // HOST PHY
+  logic [63:0] host_wr_data;
+  logic [63:0] host_wr_shadow;
+  logic        host_wr_valid;
+  logic        host_wr_rank;
+  logic        host_rd_req;
+  logic        host_rd_rank;
+  logic [63:0] host_rd_data;
+  logic        host_rd_valid;
+  logic [47:0] host_dly_code;
+  logic [4:0]  host_shadow_code;
+  logic [2:0]  host_vref_step;
+
+  // DRAM PHY
+  logic [31:0] dram_rd_data [4];
+  logic [31:0] dram_rd_shadow [4];
+  logic        dram_rd_valid [4];
+  logic [31:0] dram_wr_data [4];
+  logic        dram_wr_valid [4];
+  logic [23:0] dram_dly_code [4];
+  logic [4:0]  dram_shadow_code [4];
+  logic [2:0]  dram_vref_step [4];
+
+  // LOOPBACK AND TRAINING BUS
+  logic [143:0] lbt_in;
+  logic [143:0] lbt_out;
+
+  // AHB-LITE
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_irq;
+  logic        hready_hold;            // another slave stretching its data phase
+
+  assign ahb_hready = hready_hold ? 1'b0 : ahb_hreadyout;
+
+  // SCAN
+  logic        scan_en;
+  logic        scan_mode;
+  logic [10:0] scan_in;
+  logic [10:0] scan_out;
+
+  mdb_core dut (
+    .hclk              (hclk),
+    .hrst_n            (hrst_n),
+    .rclk0             (rclk[0]),
+    .rclk1             (rclk[1]),
+    .rclk2             (rclk[2]),
+    .rclk3             (rclk[3]),
+    .rrst0_n           (rrst_n[0]),
+    .rrst1_n           (rrst_n[1]),
+    .rrst2_n           (rrst_n[2]),
+    .rrst3_n           (rrst_n[3]),
+    .fclk              (fclk),
+    .host_wr_data      (host_wr_data),
+    .host_wr_shadow    (host_wr_shadow),
+    .host_wr_valid     (host_wr_valid),
+    .host_wr_rank      (host_wr_rank),
+    .host_rd_req       (host_rd_req),
+    .host_rd_rank      (host_rd_rank),
+    .host_rd_data      (host_rd_data),
+    .host_rd_valid     (host_rd_valid),
+    .host_dly_code     (host_dly_code),
+    .host_shadow_code  (host_shadow_code),
+    .host_vref_step    (host_vref_step),
+    .dram0_rd_data     (dram_rd_data[0]),
+    .dram0_rd_shadow   (dram_rd_shadow[0]),
+    .dram0_rd_valid    (dram_rd_valid[0]),
+    .dram0_wr_data     (dram_wr_data[0]),
+    .dram0_wr_valid    (dram_wr_valid[0]),
+    .dram0_dly_code    (dram_dly_code[0]),
+    .dram0_shadow_code (dram_shadow_code[0]),
+    .dram0_vref_step   (dram_vref_step[0]),
+    .dram1_rd_data     (dram_rd_data[1]),
+    .dram1_rd_shadow   (dram_rd_shadow[1]),
+    .dram1_rd_valid    (dram_rd_valid[1]),
+    .dram1_wr_data     (dram_wr_data[1]),
+    .dram1_wr_valid    (dram_wr_valid[1]),
+    .dram1_dly_code    (dram_dly_code[1]),
+    .dram1_shadow_code (dram_shadow_code[1]),
+    .dram1_vref_step   (dram_vref_step[1]),
+    .dram2_rd_data     (dram_rd_data[2]),
+    .dram2_rd_shadow   (dram_rd_shadow[2]),
+    .dram2_rd_valid    (dram_rd_valid[2]),
+    .dram2_wr_data     (dram_wr_data[2]),
+    .dram2_wr_valid    (dram_wr_valid[2]),
+    .dram2_dly_code    (dram_dly_code[2]),
+    .dram2_shadow_code (dram_shadow_code[2]),
+    .dram2_vref_step   (dram_vref_step[2]),
+    .dram3_rd_data     (dram_rd_data[3]),
+    .dram3_rd_shadow   (dram_rd_shadow[3]),
+    .dram3_rd_valid    (dram_rd_valid[3]),
+    .dram3_wr_data     (dram_wr_data[3]),
+    .dram3_wr_valid    (dram_wr_valid[3]),
+    .dram3_dly_code    (dram_dly_code[3]),
+    .dram3_shadow_code (dram_shadow_code[3]),
+    .dram3_vref_step   (dram_vref_step[3]),
+    .lbt_in            (lbt_in),
+    .lbt_out           (lbt_out),
+    .ahb_hresetn       (ahb_hresetn),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_irq           (ahb_irq),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // MODELS
+  mdb_reg_model     regs;
+  mdb_map_model     maps;
+  mdb_counter_model counters;
+  mdb_rc_record     host_record;
+  mdb_rc_record     dram_record [4];
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (reported < 40) begin
+      reported++;
+      $display("BENCH FAIL %s: hclk cycle %0d, %0.3f ns: %s", test_name, hcycle, $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s: hclk cycle %0d: %s", test_name, hcycle, message);
+  endfunction
+
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] x;
+    x = value + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  //==========================================================================================================
+  // CLOCK SOURCES
+  //==========================================================================================================
+
+  real hclk_period;
+  real rclk_period;
+  real fclk_period;
+  real fclk_phase;
+  real rclk_ppm [4];
+  real rclk_phase [4];
+  real wander_amp [4];
+  real wander_cycle [4];
+  bit  clocks_run;
+  bit  rclk_hold;                      // DRAM-side clocks stop while only registers are read
+
+  // Phase wander is a triangle around the nominal edge, so the lanes stay mesochronous on average.
+  function automatic real wander(int k, real t);
+    real x;
+    if (wander_amp[k] == 0.0 || wander_cycle[k] <= 0.0)
+      return 0.0;
+    x = t / wander_cycle[k];
+    x = x - $floor(x);
+    return wander_amp[k] * ((x < 0.5) ? (4.0 * x - 1.0) : (3.0 - 4.0 * x));
+  endfunction
+
+  initial begin : hclk_source
+    longint edge_index;
+    real    next_edge;
+    hclk = 1'b0;
+    wait (clocks_run);
+    edge_index = 0;
+    forever begin
+      edge_index++;
+      next_edge = real'(edge_index) * hclk_period / 2.0;
+      #(next_edge - $realtime);
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin : fclk_source
+    longint edge_index;
+    real    next_edge;
+    fclk = 1'b0;
+    wait (clocks_run);
+    edge_index = 0;
+    forever begin
+      edge_index++;
+      next_edge = fclk_phase + real'(edge_index) * fclk_period / 2.0;
+      #(next_edge - $realtime);
+      fclk = ~fclk;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : rclk_source
+    initial begin
+      longint edge_index;
+      real    nominal;
+      real    next_edge;
+      real    half;
+      rclk[k] = 1'b0;
+      wait (clocks_run);
+      edge_index = 0;
+      forever begin
+        // a held clock stops low and restarts on the next rising edge of its own schedule
+        if (rclk_hold && rclk[k] == 1'b0) begin
+          wait (!rclk_hold);
+          half = rclk_period / 2.0 / (1.0 + rclk_ppm[k] * 1.0e-6);
+          edge_index = longint'($floor(($realtime - rclk_phase[k]) / half));
+          if (edge_index % 2 == 1)
+            edge_index++;
+        end
+        edge_index++;
+        nominal = rclk_phase[k] + real'(edge_index) * rclk_period / 2.0 / (1.0 + rclk_ppm[k] * 1.0e-6);
+        next_edge = nominal + wander(k, nominal);
+        if (next_edge < $realtime + 0.05)
+          next_edge = $realtime + 0.05;
+        #(next_edge - $realtime);
+        rclk[k] = ~rclk[k];
+      end
+    end
+  end
+
+  //==========================================================================================================
+  // PHY STIMULUS SETTINGS
+  //==========================================================================================================
+
+  int host_eye_lo [8];
+  int host_eye_hi [8];
+  int dram_eye_lo [4][4];
+  int dram_eye_hi [4][4];
+  int phy_eval_vref;                   // Vref row where the eye is widest
+  int flip_mode;                       // further UIs flipped in a DQ outside the eye
+  bit noise;                           // random flips inside the eye as well
+
+  // UI 0 always flips outside the eye, so every word tagged there mismatches after any bit-slip.
+  function automatic logic [7:0] dq_flips(bit fails, logic [63:0] rnd);
+    if (!fails)
+      return noise ? (rnd[23:16] & rnd[31:24] & rnd[39:32]) : 8'h00;
+    case (flip_mode)
+      0:       return 8'h01;
+      1:       return 8'h01 | (rnd[7:0] & rnd[15:8]);
+      2:       return 8'h01 | rnd[7:0];
+      default: return 8'hFF;
+    endcase
+  endfunction
+
+  //==========================================================================================================
+  // HCLK DOMAIN STATE
+  //==========================================================================================================
+
+  real    hedge_time;                  // time of the last rising edge
+  int     h_release;                   // rising edges since hrst_n rose
+  bit     h_reset_edge;                // the last rising edge reset the hclk flops
+  bit     h_fall;                      // hrst_n fell in the cycle in progress
+  longint h_last_reset_cycle;
+
+  always @(negedge hrst_n)
+    h_fall = 1'b1;
+
+  // HOST WRITE TRAFFIC
+  typedef enum int {WR_OFF, WR_PATTERN, WR_ONE_RANK, WR_RANDOM} wr_mode_e;
+
+  wr_mode_e    wr_mode;
+  bit          wr_rank_on [2];         // pattern: ranks that use their slots
+  int          wr_one_rank;
+  int          wr_random_pct;
+  bit          wr_holes_checked;       // words of a rank stream leave without holes
+  bit          wr_drop_ok [2];         // the top may drop words of the rank
+  logic [1:0]  wr_lose_mask [2];       // lanes of the rank that may lose new words
+  longint      wr_directed_cycle;      // one extra write in this cycle
+  int          wr_directed_rank;
+  longint      wr_last_cycle [2];
+
+  // WRITE SCOREBOARD
+  localparam int WQ = 16384;
+
+  logic [63:0] wq_data [2][WQ];
+  longint      wq_cycle [2][WQ];
+  bit          wq_cont [2][WQ];
+  bit          wq_drop_ok [2][WQ];
+  logic [1:0]  wq_lose [2][WQ];
+  logic [1:0]  wq_sent [2][WQ];
+  int          wq_epoch [2][WQ];
+  longint      wq_head [2];
+  longint      wq_base [2];
+  longint      wq_ptr [4];
+  logic [31:0] wq_prev [4];
+  longint      wq_last_emit [4];
+  int          drop_epoch;
+  longint      bench_drops;            // words dropped whole since WR_DROPS was last cleared
+  longint      lane_words_out [4];
+  logic [31:0] slip_before [4];        // LANE_SLIP before an hclk reset
+  longint      slip_grace [4];         // rclk cycle until which the old write slip may still apply
+
+  // HOST HISTORY
+  logic [7:0]  host_point_hist [64];
+  logic [47:0] host_dly_hist [64];
+  longint      drv_cycle [64];
+  bit          drv_wr_valid [64];
+  int          drv_wr_rank [64];
+  logic [63:0] drv_wr_data [64];
+  logic [63:0] drv_wr_shadow [64];
+  bit          drv_wr_cont [64];
+
+  // READ REQUESTS
+  typedef enum int {RQ_STRICT, RQ_MAYBE, RQ_LOOSE, RQ_INVALID} rq_mode_e;
+  localparam int SLOTS = 256;
+
+  longint slot_cycle [SLOTS];
+  int     slot_rank [SLOTS];
+  longint slot_word [SLOTS];
+  int     slot_mode [SLOTS];
+  real    slot_capture [SLOTS];
+  longint slot_last [2];
+  bit     rd_pattern;                  // ranks take turns every two hclk
+  int     rd_release [2];              // release latency in hclk
+  bit     rd_strict [2];
+  int     rd_early [2];                // requests still to be made too early
+  int     rd_early_cycles;
+  bit     rd_suppress [2];             // no requests: the PHY overruns the read FIFO
+  int     rank_owed [2];               // pops owed by both lanes of an idle rank
+  real    capture_guard;               // capture edges this close before an hclk edge are requested a cycle later
+  longint guarded;
+
+  longint req_cycle [32];
+  bit     req_valid [32];
+  bit     req_taken [32];
+  int     req_rank [32];
+  longint req_word [32];
+  int     req_mode [32];
+  real    req_capture [32];
+  longint rank_last_word [2];
+  longint bench_underflows;
+  real    max_latency;
+  longint rd_words [2];
+  longint rd_invalid_words;
+
+  // LOOPBACK HISTORY
+  logic [143:0] lbt_hist [8];
+  bit           lbt_taken [8];
+
+  // THROUGHPUT WINDOW
+  longint fig_start;
+  longint fig_end;
+  longint fig_wr_words;
+  longint fig_rd_words;
+  longint fig_points [6];
+
+  function automatic bit in_window(longint c);
+    return c >= fig_start && c < fig_end;
+  endfunction
+
+  // HOST CODES
+  localparam int HRC_OFF      = 0;
+  localparam int HRC_ARMED    = 1;
+  localparam int HRC_RUN      = 2;
+  localparam int HRC_STOPPING = 3;
+
+  logic [55:0] hcq [8];                // host code states written, in order
+  logic [55:0] hcq_base;
+  int          hcq_count;
+  int          hcq_pos;                // states already seen on the ports
+  int          hcq_open;               // writes not yet answered
+  int          hrc_state;
+  logic [7:0]  hrc_point;
+  logic [47:0] hrc_dly;
+  int          hrc_hold;
+  bit          hrc_ended;
+  int          hrc_sweeps;
+  int          hrc_steps;              // code steps checked
+  int          rc_end_slack;           // hclk allowed after the 64-cycle wait
+  int          hrc_end_hold;           // longest hold of the last point seen
+  int          rc_eval;                // RC_CTRL.eval_vref from the write that sets it
+
+  function automatic logic [55:0] host_code_expected();
+    return {regs.host_dly_codes(), point_of(regs.host_point)};
+  endfunction
+
+  function automatic logic [47:0] host_step(logic [47:0] dly);
+    logic [47:0] next;
+    for (int d = 0; d < 8; d++)
+      next[6*d +: 6] = host_record.next_code(d, dly[6*d +: 6]);
+    return next;
+  endfunction
+
+  function automatic logic [23:0] dram_step(int k, logic [23:0] dly);
+    logic [23:0] next;
+    for (int d = 0; d < 4; d++)
+      next[6*d +: 6] = dram_record[k].next_code(d, dly[6*d +: 6]);
+    return next;
+  endfunction
+
+  // Checks one hclk cycle of the host code outputs while the sequencer owns them.
+  function automatic void host_sequencer_check(logic [7:0] point, logic [47:0] dly);
+    int dwell;
+    bit stopping;
+    logic [47:0] predicted;
+    dwell = regs.dwell();
+    stopping = (hrc_state == HRC_STOPPING);
+    if (hrc_state == HRC_ARMED) begin
+      if (point == hrc_point && dly == hrc_dly)
+        return;
+      if (point == 8'd0 && dly == hrc_dly) begin
+        hrc_state = HRC_RUN;
+        hrc_point = 8'd0;
+        hrc_hold = 1;
+        hrc_ended = 1'b0;
+        host_record.clear();
+      end
+      else
+        fail($sformatf("host codes changed to point %02h dly %012h before the sweep started at point 0", point, dly));
+      return;
+    end
+    if (point == hrc_point && dly == hrc_dly) begin
+      hrc_hold++;
+      if (!stopping && hrc_point != 8'd255 && hrc_hold > dwell)
+        fail($sformatf("host point %02h held %0d hclk, dwell is %0d", hrc_point, hrc_hold, dwell));
+      if (!stopping && hrc_point == 8'd255 && hrc_hold > dwell + 64 + rc_end_slack)
+        fail($sformatf("host sweep end: last point held %0d hclk, expected dwell %0d + 64 (+%0d)", hrc_hold, dwell, rc_end_slack));
+      return;
+    end
+    if (dly != hrc_dly) begin
+      predicted = host_step(hrc_dly);
+      if (hrc_point != 8'd255 || hrc_ended)
+        fail($sformatf("host delay codes changed at point %02h, not at a sweep end", hrc_point));
+      else if (hrc_hold < dwell + 64)
+        fail($sformatf("host delay step after %0d hclk on the last point, before dwell %0d + 64", hrc_hold, dwell));
+      if (dly != predicted)
+        fail($sformatf("host delay step: expected %012h from %012h, seen %012h", predicted, hrc_dly, dly));
+      hrc_steps++;
+      hrc_sweeps++;
+      hrc_ended = 1'b1;
+      hrc_dly = dly;
+      if (hrc_hold > hrc_end_hold)
+        hrc_end_hold = hrc_hold;
+      if (point == hrc_point) begin
+        hrc_hold++;
+        return;
+      end
+    end
+    if (hrc_point == 8'd255) begin
+      if (!hrc_ended) begin
+        predicted = host_step(hrc_dly);
+        if (predicted != hrc_dly)
+          fail($sformatf("host sweep ended without the code step: expected %012h, codes stay %012h", predicted, hrc_dly));
+        if (hrc_hold < dwell + 64)
+          fail($sformatf("host sweep restarted %0d hclk into the last point, before dwell %0d + 64", hrc_hold, dwell));
+        hrc_steps++;
+        hrc_sweeps++;
+      end
+      if (hrc_hold > hrc_end_hold)
+        hrc_end_hold = hrc_hold;
+      if (point != 8'd0)
+        fail($sformatf("host sweep restarted at point %02h, not 0", point));
+      host_record.clear();
+    end
+    else begin
+      if (point != hrc_point + 8'd1)
+        fail($sformatf("host point went from %02h to %02h", hrc_point, point));
+      else if (hrc_hold != dwell && !stopping)
+        fail($sformatf("host point %02h held %0d hclk, dwell is %0d", hrc_point, hrc_hold, dwell));
+    end
+    hrc_point = point;
+    hrc_hold = 1;
+    hrc_ended = 1'b0;
+  endfunction
+
+  //==========================================================================================================
+  // HOST DRIVER (falling hclk edge: drives the inputs of the cycle in progress)
+  //==========================================================================================================
+
+  function automatic logic [63:0] host_shadow_for(logic [63:0] data, longint c);
+    int          latency;
+    logic [7:0]  point;
+    logic [47:0] dly;
+    logic [63:0] flips;
+    logic [63:0] rnd;
+    latency = regs.host_latency();
+    if (latency == 0) begin
+      point = {host_vref_step, host_shadow_code};
+      dly = host_dly_code;
+    end
+    else begin
+      point = host_point_hist[(c - latency) & 63];
+      dly = host_dly_hist[(c - latency) & 63];
+    end
+    for (int d = 0; d < 8; d++) begin
+      rnd = random64();
+      flips[8*d +: 8] = dq_flips(eye_fail(host_eye_lo[d], host_eye_hi[d], phy_eval_vref, point, dly[6*d +: 6]), rnd);
+    end
+    return data ^ flips;
+  endfunction
+
+  function automatic void host_write_choice(longint c, output bit valid, output int rank);
+    valid = 1'b0;
+    rank = int'($urandom_range(0, 1));
+    case (wr_mode)
+      WR_PATTERN: begin
+        rank = int'((c >> 1) & 1);
+        valid = wr_rank_on[rank];
+      end
+      WR_ONE_RANK: begin
+        rank = wr_one_rank;
+        valid = 1'b1;
+      end
+      WR_RANDOM:
+        valid = ($urandom_range(0, 99) < wr_random_pct);
+      default: ;
+    endcase
+    if (c == wr_directed_cycle) begin
+      valid = 1'b1;
+      rank = wr_directed_rank;
+    end
+  endfunction
+
+  always @(negedge hclk) begin : host_driver
+    longint      c;
+    int          i;
+    bit          valid;
+    int          rank;
+    logic [63:0] data;
+    c = hcycle;
+    i = int'(c & 63);
+    host_write_choice(c, valid, rank);
+    data = random64();
+    drv_cycle[i] = c;
+    drv_wr_valid[i] = valid;
+    drv_wr_rank[i] = rank;
+    drv_wr_data[i] = data;
+    drv_wr_shadow[i] = host_shadow_for(data, c);
+    drv_wr_cont[i] = valid && wr_holes_checked && c != wr_directed_cycle && (c - wr_last_cycle[rank] <= 3);
+    if (valid)
+      wr_last_cycle[rank] = c;
+    host_wr_valid = valid;
+    host_wr_rank = rank[0];
+    host_wr_data = data;
+    host_wr_shadow = drv_wr_shadow[i];
+
+    // read request from the slot table
+    i = int'(c % SLOTS);
+    if (slot_cycle[i] == c) begin
+      host_rd_req = 1'b1;
+      host_rd_rank = slot_rank[i][0];
+      req_valid[c & 31] = 1'b1;
+      req_rank[c & 31] = slot_rank[i];
+      req_word[c & 31] = slot_word[i];
+      req_mode[c & 31] = slot_mode[i];
+      req_capture[c & 31] = slot_capture[i];
+    end
+    else begin
+      host_rd_req = 1'b0;
+      host_rd_rank = $urandom_range(0, 1);
+      req_valid[c & 31] = 1'b0;
+    end
+    req_cycle[c & 31] = c;
+
+    lbt_in = {random64(), random64(), 16'($urandom)};
+    lbt_hist[c & 7] = lbt_in;
+    scan_in = 11'($urandom);
+  end
+
+  //==========================================================================================================
+  // READ REQUEST SCHEDULING
+  //==========================================================================================================
+
+  function automatic bit slot_rank_allowed(longint c, int rank);
+    if (!rd_pattern)
+      return 1'b1;
+    return int'((c >> 1) & 1) == rank;
+  endfunction
+
+  // The cycle that holds the capture edge counts as the first after it: a request in the fourth finds
+  // the word, and the word ends its cycle within 11 hclk of the edge. Release latency L therefore puts
+  // the request L - 8 cycles after the capture cycle.
+  function automatic void schedule_read(int rank, longint word, real capture, int mode, int earliest);
+    longint m;
+    longint c;
+    bit     placed;
+    if (hedge_time >= capture)
+      m = hcycle - 1;
+    else
+      m = hcycle;
+    c = m + earliest;
+    if (capture_guard > 0.0 && (hedge_time + ((m == hcycle) ? hclk_period : 0.0)) - capture < capture_guard) begin
+      c++;
+      guarded++;
+    end
+    if (c <= hcycle)
+      c = hcycle + 1;
+    if (c <= slot_last[rank])
+      c = slot_last[rank] + 1;
+    placed = 1'b0;
+    for (longint x = c; x <= m + 6 && !placed; x++)
+      placed = take_slot(x, rank, word, mode, capture);
+    for (longint x = c - 1; x >= m + 3 && x > slot_last[rank] && x > hcycle && !placed; x--)
+      placed = take_slot(x, rank, word, mode, capture);
+    if (!placed) begin
+      string taken;
+      taken = "";
+      for (longint x = m + 3; x <= m + 6; x++)
+        taken = {taken, $sformatf(" %0d:%0d", x, (slot_cycle[x % SLOTS] == x) ? slot_rank[x % SLOTS] : -1)};
+      fail($sformatf("bench schedule: no request slot within 14 hclk for rank %0d word %0d (capture cycle %0d, now %0d, last %0d, slots%s)",
+                     rank, word, m, hcycle, slot_last[rank], taken));
+    end
+  endfunction
+
+  // Requests already planned or in flight for a disturbed rank may find no word.
+  function automatic void rank_loosen(int q);
+    for (int i = 0; i < SLOTS; i++)
+      if (slot_cycle[i] > hcycle - 1 && slot_rank[i] == q && slot_mode[i] != RQ_INVALID)
+        slot_mode[i] = RQ_LOOSE;
+    for (int i = 0; i < 32; i++)
+      if (req_cycle[i] > hcycle - 10 && req_rank[i] == q)
+        req_mode[i] = RQ_LOOSE;
+    rd_strict[q] = 1'b0;
+  endfunction
+
+  function automatic bit take_slot(longint c, int rank, longint word, int mode, real capture);
+    int i;
+    i = int'(c % SLOTS);
+    if (slot_cycle[i] == c || !slot_rank_allowed(c, rank))
+      return 1'b0;
+    slot_cycle[i] = c;
+    slot_rank[i] = rank;
+    slot_word[i] = word;
+    slot_mode[i] = mode;
+    slot_capture[i] = capture;
+    slot_last[rank] = c;
+    return 1'b1;
+  endfunction
+
+  // A request for a rank with no word behind it.
+  function automatic void schedule_empty_request(int rank, longint c);
+    int i;
+    i = int'(c % SLOTS);
+    if (slot_cycle[i] == c)
+      return;
+    slot_cycle[i] = c;
+    slot_rank[i] = rank;
+    slot_word[i] = -1;
+    slot_mode[i] = RQ_LOOSE;
+    slot_capture[i] = 0.0;
+    if (c > slot_last[rank])
+      slot_last[rank] = c;
+  endfunction
+
+  //==========================================================================================================
+  // LANE STATE (rclk domains)
+  //==========================================================================================================
+
+  localparam int LW = 1024;
+
+  longint      rcycle [4];
+  int          r_release [4];
+  bit          r_reset_edge [4];
+  bit          r_fall [4];
+  logic [7:0]  dq_point_hist [4][64];
+  logic [23:0] dq_dly_hist [4][64];
+
+  bit          pres_valid [4];
+  longint      pres_word [4];
+  logic [31:0] pres_main [4];
+  logic [31:0] pres_shadow [4];
+
+  logic [31:0] cap_main [4];
+  logic [31:0] cap_shadow [4];
+  logic [7:0]  cap_tag [4];
+
+  longint      lw_word [4][LW];
+  logic [31:0] lw_main [4][LW];
+  logic [31:0] lw_mismatch [4][LW];
+  logic [7:0]  lw_tag [4][LW];
+  real         lw_time [4][LW];
+  longint      lw_newest [4];
+
+  // READ PLAN
+  localparam int RD_OFF    = 0;
+  localparam int RD_CONT   = 1;
+  localparam int RD_BURSTS = 2;
+
+  longint      rp_cycle [2][256];
+  longint      rp_word [2][256];
+  longint      rd_next_word [2];
+  int          rd_mode [2];
+  int          rd_burst_len [2];
+  int          rd_gap_len [2];
+  bit          rd_random_len [2];
+  int          rd_count [2];
+  bit          rd_in_gap [2];
+  longint      rd_stop_cycle [2];      // no word after this rclk cycle
+
+  // DRAM CODES
+  localparam int DRC_OFF      = 0;
+  localparam int DRC_ARMED    = 1;
+  localparam int DRC_RUN      = 2;
+  localparam int DRC_STOPPING = 3;
+
+  logic [31:0] dcq [4][64];            // expected code states {dly, point}, in order
+  int          dcq_pos [4];
+  int          dcq_tail [4];
+  int          drc_state [4];
+  logic [7:0]  drc_point [4];
+  logic [23:0] drc_dly [4];
+  bit          drc_last_seen [4];
+  bit          drc_ended [4];
+  int          drc_sweeps [4];
+  int          drc_steps [4];
+  bit          drc_post [4];           // a register write follows the stop
+
+  function automatic logic [31:0] dram_code_expected(int k);
+    return {dly_codes(regs.dram_dly[k]), point_of(regs.dram_point[k])};
+  endfunction
+
+  function automatic void dcq_push(int k, logic [31:0] state);
+    if (dcq_tail[k] - dcq_pos[k] >= 63) begin
+      fail($sformatf("bench: lane %0d code queue full", k));
+      return;
+    end
+    dcq[k][dcq_tail[k] & 63] = state;
+    dcq_tail[k]++;
+  endfunction
+
+  function automatic void dcq_restart(int k, logic [31:0] state);
+    dcq_pos[k] = 0;
+    dcq_tail[k] = 1;
+    dcq[k][0] = state;
+  endfunction
+
+  function automatic longint rd_generate(int q);
+    longint w;
+    case (rd_mode[q])
+      RD_CONT: begin
+        w = rd_next_word[q];
+        rd_next_word[q]++;
+        return w;
+      end
+      RD_BURSTS: begin
+        if (rd_in_gap[q]) begin
+          rd_count[q]--;
+          if (rd_count[q] <= 0) begin
+            rd_in_gap[q] = 1'b0;
+            rd_count[q] = rd_random_len[q] ? int'($urandom_range(1, rd_burst_len[q])) : rd_burst_len[q];
+          end
+          return -1;
+        end
+        w = rd_next_word[q];
+        rd_next_word[q]++;
+        rd_count[q]--;
+        if (rd_count[q] <= 0) begin
+          rd_in_gap[q] = 1'b1;
+          rd_count[q] = rd_random_len[q] ? int'($urandom_range(1, rd_gap_len[q])) : rd_gap_len[q];
+        end
+        return w;
+      end
+      default:
+        return -1;
+    endcase
+  endfunction
+
+  // Both lanes of a rank ask for the same rclk cycle, so the first one fixes the word for both.
+  function automatic longint rd_word_at(int q, longint r);
+    int i;
+    i = int'(r & 255);
+    if (rp_cycle[q][i] != r) begin
+      rp_cycle[q][i] = r;
+      if (rd_stop_cycle[q] >= 0 && r > rd_stop_cycle[q]) begin
+        rd_mode[q] = RD_OFF;
+        rd_stop_cycle[q] = -1;
+      end
+      rp_word[q][i] = rd_generate(q);
+    end
+    return rp_word[q][i];
+  endfunction
+
+  function automatic logic [31:0] lane_word_data(int k, longint w);
+    logic [63:0] h;
+    h = mix64(run_seed ^ {k[7:0], 56'(w)});
+    return h[31:0];
+  endfunction
+
+  function automatic bit rank_lane_in_reset(int k);
+    return rrst_n[k] !== 1'b1 || r_release[k] <= 2;
+  endfunction
+
+  // Word k of a rank is scheduled once both lanes captured it, from the later capture edge.
+  function automatic void capture_done(int k, longint w, real t);
+    int  q;
+    int  partner;
+    real later;
+    int  mode;
+    int  earliest;
+    q = k / 2;
+    partner = k ^ 1;
+    if (rd_suppress[q])
+      return;
+    mode = rd_strict[q] ? RQ_STRICT : RQ_LOOSE;
+    earliest = rd_release[q] - 8;
+    if (lw_word[partner][w % LW] == w) begin
+      if (rank_owed[q] > 0) begin
+        rank_owed[q]--;
+        return;
+      end
+      later = (lw_time[partner][w % LW] > t) ? lw_time[partner][w % LW] : t;
+      if (rd_early[q] > 0) begin
+        rd_early[q]--;
+        earliest = rd_early_cycles;
+        if (mode == RQ_STRICT)
+          mode = RQ_MAYBE;
+      end
+      schedule_read(q, w, later, mode, earliest);
+    end
+    else if (rank_lane_in_reset(partner))
+      schedule_read(q, w, t, RQ_LOOSE, earliest);
+  endfunction
+
+  // Delivery of a word from both lanes updates the lane counters, lane maps and the DRAM-side record.
+  function automatic void lane_delivered(int k, longint w, longint c);
+    int          i;
+    logic [31:0] mm;
+    logic [7:0]  tag;
+    int          counts [4];
+    i = int'(w % LW);
+    mm = lw_mismatch[k][i];
+    tag = lw_tag[k][i];
+    counters.lane_word(k, mm);
+    for (int h = 0; h < 2; h++) begin
+      for (int d = 0; d < 4; d++)
+        counts[d] = lane_half_count(mm, d, h);
+      if (regs.map_run[k])
+        maps.add(k, tag, counts);
+      if (in_window(c))
+        fig_points[k]++;
+    end
+    if (int'(tag[7:5]) == rc_eval)
+      for (int d = 0; d < 4; d++)
+        dram_record[k].note(d, int'(tag[4:0]), |mm[8*d +: 8]);
+  endfunction
+
+  // After an invalid slot a lane may have delivered its word alone, so its counters and map are unknown.
+  function automatic void lane_state_unknown(int q);
+    for (int h = 0; h < 2; h++)
+      counters.lane_known[2*q + h] = 1'b0;
+    map_known[2*q] = 1'b0;
+    map_known[2*q + 1] = 1'b0;
+  endfunction
+
+  //==========================================================================================================
+  // HCLK MONITOR (rising hclk edge: judges the cycle that ends)
+  //==========================================================================================================
+
+  always @(posedge hclk) begin : hclk_monitor
+    longint      c;
+    bit          fell;
+    bit          prev_reset;
+    bit          judge;
+    logic [7:0]  point;
+    logic [47:0] dly;
+    logic [55:0] expected;
+    int          i;
+    int          latency;
+    logic [7:0]  tag;
+    logic [63:0] mm;
+    int          counts [4];
+    int          rank;
+    longint      j;
+    longint      rc;
+    bit          has_req;
+    logic [63:0] want;
+    real         lat;
+    int          even;
+    longint      w;
+    bit          found;
+    logic [143:0] lbt_want;
+
+    c = hcycle;
+    fell = h_fall;
+    h_fall = 1'b0;
+    prev_reset = h_reset_edge;
+    if (hrst_n !== 1'b1)
+      h_release = 0;
+    else if (h_release < 3)
+      h_release++;
+    h_reset_edge = (h_release <= 2);
+    if (h_reset_edge)
+      h_last_reset_cycle = c;
+    judge = judging && !fell;
+
+    // host code outputs
+    point = {host_vref_step, host_shadow_code};
+    dly = host_dly_code;
+    host_point_hist[c & 63] = point;
+    host_dly_hist[c & 63] = dly;
+    if (judge) begin
+      checks++;
+      if (prev_reset) begin
+        if (dly !== {8{RESET_DLY}} || point !== RESET_POINT)
+          fail($sformatf("host codes in reset: seen dly %012h point %02h", dly, point));
+      end
+      else if (hrc_state == HRC_OFF) begin
+        expected = (hcq_count == 0) ? host_code_expected() : ((hcq_pos == 0) ? hcq_base : hcq[hcq_pos - 1]);
+        if ({dly, point} !== expected) begin
+          found = 1'b0;
+          for (int p = hcq_pos; p < hcq_count && !found; p++)
+            if ({dly, point} === hcq[p]) begin
+              found = 1'b1;
+              hcq_pos = p + 1;
+            end
+          if (!found)
+            fail($sformatf("host codes: expected dly %012h point %02h%s, seen dly %012h point %02h",
+                           expected[55:8], expected[7:0], (hcq_count > hcq_pos) ? " or a later written value" : "",
+                           dly, point));
+        end
+      end
+      else
+        host_sequencer_check(point, dly);
+    end
+
+    // host write of this cycle
+    i = int'(c & 63);
+    if (drv_cycle[i] == c && drv_wr_valid[i] && !h_reset_edge && judging) begin
+      latency = regs.host_latency();
+      tag = host_point_hist[(c - latency) & 63];
+      mm = drv_wr_data[i] ^ drv_wr_shadow[i];
+      counters.host_word(mm);
+      for (int m = 0; m < 2; m++) begin
+        for (int d = 0; d < 4; d++)
+          counts[d] = host_dq_count(mm, 4*m + d);
+        if (regs.map_run[4 + m])
+          maps.add(4 + m, tag, counts);
+        if (in_window(c))
+          fig_points[4 + m]++;
+      end
+      if (int'(tag[7:5]) == rc_eval)
+        for (int d = 0; d < 8; d++)
+          host_record.note(d, int'(tag[4:0]), |mm[8*d +: 8]);
+      rank = drv_wr_rank[i];
+      j = wq_head[rank];
+      wq_data[rank][j % WQ] = drv_wr_data[i];
+      wq_cycle[rank][j % WQ] = c;
+      wq_cont[rank][j % WQ] = drv_wr_cont[i];
+      wq_drop_ok[rank][j % WQ] = wr_drop_ok[rank];
+      wq_lose[rank][j % WQ] = wr_lose_mask[rank];
+      wq_sent[rank][j % WQ] = 2'b00;
+      wq_epoch[rank][j % WQ] = drop_epoch;
+      wq_head[rank] = j + 1;
+      if (wq_head[rank] - wq_base[rank] > WQ / 2)
+        finalize_writes(rank, 1'b0);
+    end
+
+    // read word of the request made seven cycles ago
+    rc = c - 7;
+    i = int'(rc & 31);
+    has_req = (req_cycle[i] == rc) && req_valid[i] && req_taken[i];
+    if (judge) begin
+      checks++;
+      if (host_rd_valid === 1'b0 && host_rd_data !== 64'h0)
+        fail($sformatf("host_rd_data %016h with host_rd_valid 0", host_rd_data));
+      if (host_rd_valid !== 1'b0 && host_rd_valid !== 1'b1)
+        fail("host_rd_valid unknown");
+      else if (prev_reset || h_last_reset_cycle >= rc) begin
+        if (host_rd_valid !== 1'b0)
+          fail("host_rd_valid 1 with a reset since its request");
+      end
+      else if (!has_req) begin
+        if (host_rd_valid !== 1'b0)
+          fail($sformatf("host_rd_valid 1 in a cycle with no request 7 cycles earlier, data %016h", host_rd_data));
+      end
+      else begin
+        rank = req_rank[i];
+        w = req_word[i];
+        even = 2 * rank;
+        if (w >= 0)
+          want = {lw_main[even + 1][w % LW], lw_main[even][w % LW]};
+        if (host_rd_valid === 1'b1) begin
+          found = 1'b0;
+          if (req_mode[i] == RQ_INVALID)
+            fail($sformatf("rank %0d: host_rd_valid 1 for a request that must find the rank resynchronizing", rank));
+          if (w >= 0 && req_mode[i] != RQ_LOOSE) begin
+            if (host_rd_data !== want)
+              fail($sformatf("rank %0d word %0d: expected %016h, seen %016h", rank, w, want, host_rd_data));
+            found = 1'b1;
+          end
+          else begin
+            for (longint x = rank_last_word[rank] + 1; x <= lw_newest[even] && !found; x++)
+              if (lw_word[even][x % LW] == x && lw_word[even + 1][x % LW] == x &&
+                  host_rd_data === {lw_main[even + 1][x % LW], lw_main[even][x % LW]}) begin
+                found = 1'b1;
+                w = x;
+              end
+            if (!found)
+              fail($sformatf("rank %0d: word %016h is no captured word of both lanes after word %0d",
+                             rank, host_rd_data, rank_last_word[rank]));
+          end
+          if (found) begin
+            if (w <= rank_last_word[rank])
+              fail($sformatf("rank %0d: word %0d returned again or out of order", rank, w));
+            rank_last_word[rank] = w;
+            rd_words[rank]++;
+            if (in_window(c))
+              fig_rd_words++;
+            lane_delivered(even, w, c);
+            lane_delivered(even + 1, w, c);
+            if (req_capture[i] > 0.0 && req_mode[i] != RQ_LOOSE) begin
+              lat = ($realtime - req_capture[i]) / hclk_period;
+              if (lat > max_latency)
+                max_latency = lat;
+              if (lat > 14.0 + 0.005)
+                fail($sformatf("rank %0d word %0d: read latency %0.2f hclk, over 14", rank, w, lat));
+            end
+          end
+        end
+        else begin
+          bench_underflows++;
+          rd_invalid_words++;
+          if (req_mode[i] == RQ_STRICT)
+            fail($sformatf("rank %0d word %0d: host_rd_valid 0 at release latency %0d (request %0.2f hclk after the capture edge), expected %016h",
+                           rank, w, rd_release[rank], (hedge_time - 6.0 * hclk_period - req_capture[i]) / hclk_period, want));
+          if (w >= 0)
+            lane_state_unknown(rank);
+          if (w > rank_last_word[rank] && req_mode[i] == RQ_MAYBE)
+            rank_last_word[rank] = w;
+          if (w < 0 && req_mode[i] == RQ_LOOSE && rd_strict[rank] && rank_owed[rank] < 7)
+            rank_owed[rank]++;
+        end
+      end
+    end
+    req_taken[c & 31] = !h_reset_edge;
+
+    // loopback and training bus
+    lbt_taken[c & 7] = !h_reset_edge;
+    if (judge) begin
+      if (prev_reset || !lbt_taken[(c - 2) & 7] || h_last_reset_cycle >= c - 1)
+        lbt_want = '0;
+      else
+        lbt_want = lbt_hist[(c - 2) & 7];
+      if (lbt_out !== lbt_want)
+        fail($sformatf("lbt_out: expected %036h, seen %036h", lbt_want, lbt_out));
+    end
+
+    hedge_time = $realtime;
+    hcycle = c + 1;
+  end
+
+  //==========================================================================================================
+  // WRITE ACCOUNTING
+  //==========================================================================================================
+
+  // Settles every word that both lanes have passed (all words when at_rest is set).
+  function automatic void finalize_writes(int q, bit at_rest);
+    longint limit;
+    longint j;
+    logic [1:0] sent;
+    limit = at_rest ? wq_head[q] : ((wq_ptr[2*q] < wq_ptr[2*q + 1]) ? wq_ptr[2*q] : wq_ptr[2*q + 1]);
+    for (j = wq_base[q]; j < limit; j++) begin
+      sent = wq_sent[q][j % WQ];
+      if (sent == 2'b00) begin
+        if (wq_lose[q][j % WQ] != 2'b11) begin
+          if (!wq_drop_ok[q][j % WQ])
+            fail($sformatf("rank %0d write %0d (hclk %0d) reached neither lane", q, j, wq_cycle[q][j % WQ]));
+          if (wq_epoch[q][j % WQ] == drop_epoch)
+            bench_drops++;
+        end
+      end
+      else if (sent != 2'b11) begin
+        if ((~sent & ~wq_lose[q][j % WQ]) != 2'b00)
+          fail($sformatf("rank %0d write %0d (hclk %0d) left lane %0d only", q, j, wq_cycle[q][j % WQ],
+                         sent[0] ? 2*q : 2*q + 1));
+      end
+    end
+    if (limit > wq_base[q])
+      wq_base[q] = limit;
+    if (wq_head[q] - wq_base[q] >= WQ)
+      fail("bench: write scoreboard overrun");
+  endfunction
+
+  // Words still in flight towards lane k may be lost there (lane or hclk reset).
+  function automatic void writes_may_lose(int k);
+    int q;
+    q = k / 2;
+    for (longint j = wq_ptr[k]; j < wq_head[q]; j++)
+      wq_lose[q][j % WQ][k % 2] = 1'b1;
+  endfunction
+
+  // Names the write that a wrong lane word carries, for the failure report.
+  function automatic string write_word_origin(int k, logic [31:0] seen);
+    int          q;
+    logic [31:0] cur;
+    logic [31:0] d;
+    q = k / 2;
+    cur = slip_cur_mask(wr_slips(regs.lane_slip[k]));
+    for (longint x = wq_base[q]; x < wq_head[q]; x++) begin
+      d = (k % 2) ? wq_data[q][x % WQ][63:32] : wq_data[q][x % WQ][31:0];
+      if (((slip_word(d, 32'h0, wr_slips(regs.lane_slip[k])) ^ seen) & cur) == 32'h0)
+        return $sformatf(" (its current UIs are those of write %0d)", x);
+    end
+    return "";
+  endfunction
+
+  function automatic void match_write(int k, longint r, logic [31:0] seen);
+    int          q;
+    int          half;
+    logic [11:0] slips;
+    logic [31:0] d;
+    logic [31:0] want;
+    longint      j;
+    bit          found;
+    q = k / 2;
+    half = k % 2;
+    slips = wr_slips(regs.lane_slip[k]);
+    found = 1'b0;
+    for (j = wq_ptr[k]; j < wq_head[q] && !found; j++) begin
+      d = half ? wq_data[q][j % WQ][63:32] : wq_data[q][j % WQ][31:0];
+      want = slip_word(d, wq_prev[k], slips);
+      if (r <= slip_grace[k] && slip_word(d, wq_prev[k], wr_slips(slip_before[k])) === seen)
+        want = seen;
+      if (want === seen) begin
+        found = 1'b1;
+        break;
+      end
+      if (!wq_drop_ok[q][j % WQ] && !wq_lose[q][j % WQ][half]) begin
+        // a later write that matches means the words between were lost; otherwise take the word as this one
+        for (longint x = j + 1; x < wq_head[q] && !found; x++) begin
+          d = half ? wq_data[q][x % WQ][63:32] : wq_data[q][x % WQ][31:0];
+          if (slip_word(d, wq_prev[k], slips) === seen) begin
+            fail($sformatf("lane %0d lost rank %0d writes %0d to %0d (hclk %0d to %0d): it sent write %0d next",
+                           k, q, j, x - 1, wq_cycle[q][j % WQ], wq_cycle[q][(x - 1) % WQ], x));
+            found = 1'b1;
+            j = x;
+          end
+        end
+        if (!found) begin
+          d = half ? wq_data[q][j % WQ][63:32] : wq_data[q][j % WQ][31:0];
+          fail($sformatf("lane %0d write word: expected rank %0d write %0d (hclk %0d) %08h after word %08h, seen %08h%s",
+                         k, q, j, wq_cycle[q][j % WQ], want, wq_prev[k], seen, write_word_origin(k, seen)));
+          found = 1'b1;
+        end
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d sent %08h, which is no pending write of rank %0d", k, seen, q));
+      return;
+    end
+    if (wq_cont[q][j % WQ] && j > 0 && wq_sent[q][(j - 1) % WQ][half] && wq_last_emit[k] != r - 1)
+      fail($sformatf("lane %0d: hole before rank %0d write %0d (last word at rclk %0d, this at %0d)",
+                     k, q, j, wq_last_emit[k], r));
+    wq_sent[q][j % WQ][half] = 1'b1;
+    if (wq_sent[q][j % WQ] == 2'b11 && in_window(wq_cycle[q][j % WQ]))
+      fig_wr_words++;
+    wq_ptr[k] = j + 1;
+    wq_prev[k] = d;
+    wq_last_emit[k] = r;
+    lane_words_out[k]++;
+  endfunction
+
+  //==========================================================================================================
+  // LANE DRIVERS AND MONITORS
+  //==========================================================================================================
+
+  for (genvar k = 0; k < 4; k++) begin : lane_side
+    localparam int Q = k / 2;
+
+    always @(negedge rrst_n[k])
+      r_fall[k] = 1'b1;
+
+    // PHY read words (falling rclk edge)
+    always @(negedge rclk[k]) begin : phy_read
+      longint      r;
+      longint      w;
+      int          latency;
+      logic [7:0]  point;
+      logic [23:0] dly;
+      logic [31:0] main;
+      logic [31:0] flips;
+      r = rcycle[k];
+      w = rd_word_at(Q, r);
+      if (w >= 0) begin
+        main = lane_word_data(k, w);
+        latency = regs.lane_latency(k);
+        if (latency == 0) begin
+          point = {dram_vref_step[k], dram_shadow_code[k]};
+          dly = dram_dly_code[k];
+        end
+        else begin
+          point = dq_point_hist[k][(r - latency) & 63];
+          dly = dq_dly_hist[k][(r - latency) & 63];
+        end
+        for (int d = 0; d < 4; d++)
+          flips[8*d +: 8] = dq_flips(eye_fail(dram_eye_lo[k][d], dram_eye_hi[k][d], phy_eval_vref, point, dly[6*d +: 6]),
+                                     mix64(run_seed ^ {8'(k + 16), 8'(d), 48'(w)}));
+        dram_rd_valid[k] = 1'b1;
+        dram_rd_data[k] = main;
+        dram_rd_shadow[k] = main ^ flips;
+        pres_valid[k] = 1'b1;
+        pres_word[k] = w;
+        pres_main[k] = main;
+        pres_shadow[k] = main ^ flips;
+      end
+      else begin
+        dram_rd_valid[k] = 1'b0;
+        dram_rd_data[k] = $urandom;
+        dram_rd_shadow[k] = $urandom;
+        pres_valid[k] = 1'b0;
+      end
+    end
+
+    // Lane monitor (rising rclk edge)
+    always @(posedge rclk[k]) begin : lane_monitor
+      longint      r;
+      bit          fell;
+      bit          prev_reset;
+      bit          judge;
+      logic [7:0]  point;
+      logic [23:0] dly;
+      logic [31:0] state;
+      logic [31:0] prev_state;
+      logic [7:0]  tag;
+      logic [11:0] slips;
+      logic [31:0] amain;
+      logic [31:0] ashadow;
+      int          i;
+      bit          same;
+      int          latency;
+      logic [23:0] predicted;
+      bit          matched;
+
+      r = rcycle[k];
+      fell = r_fall[k];
+      r_fall[k] = 1'b0;
+      prev_reset = r_reset_edge[k];
+      if (rrst_n[k] !== 1'b1)
+        r_release[k] = 0;
+      else if (r_release[k] < 3)
+        r_release[k]++;
+      r_reset_edge[k] = (r_release[k] <= 2);
+      judge = judging && !fell;
+
+      // code outputs
+      point = {dram_vref_step[k], dram_shadow_code[k]};
+      dly = dram_dly_code[k];
+      state = {dly, point};
+      prev_state = {dq_dly_hist[k][(r - 1) & 63], dq_point_hist[k][(r - 1) & 63]};
+      dq_point_hist[k][r & 63] = point;
+      dq_dly_hist[k][r & 63] = dly;
+      if (judge) begin
+        checks++;
+        if (prev_reset) begin
+          if (state !== {RESET_DLY_CODES, RESET_POINT})
+            fail($sformatf("lane %0d codes in rclk reset: seen dly %06h point %02h", k, dly, point));
+        end
+        else if ($isunknown(state))
+          fail($sformatf("lane %0d codes unknown", k));
+        else if (state !== prev_state) begin
+          if (drc_state[k] == DRC_OFF) begin
+            matched = 1'b0;
+            for (int p = dcq_pos[k] + 1; p < dcq_tail[k] && !matched; p++)
+              if (dcq[k][p & 63] == state) begin
+                matched = 1'b1;
+                dcq_pos[k] = p;
+              end
+            if (!matched)
+              fail($sformatf("lane %0d codes changed to dly %06h point %02h, which is no later requested state (last %08h)",
+                             k, dly, point, dcq[k][dcq_pos[k] & 63]));
+          end
+          else if (drc_state[k] == DRC_STOPPING && drc_post[k]) begin
+            drc_dly[k] = dly;
+            drc_point[k] = point;
+          end
+          else if (drc_state[k] == DRC_ARMED) begin
+            if (dly != drc_dly[k])
+              fail($sformatf("lane %0d delay codes changed to %06h when the DRAM sweep started", k, dly));
+            drc_state[k] = DRC_RUN;
+            drc_point[k] = point;
+            drc_last_seen[k] = (point == 8'd255);
+            drc_ended[k] = 1'b0;
+            dram_record[k].clear();
+          end
+          else if (dly == drc_dly[k]) begin
+            if (point > drc_point[k]) begin
+              if (point == 8'd255)
+                drc_last_seen[k] = 1'b1;
+            end
+            else begin
+              if (!drc_ended[k]) begin
+                predicted = dram_step(k, drc_dly[k]);
+                if (!drc_last_seen[k])
+                  fail($sformatf("lane %0d DRAM point went back from %02h to %02h before the last point", k, drc_point[k], point));
+                else if (predicted != drc_dly[k])
+                  fail($sformatf("lane %0d DRAM sweep restarted without the code step: expected %06h, codes stay %06h",
+                                 k, predicted, drc_dly[k]));
+                drc_sweeps[k]++;
+                drc_steps[k]++;
+              end
+              drc_ended[k] = 1'b0;
+              drc_last_seen[k] = (point == 8'd255);
+              dram_record[k].clear();
+            end
+            drc_point[k] = point;
+          end
+          else begin
+            predicted = dram_step(k, drc_dly[k]);
+            if (!drc_last_seen[k] || drc_ended[k])
+              fail($sformatf("lane %0d delay codes changed to %06h away from a sweep end (point %02h)", k, dly, drc_point[k]));
+            if (dly != predicted)
+              fail($sformatf("lane %0d DRAM delay step: expected %06h from %06h, seen %06h", k, predicted, drc_dly[k], dly));
+            drc_sweeps[k]++;
+            drc_steps[k]++;
+            drc_dly[k] = dly;
+            drc_ended[k] = 1'b1;
+            if (point != 8'd255) begin
+              drc_ended[k] = 1'b0;
+              drc_last_seen[k] = 1'b0;
+              dram_record[k].clear();
+            end
+            drc_point[k] = point;
+          end
+        end
+      end
+
+      // write words
+      if (judge) begin
+        checks++;
+        if (prev_reset) begin
+          if (dram_wr_valid[k] !== 1'b0 || dram_wr_data[k] !== 32'h0)
+            fail($sformatf("lane %0d write port active in rclk reset", k));
+        end
+        else if (dram_wr_valid[k] === 1'b1)
+          match_write(k, r, dram_wr_data[k]);
+        else if (dram_wr_valid[k] !== 1'b0)
+          fail($sformatf("lane %0d dq_wr_valid unknown", k));
+        else if (dram_wr_data[k] !== 32'h0)
+          fail($sformatf("lane %0d dq_wr_data %08h outside a burst", k, dram_wr_data[k]));
+      end
+
+      // capture
+      if (r_reset_edge[k]) begin
+        cap_main[k] = 32'h0;
+        cap_shadow[k] = 32'h0;
+        cap_tag[k] = 8'h0;
+        wq_prev[k] = 32'h0;
+      end
+      else if (pres_valid[k]) begin
+        latency = regs.lane_latency(k);
+        tag = dq_point_hist[k][(r - latency) & 63];
+        same = (tag == cap_tag[k]);
+        slips = rd_slips(regs.lane_slip[k]);
+        amain = slip_word(pres_main[k], cap_main[k], slips);
+        ashadow = slip_shadow(pres_shadow[k], cap_main[k], cap_shadow[k], same, slips);
+        i = int'(pres_word[k] % LW);
+        lw_word[k][i] = pres_word[k];
+        lw_main[k][i] = amain;
+        lw_mismatch[k][i] = amain ^ ashadow;
+        lw_tag[k][i] = tag;
+        lw_time[k][i] = $realtime;
+        if (pres_word[k] > lw_newest[k])
+          lw_newest[k] = pres_word[k];
+        cap_main[k] = pres_main[k];
+        cap_shadow[k] = pres_shadow[k];
+        cap_tag[k] = tag;
+        capture_done(k, pres_word[k], $realtime);
+      end
+
+      rcycle[k] = r + 1;
+    end
+  end
+
+  //==========================================================================================================
+  // AHB-LITE PROTOCOL MONITOR
+  //==========================================================================================================
+
+  longint fcycle;
+  bit     dp_active;
+  bit     dp_read;
+  int     dp_waits;
+  bit     err_first;
+  int     ahb_wait_limit;
+  bit     irq_write_open;              // an IRQ_ENABLE write is crossing
+  longint irq_quiet_since;             // fclk cycle from which IRQ_ENABLE has stood still
+
+  always @(posedge fclk) begin : ahb_monitor
+    bit err_next;
+    if (ahb_hresetn !== 1'b1) begin
+      if (judging && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0))
+        fail($sformatf("AHB slave in reset: HREADYOUT %b HRESP %b HRDATA %08h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      dp_active = 1'b0;
+      err_first = 1'b0;
+    end
+    else begin
+      if (judging) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq}))
+          fail("AHB outputs unknown");
+        if (ahb_irq === 1'b1 && regs.irq_enable[9:0] == 10'h0 && !irq_write_open && fcycle > irq_quiet_since + 4)
+          fail("ahb_irq 1 with IRQ_ENABLE 0");
+        if (!dp_active) begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail($sformatf("AHB idle bus: HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
+          if (ahb_hrdata !== 32'h0)
+            fail($sformatf("HRDATA %08h outside a read data phase", ahb_hrdata));
+        end
+        else begin
+          if (err_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+            fail("ERROR response not completed in its second cycle");
+          if (!err_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+            fail("ERROR response without its first cycle");
+          if (ahb_hrdata !== 32'h0 && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && dp_read))
+            fail($sformatf("HRDATA %08h outside the last cycle of an OKAY read", ahb_hrdata));
+        end
+      end
+      err_next = dp_active && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+      if (!dp_active || ahb_hreadyout === 1'b1) begin
+        if (ahb_hready === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1) begin
+          dp_active = 1'b1;
+          dp_read = !ahb_hwrite;
+          dp_waits = 0;
+        end
+        else
+          dp_active = 1'b0;
+      end
+      else begin
+        dp_waits++;
+        if (dp_waits == ahb_wait_limit)
+          fail($sformatf("AHB data phase open for %0d fclk", dp_waits));
+      end
+      err_first = err_next;
+    end
+    fcycle++;
+  end
+
+  //==========================================================================================================
+  // AHB-LITE MASTER (drives on the falling fclk edge, samples on the rising one)
+  //==========================================================================================================
+
+  real ahb_addr_time;
+  real ahb_done_time;
+
+  task automatic ahb_drive_idle();
+    ahb_hsel = 1'($urandom);
+    ahb_htrans = 2'b00;
+    ahb_haddr = 16'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize = 3'($urandom);
+    ahb_hburst = 3'($urandom);
+    ahb_hprot = 4'($urandom);
+  endtask
+
+  task automatic ahb_drive_address(input logic [15:0] addr, input bit write, input logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_htrans = ($urandom_range(0, 7) == 0) ? 2'b11 : 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'($urandom);
+    ahb_hprot = 4'($urandom);
+  endtask
+
+  task automatic ahb_data_phase(output bit error, output logic [31:0] rdata);
+    int waits;
+    waits = 0;
+    @(posedge fclk);
+    while (ahb_hreadyout !== 1'b1 && waits < ahb_wait_limit) begin
+      waits++;
+      @(posedge fclk);
+    end
+    error = (ahb_hresp === 1'b1);
+    rdata = ahb_hrdata;
+    ahb_done_time = $realtime;
+  endtask
+
+  task automatic ahb_transfer(input logic [15:0] addr, input bit write, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    @(negedge fclk);
+    ahb_drive_address(addr, write, size);
+    @(posedge fclk);
+    while (ahb_hready !== 1'b1)
+      @(posedge fclk);
+    ahb_addr_time = $realtime;
+    @(negedge fclk);
+    ahb_drive_idle();
+    ahb_hwdata = wdata;
+    ahb_data_phase(error, rdata);
+  endtask
+
+  //==========================================================================================================
+  // REGISTER ACCESS WITH MODEL UPDATES
+  //==========================================================================================================
+
+  // Bookkeeping before a write that is expected to be taken.
+  function automatic void write_starts(logic [15:0] addr, logic [31:0] data);
+    int          k;
+    logic [55:0] host_state;
+    logic [31:0] dram_state;
+    if ((addr == HOST_DLY0_ADDR || addr == HOST_DLY1_ADDR || addr == HOST_POINT_ADDR) && hrc_state == HRC_OFF) begin
+      if (hcq_count == 0) begin
+        hcq_base = host_code_expected();
+        hcq_pos = 0;
+      end
+      host_state = (hcq_count == 0) ? hcq_base : hcq[hcq_count - 1];
+      if (addr == HOST_DLY0_ADDR)
+        host_state[31:8] = dly_codes(data);
+      else if (addr == HOST_DLY1_ADDR)
+        host_state[55:32] = dly_codes(data);
+      else
+        host_state[7:0] = point_of(data);
+      if (hcq_count < 8) begin
+        hcq[hcq_count] = host_state;
+        hcq_count++;
+      end
+      hcq_open++;
+    end
+    if (addr >= 16'h0030 && addr < 16'h0050 && addr[1:0] == 2'b00) begin
+      k = dram_lane(addr);
+      if (drc_state[k] == DRC_OFF) begin
+        dram_state = dcq[k][(dcq_tail[k] - 1) & 63];
+        if (addr[2])
+          dram_state[7:0] = point_of(data);
+        else
+          dram_state[31:8] = dly_codes(data);
+        dcq_push(k, dram_state);
+      end
+      else if (drc_state[k] == DRC_STOPPING)
+        drc_post[k] = 1'b1;
+    end
+    if (addr == IRQ_ENABLE_ADDR)
+      irq_write_open = 1'b1;
+    if (addr == RC_CTRL_ADDR) begin
+      rc_eval = int'(data[10:8]);
+      if (data[0] && !regs.rc_ctrl[0]) begin
+        hrc_state = HRC_ARMED;
+        hrc_point = point_of(regs.host_point);
+        hrc_dly = regs.host_dly_codes();
+      end
+      else if (!data[0] && regs.rc_ctrl[0])
+        hrc_state = HRC_STOPPING;
+      for (int j = 0; j < 4; j++) begin
+        if (data[1] && !regs.rc_ctrl[1]) begin
+          drc_state[j] = DRC_ARMED;
+          drc_dly[j] = dly_codes(regs.dram_dly[j]);
+          drc_point[j] = point_of(regs.dram_point[j]);
+        end
+        else if (!data[1] && regs.rc_ctrl[1]) begin
+          drc_state[j] = DRC_STOPPING;
+          drc_post[j] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void write_ends(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] mask;
+    int          k;
+    if ((addr == HOST_DLY0_ADDR || addr == HOST_DLY1_ADDR || addr == HOST_POINT_ADDR) && hcq_open > 0) begin
+      hcq_open--;
+      if (hcq_open == 0) begin
+        hcq_count = 0;
+        hcq_pos = 0;
+      end
+    end
+    if (regs.rw_mask(addr, mask))
+      regs.write_rw(addr, data);
+    if (addr == IRQ_ENABLE_ADDR) begin
+      irq_write_open = 1'b0;
+      irq_quiet_since = fcycle;
+    end
+    if (addr == RC_CTRL_ADDR && hrc_state == HRC_STOPPING) begin
+      regs.host_point = point_word(hrc_point);
+      regs.host_dly[0] = dly_word(hrc_dly[23:0]);
+      regs.host_dly[1] = dly_word(hrc_dly[47:24]);
+      hrc_state = HRC_OFF;
+    end
+    if (addr == RC_CTRL_ADDR && !data[0] && hrc_state == HRC_ARMED)
+      hrc_state = HRC_OFF;
+    if (addr == MAP_CLEAR_ADDR)
+      for (int m = 0; m < 6; m++)
+        if (data[m]) begin
+          maps.clear(m);
+          map_known[m] = 1'b1;
+        end
+    if (addr == HCNT_CLEAR_ADDR && data[0])
+      counters.clear_host();
+    if (addr == RD_UNDERFLOWS_ADDR)
+      bench_underflows = 0;
+    if (addr == WR_DROPS_ADDR) begin
+      finalize_writes(0, 1'b0);
+      finalize_writes(1, 1'b0);
+      drop_epoch++;
+      bench_drops = 0;
+    end
+    if (addr[15:10] == 6'b000100 && addr[7:2] == CNT_CLEAR && data[0]) begin
+      k = int'(addr[9:8]);
+      counters.clear_lane(k);
+    end
+  endfunction
+
+  // One process serves every register access, so the transfer and its bookkeeping exist once.
+  localparam int OP_RAW     = 0;
+  localparam int OP_READ    = 1;
+  localparam int OP_EXPECT  = 2;
+  localparam int OP_WRITE   = 3;
+  localparam int OP_REFUSED = 4;
+  localparam int OP_PAIR    = 5;
+
+  int          op_kind;
+  logic [15:0] op_addr;
+  logic [15:0] op_addr2;
+  logic [31:0] op_data;
+  logic [31:0] op_data2;
+  logic [31:0] op_mask;
+  bit          op_write;
+  logic [2:0]  op_size;
+  string       op_what;
+  logic [31:0] op_rdata;
+  bit          op_error;
+  int          op_seq;
+  int          op_done;
+
+  task automatic ahb_call();
+    op_seq++;
+    wait (op_done == op_seq);
+  endtask
+
+  initial begin : ahb_server
+    logic [31:0] rdata;
+    bit          error;
+    op_seq = 0;
+    op_done = 0;
+    forever begin
+      wait (op_seq != op_done);
+      case (op_kind)
+        OP_RAW:
+          ahb_transfer(op_addr, op_write, op_size, op_data, op_rdata, op_error);
+        OP_READ, OP_EXPECT: begin
+          ahb_transfer(op_addr, 1'b0, 3'd2, 32'h0, op_rdata, op_error);
+          if (op_error)
+            fail($sformatf("read of %04h (%s) got ERROR", op_addr, op_what));
+          else if (op_kind == OP_EXPECT && (op_rdata & op_mask) !== (op_data & op_mask))
+            fail($sformatf("%s (%04h): expected %08h, seen %08h under mask %08h", op_what, op_addr,
+                           op_data & op_mask, op_rdata & op_mask, op_mask));
+        end
+        OP_WRITE: begin
+          write_starts(op_addr, op_data);
+          ahb_transfer(op_addr, 1'b1, 3'd2, op_data, op_rdata, op_error);
+          if (op_error) begin
+            fail($sformatf("write of %08h to %04h got ERROR", op_data, op_addr));
+            irq_write_open = 1'b0;
+            hcq_open = 0;
+            hcq_count = 0;
+            hcq_pos = 0;
+          end
+          else
+            write_ends(op_addr, op_data);
+        end
+        OP_REFUSED: begin
+          ahb_transfer(op_addr, op_write, 3'd2, op_data, op_rdata, op_error);
+          if (!op_error)
+            fail($sformatf("%s of %04h (%s) got OKAY, expected ERROR", op_write ? "write" : "read", op_addr, op_what));
+        end
+        OP_PAIR: begin
+          // the second write reaches the registers after the first has been answered
+          write_starts(op_addr, op_data);
+          @(negedge fclk);
+          ahb_drive_address(op_addr, 1'b1, 3'd2);
+          @(posedge fclk);
+          while (ahb_hready !== 1'b1)
+            @(posedge fclk);
+          @(negedge fclk);
+          ahb_drive_address(op_addr2, 1'b1, 3'd2);
+          ahb_hwdata = op_data;
+          ahb_data_phase(error, rdata);
+          if (error)
+            fail($sformatf("first of two writes, %08h to %04h, got ERROR", op_data, op_addr));
+          write_ends(op_addr, op_data);
+          write_starts(op_addr2, op_data2);
+          @(negedge fclk);
+          ahb_drive_idle();
+          ahb_hwdata = op_data2;
+          ahb_data_phase(error, rdata);
+          if (error)
+            fail($sformatf("second of two writes, %08h to %04h, got ERROR", op_data2, op_addr2));
+          write_ends(op_addr2, op_data2);
+        end
+        default: ;
+      endcase
+      op_done = op_seq;
+    end
+  end
+
+  task automatic ahb_access(input logic [15:0] addr, input bit write, input logic [2:0] size,
+                            input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    op_kind = OP_RAW;
+    op_addr = addr;
+    op_write = write;
+    op_size = size;
+    op_data = wdata;
+    ahb_call();
+    rdata = op_rdata;
+    error = op_error;
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    op_kind = OP_READ;
+    op_addr = addr;
+    op_what = "";
+    ahb_call();
+    data = op_rdata;
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    op_kind = OP_EXPECT;
+    op_addr = addr;
+    op_data = expected;
+    op_mask = mask;
+    op_what = what;
+    ahb_call();
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    op_kind = OP_WRITE;
+    op_addr = addr;
+    op_data = data;
+    ahb_call();
+  endtask
+
+  task automatic reg_write_pair(input logic [15:0] addr1, input logic [31:0] data1,
+                                input logic [15:0] addr2, input logic [31:0] data2);
+    op_kind = OP_PAIR;
+    op_addr = addr1;
+    op_data = data1;
+    op_addr2 = addr2;
+    op_data2 = data2;
+    ahb_call();
+  endtask
+
+  task automatic reg_write_refused(input logic [15:0] addr, input logic [31:0] data, input string why);
+    op_kind = OP_REFUSED;
+    op_addr = addr;
+    op_write = 1'b1;
+    op_data = data;
+    op_what = why;
+    ahb_call();
+  endtask
+
+  task automatic reg_read_refused(input logic [15:0] addr, input string why);
+    op_kind = OP_REFUSED;
+    op_addr = addr;
+    op_write = 1'b0;
+    op_data = 32'h0;
+    op_what = why;
+    ahb_call();
+  endtask
+
+  //==========================================================================================================
+  // RUN HELPERS
+  //==========================================================================================================
+
+  task automatic wait_hclk(int n);
+    repeat (n) @(posedge hclk);
+  endtask
+
+  task automatic wait_fclk(int n);
+    repeat (n) @(posedge fclk);
+  endtask
+
+  task automatic wait_rclk(int k, int n);
+    repeat (n) begin
+      case (k)
+        0:       @(posedge rclk[0]);
+        1:       @(posedge rclk[1]);
+        2:       @(posedge rclk[2]);
+        default: @(posedge rclk[3]);
+      endcase
+    end
+  endtask
+
+  task automatic wait_rclk_fall(int k);
+    case (k)
+      0:       @(negedge rclk[0]);
+      1:       @(negedge rclk[1]);
+      2:       @(negedge rclk[2]);
+      default: @(negedge rclk[3]);
+    endcase
+  endtask
+
+  // Model side of an hclk reset: every hclk register and counter returns to its reset value.
+  function automatic void hclk_reset_model();
+    irq_quiet_since = fcycle;
+    for (int k = 0; k < 4; k++) begin
+      slip_before[k] = regs.lane_slip[k];
+      slip_grace[k] = rcycle[k] + 40;
+    end
+    regs.reset();
+    counters.clear_host();
+    for (int k = 0; k < 4; k++) begin
+      counters.clear_lane(k);
+      dram_record[k].clear();
+      drc_state[k] = DRC_OFF;
+      dcq_push(k, {RESET_DLY_CODES, RESET_POINT});
+      writes_may_lose(k);
+    end
+    host_record.clear();
+    hrc_state = HRC_OFF;
+    rc_eval = 0;
+    hcq_open = 0;
+    hcq_count = 0;
+    hcq_pos = 0;
+    drop_epoch++;
+    bench_drops = 0;
+    bench_underflows = 0;
+    rd_strict[0] = 1'b0;
+    rd_strict[1] = 1'b0;
+  endfunction
+
+  task automatic hclk_reset(int cycles);
+    @(negedge hclk);
+    #0.1;
+    hrst_n = 1'b0;
+    hclk_reset_model();
+    wait_hclk(cycles);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+  endtask
+
+  // Lane k's rclk domain resets: its words in flight are lost and its rank resynchronizes.
+  task automatic rclk_reset(int k, int cycles);
+    int q;
+    q = k / 2;
+    wait_rclk_fall(k);
+    #0.1;
+    rrst_n[k] = 1'b0;
+    rank_loosen(q);
+    wr_drop_ok[q] = 1'b1;
+    wr_lose_mask[q] = wr_lose_mask[q] | (2'b01 << (k % 2));
+    writes_may_lose(k);
+    if (dram_code_expected(k) != {RESET_DLY_CODES, RESET_POINT}) begin
+      dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
+      dcq_push(k, dram_code_expected(k));
+    end
+    else
+      dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
+    wait_rclk(k, cycles);
+    wait_rclk_fall(k);
+    rrst_n[k] = 1'b1;
+  endtask
+
+  task automatic ahb_reset(int cycles);
+    @(negedge fclk);
+    ahb_hresetn = 1'b0;
+    ahb_drive_idle();
+    wait_fclk(cycles);
+    @(negedge fclk);
+    ahb_hresetn = 1'b1;
+  endtask
+
+  // Words requested from now on must match from the next word the PHY sends.
+  function automatic void rank_rebase(int q);
+    rank_last_word[q] = rd_next_word[q] - 1;
+    rd_strict[q] = 1'b1;
+  endfunction
+
+  task automatic start_reads(int q, int mode, int burst_len, int gap_len, bit random_len);
+    rd_burst_len[q] = burst_len;
+    rd_gap_len[q] = gap_len;
+    rd_random_len[q] = random_len;
+    rd_count[q] = random_len ? int'($urandom_range(1, burst_len)) : burst_len;
+    rd_in_gap[q] = 1'b0;
+    rd_stop_cycle[q] = -1;
+    rd_mode[q] = mode;
+  endtask
+
+  task automatic stop_reads();
+    rd_mode[0] = RD_OFF;
+    rd_mode[1] = RD_OFF;
+    wait_hclk(40);
+  endtask
+
+  task automatic stop_writes();
+    wr_mode = WR_OFF;
+    wr_directed_cycle = -1;
+    wait_hclk(300);
+  endtask
+
+  task automatic wait_rank_state_clear(int limit);
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    data = 32'hFFFF_FFFF;
+    while (data[11:0] != 12'h0 && tries < limit) begin
+      reg_read(RANK_STATE_ADDR, data);
+      tries++;
+    end
+    if (data[11:0] != 12'h0)
+      fail($sformatf("RANK_STATE stays %03h", data[11:0]));
+  endtask
+
+  task automatic wait_maps_idle(int limit);
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    data = 32'hFFFF_FFFF;
+    while (data[13:0] != 14'h0 && tries < limit) begin
+      reg_read(MAP_STATUS_ADDR, data);
+      tries++;
+    end
+    if (data[13:0] != 14'h0)
+      fail($sformatf("MAP_STATUS stays %04h", data[13:0]));
+  endtask
+
+  task automatic clear_maps(logic [5:0] which);
+    reg_write(MAP_CLEAR_ADDR, {26'h0, which});
+    wait_maps_idle(40);
+  endtask
+
+  task automatic init_core();
+    wait_rank_state_clear(60);
+    reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_write(STATUS_ADDR, 32'h0000_03FF);
+    for (int k = 0; k < 4; k++)
+      reg_write(lane_addr(k, LANE_STATUS), 32'h7);
+    clear_maps(6'h3F);
+    reg_write(RD_UNDERFLOWS_ADDR, 0);
+    reg_write(WR_DROPS_ADDR, 0);
+    rank_rebase(0);
+    rank_rebase(1);
+  endtask
+
+  // Power-on reset of every domain, then outputs are judged.
+  task automatic bench_reset();
+    hrst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    for (int k = 0; k < 4; k++)
+      rrst_n[k] = 1'b0;
+    clocks_run = 1'b1;
+    wait_hclk(12);
+    judging = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      wait_rclk_fall(k);
+      rrst_n[k] = 1'b1;
+    end
+    @(negedge hclk);
+    hrst_n = 1'b1;
+    @(negedge fclk);
+    ahb_hresetn = 1'b1;
+    wait_hclk(40);
+  endtask
+
+  task automatic check_write_accounting();
+    finalize_writes(0, 1'b1);
+    finalize_writes(1, 1'b1);
+    reg_expect(WR_DROPS_ADDR, 32'(bench_drops), 32'h0000_FFFF, "WR_DROPS");
+  endtask
+
+  task automatic check_underflows();
+    reg_expect(RD_UNDERFLOWS_ADDR, 32'(bench_underflows), 32'h0000_FFFF, "RD_UNDERFLOWS");
+  endtask
+
+  task automatic check_host_counters();
+    for (int i = 0; i < 64; i++)
+      reg_expect(hcnt_addr(i), counters.host[i], 32'hFFFF_FFFF, $sformatf("HCNT[%0d]", i));
+  endtask
+
+  task automatic check_lane_counters();
+    for (int k = 0; k < 4; k++)
+      if (counters.lane_known[k])
+        for (int i = 0; i < 32; i++)
+          reg_expect(lane_addr(k, CNT_BASE + i), counters.lane[k][i], 32'hFFFF_FFFF, $sformatf("lane %0d CNT[%0d]", k, i));
+  endtask
+
+  task automatic check_map(int m);
+    logic [31:0] data;
+    logic [31:0] want;
+    int          bad;
+    bad = 0;
+    for (int w = 0; w < 128; w++)
+      for (int h = 0; h < 2; h++) begin
+        reg_read(map_addr(m, w, h), data);
+        want = maps.half_word(m, w, h);
+        if (data !== want) begin
+          bad++;
+          if (bad <= 6)
+            fail($sformatf("map %0d word %0d half %0d (point %02h): expected %08h, seen %08h", m, w, h, 2*w + h, want, data));
+        end
+      end
+    if (bad > 6)
+      fail($sformatf("map %0d: %0d halves differ in all", m, bad));
+  endtask
+
+  task automatic check_maps(logic [5:0] which);
+    for (int m = 0; m < 6; m++)
+      if (which[m]) begin
+        if (map_known[m])
+          check_map(m);
+        else
+          note($sformatf("map %0d not compared: a lane may have delivered a word alone", m));
+      end
+  endtask
+
+  // The DRAM-side code ports hold exactly the register values once the crossings have settled.
+  task automatic check_dram_codes_settled();
+    wait_hclk(80);
+    for (int k = 0; k < 4; k++)
+      if ({dram_dly_code[k], dram_vref_step[k], dram_shadow_code[k]} !== dram_code_expected(k))
+        fail($sformatf("lane %0d codes: registers hold %08h, ports show %06h %02h", k, dram_code_expected(k),
+                       dram_dly_code[k], {dram_vref_step[k], dram_shadow_code[k]}));
+  endtask
+
+  // After the DRAM sequencer stops, its last codes become the register values.
+  task automatic dram_sequencer_settle();
+    logic [31:0] data;
+    wait_hclk(80);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(dram_dly_addr(k), data);
+      regs.dram_dly[k] = data & DLY_MASK;
+      reg_read(dram_point_addr(k), data);
+      regs.dram_point[k] = data & POINT_MASK;
+      if (drc_state[k] == DRC_RUN && {drc_dly[k], drc_point[k]} != dram_code_expected(k))
+        fail($sformatf("lane %0d: DRAM_DLY and DRAM_POINT read %08h after the sweep stopped, ports last showed %06h %02h",
+                       k, dram_code_expected(k), drc_dly[k], drc_point[k]));
+      drc_state[k] = DRC_OFF;
+      drc_post[k] = 1'b0;
+      dcq_restart(k, dram_code_expected(k));
+    end
+    check_dram_codes_settled();
+  endtask
+
+  task automatic check_lane_status(int k, int peak_max);
+    logic [31:0] data;
+    reg_read(lane_addr(k, LANE_STATUS), data);
+    if (data[1:0] != 2'b00)
+      fail($sformatf("lane %0d LANE_STATUS overflow bits %b", k, data[1:0]));
+    if (data[31:16] != 16'h0)
+      fail($sformatf("lane %0d LANE_STATUS map_drops %0d", k, data[31:16]));
+    if (int'(data[11:8]) > peak_max)
+      fail($sformatf("lane %0d LANE_STATUS rd_peak %0d, above %0d", k, data[11:8], peak_max));
+  endtask
+
+  // ahb_irq follows STATUS & IRQ_ENABLE once both have been stable for a few fclk.
+  task automatic check_irq();
+    logic [31:0] first;
+    logic [31:0] second;
+    bit          level;
+    reg_read(STATUS_ADDR, first);
+    wait_fclk(4);
+    level = ahb_irq;
+    reg_read(STATUS_ADDR, second);
+    if (first == second && level !== |(first[9:0] & regs.irq_enable[9:0]))
+      fail($sformatf("ahb_irq %b with STATUS %03h and IRQ_ENABLE %03h", level, first[9:0], regs.irq_enable[9:0]));
+  endtask
+
+  //==========================================================================================================
+  // RUN SETTINGS
+  //==========================================================================================================
+
+  task automatic default_eyes();
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = 6 + (d % 4);
+      host_eye_hi[d] = 20 + (d % 5);
+    end
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 4; d++) begin
+        dram_eye_lo[k][d] = 5 + ((k + d) % 5);
+        dram_eye_hi[k][d] = 21 + ((3 * k + d) % 6);
+      end
+    phy_eval_vref = 3;
+    flip_mode = 1;
+    noise = 1'b0;
+  endtask
+
+  function automatic logic [31:0] random_dly_word(int lo, int hi);
+    logic [23:0] codes;
+    for (int d = 0; d < 4; d++)
+      codes[6*d +: 6] = 6'($urandom_range(lo, hi));
+    return dly_word(codes);
+  endfunction
+
+  task automatic configure_lanes(int slip_max, int wr_latency, int latency_max);
+    logic [31:0] slip;
+    for (int k = 0; k < 4; k++) begin
+      slip = 32'h0;
+      for (int d = 0; d < 4; d++) begin
+        slip[4*d +: 3] = 3'($urandom_range(0, slip_max));
+        slip[16 + 4*d +: 3] = 3'($urandom_range(0, slip_max));
+      end
+      reg_write(lane_addr(k, LANE_SLIP), slip);
+      reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(wr_latency), 5'h0, 3'($urandom_range(0, latency_max))});
+    end
+    wait_hclk(30);
+  endtask
+
+  task automatic set_lane_timing(int k, int wr_latency, int latency);
+    reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(wr_latency), 5'h0, 3'(latency)});
+  endtask
+
+  task automatic configure_codes();
+    reg_write(HOST_DLY0_ADDR, random_dly_word(29, 35));
+    reg_write(HOST_DLY1_ADDR, random_dly_word(29, 35));
+    for (int k = 0; k < 4; k++) begin
+      reg_write(dram_dly_addr(k), random_dly_word(28, 36));
+      reg_write(dram_point_addr(k), point_word({3'd6, 5'(20 + k)}));
+    end
+    reg_write(HOST_POINT_ADDR, point_word({3'd1, 5'd10}));
+    check_dram_codes_settled();
+  endtask
+
+  task automatic start_traffic(int release_latency, bit pattern);
+    rd_pattern = pattern;
+    for (int q = 0; q < 2; q++) begin
+      rd_release[q] = release_latency;
+      rank_rebase(q);
+      wr_rank_on[q] = 1'b1;
+      wr_drop_ok[q] = 1'b0;
+      wr_lose_mask[q] = 2'b00;
+      start_reads(q, RD_CONT, 0, 0, 1'b0);
+    end
+    wr_holes_checked = 1'b1;
+    wr_mode = WR_PATTERN;
+  endtask
+
+  task automatic stop_traffic();
+    wr_mode = WR_OFF;
+    wr_directed_cycle = -1;
+    rd_mode[0] = RD_OFF;
+    rd_mode[1] = RD_OFF;
+    wait_hclk(300);
+  endtask
+
+  // Counter reads under traffic: never above the words seen by the end of the read, never below the
+  // count some cycles before it began, and never falling.
+  task automatic hcnt_bounded_read(int index, inout logic [31:0] last);
+    logic [31:0] data;
+    int unsigned previous;
+    previous = counters.host[index];
+    reg_read(hcnt_addr(index), data);
+    if (data > counters.host[index] || data + 16 < previous || data < last)
+      fail($sformatf("HCNT[%0d] read %0d under traffic: model %0d at the request, %0d at the response, last read %0d",
+                     index, data, previous, counters.host[index], last));
+    last = data;
+  endtask
+
+  // Lane counters count at delivery, a few hclk before the word reaches the host port.
+  task automatic cnt_bounded_read(int k, int index, inout logic [31:0] last);
+    logic [31:0] data;
+    int unsigned previous;
+    previous = counters.lane[k][index];
+    reg_read(lane_addr(k, CNT_BASE + index), data);
+    if (data > counters.lane[k][index] + 8 || data + 16 < previous || data < last)
+      fail($sformatf("lane %0d CNT[%0d] read %0d under traffic: model %0d at the request, %0d at the response, last read %0d",
+                     k, index, data, previous, counters.lane[k][index], last));
+    last = data;
+  endtask
+
+  task automatic print_figures();
+    longint least;
+    longint window;
+    window = fig_end - fig_start;
+    least = fig_points[0];
+    for (int m = 1; m < 6; m++)
+      if (fig_points[m] < least)
+        least = fig_points[m];
+    $display("FIGURE host_wr_words_per_kcycle %0d", fig_wr_words * 1000 / window);
+    $display("FIGURE host_rd_words_per_kcycle %0d", fig_rd_words * 1000 / window);
+    $display("FIGURE map_points_per_kcycle %0d", least * 1000 / window);
+    $display("FIGURE max_read_latency_hclk %0.2f", max_latency);
+    for (int m = 0; m < 6; m++)
+      $display("NOTE map %0d points in the window: %0d", m, fig_points[m]);
+    if (fig_wr_words * 1000 / window < 1000)
+      fail($sformatf("host write throughput %0d words per kcycle, below 1000", fig_wr_words * 1000 / window));
+    if (fig_rd_words * 1000 / window < 1000)
+      fail($sformatf("host read throughput %0d words per kcycle, below 1000", fig_rd_words * 1000 / window));
+    if (least * 1000 / window < 1000)
+      fail($sformatf("map throughput %0d points per kcycle, below 1000", least * 1000 / window));
+  endtask
+
+  task automatic check_results(bit status_clean);
+    logic [31:0] data;
+    check_write_accounting();
+    check_underflows();
+    if (status_clean) begin
+      reg_read(STATUS_ADDR, data);
+      if (data[1:0] != 2'b00)
+        fail($sformatf("STATUS %03h: underflow or drop flagged in a clean run", data[9:0]));
+    end
+  endtask
+
+  //==========================================================================================================
+  // RUN: workload
+  //==========================================================================================================
+
+  task automatic run_workload();
+    logic [31:0] data;
+    logic [31:0] last [4];
+    bench_reset();
+    init_core();
+    default_eyes();
+    configure_lanes(7, 2, 3);
+    reg_write(HOST_TIMING_ADDR, $urandom_range(0, 3));
+    configure_codes();
+    reg_write(RC_DWELL_ADDR, 16);
+    reg_write(IRQ_ENABLE_ADDR, 32'h3FF);
+    reg_write(MAP_RUN_ADDR, 32'h3F);
+    start_traffic(11, 1'b1);
+    fig_start = hcycle + 300;
+    fig_end = fig_start + 4000;
+
+    // long runs into one map word
+    wait_hclk(500);
+    for (int i = 0; i < 4; i++)
+      last[i] = 0;
+    for (int i = 0; i < 4; i++)
+      hcnt_bounded_read(8 * i + 1, last[i]);
+    reg_expect(RANK_STATE_ADDR, 32'h0, 32'h0000_00F3, "RANK_STATE under traffic");
+    reg_read_refused(map_addr(4, 5, 0), "map running");
+    reg_write(HOST_POINT_ADDR, point_word({3'd1, 5'd11}));
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd6, 5'(21 + k)}));
+    wait_hclk(400);
+    for (int i = 0; i < 4; i++)
+      hcnt_bounded_read(8 * i + 1, last[i]);
+    reg_write(HOST_POINT_ADDR, point_word({3'd1, 5'd12}));
+
+    // recentering sweeps both sides at dwell 16
+    reg_write(RC_CTRL_ADDR, 32'h0000_0303);
+    wait_hclk(1500);
+    reg_write_refused(HOST_DLY0_ADDR, random_dly_word(20, 40), "host code while host_en");
+    reg_write_refused(dram_point_addr(2), 32'h0000_0101, "DRAM code while dram_en");
+    reg_read_refused(map_addr(1, 100, 1), "map running");
+    reg_read(STATUS_ADDR, data);
+    if (data[1:0] != 2'b00)
+      fail($sformatf("STATUS %03h under clean traffic", data[9:0]));
+    wait_hclk(3100);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+    dram_sequencer_settle();
+
+    stop_traffic();
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    check_results(1'b1);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 4);
+    for (int k = 1; k < 4; k++)
+      if (drc_sweeps[k] != drc_sweeps[0])
+        fail($sformatf("lanes saw %0d and %0d DRAM sweeps", drc_sweeps[0], drc_sweeps[k]));
+    reg_expect(RC_SWEEPS_ADDR, {16'(drc_sweeps[0]), 16'(hrc_sweeps)}, 32'hFFFF_FFFF, "RC_SWEEPS");
+    reg_expect(STATUS_ADDR, {22'h0, drc_sweeps[0] > 0, hrc_sweeps > 0, 8'h0}, 32'h0000_0300, "STATUS done flags");
+    check_irq();
+    check_host_counters();
+    check_lane_counters();
+    check_maps(6'h3F);
+    print_figures();
+    note($sformatf("sweeps: host %0d, DRAM %0d", hrc_sweeps, drc_sweeps[0]));
+  endtask
+
+  //==========================================================================================================
+  // RUN: rank_drift (rank phase drift at release latency 11, write bursts under drift, owed pops)
+  //==========================================================================================================
+
+  // Phase wander moves an rclk edge by up to about 35 ps against hclk while a word crosses, so the bench
+  // requests a word whose capture edge lies within 50 ps before an hclk edge one cycle later.
+  task automatic run_rank_drift();
+    capture_guard = 0.05;
+    bench_reset();
+    init_core();
+    default_eyes();
+    configure_lanes(4, 3, 3);
+    configure_codes();
+    reg_write(MAP_RUN_ADDR, 32'h3F);
+    start_traffic(11, 1'b0);
+    for (int q = 0; q < 2; q++) begin
+      start_reads(q, RD_BURSTS, 96, 4, 1'b0);
+      wr_drop_ok[q] = 1'b1;
+    end
+
+    // write bursts of a few hundred words per rank, with gaps, under rclk drift
+    for (int b = 0; b < 10; b++) begin
+      wr_rank_on[b % 2] = 1'b0;
+      wait_hclk(80);
+      wr_rank_on[b % 2] = 1'b1;
+      wait_hclk(420);
+    end
+    stop_traffic();
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    rclk_hold = 1'b1;
+    check_results(1'b0);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1, "STATUS.rd_underflow under drift");
+    note($sformatf("write bursts under drift: %0d words dropped whole", bench_drops));
+    check_host_counters();
+    check_lane_counters();
+    check_maps(6'h3F);
+    rclk_hold = 1'b0;
+    wait_hclk(20);
+    note($sformatf("release latency 11 under drift: %0d words, %0d of them requested a cycle later, max latency %0.2f hclk",
+                   rd_words[0] + rd_words[1], guarded, max_latency));
+
+    // requests made too early leave the rank on the next word
+    start_traffic(12, 1'b0);
+    wr_holes_checked = 1'b0;
+    for (int q = 0; q < 2; q++) begin
+      start_reads(q, RD_BURSTS, 96, 4, 1'b0);
+      wr_drop_ok[q] = 1'b1;
+    end
+    rd_early_cycles = 1;
+    for (int i = 0; i < 24; i++) begin
+      wait_hclk(70);
+      rd_early[i % 2] = 1;
+    end
+    wait_hclk(200);
+    stop_traffic();
+    check_results(1'b0);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 8);
+    note($sformatf("early requests: %0d of them returned no word", bench_underflows));
+  endtask
+
+  //==========================================================================================================
+  // RUN: write_fill (write latency, write FIFO fill, lane reset in a write burst)
+  //==========================================================================================================
+
+  task automatic single_write_delay(int rank, output longint delay [2]);
+    longint base [2];
+    longint c;
+    longint emitted [2];
+    c = hcycle + 20;
+    if (c % 2 != 0)
+      c++;
+    emitted[0] = lane_words_out[2 * rank];
+    emitted[1] = lane_words_out[2 * rank + 1];
+    wr_directed_rank = rank;
+    wr_directed_cycle = c;
+    while (hcycle <= c)
+      @(posedge hclk);
+    base[0] = rcycle[2 * rank];
+    base[1] = rcycle[2 * rank + 1];
+    wait_hclk(100);
+    for (int h = 0; h < 2; h++) begin
+      if (lane_words_out[2 * rank + h] != emitted[h] + 1)
+        fail($sformatf("single write to rank %0d: lane %0d sent %0d words", rank, 2 * rank + h, lane_words_out[2 * rank + h] - emitted[h]));
+      delay[h] = wq_last_emit[2 * rank + h] - base[h];
+    end
+  endtask
+
+  task automatic run_write_fill();
+    longint delay [4][2];
+    int     latencies [4];
+    bench_reset();
+    init_core();
+    default_eyes();
+    noise = 1'b1;
+    configure_lanes(3, 4, 2);
+    configure_codes();
+
+    // burst release latency: only the programmed difference is defined
+    latencies = '{1, 0, 9, 15};
+    for (int i = 0; i < 4; i++) begin
+      set_lane_timing(0, latencies[i], regs.lane_latency(0));
+      set_lane_timing(1, latencies[i], regs.lane_latency(1));
+      wait_hclk(40);
+      single_write_delay(0, delay[i]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      note($sformatf("lane %0d write delay in rclk at wr_latency 1, 0, 9, 15: %0d %0d %0d %0d", h,
+                     delay[0][h], delay[1][h], delay[2][h], delay[3][h]));
+      if (delay[1][h] != delay[0][h])
+        fail($sformatf("lane %0d: wr_latency 0 gives %0d rclk, wr_latency 1 gives %0d", h, delay[1][h], delay[0][h]));
+      if (delay[2][h] - delay[0][h] != 8)
+        fail($sformatf("lane %0d: wr_latency 9 adds %0d rclk to wr_latency 1, expected 8", h, delay[2][h] - delay[0][h]));
+      if (delay[3][h] - delay[0][h] != 14)
+        fail($sformatf("lane %0d: wr_latency 15 adds %0d rclk to wr_latency 1, expected 14", h, delay[3][h] - delay[0][h]));
+    end
+    set_lane_timing(0, 4, regs.lane_latency(0));
+    set_lane_timing(1, 4, regs.lane_latency(1));
+    wait_hclk(40);
+
+    // fill the rank 0 write FIFOs: twice the drain rate, so words are dropped whole
+    start_traffic(12, 1'b0);
+    wr_drop_ok[0] = 1'b1;
+    wr_mode = WR_ONE_RANK;
+    wr_one_rank = 0;
+    wait_hclk(1200);
+    wr_mode = WR_OFF;
+    wait_hclk(300);
+    finalize_writes(0, 1'b1);
+    finalize_writes(1, 1'b1);
+    if (bench_drops == 0)
+      fail("two words per rclk into one rank dropped nothing");
+    note($sformatf("write FIFO fill: %0d of the words dropped whole", bench_drops));
+    reg_expect(STATUS_ADDR, 32'h2, 32'h2, "STATUS.wr_drop after a fill");
+    reg_write(STATUS_ADDR, 32'h2);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h2, "STATUS.wr_drop after W1C");
+    check_results(1'b0);
+    for (int k = 0; k < 2; k++)
+      check_lane_status(k, 4);
+
+    // lane 1 reset in a write burst
+    for (int k = 0; k < 4; k++)
+      set_lane_timing(k, 2, regs.lane_latency(k));
+    reg_write(WR_DROPS_ADDR, 0);
+    reg_write(dram_dly_addr(1), random_dly_word(36, 44));
+    reg_write(dram_point_addr(1), point_word({3'd2, 5'd7}));
+    check_dram_codes_settled();
+    wr_drop_ok[0] = 1'b0;
+    wr_mode = WR_PATTERN;
+    wait_hclk(300);
+    rclk_reset(1, 12);
+    wait_hclk(30);
+    rd_mode[0] = RD_OFF;
+    wait_rank_state_clear(60);
+    wr_drop_ok[0] = 1'b0;
+    wr_lose_mask[0] = 2'b00;
+    check_dram_codes_settled();
+    reg_expect(STATUS_ADDR, 32'h4, 32'h4, "STATUS.resync of rank 0 after lane 1 reset");
+    reg_write(STATUS_ADDR, 32'h4);
+    reg_expect(lane_addr(1, LANE_STATUS), 32'h4, 32'h4, "lane 1 rclk_reset_seen");
+    reg_write(lane_addr(1, LANE_STATUS), 32'h4);
+    reg_expect(lane_addr(1, LANE_STATUS), 32'h0, 32'h4, "lane 1 rclk_reset_seen after W1C");
+    rank_rebase(0);
+    start_reads(0, RD_CONT, 0, 0, 1'b0);
+    wait_hclk(600);
+    stop_traffic();
+    check_results(1'b0);
+    note($sformatf("lane reset in a burst: %0d words dropped whole", bench_drops));
+  endtask
+
+  //==========================================================================================================
+  // RUN: fifo_pointers (every occupancy and wrap of both FIFOs, at any depth)
+  //==========================================================================================================
+
+  task automatic run_fifo_pointers();
+    int choice;
+    capture_guard = 0.05;
+    bench_reset();
+    init_core();
+    default_eyes();
+    configure_lanes(4, 4, 3);
+    configure_codes();
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int k = 0; k < 4; k++)
+        set_lane_timing(k, $urandom_range(1, 15), regs.lane_latency(k));
+      wait_hclk(30);
+      start_traffic(11 + $urandom_range(0, 2), 1'b0);
+      wr_holes_checked = 1'b0;
+      for (int q = 0; q < 2; q++)
+        start_reads(q, RD_BURSTS, 40, 12, 1'b1);
+      // a long burst release latency can fill a shallow write FIFO, so every phase may drop words whole
+      wr_drop_ok[0] = 1'b1;
+      wr_drop_ok[1] = 1'b1;
+      choice = phase % 3;
+      if (choice == 0)
+        wr_mode = WR_PATTERN;
+      else if (choice == 1) begin
+        wr_drop_ok[phase % 2] = 1'b1;
+        wr_one_rank = phase % 2;
+        wr_mode = WR_ONE_RANK;
+      end
+      else begin
+        wr_drop_ok[0] = 1'b1;
+        wr_drop_ok[1] = 1'b1;
+        wr_random_pct = 60 + 4 * phase;
+        wr_mode = WR_RANDOM;
+      end
+      wait_hclk(500);
+      stop_traffic();
+    end
+    check_results(1'b0);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 4);
+    note($sformatf("write words out per lane: %0d %0d %0d %0d, dropped whole %0d",
+                   lane_words_out[0], lane_words_out[1], lane_words_out[2], lane_words_out[3], bench_drops));
+
+    // read FIFO overflow on rank 1: no requests while the PHY keeps sending
+    start_traffic(12, 1'b0);
+    wr_holes_checked = 1'b0;
+    wr_drop_ok[0] = 1'b1;
+    wr_drop_ok[1] = 1'b1;
+    wait_hclk(200);
+    rank_loosen(1);
+    rd_suppress[1] = 1'b1;
+    wait_hclk(60);
+    rd_mode[1] = RD_OFF;
+    wait_hclk(40);
+    rd_suppress[1] = 1'b0;
+    wait_rank_state_clear(60);
+    reg_expect(STATUS_ADDR, 32'h8, 32'h8, "STATUS.resync of rank 1 after a read overflow");
+    for (int k = 2; k < 4; k++) begin
+      reg_expect(lane_addr(k, LANE_STATUS), 32'h1, 32'h1, $sformatf("lane %0d rd_overflow", k));
+      reg_write(lane_addr(k, LANE_STATUS), 32'h1);
+    end
+    rank_rebase(1);
+    start_reads(1, RD_CONT, 0, 0, 1'b0);
+    wait_hclk(400);
+    stop_traffic();
+    check_results(1'b0);
+  endtask
+
+  //==========================================================================================================
+  // RUN: read_latency (every release latency, peak read FIFO occupancy)
+  //==========================================================================================================
+
+  task automatic run_read_latency();
+    logic [31:0] data;
+    int          peak [4][4];
+    bench_reset();
+    init_core();
+    default_eyes();
+    noise = 1'b1;
+    configure_lanes(7, 2, 3);
+    configure_codes();
+    for (int rl = 11; rl <= 14; rl++) begin
+      for (int k = 0; k < 4; k++) begin
+        reg_write(lane_addr(k, LANE_STATUS), 32'h0);
+        reg_expect(lane_addr(k, LANE_STATUS), 32'h0, 32'hFFFF_0F00, $sformatf("lane %0d rd_peak after a write while idle", k));
+      end
+      max_latency = 0.0;
+      start_traffic(rl, 1'b0);
+      wait_hclk(900);
+      stop_traffic();
+      for (int k = 0; k < 4; k++) begin
+        reg_read(lane_addr(k, LANE_STATUS), data);
+        peak[rl - 11][k] = int'(data[11:8]);
+        if (peak[rl - 11][k] < 1 || peak[rl - 11][k] > 4)
+          fail($sformatf("lane %0d rd_peak %0d at release latency %0d, expected 1 to 4", k, peak[rl - 11][k], rl));
+      end
+      $display("NOTE %s: release latency %0d: max latency %0.2f hclk, rd_peak %0d %0d %0d %0d", test_name, rl,
+               max_latency, peak[rl - 11][0], peak[rl - 11][1], peak[rl - 11][2], peak[rl - 11][3]);
+      if (max_latency > real'(rl) + 0.01 || max_latency < real'(rl) - 1.0)
+        fail($sformatf("release latency %0d: longest word latency %0.2f hclk", rl, max_latency));
+    end
+    for (int k = 0; k < 4; k++)
+      if (peak[3][k] < peak[0][k])
+        fail($sformatf("lane %0d rd_peak %0d at latency 14 below %0d at latency 11", k, peak[3][k], peak[0][k]));
+    check_results(1'b1);
+    check_host_counters();
+    check_lane_counters();
+  endtask
+
+  //==========================================================================================================
+  // RUN: code_change (back-to-back code changes from the sequencer and the register port)
+  //==========================================================================================================
+
+  task automatic run_code_change();
+    logic [31:0] dly;
+    bench_reset();
+    init_core();
+    default_eyes();
+    flip_mode = 2;
+    configure_lanes(7, 2, 0);
+    set_lane_timing(0, 2, 0);
+    set_lane_timing(1, 2, 2);
+    set_lane_timing(2, 2, 5);
+    set_lane_timing(3, 2, 7);
+    reg_write(HOST_TIMING_ADDR, 1);
+    configure_codes();
+    reg_write(MAP_RUN_ADDR, 32'h3F);
+    start_traffic(12, 1'b0);
+    wait_hclk(200);
+
+    // register port, back to back
+    for (int k = 0; k < 4; k++) begin
+      reg_write_pair(dram_point_addr(k), point_word(8'($urandom)), dram_dly_addr(k), random_dly_word(20, 44));
+      reg_write_pair(dram_dly_addr(k), random_dly_word(20, 44), dram_point_addr(k), point_word(8'($urandom)));
+    end
+    reg_write_pair(HOST_POINT_ADDR, point_word(8'($urandom)), HOST_DLY0_ADDR, random_dly_word(20, 44));
+    reg_write_pair(HOST_DLY1_ADDR, random_dly_word(20, 44), HOST_POINT_ADDR, point_word({3'd6, 5'($urandom)}));
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd6, 5'($urandom)}));
+    check_dram_codes_settled();
+
+    // sequencer at dwell 1, with refused register writes in between
+    reg_write(RC_DWELL_ADDR, 1);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0203);
+    wait_hclk(400);
+    reg_write_refused(dram_dly_addr(2), random_dly_word(20, 44), "DRAM code while dram_en");
+    reg_write_refused(HOST_POINT_ADDR, 32'h0000_0505, "host code while host_en");
+    reg_write_refused(dram_point_addr(0), 32'h0000_0505, "DRAM code while dram_en");
+    wait_hclk(900);
+
+    // clearing dram_en and writing a DRAM code right after are taken in order
+    dly = random_dly_word(20, 44);
+    reg_write_pair(RC_CTRL_ADDR, 32'h0000_0201, dram_dly_addr(2), dly);
+    dram_sequencer_settle();
+    reg_expect(dram_dly_addr(2), dly, DLY_MASK, "DRAM_DLY[2] written right after dram_en cleared");
+    wait_hclk(300);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0200);
+    reg_expect(HOST_POINT_ADDR, regs.host_point, 32'hFFFF_FFFF, "HOST_POINT after the sequencer stopped");
+
+    stop_traffic();
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    check_results(1'b1);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 4);
+    check_lane_counters();
+    check_host_counters();
+    check_maps(6'h3F);
+    if (hrc_steps < 2)
+      fail($sformatf("only %0d host sweeps ended", hrc_steps));
+    for (int k = 0; k < 4; k++)
+      if (drc_steps[k] < 2)
+        fail($sformatf("only %0d DRAM sweeps ended on lane %0d", drc_steps[k], k));
+    note($sformatf("sweeps: host %0d, DRAM %0d %0d %0d %0d", hrc_sweeps, drc_sweeps[0], drc_sweeps[1], drc_sweeps[2], drc_sweeps[3]));
+  endtask
+
+  //==========================================================================================================
+  // RUN: map_forward (back-to-back points into one word, saturation, clear and refusals)
+  //==========================================================================================================
+
+  // Transfers that end before the clear could have finished must be refused.
+  function automatic bit inside_clear(real clear_addr_time);
+    return ahb_done_time < clear_addr_time + 128.0 * hclk_period;
+  endfunction
+
+  task automatic run_map_forward();
+    logic [31:0] data;
+    bit          error;
+    real         clear_time;
+    bench_reset();
+    init_core();
+    default_eyes();
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = 40;
+      host_eye_hi[d] = -40;
+    end
+    flip_mode = 2;
+    configure_lanes(5, 2, 2);
+    reg_write(HOST_TIMING_ADDR, 0);
+    configure_codes();
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd3, 5'd10}));
+    reg_write(HOST_POINT_ADDR, point_word({3'd3, 5'd10}));
+    reg_write(MAP_RUN_ADDR, 32'h3F);
+
+    // one point fed long enough to saturate, then its neighbour in the same word
+    start_traffic(12, 1'b0);
+    wait_hclk(200);
+    reg_write(HOST_POINT_ADDR, point_word({3'd3, 5'd11}));
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd3, 5'd11}));
+    wait_hclk(60);
+    reg_write(HOST_POINT_ADDR, point_word({3'd3, 5'd10}));
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd3, 5'd10}));
+    wait_hclk(40);
+    reg_write(HOST_POINT_ADDR, point_word({3'd3, 5'd12}));
+
+    // sequencer at dwell 1 to 3 with gaps between host words
+    default_eyes();
+    flip_mode = 2;
+    wr_holes_checked = 1'b0;
+    wr_random_pct = 55;
+    wr_mode = WR_RANDOM;
+    wr_drop_ok[0] = 1'b1;
+    wr_drop_ok[1] = 1'b1;
+    for (int dwell = 1; dwell <= 3; dwell++) begin
+      reg_write(HOST_POINT_ADDR, point_word({3'd6, 5'd1}));
+      for (int k = 0; k < 4; k++)
+        reg_write(dram_point_addr(k), point_word({3'd6, 5'd1}));
+      reg_write(RC_DWELL_ADDR, dwell);
+      reg_write(RC_CTRL_ADDR, 32'h0000_0303);
+      wait_hclk(256 * dwell + 120);
+      reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+      dram_sequencer_settle();
+    end
+    stop_traffic();
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    check_results(1'b0);
+    check_maps(6'h3F);
+
+    // a clear, then at once a start and a read, then a clear with a second clear and a status read;
+    // each refused transfer must end within the 128 hclk of its clear, or the check proves nothing
+    reg_write(MAP_CLEAR_ADDR, 32'h10);
+    clear_time = ahb_addr_time;
+    ahb_access(MAP_RUN_ADDR, 1'b1, 3'd2, 32'h10, data, error);
+    if (!inside_clear(clear_time))
+      fail("bench: the start came too late after the clear");
+    if (!error)
+      fail("MAP_RUN set for a clearing map got OKAY");
+    ahb_access(map_addr(4, 3, 1), 1'b0, 3'd2, 32'h0, data, error);
+    if (!inside_clear(clear_time))
+      fail("bench: the read came too late after the clear");
+    if (!error)
+      fail("read of a clearing map got OKAY");
+    wait_maps_idle(40);
+    reg_write(MAP_CLEAR_ADDR, 32'h10);
+    clear_time = ahb_addr_time;
+    ahb_access(MAP_CLEAR_ADDR, 1'b1, 3'd2, 32'h10, data, error);
+    if (!inside_clear(clear_time))
+      fail("bench: the second clear came too late after the first");
+    if (!error)
+      fail("second clear of a clearing map got OKAY");
+    ahb_access(MAP_STATUS_ADDR, 1'b0, 3'd2, 32'h0, data, error);
+    if (!inside_clear(clear_time))
+      fail("bench: the status read came too late after the clear");
+    if (error)
+      fail("MAP_STATUS read got ERROR");
+    else if (data[4] !== 1'b1 || data[12] !== 1'b1)
+      fail($sformatf("MAP_STATUS %04h while map 4 clears", data[13:0]));
+    wait_maps_idle(40);
+    check_map(4);
+
+    // a clear naming a busy map is refused whole
+    reg_write(MAP_RUN_ADDR, 32'h01);
+    reg_write_refused(MAP_CLEAR_ADDR, 32'h03, "clear naming a running map");
+    reg_expect(MAP_STATUS_ADDR, 32'h1, 32'h3F3F, "MAP_STATUS after a refused clear");
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    check_map(1);
+
+    // stopping a map under traffic lets its last points finish
+    start_traffic(12, 1'b0);
+    reg_write(MAP_RUN_ADDR, 32'h30);
+    wait_hclk(100);
+    map_known[4] = 1'b0;
+    map_known[5] = 1'b0;
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(3);
+    stop_traffic();
+    check_results(1'b0);
+  endtask
+
+  //==========================================================================================================
+  // RUN: lane_resets (each rclk reset alone under traffic)
+  //==========================================================================================================
+
+  task automatic run_lane_resets();
+    int q;
+    bench_reset();
+    init_core();
+    default_eyes();
+    noise = 1'b1;
+    configure_lanes(6, 2, 3);
+    configure_codes();
+    for (int k = 0; k < 4; k++)
+      reg_write(lane_addr(k, LANE_STATUS), 32'h7);
+    start_traffic(12, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      q = k / 2;
+      wait_hclk(300 + 37 * k);
+      rank_loosen(q);
+      wr_lose_mask[q] = 2'b01 << (k % 2);
+      rclk_reset(k, 10 + k);
+
+      // the PHY word in the first rclk cycle after the reset ends is the last before a gap
+      rd_stop_cycle[q] = rcycle[k] + 2;
+      wait_hclk(30);
+      wait_rank_state_clear(60);
+      wr_drop_ok[q] = 1'b0;
+      wr_lose_mask[q] = 2'b00;
+      check_dram_codes_settled();
+      reg_expect(STATUS_ADDR, 32'h4 << q, 32'h4 << q, $sformatf("STATUS.resync of rank %0d", q));
+      reg_write(STATUS_ADDR, 32'h4 << q);
+      reg_expect(lane_addr(k, LANE_STATUS), 32'h4, 32'h4, $sformatf("lane %0d rclk_reset_seen", k));
+      reg_write(lane_addr(k, LANE_STATUS), 32'h4);
+      for (int j = 0; j < 4; j++)
+        if (j != k)
+          reg_expect(lane_addr(j, LANE_STATUS), 32'h0, 32'h4, $sformatf("lane %0d rclk_reset_seen after lane %0d reset", j, k));
+      rank_rebase(q);
+      start_reads(q, RD_CONT, 0, 0, 1'b0);
+    end
+    wait_hclk(400);
+    stop_traffic();
+    check_results(1'b0);
+    check_host_counters();
+  endtask
+
+  //==========================================================================================================
+  // RUN: host_resets (hclk reset and AHB reset alone under traffic)
+  //==========================================================================================================
+
+  task automatic run_host_resets();
+    logic [31:0] data;
+    bit          error;
+    longint      first;
+    int          waits;
+    bench_reset();
+    init_core();
+    default_eyes();
+    configure_lanes(3, 2, 2);
+    configure_codes();
+    reg_write(MAP_RUN_ADDR, 32'h3F);
+    start_traffic(12, 1'b0);
+    wait_hclk(400);
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    wait_hclk(200);
+
+    // hclk reset while an AHB read of a lane register waits; the PHY read burst ends with it
+    @(negedge fclk);
+    ahb_drive_address(lane_addr(2, LANE_STATUS), 1'b0, 3'd2);
+    @(posedge fclk);
+    @(negedge fclk);
+    ahb_drive_idle();
+    #0.5;
+    hrst_n = 1'b0;
+    hclk_reset_model();
+    wr_mode = WR_OFF;
+    rd_mode[0] = RD_OFF;
+    rd_mode[1] = RD_OFF;
+    rank_loosen(0);
+    rank_loosen(1);
+    for (int q = 0; q < 2; q++) begin
+      wr_drop_ok[q] = 1'b1;
+      wr_lose_mask[q] = 2'b11;
+    end
+    waits = 0;
+    @(posedge fclk);
+    while (ahb_hreadyout !== 1'b1 && waits < 40) begin
+      waits++;
+      @(posedge fclk);
+    end
+    if (ahb_hresp !== 1'b1)
+      fail("AHB read waiting when hrst_n fell ended without ERROR");
+    if (waits > 8)
+      fail($sformatf("AHB read waiting when hrst_n fell took %0d fclk to end", waits));
+    reg_read_refused(ID_ADDR, "hclk domain in reset");
+    reg_write_refused(IRQ_ENABLE_ADDR, 32'h3FF, "hclk domain in reset");
+    wait_hclk(20);
+
+    // host requests and an AHB read in the first cycle after the reset ends
+    @(negedge hclk);
+    first = hcycle + 2;
+    wr_directed_rank = 0;
+    wr_directed_cycle = first;
+    schedule_empty_request(0, first);
+    slot_mode[first % SLOTS] = RQ_INVALID;
+    hrst_n = 1'b1;
+    while (hcycle <= first)
+      @(posedge hclk);
+    ahb_access(ID_ADDR, 1'b0, 3'd2, 32'h0, data, error);
+    if (!error && data != ID_VALUE)
+      fail($sformatf("ID read right after the hclk reset returned %08h", data));
+    if (error)
+      note("the AHB read in the first fclk cycles after the hclk reset got ERROR");
+    wait_rank_state_clear(60);
+    for (int q = 0; q < 2; q++) begin
+      wr_drop_ok[q] = 1'b0;
+      wr_lose_mask[q] = 2'b00;
+    end
+    finalize_writes(0, 1'b1);
+    finalize_writes(1, 1'b1);
+    reg_expect(WR_DROPS_ADDR, 32'h1, 32'hFFFF, "WR_DROPS after one write in the first cycle after the reset");
+    reg_expect(RD_UNDERFLOWS_ADDR, 32'h1, 32'hFFFF, "RD_UNDERFLOWS after one read in the first cycle after the reset");
+    reg_expect(STATUS_ADDR, 32'h3, 32'h3, "STATUS after the first-cycle requests");
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after the hclk reset");
+    reg_expect(HOST_DLY0_ADDR, RESET_DLY_WORD, 32'hFFFF_FFFF, "HOST_DLY0 after the hclk reset");
+    reg_expect(HOST_POINT_ADDR, RESET_POINT_WORD, 32'hFFFF_FFFF, "HOST_POINT after the hclk reset");
+    reg_expect(RC_DWELL_ADDR, RESET_DWELL, 32'hFFFF_FFFF, "RC_DWELL after the hclk reset");
+    reg_expect(MAP_RUN_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_RUN after the hclk reset");
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(dram_dly_addr(k), RESET_DLY_WORD, 32'hFFFF_FFFF, "DRAM_DLY after the hclk reset");
+      reg_expect(lane_addr(k, LANE_SLIP), 32'h0, 32'hFFFF_FFFF, "LANE_SLIP after the hclk reset");
+      reg_expect(lane_addr(k, LANE_TIMING), RESET_LANE_TIME, 32'hFFFF_FFFF, "LANE_TIMING after the hclk reset");
+    end
+    check_dram_codes_settled();
+    check_maps(6'h3F);
+    check_host_counters();
+    reg_write(STATUS_ADDR, 32'h3FF);
+    reg_write(RD_UNDERFLOWS_ADDR, 0);
+    reg_write(WR_DROPS_ADDR, 0);
+
+    // traffic again, then an AHB reset while the host sequencer runs
+    configure_lanes(3, 2, 2);
+    reg_write(RC_DWELL_ADDR, 3);
+    reg_write(HOST_POINT_ADDR, point_word({3'd6, 5'd3}));
+    start_traffic(12, 1'b0);
+    wait_hclk(200);
+    reg_write(IRQ_ENABLE_ADDR, 32'h0F0);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0301);
+    wait_hclk(300);
+    @(negedge fclk);
+    ahb_drive_address(IRQ_ENABLE_ADDR, 1'b1, 3'd2);
+    @(posedge fclk);
+    @(negedge fclk);
+    ahb_drive_idle();
+    ahb_hwdata = 32'h155;
+    @(posedge fclk);
+    @(negedge fclk);
+    ahb_hresetn = 1'b0;
+    repeat (6) begin
+      @(negedge fclk);
+      ahb_drive_address(IRQ_ENABLE_ADDR, 1'b1, 3'd2);
+      ahb_hwdata = 32'h0FF;
+    end
+
+    // the first transfer after the release is taken
+    @(negedge fclk);
+    ahb_hresetn = 1'b1;
+    write_starts(HOST_TIMING_ADDR, 32'h5);
+    ahb_drive_address(HOST_TIMING_ADDR, 1'b1, 3'd2);
+    @(posedge fclk);
+    @(negedge fclk);
+    ahb_drive_idle();
+    ahb_hwdata = 32'h5;
+    ahb_data_phase(error, data);
+    if (error)
+      fail("AHB write in the first fclk cycle after ahb_hresetn rose got ERROR");
+    else
+      write_ends(HOST_TIMING_ADDR, 32'h5);
+    reg_expect(HOST_TIMING_ADDR, 32'h5, 32'hFFFF_FFFF, "HOST_TIMING written in the first cycle after the AHB reset");
+    reg_read(IRQ_ENABLE_ADDR, data);
+    if (data != 32'h0F0 && data != 32'h155)
+      fail($sformatf("IRQ_ENABLE %03h after an AHB reset in its write, expected 0F0 or 155", data));
+    regs.irq_enable = data;
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(lane_addr(k, LANE_SLIP), regs.lane_slip[k], 32'hFFFF_FFFF, "LANE_SLIP after an AHB reset");
+      reg_expect(lane_addr(k, LANE_TIMING), regs.lane_timing[k], 32'hFFFF_FFFF, "LANE_TIMING after an AHB reset");
+      reg_expect(dram_dly_addr(k), regs.dram_dly[k], 32'hFFFF_FFFF, "DRAM_DLY after an AHB reset");
+    end
+    reg_expect(MAP_RUN_ADDR, regs.map_run, 32'hFFFF_FFFF, "MAP_RUN after an AHB reset");
+    reg_expect(RC_DWELL_ADDR, regs.rc_dwell, 32'hFFFF_FFFF, "RC_DWELL after an AHB reset");
+    wait_hclk(300);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+    if (hrc_steps < 1 && hrc_sweeps < 1)
+      note("no host sweep ended around the AHB reset");
+    stop_traffic();
+    check_results(1'b0);
+    check_host_counters();
+  endtask
+
+  //==========================================================================================================
+  // RUN: recenter (eye model on every DQ, code steps on both sides)
+  //==========================================================================================================
+
+  task automatic run_recenter();
+    logic [31:0] data;
+    logic [31:0] dly;
+    int          eyes [8][2];
+    bench_reset();
+    init_core();
+    eyes = '{'{3, 17}, '{15, 29}, '{9, 23}, '{40, -40}, '{0, 31}, '{12, 20}, '{18, 30}, '{2, 12}};
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = eyes[d][0];
+      host_eye_hi[d] = eyes[d][1];
+    end
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 4; d++) begin
+        dram_eye_lo[k][d] = eyes[(k + 3 * d) % 8][0];
+        dram_eye_hi[k][d] = eyes[(k + 3 * d) % 8][1];
+      end
+    phy_eval_vref = 3;
+    flip_mode = 1;
+    noise = 1'b0;
+    configure_lanes(5, 2, 0);
+    set_lane_timing(0, 2, 1);
+    set_lane_timing(1, 2, 0);
+    set_lane_timing(2, 2, 3);
+    set_lane_timing(3, 2, 2);
+    reg_write(HOST_TIMING_ADDR, 2);
+    configure_codes();
+    reg_write(HOST_POINT_ADDR, point_word({3'd6, 5'd9}));
+    reg_write(RC_DWELL_ADDR, 2);
+    reg_write(IRQ_ENABLE_ADDR, 32'h300);
+    start_traffic(12, 1'b0);
+    wait_hclk(100);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0303);
+    wait_hclk(1300);
+    reg_expect(STATUS_ADDR, 32'h300, 32'h300, "STATUS done flags after the first sweeps");
+    check_irq();
+    reg_write_refused(HOST_DLY0_ADDR, 32'h0, "HOST_DLY0 while host_en");
+    reg_write_refused(HOST_DLY1_ADDR, 32'h0, "HOST_DLY1 while host_en");
+    reg_write_refused(HOST_POINT_ADDR, 32'h0, "HOST_POINT while host_en");
+    reg_write_refused(dram_dly_addr(1), 32'h0, "DRAM_DLY[1] while dram_en");
+    reg_write_refused(dram_point_addr(3), 32'h0, "DRAM_POINT[3] while dram_en");
+    reg_read(RC_SWEEPS_ADDR, data);
+    if (int'(data[15:0]) < hrc_sweeps || int'(data[15:0]) > hrc_sweeps + 1)
+      fail($sformatf("RC_SWEEPS host count %0d, ports show %0d sweeps", data[15:0], hrc_sweeps));
+
+    // host side stops and takes a register write right after
+    dly = random_dly_word(25, 39);
+    reg_write_pair(RC_CTRL_ADDR, 32'h0000_0302, HOST_DLY0_ADDR, dly);
+    reg_expect(HOST_DLY0_ADDR, dly, 32'hFFFF_FFFF, "HOST_DLY0 written right after host_en cleared");
+    reg_expect(HOST_POINT_ADDR, regs.host_point, 32'hFFFF_FFFF, "HOST_POINT where the host sequencer stopped");
+    reg_write(STATUS_ADDR, 32'h300);
+    wait_hclk(1200);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+    dram_sequencer_settle();
+    reg_expect(RC_SWEEPS_ADDR, {16'(drc_sweeps[0]), 16'(hrc_sweeps)}, 32'hFFFF_FFFF, "RC_SWEEPS");
+
+    // dwell 0 acts as 1
+    reg_write(HOST_POINT_ADDR, point_word({3'd6, 5'd2}));
+    reg_write(RC_DWELL_ADDR, 0);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0301);
+    wait_hclk(800);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+    stop_traffic();
+    check_results(1'b1);
+    if (hrc_steps < 4)
+      fail($sformatf("only %0d host sweeps ended", hrc_steps));
+    for (int k = 0; k < 4; k++)
+      if (drc_steps[k] < 2)
+        fail($sformatf("only %0d DRAM sweeps ended on lane %0d", drc_steps[k], k));
+    note($sformatf("sweeps: host %0d, DRAM %0d; host codes now %012h", hrc_sweeps, drc_sweeps[0], host_dly_code));
+  endtask
+
+  //==========================================================================================================
+  // RUN: registers (reset values, access rules, refusals, counters meeting reads and clears)
+  //==========================================================================================================
+
+  task automatic check_reset_values();
+    reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(STATUS_ADDR, 32'h0, 32'hFFFF_FCF3, "STATUS after reset");
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
+    reg_expect(RD_UNDERFLOWS_ADDR, 32'h0, 32'hFFFF_FFFF, "RD_UNDERFLOWS reset");
+    reg_expect(WR_DROPS_ADDR, 32'h0, 32'hFFFF_FFFF, "WR_DROPS reset");
+    reg_expect(RANK_STATE_ADDR, 32'h0, 32'hFFFF_FFFF, "RANK_STATE after reset");
+    reg_expect(HOST_DLY0_ADDR, RESET_DLY_WORD, 32'hFFFF_FFFF, "HOST_DLY0 reset");
+    reg_expect(HOST_DLY1_ADDR, RESET_DLY_WORD, 32'hFFFF_FFFF, "HOST_DLY1 reset");
+    reg_expect(HOST_POINT_ADDR, RESET_POINT_WORD, 32'hFFFF_FFFF, "HOST_POINT reset");
+    reg_expect(HOST_TIMING_ADDR, 32'h0, 32'hFFFF_FFFF, "HOST_TIMING reset");
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(dram_dly_addr(k), RESET_DLY_WORD, 32'hFFFF_FFFF, "DRAM_DLY reset");
+      reg_expect(dram_point_addr(k), RESET_POINT_WORD, 32'hFFFF_FFFF, "DRAM_POINT reset");
+    end
+    reg_expect(RC_CTRL_ADDR, 32'h0, 32'hFFFF_FFFF, "RC_CTRL reset");
+    reg_expect(RC_DWELL_ADDR, RESET_DWELL, 32'hFFFF_FFFF, "RC_DWELL reset");
+    reg_expect(RC_SWEEPS_ADDR, 32'h0, 32'hFFFF_FFFF, "RC_SWEEPS reset");
+    reg_expect(MAP_RUN_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_RUN reset");
+    reg_expect(MAP_CLEAR_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_CLEAR reads 0");
+    reg_expect(MAP_STATUS_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_STATUS reset");
+    reg_expect(HCNT_CLEAR_ADDR, 32'h0, 32'hFFFF_FFFF, "HCNT_CLEAR reads 0");
+    for (int i = 0; i < 64; i += 9)
+      reg_expect(hcnt_addr(i), 32'h0, 32'hFFFF_FFFF, "HCNT reset");
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(lane_addr(k, LANE_SLIP), 32'h0, 32'hFFFF_FFFF, "LANE_SLIP reset");
+      reg_expect(lane_addr(k, LANE_TIMING), RESET_LANE_TIME, 32'hFFFF_FFFF, "LANE_TIMING reset");
+      reg_expect(lane_addr(k, LANE_STATUS), 32'h0, 32'hFFFF_FFFB, "LANE_STATUS reset");
+      reg_expect(lane_addr(k, CNT_CLEAR), 32'h0, 32'hFFFF_FFFF, "CNT_CLEAR reads 0");
+      reg_expect(lane_addr(k, CNT_BASE + 7 * k), 32'h0, 32'hFFFF_FFFF, "CNT reset");
+    end
+  endtask
+
+  task automatic check_rw_register(logic [15:0] addr, logic [31:0] value);
+    logic [31:0] mask;
+    void'(regs.rw_mask(addr, mask));
+    reg_write(addr, value);
+    reg_expect(addr, value & mask, 32'hFFFF_FFFF, $sformatf("RW register %04h", addr));
+  endtask
+
+  task automatic check_unmapped(logic [15:0] addr);
+    bit          error;
+    logic [31:0] data;
+    ahb_access(addr, 1'b1, 3'd2, 32'hFFFF_FFFF, data, error);
+    if (error)
+      fail($sformatf("write to unmapped %04h got ERROR", addr));
+    ahb_access(addr, 1'b0, 3'd2, 32'h0, data, error);
+    if (error || data != 32'h0)
+      fail($sformatf("read of unmapped %04h: error %b data %08h", addr, error, data));
+  endtask
+
+  task automatic check_refused_size(logic [15:0] addr, logic [2:0] size, bit write);
+    bit          error;
+    logic [31:0] data;
+    ahb_access(addr, write, size, 32'hFFFF_FFFF, data, error);
+    if (!error)
+      fail($sformatf("%s of %04h with HSIZE %0d got OKAY", write ? "write" : "read", addr, size));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] last;
+    bit          error;
+    real         clear_time;
+    int unsigned count_request;
+    int unsigned count_response;
+    logic [31:0] lane_last [3];
+    bench_reset();
+    wait_rank_state_clear(60);
+    check_reset_values();
+    init_core();
+    default_eyes();
+
+    // read-write registers
+    for (int k = 0; k < 4; k++) begin
+      check_rw_register(lane_addr(k, LANE_SLIP), 32'hFFFF_FFFF);
+      check_rw_register(lane_addr(k, LANE_TIMING), 32'hFFFF_FFFF);
+      check_rw_register(lane_addr(k, LANE_SLIP), random64());
+      check_rw_register(lane_addr(k, LANE_TIMING), random64());
+    end
+    check_rw_register(IRQ_ENABLE_ADDR, 32'hFFFF_FFFF);
+    check_rw_register(IRQ_ENABLE_ADDR, 32'h0);
+    check_rw_register(HOST_TIMING_ADDR, 32'hFFFF_FFFF);
+    check_rw_register(RC_DWELL_ADDR, 32'hFFFF_FFFF);
+    check_rw_register(RC_CTRL_ADDR, 32'hFFFF_FFFC);
+    check_rw_register(RC_CTRL_ADDR, 32'h0);
+    check_rw_register(MAP_RUN_ADDR, 32'hFFFF_FFFF);
+    check_rw_register(MAP_RUN_ADDR, 32'h0);
+    wait_maps_idle(10);
+    for (int r = 0; r < 3; r++) begin
+      check_rw_register(HOST_DLY0_ADDR, random64());
+      check_rw_register(HOST_DLY1_ADDR, random64());
+      check_rw_register(HOST_POINT_ADDR, random64());
+      for (int k = 0; k < 4; k++) begin
+        check_rw_register(dram_dly_addr(k), random64());
+        check_rw_register(dram_point_addr(k), random64());
+      end
+    end
+    check_dram_codes_settled();
+
+    // small slips from here on, so a word dropped whole cannot be mistaken for the next one
+    configure_lanes(4, 2, 3);
+
+    // read-only and write-only registers
+    ahb_access(ID_ADDR, 1'b1, 3'd2, 32'h0, data, error);
+    reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    ahb_access(RC_SWEEPS_ADDR, 1'b1, 3'd2, 32'hFFFF_FFFF, data, error);
+    reg_expect(RC_SWEEPS_ADDR, 32'h0, 32'hFFFF_FFFF, "RC_SWEEPS after a write");
+    ahb_access(RANK_STATE_ADDR, 1'b1, 3'd2, 32'hFFFF_FFFF, data, error);
+    reg_expect(RANK_STATE_ADDR, 32'h0, 32'hFFFF_FFFF, "RANK_STATE after a write");
+    ahb_access(MAP_STATUS_ADDR, 1'b1, 3'd2, 32'hFFFF_FFFF, data, error);
+    reg_expect(MAP_STATUS_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_STATUS after a write");
+    ahb_access(hcnt_addr(5), 1'b1, 3'd2, 32'hFFFF_FFFF, data, error);
+    reg_expect(hcnt_addr(5), 32'h0, 32'hFFFF_FFFF, "HCNT[5] after a write");
+    ahb_access(lane_addr(2, CNT_BASE + 3), 1'b1, 3'd2, 32'hFFFF_FFFF, data, error);
+    reg_expect(lane_addr(2, CNT_BASE + 3), 32'h0, 32'hFFFF_FFFF, "lane 2 CNT[3] after a write");
+
+    // unmapped addresses
+    check_unmapped(16'h0018);
+    check_unmapped(16'h001C);
+    check_unmapped(16'h005C);
+    check_unmapped(16'h006C);
+    check_unmapped(16'h0074);
+    check_unmapped(16'h00FC);
+    check_unmapped(16'h0200);
+    check_unmapped(16'h0FFC);
+    check_unmapped(lane_addr(0, 4));
+    check_unmapped(lane_addr(1, 15));
+    check_unmapped(lane_addr(2, 48));
+    check_unmapped(lane_addr(3, 63));
+    check_unmapped(16'h1400);
+    check_unmapped(16'h7FFC);
+    check_unmapped(16'h9800);
+    check_unmapped(16'hFFFC);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after writes to unmapped addresses");
+    reg_expect(lane_addr(1, LANE_SLIP), regs.lane_slip[1], 32'hFFFF_FFFF, "LANE_SLIP after writes to unmapped addresses");
+
+    // transfers that are not words
+    check_refused_size(IRQ_ENABLE_ADDR, 3'd0, 1'b1);
+    check_refused_size(IRQ_ENABLE_ADDR, 3'd1, 1'b1);
+    check_refused_size(IRQ_ENABLE_ADDR, 3'd3, 1'b1);
+    check_refused_size(ID_ADDR, 3'd0, 1'b0);
+    check_refused_size(ID_ADDR, 3'd1, 1'b0);
+    check_refused_size(HOST_DLY0_ADDR + 16'd1, 3'd2, 1'b1);
+    check_refused_size(HOST_DLY0_ADDR + 16'd2, 3'd1, 1'b1);
+    check_refused_size(ID_ADDR + 16'd3, 3'd2, 1'b0);
+    check_refused_size(map_addr(0, 0, 0) + 16'd2, 3'd2, 1'b0);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after refused writes");
+    reg_expect(HOST_DLY0_ADDR, regs.host_dly[0], 32'hFFFF_FFFF, "HOST_DLY0 after a refused write");
+
+    // IDLE and BUSY transfers, a deselected slave and a held HREADY take nothing
+    @(negedge fclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = IRQ_ENABLE_ADDR;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b00;
+    @(negedge fclk);
+    ahb_htrans = 2'b01;
+    ahb_hwdata = 32'h3FF;
+    @(negedge fclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    @(negedge fclk);
+    ahb_hsel = 1'b1;
+    hready_hold = 1'b1;
+    @(negedge fclk);
+    hready_hold = 1'b0;
+    ahb_drive_idle();
+    ahb_hwdata = 32'h3FF;
+    wait_fclk(4);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after IDLE, BUSY, unselected and held transfers");
+
+    // refusals: maps
+    reg_write(MAP_RUN_ADDR, 32'h08);
+    reg_read_refused(map_addr(3, 0, 0), "map running");
+    reg_write_refused(MAP_CLEAR_ADDR, 32'h0C, "clear naming a running map");
+    reg_expect(MAP_STATUS_ADDR, 32'h08, 32'h3F3F, "MAP_STATUS after a refused clear");
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    reg_write_refused(map_addr(0, 0, 0), 32'h1, "write to the map range");
+    reg_write_refused(map_addr(5, 127, 1), 32'h1, "write to the map range");
+    reg_write_refused(16'h97FC, 32'h1, "write to the map range");
+    reg_expect(map_addr(0, 0, 0), 32'h0, 32'hFFFF_FFFF, "map 0 word 0 after a refused write");
+    reg_write(MAP_CLEAR_ADDR, 32'h04);
+    clear_time = ahb_addr_time;
+    ahb_access(MAP_RUN_ADDR, 1'b1, 3'd2, 32'h04, data, error);
+    if (!inside_clear(clear_time))
+      fail("bench: the start came too late after the clear");
+    if (!error)
+      fail("MAP_RUN set for a clearing map got OKAY");
+    reg_write_refused(map_addr(2, 9, 0), 32'h1, "write to a clearing map");
+    wait_maps_idle(10);
+
+    // refusals: codes owned by the sequencer
+    reg_write(RC_DWELL_ADDR, 32'hFFFF);
+    reg_write(HOST_POINT_ADDR, point_word({3'd5, 5'd5}));
+    reg_write(RC_CTRL_ADDR, 32'h0000_0001);
+    reg_write_refused(HOST_DLY0_ADDR, 32'h0, "HOST_DLY0 while host_en");
+    reg_write_refused(HOST_DLY1_ADDR, 32'h0, "HOST_DLY1 while host_en");
+    reg_write_refused(HOST_POINT_ADDR, 32'h0, "HOST_POINT while host_en");
+    reg_write(dram_dly_addr(0), random_dly_word(10, 50));
+    reg_write_pair(RC_CTRL_ADDR, 32'h0000_0000, HOST_DLY1_ADDR, random_dly_word(10, 50));
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd5, 5'd5}));
+    check_dram_codes_settled();
+    reg_write(RC_CTRL_ADDR, 32'h0000_0002);
+    for (int k = 0; k < 4; k++) begin
+      reg_write_refused(dram_dly_addr(k), 32'h0, "DRAM_DLY while dram_en");
+      reg_write_refused(dram_point_addr(k), 32'h0, "DRAM_POINT while dram_en");
+    end
+    reg_write(HOST_DLY0_ADDR, random_dly_word(10, 50));
+    reg_write(RC_CTRL_ADDR, 32'h0000_0000);
+    dram_sequencer_settle();
+    reg_write(RC_DWELL_ADDR, 64);
+
+    // counters under traffic, their reads and their clears
+    reg_write(HOST_POINT_ADDR, point_word({3'd3, 5'd16}));
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = 40;
+      host_eye_hi[d] = -40;
+    end
+    flip_mode = 0;
+    reg_write(MAP_RUN_ADDR, 32'h3F);
+    start_traffic(12, 1'b0);
+    wait_hclk(100);
+    last = 0;
+    for (int i = 0; i < 3; i++)
+      lane_last[i] = 0;
+    for (int i = 0; i < 6; i++)
+      hcnt_bounded_read(0, last);
+    for (int i = 0; i < 3; i++)
+      cnt_bounded_read(1, 8 * i, lane_last[i]);
+
+    // a clear under traffic: the count left is what came after the clear reached the counters
+    count_request = counters.host[8];
+    ahb_access(HCNT_CLEAR_ADDR, 1'b1, 3'd2, 32'h1, data, error);
+    count_response = counters.host[8];
+    if (error)
+      fail("HCNT_CLEAR under traffic got ERROR");
+    wait_hclk(30);
+    wr_mode = WR_OFF;
+    wait_hclk(30);
+    reg_read(hcnt_addr(8), data);
+    if (data < counters.host[8] - count_response || data > counters.host[8] - count_request + 16)
+      fail($sformatf("HCNT[8] %0d after a clear under traffic, expected %0d to %0d", data,
+                     counters.host[8] - count_response, counters.host[8] - count_request + 16));
+    note($sformatf("HCNT[8] after a clear under traffic: %0d of %0d words", data, counters.host[8] - count_request));
+    reg_write(HCNT_CLEAR_ADDR, 32'h1);
+    check_host_counters();
+    stop_traffic();
+    reg_write(lane_addr(1, CNT_CLEAR), 32'h1);
+    reg_write(HCNT_CLEAR_ADDR, 32'h1);
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    check_lane_counters();
+    check_maps(6'h3F);
+
+    // sticky flags, counts and the interrupt
+    reg_write(IRQ_ENABLE_ADDR, 32'h3);
+    schedule_empty_request(1, hcycle + 4);
+    schedule_empty_request(1, hcycle + 9);
+    schedule_empty_request(0, hcycle + 12);
+    wait_hclk(30);
+    start_traffic(12, 1'b0);
+    wr_drop_ok[1] = 1'b1;
+    wr_mode = WR_ONE_RANK;
+    wr_one_rank = 1;
+    wait_hclk(200);
+    stop_traffic();
+    check_results(1'b0);
+    reg_expect(STATUS_ADDR, 32'h3, 32'h3, "STATUS after underflows and drops");
+    check_irq();
+    reg_write(STATUS_ADDR, 32'h1);
+    reg_expect(STATUS_ADDR, 32'h2, 32'h3, "STATUS after clearing rd_underflow");
+    check_irq();
+    reg_write(IRQ_ENABLE_ADDR, 32'h1);
+    check_irq();
+    reg_write(STATUS_ADDR, 32'h2);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS after clearing wr_drop");
+    check_irq();
+    reg_write(RD_UNDERFLOWS_ADDR, 32'h1234);
+    reg_expect(RD_UNDERFLOWS_ADDR, 32'h0, 32'hFFFF_FFFF, "RD_UNDERFLOWS after a write");
+    reg_write(WR_DROPS_ADDR, 32'h1234);
+    reg_expect(WR_DROPS_ADDR, 32'h0, 32'hFFFF_FFFF, "WR_DROPS after a write");
+    reg_write(IRQ_ENABLE_ADDR, 0);
+  endtask
+
+  //==========================================================================================================
+  // START OF RUN
+  //==========================================================================================================
+
+  task automatic init_state();
+    regs = new();
+    maps = new();
+    counters = new();
+    host_record = new();
+    for (int k = 0; k < 4; k++)
+      dram_record[k] = new();
+    errors = 0;
+    reported = 0;
+    checks = 0;
+    judging = 1'b0;
+    clocks_run = 1'b0;
+    rclk_hold = 1'b0;
+
+    // ports
+    hrst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    host_wr_valid = 1'b0;
+    host_wr_rank = 1'b0;
+    host_wr_data = 64'h0;
+    host_wr_shadow = 64'h0;
+    host_rd_req = 1'b0;
+    host_rd_rank = 1'b0;
+    lbt_in = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 16'h0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'd0;
+    ahb_hwdata = 32'h0;
+    hready_hold = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    for (int k = 0; k < 4; k++) begin
+      rrst_n[k] = 1'b0;
+      dram_rd_valid[k] = 1'b0;
+      dram_rd_data[k] = 32'h0;
+      dram_rd_shadow[k] = 32'h0;
+    end
+
+    // hclk side
+    hcycle = 0;
+    hedge_time = -1.0;
+    h_release = 0;
+    h_reset_edge = 1'b1;
+    h_fall = 1'b0;
+    h_last_reset_cycle = 0;
+    wr_mode = WR_OFF;
+    wr_one_rank = 0;
+    wr_random_pct = 50;
+    wr_holes_checked = 1'b0;
+    wr_directed_cycle = -1;
+    wr_directed_rank = 0;
+    drop_epoch = 0;
+    bench_drops = 0;
+    for (int q = 0; q < 2; q++) begin
+      wr_rank_on[q] = 1'b0;
+      wr_drop_ok[q] = 1'b0;
+      wr_lose_mask[q] = 2'b00;
+      wr_last_cycle[q] = -100;
+      wq_head[q] = 0;
+      wq_base[q] = 0;
+      slot_last[q] = -1;
+      rd_release[q] = 12;
+      rd_strict[q] = 1'b0;
+      rd_early[q] = 0;
+      rd_suppress[q] = 1'b0;
+      rank_owed[q] = 0;
+      rank_last_word[q] = -1;
+      rd_words[q] = 0;
+      rd_next_word[q] = 0;
+      rd_mode[q] = RD_OFF;
+      rd_burst_len[q] = 1;
+      rd_gap_len[q] = 1;
+      rd_random_len[q] = 1'b0;
+      rd_count[q] = 0;
+      rd_in_gap[q] = 1'b0;
+      rd_stop_cycle[q] = -1;
+      for (int i = 0; i < 256; i++) begin
+        rp_cycle[q][i] = -1;
+        rp_word[q][i] = -1;
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      host_point_hist[i] = RESET_POINT;
+      host_dly_hist[i] = {8{RESET_DLY}};
+      drv_cycle[i] = -1;
+      drv_wr_valid[i] = 1'b0;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_cycle[i] = -1;
+      slot_rank[i] = 0;
+      slot_word[i] = -1;
+      slot_mode[i] = RQ_LOOSE;
+    end
+    for (int i = 0; i < 32; i++) begin
+      req_cycle[i] = -1;
+      req_valid[i] = 1'b0;
+      req_taken[i] = 1'b0;
+      req_rank[i] = 0;
+      req_mode[i] = RQ_LOOSE;
+    end
+    for (int i = 0; i < 8; i++) begin
+      lbt_hist[i] = '0;
+      lbt_taken[i] = 1'b0;
+    end
+    rd_pattern = 1'b0;
+    rd_early_cycles = 1;
+    capture_guard = 0.0;
+    guarded = 0;
+    bench_underflows = 0;
+    rd_invalid_words = 0;
+    max_latency = 0.0;
+    fig_start = -1;
+    fig_end = -1;
+    fig_wr_words = 0;
+    fig_rd_words = 0;
+    for (int m = 0; m < 6; m++) begin
+      fig_points[m] = 0;
+      map_known[m] = 1'b1;
+    end
+    hcq_count = 0;
+    hcq_pos = 0;
+    hcq_open = 0;
+    hrc_state = HRC_OFF;
+    hrc_point = RESET_POINT;
+    hrc_dly = {8{RESET_DLY}};
+    hrc_hold = 0;
+    hrc_ended = 1'b0;
+    hrc_sweeps = 0;
+    hrc_steps = 0;
+    hrc_end_hold = 0;
+    rc_eval = 0;
+    rc_end_slack = 32;
+
+    // lanes
+    for (int k = 0; k < 4; k++) begin
+      rcycle[k] = 0;
+      r_release[k] = 0;
+      r_reset_edge[k] = 1'b1;
+      r_fall[k] = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        dq_point_hist[k][i] = RESET_POINT;
+        dq_dly_hist[k][i] = RESET_DLY_CODES;
+      end
+      pres_valid[k] = 1'b0;
+      pres_word[k] = -1;
+      cap_main[k] = 32'h0;
+      cap_shadow[k] = 32'h0;
+      cap_tag[k] = 8'h0;
+      for (int i = 0; i < LW; i++)
+        lw_word[k][i] = -1;
+      lw_newest[k] = -1;
+      wq_ptr[k] = 0;
+      wq_prev[k] = 32'h0;
+      wq_last_emit[k] = -10;
+      lane_words_out[k] = 0;
+      slip_before[k] = 32'h0;
+      slip_grace[k] = -1;
+      dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
+      drc_state[k] = DRC_OFF;
+      drc_point[k] = RESET_POINT;
+      drc_dly[k] = RESET_DLY_CODES;
+      drc_last_seen[k] = 1'b0;
+      drc_ended[k] = 1'b0;
+      drc_sweeps[k] = 0;
+      drc_steps[k] = 0;
+      drc_post[k] = 1'b0;
+    end
+
+    // fclk side
+    fcycle = 0;
+    dp_active = 1'b0;
+    dp_read = 1'b0;
+    dp_waits = 0;
+    err_first = 1'b0;
+    ahb_wait_limit = 400;
+    irq_write_open = 1'b0;
+    irq_quiet_since = 0;
+    default_eyes();
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", hcycle);
+    if (hrc_end_hold > 0)
+      $display("NOTE %s: longest hold of the last sweep point %0d hclk at dwell %0d", test_name, hrc_end_hold, regs.dwell());
+    $display("NOTE %s: %0d output checks, %0d read words, %0d errors", test_name, checks, rd_words[0] + rd_words[1], errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // Every rclk edge falls on a falling hclk edge, half a cycle from any rising one, so crossings take the
+  // same number of cycles each time and the simulator has fewer distinct edge times to evaluate.
+  // The ranks sit one hclk apart.
+  task automatic clocks_nominal();
+    rclk_phase = '{0.0, 0.0, hclk_period, hclk_period};
+    for (int k = 0; k < 4; k++) begin
+      rclk_ppm[k] = 0.0;
+      wander_amp[k] = 0.0;
+      wander_cycle[k] = 0.0;
+    end
+  endtask
+
+  task automatic clocks_drifting(real ppm_a, real ppm_b);
+    rclk_phase = '{0.60, 0.90, 1.55, 1.85};
+    rclk_ppm = '{ppm_a, ppm_a, ppm_b, ppm_b};
+    wander_amp = '{0.25, 0.30, 0.22, 0.28};
+    wander_cycle = '{301.3, 457.9, 389.1, 263.7};
+  endtask
+
+  initial begin : main
+    real period;
+    int  seed;
+    init_state();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.94118;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    run_seed = mix64(64'(seed) ^ 64'h4D44_4231);
+    void'($urandom(seed));
+    hclk_period = period;
+    rclk_period = 2.0 * period;
+    fclk_period = 4.0;
+    fclk_phase = 0.37;
+    clocks_nominal();
+    watchdog_ns = 200000.0;
+    case (test_name)
+      "workload":      run_workload();
+      "rank_drift": begin
+        clocks_drifting(1500.0, -1500.0);
+        run_rank_drift();
+      end
+      "write_fill":    run_write_fill();
+      "fifo_pointers": begin
+        clocks_drifting(700.0, -900.0);
+        run_fifo_pointers();
+      end
+      "read_latency":  run_read_latency();
+      "code_change":   run_code_change();
+      "map_forward":   run_map_forward();
+      "lane_resets":   run_lane_resets();
+      "host_resets":   run_host_resets();
+      "recenter":      run_recenter();
+      "registers":     run_registers();
+      default: begin
+        clocks_run = 1'b1;
+        fail($sformatf("no run named %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (clocks_run);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule
