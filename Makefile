@@ -7,7 +7,7 @@ LEVELS := mdb_lane mdb_core
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan place images abstract check-floorplan check-floorplan-bad bench sim clean FORCE \
+.PHONY: all synth floorplan place images abstract check-floorplan check-floorplan-bad bench bench-depths sim clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-global $(level)-place $(level)-equiv) \
   mdb_lane-equiv-bad check-flow-bad
 
@@ -432,6 +432,18 @@ bench: $(BENCH_LIST)
 	     && ! grep -q '^BENCH FAIL' $(BUILD)/bench/$$test.log; then echo "bench $$test: pass"; \
 	  else echo "bench $$test: FAIL (see $(BUILD)/bench/$$test.log)"; failed=1; fi; \
 	done; test -z "$$failed"
+
+# The write FIFO depth is 24. The runs that fill and wrap it also run at depths 8 and 16, set by a define in the
+# bench build only.
+DEPTH_TESTS := fifo_pointers write_fill rank_drift
+bench-depths: $(BENCH_LIST)
+	@for depth in 8 16; do for test in $(DEPTH_TESTS); do \
+	  BENCH_ARGS="+define+MDB_FIFO_DEPTH=$$depth +test=$$test +period_ns=$(HCLK_PERIOD_NS)"; \
+	  log=$(BUILD)/bench/depth$$depth.$$test.log; \
+	  $(run_bench) > $$log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; \
+	  then echo "bench depth $$depth $$test: pass"; else echo "bench depth $$depth $$test: FAIL (see $$log)"; failed=1; fi; \
+	done; done; test -z "$$failed"
 
 sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }

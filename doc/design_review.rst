@@ -31,7 +31,7 @@ Plan review
      - Lanes return ``rd_valid`` with ``rd_data`` and ``host_rd_valid`` is the AND of the two. A lane popped while
        empty owes the pop and discards its next word. For writes the top keeps per-lane credits that cover pushes in
        flight and pushes both lanes of a rank or neither.
-     - ``rank_drift`` (independent rclk drift in one rank, release latency 11), ``lane_reset`` (write FIFO filled and
+     - ``rank_drift`` (independent rclk drift in one rank, release latency 11), ``write_fill`` (write FIFO filled and
        one lane reset mid-burst). Both check word integrity per DQ.
    * - 2
      - At a FIFO depth of 24 (or 12, 20) a Gray pointer wraps from Gray(47) to Gray(0), which changes three bits. The
@@ -40,8 +40,8 @@ Plan review
      - high
      - Pointers use a code that changes one bit per step at any even depth, taken from the middle of a reflected Gray
        sequence.
-     - FIFO pointer assertion on every update, in the bench at the chosen depth and in the depth-8 and depth-24
-       builds
+     - FIFO pointer assertion on every update, in every run at the chosen depth of 24 and in the depth-8 and
+       depth-16 builds, with ``fifo_pointers`` wrapping both FIFOs at every occupancy
    * - 3
      - A word released at the 14-hclk limit stays at most 7 hclk in the read FIFO, so at most four entries hold data.
        At depth 16 or 24 the rest of each lane's read FIFO cannot be used, and choosing the depth to reach a cell
@@ -49,8 +49,8 @@ Plan review
      - high
      - Read FIFO fixed at 8 entries, with the derivation in the plan. ``FIFO_DEPTH`` (8 to 24) sizes the write FIFO
        only, where depth absorbs drift and the host's bursts, and the drift absorbed is stated.
-     - First synthesis cell table by unit in runs/. ``workload`` checks the latency of each read word against 14 hclk
-       and the peak read FIFO occupancy.
+     - First synthesis cell table by unit in runs/. ``workload`` checks the latency of each read word against 14 hclk,
+       and ``read_latency`` checks it at release latencies 11 to 14 with the peak read FIFO occupancy.
    * - 4
      - The 21,000-cell lane estimate is about twice what its units make (about 2,300 registers, 10,000 to 13,000
        cells), while the top has more registers than a lane.
@@ -68,8 +68,8 @@ Plan review
        side's codes belong to the controller while it is enabled, and register writes to them get ERROR. The rclk
        side tags each word with the point in force at capture, after the programmed PHY latency, and the tag travels
        with the word.
-     - ``codes`` (back-to-back changes from the controller and the register port, checked at the DRAM PHY code
-       ports), ``regs`` (ERROR on owned codes), ``recenter`` (each lane map point against the model's count of words
+     - ``code_change`` (back-to-back changes from the controller and the register port, checked at the DRAM PHY code
+       ports), ``registers`` (ERROR on owned codes), ``recenter`` (each lane map point against the model's count of words
        captured under it)
    * - 6
      - Point A (delay 10) is fed 100 times, then its neighbour B (delay 11) in the same word. Forwarding only the
@@ -92,7 +92,7 @@ Plan review
      - medium
      - ``hrst_n`` is synchronized into fclk and every transfer during an hclk reset gets the two-cycle ERROR. The
        AHB reset is ``ahb_hresetn``, released on an fclk edge and timed as an AHB input, so the first cycle is taken.
-     - ``resets`` (hclk reset during an AHB read, AHB write in the first fclk cycle after ``ahb_hresetn`` rises, and
+     - ``host_resets`` (hclk reset during an AHB read, AHB write in the first fclk cycle after ``ahb_hresetn`` rises, and
        an access in the first cycle after each reset)
    * - 9
      - The outline first stated (253 by 115 um) puts the top at 41% utilization instead of 52%, because the
@@ -130,7 +130,7 @@ Second review
      - A lane raises ``rd_error`` after an rclk reset, an overflow or while not ready. The rank enters
        resynchronizing, both lanes are flushed and requests return invalid, and the rank is aligned again after both
        lanes have been idle for 8 hclk, longer than the 3 hclk by which the lanes' arrival of one word can differ.
-     - ``lane_reset`` (each lane reset alone in read traffic, words checked after the rank realigns), ``resets``
+     - ``lane_resets`` (each lane reset alone in read traffic, words checked after the rank realigns)
    * - S2
      - The write FIFO sends a word as soon as the rclk side sees it, so the FIFO runs almost empty. A small drift of
        the strobe against hclk then leaves the rclk side finding it empty in mid-burst, and the DRAM write burst gets
@@ -140,8 +140,8 @@ Second review
        it finds it empty. The FIFO then absorbs ``wr_latency`` rclk of late drift and the rest of its depth, less the
        synchronizer entries, of early drift. The two lanes of a rank start within one rclk, which the PHY's write
        levelling absorbs.
-     - ``write_drift`` (drift both ways up to the stated margins), in the bench at the chosen depth and in the
-       depth-8 and depth-24 builds
+     - ``rank_drift`` (write bursts under rclk drift must leave without holes) and ``write_fill`` (burst release
+       latency), at the chosen depth and in the depth-8 and depth-16 builds
    * - S3
      - Host and loopback budgets of 330 ps and 470 ps are counted from the clock port, while the core's registers
        are clocked 595 ps later, more than half a period. Beside the PHY the core's outputs arrive late and its inputs
@@ -158,7 +158,7 @@ Second review
      - high
      - The lane resends its held codes after either domain leaves reset and stays not ready, with writes dropped and
        its rank resynchronizing, until the acknowledge and the ready delay.
-     - ``resets`` (rclk reset alone, code ports checked against the registers before the lane is ready), ``codes``
+     - ``write_fill`` (a lane reset mid-burst, its code ports return to the register values) and ``lane_resets``
    * - S5
      - With a read slip of s UI the aligned word takes s UIs from the previous capture. When the sweep moves the
        point between the two captures, the word's shadow bits come from two settings under one tag, which biases
@@ -166,11 +166,12 @@ Second review
      - medium
      - A shadow bit from the previous capture whose tag differs from the aligned word's tag is replaced by the main
        bit, so it does not count as a mismatch.
-     - ``slip`` (slips 0 to 7 with point changes between captures, against the model)
+     - ``code_change`` (lane maps and counters exact while the point changes every few words, with read slips),
+       ``lane_resets`` (bit-slip history after an rclk reset)
    * - S6
      - Software sets a map's run bit while its clear is still writing zeros. Points accumulate into words that are
        then cleared, or a later zero overwrites a fresh count.
      - medium
      - A clearing map is busy. A run-bit write, a read and a second clear get ERROR until the last zero is written,
        ``MAP_STATUS`` has a clearing bit, and the recentering controller does not touch maps.
-     - ``map_clear`` (start, read and clear during a clear, and in the first cycle after it), ``regs``
+     - ``map_forward`` (start, read and second clear inside the clear's 128 hclk), ``registers``
