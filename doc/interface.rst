@@ -96,10 +96,11 @@ with no request has ``host_rd_valid`` = 0 and counts nothing. ``host_rd_data`` i
 when valid, and zero otherwise.
 
 The host schedules its requests. A word's capture edge is the later of the two rclk edges at which its lanes sample
-it with ``dramK_rd_valid`` = 1. A request made in the fourth hclk cycle after the capture edge, or later, finds the
-word in both lanes, so its ``host_rd_valid`` cycle ends at most 11 hclk after the capture edge when the request is
-made that early. The host programs its release latency between 11 and 14 hclk, and every word must reach
-``host_rd_data`` within 14 hclk (13.18 ns) of its capture edge.
+it with ``dramK_rd_valid`` = 1. Counting the hclk cycle that holds the capture edge as cycle 1, a request made in
+cycle 4 or later finds the word in both lanes, and its ``host_rd_valid`` cycle is cycle 11 or later. A release
+latency of L hclk (11 to 14, programmed in the host) therefore puts the request in cycle L - 7. A capture edge that
+falls within 50 ps before an hclk edge may need its request one cycle later, because the write pointer synchronizer
+can miss that edge. Every word must reach ``host_rd_data`` within 14 hclk (13.18 ns) of its capture edge.
 
 Rank read state. Each rank is either aligned or resynchronizing. A rank enters resynchronizing when either of its
 lanes raises ``rd_error`` (its rclk domain was reset, its read FIFO overflowed, or its read side is not ready). While
@@ -365,6 +366,9 @@ that side's code registers and changes them itself.
   point was seen and whether any of them mismatched on that DQ. The host side watches the points of maps 4 and 5
   (whether or not the maps run), and the DRAM side watches each lane's points. The record is cleared when a sweep
   starts.
+- Words tagged with a point of the evaluation row that were captured before the sweep started can still arrive
+  after the record is cleared and count in it. Software should set a point outside that row before it sets the
+  enable.
 - After the last point, the sequencer waits 64 hclk for tagged words still in flight. Words are recorded during the
   sweep and this wait only. The evaluation then takes 9 hclk on the host side and 17 on the DRAM side, and a code
   register is written only where a code moves. For each DQ whose row has at

@@ -8,8 +8,6 @@ module reset_sync (
 
   logic meta;
   logic held;
-  logic func_mode;
-  logic bypass_n;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -22,22 +20,33 @@ module reset_sync (
   end
 
   // SCAN BYPASS
-  // Kit cells keep the raw reset behind a gate whose output is constant in functional mode. An inferred mux was
-  // mapped with a consensus term that let the raw reset reach the flops past the synchronizer.
+  // The output mux is built from kit NAND gates so that each input passes through a gate whose other input is
+  // constant in its mode. An inferred mux was mapped with a consensus term that let the raw reset reach the flops
+  // past the synchronizer in functional mode.
+  logic func_mode;
+  logic pin_term_n;
+  logic held_term_n;
+
   INVx1_ASAP7_75t_R u_func_mode (
     .A (scan_mode),
     .Y (func_mode)
   );
 
-  OR2x2_ASAP7_75t_R u_bypass (
-    .A (rst_n_in),
-    .B (func_mode),
-    .Y (bypass_n)
+  NAND2x1_ASAP7_75t_R u_pin_term (
+    .A (scan_mode),
+    .B (rst_n_in),
+    .Y (pin_term_n)
   );
 
-  AND2x2_ASAP7_75t_R u_out (
-    .A (held),
-    .B (bypass_n),
+  NAND2x1_ASAP7_75t_R u_held_term (
+    .A (func_mode),
+    .B (held),
+    .Y (held_term_n)
+  );
+
+  NAND2x1_ASAP7_75t_R u_out (
+    .A (pin_term_n),
+    .B (held_term_n),
     .Y (rst_n_out)
   );
 
