@@ -25,3 +25,9 @@ run_sim = poppy sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARG
 # Design, sources, netlist and settings come from the environment of the
 # recipe.
 equivalence = sh tools/equiv.sh
+
+# OWN CHECKS
+# $(1) sources, $(2) top, $(3) defines, $(4) plusargs, $(5) log. The
+# simulator runs in four states from an unknown start, with the timing
+# blocks of the cell models off.
+check_sim = poppy sim -nospecify $(addprefix +define+,$(3)) $(1) $(4) --top $(2) --seed 1 > $(5) 2>&1
