@@ -188,7 +188,10 @@ $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb flow/cts.tcl $$(CTS_SCRIPTS_$$*) 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
 	@$(two_corners); $(call stage,flow/cts.tcl)
 
-$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(ROUTE_COMMON) FORCE
+GRT_SCRIPTS_mdb_lane :=
+GRT_SCRIPTS_mdb_core := flow/core_route.tcl
+
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(GRT_SCRIPTS_$$*) $(ROUTE_COMMON) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp | $(BUILD)/%/4_cts.odb
 	@$(two_corners); $(call stage,flow/global_route.tcl)
@@ -407,6 +410,138 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$rule" $(BUILD)/check/floorplan_bad.log || { echo "check-floorplan-bad: $$rule not caught"; exit 1; }; \
 	done
 
+# OWN CHECKS
+# Figures that sign-off does not measure, from the final layouts. Each check
+# prints a PASS or FAIL line for every figure, and each has a bad case that
+# must fail it. The floorplan figures come from check-floorplan. The checks
+# read the layouts as they stand and rebuild none, so a missing file fails
+# the check.
+OWN_DIR := $(BUILD)/own_checks
+own_result = grep -E '^(PASS|FAIL|NOTE)' $(1) || tail -n 20 $(1)
+# $(1) target, $(2) case file, $(3) log: every failure that the case expects
+# must be in the log.
+own_expect = sed -n 's/^[/\#]* expect //p' $(2) > $(3).expect; \
+  test -s $(3).expect || { echo "$(1): $(2) expects nothing"; exit 1; }; \
+  while read -r phrase; do grep -q "^FAIL $$phrase" $(3) || { echo "$(1): $$phrase not caught"; exit 1; }; \
+  done < $(3).expect; grep '^FAIL' $(3); echo "$(1): $$(grep -c '^FAIL' $(3)) failures, each expected one among them"
+
+.PHONY: check-own check-own-bad check-flat-timing check-flat-timing-bad check-cells check-cells-bad \
+  check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
+
+check-own: check-flat-timing check-cells check-floorplan check-reset-x check-scan-shift
+check-own-bad: check-flat-timing-bad check-cells-bad check-floorplan-bad check-reset-x-bad check-scan-shift-bad
+
+# FLAT TIMING
+# Both levels' netlists and parasitics in one timer, one mode and corner a
+# session. The func runs also measure hclk skew, the scheduled offsets and
+# the insertion across the hierarchy.
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+CORNER_LIBS_slow = $(SS_LIBS) $(RAM_LIB)
+CORNER_LIBS_fast = $(FF_LIBS) $(RAM_LIB)
+# $(1) mode, $(2) corner, $(3) lane netlist, $(4) log
+flat_timing = MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
+  LANE_SPEF=$(LANE_DIR)/final.spef CORE_NETLIST=$(CORE_DIR)/final.v CORE_SPEF=$(CORE_DIR)/final.spef \
+  SCHEDULE=$(CORE_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
+
+check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
+
+$(foreach run,$(FLAT_RUNS),check-flat-timing-$(run)): check-flat-timing-%:
+	@mkdir -p $(OWN_DIR)
+	@echo "flat timing: $*"
+	@status=0; $(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(LANE_DIR)/final.v, \
+	  $(OWN_DIR)/flat_timing_$*.log) || status=$$?; $(call own_result,$(OWN_DIR)/flat_timing_$*.log); exit $$status
+
+check-flat-timing-bad:
+	@mkdir -p $(OWN_DIR)
+	@tclsh tests/cases/lane_clock_slow.tcl $(LANE_DIR)/final.v $(OWN_DIR)/lane_clock_slow.v
+	@if $(call flat_timing,func,slow,$(OWN_DIR)/lane_clock_slow.v,$(OWN_DIR)/flat_timing_bad.log); then \
+	  echo "check-flat-timing-bad: the check passed a lane with a slow clock root"; exit 1; fi
+	@$(call own_expect,check-flat-timing-bad,tests/cases/lane_clock_slow.tcl,$(OWN_DIR)/flat_timing_bad.log)
+
+# CELL SHARES
+# Hold buffers by area and SLVT cells by count, over each level's own
+# standard cells.
+check_cells = openroad -no_splash -exit scripts/check_cells.tcl
+
+check-cells: $(foreach level,$(LEVELS),check-cells-$(level))
+
+$(foreach level,$(LEVELS),check-cells-$(level)): check-cells-%:
+	@mkdir -p $(OWN_DIR)
+	@status=0; LEVEL=$* DEF=$(BUILD)/$*/final.def MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(check_cells) > $(OWN_DIR)/cells_$*.log 2>&1 || status=$$?; \
+	  $(call own_result,$(OWN_DIR)/cells_$*.log); exit $$status
+
+check-cells-bad:
+	@mkdir -p $(OWN_DIR)
+	@if LEVEL=mdb_lane DEF=tests/cases/cells_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_bad.log 2>&1; then \
+	  echo "check-cells-bad: the check passed a bad layout"; exit 1; fi
+	@$(call own_expect,check-cells-bad,tests/cases/cells_bad.def,$(OWN_DIR)/cells_bad.log)
+
+# SIMULATION MODELS
+# The kit's Verilog models cover the RVT cells. LVT and SLVT cells have the
+# same functions, so run-time copies take their names.
+KIT_CELL_MODELS := $(foreach file,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+  SIMPLE_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(file).v)
+CELL_MODELS := $(OWN_DIR)/cell_models.v
+
+$(CELL_MODELS): $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@for vt in $(VT_TAGS); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^ || exit 1; done > $@
+
+# FOUR-STATE RESET
+# From an unknown start, no control output of mdb_core may be unknown once
+# the resets are released: on the RTL, with the lane's final netlist, and on
+# both final netlists.
+RESET_X_RUNS := rtl lane final
+RESET_X_FILES_rtl := $(sort $(CORE_RTL) $(LANE_RTL))
+RESET_X_FILES_lane := $(filter-out rtl/mdb_lane.sv,$(CORE_RTL)) $(LANE_DIR)/final.v
+RESET_X_FILES_final := $(CORE_DIR)/final.v $(LANE_DIR)/final.v
+# $(1) design files, $(2) label, $(3) log
+reset_x = $(call check_sim,$(CELL_MODELS) models/fakeregfile_128x64.sv $(1) scripts/reset_x_tb.sv,reset_x_tb,, \
+  +label=$(2),$(3))
+
+check-reset-x: $(foreach run,$(RESET_X_RUNS),check-reset-x-$(run))
+
+$(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS)
+	@mkdir -p $(OWN_DIR)
+	@status=0; $(call reset_x,$(RESET_X_FILES_$*),$*,$(OWN_DIR)/reset_x_$*.log) || status=$$?; \
+	  $(call own_result,$(OWN_DIR)/reset_x_$*.log); exit $$status
+
+check-reset-x-bad: $(CELL_MODELS)
+	@mkdir -p $(OWN_DIR)
+	@if $(call reset_x,$(filter-out rtl/reset_sync.sv,$(RESET_X_FILES_rtl)) tests/cases/reset_sync_stuck.sv,bad, \
+	    $(OWN_DIR)/reset_x_bad.log); then echo "check-reset-x-bad: the check passed a stuck reset synchronizer"; exit 1; fi
+	@$(call own_expect,check-reset-x-bad,tests/cases/reset_sync_stuck.sv,$(OWN_DIR)/reset_x_bad.log)
+
+# SCAN SHIFT
+# A pattern shifted through every chain of each level's final netlist, with
+# the chain lengths of the stitch report.
+SCAN_FILES_mdb_lane := $(LANE_DIR)/final.v
+SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(CORE_DIR)/final.v $(LANE_DIR)/final.v
+SCAN_DEFINES_mdb_core := CORE
+SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(CORE_DIR)/reports/scan_chains.txt
+# $(1) design files, $(2) defines, $(3) log
+scan_shift = $(call check_sim,$(CELL_MODELS) $(1) scripts/scan_shift_tb.sv,scan_shift_tb,$(2),$(SCAN_REPORTS),$(3))
+
+check-scan-shift: $(foreach level,$(LEVELS),check-scan-shift-$(level))
+
+$(foreach level,$(LEVELS),check-scan-shift-$(level)): check-scan-shift-%: $(CELL_MODELS)
+	@mkdir -p $(OWN_DIR)
+	@status=0; $(call scan_shift,$(SCAN_FILES_$*),$(SCAN_DEFINES_$*),$(OWN_DIR)/scan_shift_$*.log) || status=$$?; \
+	  $(call own_result,$(OWN_DIR)/scan_shift_$*.log); exit $$status
+
+# The bad case cuts the scan input of the middle flop of lane chain 0, which
+# must fail that chain and leave chain 1 passing.
+check-scan-shift-bad: $(CELL_MODELS)
+	@mkdir -p $(OWN_DIR)
+	@tclsh tests/cases/scan_cut_netlist.tcl $(LANE_DIR)/final.v $(LANE_DIR)/reports/scan_chains.txt 0 \
+	  $(OWN_DIR)/scan_cut.v
+	@if $(call scan_shift,$(OWN_DIR)/scan_cut.v,,$(OWN_DIR)/scan_shift_bad.log); then \
+	  echo "check-scan-shift-bad: the check passed a cut chain"; exit 1; fi
+	@grep -q '^PASS mdb_lane chain 1:' $(OWN_DIR)/scan_shift_bad.log \
+	  || { echo "check-scan-shift-bad: chain 1 did not pass"; exit 1; }
+	@$(call own_expect,check-scan-shift-bad,tests/cases/scan_cut_netlist.tcl,$(OWN_DIR)/scan_shift_bad.log)
+
 # SIMULATION
 # The testbench runs in the simulator, one run for each test of design.json, with the kit's cell models for the
 # clock gates and the reset bypass cells that the RTL instantiates.
@@ -450,6 +585,6 @@ sim:
 	$(run_sim)
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png*
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR)
 
 FORCE:

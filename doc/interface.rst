@@ -157,7 +157,7 @@ Scan
 
 ``scan_mode`` = 1 bypasses the reset synchronizers, so a reset port asserts its domain's reset directly. Its release
 still takes two clock edges. With ``scan_en`` = 1
-every flop outside the synchronizers shifts, ``scan_in[i]`` to ``scan_out[i]``, on the clock of its chain. The chains
+every flop outside the reset synchronizers shifts, ``scan_in[i]`` to ``scan_out[i]``, on the clock of its chain. The chains
 never mix clocks.
 
 .. list-table::

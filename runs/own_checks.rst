@@ -1,0 +1,325 @@
+Own checks on the final layouts
+===============================
+
+The sign-off command does not time the hierarchy flat, measure hclk skew and insertion across it, count hold
+buffers or SLVT cells, or simulate scan shift and reset from an unknown state. Our own scripts do, on the final
+layouts of both levels. Each prints one PASS or FAIL line per figure with its limit, fails when it can't run, and has
+a bad case that must fail it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it judges
+   * - ``make check-flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - setup and hold of both levels in one timer, func and shift at SS and FF; hclk skew, scheduled offsets and
+       lane insertion in the func runs
+   * - ``make check-cells``
+     - ``scripts/check_cells.tcl``
+     - hold-buffer share of cell area and SLVT share of cells, per level
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - utilization at the floorplan and after placement, die aspect, channel widths (with pins, layers and chains)
+   * - ``make check-reset-x``
+     - ``scripts/reset_x_tb.sv``
+     - no control output of ``mdb_core`` unknown after reset, on the RTL, with the lane's final netlist, and on both
+       final netlists
+   * - ``make check-scan-shift``
+     - ``scripts/scan_shift_tb.sv``
+     - a pattern through every chain of both final netlists
+
+``make check-own`` runs them all and ``make check-own-bad`` runs the bad cases. The checks read the layouts as they
+stand and rebuild nothing.
+
+Layouts measured
+----------------
+
+The results below are from the lane with final stamp ``4c4f2180`` and the top with final stamp ``271346af``, built
+from commit ``40e112d`` with the top's clock and route scripts as they stood in the working tree. The top's floorplan
+and placement ran against the views of the previous lane layout, whose RTL differs from this one only in the reset
+bypass, and its clock tree and routing ran against this one. The flat timing reads the lane netlist and parasitics in
+place of any view. The floorplan figures come from the ``2_floorplan.def`` and ``3_place.def`` of the same runs. The
+parasitics are the flow's own extraction (``final.spef``). No whole sign-off run of either level exists on these
+layouts, so sign-off's extraction was not used.
+
+Flat timing
+-----------
+
+Both final netlists are linked in one session of the router's timer per mode and corner, and each lane copy reads the
+lane's parasitics with ``read_spef -path``. The top's constraints are read with ``::clock_tree_built`` set. They see
+each lane as a block and hold none of its inner crossings, so the script also applies the crossing section of
+``constraints/mdb_lane.sdc`` to each copy, with ``rclk`` taken as that lane's ``rclkK``. Without that section, the
+func run at SS of an earlier layout showed -108.8 ps setup and -403.0 ps hold on the lanes' inner crossings. Every
+session also requires a clean setup check and parasitics on every loaded driver.
+
+.. list-table:: Slack, ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func
+     - SS
+     - 100.9
+     - 0.0
+     - 28.4
+     - 0.0
+   * - func
+     - FF
+     - 266.2
+     - 0.0
+     - 7.7
+     - 0.0
+   * - shift
+     - SS
+     - 463.1
+     - 0.0
+     - 28.4
+     - 0.0
+   * - shift
+     - FF
+     - 705.8
+     - 0.0
+     - 7.7
+     - 0.0
+
+The skew is taken over all 12,768 hclk registers, 5,480 in the top and 1,822 in each lane, at the clock pin midway
+between early and late arrival, as the port budgets count it. The RAM clock pins are the one scheduled offset in
+``build/mdb_core/reports/skew_schedule.txt``. The script measures it against the mean of all hclk registers, where
+the schedule uses the mean of the top's registers alone, so the two differ by a few ps. We hold lane registers to
+545 to 645 ps at SS, which is the 100 ps skew window centred on the 595 ps target. The skew limit already bounds how
+far sinks may lie apart, so a tighter band would only restate it.
+
+.. list-table:: hclk across the hierarchy, ps
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - register arrivals
+     - 577.6 to 605.0
+     - 307.6 to 330.8
+     -
+   * - skew outside the offsets
+     - 27.4
+     - 23.2
+     - 100
+   * - RAM clock pins early, measured flat
+     - 105.3 to 107.5
+     - 58.9 to 61.0
+     - 100 to 120 at SS, 30 to 120 at FF
+   * - RAM clock pins early, as scheduled
+     - 106.6 to 108.7
+     - 61.5 to 63.6
+     - at most 120
+   * - lane register insertion
+     - 583.4 to 597.6, mean 589.1
+     -
+     - 545 to 645
+
+Lane means at SS are 592.7, 588.7, 586.5 and 588.6 ps for lanes 0 to 3, and the top's is 591.3 ps.
+
+Cell shares
+-----------
+
+Hold buffers are the instances that hold repair names ``holdN``. Their area and the cell area come from the LEF, over
+each level's own standard cells, without macros, lanes, taps, fillers or decaps. The flow repairs hold at FF from the
+clock tree on, so the share is the one that FF needs. SLVT cells are those whose master ends in ``_SL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Hold area (um2)
+     - Cell area (um2)
+     - Hold share
+     - SLVT cells
+     - SLVT share
+   * - ``mdb_lane``
+     - 570
+     - 44.09
+     - 1,762.28
+     - 2.50% (limit under 8%)
+     - 6 of 9,939
+     - 0.06% (limit 25%)
+   * - ``mdb_core``
+     - 2,982
+     - 259.76
+     - 4,689.06
+     - 5.54% (limit under 8%)
+     - 1,469 of 34,619
+     - 4.24% (limit 25%)
+
+Floorplan
+---------
+
+These figures come from ``scripts/check_floorplan.tcl``, which CI already runs on the placed design, so we reuse it
+rather than measure them again. Utilization must lie within 2 points of the target at the floorplan and may grow by
+up to 8 points through placement. The die aspect may lie within 0.1 of 2.2. Routing moves neither the die nor the
+lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mdb_lane``
+     - ``mdb_core``
+   * - utilization at the floorplan
+     - 57.9% (target 58%)
+     - 52.4% (target 52%)
+   * - utilization placed
+     - 60.0% (at most 66%)
+     - 57.7% (at most 60%)
+   * - die
+     -
+     - 219.888 by 99.900 um, 2.20:1
+   * - channels between lanes
+     -
+     - 6.048 um, all three (at most 12)
+
+Every other rule of the script (pins, layers, keep-outs, macros, chains) passed on both levels.
+
+Four-state reset
+----------------
+
+The simulator starts from X with every input at an idle value, holds every reset low for 60 ns, releases the PHY
+resets apart and ``ahb_hresetn`` just after an fclk edge, and then runs one AHB read of ``ID``, a write and a read
+of ``IRQ_ENABLE`` (read back as ``4d444231`` and ``000003ff``). For 3 us after the last release it samples every
+100 ps. The control outputs judged are every output except the data buses: ``host_rd_valid``, ``host_dly_code``,
+``host_shadow_code``, ``host_vref_step``, ``dramK_wr_valid``, ``dramK_dly_code``, ``dramK_shadow_code`` and
+``dramK_vref_step`` for each lane, ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq``, 23 ports of 192 bits.
+``host_rd_data``, ``dramK_wr_data``, ``lbt_out``, ``ahb_hrdata`` and ``scan_out`` are counted but not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Control outputs unknown
+     - Data outputs unknown
+   * - RTL
+     - 0 of 23 in 30,000 samples
+     - none
+   * - RTL top with the lane's final netlist
+     - 0 of 23
+     - ``scan_out`` in 29,960 samples
+   * - both final netlists
+     - 0 of 23
+     - ``scan_out`` in every sample
+
+``scan_out`` is unknown in the netlists because the last flop of several chains is a datapath flop without a reset,
+which is expected. The lanes' FIFO assertions see unknown pointers before the resets reach them, so the bench holds
+the design's assertions off until the release.
+
+Scan shift
+----------
+
+Each level's final netlist runs in shift mode with every clock at the 10 ns tester period. A random pattern enters
+every chain, and the 200 bits after the flush must leave ``scan_out`` delayed by the chain length of the stitch
+report, inverted on chains of odd length. The top's chains 0 to 7 pass through the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains and lengths
+     - Result
+   * - ``mdb_lane``
+     - 0: 1,816 (hclk), 1: 1,038 (rclk)
+     - both pass
+   * - ``mdb_core``
+     - 0 to 7 through the lanes; 8 and 9: 2,739 (hclk); 10: 109 (fclk)
+     - all 11 pass
+
+Shift hold before the true-mux bypass
+-------------------------------------
+
+The first run, on the previous lane layout (final stamp ``ad9ed8c3``, top ``49a4c228``), failed flat hold in shift
+at both corners. The failing endpoints were all D pins of hclk flops in the lanes (129 per lane from
+``host_reset_on_rclk.held`` and one from ``rclk_reset_sync.held``), launched by rclk:
+
+.. code-block:: text
+
+   u_lane0/host_reset_on_rclk.held$_DFF_PN0_/CLK   155.95  (rclk0)
+   u_lane0/host_reset_on_rclk.u_out/Y              289.53
+   u_lane0/echo_reset_on_hclk.u_bypass/Y           329.58
+   u_lane0/u_rd_fifo.owed[1]$_SDFFE_PP0P_/D        449.02
+   clock hclk at the capture flop                  627.86
+   slack (VIOLATED)                               -199.81
+
+That bypass formed ``held & (rst_n_in | !scan_mode)``, so in scan mode the rclk synchronizer outputs still reached
+hclk flops. The shift constraints time rclkK and hclk as one 10 ns tester clock, and at lane flops hclk arrives about
+470 ps after rclk because the top balances it to 595 ps. Neither the lane's own timing nor sign-off's per-level run
+sees this, since at the lane alone both trees are short. The bypass is now a true mux of NAND gates that selects the
+reset pin in scan mode, which removes these paths.
+
+.. list-table:: Shift hold, ps
+   :header-rows: 1
+
+   * - Corner
+     - Before: WNS
+     - Before: TNS
+     - After: WNS
+     - After: TNS
+   * - SS
+     - -199.8
+     - -34,153.1
+     - 28.4
+     - 0.0
+   * - FF
+     - -123.8
+     - -30,803.1
+     - 7.7
+     - 0.0
+
+Bad cases
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Failures found
+   * - ``check-flat-timing-bad``
+     - ``tests/cases/lane_clock_slow.tcl``: a lane netlist copy whose hclk root buffer is ``HB1xp67``
+     - setup (-25.5 ps), hold (-71.8 ps), skew (141.3 ps), RAM offset (174.6 ps) and lane insertion (704.7 to
+       718.9 ps) at SS
+   * - ``check-cells-bad``
+     - ``tests/cases/cells_bad.def``: two hold buffers and two SLVT flops among five cells, with a tap and an SLVT
+       filler
+     - hold share 18.46%, SLVT share 40.00%
+   * - ``check-reset-x-bad``
+     - ``tests/cases/reset_sync_stuck.sv``: a reset synchronizer that never asserts, in place of the RTL's
+     - 20 of 23 control outputs unknown from the release on
+   * - ``check-scan-shift-bad``
+     - ``tests/cases/scan_cut_netlist.tcl``: a lane netlist copy with the scan input of the middle flop of chain 0
+       cut
+     - chain 0 fails (0 of 200 bits), chain 1 passes
+   * - ``check-floorplan-bad``
+     - ``tests/cases/floorplan_bad.def``
+     - 6 failures
+
+Left unchecked
+--------------
+
+- The top's final netlist holds 8 buffer chains that start at a buffer whose input is on no net and end on no load,
+  with port buffers such as ``input598`` among their cells. The AHB inputs that the slave ignores (``ahb_hburst``,
+  ``ahb_hprot`` and ``ahb_htrans[0]``) connect to nothing. No timing path runs through these chains, and the flat
+  timing counts those 8 inputs as unused. It does not judge floating inputs.
+- The check of the schedule knows only the RAM offset. A new offset in the schedule fails it until the script is
+  taught to find that offset's sinks.
+- The lane crossings are taken from the lane's constraints by their section heading. A renamed section stops the
+  flat timing rather than passing it.
+- Hold buffers are recognized by their name. A hold fix made by resizing, or a buffer renamed by a later step, is not
+  counted.
+- The scan shift runs with zero-delay cell models, so it proves the order and connection of the chains, and the flat
+  timing in shift covers their timing.
+- The reset simulation drives idle inputs and three AHB transfers only. It does not show that the outputs stay known
+  under traffic.
