@@ -1,8 +1,13 @@
-source flow/clock_arrivals.tcl
+source flow/clock_schedule.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $env(CORNERS) 0]
+
+# The schedule is tuned on placement estimates with the extraction rules
+# loaded. What routing still adds is allowed for by route_bias, and the ECO
+# after routing puts right what is left.
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -98,8 +103,9 @@ estimate_parasitics -placement
 # ROOT DELAY
 # The register tree alone reaches the registers well short of the common
 # insertion. A chain of buffers below the hclk pin makes up the difference,
-# and the RAM and lane branches tap it at the depths that they need. The tree
-# is deep enough that a sample of its registers gives the mean within a
+# less what routing has been seen to add to the estimate (route_bias), and
+# the RAM and lane branches tap it at the depths that they need. The tree is
+# deep enough that a sample of its registers gives the mean within a
 # picosecond.
 set registers [register_clock_pins hclk]
 set sample {}
@@ -110,10 +116,11 @@ set tree_mean [mean_arrival $sample hclk $slow]
 puts [format "register tree: mean insertion %.1f ps at %s" $tree_mean $slow]
 
 lassign [port_location hclk] hclk_x hclk_y
+set chain_target [expr {$insertion_target - [dict get $route_bias registers]}]
 set chain {}
 set reached $tree_mean
 set step 0.0
-while {$reached + $step / 2.0 < $insertion_target} {
+while {$reached + $step / 2.0 < $chain_target} {
   set y [expr {$hclk_y - $chain_first_depth - [llength $chain] * $chain_pitch}]
   set buffer [insert_buffer -net hclk -buffer_cell $chain_buffer -location [list $hclk_x $y] \
     -buffer_name hclk_delay -net_name hclk_delay]
@@ -171,48 +178,6 @@ proc build_branch {name groups} {
   return [$::block findInst [file dirname $input]]
 }
 
-# The tap and the size of the branch's first buffer that bring the sinks'
-# mean nearest the target. A target beyond the last tap puts chain buffers
-# ahead of the branch.
-proc hang_branch {name first sinks target} {
-  set padding 0
-  while {1} {
-    set iterm [$first findITerm A]
-    set best {}
-    set index 0
-    foreach net $::taps {
-      $iterm disconnect
-      $iterm connect $net
-      foreach cell $::tap_buffers {
-        $first swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        set error [expr {[mean_arrival $sinks hclk $::slow] - $target}]
-        if {$best eq "" || abs($error) < abs([lindex $best 2])} {
-          set best [list $index $cell $error]
-        }
-      }
-      incr index
-    }
-    lassign $best index cell error
-    $iterm disconnect
-    $iterm connect [lindex $::taps $index]
-    $first swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-    if {$error > -$::chain_step / 2.0} {
-      break
-    }
-    set location [list [expr {[lindex [$first getLocation] 0] / double($::dbu)}] \
-      [expr {[lindex [$first getLocation] 1] / double($::dbu) - $::chain_pitch}]]
-    set buffer [insert_buffer -load_pins [list [$first getName]/A] -buffer_cell $::chain_buffer \
-      -location $location -buffer_name ${name}_delay -net_name ${name}_delay]
-    set first [$::block findInst [get_full_name $buffer]]
-    incr padding
-  }
-  puts [format "%s: tap %d of %d, %s first, %d padding buffers, %.1f ps from its target" $name $index \
-    [expr {[llength $::taps] - 1}] $cell $padding $error]
-  return $first
-}
-
 # RAM clock pins, a group for each RAM, early by ram_clock_offset.
 set ram_groups {}
 foreach iterm $ram_clock_pins {
@@ -231,15 +196,20 @@ lassign [block_insertion mdb_lane hclk $slow $lane_slew] lane_shortest lane_long
 set lane_insertion [expr {($lane_shortest + $lane_longest) / 2.0}]
 puts [format "lane insertion: %.1f ps at %s, %.1f ps slew" $lane_insertion $slow $lane_slew]
 
-# The branches are legalized before they are tuned, and again after, as
-# their first buffers change size. Each tap loads the chain a little, so both
-# branches are tuned twice, the second time to the register insertion that
-# the first left.
+# The chain's step is too coarse for the insertion target, so the size of
+# its last buffer trims the registers' insertion, and the branches are then
+# hung to the insertion reached, each aim allowing for route_bias. Each tap
+# loads the chain a little, so this is done twice. The branches are legalized before they are
+# tuned, and again after, as their first buffers change size.
 detailed_placement
+set last [$block findInst [lindex $chain end]]
 foreach round {1 2} {
-  set register_mean [mean_arrival $sample hclk $slow]
-  set ram_first [hang_branch hclk_maps $ram_first $ram_sinks [expr {$register_mean - $ram_clock_offset}]]
-  set lane_first [hang_branch hclk_lanes $lane_first $lane_sinks [expr {$register_mean - $lane_insertion}]]
+  trim_buffer $last $sample [expr {$insertion_target - [dict get $route_bias registers]}]
+  set register_mean [expr {[mean_arrival $sample hclk $slow] + [dict get $route_bias registers]}]
+  set ram_first [lindex [hang_branch hclk_maps $ram_first $ram_sinks \
+    [expr {$register_mean - $ram_clock_offset - [dict get $route_bias maps]}]] 0]
+  set lane_first [lindex [hang_branch hclk_lanes $lane_first $lane_sinks \
+    [expr {$register_mean - $lane_insertion - [dict get $route_bias lanes]}]] 0]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -6,6 +6,9 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 # Signals use M2 to M5 and clocks M4 and M5. Overflow stops the stage.
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
+if {$level eq "mdb_core"} {
+  source flow/core_route.tcl
+}
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_slacks $reports/5_1_grt_slack_before_repair.csv

@@ -72,6 +72,10 @@ set branch_buffer BUFx8_ASAP7_75t_R
 set clock_repeater_span 45.0
 set clock_leaf_offset 1.0
 set clock_leaf_rc 40.0
+# Routed and extracted at SS, the registers came out about 11 ps later than
+# their estimate, the RAM pins 4 ps and the lane pins 8 ps, over three
+# layouts.
+set route_bias [dict create registers 11.0 maps 4.0 lanes 8.0]
 set rclk_buffer_y [expr {[lindex $core_margin 0] + $south_margin / 2.0}]
 
 # REPAIR
@@ -82,9 +86,14 @@ set hold_margin 10
 # Detailed routing needs a global route within 2% of the hclk period on setup.
 set route_entry_setup -19.0
 set route_entry_hold -5.0
+set lbt_long_net 20.0                            ;# um, lbt_in nets held to M6 and M7
 
 # POST-ROUTE REPAIR
 set repair_trigger 0.0
+
+# SCHEDULE ECO
+set schedule_tolerance 4.0                       ;# ps at SS
+set schedule_rounds 6
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

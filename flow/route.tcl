@@ -22,6 +22,13 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
 detailed_route -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
   -output_drc $reports/5_2_route_drc.rpt
 
+# Where a call ends with violations, a second one goes on from its wiring.
+# At the top's lane pin edges one call has been seen to leave a few hundred.
+if {[file size $reports/5_2_route_drc.rpt] > 0} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
+    -output_drc $reports/5_2_route_drc.rpt
+}
+
 # ANTENNAS
 # The kit gives no antenna rules, so this finds nothing unless it gets some.
 check_antennas -report_file $reports/5_2_route_antenna.txt

@@ -1,6 +1,6 @@
 set clock_tree_built 1
 source flow/load.tcl
-source flow/clock_arrivals.tcl
+source flow/clock_schedule.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS

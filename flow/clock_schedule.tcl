@@ -96,6 +96,67 @@ proc pin_slew {pin corner} {
   return [get_property $pin slew_min_rise]
 }
 
+# TUNING
+# The size of one buffer of the schedule that brings the sinks' mean nearest
+# the target.
+proc trim_buffer {inst sinks target} {
+  set best {}
+  foreach cell $::tap_buffers {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set error [expr {[mean_arrival $sinks hclk $::slow] - $target}]
+    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+      set best [list $cell $error]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  puts [format "%s: %s, %.1f ps from its target" [$inst getName] {*}$best]
+  return [lindex $best 1]
+}
+
+# The tap and the size of the branch's first buffer that bring the sinks'
+# mean nearest the target. A target beyond the last tap puts chain buffers
+# ahead of the branch. Returns the branch's first buffer and the error left.
+proc hang_branch {name first sinks target} {
+  set padding 0
+  while {1} {
+    set iterm [$first findITerm A]
+    set best {}
+    set index 0
+    foreach net $::taps {
+      $iterm disconnect
+      $iterm connect $net
+      foreach cell $::tap_buffers {
+        $first swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set error [expr {[mean_arrival $sinks hclk $::slow] - $target}]
+        if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+          set best [list $index $cell $error]
+        }
+      }
+      incr index
+    }
+    lassign $best index cell error
+    $iterm disconnect
+    $iterm connect [lindex $::taps $index]
+    $first swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    if {$error > -$::chain_step / 2.0} {
+      break
+    }
+    set location [list [expr {[lindex [$first getLocation] 0] / double($::dbu)}] \
+      [expr {[lindex [$first getLocation] 1] / double($::dbu) - $::chain_pitch}]]
+    set buffer [insert_buffer -load_pins [list [$first getName]/A] -buffer_cell $::chain_buffer \
+      -location $location -buffer_name ${name}_delay -net_name ${name}_delay]
+    set first [$::block findInst [get_full_name $buffer]]
+    incr padding
+  }
+  puts [format "%s: tap %d of %d, %s first, %d padding buffers, %.1f ps from its target" $name $index \
+    [expr {[llength $::taps] - 1}] $cell $padding $error]
+  return [list $first $error]
+}
+
 # SKEW SCHEDULE
 # hclk at every sink and corner: the top's registers, each lane's registers
 # (its pin plus its own insertion) and the RAM clock pins, whose offset is
