@@ -7,7 +7,7 @@ LEVELS := mdb_lane mdb_core
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan place images abstract check-floorplan check-floorplan-bad bench bench-depths sim clean FORCE \
+.PHONY: all synth floorplan place images abstract check-floorplan check-floorplan-bad bench bench-depths sim signoff clean FORCE \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-global $(level)-place $(level)-equiv) \
   mdb_lane-equiv-bad check-flow-bad
 
@@ -583,6 +583,16 @@ bench-depths: $(BENCH_LIST)
 sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }
 	$(run_sim)
+
+# SIGN-OFF
+# Every level is built to GDS and judged whole, the lane first, since the top's check of levels reads the lane's
+# run. The own checks follow. A level that fails does not stop the next, so one run shows all that is open.
+signoff: mdb_lane-final mdb_lane-views mdb_core-final
+	@status=0; \
+	signoff run signoff/mdb_lane.toml --out $(BUILD)/signoff/mdb_lane || status=1; \
+	signoff run signoff/mdb_core.toml --out $(BUILD)/signoff/mdb_core || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR)

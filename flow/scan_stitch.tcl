@@ -346,6 +346,59 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr partition_index
 }
 
+# DANGLING BUFFERS
+# Timing-driven placement can put a buffer between a scan input and its port buffer. The scan input then takes that
+# buffer as its port buffer, and the old one is left with a floating input and no load but other such buffers.
+# Those go, and a floating buffer that drives anything else stops the stage.
+proc is_driven {net} {
+  if {[driver_of $net] ne ""} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set dangling 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL" && [is_driven $input_net]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set output_net [$output getNet]
+    if {$output_net ne "NULL"} {
+      if {[llength [$output_net getBTerms]] > 0} {
+        error "scan stitch: [$inst getName] has no driver but drives a port"
+      }
+      foreach load [$output_net getITerms] {
+        if {[$load getInst] ne $inst && ![is_buffer [$load getInst]]} {
+          error "scan stitch: [$inst getName] has no driver but drives [[$load getInst] getName]"
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net [list $input_net $output_net] {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr dangling
+    set found 1
+    break
+  }
+}
+puts "scan stitch: $dangling dangling buffers removed"
+
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. Its loads are grouped by
 # place into clusters of at most scan_en_fanout, each behind a buffer at its

@@ -44,6 +44,14 @@ modes = ["shift"]
 uncertainty_ns = [0.010, 0.050]
 
 # CROSSINGS
+# Each lane synchronizes its own resets, and its own run checks those synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["hrst_n", "rrst0_n", "rrst1_n", "rrst2_n", "rrst3_n"]
+to = ["u_lane0.hrst_n", "u_lane1.hrst_n", "u_lane2.hrst_n", "u_lane3.hrst_n", "u_lane0.rrst_n", "u_lane1.rrst_n", "u_lane2.rrst_n", "u_lane3.rrst_n"]
+modes = ["func"]
+reason = "the raw resets reach the lanes' own reset synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from = ["hrst_n", "rrst0_n", "rrst1_n", "rrst2_n", "rrst3_n"]
@@ -57,7 +65,7 @@ reason = "the request fields and the answer are held until the other side has ta
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge", "u_reg_bridge.fclk_up", "u_reg_bridge.hclk_down"]
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge", "u_reg_bridge.fclk_settle[0]", "u_hrst_sync.held"]
 reason = "the bridge handshake and the reset state of each side cross as levels"
 
 [[crossing]]
@@ -71,3 +79,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# STRUCTURE
+# The slave serves single transfers and ignores the burst type, the protection bits and the difference between
+# NONSEQ and SEQ, as the interface specification says.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite signals that the slave ignores by specification"

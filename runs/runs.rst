@@ -1,0 +1,130 @@
+Runs
+====
+
+Every run that decided something, in order. Setup slack is the worst at SS in func mode, hold the worst at FF, both
+from the sign-off command where it ran and from the flow's own timing otherwise. Area is standard-cell area without
+the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict lines are quoted in the records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - both
+     - synthesis, depth 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,291.6 / 3,199.2
+     - ``synthesis_cells.rst``
+   * - synth-2
+     - both
+     - synthesis, depth 24, outline solved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,406.1 / 3,148.4
+     - ``synthesis_cells.rst``
+   * - place-1
+     - lane
+     - detailed placement
+     - +63.5 (ideal clocks)
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 1,614 (after the scan swap)
+     - this table
+   * - place-1
+     - top
+     - detailed placement
+     - +25.4 (ideal clocks)
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 3,555 (after the scan swap)
+     - this table
+   * - lane-route-1
+     - lane
+     - routed, GDS, views
+     - +103.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,764.9
+     - ``lane_signoff.rst``
+   * - lane-signoff-1
+     - lane
+     - sign-off, FAIL
+     - +103.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,764.9
+     - ``lane_signoff.rst``
+   * - lane-signoff-2
+     - lane
+     - sign-off, open items only
+     - +113.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,767.9
+     - ``lane_signoff.rst``
+   * - flat-1
+     - both
+     - flat timing, old reset bypass
+     - +100.9
+     - 0
+     - -199.8 (shift)
+     - n/a
+     - n/a
+     - n/a
+     - ``own_checks.rst``
+   * - core-route-1
+     - top
+     - routed, GDS, skew schedule
+     - +100.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,689.1
+     - ``core_layout.rst``
+   * - core-signoff-1
+     - top
+     - sign-off, FAIL
+     - +100.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,689.1
+     - ``core_layout.rst``
+   * - flat-2
+     - both
+     - flat timing, NAND reset bypass
+     - +100.9
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+     - ``own_checks.rst``
