@@ -155,8 +155,7 @@ The slave follows AHB-Lite with a 16-bit address and 32-bit data.
 Scan
 ~~~~
 
-``scan_mode`` = 1 bypasses the reset synchronizers, so a reset port asserts its domain's reset directly. Its release
-still takes two clock edges. With ``scan_en`` = 1
+``scan_mode`` = 1 bypasses the reset synchronizers, so a reset port asserts and releases its domain's reset directly. With ``scan_en`` = 1
 every flop outside the reset synchronizers shifts, ``scan_in[i]`` to ``scan_out[i]``, on the clock of its chain. The chains
 never mix clocks.
 

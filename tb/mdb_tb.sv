@@ -194,7 +194,7 @@ module mdb_tb;
   real rclk_phase [4];
   real wander_amp [4];
   real wander_cycle [4];
-  bit  clocks_run;
+  bit  clocks_run = 1'b0;
   bit  rclk_hold;                      // DRAM-side clocks stop while only registers are read
 
   // Phase wander is a triangle around the nominal edge, so the lanes stay mesochronous on average.
@@ -363,6 +363,10 @@ module mdb_tb;
   int     rd_early_cycles;
   bit     rd_suppress [2];             // no requests: the PHY overruns the read FIFO
   int     rank_owed [2];               // pops owed by both lanes of an idle rank
+  bit     rd_train [2];                // a burst of four is requested in four consecutive cycles
+  int     rd_pairs [2];                // bursts whose last word is requested early and again on time
+  longint rd_burst_first [2];
+  bit     rd_burst_fresh [2];
   real    capture_guard;               // capture edges this close before an hclk edge are requested a cycle later
   longint guarded;
 
@@ -616,14 +620,15 @@ module mdb_tb;
   // The cycle that holds the capture edge counts as the first after it: a request in the fourth finds
   // the word, and the word ends its cycle within 11 hclk of the edge. Release latency L therefore puts
   // the request L - 8 cycles after the capture cycle.
+  function automatic longint capture_cycle(real capture);
+    return (hedge_time >= capture) ? hcycle - 1 : hcycle;
+  endfunction
+
   function automatic void schedule_read(int rank, longint word, real capture, int mode, int earliest);
     longint m;
     longint c;
     bit     placed;
-    if (hedge_time >= capture)
-      m = hcycle - 1;
-    else
-      m = hcycle;
+    m = capture_cycle(capture);
     c = m + earliest;
     if (capture_guard > 0.0 && (hedge_time + ((m == hcycle) ? hclk_period : 0.0)) - capture < capture_guard) begin
       c++;
@@ -688,6 +693,45 @@ module mdb_tb;
       slot_last[rank] = c;
   endfunction
 
+  function automatic void place_request(longint c, int rank, longint word, int mode);
+    real capture;
+    capture = lw_time[2*rank][word % LW];
+    if (lw_time[2*rank + 1][word % LW] > capture)
+      capture = lw_time[2*rank + 1][word % LW];
+    if (c <= hcycle || !take_slot(c, rank, word, mode, capture))
+      fail($sformatf("bench schedule: slot %0d for rank %0d word %0d is taken or past (now %0d)",
+                     c, rank, word, hcycle));
+  endfunction
+
+  // The four words of a burst are requested in consecutive cycles, the first at release latency 14 and the
+  // last at 11, so both lanes deliver them back to back. This needs the nominal clocks, whose captures lie
+  // exactly two hclk apart.
+  function automatic void schedule_train(int rank, longint word, real capture, int mode);
+    longint m;
+    longint position;
+    m = capture_cycle(capture);
+    position = word - rd_burst_first[rank];
+    if (position == 2)
+      for (int i = 0; i < 3; i++)
+        place_request(m + 2 + i, rank, word - 2 + i, mode);
+    else if (position == 3)
+      place_request(m + 3, rank, word, mode);
+    else if (position > 3)
+      schedule_read(rank, word, capture, mode, rd_release[rank] - 8);
+  endfunction
+
+  // The last word of a burst is requested in the third cycle after its capture, one cycle too early, and
+  // again in the fourth. The first pop finds the FIFO empty and is owed, and the owed pop then discards the
+  // word in the cycle that the second pop arrives, so both return no word.
+  function automatic void schedule_pair(int rank, longint word, real capture);
+    longint m;
+    m = capture_cycle(capture);
+    place_request(m + 2, rank, word, RQ_MAYBE);
+    if (slot_cycle[(m + 3) % SLOTS] == m + 3)
+      fail($sformatf("bench schedule: slot %0d for the second request of rank %0d is taken", m + 3, rank));
+    schedule_empty_request(rank, m + 3);
+  endfunction
+
   //==========================================================================================================
   // LANE STATE (rclk domains)
   //==========================================================================================================
@@ -716,6 +760,10 @@ module mdb_tb;
   logic [7:0]  lw_tag [4][LW];
   real         lw_time [4][LW];
   longint      lw_newest [4];
+
+  // LANE POINT BUFFER
+  longint      point_end [4][2];       // last point cycle of the two newest words taken, newest in [1]
+  int          map_drops_expected [4];
 
   // READ PLAN
   localparam int RD_OFF    = 0;
@@ -783,11 +831,16 @@ module mdb_tb;
           rd_count[q]--;
           if (rd_count[q] <= 0) begin
             rd_in_gap[q] = 1'b0;
+            rd_burst_fresh[q] = 1'b1;
             rd_count[q] = rd_random_len[q] ? int'($urandom_range(1, rd_burst_len[q])) : rd_burst_len[q];
           end
           return -1;
         end
         w = rd_next_word[q];
+        if (rd_burst_fresh[q]) begin
+          rd_burst_first[q] = w;
+          rd_burst_fresh[q] = 1'b0;
+        end
         rd_next_word[q]++;
         rd_count[q]--;
         if (rd_count[q] <= 0) begin
@@ -845,6 +898,15 @@ module mdb_tb;
         return;
       end
       later = (lw_time[partner][w % LW] > t) ? lw_time[partner][w % LW] : t;
+      if (rd_train[q]) begin
+        schedule_train(q, w, later, mode);
+        return;
+      end
+      if (rd_pairs[q] > 0 && rd_in_gap[q] && rd_next_word[q] == w + 1) begin
+        rd_pairs[q]--;
+        schedule_pair(q, w, later);
+        return;
+      end
       if (rd_early[q] > 0) begin
         rd_early[q]--;
         earliest = rd_early_cycles;
@@ -857,6 +919,18 @@ module mdb_tb;
       schedule_read(q, w, t, RQ_LOOSE, earliest);
   endfunction
 
+  // A word delivered in cycle c enters the two-word point buffer unless two words still wait there. Each
+  // word gives its two points in the first free cycles after its arrival.
+  function automatic bit point_buffer_take(int k, longint c);
+    longint start;
+    if (point_end[k][0] > c && point_end[k][1] > c)
+      return 1'b0;
+    start = (point_end[k][1] >= c) ? point_end[k][1] + 1 : c + 1;
+    point_end[k][0] = point_end[k][1];
+    point_end[k][1] = start + 1;
+    return 1'b1;
+  endfunction
+
   // Delivery of a word from both lanes updates the lane counters, lane maps and the DRAM-side record.
   function automatic void lane_delivered(int k, longint w, longint c);
     int          i;
@@ -867,6 +941,11 @@ module mdb_tb;
     mm = lw_mismatch[k][i];
     tag = lw_tag[k][i];
     counters.lane_word(k, mm);
+    if (!point_buffer_take(k, c)) begin
+      if (map_drops_expected[k] < 65535)
+        map_drops_expected[k]++;
+      return;
+    end
     for (int h = 0; h < 2; h++) begin
       for (int d = 0; d < 4; d++)
         counts[d] = lane_half_count(mm, d, h);
@@ -1633,6 +1712,8 @@ module mdb_tb;
       k = int'(addr[9:8]);
       counters.clear_lane(k);
     end
+    if (addr[15:10] == 6'b000100 && addr[7:2] == LANE_STATUS)
+      map_drops_expected[addr[9:8]] = 0;
   endfunction
 
   // One process serves every register access, so the transfer and its bookkeeping exist once.
@@ -1837,6 +1918,8 @@ module mdb_tb;
     for (int k = 0; k < 4; k++) begin
       counters.clear_lane(k);
       dram_record[k].clear();
+      point_end[k] = '{-10, -10};
+      map_drops_expected[k] = 0;
       drc_state[k] = DRC_OFF;
       dcq_push(k, {RESET_DLY_CODES, RESET_POINT});
       writes_may_lose(k);
@@ -1907,6 +1990,7 @@ module mdb_tb;
     rd_random_len[q] = random_len;
     rd_count[q] = random_len ? int'($urandom_range(1, burst_len)) : burst_len;
     rd_in_gap[q] = 1'b0;
+    rd_burst_fresh[q] = 1'b1;
     rd_stop_cycle[q] = -1;
     rd_mode[q] = mode;
   endtask
@@ -1914,6 +1998,14 @@ module mdb_tb;
   task automatic stop_reads();
     rd_mode[0] = RD_OFF;
     rd_mode[1] = RD_OFF;
+    wait_hclk(40);
+  endtask
+
+  // Reads of a rank in bursts stop in a gap, so no burst is cut short.
+  task automatic stop_bursts(int q);
+    while (!rd_in_gap[q])
+      @(posedge hclk);
+    rd_mode[q] = RD_OFF;
     wait_hclk(40);
   endtask
 
@@ -1969,6 +2061,15 @@ module mdb_tb;
 
   // Power-on reset of every domain, then outputs are judged.
   task automatic bench_reset();
+    // Before the clocks start, every reset rises and then falls, so the reset synchronizers clear on that edge
+    // whatever state the design starts in.
+    if ($realtime == 0.0) begin
+      hrst_n = 1'b1;
+      ahb_hresetn = 1'b1;
+      for (int k = 0; k < 4; k++)
+        rrst_n[k] = 1'b1;
+      #0.1;
+    end
     hrst_n = 1'b0;
     ahb_hresetn = 1'b0;
     for (int k = 0; k < 4; k++)
@@ -2071,8 +2172,8 @@ module mdb_tb;
     reg_read(lane_addr(k, LANE_STATUS), data);
     if (data[1:0] != 2'b00)
       fail($sformatf("lane %0d LANE_STATUS overflow bits %b", k, data[1:0]));
-    if (data[31:16] != 16'h0)
-      fail($sformatf("lane %0d LANE_STATUS map_drops %0d", k, data[31:16]));
+    if (data[31:16] != 16'(map_drops_expected[k]))
+      fail($sformatf("lane %0d LANE_STATUS map_drops %0d, expected %0d", k, data[31:16], map_drops_expected[k]));
     if (int'(data[11:8]) > peak_max)
       fail($sformatf("lane %0d LANE_STATUS rd_peak %0d, above %0d", k, data[11:8], peak_max));
   endtask
@@ -2130,6 +2231,20 @@ module mdb_tb;
     wait_hclk(30);
   endtask
 
+  // Every DQ gets the largest read and write slip in one of the lanes, so each UI of the previous word is used.
+  task automatic spread_slips();
+    logic [31:0] slip;
+    for (int k = 0; k < 4; k++) begin
+      slip = 32'h0;
+      for (int d = 0; d < 4; d++) begin
+        slip[4*d +: 3] = 3'(7 - 2 * ((k + d) % 4));
+        slip[16 + 4*d +: 3] = 3'(7 - 2 * ((k + d + 1) % 4));
+      end
+      reg_write(lane_addr(k, LANE_SLIP), slip);
+    end
+    wait_hclk(30);
+  endtask
+
   task automatic set_lane_timing(int k, int wr_latency, int latency);
     reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(wr_latency), 5'h0, 3'(latency)});
   endtask
@@ -2168,13 +2283,13 @@ module mdb_tb;
   endtask
 
   // Counter reads under traffic: never above the words seen by the end of the read, never below the
-  // count some cycles before it began, and never falling.
+  // count some cycles before it began, and never falling unless the model saw a clear since the last read.
   task automatic hcnt_bounded_read(int index, inout logic [31:0] last);
     logic [31:0] data;
     int unsigned previous;
     previous = counters.host[index];
     reg_read(hcnt_addr(index), data);
-    if (data > counters.host[index] || data + 16 < previous || data < last)
+    if (data > counters.host[index] || data + 16 < previous || (data < last && previous >= last))
       fail($sformatf("HCNT[%0d] read %0d under traffic: model %0d at the request, %0d at the response, last read %0d",
                      index, data, previous, counters.host[index], last));
     last = data;
@@ -2186,10 +2301,39 @@ module mdb_tb;
     int unsigned previous;
     previous = counters.lane[k][index];
     reg_read(lane_addr(k, CNT_BASE + index), data);
-    if (data > counters.lane[k][index] + 8 || data + 16 < previous || data < last)
+    if (data > counters.lane[k][index] + 8 || data + 16 < previous || (data < last && previous >= last))
       fail($sformatf("lane %0d CNT[%0d] read %0d under traffic: model %0d at the request, %0d at the response, last read %0d",
                      k, index, data, previous, counters.lane[k][index], last));
     last = data;
+  endtask
+
+  // Full mismatch on every word until each host and lane counter has saturated.
+  task automatic saturate_counters();
+    for (int k = 0; k < 4; k++)
+      reg_write(lane_addr(k, CNT_CLEAR), 32'h1);
+    reg_write(HCNT_CLEAR_ADDR, 32'h1);
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = 40;
+      host_eye_hi[d] = -40;
+    end
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 4; d++) begin
+        dram_eye_lo[k][d] = 40;
+        dram_eye_hi[k][d] = -40;
+      end
+    flip_mode = 3;
+    start_traffic(12, 1'b0);
+    wait_hclk(131500);
+    stop_traffic();
+    for (int i = 0; i < 64; i++)
+      if (counters.host[i] != 65535)
+        fail($sformatf("bench: HCNT[%0d] model at %0d, not saturated", i, counters.host[i]));
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 32; i++)
+        if (counters.lane[k][i] != 65535 || !counters.lane_known[k])
+          fail($sformatf("bench: lane %0d CNT[%0d] model at %0d, not saturated", k, i, counters.lane[k][i]));
+    check_host_counters();
+    check_lane_counters();
   endtask
 
   task automatic print_figures();
@@ -2547,6 +2691,7 @@ module mdb_tb;
     default_eyes();
     noise = 1'b1;
     configure_lanes(7, 2, 3);
+    spread_slips();
     configure_codes();
     for (int rl = 11; rl <= 14; rl++) begin
       for (int k = 0; k < 4; k++) begin
@@ -2574,6 +2719,53 @@ module mdb_tb;
     check_results(1'b1);
     check_host_counters();
     check_lane_counters();
+
+    // four pops in a row: the fourth word finds the point buffer full and gives no points
+    reg_write(MAP_RUN_ADDR, 32'h0F);
+    for (int q = 0; q < 2; q++) begin
+      rank_rebase(q);
+      rd_train[q] = 1'b1;
+      start_reads(q, RD_BURSTS, 4, 6, 1'b0);
+      wait_hclk(300);
+      stop_bursts(q);
+      rd_train[q] = 1'b0;
+    end
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    check_maps(6'h0F);
+    check_lane_counters();
+    for (int k = 0; k < 4; k++) begin
+      if (map_drops_expected[k] == 0)
+        fail($sformatf("bench: no pop train filled the point buffer of lane %0d", k));
+      check_lane_status(k, 8);
+    end
+    note($sformatf("pop trains: %0d %0d %0d %0d words without points", map_drops_expected[0], map_drops_expected[1],
+                   map_drops_expected[2], map_drops_expected[3]));
+
+    // owed pops saturate at seven
+    for (int q = 0; q < 2; q++) begin
+      rank_rebase(q);
+      for (int i = 0; i < 10; i++)
+        schedule_empty_request(q, hcycle + 4 + i);
+      wait_hclk(30);
+      if (rank_owed[q] != 7)
+        fail($sformatf("bench: %0d pops owed after ten requests to idle rank %0d", rank_owed[q], q));
+      start_reads(q, RD_CONT, 0, 0, 1'b0);
+      wait_hclk(200);
+      stop_reads();
+    end
+
+    // an owed pop discards the word in the cycle that the next pop arrives, and that pop returns nothing
+    rank_rebase(0);
+    rd_release[0] = 11;
+    rd_pairs[0] = 4;
+    start_reads(0, RD_BURSTS, 6, 12, 1'b0);
+    wait_hclk(200);
+    stop_bursts(0);
+    if (rd_pairs[0] != 0)
+      fail($sformatf("bench: %0d early request pairs not made", rd_pairs[0]));
+
+    check_results(1'b0);
   endtask
 
   //==========================================================================================================
@@ -2765,8 +2957,18 @@ module mdb_tb;
   // RUN: lane_resets (each rclk reset alone under traffic)
   //==========================================================================================================
 
+  // Host cycle of the first write of rank q, made in cycle c or later, that left both lanes.
+  function automatic longint first_sent_write(int q, longint c);
+    for (longint j = wq_base[q]; j < wq_head[q]; j++)
+      if (wq_cycle[q][j % WQ] >= c && wq_sent[q][j % WQ] == 2'b11)
+        return wq_cycle[q][j % WQ];
+    return -1;
+  endfunction
+
   task automatic run_lane_resets();
-    int q;
+    int     q;
+    longint reset_end;
+    longint first_write [2];
     bench_reset();
     init_core();
     default_eyes();
@@ -2804,6 +3006,41 @@ module mdb_tb;
     stop_traffic();
     check_results(1'b0);
     check_host_counters();
+
+    // readiness after an rclk reset grows by two hclk for each rclk of PHY latency
+    for (int i = 0; i < 2; i++) begin
+      set_lane_timing(0, 2, 7 * i);
+      wait_hclk(40);
+      wr_drop_ok[0] = 1'b1;
+      wr_holes_checked = 1'b0;
+      wr_one_rank = 0;
+      wr_mode = WR_ONE_RANK;
+      wait_hclk(20);
+      rclk_reset(0, 10);
+      reset_end = hcycle;
+      wait_hclk(150);
+      wr_mode = WR_OFF;
+      wait_hclk(300);
+      first_write[i] = first_sent_write(0, reset_end);
+      if (first_write[i] >= 0)
+        first_write[i] -= reset_end;
+      wait_rank_state_clear(60);
+      wr_drop_ok[0] = 1'b0;
+      wr_lose_mask[0] = 2'b00;
+      check_dram_codes_settled();
+    end
+    note($sformatf("first write sent %0d and %0d hclk after the lane 0 reset at PHY latency 0 and 7",
+                   first_write[0], first_write[1]));
+    if (first_write[0] < 0 || first_write[1] < 0)
+      fail("no write reached lane 0 after its reset");
+    else if (first_write[1] - first_write[0] != 14)
+      fail($sformatf("lane 0 ready %0d hclk later at PHY latency 7 than at 0, expected 14",
+                     first_write[1] - first_write[0]));
+    check_results(1'b0);
+
+    // every mismatch counter saturates at 65535
+    saturate_counters();
+    check_results(1'b0);
   endtask
 
   //==========================================================================================================
@@ -2951,18 +3188,97 @@ module mdb_tb;
     end
     reg_expect(MAP_RUN_ADDR, regs.map_run, 32'hFFFF_FFFF, "MAP_RUN after an AHB reset");
     reg_expect(RC_DWELL_ADDR, regs.rc_dwell, 32'hFFFF_FFFF, "RC_DWELL after an AHB reset");
+
+    // an AHB reset while a lane register write is carried out on the hclk side; it writes the value the
+    // register holds, so either outcome leaves it unchanged
+    @(negedge fclk);
+    ahb_drive_address(lane_addr(2, LANE_TIMING), 1'b1, 3'd2);
+    @(posedge fclk);
+    @(negedge fclk);
+    ahb_drive_idle();
+    ahb_hwdata = regs.lane_timing[2];
+    @(posedge fclk);
+    @(negedge fclk);
+    ahb_hresetn = 1'b0;
+    wait_fclk(4);
+    @(negedge fclk);
+    ahb_hresetn = 1'b1;
+    reg_expect(lane_addr(2, LANE_TIMING), regs.lane_timing[2], 32'hFFFF_FFFF,
+               "LANE_TIMING after an AHB reset in its write");
     wait_hclk(300);
     reg_write(RC_CTRL_ADDR, 32'h0000_0300);
     if (hrc_steps < 1 && hrc_sweeps < 1)
       note("no host sweep ended around the AHB reset");
+
+    // scan mode under traffic, with every reset port high, resets nothing
+    @(negedge hclk);
+    scan_mode = 1'b1;
+    wait_hclk(300);
+    @(negedge hclk);
+    scan_mode = 1'b0;
+    wait_hclk(100);
     stop_traffic();
     check_results(1'b0);
     check_host_counters();
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(lane_addr(k, LANE_SLIP), regs.lane_slip[k], 32'hFFFF_FFFF, "LANE_SLIP after scan mode");
+      reg_expect(lane_addr(k, LANE_TIMING), regs.lane_timing[k], 32'hFFFF_FFFF, "LANE_TIMING after scan mode");
+      reg_expect(lane_addr(k, LANE_STATUS), 32'h0, 32'h0000_0007, "LANE_STATUS after scan mode");
+    end
+    reg_expect(RANK_STATE_ADDR, 32'h0, 32'h0000_0FF3, "RANK_STATE after scan mode");
   endtask
 
   //==========================================================================================================
   // RUN: recenter (eye model on every DQ, code steps on both sides)
   //==========================================================================================================
+
+  // Eyes that pull each code towards the other side of 31 and 32. The eye moves with the code, so these
+  // stay on their side for the few steps a sweep makes, and a start at 30 or 33 crosses within two sweeps.
+  task automatic recenter_boundary_sweeps(int turn);
+    bit          up;
+    logic [23:0] codes;
+    for (int d = 0; d < 8; d++) begin
+      up = ((d + turn) % 2 == 1);
+      host_eye_lo[d] = up ? 19 : -20;
+      host_eye_hi[d] = up ? 50 : 12;
+      codes[6*(d % 4) +: 6] = up ? 6'd30 : 6'd33;
+      if (d == 3)
+        reg_write(HOST_DLY0_ADDR, dly_word(codes));
+      if (d == 7)
+        reg_write(HOST_DLY1_ADDR, dly_word(codes));
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int d = 0; d < 4; d++) begin
+        up = ((k + d + turn) % 2 == 1);
+        dram_eye_lo[k][d] = up ? 19 : -20;
+        dram_eye_hi[k][d] = up ? 50 : 12;
+        codes[6*d +: 6] = up ? 6'd30 : 6'd33;
+      end
+      reg_write(dram_dly_addr(k), dly_word(codes));
+    end
+    reg_write(HOST_POINT_ADDR, point_word({3'd6, 5'd0}));
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd6, 5'd0}));
+    check_dram_codes_settled();
+    reg_write(RC_CTRL_ADDR, 32'h0000_0303);
+    wait_hclk(3 * (256 * 4 + 90) + 100);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+    dram_sequencer_settle();
+    for (int d = 0; d < 8; d++) begin
+      up = ((d + turn) % 2 == 1);
+      codes = dly_codes(regs.host_dly[d / 4]);
+      if (up ? codes[6*(d % 4) +: 6] < 6'd32 : codes[6*(d % 4) +: 6] > 6'd31)
+        fail($sformatf("host DQ %0d code %0d did not cross from %0d", d, codes[6*(d % 4) +: 6], up ? 30 : 33));
+    end
+    for (int k = 0; k < 4; k++) begin
+      codes = dly_codes(regs.dram_dly[k]);
+      for (int d = 0; d < 4; d++) begin
+        up = ((k + d + turn) % 2 == 1);
+        if (up ? codes[6*d +: 6] < 6'd32 : codes[6*d +: 6] > 6'd31)
+          fail($sformatf("lane %0d DQ %0d code %0d did not cross from %0d", k, d, codes[6*d +: 6], up ? 30 : 33));
+      end
+    end
+  endtask
 
   task automatic run_recenter();
     logic [31:0] data;
@@ -3025,6 +3341,11 @@ module mdb_tb;
     reg_write(RC_CTRL_ADDR, 32'h0000_0301);
     wait_hclk(800);
     reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+
+    // every code steps across 31 and 32, down in one turn and up in the other
+    reg_write(RC_DWELL_ADDR, 4);
+    for (int turn = 0; turn < 2; turn++)
+      recenter_boundary_sweeps(turn);
     stop_traffic();
     check_results(1'b1);
     if (hrc_steps < 4)
@@ -3096,6 +3417,93 @@ module mdb_tb;
     ahb_access(addr, write, size, 32'hFFFF_FFFF, data, error);
     if (!error)
       fail($sformatf("%s of %04h with HSIZE %0d got OKAY", write ? "write" : "read", addr, size));
+  endtask
+
+  // The DRAM-side clocks stop part way through code crossings, so RANK_STATE is read while they are open.
+  // Each write is made with the crossings settled and the clocks stopped, and the clocks then run n rclk.
+  // A lane whose code is no longer pending must show the register values on its code ports.
+  task automatic code_pending_probe();
+    logic [31:0] data;
+    int          pending_seen;
+    int          done_seen;
+    pending_seen = 0;
+    done_seen = 0;
+    for (int n = 1; n <= 10; n++) begin
+      wait_hclk(30);
+      rclk_hold = 1'b1;
+      wait_hclk(10);
+      for (int k = 0; k < 4; k++)
+        reg_write(dram_dly_addr(k), random_dly_word(10, 50));
+      reg_write(dram_point_addr(n % 4), point_word(8'($urandom)));
+      rclk_hold = 1'b0;
+      wait_rclk(0, n);
+      rclk_hold = 1'b1;
+      wait_hclk(20);
+      reg_read(RANK_STATE_ADDR, data);
+      for (int k = 0; k < 4; k++) begin
+        if (data[8 + k])
+          pending_seen++;
+        else begin
+          done_seen++;
+          if ({dram_dly_code[k], dram_vref_step[k], dram_shadow_code[k]} !== dram_code_expected(k))
+            fail($sformatf("RANK_STATE %03h shows no code pending on lane %0d, whose ports show %06h %02h for %08h",
+                           data[11:0], k, dram_dly_code[k], {dram_vref_step[k], dram_shadow_code[k]},
+                           dram_code_expected(k)));
+        end
+      end
+      rclk_hold = 1'b0;
+    end
+    if (pending_seen == 0 || done_seen == 0)
+      fail($sformatf("bench: code crossings were seen pending %0d times and done %0d times", pending_seen, done_seen));
+    check_dram_codes_settled();
+  endtask
+
+  // Lane counter clears under traffic, every word mismatching in every UI. A clear meeting a delivered word
+  // wins, so the count left is what came after the clear.
+  task automatic lane_clears_under_traffic();
+    int unsigned at_request [4][32];
+    int unsigned at_response [4][32];
+    logic [31:0] data;
+    logic [31:0] dummy;
+    bit          error;
+    int          eye_lo [4][4];
+    int          eye_hi [4][4];
+    int          flips;
+    eye_lo = dram_eye_lo;
+    eye_hi = dram_eye_hi;
+    flips = flip_mode;
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 4; d++) begin
+        dram_eye_lo[k][d] = 40;
+        dram_eye_hi[k][d] = -40;
+      end
+    flip_mode = 3;
+    for (int round = 0; round < 4; round++) begin
+      start_traffic(12, 1'b0);
+      wr_mode = WR_OFF;
+      wait_hclk(60 + 7 * round);
+      for (int k = 0; k < 4; k++) begin
+        at_request[k] = counters.lane[k];
+        ahb_access(lane_addr(k, CNT_CLEAR), 1'b1, 3'd2, 32'h1, dummy, error);
+        at_response[k] = counters.lane[k];
+        if (error)
+          fail($sformatf("lane %0d CNT_CLEAR under traffic got ERROR", k));
+      end
+      stop_reads();
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 32; i++) begin
+          reg_read(lane_addr(k, CNT_BASE + i), data);
+          if (data + at_response[k][i] + 8 < counters.lane[k][i] || data + at_request[k][i] > counters.lane[k][i] + 8)
+            fail($sformatf("lane %0d CNT[%0d] %0d after a clear under traffic, expected %0d to %0d", k, i, data,
+                           counters.lane[k][i] - at_response[k][i] - 8, counters.lane[k][i] - at_request[k][i] + 8));
+        end
+    end
+    for (int k = 0; k < 4; k++)
+      reg_write(lane_addr(k, CNT_CLEAR), 32'h1);
+    check_lane_counters();
+    dram_eye_lo = eye_lo;
+    dram_eye_hi = eye_hi;
+    flip_mode = flips;
   endtask
 
   task automatic run_registers();
@@ -3255,6 +3663,9 @@ module mdb_tb;
     dram_sequencer_settle();
     reg_write(RC_DWELL_ADDR, 64);
 
+    // code crossings held open by stopped DRAM-side clocks
+    code_pending_probe();
+
     // counters under traffic, their reads and their clears
     reg_write(HOST_POINT_ADDR, point_word({3'd3, 5'd16}));
     for (int d = 0; d < 8; d++) begin
@@ -3296,6 +3707,7 @@ module mdb_tb;
     wait_maps_idle(10);
     check_lane_counters();
     check_maps(6'h3F);
+    lane_clears_under_traffic();
 
     // sticky flags, counts and the interrupt
     reg_write(IRQ_ENABLE_ADDR, 32'h3);
@@ -3412,6 +3824,10 @@ module mdb_tb;
       rd_count[q] = 0;
       rd_in_gap[q] = 1'b0;
       rd_stop_cycle[q] = -1;
+      rd_train[q] = 1'b0;
+      rd_pairs[q] = 0;
+      rd_burst_first[q] = 0;
+      rd_burst_fresh[q] = 1'b1;
       for (int i = 0; i < 256; i++) begin
         rp_cycle[q][i] = -1;
         rp_word[q][i] = -1;
@@ -3487,6 +3903,8 @@ module mdb_tb;
       for (int i = 0; i < LW; i++)
         lw_word[k][i] = -1;
       lw_newest[k] = -1;
+      point_end[k] = '{-10, -10};
+      map_drops_expected[k] = 0;
       wq_ptr[k] = 0;
       wq_prev[k] = 32'h0;
       wq_last_emit[k] = -10;
