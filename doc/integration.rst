@@ -167,16 +167,16 @@ controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``s
      - Length
    * - 0, 2, 4, 6
      - ``hclk``
-     - to be filled after chain stitching
+     - 1,816 each
    * - 1, 3, 5, 7
      - ``rclk0`` to ``rclk3``
-     - to be filled after chain stitching
+     - 1,038 each
    * - 8, 9
      - ``hclk``
-     - to be filled after chain stitching
+     - 2,739 each
    * - 10
      - ``fclk``
-     - to be filled after chain stitching
+     - 109
 
 Loopback and training bus
 -------------------------

@@ -104,18 +104,21 @@ We started from 21,000 cells per lane and 14,000 at the top. Counting registers 
      - 21,000
      - about 2,300
      - 10,000 to 13,000
-     - to be filled from the first synthesis
+     - 8,411 cells, 2,864 flops (write FIFO depth 24)
    * - ``mdb_core``, without lanes
      - 14,000
      - about 2,900
-     - to be filled from the first synthesis
-     - to be filled from the first synthesis
+     - not estimated
+     - 22,334 cells, 5,572 flops
 
 A lane holds the write FIFO (512 flops at depth 16), the read FIFO (576), the counters (512), and the capture, slip,
 tag, pointer and boundary registers. The top holds more registers than a lane, 1,024 of them in the host counters. If
 the first synthesis confirms the lower lane figure, the planned sizes here are corrected. We add no logic to reach a
 size. ``FIFO_DEPTH`` is set once after the first synthesis, within 8 to 24, weighing lane area against the drift
-margin in the write path table. It is a default in the RTL, not an override at instantiation.
+margin in the write path table. It is a default in the RTL, not an override at instantiation. The first synthesis
+gave 7,880 cells at depth 16 and 8,411 at depth 24, both far below the 21,000 planned, so no depth brings the lane near
+its estimate. We set the depth to 24, the one nearest the estimate, which also absorbs the most drift. The planned
+sizes stand corrected to about 8,400 cells a lane and 22,300 at the top.
 
 Clocks, modes and resets
 ------------------------
@@ -236,19 +239,20 @@ hclk cycles also takes from it, one entry per two words.
      - 4 rclk (7.5 ns)
      - 4 rclk (7.5 ns)
      - none
-   * - 16 (planned)
+   * - 16
      - 4 rclk (7.5 ns)
      - 12 rclk (22.6 ns)
      - 7 rclk (13 ns)
-   * - 24
+   * - 24 (chosen)
      - 4 rclk (7.5 ns)
      - 20 rclk (37.6 ns)
      - 15 rclk (28 ns)
 
 At depth 8 the default ``wr_latency`` leaves no early margin, so a depth-8 build must program a lower value and split
-about 3 rclk between late and early drift. The write drift run measures both margins at the chosen depth and in the
-depth-8 and depth-24 builds. The depth chosen after the first synthesis replaces the planned row, with the margins
-that run measures.
+about 3 rclk between late and early drift. The bench checks burst release and holes under drift in the runs
+``write_fill`` and ``rank_drift``, at depth 24 and in depth-8 and depth-16 builds. It shows that at depth 8 a
+``wr_latency`` of 3 or more drops the ninth word of a full-rate stream, so depth 8 absorbs less drift, as the table
+says. The margins in the table are derived and are not measured one by one.
 
 Both lanes of a rank receive their push in the same hclk cycle. Each lane's rclk side sees it through its
 synchronizer and on its rclk phase, so the two lanes start a burst within one rclk of each other. The DRAM-side
@@ -484,8 +488,9 @@ Floorplan
 - A full-width north strip holds ``host_if`` under the host pins in DQ order, ``rank_mux`` above the lanes' north
   edges, ``host_cmp``, ``recenter`` and the first ``lbt_`` stage. ``ahb_slave`` and ``reg_bridge`` sit at its west end
   beside the AHB pins.
-- A west block, from the north strip to the south edge, holds the six RAMs in columns facing each other, the west column
-  MY and the east R0, so that all pin edges face a shared column of ``map_acc`` logic about 10 um wide.
+- A west block, from the north strip to the south edge, holds the six RAMs in three columns of two. The west column is
+  MY and the middle one R0, so their pin edges face a shared column of ``map_acc`` logic 12.15 um wide. The east column
+  is R0 and faces a second map column of 7.78 um. Two columns of three (105.1 um with gaps) do not fit the height.
 - A 3 um south margin holds the top's port buffers and the second ``lbt_`` stage. ``lbt_out`` leaves under the
   channels.
 - Lanes route on M1 to M5 only. The top routes over them on M6 and M7, and ``lbt_`` crosses the die on M7, so it takes
@@ -511,28 +516,28 @@ north strip height, the lane aspect, the channel width and the RAM arrangement, 
      - 1,685 um\ :sup:`2`
    * - Lane cell area
      - first synthesis
-     - to be filled from the first synthesis
+     - 1,406.1 um\ :sup:`2`, 1,614.2 um\ :sup:`2` after the scan swap
    * - Lane footprint, width and height
      - 58% utilization, aspect free
-     - to be filled from the first synthesis
+     - core 34.992 x 79.650 um (57.9%), die 35.856 x 80.730 um
    * - Top cell area
      - first synthesis
-     - to be filled from the first synthesis
+     - 3,148.4 um\ :sup:`2`, 3,554.5 um\ :sup:`2` after the scan swap
    * - Top area
      - 52% utilization, RAMs included
-     - to be filled from the first synthesis
+     - 10,065 um\ :sup:`2` (52.1% at the floorplan)
    * - North strip height
      - free
-     - to be filled from the first synthesis
+     - 15.12 um
    * - RAM arrangement and west block width
      - three high or two high
-     - to be filled from the first synthesis
+     - two high in three columns, 45.0 um
    * - Channel width
      - 6 um planned, 12 um at most
-     - to be filled from the first synthesis
+     - 6.048 um (14 lane origin steps of 0.432 um)
    * - Die width and height
      - about 2.2:1
-     - to be filled from the first synthesis
+     - 219.888 x 99.900 um, 2.20:1, 21,967 um\ :sup:`2`
 
 Clock tree and skew schedule
 ----------------------------
