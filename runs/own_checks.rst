@@ -323,3 +323,23 @@ Left unchecked
   timing in shift covers their timing.
 - The reset simulation drives idle inputs and three AHB transfers only. It does not show that the outputs stay known
   under traffic.
+
+Final layouts
+-------------
+
+``make check-own`` ran again (run flat-3) on the layouts of commit ``dee4aff``, after the scan stitch stopped leaving
+floating port buffers and the top was routed again (run core-route-2). Every figure passed, and the reset and scan
+simulations gave the same result as above. From ``build/own_checks``::
+
+    PASS setup func slow: WNS 95.6 ps, TNS 0.0 ps, limit 0 ps
+    PASS hold func fast: WNS 7.7 ps, TNS 0.0 ps, limit 0 ps
+    PASS skew slow: 12768 hclk registers, 580.7 to 600.3 ps, skew 19.6 ps, limit 100 ps
+    PASS offset slow: 12 RAM clock pins 113.5 to 115.7 ps early, limit 100 to 120 ps
+    PASS offset fast: 12 RAM clock pins 66.3 to 68.3 ps early, limit 30 to 120 ps
+    PASS insertion slow: 7288 lane registers 584.9 to 598.9 ps, mean 590.5 ps, limit 545 to 645 ps
+    PASS hold mdb_core: 3441 hold buffers, 291.99 of 4691.77 um2 of cell area, 6.22%, limit under 8%
+    PASS slvt mdb_core: 1297 of 34242 cells SLVT, 3.79%, limit 25%
+
+Shift mode gave setup +463.1 ps at SS and hold +7.7 ps at FF, and hclk skew at FF was 21.4 ps. The whole run took
+three minutes.
+

@@ -128,3 +128,43 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``own_checks.rst``
+   * - lane-signoff-3
+     - lane
+     - sign-off, every check passed
+     - +132.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 1,762.3
+     - ``signoff_final.rst``
+   * - core-route-2
+     - top
+     - routed after the stitch fix
+     - +84.8 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - 0
+     - 4,691.8
+     - ``signoff_final.rst``
+   * - core-signoff-2
+     - top
+     - sign-off, two checks open
+     - +94.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,691.8
+     - ``signoff_final.rst``
+   * - flat-3
+     - both
+     - flat timing on the final layouts
+     - +95.6
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+     - ``own_checks.rst``

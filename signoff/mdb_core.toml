@@ -54,7 +54,7 @@ reason = "the raw resets reach the lanes' own reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
-from = ["hrst_n", "rrst0_n", "rrst1_n", "rrst2_n", "rrst3_n"]
+from = ["hrst_n"]
 modes = ["func"]
 reason = "the PHY resets are asserted at any time and released through the reset synchronizers of each level"
 
