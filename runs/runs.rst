@@ -168,3 +168,23 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``own_checks.rst``
+   * - lane-signoff-4
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +132.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 1,762.3
+     - ``signoff_final.rst``
+   * - core-crossings-1
+     - top
+     - crossings alone, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_final.rst``

@@ -21,8 +21,12 @@ command counts as a failure::
     setup_slack_ns=0.13196 hold_slack_ns=0.007536 ...
     SIGNOFF FAIL mdb_lane (not signed off): 25 passed; failed: gatesim, record
 
-The rows were removed, and run lane-signoff-4 judges the same layout again, since the top's check of levels needs a
-lane run that says PASS on the GDS it uses.
+The rows were removed, and run lane-signoff-4 judged the same layout again, since the top's check of levels needs a
+lane run that says PASS on the GDS it uses::
+
+    SIGNOFF PASS mdb_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its static IR drop was 0.11% on VDD, against the lane's 1.5% share.
 
 Top
 ---
