@@ -188,3 +188,13 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``signoff_final.rst``
+   * - core-signoff-3
+     - top
+     - sign-off, all but record
+     - +94.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,691.8
+     - ``signoff_final.rst``

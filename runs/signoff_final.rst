@@ -47,3 +47,18 @@ equivalence, the RTL check, structure, gate-level simulation, coverage, mutants 
 IR drop is fed over each level's supply pins on its top layer, since the specification names no bump or pad
 positions. The top drops 1.243% and the lane's share was measured in its own run; both are under the 1.5% share of
 each level.
+
+Final run of the top
+--------------------
+
+Run core-signoff-3 judged the same top layout whole, after the lane's passing run and with the corrected reset
+entry. Every check passed, levels and crossings included, except the comparison with the recorded figures::
+
+    FAIL  record       19 of 20 items passed, 0 s
+            fail power_mw: 88.999, recorded as 78.41 (within 1.57)
+    SIGNOFF FAIL mdb_core (not signed off): 29 passed; failed: record
+
+The power figure moved because core-signoff-2 ran while the lane's own run was still going, so the lanes' power
+was not yet counted in it. The recorded figure is renewed by a power run with ``--record``; until that is committed
+the item stands in ``signoff/pending``, and the top is not signed off.
+

@@ -21,7 +21,7 @@ parasitics and 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hclk setup at SS, func | 941.18 ps, 30 ps uncertainty | lane +131.96 ps, top +94.10 ps | lane-signoff-3, core-signoff-2 |
+| hclk setup at SS, func | 941.18 ps, 30 ps uncertainty | lane +131.96 ps, top +94.10 ps | lane-signoff-4, core-signoff-3 |
 | rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-3 |
 | hold at FF, func and shift | 10 ps uncertainty | lane +7.54 ps, top +8.47 ps | lane-signoff-3, core-signoff-2 |
 | port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 11.7 ps of the mean arrival (limit 30 ps) | core-signoff-2 |
@@ -45,23 +45,24 @@ parasitics and 5% derates.
 ## Status
 
 The lane and the top are routed to GDS at full size, with their LEF and timing views, the skew schedule and the
-hand-off constraints. The lane passed a whole run of the sign-off command (run lane-signoff-4). The top passed every
-check in run core-signoff-2 but crossings, whose reset entry was then corrected and passed alone (core-crossings-1),
-and levels, which needs the lane's passing run; a whole run of the top on the same layout (core-signoff-3) closes
-it. The own checks pass on the final layouts (flat-3). `runs/signoff_final.rst` records these runs.
+hand-off constraints. The lane passed a whole run of the sign-off command (run lane-signoff-4: SIGNOFF PASS). The
+top's last whole run (core-signoff-3) passed every check, levels and crossings included, but the comparison with the
+recorded figures: its power (89.0 mW) moved from the recorded 78.4 mW, because the run that recorded it counted no
+lane power while the lane's run was still going. The top is therefore not signed off until the renewed record is
+committed and a run says SIGNOFF PASS. The own checks pass on the final layouts (flat-3). `runs/signoff_final.rst`
+records these runs.
 
 The write FIFO depth is 24. The outline is a die of 219.888 x 99.900 um (21,967 um2) with the four lanes of 35.856 x
 80.730 um in PHY order on the south edge, 6.048 um channels, and the six RAMs in three columns of two in the west
 (`runs/synthesis_cells.rst` derives it). RTL freeze: the RTL of commit `40e112d` is frozen with this outline; later
 RTL changes need a reason from a report, a review or a failing test.
 
-Open items:
+Open items, each a row of `signoff/pending`:
 
-- `signoff/pending` holds one project row: the locked planned sizes are twice the specification's estimates, so the
+- `mdb_core:record:power_mw`: the recorded top power is stale (78.4 mW against 89.0 mW measured).
+- `limits_planned_cells` (a project row): the locked planned sizes are twice the specification's estimates, so the
   size check is judged against 28,000 and 42,000 cells, while the top's 22,334 cells would exceed 1.5 times its
   estimate of 14,000.
-- The final whole run of the top (core-signoff-3) is the one run that must say SIGNOFF PASS for the top; see
-  `runs/signoff_final.rst` for its verdict.
 
 Known weaknesses, not hidden by any check:
 
