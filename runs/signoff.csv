@@ -12,7 +12,7 @@ mdb_core,exceptions,16
 mdb_core,hold_slack_ns,0.008472
 mdb_core,max_delays_ns,8.94118
 mdb_core,period_ns,0.94118
-mdb_core,power_mw,78.4104
+mdb_core,power_mw,88.9992
 mdb_core,setup_slack_ns,0.094096
 mdb_core,synth_cells,22334
 mdb_core,timed_endpoints,26585

@@ -62,3 +62,7 @@ The power figure moved because core-signoff-2 ran while the lane's own run was s
 was not yet counted in it. The recorded figure is renewed by a power run with ``--record``; until that is committed
 the item stands in ``signoff/pending``, and the top is not signed off.
 
+A power run with ``--record`` (core-power-1) then measured the same 88.999 mW and renewed ``runs/signoff.csv``, and
+the open item was removed. A whole run of the top that says SIGNOFF PASS with the renewed record has not been made
+yet.
+

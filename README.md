@@ -47,19 +47,20 @@ parasitics and 5% derates.
 The lane and the top are routed to GDS at full size, with their LEF and timing views, the skew schedule and the
 hand-off constraints. The lane passed a whole run of the sign-off command (run lane-signoff-4: SIGNOFF PASS). The
 top's last whole run (core-signoff-3) passed every check, levels and crossings included, but the comparison with the
-recorded figures: its power (89.0 mW) moved from the recorded 78.4 mW, because the run that recorded it counted no
-lane power while the lane's run was still going. The top is therefore not signed off until the renewed record is
-committed and a run says SIGNOFF PASS. The own checks pass on the final layouts (flat-3). `runs/signoff_final.rst`
-records these runs.
+recorded figures: its power (89.0 mW) had moved from the recorded 78.4 mW, because the run that recorded it counted no
+lane power while the lane's run was still going. A power run with `--record` (core-power-1) measured 88.999 mW again
+and renewed the record. No whole run of the top has yet said SIGNOFF PASS with the renewed record, so the top is not
+signed off; `make signoff` is the next run. The own checks pass on the final layouts (flat-3).
+`runs/signoff_final.rst` records these runs.
 
 The write FIFO depth is 24. The outline is a die of 219.888 x 99.900 um (21,967 um2) with the four lanes of 35.856 x
 80.730 um in PHY order on the south edge, 6.048 um channels, and the six RAMs in three columns of two in the west
 (`runs/synthesis_cells.rst` derives it). RTL freeze: the RTL of commit `40e112d` is frozen with this outline; later
 RTL changes need a reason from a report, a review or a failing test.
 
-Open items, each a row of `signoff/pending`:
+Open items:
 
-- `mdb_core:record:power_mw`: the recorded top power is stale (78.4 mW against 89.0 mW measured).
+- The top needs one whole run that says SIGNOFF PASS with the renewed power record.
 - `limits_planned_cells` (a project row): the locked planned sizes are twice the specification's estimates, so the
   size check is judged against 28,000 and 42,000 cells, while the top's 22,334 cells would exceed 1.5 times its
   estimate of 14,000.
