@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000                   # twice the top estimate of 14,000
+cells = 45000                   # twice the planned size of 22,500 cells, set at trial synthesis
 
 [limits]
 ir_drop_pct = 1.5               # top share of the 3% rail budget
@@ -17,6 +17,7 @@ fakeregfile_128x64 = 5.0
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
 
 [[timing.port]]
 name = "*"
@@ -35,12 +36,13 @@ uncertainty_ns = [0.010, 0.030]
 name = "rclk*"
 modes = ["func"]
 period_ns = 1.8824              # 531.25 MHz
-uncertainty_ns = [0.0, 0.050]
+uncertainty_ns = [0.010, 0.050]
 
 [[timing.clock]]
 name = "fclk"
 modes = ["func"]
-period_ns = 4.0
+period_ns = 4.0                 # 250 MHz
+uncertainty_ns = [0.010, 0.050]
 
 # FUNCTIONAL PORTS
 [[timing.port]]
@@ -92,3 +94,14 @@ min = 1000
 [[goal]]
 figure = "bench_map_points_per_kcycle"
 min = 1000
+
+# READ LATENCY
+[[goal]]
+figure = "bench_max_read_latency_hclk"
+max = 14
+
+# OUTLINE
+# Frozen with the RTL: about 2.2:1, lanes at 58% and the top at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 21967                     # 219.888 x 99.900 um

@@ -26,18 +26,7 @@ gds = "build/mdb_lane/final.gds"
 lib = { slow = "build/mdb_lane/mdb_lane_slow.lib", typical = "build/mdb_lane/mdb_lane_typical.lib", fast = "build/mdb_lane/mdb_lane_fast.lib" }
 
 # CLOCKS
-# The specification gives no uncertainty for fclk or in shift, so fclk takes the rclk values and every clock
-# keeps its functional values in shift.
-[[timing.clock]]
-name = "fclk"
-modes = ["func"]
-uncertainty_ns = [0.010, 0.050]
-
-[[timing.clock]]
-name = "hclk"
-modes = ["shift"]
-uncertainty_ns = [0.010, 0.030]
-
+# rclk and fclk keep their functional setup uncertainty in shift, above the 30 ps that shift asks of every clock.
 [[timing.clock]]
 name = ["rclk*", "fclk"]
 modes = ["shift"]

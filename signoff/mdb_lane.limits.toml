@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 42000                   # twice the lane estimate of 21,000
+cells = 17000                   # twice the planned size of 8,500 cells, set at trial synthesis with the write FIFO 24 deep
 
 [limits]
 ir_drop_pct = 1.5               # lane share of the 3% rail budget
@@ -14,6 +14,7 @@ top_supply_layer = "M5"
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
 
 # FUNCTIONAL CLOCKS
 [[timing.clock]]
@@ -26,4 +27,10 @@ uncertainty_ns = [0.010, 0.030]
 name = "rclk"
 modes = ["func"]
 period_ns = 1.8824              # 531.25 MHz
-uncertainty_ns = [0.0, 0.050]
+uncertainty_ns = [0.010, 0.050]
+
+# OUTLINE
+# Frozen with the RTL: the lane's standard cells at 58% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 2895                      # 35.856 x 80.730 um

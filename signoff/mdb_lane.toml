@@ -20,12 +20,7 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 # CLOCKS
-# The specification gives no uncertainty in shift, so the functional values stand.
-[[timing.clock]]
-name = "hclk"
-modes = ["shift"]
-uncertainty_ns = [0.010, 0.030]
-
+# rclk keeps its functional setup uncertainty in shift, above the 30 ps that shift asks of every clock.
 [[timing.clock]]
 name = "rclk"
 modes = ["shift"]
