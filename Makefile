@@ -409,6 +409,13 @@ check-floorplan-bad:
 	@for rule in $$(sed -n 's/^# expect //p' tests/cases/floorplan_bad.tcl); do \
 	  grep -q "^FAIL $$rule" $(BUILD)/check/floorplan_bad.log || { echo "check-floorplan-bad: $$rule not caught"; exit 1; }; \
 	done
+	@if LEVEL=mdb_core DEF=tests/cases/lbt_stages_bad.def FLOORPLAN_DEF=tests/cases/lbt_stages_bad.def MACRO_LEFS= \
+	    $(check_floorplan) > $(BUILD)/check/lbt_stages_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed misplaced loopback stages"; exit 1; fi
+	@for rule in $$(sed -n 's/^# expect //p' tests/cases/lbt_stages_bad.def); do \
+	  grep -q "^FAIL $$rule" $(BUILD)/check/lbt_stages_bad.log || { echo "check-floorplan-bad: $$rule not caught"; exit 1; }; \
+	done
+	@grep '^FAIL lbt_stages' $(BUILD)/check/lbt_stages_bad.log
 
 # OWN CHECKS
 # Figures that sign-off does not measure, from the final layouts. Each check

@@ -1,33 +1,47 @@
 # LOOPBACK BUS LAYERS
-# The lbt_ bus enters on the north edge and is first registered beside the
-# south margin, so it crosses the die. Its long nets, from each lbt_in port
-# through the port buffer and any repeaters up to the first register, are
-# held to M6 and M7, where they pass over the lanes and leave the channels to
-# the top's own north-south traffic.
+# The first lbt_ stage sits under the north edge and the second in the south
+# margin, so the bus crosses the die between the two. The long nets of that
+# crossing, from each first-stage register through the reset gate and any
+# repeaters up to the second stage, are held to M6 and M7, where they pass
+# over the lanes and leave the channels to the top's own north-south traffic.
 set block [ord::get_db_block]
-set long_nets {}
-foreach bterm [$block getBTerms] {
-  if {![string match lbt_in* [$bterm getName]]} {
+set long_limit [expr {$lbt_long_net * [$block getDbUnitsPerMicron]}]
+set long_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lbt_pipe\.lbt_stage\\?\[} [$inst getName]] || ![[$inst getMaster] isSequential]} {
     continue
   }
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set box [$net getTermBBox]
-    if {[$box dy] > $lbt_long_net * [$block getDbUnitsPerMicron]} {
-      lappend long_nets [$net getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
     }
-    set next "NULL"
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[[$net getTermBBox] dy] > $long_limit} {
+      dict set long_nets [$net getName] 1
+    }
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [$master getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$load getMaster] isSequential] || [[$load getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
     }
-    set net $next
   }
 }
-if {[llength $long_nets] < 144} {
-  error "only [llength $long_nets] long lbt_in nets found, fewer than the 144 bits"
+if {[dict size $long_nets] < 144} {
+  error "only [dict size $long_nets] long lbt_ nets found between the stages, fewer than the 144 bits"
 }
-set_net_routing -layers M6-M7 [get_nets $long_nets]
-puts "loopback bus: [llength $long_nets] long nets held to M6 and M7"
+set held [get_nets [dict keys $long_nets]]
+if {[llength $held] != [dict size $long_nets]} {
+  error "[dict size $long_nets] long lbt_ nets found, but the timer knows [llength $held] of them"
+}
+set_net_routing -layers M6-M7 $held
+puts "loopback bus: [dict size $long_nets] long nets held to M6 and M7"

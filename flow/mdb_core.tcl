@@ -41,6 +41,8 @@ set ram_m5_offset 1.0
 # PLACEMENT
 set max_routing_layer M7
 set place_density 0.65
+set lbt_stage_width 12.0                         ;# um, each lbt_ register fence, centred on a channel
+set lbt_first_stage_depth 4.32                   ;# um, first stage fence below the north core edge
 
 # SCAN
 set scan_chains {{8 hclk} {9 hclk} {10 fclk}}
@@ -86,7 +88,7 @@ set hold_margin 10
 # Detailed routing needs a global route within 2% of the hclk period on setup.
 set route_entry_setup -19.0
 set route_entry_hold -5.0
-set lbt_long_net 20.0                            ;# um, lbt_in nets held to M6 and M7
+set lbt_long_net 20.0                            ;# um, lbt_ nets between the stages held to M6 and M7
 
 # POST-ROUTE REPAIR
 set repair_trigger 0.0

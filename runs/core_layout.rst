@@ -43,7 +43,9 @@ the ECO can only resize the last buffer of the register chain.
 Routing
 -------
 
-The 242 long ``lbt_in`` nets are held to M6 and M7, and cross the lanes on M7. The tightest spot after global
+The 242 long ``lbt_in`` nets are held to M6 and M7, and cross the lanes on M7. (Since run lbt-north-1 the first
+``lbt_`` stage stands at the north edge, and the long nets are those between the two stages; see
+``lbt_stages.rst``.) The tightest spot after global
 routing is the north pin edge of lane 1, where one early run left 456 router violations; the final global route has
 no overflow and the detailed route no violation.
 

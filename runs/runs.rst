@@ -198,3 +198,13 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - 4,691.8
      - ``signoff_final.rst``
+   * - lbt-north-1
+     - top
+     - detailed route, ``lbt_`` stage 1 fenced at the north edge
+     - +50.9
+     - 0
+     - +8.5 (before post-route repair)
+     - 0
+     - 0
+     - not read
+     - ``lbt_stages.rst``

@@ -203,6 +203,42 @@ if {[llength $macros] > 0} {
   verdict [expr {$intruders == 0}] keepouts "$intruders cells within [um $halo] um of a macro"
 }
 
+# LOOPBACK STAGES
+# One first-stage lbt_ register for each lbt_in port lies in the north strip,
+# and one second-stage register for each lbt_out port in the south margin.
+if {$level eq "mdb_core"} {
+  lassign $core_margin margin_south margin_north
+  set strip_bottom [expr {[um [$die yMax]] - $margin_north - $north_strip_height}]
+  set margin_top [expr {[um [$die yMin]] + $margin_south + $south_margin}]
+  set stages [dict create lbt_stage {lbt_in 0 0} lbt_out {lbt_out 0 0}]
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_lbt_pipe\.(lbt_stage|lbt_out)\\?\[} [$inst getName] -> stage]
+        || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [dict get $stages $stage] port count outside
+    set box [$inst getBBox]
+    if {$stage eq "lbt_stage" ? [um [$box yMin]] < $strip_bottom : [um [$box yMax]] > $margin_top} {
+      incr outside
+      if {$outside <= 3} {
+        puts [format "  %s at y %.2f um" [$inst getName] [um [$box yMin]]]
+      }
+    }
+    dict set stages $stage [list $port [incr count] $outside]
+  }
+  foreach {stage place} {lbt_stage "the north strip" lbt_out "the south margin"} {
+    lassign [dict get $stages $stage] port count outside
+    set bits 0
+    foreach bterm [$block getBTerms] {
+      if {[string match $port* [$bterm getName]]} {
+        incr bits
+      }
+    }
+    verdict [expr {$count == $bits && $bits > 0}] lbt_stages "$count $stage registers for $bits $port ports"
+    verdict [expr {$count > 0 && $outside == 0}] lbt_stages "$outside of $count $stage registers outside $place"
+  }
+}
+
 # PIN SIDES
 proc side_of {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
