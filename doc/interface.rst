@@ -89,6 +89,19 @@ the lane is ready and the top's credit count for that lane is not zero. Otherwis
 ``WR_DROPS`` counts it and ``STATUS.wr_drop`` is set. A lane's word leaves the lane on ``dramK_wr_data``
 (see Lane write path) in the order it was written. There is no back-pressure to the host.
 
+Write latency. The host's write cycles are paired into write slots: with n0 the first cycle after the hclk domain
+leaves reset, cycles n0 + 2j and n0 + 2j + 1 form slot j, and both words of a slot for one rank leave that rank's lanes
+on consecutive rclk. A write sent in cycle n of the host port reaches its lanes' ``wr_push`` in cycle n + 2. From the
+hclk edge that ends cycle n to the rclkK edge that starts the lane's ``dramK_wr_valid`` cycle, a word that waits behind
+no earlier word takes ``(W + 3)`` rclk plus ``d`` when n is the first cycle of its slot and ``(W + 2.5)`` rclk plus
+``d`` when it is the second, with ``W`` and ``d`` of the lane (see Lane write path). With ``d`` between 1 and 2 rclk
+this is between ``W + 3.5`` and ``W + 5`` rclk (14.1 to 16.9 ns at ``W`` = 4), one rclk more when a synchronizer
+resolves late. Between resets of a lane its ``d`` is fixed but for drift, so the latency of every word of a lane takes
+one of two values one hclk apart, set by the slot position, and the two lanes of a rank differ by the same amount,
+less than one rclk (two with a late resolution), for every word. A word that waits behind earlier words of its rank
+leaves one rclk after the word before it, in both lanes alike. The DRAM-side PHY's write levelling takes up that
+difference and must be trained again after a reset of either lane or of the hclk domain.
+
 Read path. A request in cycle n pops one word from both lanes of the rank. The read word appears on ``host_rd_data``
 in cycle n + 7 with ``host_rd_valid`` = 1 when both lanes returned a word. If only one lane or none returned one,
 ``host_rd_valid`` is 0 in that cycle, ``STATUS.rd_underflow`` is set and ``RD_UNDERFLOWS`` counts the slot. A cycle
@@ -401,36 +414,71 @@ DRAM PHY (rclk)
      - A read word from the PHY, with its shadow samples.
    * - ``dq_wr_valid``, ``dq_wr_data[31:0]``
      - out
-     - A write word to the PHY.
+     - A cycle of write data to the PHY: a word, or the tail cycle after a burst (see Write bit-slip).
    * - ``dq_dly_code[23:0]``, ``dq_shadow_code[4:0]``, ``dq_vref_step[2:0]``
      - out
      - Codes of the lane's DQ, in rclk registers. Reset values: delay 32, shadow 16, vref 4.
 
-Lane read path. A word presented in rclk cycle c with ``dq_rd_valid`` = 1 is the capture ``n``. Its tag is the value of
-``{dq_vref_step, dq_shadow_code}`` in cycle ``c - L``, with ``L`` = ``LANE_TIMING.phy_latency``. Bit-slip by ``s``
-(``LANE_SLIP.rd_slip`` of the DQ) forms the aligned word ``A_n``: UI ``u`` of ``A_n`` is UI ``u - s`` of capture ``n``
-if ``u >= s``, else UI ``u + 8 - s`` of capture ``n - 1``. Capture ``n - 1`` is the last earlier word with
-``dq_rd_valid`` = 1 since the rclk domain left reset, and zero with tag 0 when there is none. The main and the shadow
-samples are slipped alike. The tag of ``A_n`` is the tag of capture ``n``. A shadow bit taken from capture ``n - 1``
-whose tag differs from the tag of capture ``n`` is replaced by the main bit, so it never counts as a mismatch.
+Lane read path. The lane registers ``dq_rd_data`` and ``dq_rd_shadow`` in every rclk cycle. A cycle c with
+``dq_rd_valid`` = 1 gives the capture ``n``, and the capture of cycle c - 1, with or without ``dq_rd_valid``, is
+capture ``n - 1``. The tag of the capture of cycle c is the value of ``{dq_vref_step, dq_shadow_code}`` in cycle
+``c - L``, with ``L`` = ``LANE_TIMING.phy_latency``. Bit-slip by ``s`` (``LANE_SLIP.rd_slip`` of the DQ) forms the
+aligned word ``A_n``: UI ``u`` of ``A_n`` is UI ``u - s`` of capture ``n`` if ``u >= s``, else UI ``u + 8 - s`` of
+capture ``n - 1``. The main and the shadow samples are slipped alike. The tag of ``A_n`` is the tag of capture ``n``.
+A shadow bit taken from capture ``n - 1`` whose tag differs from the tag of capture ``n`` is replaced by the main bit,
+so it never counts as a mismatch. In the first cycle after the rclk domain leaves reset, capture ``n - 1`` is zero
+with tag 0.
+
+The PHY therefore presents, in the cycle before each run of ``dq_rd_valid`` = 1, the samples of the UIs that precede
+the burst on the wire, since UIs ``8 - s`` to 7 of that cycle belong to the first word of the burst at slip ``s``. The
+UIs of the last valid capture that fall beyond the burst are not used.
 
 ``A_n`` enters the read FIFO (8 words of main, shadow and tag). A word that finds the FIFO full is lost and sets
 ``rd_error``.
-
-Write bit-slip history. ``D_{-1}`` and the previous capture of the read path return to zero only when the rclk domain
-is reset.
 
 DRAM-side codes. ``dq_dly_code``, ``dq_shadow_code`` and ``dq_vref_step`` change only together, to the codes of one
 request (see Code crossing). After the rclk domain leaves reset they hold their reset values until the lane has resent
 the codes held on its hclk side.
 
-Lane write path. Write words leave in the order they were pushed, one per rclk while a burst runs, with
-``dq_wr_valid`` = 1. A burst starts ``LANE_TIMING.wr_latency`` rclk cycles (1 to 15; 0 acts as 1) after the rclk side
-first sees the FIFO non-empty, and ends in the first cycle that finds the FIFO empty. Write bit-slip by ``s``
-(``LANE_SLIP.wr_slip``) sends UI ``u`` of word ``D_n`` on UI ``u + s`` when ``u + s < 8``, and on UI ``u + s - 8`` of
-the next word sent otherwise, where the word after the last of a burst is the first of the next burst. So output word
-``O_n`` has UI ``u`` = UI ``u - s`` of ``D_n`` if ``u >= s``, else UI ``u + 8 - s`` of ``D_{n-1}``, and ``D_{-1}``
-is zero. ``dq_wr_data`` is zero outside a burst.
+Lane write path. Write words leave in the order they were pushed, at most one per rclk, on a schedule fixed by their
+push cycles. The hclk cycles at the lane's ports are paired into write slots by ``wr_phase``, which is 1 in the second
+cycle of each slot. A push belongs to the slot that holds its ``wr_push`` cycle, so both pushes of a slot get the same
+slot number ``S``. The hclk side counts slots from its reset in 6 bits. The rclk side keeps a 6-bit slot count of its
+own, ``R``, which follows the hclk side's count through a synchronizer while the lane is in link reset (either domain
+in reset) and after it, until the first cycle in which the synchronized count is one more than in the cycle before.
+From that cycle on, ``R`` advances by one in every rclk cycle. A word of slot ``S`` is due in the cycles with
+``(R - S - W) mod 64 < 32``, ``W`` = ``LANE_TIMING.wr_latency``. It leaves in the cycle after the first cycle in
+which it is due, has reached the rclk side, and no earlier word leaves. A word of the second push of a slot
+therefore leaves one rclk after the first.
+
+Between two resets of the lane, the time from the hclk edge that starts slot ``S`` to the rclk edge that starts the
+cycle in which a word of slot ``S`` leaves, when it waits behind no earlier word, is ``(W + 2)`` rclk plus ``d``.
+``d`` is the phase from an hclk edge to the synchronizer's sampling rclk edge plus one rclk, so it lies between 1 and
+2 rclk (one more when the synchronizer resolves late). ``d`` is set when ``R`` starts to advance and then moves only
+with the phase drift of rclk against hclk. The hclk edge that starts slot ``S`` is the edge that ends the first cycle
+of the slot, so for a push in cycle m at ``wr_push`` it is the edge that ends cycle m when m is the first cycle of its
+slot, and the edge before it when m is the second.
+
+A word that has not reached the rclk side when it falls due leaves in the first cycle that finds it. A word that
+leaves with ``(R - S - W) mod 64`` above 0 after a cycle in which no word left sets ``LANE_STATUS.wr_late``, so words
+that only wait behind earlier words set nothing. This happens only when the rclk edges have drifted earlier against
+hclk by more than ``W - 1`` rclk since ``R`` started (5.6 ns at ``W`` = 4), or ``W`` is below 2 and a synchronizer
+resolves late. Words behind a late word leave in order, one per rclk, until the schedule is met again. A word could
+wait in the FIFO up to ``FIFO_DEPTH + W + 3`` rclk, well inside the 32 slots of the compare. Beyond a late drift of
+``32 - W`` rclk the compare aliases, so the schedule no longer holds.
+
+Resets on the write path. The rclk side takes a reset of either domain at once, through the lanes' reset
+synchronizers, so every hclk reset, however short, also puts the rclk side into link reset and ``R`` is taken again
+after it. The PHY write register is cleared from the first rclk edge after the reset is asserted, so a burst cut by a
+reset loses its remaining words and its tail.
+
+Write bit-slip. The lane sends a stream of one 32-bit word per rclk, in which a cycle without a word carries zero.
+Bit-slip by ``s`` (``LANE_SLIP.wr_slip`` of the DQ) sends UI ``u`` of the stream word of cycle c on UI ``u + s`` of
+cycle c when ``u + s < 8``, and on UI ``u + s - 8`` of cycle c + 1 otherwise. So ``dq_wr_data`` in cycle c has UI ``u``
+= UI ``u - s`` of the word of cycle c if ``u >= s``, else UI ``u + 8 - s`` of the word of cycle c - 1. ``dq_wr_valid``
+is 1 in every cycle that sends a word, and also in the cycle after the last word of a burst when ``wr_slip`` is not
+zero for some DQ, because that cycle carries the burst's last UIs. ``dq_wr_data`` is zero whenever ``dq_wr_valid`` is
+0. After an rclk reset the stream starts from zero words.
 
 Host side (hclk)
 ~~~~~~~~~~~~~~~~
@@ -463,6 +511,10 @@ Every hclk input is registered on entry and every hclk output leaves a register.
    * - ``wr_push``, ``wr_data[31:0]``
      - in
      - Push one write word. A push to a full FIFO is lost and sets ``LANE_STATUS.wr_overflow``.
+   * - ``wr_phase``
+     - in
+     - Write slot marker: 1 in the second hclk cycle of each write slot (see Lane write path). The top drives 0 in
+       the first cycle after the hclk domain leaves reset and toggles it in every cycle.
    * - ``wr_space[4:0]``
      - out
      - Free write FIFO entries as the hclk side sees them; 0 while the lane is not ready. A push is lost, without
@@ -534,12 +586,14 @@ Word addresses on ``cfg_addr``.
      - ``LANE_TIMING``
      - [2:0] phy_latency, [11:8] wr_latency
      - phy_latency 0, wr_latency 4
-     - RW, as ``LANE_SLIP``.
+     - RW, as ``LANE_SLIP``. wr_latency is the write schedule ``W`` in rclk cycles. Values below 2 leave no margin
+       for a late synchronizer resolution.
    * - 2
      - ``LANE_STATUS``
-     - [0] rd_overflow, [1] wr_overflow, [2] rclk_reset_seen; [11:8] rd_peak (RO); [31:16] map_drops (RO)
+     - [0] rd_overflow, [1] wr_overflow, [2] rclk_reset_seen, [3] wr_late; [11:8] rd_peak (RO); [31:16] map_drops
+       (RO)
      - 0
-     - [2:0] W1C sticky. rd_peak is the largest read FIFO occupancy seen by the hclk side since the last write to this
+     - [3:0] W1C sticky. rd_peak is the largest read FIFO occupancy seen by the hclk side since the last write to this
        register. Any write clears rd_peak and map_drops.
    * - 3
      - ``CNT_CLEAR``

@@ -41,7 +41,7 @@ Levels and units
      - Main XOR shadow of each popped word, 32 saturating mismatch counters (4 DQ by 8 UI), two map points per word
    * - ``lane_wr_fifo``
      - hclk to rclk
-     - Write retiming FIFO, ``FIFO_DEPTH`` entries of 32 bits, with burst release
+     - Write retiming FIFO, ``FIFO_DEPTH`` entries of 32 bits and a 6-bit slot stamp, with the write schedule
    * - ``lane_tx``
      - rclk
      - Per-DQ write bit-slip and PHY output register
@@ -90,35 +90,65 @@ Gray sequence. A plain Gray count fails at a depth that is not a power of two, b
 (Gray 47 to Gray 0 changes three), and the synchronizer can then capture a false pointer. A bench assertion checks
 every pointer update.
 
-We started from 21,000 cells per lane and 14,000 at the top. Counting registers gives a different picture:
+The specification estimated 21,000 cells per lane and 14,000 at the top. Counting registers first, and then the
+trial synthesis with the write FIFO at 24 entries, gave the planned sizes below, which replace the estimates.
 
-.. list-table:: Size estimates
+.. list-table:: Planned sizes by unit, from the trial synthesis at write FIFO depth 24
    :header-rows: 1
 
-   * - Level
-     - Planned cells
-     - Registers, counted
-     - Cells implied
-     - First synthesis
-   * - ``mdb_lane``
-     - 21,000
-     - about 2,300
-     - 10,000 to 13,000
-     - 8,411 cells, 2,864 flops (write FIFO depth 24)
-   * - ``mdb_core``, without lanes
-     - 14,000
-     - about 2,900
-     - not estimated
-     - 22,334 cells, 5,572 flops
+   * - Level and unit
+     - Cells
+     - Flops
+   * - ``mdb_lane``: ``lane_cmp``
+     - 2,989
+     - 632
+   * - ``mdb_lane``: ``lane_rd_fifo``, ``lane_wr_fifo``
+     - 1,160 and 1,145
+     - 704 and 866
+   * - ``mdb_lane``: ``lane_regs``, ``lane_rx``, ``lane_tx``
+     - 1,171, 991 and 651
+     - 328, 258 and 66
+   * - ``mdb_lane``: reset synchronizers and port logic
+     - 311
+     - 10
+   * - ``mdb_lane``, planned
+     - 8,500
+     - 2,864
+   * - ``mdb_core``: ``host_cmp``
+     - 5,607
+     - 1,195
+   * - ``mdb_core``: ``recenter``
+     - 4,236
+     - 1,094
+   * - ``mdb_core``: ``core_regs``
+     - 3,108
+     - 724
+   * - ``mdb_core``: six ``map_acc`` without RAMs
+     - 5,440
+     - 1,392
+   * - ``mdb_core``: ``rank_mux``, ``lbt_pipe``, ``reg_bridge``, ``host_if``, ``ahb_slave``
+     - 2,110
+     - 1,081
+   * - ``mdb_core``: reset synchronizer and port logic
+     - 1,344
+     - 86
+   * - ``mdb_core`` without lanes, planned
+     - 22,500
+     - 5,572
 
-A lane holds the write FIFO (512 flops at depth 16), the read FIFO (576), the counters (512), and the capture, slip,
-tag, pointer and boundary registers. The top holds more registers than a lane, 1,024 of them in the host counters. If
-the first synthesis confirms the lower lane figure, the planned sizes here are corrected. We add no logic to reach a
-size. ``FIFO_DEPTH`` is set once after the first synthesis, within 8 to 24, weighing lane area against the drift
-margin in the write path table. It is a default in the RTL, not an override at instantiation. The first synthesis
-gave 7,880 cells at depth 16 and 8,411 at depth 24, both far below the 21,000 planned, so no depth brings the lane near
-its estimate. We set the depth to 24, the one nearest the estimate, which also absorbs the most drift. The planned
-sizes stand corrected to about 8,400 cells a lane and 22,300 at the top.
+The lane falls short of its estimate because its units hold about 2,900 flops, most of them in the two FIFOs and the
+32 counters, and little logic around them. The estimate of 21,000 would need more than twice that. The top exceeds
+its estimate because it holds more flops than a lane, 5,572, and more logic per flop: the host comparator keeps 64
+counters with an 8-bit point tag path, the recentering controller two sequencers with their code registers, and the
+register file every top register, the map access path and the lane register bus. We add and remove no logic to move
+a count. ``FIFO_DEPTH`` was set once after the first synthesis, within 8 to 24, weighing lane area against the drift
+margin of the write path. The first synthesis gave 7,880 cells at depth 16 and 8,411 at depth 24, so no depth brings
+the lane near the first estimate, and we set 24, which absorbs the most drift. It is a default in the RTL, not an
+override at instantiation. The sign-off command's size ceilings are twice the planned sizes, 17,000 and 45,000
+cells.
+
+The change of the write schedule after the RTL freeze (see Write path) adds a slot stamp to each write FIFO entry,
+the slot counters and the late flag, a few hundred cells in each lane.
 
 Clocks, modes and resets
 ------------------------
@@ -215,49 +245,89 @@ A host write word goes to both lanes of its rank or to neither. The top keeps a 
 from ``wr_space`` less the pushes that ``wr_space`` does not show yet, and it pushes only when both lanes are ready and
 have credit. Otherwise the word is dropped whole and counted. There is no back-pressure towards the host PHY.
 
-The rclk side of the write FIFO does not send a word as soon as it arrives. It starts a burst
-``LANE_TIMING.wr_latency`` rclk cycles (4 by default) after it first sees the FIFO non-empty, then sends one word per
-rclk with ``dq_wr_valid`` = 1, and ends the burst in the first cycle that finds the FIFO empty. While the host writes
-the rank at its steady rate of one word per rclk, the FIFO stays about ``wr_latency`` words full as the rclk side sees
-it, and the burst reaches the PHY without holes.
+Each word leaves the lane on a schedule fixed by its push cycle, at the later of its due cycle and the cycle after the
+word before it, so the DRAM-side PHY sees the same write latency for every word that waits behind no other, and the
+same offset between the two lanes of a rank, between resets. The hclk side counts write slots of two hclk cycles, marked by
+``wr_phase`` from the top, and stamps each word with the slot of its push. The stamp travels with the word in its
+FIFO entry. The rclk side keeps a slot count that follows the hclk side's count through a Gray-coded synchronizer
+until, after link reset, it sees the count step by exactly one, and from then on advances by one per rclk. Waiting for
+a step keeps the rclk count from starting on a value that the hclk side held through its reset, which would put it one
+slot ahead or behind. The rclk side sends the word at the FIFO head once its own count reaches the stamp plus
+``LANE_TIMING.wr_latency`` (``W``, 4 by default), one word per rclk at most. Both counts are 6 bits, and a word is due
+while ``(R - S - W) mod 64 < 32``, which no word in the FIFO can alias: a word waits at most ``FIFO_DEPTH + W + 3``
+rclk.
 
-Strobe drift moves that occupancy. When the rclk side gains on the host words (late drift of the words), the FIFO
-drains, and a hole appears once the drift passes ``wr_latency`` rclk. When the words gain on the rclk side (early
-drift), the FIFO fills until the top runs out of credit and drops words, which to first order leaves
-``FIFO_DEPTH - wr_latency`` rclk. The two pointer synchronizers and the credit loop hold about 5 entries that the hclk
-side still counts as used, and these come out of the early margin. A host burst that writes one rank on consecutive
-hclk cycles also takes from it, one entry per two words.
+The top drives ``wr_phase`` to all four lanes from its own hclk reset, so the lanes pair the same host cycles into
+slots. Without the common pairing, two lanes whose rclk edges fall on different hclk phases would round an odd gap
+between two words in opposite directions, and the offset between them would change from word to word. With it, the
+two lanes of a rank stamp their words alike (their counts may differ by a constant when their reset synchronizers
+release in different cycles, which each lane's own alignment removes), and they differ only by the synchronizer
+phase ``d`` taken when each started its count. That difference is below one rclk (two if a synchronizer resolves
+late), is fixed between resets, and moves only with drift, so write levelling can take it up. The levelling must be
+trained again after any reset of a lane or of the hclk domain, since either can move ``d`` and the slot pairing.
 
-.. list-table:: Drift absorbed by the write FIFO at ``wr_latency`` = 4
+.. list-table:: Write schedule in the lane, with slot ``S`` starting at hclk edge ``E``
    :header-rows: 1
 
-   * - ``FIFO_DEPTH``
-     - Late drift
-     - Early drift, first order
-     - Early drift less synchronizer entries, about
-   * - 8
-     - 4 rclk (7.5 ns)
-     - 4 rclk (7.5 ns)
+   * - Event
+     - Time after ``E``
+   * - hclk side count becomes ``S`` (its Gray register changes)
+     - 0
+   * - rclk side synchronizer shows ``S``
+     - ``d``, between 1 and 2 rclk, fixed at the alignment
+   * - rclk side count shows ``S``
+     - ``d`` + 1 rclk
+   * - cycle in which a word of slot ``S`` is popped
+     - ``d`` + (``W`` + 1) rclk
+   * - rclk edge that starts its ``dq_wr_valid`` cycle
+     - ``d`` + (``W`` + 2) rclk
+   * - latest write pointer change of a word of slot ``S`` (second cycle of the slot)
+     - 1 rclk
+   * - latest time the rclk side sees that word, at zero drift
+     - ``d`` + 1 rclk, one rclk more on a late resolution
+
+Drift moves the rclk edges against hclk after the alignment. Early drift (rclk edges earlier) brings the send time
+towards the time the word is seen, and the table leaves ``W`` rclk between them, ``W - 1`` after a late resolution.
+A word that is not yet seen when its cycle comes is sent late and sets ``LANE_STATUS.wr_late``. Late drift delays the
+send and keeps words longer in the FIFO. The hclk side counts a word as used from its push until the read pointer
+returns through its synchronizer, about ``W + 6`` rclk at a steady rate of one word per rclk, so early pushes from the
+host are dropped once the late drift passes ``FIFO_DEPTH - W - 6`` rclk. A host burst that writes one rank on
+consecutive hclk cycles takes one more entry per two words.
+
+.. list-table:: Phase drift since the lane left reset that the write path absorbs
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``, ``W``
+     - rclk early
+     - rclk late, about
+   * - 8, 1
      - none
-   * - 16
-     - 4 rclk (7.5 ns)
-     - 12 rclk (22.6 ns)
+     - 1 rclk (1.9 ns)
+   * - 16, 4
+     - 3 rclk (5.6 ns)
+     - 6 rclk (11 ns)
+   * - 24 (chosen), 4
+     - 3 rclk (5.6 ns)
+     - 14 rclk (26 ns)
+   * - 24, 8
      - 7 rclk (13 ns)
-   * - 24 (chosen)
-     - 4 rclk (7.5 ns)
-     - 20 rclk (37.6 ns)
-     - 15 rclk (28 ns)
+     - 10 rclk (19 ns)
 
-At depth 8 the default ``wr_latency`` leaves no early margin, so a depth-8 build must program a lower value and split
-about 3 rclk between late and early drift. The bench checks burst release and holes under drift in the runs
-``write_fill`` and ``rank_drift``, at depth 24 and in depth-8 and depth-16 builds. It shows that at depth 8 a
-``wr_latency`` of 3 or more drops the ninth word of a full-rate stream, so depth 8 absorbs less drift, as the table
-says. The margins in the table are derived and are not measured one by one.
+At depth 8 a word occupies up to ``W + 6.5`` entries as the hclk side counts them, so the line rate of one word per
+rclk needs ``W`` = 1, which leaves no margin for early drift or a late synchronizer resolution. A depth-8 build
+therefore carries the line rate only with words sometimes late, and depth 24 stays the chosen one.
 
-Both lanes of a rank receive their push in the same hclk cycle. Each lane's rclk side sees it through its
-synchronizer and on its rclk phase, so the two lanes start a burst within one rclk of each other. The DRAM-side
-PHY's write levelling absorbs that offset. Inside a lane the write bit-slip moves each DQ by 0 to 7 UI and carries the
-UIs that pass the word end into the next word sent.
+The drift absorbed is the total phase movement of the strobe since the lane left reset, not a movement per burst,
+because the schedule is deterministic. rclk is mesochronous, so a sustained frequency offset is outside the design:
+it would exhaust either margin and is seen as ``wr_late`` or as dropped writes. The bench moves each rclk by a bounded
+phase wander and checks the latency of every word of both lanes of a rank (run ``write_latency``).
+
+Inside a lane the write bit-slip moves each DQ by 0 to 7 UI. The slip acts on the stream of one word per rclk, in
+which a cycle without a word carries zero, so the UIs of a burst's last word that pass the word end leave in the next
+cycle. That cycle is sent with ``dq_wr_valid`` = 1 whenever a DQ has a non-zero slip, which makes a burst one word
+longer. The read side mirrors it: the capture register takes the PHY's samples in every cycle, and the first aligned
+word of a burst takes its low UIs from the cycle before the valid window, which the PHY must fill with the UIs that
+precede the burst on the wire.
 
 Comparison and maps
 -------------------
