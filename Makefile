@@ -445,9 +445,10 @@ check-own-bad: check-flat-timing-bad check-cells-bad check-floorplan-bad check-r
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 CORNER_LIBS_slow = $(SS_LIBS) $(RAM_LIB)
 CORNER_LIBS_fast = $(FF_LIBS) $(RAM_LIB)
-# $(1) mode, $(2) corner, $(3) lane netlist, $(4) log
+# $(1) mode, $(2) corner, $(3) lane netlist, $(4) log, $(5) lane parasitics
+# where they are not the layout's
 flat_timing = MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
-  LANE_SPEF=$(LANE_DIR)/final.spef CORE_NETLIST=$(CORE_DIR)/final.v CORE_SPEF=$(CORE_DIR)/final.spef \
+  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(CORE_DIR)/final.v CORE_SPEF=$(CORE_DIR)/final.spef \
   SCHEDULE=$(CORE_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
 
 check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
@@ -464,6 +465,11 @@ check-flat-timing-bad:
 	@if $(call flat_timing,func,slow,$(OWN_DIR)/lane_clock_slow.v,$(OWN_DIR)/flat_timing_bad.log); then \
 	  echo "check-flat-timing-bad: the check passed a lane with a slow clock root"; exit 1; fi
 	@$(call own_expect,check-flat-timing-bad,tests/cases/lane_clock_slow.tcl,$(OWN_DIR)/flat_timing_bad.log)
+	@tclsh tests/cases/lane_reset_cut.tcl $(LANE_DIR)/final.v $(OWN_DIR)/reset_cut.v $(LANE_DIR)/final.spef \
+	  $(OWN_DIR)/reset_cut.spef
+	@if $(call flat_timing,func,slow,$(OWN_DIR)/reset_cut.v,$(OWN_DIR)/flat_timing_reset_bad.log,$(OWN_DIR)/reset_cut.spef); then \
+	  echo "check-flat-timing-bad: the check passed a lane whose reset pin reaches no recovery check"; exit 1; fi
+	@$(call own_expect,check-flat-timing-bad,tests/cases/lane_reset_cut.tcl,$(OWN_DIR)/flat_timing_reset_bad.log)
 
 # CELL SHARES
 # Hold buffers by area and SLVT cells by count, over each level's own

@@ -42,6 +42,15 @@ The map RAMs (``fakeregfile_128x64``) come with a LEF and a typical Liberty view
 leaves them as references that the chip flow must fill. Timing through them rests on the typical view with a 10% derate
 and is an estimate.
 
+The top is timed against the lane's Liberty views, which give ``hrst_n`` and ``rrst_n`` one recovery figure each,
+against ``hclk`` and ``rclk``, and no removal check. Each figure is a single number taken with an ideal edge (0 ps slew)
+at the lane pin, while the recovery check behind the pin grows with the slew that the pin receives. At SS ``hrst_n``
+needs 64 ps in the view, 75 ps at a 28 ps slew and 129 ps at the pin's 320 ps transition limit, so the view can be 65 ps
+optimistic there and 35 ps on ``rrst_n``. No top can keep these slews below the 0 ps that the view assumes, so the lane
+reset pins are signed off by the flat timing run instead, which times every recovery and removal check behind them
+through the lane netlist at the slew the top delivers. A level that times the lanes from their views alone must keep
+that margin on these pins.
+
 The core routes and carries its supply on M1 to M7, so chip routing over it must stay on M8 and above.
 
 Clocks

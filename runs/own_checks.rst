@@ -14,8 +14,8 @@ a bad case that must fail it.
      - What it judges
    * - ``make check-flat-timing``
      - ``scripts/flat_timing.tcl``
-     - setup and hold of both levels in one timer, func and shift at SS and FF; hclk skew, scheduled offsets and
-       lane insertion in the func runs
+     - setup and hold of both levels in one timer, func and shift at SS and FF; recovery and removal behind each
+       lane reset pin; hclk skew, scheduled offsets and lane insertion in the func runs
    * - ``make check-cells``
      - ``scripts/check_cells.tcl``
      - hold-buffer share of cell area and SLVT share of cells, per level
@@ -291,6 +291,11 @@ Bad cases
      - ``tests/cases/lane_clock_slow.tcl``: a lane netlist copy whose hclk root buffer is ``HB1xp67``
      - setup (-25.5 ps), hold (-71.8 ps), skew (141.3 ps), RAM offset (174.6 ps) and lane insertion (704.7 to
        718.9 ps) at SS
+   * - ``check-flat-timing-bad``
+     - ``tests/cases/lane_reset_cut.tcl``: a lane netlist and parasitics copy whose hclk synchronizer flops have their
+       reset and data pins swapped
+     - recovery and removal on every lane's ``hrst_n`` (no check behind the pin) and the constraint check (8 data pins
+       unconstrained) at SS
    * - ``check-cells-bad``
      - ``tests/cases/cells_bad.def``: two hold buffers and two SLVT flops among five cells, with a tap and an SLVT
        filler
@@ -343,3 +348,144 @@ simulations gave the same result as above. From ``build/own_checks``::
 Shift mode gave setup +463.1 ps at SS and hold +7.7 ps at FF, and hclk skew at FF was 21.4 ps. The whole run took
 three minutes.
 
+Lane reset recovery and removal
+-------------------------------
+
+The lane's Liberty views give ``hrst_n`` and ``rrst_n`` one recovery figure each and no removal check, so the top's
+timing against the views does not see the slew at these pins. Run flat-recovery-1 timed every recovery and removal
+check behind each lane reset pin flat, through the lane netlist. It used ``scripts/flat_timing.tcl`` as changed in the
+working tree on commit ``5fde5ba``, on the layouts of the final sign-off runs (lane final stamp ``4c4f2180``, top
+``555668ab``). ``make check-flat-timing`` passed all four runs in two minutes on 4 threads.
+
+- Each lane pin is followed through the lane netlist, and the path ends whose check is recovery or removal are kept.
+  In func each pin reaches the two flops of its reset synchronizer. In shift the bypass adds the synchronizers that
+  take the other domain's reset, so ``hrst_n`` reaches 6 checks and ``rrst_n`` 4.
+- Recovery is timed against the release bound of the constraints (941.18 ps in func, 8,000 ps in shift, clock latency
+  ignored). The constraints waive removal on the reset ports, so the script holds removal through the lane pins to a
+  bound of 0 with latency ignored. That bound is our own, not the specification's.
+- A negative recovery slack fails, and so does a lane pin with no recovery or removal check behind it. After this
+  run the removal figures became NOTE lines, since the constraints waive removal on an asynchronous release and the
+  bound of 0 is not a requirement; the excerpt below is from the run, before that change.
+- The slew is the rising (release) slew at the cells that the pin drives inside the lane, late at recovery and early
+  at removal.
+
+The view figures come from one session by hand that is not part of ``make``: the top's final netlist and parasitics
+with the lane's Liberty view of the same corner and the top's func constraints, and ``find_timing_paths -to`` each
+lane pin with the same removal bound added.
+
+.. code-block:: text
+
+   PASS recovery slow u_lane1/hrst_n: 2 checks, worst slack 727.0 ps, release slew 51.6 ps at the pin, limit 0 ps
+   PASS removal fast u_lane2/rrst_n: 2 checks, worst slack 4.4 ps, release slew 5.6 ps at the pin, limit 0 ps
+   PASS recovery slow u_lane0/hrst_n: 6 checks, worst slack 7390.6 ps, release slew 28.3 ps at the pin, limit 0 ps
+
+.. list-table:: Lane reset pins in func, flat against the lane view, ps
+   :header-rows: 1
+
+   * - Pin
+     - Slew at SS
+     - Recovery at SS, flat
+     - Recovery at SS, view
+     - View optimistic by
+     - Removal at FF, flat
+     - Removal at FF, view
+   * - ``u_lane0/hrst_n``
+     - 28.3
+     - 589.6
+     - 600.3
+     - 10.7
+     - 127.6
+     - no check
+   * - ``u_lane0/rrst_n``
+     - 14.1
+     - 907.2
+     - 911.5
+     - 4.3
+     - 5.2
+     - no check
+   * - ``u_lane1/hrst_n``
+     - 51.6
+     - 727.0
+     - 745.4
+     - 18.4
+     - 69.4
+     - no check
+   * - ``u_lane1/rrst_n``
+     - 14.7
+     - 907.6
+     - 912.0
+     - 4.4
+     - 5.1
+     - no check
+   * - ``u_lane2/hrst_n``
+     - 39.8
+     - 758.3
+     - 773.3
+     - 15.0
+     - 59.5
+     - no check
+   * - ``u_lane2/rrst_n``
+     - 12.2
+     - 909.3
+     - 913.0
+     - 3.7
+     - 4.4
+     - no check
+   * - ``u_lane3/hrst_n``
+     - 18.3
+     - 686.2
+     - 693.3
+     - 7.1
+     - 91.8
+     - no check
+   * - ``u_lane3/rrst_n``
+     - 12.7
+     - 909.3
+     - 913.2
+     - 3.9
+     - 4.4
+     - no check
+
+At FF the view is 1.4 to 6.9 ps optimistic on recovery, at slews of 5.9 to 23.9 ps. The error comes from the view's
+ideal edge. We timed the routed lane alone with its func constraints as the view is written (no port drivers) and set
+a transition on both reset ports. At 0 ps its figures equal the view's, and they grow with the slew:
+
+.. list-table:: Recovery figure of the lane alone at SS, ps
+   :header-rows: 1
+
+   * - Slew at the pin
+     - 0
+     - 28
+     - 50
+     - 100
+     - 200
+     - 320
+   * - ``hrst_n``
+     - 64.3
+     - 75.0
+     - 82.2
+     - 94.7
+     - 112.2
+     - 128.9
+   * - ``rrst_n``
+     - -0.2
+     - 7.8
+     - 12.2
+     - 18.9
+     - 27.4
+     - 34.9
+
+At the pins' 320 ps transition limit the view is therefore 65 ps optimistic on ``hrst_n`` and 35 ps on ``rrst_n``.
+Every slack is positive by a wide margin, so nothing needed fixing.
+
+The bad case ``tests/cases/lane_reset_cut.tcl`` swaps the reset and data pins of the lane's hclk synchronizer flops,
+in the netlist and the parasitics alike. The func run at SS then fails recovery and removal on all four ``hrst_n``
+pins, each with no check behind it, and also the constraint check, which finds the flops' data pins unconstrained.
+
+Left unchecked:
+
+- The view comparison and the slew sweep ran by hand and are not repeated by ``make``.
+- The removal figures rest on our own bound of 0. ``rrst_n`` has 4.4 ps against it at FF, and a small change could
+  fail it although the constraints waive removal on these ports.
+- Only the lane reset pins are counted. The top's own reset synchronizer is timed with everything else in the setup
+  and hold figures.

@@ -61,6 +61,7 @@ proc read_checked {script} {
 }
 read_checked [list read_sdc constraints/mdb_core.$mode.sdc]
 set_propagated_clock [all_clocks]
+set sta_recovery_removal_checks_enabled 1
 
 # LANE CROSSINGS
 # The top's constraints see a lane as a block and carry none of its inner
@@ -266,6 +267,63 @@ if {$mode eq "func"} {
     verdict [expr {$least >= $low && $most <= $high}] "insertion $corner" \
       [format "%d lane registers %.1f to %.1f ps, mean %.1f ps, limit %.0f to %.0f ps" $count $least $most $mean \
         $low $high]
+  }
+}
+
+# LANE RESETS
+# The lane's timing views give hrst_n and rrst_n one recovery figure each,
+# taken at an ideal edge, and no removal check, so every check behind these
+# pins is timed here through the lane netlist with the slew that the top
+# delivers. Recovery must meet the constraints' bound. The constraints waive
+# removal from the reset ports, since the synchronizers take an asynchronous
+# release, so removal is only reported, against a bound of 0 with clock
+# latency ignored. That exception would change the hold figures above, so
+# the section comes last.
+set reset_ports [get_ports {hrst_n rrst0_n rrst1_n rrst2_n rrst3_n}]
+set lane_resets {}
+foreach lane $lanes {
+  lappend lane_resets $lane/hrst_n $lane/rrst_n
+}
+unset_path_exceptions -hold -from $reset_ports
+set_min_delay 0 -ignore_clock_latency -from $reset_ports -through [get_pins $lane_resets]
+
+# The slew is read at the cells that the pin drives, on the lane's own net
+# of the same name.
+proc release_slew {name way} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+    if {![get_property $load is_hierarchical]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] == 0} {
+    give_up "no load of $name inside the lane"
+  }
+  tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_${way}_rise}]
+}
+
+foreach name $lane_resets {
+  set pin [get_pins $name]
+  foreach {kind way} {recovery max removal min} {
+    set slacks {}
+    foreach path_end [find_timing_paths -through $pin -path_delay $way -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {[$path_end check_role] eq $kind} {
+        lappend slacks [expr {[$path_end slack] * 1e12}]
+      }
+    }
+    if {[llength $slacks] == 0} {
+      verdict 0 "$kind $corner $name" "no $kind check behind the pin"
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    set text [format "%d checks, worst slack %.1f ps, release slew %.1f ps at the pin" [llength $slacks] \
+      $worst [release_slew $name $way]]
+    if {$kind eq "recovery"} {
+      verdict [expr {$worst >= 0.0}] "$kind $corner $name" $text
+    } else {
+      puts "NOTE $kind $corner $name: $text"
+    }
   }
 }
 
