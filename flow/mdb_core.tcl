@@ -92,6 +92,7 @@ set lbt_long_net 20.0                            ;# um, lbt_ nets between the st
 
 # POST-ROUTE REPAIR
 set repair_trigger 0.0
+set repair_hold_margin 0
 
 # SCHEDULE ECO
 set schedule_tolerance 4.0                       ;# ps at SS

@@ -52,7 +52,11 @@ set route_entry_setup -19.0
 set route_entry_hold -5.0
 
 # POST-ROUTE REPAIR
-set repair_trigger 0.0
+# Routing takes about 3.5 ps of hold from the input port paths, which the
+# estimate at the clock tree does not see, so the routed lane is repaired
+# again where extracted hold falls below 8 ps.
+set repair_trigger 8.0
+set repair_hold_margin 10
 
 # FILL
 # Each Vt has its own fillers, as the implant must run on beside its cells.
