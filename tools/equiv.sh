@@ -63,7 +63,7 @@ done
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: $(quote_list $CLOCKS)"
-  echo "control_rule: off"
+  echo "control_rule: ${CONTROL_RULE:-off}"
   echo "constants: {$constants}"
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"

@@ -26,6 +26,12 @@ run_sim = poppy sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARG
 # recipe.
 equivalence = sh tools/equiv.sh
 
+# One small module built from flags for a proof, with every register of its
+# text kept. $(1) top, $(2) libraries, $(3) sources, $(4) netlist, $(5) stages
+# folder, $(6) log.
+synthesize_module = gatesyn --top $(1) $(addprefix --lib ,$(2)) --same-polarity --registers keep \
+  --stages $(5) -o $(4) $(3) > $(6) 2>&1 || { tail -n 30 $(6); exit 1; }
+
 # OWN CHECKS
 # $(1) sources, $(2) top, $(3) defines, $(4) plusargs, $(5) log. The
 # simulator runs in four states from an unknown start, with the timing
