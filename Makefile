@@ -559,8 +559,8 @@ check-scan-shift-bad: $(CELL_MODELS)
 # The testbench runs in the simulator, one run for each test of design.json, with the kit's cell models for the
 # clock gates and the reset bypass cells that the RTL instantiates.
 BENCH_TOP := mdb_tb
-BENCH_TESTS := workload rank_drift write_fill fifo_pointers read_latency code_change map_forward lane_resets \
-  host_resets recenter registers
+BENCH_TESTS := workload rank_drift write_fill write_latency fifo_pointers read_latency code_change map_forward \
+  lane_resets host_resets recenter registers
 BENCH_SEED ?= 1
 KIT_MODELS := $(foreach group,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020, \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)

@@ -100,6 +100,7 @@
       "+test=workload",
       "+test=rank_drift",
       "+test=write_fill",
+      "+test=write_latency",
       "+test=fifo_pointers",
       "+test=read_latency",
       "+test=code_change",

@@ -21,7 +21,7 @@ set_false_path -hold -from [get_ports {hrst_n rrst_n}]
 # corner, so every budget counts from the mean clock arrival at the lane's registers.
 
 # HOST SIDE (HCLK)
-port_budget input hclk 2000 [get_ports {rd_pop rd_flush wr_push wr_data*}]
+port_budget input hclk 2000 [get_ports {rd_pop rd_flush wr_push wr_data* wr_phase}]
 port_budget output hclk 2000 [get_ports {rd_data* rd_valid rd_idle rd_error wr_space*}]
 port_budget output hclk 2000 [get_ports map_*]
 port_budget input hclk 2000 [get_ports {code_dly* code_shadow* code_vref* code_req}]

@@ -447,9 +447,9 @@ slot number ``S``. The hclk side counts slots from its reset in 6 bits. The rclk
 own, ``R``, which follows the hclk side's count through a synchronizer while the lane is in link reset (either domain
 in reset) and after it, until the first cycle in which the synchronized count is one more than in the cycle before.
 From that cycle on, ``R`` advances by one in every rclk cycle. A word of slot ``S`` is due in the cycles with
-``(R - S - W) mod 64 < 32``, ``W`` = ``LANE_TIMING.wr_latency``. It leaves in the cycle after the first cycle in
-which it is due, has reached the rclk side, and no earlier word leaves. A word of the second push of a slot
-therefore leaves one rclk after the first.
+``(R - S - W) mod 64 < 32``, ``W`` = ``LANE_TIMING.wr_latency``. It is taken from the FIFO in the first cycle in
+which it is due, has reached the rclk side and every earlier word has been taken, and leaves in the next cycle. A word
+of the second push of a slot therefore leaves one rclk after the first.
 
 Between two resets of the lane, the time from the hclk edge that starts slot ``S`` to the rclk edge that starts the
 cycle in which a word of slot ``S`` leaves, when it waits behind no earlier word, is ``(W + 2)`` rclk plus ``d``.
@@ -459,9 +459,9 @@ with the phase drift of rclk against hclk. The hclk edge that starts slot ``S`` 
 of the slot, so for a push in cycle m at ``wr_push`` it is the edge that ends cycle m when m is the first cycle of its
 slot, and the edge before it when m is the second.
 
-A word that has not reached the rclk side when it falls due leaves in the first cycle that finds it. A word that
-leaves with ``(R - S - W) mod 64`` above 0 after a cycle in which no word left sets ``LANE_STATUS.wr_late``, so words
-that only wait behind earlier words set nothing. This happens only when the rclk edges have drifted earlier against
+A word that has not reached the rclk side when it falls due is taken in the first cycle that finds it. A word taken
+with ``(R - S - W) mod 64`` above 0, when no word was taken in the cycle before, sets ``LANE_STATUS.wr_late``, so
+words that only wait behind earlier words set nothing. This happens only when the rclk edges have drifted earlier against
 hclk by more than ``W - 1`` rclk since ``R`` started (5.6 ns at ``W`` = 4), or ``W`` is below 2 and a synchronizer
 resolves late. Words behind a late word leave in order, one per rclk, until the schedule is met again. A word could
 wait in the FIFO up to ``FIFO_DEPTH + W + 3`` rclk, well inside the 32 slots of the compare. Beyond a late drift of
@@ -471,6 +471,9 @@ Resets on the write path. The rclk side takes a reset of either domain at once, 
 synchronizers, so every hclk reset, however short, also puts the rclk side into link reset and ``R`` is taken again
 after it. The PHY write register is cleared from the first rclk edge after the reset is asserted, so a burst cut by a
 reset loses its remaining words and its tail.
+
+rclk must run without a stop between resets of the lane, since ``R`` counts its cycles. A stopped rclk moves the
+schedule by the cycles it missed, as a drift would, until the lane is reset again.
 
 Write bit-slip. The lane sends a stream of one 32-bit word per rclk, in which a cycle without a word carries zero.
 Bit-slip by ``s`` (``LANE_SLIP.wr_slip`` of the DQ) sends UI ``u`` of the stream word of cycle c on UI ``u + s`` of

@@ -315,7 +315,8 @@ consecutive hclk cycles takes one more entry per two words.
 
 At depth 8 a word occupies up to ``W + 6.5`` entries as the hclk side counts them, so the line rate of one word per
 rclk needs ``W`` = 1, which leaves no margin for early drift or a late synchronizer resolution. A depth-8 build
-therefore carries the line rate only with words sometimes late, and depth 24 stays the chosen one.
+therefore carries the line rate only with words sometimes late, and it drops words of host bursts that write one
+rank on consecutive hclk cycles, which need one more entry per two words. Depth 24 stays the chosen one.
 
 The drift absorbed is the total phase movement of the strobe since the lane left reset, not a movement per burst,
 because the schedule is deterministic. rclk is mesochronous, so a sustained frequency offset is outside the design:

@@ -23,6 +23,7 @@ module lane_regs (
   // STATUS AND COUNTERS
   input  logic         rd_overflow,
   input  logic         wr_overflow,
+  input  logic         wr_late,
   input  logic         map_drop,
   input  logic [3:0]   rd_occupancy,
   input  logic [511:0] counter_values,
@@ -107,6 +108,7 @@ module lane_regs (
   logic        rd_overflow_flag;
   logic        wr_overflow_flag;
   logic        rclk_reset_flag;
+  logic        wr_late_flag;
   logic [3:0]  rd_peak;
   logic [15:0] map_drops;
 
@@ -116,12 +118,14 @@ module lane_regs (
       rd_overflow_flag <= 1'b0;
       wr_overflow_flag <= 1'b0;
       rclk_reset_flag  <= 1'b0;
+      wr_late_flag     <= 1'b0;
       rd_peak          <= '0;
       map_drops        <= '0;
     end else begin
       rd_overflow_flag <= rd_overflow || (rd_overflow_flag && !(write_status && access_data[0]));
       wr_overflow_flag <= wr_overflow || (wr_overflow_flag && !(write_status && access_data[1]));
       rclk_reset_flag  <= !hclk_peer_reset_n || (rclk_reset_flag && !(write_status && access_data[2]));
+      wr_late_flag     <= wr_late || (wr_late_flag && !(write_status && access_data[3]));
 
       if (write_status) begin
         rd_peak   <= rd_occupancy;
@@ -160,7 +164,8 @@ module lane_regs (
       case (access_address)
         6'd0: read_value = slip_word;
         6'd1: read_value = {20'd0, wr_latency_setting, 5'd0, phy_latency_setting};
-        6'd2: read_value = {map_drops, 4'd0, rd_peak, 5'd0, rclk_reset_flag, wr_overflow_flag, rd_overflow_flag};
+        6'd2: read_value = {map_drops, 4'd0, rd_peak, 4'd0, wr_late_flag, rclk_reset_flag, wr_overflow_flag,
+                            rd_overflow_flag};
         default: read_value = '0;
       endcase
     end

@@ -53,6 +53,8 @@ module lane_rx (
   end
 
   // CAPTURE REGISTER
+  // The samples load in every cycle, because a burst's first aligned word takes its low UIs from the cycle before
+  // the valid window.
   logic        capture_valid;
   logic [31:0] capture_main;
   logic [31:0] capture_shadow;
@@ -65,12 +67,10 @@ module lane_rx (
       capture_shadow <= '0;
       capture_tag    <= '0;
     end else begin
-      capture_valid <= dq_rd_valid;
-      if (dq_rd_valid) begin
-        capture_main   <= dq_rd_data;
-        capture_shadow <= dq_rd_shadow;
-        capture_tag    <= delayed_point;
-      end
+      capture_valid  <= dq_rd_valid;
+      capture_main   <= dq_rd_data;
+      capture_shadow <= dq_rd_shadow;
+      capture_tag    <= delayed_point;
     end
   end
 
@@ -84,16 +84,15 @@ module lane_rx (
     if (!rclk_reset_n) begin
       previous_main   <= '0;
       previous_shadow <= '0;
-    end else if (capture_valid) begin
+      previous_tag    <= '0;
+    end else begin
       for (int dq = 0; dq < 4; dq++) begin
         previous_main[7*dq +: 7]   <= capture_main[8*dq + 1 +: 7];
         previous_shadow[7*dq +: 7] <= capture_shadow[8*dq + 1 +: 7];
       end
+      previous_tag <= capture_tag;
     end
   end
-
-  // The aligned word register already holds the tag of the last capture
-  assign previous_tag = aligned_tag;
 
   // BIT-SLIP
   logic [31:0] slipped_main;

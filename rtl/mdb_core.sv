@@ -282,6 +282,7 @@ module mdb_core #(
   logic         rank_rd_valid;
   logic [3:0]   lane_wr_push;
   logic [127:0] lane_wr_data;
+  logic [3:0]   lane_wr_phase;
   logic [19:0]  lane_wr_space;
   logic [3:0]   lane_rd_pop;
   logic [3:0]   lane_rd_flush;
@@ -323,6 +324,7 @@ module mdb_core #(
     .rd_data       (rank_rd_data),
     .lane_wr_push  (lane_wr_push),
     .lane_wr_data  (lane_wr_data),
+    .lane_wr_phase (lane_wr_phase),
     .lane_wr_space (lane_wr_space),
     .lane_rd_pop   (lane_rd_pop),
     .lane_rd_flush (lane_rd_flush),
@@ -541,6 +543,7 @@ module mdb_core #(
     .rd_error       (lane_rd_error[0]),
     .wr_push        (lane_wr_push[0]),
     .wr_data        (lane_wr_data[31:0]),
+    .wr_phase       (lane_wr_phase[0]),
     .wr_space       (lane_wr_space[4:0]),
     .map_valid      (lane_map_valid[0]),
     .map_count      (lane_map_count[11:0]),
@@ -582,6 +585,7 @@ module mdb_core #(
     .rd_error       (lane_rd_error[1]),
     .wr_push        (lane_wr_push[1]),
     .wr_data        (lane_wr_data[63:32]),
+    .wr_phase       (lane_wr_phase[1]),
     .wr_space       (lane_wr_space[9:5]),
     .map_valid      (lane_map_valid[1]),
     .map_count      (lane_map_count[23:12]),
@@ -623,6 +627,7 @@ module mdb_core #(
     .rd_error       (lane_rd_error[2]),
     .wr_push        (lane_wr_push[2]),
     .wr_data        (lane_wr_data[95:64]),
+    .wr_phase       (lane_wr_phase[2]),
     .wr_space       (lane_wr_space[14:10]),
     .map_valid      (lane_map_valid[2]),
     .map_count      (lane_map_count[35:24]),
@@ -664,6 +669,7 @@ module mdb_core #(
     .rd_error       (lane_rd_error[3]),
     .wr_push        (lane_wr_push[3]),
     .wr_data        (lane_wr_data[127:96]),
+    .wr_phase       (lane_wr_phase[3]),
     .wr_space       (lane_wr_space[19:15]),
     .map_valid      (lane_map_valid[3]),
     .map_count      (lane_map_count[47:36]),

@@ -34,6 +34,7 @@ module mdb_lane #(
   // WRITE WORDS FROM THE TOP
   input  logic        wr_push,
   input  logic [31:0] wr_data,
+  input  logic        wr_phase,
   output logic [4:0]  wr_space,
 
   // MAP POINTS
@@ -119,6 +120,7 @@ module mdb_lane #(
   logic [3:0]   wr_latency;
   logic         rd_overflow;
   logic         wr_overflow;
+  logic         wr_late;
   logic         map_drop;
   logic [3:0]   rd_occupancy;
   logic [511:0] counter_values;
@@ -141,6 +143,7 @@ module mdb_lane #(
     .code_ack          (code_ack),
     .rd_overflow       (rd_overflow),
     .wr_overflow       (wr_overflow),
+    .wr_late           (wr_late),
     .map_drop          (map_drop),
     .rd_occupancy      (rd_occupancy),
     .counter_values    (counter_values),
@@ -221,37 +224,37 @@ module mdb_lane #(
   );
 
   // WRITE PATH
-  logic        write_ready;
-  logic [31:0] write_word;
   logic        write_pop;
+  logic [31:0] write_word;
 
   lane_wr_fifo #(
     .DEPTH (FIFO_DEPTH)
   ) u_wr_fifo (
     .hclk              (hclk),
+    .hclk_reset_n      (hclk_reset_n),
     .hclk_link_reset_n (hclk_link_reset_n),
     .lane_ready        (lane_ready),
     .wr_push           (wr_push),
     .wr_data           (wr_data),
+    .wr_phase          (wr_phase),
     .wr_space          (wr_space),
     .overflow          (wr_overflow),
+    .late              (wr_late),
     .rclk              (rclk),
+    .rclk_reset_n      (rclk_reset_n),
     .rclk_link_reset_n (rclk_link_reset_n),
+    .wr_latency        (wr_latency),
     .read_pop          (write_pop),
-    .read_ready        (write_ready),
     .read_data         (write_word),
     .scan_en           (scan_en)
   );
 
   lane_tx u_tx (
     .rclk              (rclk),
-    .rclk_reset_n      (rclk_reset_n),
     .rclk_link_reset_n (rclk_link_reset_n),
     .wr_slip           (wr_slip),
-    .wr_latency        (wr_latency),
-    .fifo_ready        (write_ready),
-    .fifo_data         (write_word),
     .fifo_pop          (write_pop),
+    .fifo_data         (write_word),
     .dq_wr_data        (dq_wr_data),
     .dq_wr_valid       (dq_wr_valid)
   );

@@ -11,6 +11,7 @@ module rank_mux (
   output logic [63:0]  rd_data,
   output logic [3:0]   lane_wr_push,
   output logic [127:0] lane_wr_data,
+  output logic [3:0]   lane_wr_phase,
   input  logic [19:0]  lane_wr_space,
   output logic [3:0]   lane_rd_pop,
   output logic [3:0]   lane_rd_flush,
@@ -75,15 +76,17 @@ module rank_mux (
   // WRITE OUTPUT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_wr_push <= '0;
-      push_old1    <= '0;
-      push_old2    <= '0;
-      wr_drop      <= 1'b0;
+      lane_wr_push  <= '0;
+      lane_wr_phase <= '0;
+      push_old1     <= '0;
+      push_old2     <= '0;
+      wr_drop       <= 1'b0;
     end else begin
-      lane_wr_push <= push_next;
-      push_old1    <= lane_wr_push;
-      push_old2    <= push_old1;
-      wr_drop      <= wr_valid && !wr_send;
+      lane_wr_push  <= push_next;
+      lane_wr_phase <= ~lane_wr_phase;
+      push_old1     <= lane_wr_push;
+      push_old2     <= push_old1;
+      wr_drop       <= wr_valid && !wr_send;
     end
   end
 

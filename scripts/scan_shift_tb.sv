@@ -46,7 +46,7 @@ module scan_shift_tb;
     .dq_rd_valid (1'b0), .dq_rd_data ('0), .dq_rd_shadow ('0),
     .dq_wr_valid (), .dq_wr_data (), .dq_dly_code (), .dq_shadow_code (), .dq_vref_step (),
     .rd_pop (1'b0), .rd_flush (1'b0), .rd_data (), .rd_valid (), .rd_idle (), .rd_error (),
-    .wr_push (1'b0), .wr_data ('0), .wr_space (),
+    .wr_push (1'b0), .wr_phase (1'b0), .wr_data ('0), .wr_space (),
     .map_valid (), .map_point (), .map_count (),
     .code_dly ('0), .code_shadow ('0), .code_vref ('0), .code_req (1'b0), .code_ack (),
     .cfg_valid (1'b0), .cfg_write (1'b0), .cfg_addr ('0), .cfg_wdata ('0), .cfg_rdata (),

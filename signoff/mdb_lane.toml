@@ -100,8 +100,13 @@ reason = "FIFO pointers cross in a code that changes one bit a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rd_fifo.overflow_toggle", "u_regs.send_toggle", "u_regs.acknowledge_toggle"]
-reason = "the overflow event and the code handshake cross as toggles"
+from = ["u_wr_fifo.host_slot_gray"]
+reason = "the write slot count crosses in a Gray code that changes one bit a step, like the pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_fifo.overflow_toggle", "u_wr_fifo.late_toggle", "u_regs.send_toggle", "u_regs.acknowledge_toggle"]
+reason = "the overflow and late write events and the code handshake cross as toggles"
 
 [[crossing]]
 scheme = "synchroniser"

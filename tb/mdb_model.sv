@@ -132,6 +132,37 @@ package mdb_model_pkg;
     return slip_word(cur_shadow, same_tag ? prev_shadow : prev_main, slips);
   endfunction
 
+  function automatic bit any_slip(logic [11:0] slips);
+    return slips != 12'h0;
+  endfunction
+
+  // UIs of one PHY write cycle that differ from the expected stream, per DQ, split into those that carry
+  // the word of the cycle before and those that carry the word of this cycle.
+  function automatic string ui_diff(logic [31:0] seen, logic [31:0] want, logic [11:0] slips);
+    string text;
+    string earlier;
+    string current;
+    int    s;
+    text = "";
+    for (int d = 0; d < 4; d++) begin
+      s = int'(slips[3*d +: 3]);
+      earlier = "";
+      current = "";
+      for (int u = 0; u < 8; u++)
+        if (seen[8*d+u] !== want[8*d+u]) begin
+          if (u < s)
+            earlier = {earlier, $sformatf(" %0d", u)};
+          else
+            current = {current, $sformatf(" %0d", u)};
+        end
+      if (earlier != "")
+        text = {text, $sformatf(" DQ %0d (slip %0d) UI%s from the word before;", d, s, earlier)};
+      if (current != "")
+        text = {text, $sformatf(" DQ %0d (slip %0d) UI%s from this cycle's word;", d, s, current)};
+    end
+    return text;
+  endfunction
+
   // COUNTS
   function automatic int popcount(logic [7:0] bits);
     int n = 0;
@@ -281,6 +312,180 @@ package mdb_model_pkg;
         if (seen[dq][s] && !fail[dq][s])
           n++;
       return n;
+    endfunction
+  endclass
+
+  function automatic real abs_real(real x);
+    return (x < 0.0) ? -x : x;
+  endfunction
+
+  // WRITE SCHEDULE
+  // A word that waits behind no other leaves each lane in the rclk cycle (its slot) + W + a constant
+  // offset, and after (W + 3) rclk + d from the end of its host cycle, half an rclk less in the second
+  // cycle of its slot. The offset and d are taken from the first word after each alignment of the lane.
+  class mdb_write_schedule;
+    real    rclk_ns;
+    bit     aligned [4];
+    bit     lost [4];                  // the lane lost its alignment, so its schedule is not judged
+    longint offset [4];
+    real    align_dev [4];             // rclk edge deviation when the lane left link reset, ns
+    bit     late [4];                  // a late word since wr_late was last cleared
+    longint late_words [4];
+    longint on_time [4];
+    longint waited [4];
+    bit     timed [4];
+    real    base [4];                  // d of the first word on time, rclk
+    real    base_dev [4];
+    real    lat_min [4];
+    real    lat_max [4];
+    real    d_min [4];
+    real    d_max [4];
+    bit     paired [2];
+    real    pair_diff [2];             // even lane less odd lane, rclk
+    real    pair_dev [2];
+    real    diff_min [2];
+    real    diff_max [2];
+    longint pairs [2];
+
+    function new(real period_ns);
+      rclk_ns = period_ns;
+      for (int k = 0; k < 4; k++) begin
+        realign(k, 0.0);
+        late[k] = 1'b0;
+        restart_figures(k);
+      end
+    endfunction
+
+    function void restart_figures(int k);
+      late_words[k] = 0;
+      on_time[k] = 0;
+      waited[k] = 0;
+      lat_min[k] = 1.0e9;
+      lat_max[k] = -1.0e9;
+      d_min[k] = 1.0e9;
+      d_max[k] = -1.0e9;
+      diff_min[k / 2] = 1.0e9;
+      diff_max[k / 2] = -1.0e9;
+      pairs[k / 2] = 0;
+    endfunction
+
+    // Called in every rclk cycle of a link reset, so the deviation kept is the one at its end.
+    function void realign(int k, real dev);
+      aligned[k] = 1'b0;
+      lost[k] = 1'b0;
+      timed[k] = 1'b0;
+      paired[k / 2] = 1'b0;
+      align_dev[k] = dev;
+    endfunction
+
+    // Lag in rclk of a word behind its own schedule: 0 on time, above 0 waiting or late.
+    // behind: a word left the lane in the cycle before. late_ok: the drift may exceed the margin.
+    function string word_left(int k, longint r, longint slot, int w, bit behind, bit late_ok, output longint lag);
+      longint x;
+      x = r - slot - longint'(w);
+      if (lost[k]) begin
+        lag = -1;
+        return "";
+      end
+      if (!aligned[k]) begin
+        aligned[k] = 1'b1;
+        offset[k] = x;
+      end
+      lag = x - offset[k];
+      if (lag < 0) begin
+        if (!late_ok)
+          return $sformatf("left %0d rclk before its schedule (slot %0d, offset %0d)", -lag, slot, offset[k]);
+        // the word that set the offset was itself late
+        late[k] = 1'b1;
+        offset[k] = x;
+        timed[k] = 1'b0;
+        paired[k / 2] = 1'b0;
+        lag = 0;
+      end
+      if (lag > 0 && behind) begin
+        waited[k]++;
+        return "";
+      end
+      if (lag > 0) begin
+        late[k] = 1'b1;
+        late_words[k]++;
+        if (!late_ok)
+          return $sformatf("left %0d rclk late after a cycle without a word (slot %0d), with the drift inside the margin",
+                           lag, slot);
+        return "";
+      end
+      on_time[k]++;
+      return "";
+    endfunction
+
+    // Latency checks of a word on time: lat from the end of its host cycle to the start of its
+    // dq_wr_valid cycle, dev the deviation of that rclk edge, both in ns.
+    function string latency(int k, real lat_ns, int position, int w, real dev);
+      real lat;
+      real d;
+      real drift;
+      string text;
+      lat = lat_ns / rclk_ns;
+      d = lat + 0.5 * real'(position) - real'(w + 3);
+      if (lat < lat_min[k])
+        lat_min[k] = lat;
+      if (lat > lat_max[k])
+        lat_max[k] = lat;
+      if (d < d_min[k])
+        d_min[k] = d;
+      if (d > d_max[k])
+        d_max[k] = d;
+      text = "";
+      drift = abs_real(dev - align_dev[k]) / rclk_ns + 0.02;
+      if (d < 1.0 - drift || d > 2.0 + drift)
+        text = $sformatf("latency %0.3f rclk at W %0d in slot cycle %0d: d %0.3f rclk, outside 1 to 2 (drift %0.3f rclk)",
+                         lat, w, position, d, drift - 0.02);
+      if (!timed[k]) begin
+        timed[k] = 1'b1;
+        base[k] = d;
+        base_dev[k] = dev;
+      end
+      else begin
+        drift = abs_real(dev - base_dev[k]) / rclk_ns + 0.01;
+        if (abs_real(d - base[k]) > drift)
+          text = {text, $sformatf("latency %0.3f rclk in slot cycle %0d moved %0.3f rclk from the first word on time, drift %0.3f rclk",
+                                  lat, position, d - base[k], drift - 0.01)};
+      end
+      return text;
+    endfunction
+
+    // Both lanes of rank q sent the same word; lags and latencies as above, even lane first.
+    function string pair(int q, longint lag_even, longint lag_odd, real lat_even_ns, real lat_odd_ns,
+                         real dev_even, real dev_odd);
+      real diff;
+      real rel;
+      real drift;
+      string text;
+      text = "";
+      if (lag_even != lag_odd)
+        return $sformatf("waited %0d rclk in lane %0d and %0d in lane %0d", lag_even, 2 * q, lag_odd, 2 * q + 1);
+      diff = (lat_even_ns - lat_odd_ns) / rclk_ns;
+      rel = dev_even - dev_odd;
+      pairs[q]++;
+      if (diff < diff_min[q])
+        diff_min[q] = diff;
+      if (diff > diff_max[q])
+        diff_max[q] = diff;
+      drift = (abs_real(dev_even - align_dev[2 * q]) + abs_real(dev_odd - align_dev[2 * q + 1])) / rclk_ns + 0.02;
+      if (abs_real(diff) > 1.0 + drift)
+        text = $sformatf("lanes differ by %0.3f rclk, more than 1 (drift %0.3f rclk)", diff, drift - 0.02);
+      if (!paired[q]) begin
+        paired[q] = 1'b1;
+        pair_diff[q] = diff;
+        pair_dev[q] = rel;
+      end
+      else begin
+        drift = abs_real(rel - pair_dev[q]) / rclk_ns + 0.01;
+        if (abs_real(diff - pair_diff[q]) > drift)
+          text = {text, $sformatf("lanes differ by %0.3f rclk, %0.3f from the first word since alignment, relative drift %0.3f rclk",
+                                  diff, diff - pair_diff[q], drift - 0.01)};
+      end
+      return text;
     endfunction
   endclass
 

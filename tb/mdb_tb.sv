@@ -154,6 +154,7 @@ module mdb_tb;
   mdb_reg_model     regs;
   mdb_map_model     maps;
   mdb_counter_model counters;
+  mdb_write_schedule sched;
   mdb_rc_record     host_record;
   mdb_rc_record     dram_record [4];
 
@@ -190,10 +191,14 @@ module mdb_tb;
   real rclk_period;
   real fclk_period;
   real fclk_phase;
-  real rclk_ppm [4];
   real rclk_phase [4];
   real wander_amp [4];
   real wander_cycle [4];
+  real shift_base [4];                 // slow phase move of each rclk, ns
+  real shift_start [4];
+  real shift_rate [4];
+  real shift_target [4];
+  real rclk_dev [4];                   // deviation of the last rclk edge from its nominal place, ns
   bit  clocks_run = 1'b0;
   bit  rclk_hold;                      // DRAM-side clocks stop while only registers are read
 
@@ -205,6 +210,24 @@ module mdb_tb;
     x = t / wander_cycle[k];
     x = x - $floor(x);
     return wander_amp[k] * ((x < 0.5) ? (4.0 * x - 1.0) : (3.0 - 4.0 * x));
+  endfunction
+
+  // A phase move runs at a constant rate to its target and stays there.
+  function automatic real phase_shift(int k, real t);
+    real x;
+    if (t <= shift_start[k] || shift_rate[k] == 0.0)
+      return shift_base[k];
+    x = shift_base[k] + shift_rate[k] * (t - shift_start[k]);
+    if ((shift_rate[k] > 0.0 && x > shift_target[k]) || (shift_rate[k] < 0.0 && x < shift_target[k]))
+      x = shift_target[k];
+    return x;
+  endfunction
+
+  function automatic void move_phase(int k, real target, real rate);
+    shift_base[k] = phase_shift(k, $realtime);
+    shift_start[k] = $realtime;
+    shift_target[k] = target;
+    shift_rate[k] = (target < shift_base[k]) ? -rate : rate;
   endfunction
 
   initial begin : hclk_source
@@ -246,19 +269,22 @@ module mdb_tb;
       edge_index = 0;
       forever begin
         // a held clock stops low and restarts on the next rising edge of its own schedule
+        // a stopped rclk loses the phase that its write slots were aligned to
         if (rclk_hold && rclk[k] == 1'b0) begin
+          sched.lost[k] = 1'b1;
           wait (!rclk_hold);
-          half = rclk_period / 2.0 / (1.0 + rclk_ppm[k] * 1.0e-6);
+          half = rclk_period / 2.0;
           edge_index = longint'($floor(($realtime - rclk_phase[k]) / half));
           if (edge_index % 2 == 1)
             edge_index++;
         end
         edge_index++;
-        nominal = rclk_phase[k] + real'(edge_index) * rclk_period / 2.0 / (1.0 + rclk_ppm[k] * 1.0e-6);
-        next_edge = nominal + wander(k, nominal);
+        nominal = rclk_phase[k] + real'(edge_index) * rclk_period / 2.0;
+        next_edge = nominal + wander(k, nominal) + phase_shift(k, nominal);
         if (next_edge < $realtime + 0.05)
           next_edge = $realtime + 0.05;
         #(next_edge - $realtime);
+        rclk_dev[k] = next_edge - rclk_phase[k] - real'(edge_index) * rclk_period / 2.0;
         rclk[k] = ~rclk[k];
       end
     end
@@ -302,25 +328,46 @@ module mdb_tb;
     h_fall = 1'b1;
 
   // HOST WRITE TRAFFIC
-  typedef enum int {WR_OFF, WR_PATTERN, WR_ONE_RANK, WR_RANDOM} wr_mode_e;
+  typedef enum int {WR_OFF, WR_PATTERN, WR_ONE_RANK, WR_RANDOM, WR_BURSTS, WR_MIX} wr_mode_e;
 
   wr_mode_e    wr_mode;
   bit          wr_rank_on [2];         // pattern: ranks that use their slots
   int          wr_one_rank;
   int          wr_random_pct;
-  bit          wr_holes_checked;       // words of a rank stream leave without holes
+  bit          wr_late_ok [4];         // the drift may pass the early margin, so words may leave late
   bit          wr_drop_ok [2];         // the top may drop words of the rank
   logic [1:0]  wr_lose_mask [2];       // lanes of the rank that may lose new words
-  longint      wr_directed_cycle;      // one extra write in this cycle
+  longint      wr_directed_cycle;      // extra writes from this cycle on
   int          wr_directed_rank;
+  int          wr_directed_words;
+  int          wr_directed_step;
   longint      wr_last_cycle [2];
+
+  // write bursts: one word per slot and rank, gaps of 1, 2 and many slots
+  int          wb_left [2];            // words left in the burst
+  int          wb_gap [2];             // slots left in the gap
+  int          wb_turn [2];
+  int          wb_cycle [2];           // slot cycle of the rank's word in this slot, -1 for none
+  int          wb_max_len;
+
+  // mixed writes: runs at gaps of 1, 2, 3 and 5 hclk, and isolated words
+  int          mix_rank;
+  int          mix_gap;
+  int          mix_left;
+  int          mix_wait;
 
   // WRITE SCOREBOARD
   localparam int WQ = 16384;
 
   logic [63:0] wq_data [2][WQ];
   longint      wq_cycle [2][WQ];
-  bit          wq_cont [2][WQ];
+  longint      wq_slot [2][WQ];        // write slot of the host cycle
+  int          wq_pos [2][WQ];         // 1 in the second cycle of its slot
+  int          wq_wr_latency [2][WQ][2]; // per lane, wr_latency when the word was written
+  real         wq_time [2][WQ];        // hclk edge that ends the host cycle
+  longint      wq_lag [2][WQ][2];      // per lane, rclk behind the schedule
+  real         wq_lat [2][WQ][2];
+  real         wq_dev [2][WQ][2];
   bit          wq_drop_ok [2][WQ];
   logic [1:0]  wq_lose [2][WQ];
   logic [1:0]  wq_sent [2][WQ];
@@ -328,8 +375,17 @@ module mdb_tb;
   longint      wq_head [2];
   longint      wq_base [2];
   longint      wq_ptr [4];
-  logic [31:0] wq_prev [4];
+  logic [31:0] wq_prev [4];            // stream word of the last cycle, zero when no word left
   longint      wq_last_emit [4];
+  bit          ws_hold [4];            // the last cycle showed a tail that the next word would also show
+  logic [31:0] ws_hold_data [4];
+  real         ws_hold_start [4];
+  real         ws_hold_dev [4];
+  longint      ws_tails [4];
+  longint      ws_last_tail [4];
+  bit          wr_quiet [4];           // the cycle in progress started in link reset
+  real         r_start_time [4];       // rclk edge that started the cycle in progress
+  real         r_start_dev [4];
   int          drop_epoch;
   longint      bench_drops;            // words dropped whole since WR_DROPS was last cleared
   longint      lane_words_out [4];
@@ -344,7 +400,6 @@ module mdb_tb;
   int          drv_wr_rank [64];
   logic [63:0] drv_wr_data [64];
   logic [63:0] drv_wr_shadow [64];
-  bit          drv_wr_cont [64];
 
   // READ REQUESTS
   typedef enum int {RQ_STRICT, RQ_MAYBE, RQ_LOOSE, RQ_INVALID} rq_mode_e;
@@ -539,7 +594,67 @@ module mdb_tb;
     return data ^ flips;
   endfunction
 
+  // Each rank of a burst writes one word in a slot, so the burst leaves its lanes on consecutive rclk.
+  // Slot positions are drawn, and the ranks share a slot in its two cycles.
+  function automatic void burst_slot();
+    int first;
+    for (int q = 0; q < 2; q++) begin
+      wb_cycle[q] = -1;
+      if (wb_gap[q] > 0)
+        wb_gap[q]--;
+      else begin
+        wb_cycle[q] = 0;
+        wb_left[q]--;
+        if (wb_left[q] <= 0) begin
+          wb_gap[q] = (wb_turn[q] % 3 == 0) ? 1 : ((wb_turn[q] % 3 == 1) ? 2 : 14);
+          wb_turn[q]++;
+          wb_left[q] = int'($urandom_range(1, wb_max_len));
+        end
+      end
+    end
+    first = int'($urandom_range(0, 1));
+    if (wb_cycle[0] == 0 && wb_cycle[1] == 0)
+      wb_cycle[first ^ 1] = 1;
+    else
+      for (int q = 0; q < 2; q++)
+        if (wb_cycle[q] == 0)
+          wb_cycle[q] = first;
+  endfunction
+
+  // Runs of 2 to 16 words to one rank at gaps of 1, 2, 3 or 5 hclk, and isolated words.
+  function automatic void mix_step(output bit valid, output int rank);
+    int choice;
+    valid = 1'b0;
+    rank = mix_rank;
+    if (mix_wait > 0) begin
+      mix_wait--;
+      return;
+    end
+    if (mix_left == 0) begin
+      choice = int'($urandom_range(0, 9));
+      mix_rank = int'($urandom_range(0, 1));
+      if (choice < 2) begin
+        mix_gap = 0;
+        mix_left = 1;
+      end
+      else begin
+        mix_gap = (choice < 4) ? 1 : ((choice < 6) ? 2 : ((choice < 8) ? 3 : 5));
+        mix_left = int'((mix_gap == 1) ? $urandom_range(2, 10) : $urandom_range(3, 16));
+      end
+    end
+    valid = 1'b1;
+    rank = mix_rank;
+    mix_left--;
+    if (mix_left > 0)
+      mix_wait = mix_gap - 1;
+    else if (mix_gap == 0)
+      mix_wait = int'($urandom_range(24, 40));
+    else
+      mix_wait = mix_gap - 1 + int'($urandom_range(0, 8));
+  endfunction
+
   function automatic void host_write_choice(longint c, output bit valid, output int rank);
+    int position;
     valid = 1'b0;
     rank = int'($urandom_range(0, 1));
     case (wr_mode)
@@ -553,9 +668,22 @@ module mdb_tb;
       end
       WR_RANDOM:
         valid = ($urandom_range(0, 99) < wr_random_pct);
+      WR_BURSTS: begin
+        position = int'((c - h_last_reset_cycle - 1) & 1);
+        if (position == 0)
+          burst_slot();
+        for (int q = 0; q < 2; q++)
+          if (wb_cycle[q] == position) begin
+            valid = 1'b1;
+            rank = q;
+          end
+      end
+      WR_MIX:
+        mix_step(valid, rank);
       default: ;
     endcase
-    if (c == wr_directed_cycle) begin
+    if (c >= wr_directed_cycle && c < wr_directed_cycle + wr_directed_step * wr_directed_words &&
+        (c - wr_directed_cycle) % wr_directed_step == 0) begin
       valid = 1'b1;
       rank = wr_directed_rank;
     end
@@ -576,7 +704,6 @@ module mdb_tb;
     drv_wr_rank[i] = rank;
     drv_wr_data[i] = data;
     drv_wr_shadow[i] = host_shadow_for(data, c);
-    drv_wr_cont[i] = valid && wr_holes_checked && c != wr_directed_cycle && (c - wr_last_cycle[rank] <= 3);
     if (valid)
       wr_last_cycle[rank] = c;
     host_wr_valid = valid;
@@ -779,6 +906,8 @@ module mdb_tb;
   bit          rd_random_len [2];
   int          rd_count [2];
   bit          rd_in_gap [2];
+  bit          rd_gap_mix [2];         // gaps of 1, 2 and 12 rclk in turn
+  int          rd_gap_turn [2];
   longint      rd_stop_cycle [2];      // no word after this rclk cycle
 
   // DRAM CODES
@@ -846,6 +975,10 @@ module mdb_tb;
         if (rd_count[q] <= 0) begin
           rd_in_gap[q] = 1'b1;
           rd_count[q] = rd_random_len[q] ? int'($urandom_range(1, rd_gap_len[q])) : rd_gap_len[q];
+          if (rd_gap_mix[q]) begin
+            rd_count[q] = (rd_gap_turn[q] % 3 == 0) ? 1 : ((rd_gap_turn[q] % 3 == 1) ? 2 : 12);
+            rd_gap_turn[q]++;
+          end
         end
         return w;
       end
@@ -1060,7 +1193,11 @@ module mdb_tb;
       j = wq_head[rank];
       wq_data[rank][j % WQ] = drv_wr_data[i];
       wq_cycle[rank][j % WQ] = c;
-      wq_cont[rank][j % WQ] = drv_wr_cont[i];
+      wq_slot[rank][j % WQ] = (c - h_last_reset_cycle - 1) >> 1;
+      wq_pos[rank][j % WQ] = int'((c - h_last_reset_cycle - 1) & 1);
+      wq_time[rank][j % WQ] = $realtime;
+      for (int h = 0; h < 2; h++)
+        wq_wr_latency[rank][j % WQ][h] = int'(regs.lane_timing[2 * rank + h][11:8]);
       wq_drop_ok[rank][j % WQ] = wr_drop_ok[rank];
       wq_lose[rank][j % WQ] = wr_lose_mask[rank];
       wq_sent[rank][j % WQ] = 2'b00;
@@ -1219,7 +1356,7 @@ module mdb_tb;
     return "";
   endfunction
 
-  function automatic void match_write(int k, longint r, logic [31:0] seen);
+  function automatic void match_write(int k, longint r, logic [31:0] seen, real start, real dev, bit tail_allowed);
     int          q;
     int          half;
     logic [11:0] slips;
@@ -1227,6 +1364,9 @@ module mdb_tb;
     logic [31:0] want;
     longint      j;
     bit          found;
+    bit          behind;
+    longint      lag;
+    string       text;
     q = k / 2;
     half = k % 2;
     slips = wr_slips(regs.lane_slip[k]);
@@ -1253,27 +1393,116 @@ module mdb_tb;
         end
         if (!found) begin
           d = half ? wq_data[q][j % WQ][63:32] : wq_data[q][j % WQ][31:0];
-          fail($sformatf("lane %0d write word: expected rank %0d write %0d (hclk %0d) %08h after word %08h, seen %08h%s",
-                         k, q, j, wq_cycle[q][j % WQ], want, wq_prev[k], seen, write_word_origin(k, seen)));
+          fail($sformatf("lane %0d write cycle %0d: expected rank %0d write %0d (hclk %0d) %08h after stream word %08h, seen %08h,%s%s%s",
+                         k, r, q, j, wq_cycle[q][j % WQ], want, wq_prev[k], seen, ui_diff(seen, want, slips),
+                         tail_allowed ? $sformatf(" or the tail %08h", slip_word(32'h0, wq_prev[k], slips)) : "",
+                         write_word_origin(k, seen)));
           found = 1'b1;
         end
         break;
       end
     end
     if (!found) begin
-      fail($sformatf("lane %0d sent %08h, which is no pending write of rank %0d", k, seen, q));
+      fail($sformatf("lane %0d sent %08h in rclk %0d, which is no pending write of rank %0d%s", k, seen, r, q,
+                     tail_allowed ? $sformatf(" nor the tail after %08h:%s", wq_prev[k],
+                                              ui_diff(seen, slip_word(32'h0, wq_prev[k], slips), slips)) : ""));
+      wq_prev[k] = 32'h0;
       return;
     end
-    if (wq_cont[q][j % WQ] && j > 0 && wq_sent[q][(j - 1) % WQ][half] && wq_last_emit[k] != r - 1)
-      fail($sformatf("lane %0d: hole before rank %0d write %0d (last word at rclk %0d, this at %0d)",
-                     k, q, j, wq_last_emit[k], r));
+
+    // schedule of the word, and its latency when it waited behind no other
+    behind = (wq_last_emit[k] == r - 1);
+    text = sched.word_left(k, r, wq_slot[q][j % WQ], wq_wr_latency[q][j % WQ][half], behind, wr_late_ok[k], lag);
+    if (text != "")
+      fail($sformatf("lane %0d rank %0d write %0d (hclk %0d) %s", k, q, j, wq_cycle[q][j % WQ], text));
+    wq_lag[q][j % WQ][half] = lag;
+    wq_lat[q][j % WQ][half] = start - wq_time[q][j % WQ];
+    wq_dev[q][j % WQ][half] = dev;
+    if (lag == 0 && !sched.lost[k]) begin
+      text = sched.latency(k, start - wq_time[q][j % WQ], wq_pos[q][j % WQ], wq_wr_latency[q][j % WQ][half], dev);
+      if (text != "")
+        fail($sformatf("lane %0d rank %0d write %0d (hclk %0d): %s", k, q, j, wq_cycle[q][j % WQ], text));
+    end
+
     wq_sent[q][j % WQ][half] = 1'b1;
-    if (wq_sent[q][j % WQ] == 2'b11 && in_window(wq_cycle[q][j % WQ]))
-      fig_wr_words++;
+    if (wq_sent[q][j % WQ] == 2'b11) begin
+      if (in_window(wq_cycle[q][j % WQ]))
+        fig_wr_words++;
+      if (!wr_late_ok[2 * q] && !wr_late_ok[2 * q + 1] && !sched.lost[2 * q] && !sched.lost[2 * q + 1]) begin
+        text = sched.pair(q, wq_lag[q][j % WQ][0], wq_lag[q][j % WQ][1], wq_lat[q][j % WQ][0], wq_lat[q][j % WQ][1],
+                          wq_dev[q][j % WQ][0], wq_dev[q][j % WQ][1]);
+        if (text != "")
+          fail($sformatf("rank %0d write %0d (hclk %0d): %s", q, j, wq_cycle[q][j % WQ], text));
+      end
+    end
     wq_ptr[k] = j + 1;
     wq_prev[k] = d;
     wq_last_emit[k] = r;
     lane_words_out[k]++;
+  endfunction
+
+  function automatic void tail_seen(int k, longint r);
+    ws_tails[k]++;
+    ws_last_tail[k] = r;
+    wq_prev[k] = 32'h0;
+  endfunction
+
+  // Data half of the next write that lane k should send, if any.
+  function automatic bit next_write_half(int k, output logic [31:0] d);
+    int q;
+    q = k / 2;
+    d = 32'h0;
+    if (wq_ptr[k] >= wq_head[q])
+      return 1'b0;
+    d = (k % 2) ? wq_data[q][wq_ptr[k] % WQ][63:32] : wq_data[q][wq_ptr[k] % WQ][31:0];
+    return 1'b1;
+  endfunction
+
+  // One rclk cycle of the write port. The lane sends a stream of one word per cycle, zero where no word
+  // leaves, slipped per DQ across the cycle boundary, and the cycle after a burst's last word is sent as its
+  // tail whenever a slip is not zero. A tail and a next word whose UIs in this cycle are all zero look the
+  // same, and the next cycle tells them apart.
+  function automatic void judge_write_cycle(int k, longint r, bit valid, logic [31:0] seen);
+    logic [11:0] slips;
+    logic [31:0] cur;
+    logic [31:0] tail;
+    logic [31:0] next;
+    bit          tail_allowed;
+    slips = wr_slips(regs.lane_slip[k]);
+    cur = slip_cur_mask(slips);
+
+    if (ws_hold[k]) begin
+      ws_hold[k] = 1'b0;
+      void'(next_write_half(k, next));
+      if (valid && ((seen & ~cur) === (slip_word(32'h0, next, slips) & ~cur)))
+        match_write(k, r - 1, ws_hold_data[k], ws_hold_start[k], ws_hold_dev[k], 1'b1);
+      else
+        tail_seen(k, r - 1);
+    end
+
+    tail_allowed = (wq_last_emit[k] == r - 1) && any_slip(slips);
+    tail = slip_word(32'h0, wq_prev[k], slips);
+    if (!valid) begin
+      if (seen !== 32'h0)
+        fail($sformatf("lane %0d dq_wr_data %08h with dq_wr_valid 0", k, seen));
+      if (tail_allowed)
+        fail($sformatf("lane %0d: no tail cycle in rclk %0d after the word of rclk %0d, so its last UIs were not sent:%s",
+                       k, r, r - 1, ui_diff(32'h0, tail, slips)));
+      wq_prev[k] = 32'h0;
+      return;
+    end
+    if (tail_allowed && seen === tail) begin
+      if (next_write_half(k, next) && slip_word(next, wq_prev[k], slips) === seen) begin
+        ws_hold[k] = 1'b1;
+        ws_hold_data[k] = seen;
+        ws_hold_start[k] = r_start_time[k];
+        ws_hold_dev[k] = r_start_dev[k];
+        return;
+      end
+      tail_seen(k, r);
+      return;
+    end
+    match_write(k, r, seen, r_start_time[k], r_start_dev[k], tail_allowed);
   endfunction
 
   //==========================================================================================================
@@ -1286,7 +1515,8 @@ module mdb_tb;
     always @(negedge rrst_n[k])
       r_fall[k] = 1'b1;
 
-    // PHY read words (falling rclk edge)
+    // PHY read samples (falling rclk edge). Between words the PHY samples the UIs around the bursts on the
+    // wire, and the lane takes the low UIs of a burst's first word from the cycle before it.
     always @(negedge rclk[k]) begin : phy_read
       longint      r;
       longint      w;
@@ -1295,36 +1525,30 @@ module mdb_tb;
       logic [23:0] dly;
       logic [31:0] main;
       logic [31:0] flips;
+      logic [63:0] wire_ui;
       r = rcycle[k];
       w = rd_word_at(Q, r);
-      if (w >= 0) begin
-        main = lane_word_data(k, w);
-        latency = regs.lane_latency(k);
-        if (latency == 0) begin
-          point = {dram_vref_step[k], dram_shadow_code[k]};
-          dly = dram_dly_code[k];
-        end
-        else begin
-          point = dq_point_hist[k][(r - latency) & 63];
-          dly = dq_dly_hist[k][(r - latency) & 63];
-        end
-        for (int d = 0; d < 4; d++)
-          flips[8*d +: 8] = dq_flips(eye_fail(dram_eye_lo[k][d], dram_eye_hi[k][d], phy_eval_vref, point, dly[6*d +: 6]),
-                                     mix64(run_seed ^ {8'(k + 16), 8'(d), 48'(w)}));
-        dram_rd_valid[k] = 1'b1;
-        dram_rd_data[k] = main;
-        dram_rd_shadow[k] = main ^ flips;
-        pres_valid[k] = 1'b1;
-        pres_word[k] = w;
-        pres_main[k] = main;
-        pres_shadow[k] = main ^ flips;
+      wire_ui = mix64(run_seed ^ {8'(k + 32), 56'(r)});
+      main = (w >= 0) ? lane_word_data(k, w) : wire_ui[31:0];
+      latency = regs.lane_latency(k);
+      if (latency == 0) begin
+        point = {dram_vref_step[k], dram_shadow_code[k]};
+        dly = dram_dly_code[k];
       end
       else begin
-        dram_rd_valid[k] = 1'b0;
-        dram_rd_data[k] = $urandom;
-        dram_rd_shadow[k] = $urandom;
-        pres_valid[k] = 1'b0;
+        point = dq_point_hist[k][(r - latency) & 63];
+        dly = dq_dly_hist[k][(r - latency) & 63];
       end
+      for (int d = 0; d < 4; d++)
+        flips[8*d +: 8] = dq_flips(eye_fail(dram_eye_lo[k][d], dram_eye_hi[k][d], phy_eval_vref, point, dly[6*d +: 6]),
+                                   mix64(run_seed ^ {8'(k + 16), 8'(d), 48'((w >= 0) ? w : -r)}));
+      dram_rd_valid[k] = (w >= 0);
+      dram_rd_data[k] = main;
+      dram_rd_shadow[k] = main ^ flips;
+      pres_valid[k] = (w >= 0);
+      pres_word[k] = w;
+      pres_main[k] = main;
+      pres_shadow[k] = main ^ flips;
     end
 
     // Lane monitor (rising rclk edge)
@@ -1346,6 +1570,7 @@ module mdb_tb;
       int          latency;
       logic [23:0] predicted;
       bit          matched;
+      bit          link;
 
       r = rcycle[k];
       fell = r_fall[k];
@@ -1440,31 +1665,42 @@ module mdb_tb;
         end
       end
 
-      // write words
+      // write port
       if (judge) begin
         checks++;
-        if (prev_reset) begin
+        if (prev_reset || wr_quiet[k]) begin
           if (dram_wr_valid[k] !== 1'b0 || dram_wr_data[k] !== 32'h0)
-            fail($sformatf("lane %0d write port active in rclk reset", k));
+            fail($sformatf("lane %0d write port active in link reset: dq_wr_valid %b, dq_wr_data %08h", k,
+                           dram_wr_valid[k], dram_wr_data[k]));
         end
-        else if (dram_wr_valid[k] === 1'b1)
-          match_write(k, r, dram_wr_data[k]);
-        else if (dram_wr_valid[k] !== 1'b0)
+        else if (dram_wr_valid[k] !== 1'b0 && dram_wr_valid[k] !== 1'b1)
           fail($sformatf("lane %0d dq_wr_valid unknown", k));
-        else if (dram_wr_data[k] !== 32'h0)
-          fail($sformatf("lane %0d dq_wr_data %08h outside a burst", k, dram_wr_data[k]));
+        else
+          judge_write_cycle(k, r, dram_wr_valid[k], dram_wr_data[k]);
       end
 
-      // capture
+      // A reset of either domain clears the PHY write register from the next edge, and the write slots
+      // are aligned again when both domains are out.
+      link = rrst_n[k] !== 1'b1 || r_release[k] <= 2 || hrst_n !== 1'b1 || h_release <= 2;
+      wr_quiet[k] = link;
+      if (link) begin
+        wq_prev[k] = 32'h0;
+        wq_last_emit[k] = -10;
+        ws_hold[k] = 1'b0;
+        sched.realign(k, rclk_dev[k]);
+      end
+      r_start_time[k] = $realtime;
+      r_start_dev[k] = rclk_dev[k];
+
+      // capture, in every cycle
+      latency = regs.lane_latency(k);
+      tag = dq_point_hist[k][(r - latency) & 63];
       if (r_reset_edge[k]) begin
         cap_main[k] = 32'h0;
         cap_shadow[k] = 32'h0;
         cap_tag[k] = 8'h0;
-        wq_prev[k] = 32'h0;
       end
       else if (pres_valid[k]) begin
-        latency = regs.lane_latency(k);
-        tag = dq_point_hist[k][(r - latency) & 63];
         same = (tag == cap_tag[k]);
         slips = rd_slips(regs.lane_slip[k]);
         amain = slip_word(pres_main[k], cap_main[k], slips);
@@ -1477,10 +1713,12 @@ module mdb_tb;
         lw_time[k][i] = $realtime;
         if (pres_word[k] > lw_newest[k])
           lw_newest[k] = pres_word[k];
+        capture_done(k, pres_word[k], $realtime);
+      end
+      if (!r_reset_edge[k]) begin
         cap_main[k] = pres_main[k];
         cap_shadow[k] = pres_shadow[k];
         cap_tag[k] = tag;
-        capture_done(k, pres_word[k], $realtime);
       end
 
       rcycle[k] = r + 1;
@@ -1712,8 +1950,11 @@ module mdb_tb;
       k = int'(addr[9:8]);
       counters.clear_lane(k);
     end
-    if (addr[15:10] == 6'b000100 && addr[7:2] == LANE_STATUS)
+    if (addr[15:10] == 6'b000100 && addr[7:2] == LANE_STATUS) begin
       map_drops_expected[addr[9:8]] = 0;
+      if (data[3])
+        sched.late[addr[9:8]] = 1'b0;
+    end
   endfunction
 
   // One process serves every register access, so the transfer and its bookkeeping exist once.
@@ -1923,6 +2164,7 @@ module mdb_tb;
       drc_state[k] = DRC_OFF;
       dcq_push(k, {RESET_DLY_CODES, RESET_POINT});
       writes_may_lose(k);
+      sched.late[k] = 1'b0;
     end
     host_record.clear();
     hrc_state = HRC_OFF;
@@ -2051,7 +2293,7 @@ module mdb_tb;
     reg_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID");
     reg_write(STATUS_ADDR, 32'h0000_03FF);
     for (int k = 0; k < 4; k++)
-      reg_write(lane_addr(k, LANE_STATUS), 32'h7);
+      reg_write(lane_addr(k, LANE_STATUS), 32'hF);
     clear_maps(6'h3F);
     reg_write(RD_UNDERFLOWS_ADDR, 0);
     reg_write(WR_DROPS_ADDR, 0);
@@ -2176,6 +2418,10 @@ module mdb_tb;
       fail($sformatf("lane %0d LANE_STATUS map_drops %0d, expected %0d", k, data[31:16], map_drops_expected[k]));
     if (int'(data[11:8]) > peak_max)
       fail($sformatf("lane %0d LANE_STATUS rd_peak %0d, above %0d", k, data[11:8], peak_max));
+    if (sched.late[k] && data[3] !== 1'b1)
+      fail($sformatf("lane %0d LANE_STATUS wr_late 0 after %0d late words", k, sched.late_words[k]));
+    if (!sched.late[k] && !wr_late_ok[k] && !sched.lost[k] && data[3] !== 1'b0)
+      fail($sformatf("lane %0d LANE_STATUS wr_late 1, and no word left late", k));
   endtask
 
   // ahb_irq follows STATUS & IRQ_ENABLE once both have been stable for a few fclk.
@@ -2217,6 +2463,17 @@ module mdb_tb;
     return dly_word(codes);
   endfunction
 
+`ifdef MDB_FIFO_DEPTH
+  localparam int WR_DEPTH = `MDB_FIFO_DEPTH;
+`else
+  localparam int WR_DEPTH = 24;
+`endif
+
+  // A write FIFO of 8 entries carries one word per rclk only at wr_latency 1.
+  function automatic int bench_wr_latency(int wr_latency);
+    return (WR_DEPTH <= 8) ? 1 : wr_latency;
+  endfunction
+
   task automatic configure_lanes(int slip_max, int wr_latency, int latency_max);
     logic [31:0] slip;
     for (int k = 0; k < 4; k++) begin
@@ -2226,7 +2483,7 @@ module mdb_tb;
         slip[16 + 4*d +: 3] = 3'($urandom_range(0, slip_max));
       end
       reg_write(lane_addr(k, LANE_SLIP), slip);
-      reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(wr_latency), 5'h0, 3'($urandom_range(0, latency_max))});
+      reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(bench_wr_latency(wr_latency)), 5'h0, 3'($urandom_range(0, latency_max))});
     end
     wait_hclk(30);
   endtask
@@ -2246,7 +2503,7 @@ module mdb_tb;
   endtask
 
   task automatic set_lane_timing(int k, int wr_latency, int latency);
-    reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(wr_latency), 5'h0, 3'(latency)});
+    reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(bench_wr_latency(wr_latency)), 5'h0, 3'(latency)});
   endtask
 
   task automatic configure_codes();
@@ -2270,7 +2527,6 @@ module mdb_tb;
       wr_lose_mask[q] = 2'b00;
       start_reads(q, RD_CONT, 0, 0, 1'b0);
     end
-    wr_holes_checked = 1'b1;
     wr_mode = WR_PATTERN;
   endtask
 
@@ -2438,11 +2694,14 @@ module mdb_tb;
   endtask
 
   //==========================================================================================================
-  // RUN: rank_drift (rank phase drift at release latency 11, write bursts under drift, owed pops)
+  // RUN: rank_drift (rank phase drift at release latency 11, write bursts under wander, owed pops)
   //==========================================================================================================
 
   // Phase wander moves an rclk edge by up to about 35 ps against hclk while a word crosses, so the bench
   // requests a word whose capture edge lies within 50 ps before an hclk edge one cycle later.
+  // The write schedule is fixed when a lane aligns, and a sustained frequency offset moves every later word
+  // against it without bound, which the design does not cover. Writes therefore run under the bounded
+  // wander alone, and the offset of 1500 ppm each way is applied last, to reads only.
   task automatic run_rank_drift();
     capture_guard = 0.05;
     bench_reset();
@@ -2450,6 +2709,8 @@ module mdb_tb;
     default_eyes();
     configure_lanes(4, 3, 3);
     configure_codes();
+    for (int k = 0; k < 4; k++)
+      wr_late_ok[k] = (WR_DEPTH <= 8);
     reg_write(MAP_RUN_ADDR, 32'h3F);
     start_traffic(11, 1'b0);
     for (int q = 0; q < 2; q++) begin
@@ -2457,7 +2718,7 @@ module mdb_tb;
       wr_drop_ok[q] = 1'b1;
     end
 
-    // write bursts of a few hundred words per rank, with gaps, under rclk drift
+    // write bursts of a few hundred words per rank, with gaps, under rclk wander
     for (int b = 0; b < 10; b++) begin
       wr_rank_on[b % 2] = 1'b0;
       wait_hclk(80);
@@ -2469,19 +2730,18 @@ module mdb_tb;
     wait_maps_idle(40);
     rclk_hold = 1'b1;
     check_results(1'b0);
-    reg_expect(STATUS_ADDR, 32'h0, 32'h1, "STATUS.rd_underflow under drift");
-    note($sformatf("write bursts under drift: %0d words dropped whole", bench_drops));
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1, "STATUS.rd_underflow under wander");
+    note($sformatf("write bursts under wander: %0d words dropped whole", bench_drops));
     check_host_counters();
     check_lane_counters();
     check_maps(6'h3F);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 8);
     rclk_hold = 1'b0;
     wait_hclk(20);
-    note($sformatf("release latency 11 under drift: %0d words, %0d of them requested a cycle later, max latency %0.2f hclk",
-                   rd_words[0] + rd_words[1], guarded, max_latency));
 
     // requests made too early leave the rank on the next word
     start_traffic(12, 1'b0);
-    wr_holes_checked = 1'b0;
     for (int q = 0; q < 2; q++) begin
       start_reads(q, RD_BURSTS, 96, 4, 1'b0);
       wr_drop_ok[q] = 1'b1;
@@ -2497,10 +2757,38 @@ module mdb_tb;
     for (int k = 0; k < 4; k++)
       check_lane_status(k, 8);
     note($sformatf("early requests: %0d of them returned no word", bench_underflows));
+
+    // rank 0 runs 1500 ppm fast and rank 1 1500 ppm slow, reads only
+    reg_write(STATUS_ADDR, 32'h1);
+    reg_write(RD_UNDERFLOWS_ADDR, 0);
+    clear_maps(6'h0F);
+    for (int k = 0; k < 4; k++) begin
+      reg_write(lane_addr(k, CNT_CLEAR), 32'h1);
+      move_phase(k, (k < 2) ? -1.0e6 : 1.0e6, 1.5e-3);
+    end
+    max_latency = 0.0;
+    guarded = 0;
+    rd_words[0] = 0;
+    rd_words[1] = 0;
+    reg_write(MAP_RUN_ADDR, 32'h0F);
+    start_traffic(11, 1'b0);
+    wr_mode = WR_OFF;
+    for (int q = 0; q < 2; q++)
+      start_reads(q, RD_BURSTS, 96, 4, 1'b0);
+    wait_hclk(5000);
+    stop_traffic();
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(40);
+    check_results(1'b0);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1, "STATUS.rd_underflow under drift");
+    check_lane_counters();
+    check_maps(6'h0F);
+    note($sformatf("release latency 11 under drift: %0d words, %0d of them requested a cycle later, max latency %0.2f hclk",
+                   rd_words[0] + rd_words[1], guarded, max_latency));
   endtask
 
   //==========================================================================================================
-  // RUN: write_fill (write latency, write FIFO fill, lane reset in a write burst)
+  // RUN: write_fill (write schedule by wr_latency, write and read framing at every slip, FIFO fill, lane reset)
   //==========================================================================================================
 
   task automatic single_write_delay(int rank, output longint delay [2]);
@@ -2526,9 +2814,26 @@ module mdb_tb;
     end
   endtask
 
+  // Every DQ of every lane takes each slip from 0 to 7 once, with different slips on the DQs of a lane.
+  task automatic framing_slips(int turn);
+    logic [31:0] slip;
+    for (int k = 0; k < 4; k++) begin
+      slip = 32'h0;
+      for (int d = 0; d < 4; d++) begin
+        slip[4*d +: 3] = 3'((turn + 3 * d + k + 4) % 8);
+        slip[16 + 4*d +: 3] = 3'((turn + d + 2 * k) % 8);
+      end
+      reg_write(lane_addr(k, LANE_SLIP), slip);
+    end
+    wait_hclk(30);
+  endtask
+
   task automatic run_write_fill();
-    longint delay [4][2];
-    int     latencies [4];
+    longint delay [3][2];
+    int     latencies [3];
+    longint words [2];
+    longint tails [2];
+    longint c;
     bench_reset();
     init_core();
     default_eyes();
@@ -2536,29 +2841,84 @@ module mdb_tb;
     configure_lanes(3, 4, 2);
     configure_codes();
 
-    // burst release latency: only the programmed difference is defined
-    latencies = '{1, 0, 9, 15};
-    for (int i = 0; i < 4; i++) begin
-      set_lane_timing(0, latencies[i], regs.lane_latency(0));
-      set_lane_timing(1, latencies[i], regs.lane_latency(1));
+    // a word leaves one rclk later for each step of wr_latency
+    latencies = '{1, 9, 15};
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < 2; k++)
+        reg_write(lane_addr(k, LANE_TIMING), {20'h0, 4'(latencies[i]), 5'h0, 3'(regs.lane_latency(k))});
       wait_hclk(40);
       single_write_delay(0, delay[i]);
     end
     for (int h = 0; h < 2; h++) begin
-      note($sformatf("lane %0d write delay in rclk at wr_latency 1, 0, 9, 15: %0d %0d %0d %0d", h,
-                     delay[0][h], delay[1][h], delay[2][h], delay[3][h]));
-      if (delay[1][h] != delay[0][h])
-        fail($sformatf("lane %0d: wr_latency 0 gives %0d rclk, wr_latency 1 gives %0d", h, delay[1][h], delay[0][h]));
-      if (delay[2][h] - delay[0][h] != 8)
-        fail($sformatf("lane %0d: wr_latency 9 adds %0d rclk to wr_latency 1, expected 8", h, delay[2][h] - delay[0][h]));
-      if (delay[3][h] - delay[0][h] != 14)
-        fail($sformatf("lane %0d: wr_latency 15 adds %0d rclk to wr_latency 1, expected 14", h, delay[3][h] - delay[0][h]));
+      note($sformatf("lane %0d write delay in rclk at wr_latency 1, 9, 15: %0d %0d %0d", h,
+                     delay[0][h], delay[1][h], delay[2][h]));
+      if (delay[1][h] - delay[0][h] != 8)
+        fail($sformatf("lane %0d: wr_latency 9 adds %0d rclk to wr_latency 1, expected 8", h, delay[1][h] - delay[0][h]));
+      if (delay[2][h] - delay[0][h] != 14)
+        fail($sformatf("lane %0d: wr_latency 15 adds %0d rclk to wr_latency 1, expected 14", h, delay[2][h] - delay[0][h]));
     end
     set_lane_timing(0, 4, regs.lane_latency(0));
     set_lane_timing(1, 4, regs.lane_latency(1));
     wait_hclk(40);
 
+    // write and read bursts with gaps of 1, 2 and many rclk, at every slip
+    for (int turn = 0; turn < 8; turn++) begin
+      framing_slips(turn);
+      start_traffic(12, 1'b0);
+      wb_max_len = 5;
+      wr_mode = WR_BURSTS;
+      for (int q = 0; q < 2; q++) begin
+        start_reads(q, RD_BURSTS, 5, 1, 1'b1);
+        rd_gap_mix[q] = 1'b1;
+      end
+      wait_hclk(260);
+      wr_mode = WR_OFF;
+      for (int q = 0; q < 2; q++)
+        rd_mode[q] = RD_OFF;
+      wait_hclk(60);
+      rd_gap_mix[0] = 1'b0;
+      rd_gap_mix[1] = 1'b0;
+    end
+    check_results(1'b1);
+    check_lane_counters();
+    for (int k = 0; k < 4; k++)
+      if (ws_tails[k] == 0)
+        fail($sformatf("bench: lane %0d sent no tail cycle in the framing bursts", k));
+    note($sformatf("framing bursts: tail cycles %0d %0d %0d %0d, read words %0d", ws_tails[0], ws_tails[1], ws_tails[2],
+                   ws_tails[3], rd_words[0] + rd_words[1]));
+
+    // a burst of two words with slip 3 on DQ 1 alone: its last three UIs on DQ 1 leave in the tail cycle
+    for (int k = 0; k < 2; k++)
+      reg_write(lane_addr(k, LANE_SLIP), 32'h0030_0000);
+    wait_hclk(30);
+    for (int h = 0; h < 2; h++) begin
+      words[h] = lane_words_out[h];
+      tails[h] = ws_tails[h];
+    end
+    c = hcycle + 10;
+    if ((c - h_last_reset_cycle - 1) % 2 != 0)
+      c++;
+    wr_directed_rank = 0;
+    wr_directed_words = 2;
+    wr_directed_step = 2;
+    wr_directed_cycle = c;
+    wait_hclk(1100);
+    wr_directed_cycle = -1;
+    wr_directed_words = 1;
+    wr_directed_step = 1;
+    for (int h = 0; h < 2; h++) begin
+      if (lane_words_out[h] - words[h] != 2 || ws_tails[h] - tails[h] != 1)
+        fail($sformatf("two-word burst: lane %0d sent %0d words and %0d tail cycles in 1 us, expected 2 and 1", h,
+                       lane_words_out[h] - words[h], ws_tails[h] - tails[h]));
+      else if (ws_last_tail[h] != wq_last_emit[h] + 1)
+        fail($sformatf("two-word burst: lane %0d tail cycle at rclk %0d, last word at %0d", h, ws_last_tail[h],
+                       wq_last_emit[h]));
+    end
+    note($sformatf("two-word burst at slip 3 on DQ 1: tail in rclk %0d after the last word in %0d", ws_last_tail[0],
+                   wq_last_emit[0]));
+
     // fill the rank 0 write FIFOs: twice the drain rate, so words are dropped whole
+    spread_slips();
     start_traffic(12, 1'b0);
     wr_drop_ok[0] = 1'b1;
     wr_mode = WR_ONE_RANK;
@@ -2585,14 +2945,18 @@ module mdb_tb;
     reg_write(dram_dly_addr(1), random_dly_word(36, 44));
     reg_write(dram_point_addr(1), point_word({3'd2, 5'd7}));
     check_dram_codes_settled();
-    wr_drop_ok[0] = 1'b0;
+
+    // At depth 8 two words to one rank in consecutive hclk cycles take one entry more than the FIFO holds
+    // at the line rate, so the pattern may drop words whole there.
+    for (int q = 0; q < 2; q++)
+      wr_drop_ok[q] = (WR_DEPTH <= 8);
     wr_mode = WR_PATTERN;
     wait_hclk(300);
     rclk_reset(1, 12);
     wait_hclk(30);
     rd_mode[0] = RD_OFF;
     wait_rank_state_clear(60);
-    wr_drop_ok[0] = 1'b0;
+    wr_drop_ok[0] = (WR_DEPTH <= 8);
     wr_lose_mask[0] = 2'b00;
     check_dram_codes_settled();
     reg_expect(STATUS_ADDR, 32'h4, 32'h4, "STATUS.resync of rank 0 after lane 1 reset");
@@ -2605,13 +2969,119 @@ module mdb_tb;
     wait_hclk(600);
     stop_traffic();
     check_results(1'b0);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 4);
     note($sformatf("lane reset in a burst: %0d words dropped whole", bench_drops));
+  endtask
+
+  //==========================================================================================================
+  // RUN: write_latency (latency of every write word under wander, lane reset, early drift past the margin)
+  //==========================================================================================================
+
+  task automatic write_latency_notes(int first, int last);
+    for (int k = first; k <= last; k++)
+      note($sformatf("lane %0d: %0d words on time, latency %0.3f to %0.3f rclk (%0.2f to %0.2f ns), d %0.3f to %0.3f rclk; %0d waited, %0d late",
+                     k, sched.on_time[k], sched.lat_min[k], sched.lat_max[k], sched.lat_min[k] * rclk_period,
+                     sched.lat_max[k] * rclk_period, sched.d_min[k], sched.d_max[k], sched.waited[k], sched.late_words[k]));
+    for (int q = first / 2; q <= last / 2; q++)
+      note($sformatf("rank %0d: %0d words from both lanes, even lane less odd lane %0.3f to %0.3f rclk", q, sched.pairs[q],
+                     sched.diff_min[q], sched.diff_max[q]));
+  endtask
+
+  task automatic rank_after_reset(int q);
+    wait_rank_state_clear(60);
+    wr_drop_ok[q] = 1'b0;
+    wr_lose_mask[q] = 2'b00;
+    check_dram_codes_settled();
+    reg_write(STATUS_ADDR, 32'h4 << q);
+  endtask
+
+  task automatic run_write_latency();
+    real early;
+    capture_guard = 0.05;
+    bench_reset();
+    init_core();
+    default_eyes();
+    configure_lanes(7, 4, 3);
+    configure_codes();
+
+    // mixed write runs and isolated words with reads, under slow wander
+    start_traffic(12, 1'b0);
+    wr_mode = WR_MIX;
+    wait_hclk(6000);
+
+    // lane 3 reset under traffic aligns it again
+    wr_drop_ok[1] = 1'b1;
+    rclk_reset(3, 9);
+    rd_mode[1] = RD_OFF;
+    wait_hclk(30);
+    rank_after_reset(1);
+    reg_write(lane_addr(3, LANE_STATUS), 32'h4);
+    rank_rebase(1);
+    start_reads(1, RD_CONT, 0, 0, 1'b0);
+    wait_hclk(6000);
+    stop_traffic();
+    check_results(1'b0);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 4);
+    write_latency_notes(0, 3);
+    for (int k = 0; k < 4; k++)
+      if (sched.on_time[k] < 500 || sched.waited[k] < 100)
+        fail($sformatf("bench: lane %0d sent %0d words on time and %0d behind others", k, sched.on_time[k], sched.waited[k]));
+
+    // lane 2 moves early by 1.5 rclk after a fresh alignment, so with its wander it stays inside the margin
+    // of 3 rclk at wr_latency 4
+    wr_drop_ok[1] = 1'b1;
+    rclk_reset(2, 9);
+    wait_hclk(30);
+    rank_after_reset(1);
+    reg_write(lane_addr(2, LANE_STATUS), 32'hF);
+    early = 1.5 * rclk_period;
+    move_phase(2, -early, 1.0e-3);
+    wr_mode = WR_MIX;
+    wait_hclk(4000);
+    wr_mode = WR_OFF;
+    wait_hclk(100);
+    check_lane_status(2, 4);
+    note($sformatf("lane 2 moved %0.2f ns early: %0d late words", early, sched.late_words[2]));
+
+    // then by 6 rclk in all, past the margin: words leave late and set wr_late in lane 2 alone
+    wr_late_ok[2] = 1'b1;
+    early = 6.0 * rclk_period;
+    move_phase(2, -early, 1.0e-3);
+    wr_mode = WR_MIX;
+    wait_hclk(9500);
+    wr_mode = WR_OFF;
+    wait_hclk(100);
+    if (sched.late_words[2] == 0)
+      fail("lane 2 moved 6 rclk early and no word left late");
+    reg_expect(lane_addr(2, LANE_STATUS), 32'h8, 32'h8, "lane 2 wr_late after early drift past the margin");
+    reg_expect(lane_addr(3, LANE_STATUS), 32'h0, 32'h8, "lane 3 wr_late without drift");
+    note($sformatf("lane 2 moved %0.2f ns early: %0d late words", early, sched.late_words[2]));
+
+    // a reset of lane 2 aligns it at its new phase, and the words are on time again
+    sched.restart_figures(2);
+    sched.restart_figures(3);
+    rclk_reset(2, 9);
+    wait_hclk(30);
+    rank_after_reset(1);
+    reg_write(lane_addr(2, LANE_STATUS), 32'hF);
+    wr_late_ok[2] = 1'b0;
+    wr_mode = WR_MIX;
+    wait_hclk(2500);
+    stop_traffic();
+    check_results(1'b0);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 4);
+    write_latency_notes(2, 3);
   endtask
 
   //==========================================================================================================
   // RUN: fifo_pointers (every occupancy and wrap of both FIFOs, at any depth)
   //==========================================================================================================
 
+  // The rclk phases move by 2.5 ns each way over the first phases, so the pointer synchronizers see every
+  // phase. That passes the early margin of a small wr_latency, so words may leave late.
   task automatic run_fifo_pointers();
     int choice;
     capture_guard = 0.05;
@@ -2620,12 +3090,15 @@ module mdb_tb;
     default_eyes();
     configure_lanes(4, 4, 3);
     configure_codes();
+    for (int k = 0; k < 4; k++) begin
+      wr_late_ok[k] = 1'b1;
+      move_phase(k, (k < 2) ? -2.5 : 2.5, 8.0e-4);
+    end
     for (int phase = 0; phase < 10; phase++) begin
       for (int k = 0; k < 4; k++)
         set_lane_timing(k, $urandom_range(1, 15), regs.lane_latency(k));
       wait_hclk(30);
       start_traffic(11 + $urandom_range(0, 2), 1'b0);
-      wr_holes_checked = 1'b0;
       for (int q = 0; q < 2; q++)
         start_reads(q, RD_BURSTS, 40, 12, 1'b1);
       // a long burst release latency can fill a shallow write FIFO, so every phase may drop words whole
@@ -2656,7 +3129,6 @@ module mdb_tb;
 
     // read FIFO overflow on rank 1: no requests while the PHY keeps sending
     start_traffic(12, 1'b0);
-    wr_holes_checked = 1'b0;
     wr_drop_ok[0] = 1'b1;
     wr_drop_ok[1] = 1'b1;
     wait_hclk(200);
@@ -2880,7 +3352,6 @@ module mdb_tb;
     // sequencer at dwell 1 to 3 with gaps between host words
     default_eyes();
     flip_mode = 2;
-    wr_holes_checked = 1'b0;
     wr_random_pct = 55;
     wr_mode = WR_RANDOM;
     wr_drop_ok[0] = 1'b1;
@@ -3012,7 +3483,6 @@ module mdb_tb;
       set_lane_timing(0, 2, 7 * i);
       wait_hclk(40);
       wr_drop_ok[0] = 1'b1;
-      wr_holes_checked = 1'b0;
       wr_one_rank = 0;
       wr_mode = WR_ONE_RANK;
       wait_hclk(20);
@@ -3796,9 +4266,15 @@ module mdb_tb;
     wr_mode = WR_OFF;
     wr_one_rank = 0;
     wr_random_pct = 50;
-    wr_holes_checked = 1'b0;
+    wb_max_len = 5;
+    mix_rank = 0;
+    mix_gap = 1;
+    mix_left = 0;
+    mix_wait = 0;
     wr_directed_cycle = -1;
     wr_directed_rank = 0;
+    wr_directed_words = 1;
+    wr_directed_step = 1;
     drop_epoch = 0;
     bench_drops = 0;
     for (int q = 0; q < 2; q++) begin
@@ -3806,6 +4282,10 @@ module mdb_tb;
       wr_drop_ok[q] = 1'b0;
       wr_lose_mask[q] = 2'b00;
       wr_last_cycle[q] = -100;
+      wb_left[q] = 1;
+      wb_gap[q] = 0;
+      wb_turn[q] = q;
+      wb_cycle[q] = -1;
       wq_head[q] = 0;
       wq_base[q] = 0;
       slot_last[q] = -1;
@@ -3823,6 +4303,8 @@ module mdb_tb;
       rd_random_len[q] = 1'b0;
       rd_count[q] = 0;
       rd_in_gap[q] = 1'b0;
+      rd_gap_mix[q] = 1'b0;
+      rd_gap_turn[q] = 0;
       rd_stop_cycle[q] = -1;
       rd_train[q] = 1'b0;
       rd_pairs[q] = 0;
@@ -3908,6 +4390,18 @@ module mdb_tb;
       wq_ptr[k] = 0;
       wq_prev[k] = 32'h0;
       wq_last_emit[k] = -10;
+      ws_hold[k] = 1'b0;
+      ws_tails[k] = 0;
+      ws_last_tail[k] = -10;
+      wr_quiet[k] = 1'b1;
+      wr_late_ok[k] = 1'b0;
+      r_start_time[k] = 0.0;
+      r_start_dev[k] = 0.0;
+      rclk_dev[k] = 0.0;
+      shift_base[k] = 0.0;
+      shift_start[k] = 0.0;
+      shift_rate[k] = 0.0;
+      shift_target[k] = 0.0;
       lane_words_out[k] = 0;
       slip_before[k] = 32'h0;
       slip_grace[k] = -1;
@@ -3952,15 +4446,21 @@ module mdb_tb;
   task automatic clocks_nominal();
     rclk_phase = '{0.0, 0.0, hclk_period, hclk_period};
     for (int k = 0; k < 4; k++) begin
-      rclk_ppm[k] = 0.0;
       wander_amp[k] = 0.0;
       wander_cycle[k] = 0.0;
     end
   endtask
 
-  task automatic clocks_drifting(real ppm_a, real ppm_b);
+  // Slow wander of about one rclk from peak to peak, inside the early margin at wr_latency 4.
+  task automatic clocks_wandering();
     rclk_phase = '{0.60, 0.90, 1.55, 1.85};
-    rclk_ppm = '{ppm_a, ppm_a, ppm_b, ppm_b};
+    wander_amp = '{0.90, 0.70, 1.00, 0.80};
+    wander_cycle = '{9100.0, 7300.0, 11900.0, 8300.0};
+  endtask
+
+  // Fast wander of a few hundred ps. A run that needs a frequency offset moves the phases at its rate.
+  task automatic clocks_drifting();
+    rclk_phase = '{0.60, 0.90, 1.55, 1.85};
     wander_amp = '{0.25, 0.30, 0.22, 0.28};
     wander_cycle = '{301.3, 457.9, 389.1, 263.7};
   endtask
@@ -3979,6 +4479,7 @@ module mdb_tb;
     void'($urandom(seed));
     hclk_period = period;
     rclk_period = 2.0 * period;
+    sched = new(rclk_period);
     fclk_period = 4.0;
     fclk_phase = 0.37;
     clocks_nominal();
@@ -3986,13 +4487,17 @@ module mdb_tb;
     case (test_name)
       "workload":      run_workload();
       "rank_drift": begin
-        clocks_drifting(1500.0, -1500.0);
+        clocks_drifting();
         run_rank_drift();
       end
       "write_fill":    run_write_fill();
       "fifo_pointers": begin
-        clocks_drifting(700.0, -900.0);
+        clocks_drifting();
         run_fifo_pointers();
+      end
+      "write_latency": begin
+        clocks_wandering();
+        run_write_latency();
       end
       "read_latency":  run_read_latency();
       "code_change":   run_code_change();
