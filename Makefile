@@ -354,6 +354,34 @@ mdb_lane-equiv-bad: $(BUILD)/mdb_lane/3_2_stitch.v
 	if [ $$status -ne 1 ]; then echo "mdb_lane-equiv-bad: exit $$status on a changed netlist, where 1 was due"; exit 1; fi
 	@echo "mdb_lane-equiv-bad: the changed netlist was found different"
 
+# RESET BYPASS INVERTER
+# The bench cannot kill the reset synchronizer whose func_mode inverter is
+# stuck at 1, so the proof must find it equal to the RTL. The same inverter
+# stuck at 0 must be found different. The guard against new pulses is on,
+# because the output is a reset.
+.PHONY: reset-sync-equiv reset-sync-equiv-bad
+RESET_SYNC_DIR := $(BUILD)/check/reset_sync
+# $(1) case: stuck1 or stuck0
+reset_sync_netlist = $(call synthesize_module,reset_sync,$(SS_LIBS),tests/cases/reset_sync_func_mode_$(1).sv, \
+  $(RESET_SYNC_DIR)/$(1).v,$(RESET_SYNC_DIR)/$(1)_stages,$(RESET_SYNC_DIR)/$(1)_synth.log)
+reset_sync_equiv = DESIGN=reset_sync RTL_FILES=rtl/reset_sync.sv BLACKBOXES= LIB_FILES="$(SS_LIBS)" \
+  STAGES_DIR=$(RESET_SYNC_DIR)/$(1)_stages CLOCKS=clk SCAN_ENABLE= SCAN_OUTPUTS= BUDGET_S=$(EQUIV_BUDGET_S) \
+  CONTROL_RULE=on WORK_DIR=$(RESET_SYNC_DIR)/$(1)_equiv NETLIST=$(RESET_SYNC_DIR)/$(1).v $(equivalence)
+
+reset-sync-equiv:
+	@mkdir -p $(RESET_SYNC_DIR)
+	@$(call reset_sync_netlist,stuck1)
+	@echo "equivalence: reset_sync with func_mode stuck at 1"
+	@$(call reset_sync_equiv,stuck1)
+
+reset-sync-equiv-bad:
+	@mkdir -p $(RESET_SYNC_DIR)
+	@$(call reset_sync_netlist,stuck0)
+	@echo "equivalence: reset_sync with func_mode stuck at 0"
+	@status=0; $(call reset_sync_equiv,stuck0) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "reset-sync-equiv-bad: exit $$status on a changed synchronizer, where 1 was due"; exit 1; fi
+	@echo "reset-sync-equiv-bad: the changed synchronizer was found different"
+
 # FLOW CHECKS
 # Each bad case runs one stage on good inputs with one fault, and must stop
 # that stage with every message that its file expects.
@@ -592,6 +620,20 @@ bench-depths: $(BENCH_LIST)
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; \
 	  then echo "bench depth $$depth $$test: pass"; else echo "bench depth $$depth $$test: FAIL (see $$log)"; failed=1; fi; \
 	done; done; test -z "$$failed"
+
+# The host_resets run must fail on a bridge whose hold-off after an hclk reset ends one hclk early, at the check of
+# the cycle in which a write shows on host_dly_code.
+.PHONY: bench-hold-off-bad
+BENCH_BAD_LIST := $(BUILD)/bench/files_hold_off_bad.f
+bench-hold-off-bad: $(BENCH_LIST)
+	@sed 's|^rtl/reg_bridge.sv$$|tests/cases/reg_bridge_hold_early.sv|' $(BENCH_LIST) > $(BENCH_BAD_LIST)
+	@grep -qx tests/cases/reg_bridge_hold_early.sv $(BENCH_BAD_LIST) \
+	  || { echo "bench-hold-off-bad: the file list holds no rtl/reg_bridge.sv"; exit 1; }
+	@BENCH_ARGS="+test=host_resets +period_ns=$(HCLK_PERIOD_NS)"; log=$(BUILD)/bench/hold_off_bad.log; \
+	  $(subst $(BENCH_LIST),$(BENCH_BAD_LIST),$(run_bench)) > $$log 2>&1; \
+	  if ! grep -q '^BENCH FAIL host_resets: .*host_dly_code .* in cycle n0 + 42 after an hclk reset' $$log; then \
+	    echo "bench-hold-off-bad: the early hold-off was not caught (see $$log)"; exit 1; fi; \
+	  grep '^BENCH FAIL' $$log; echo "bench-hold-off-bad: the early hold-off was caught"
 
 sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }

@@ -162,8 +162,8 @@ The slave follows AHB-Lite with a 16-bit address and 32-bit data.
 - ``ahb_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, registered in hclk and re-timed into fclk, so it
   follows ``STATUS`` one hclk and two fclk cycles late.
 - A top register access takes 5 wait states and a lane register or map access 6, counted from the address phase.
-  The first transfers after an hclk reset take about 10 more, because the hclk side serves nothing for 40 hclk after
-  its reset, so that a request raised just before the fclk side saw the reset is never carried out after its ERROR.
+  Transfers taken soon after an hclk reset, and one taken in the first cycle after ``ahb_hresetn`` rises, take more
+  (see Resets of one domain).
 
 Scan
 ~~~~
@@ -334,10 +334,12 @@ Every taken transfer gets OKAY except these, which get ERROR and change nothing:
 - a write to ``MAP_RUN`` that sets a run bit of a map that is clearing;
 - a write to ``MAP_CLEAR`` that names a map that is busy or clearing (the whole write is refused);
 - a read of a map word while that map is busy or clearing, and any write to the map range;
-- every transfer while the hclk domain is in reset, including one already waiting when the reset starts. The fclk
-  side sees the end of the reset through a synchronizer, so transfers taken at the first and second fclk edges after
-  the hclk domain leaves reset also get ERROR, one at the third edge may get either answer, and from the fourth edge
-  on transfers are served. An hclk reset shorter than one fclk period may pass unseen by the fclk side, and a transfer
+- every transfer while the hclk domain is in reset, including one already waiting when the reset starts, and every
+  transfer whose address phase is sampled at the first or second rising fclk edge after the hclk domain leaves reset.
+  The fclk side takes in the end of the reset through a two-flop synchronizer, so a transfer sampled at the third
+  such edge is the first that is taken and served. When the hclk edge that ends the reset falls within the
+  synchronizer's setup and hold window of the next fclk edge, that fclk edge may miss it, and both counts then move
+  one fclk edge later. An hclk reset shorter than one fclk period may pass unseen by the fclk side, and a transfer
   waiting then is served with OKAY after the reset.
 
 Writes to ``RC_CTRL`` and to the code registers are ordered as they arrive: a write that clears ``host_en`` followed by a
@@ -643,7 +645,7 @@ Meeting requests
    * - An AHB transfer while the hclk domain is in reset
      - Two-cycle ERROR, including a transfer that was waiting when the reset started.
    * - An AHB transfer in the first fclk cycle after ``ahb_hresetn`` rises
-     - Taken and served normally.
+     - Taken and served (see Resets of one domain).
    * - ``ahb_hresetn`` falls while a transfer is crossing
      - The transfer ends. A write that had reached the hclk side takes effect, otherwise it does not.
    * - ``code_req`` while a request is in flight
@@ -655,10 +657,17 @@ Resets of one domain
 ``hrst_n`` alone. The top's hclk registers and every lane's hclk side take their reset values. Both FIFOs of every lane
 are held empty, so the rclk sides stop sending write words and discard read words. Host outputs are zero except the
 codes, which show their reset values. Maps keep their RAM contents but stop (run bits 0), and a clear in progress
-stops part way, so the map must be cleared again. AHB transfers get ERROR. After
+stops part way, so the map must be cleared again. AHB transfers get ERROR (see AHB responses). After
 release, the lanes resend their held codes (reset values), and each lane is ready ``2 * L + 4`` hclk after the
 acknowledge, about 20 hclk. Host requests in the first cycle after the reset ends are taken: a write is dropped until
 its lanes are ready, a read returns ``host_rd_valid`` = 0 until its rank has resynchronized.
+
+The register bridge holds every AHB request for 40 hclk after an hclk reset. A request raised just before the fclk
+side saw the reset is dropped there, and the hold keeps it from being carried out after its ERROR. With n0 the first
+cycle after the hclk domain leaves reset, no register access starts before cycle n0 + 41. A transfer taken at the
+first fclk edge that serves one (see AHB responses) starts in cycle n0 + 41, so a write to ``HOST_DLY0`` taken there
+shows on ``host_dly_code`` from cycle n0 + 43, while cycle n0 + 42 still shows the reset value. Transfers that wait
+for the hold take correspondingly more wait states.
 
 ``rrstK_n`` alone. Lane K's rclk side resets, its ``dq_*`` outputs show reset values, and both its FIFOs are held
 empty. Its rank resynchronizes and its writes are dropped while the lane is not ready. After release the lane resends
@@ -667,4 +676,7 @@ before the reset still leave that lane.
 
 ``ahb_hresetn`` alone. The AHB slave returns to idle, and ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the
 reset on, since the reset drives them directly. The hclk engine,
-maps, codes and recentering go on. The first transfer after release is taken in the first cycle.
+maps, codes and recentering go on. An address phase in the first fclk cycle with ``ahb_hresetn`` = 1 is taken and
+served. One in the cycle before, with ``ahb_hresetn`` = 0, is ignored like an IDLE transfer, so the first cycle shows
+``ahb_hreadyout`` = 1 with OKAY, and nothing is written. A transfer taken in the first cycle takes one wait state more
+than usual, because the bridge raises its request to the hclk side one fclk cycle later.

@@ -489,3 +489,65 @@ Left unchecked:
   fail it although the constraints waive removal on these ports.
 - Only the lane reset pins are counted. The top's own reset synchronizer is timed with everything else in the setup
   and hold figures.
+
+Reset bypass inverter mutant
+----------------------------
+
+The lane's mutant run left one survivor in ``rtl/reset_sync.sv``: the input of the ``u_func_mode`` inverter of
+``host_reset_on_rclk`` held at 0, so that the inverter's output is stuck at 1. The bypass gives ``held`` in func mode
+and ``rst_n_in`` in scan mode. We worked the three single faults of the inverter through its NAND gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``rst_n_out``, ``scan_mode`` = 0
+     - ``rst_n_out``, ``scan_mode`` = 1
+     - Seen at a port
+   * - output stuck at 0 (input held at 1)
+     - 0
+     - ``rst_n_in``
+     - yes, the domain never leaves reset
+   * - input inverted
+     - 0
+     - ``rst_n_in | held``
+     - yes, as above
+   * - output stuck at 1 (input held at 0)
+     - ``held``
+     - ``rst_n_in | held``
+     - no
+
+Only the last can survive. In scan mode it differs from the RTL only while ``held`` is 1 and ``rst_n_in`` is 0, and
+``rst_n_in`` clears ``held`` asynchronously, so that state does not last. No port shows it in either mode. In scan
+mode the asserting edge of the reset waits for the clear of ``held`` to reach its output, a delay that no check of
+function sees.
+
+We therefore proved the mutated module equal to the RTL. ``make reset-sync-equiv`` synthesizes
+``tests/cases/reset_sync_func_mode_stuck1.sv`` and proves the netlist against ``rtl/reset_sync.sv``, with the
+prover's guard against new pulses on clocks and resets turned on. As in the level proofs, the proof is one way: every
+run of the copy, from any start, is a run of the RTL from some start. ``make reset-sync-equiv-bad`` does the same with
+``tests/cases/reset_sync_func_mode_stuck0.sv`` and passes only when the prover finds a difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Copy
+     - Verdict
+     - Time
+   * - ``make reset-sync-equiv``
+     - output stuck at 1
+     - equivalent, certificate checked
+     - 3 s
+   * - ``make reset-sync-equiv-bad``
+     - output stuck at 0
+     - not equivalent at ``rst_n_out``
+     - 3 s
+
+A copy with a buffer in place of the inverter, proved once by hand with the pulse guard off, was also found not
+equivalent at ``rst_n_out``. It is not kept as a case.
+
+Left unchecked:
+
+- The later assertion edge in scan mode is a timing difference, and no check looks at it.
+- The pulse guard of the prover works at its best effort and is no crossing sign-off.

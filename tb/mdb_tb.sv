@@ -3517,6 +3517,68 @@ module mdb_tb;
   // RUN: host_resets (hclk reset and AHB reset alone under traffic)
   //==========================================================================================================
 
+  // An hclk reset without traffic, then a HOST_DLY0 write whose address phase is sampled at the second fclk edge
+  // after the hclk domain leaves reset (ERROR) or at the third (taken, and on host_dly_code in cycle n0 + 43).
+  task automatic first_access_after_hclk_reset(bit taken);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit          error;
+    real         fclk_rise;
+    real         since;
+    real         lead;
+    value = random_dly_word(0, 31);
+    @(negedge hclk);
+    #0.1;
+    hrst_n = 1'b0;
+    hclk_reset_model();
+    wait_hclk(8);
+
+    // The domain leaves reset at the second rising hclk edge after the release. The release is placed so that
+    // this edge falls 1 to 3 ns before a rising fclk edge, far from both, so the edge counts below are exact.
+    @(posedge fclk);
+    fclk_rise = $realtime;
+    do begin
+      @(negedge hclk);
+      since = $realtime + 1.5 * hclk_period - fclk_rise;
+      lead = fclk_period * ($floor(since / fclk_period) + 1.0) - since;
+    end while (lead < 1.0 || lead > 3.0);
+    hrst_n = 1'b1;
+    wait_hclk(2);
+
+    fork
+      begin : code_port
+        logic [47:0] expected;
+        for (int n = 0; n <= 60; n++) begin
+          @(negedge hclk);
+          expected = {8{RESET_DLY}};
+          if (taken && n >= 43)
+            expected[23:0] = dly_codes(value);
+          if (host_dly_code !== expected)
+            fail($sformatf("host_dly_code %012h in cycle n0 + %0d after an hclk reset, expected %012h",
+                           host_dly_code, n, expected));
+        end
+      end
+      begin : first_transfer
+        wait_fclk(taken ? 2 : 1);
+        @(negedge fclk);
+        if (taken)
+          write_starts(HOST_DLY0_ADDR, value);
+        ahb_drive_address(HOST_DLY0_ADDR, 1'b1, 3'd2);
+        @(posedge fclk);
+        @(negedge fclk);
+        ahb_drive_idle();
+        ahb_hwdata = value;
+        ahb_data_phase(error, rdata);
+        if (taken && error)
+          fail("HOST_DLY0 write at the third fclk edge after the hclk domain left reset got ERROR");
+        else if (taken)
+          write_ends(HOST_DLY0_ADDR, value);
+        else if (!error)
+          fail("HOST_DLY0 write at the second fclk edge after the hclk domain left reset got OKAY");
+      end
+    join
+  endtask
+
   task automatic run_host_resets();
     logic [31:0] data;
     bit          error;
@@ -3632,20 +3694,28 @@ module mdb_tb;
       ahb_hwdata = 32'h0FF;
     end
 
-    // the first transfer after the release is taken
+    // the address phase of the last reset cycle is ignored, and the one of the first cycle after it is taken
+    // with one more wait state than a top register access usually takes
     @(negedge fclk);
     ahb_hresetn = 1'b1;
     write_starts(HOST_TIMING_ADDR, 32'h5);
     ahb_drive_address(HOST_TIMING_ADDR, 1'b1, 3'd2);
+    #(fclk_period / 4.0);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("the address phase in the last cycle of ahb_hresetn = 0 was not ignored");
     @(posedge fclk);
+    ahb_addr_time = $realtime;
     @(negedge fclk);
     ahb_drive_idle();
     ahb_hwdata = 32'h5;
     ahb_data_phase(error, data);
+    waits = int'((ahb_done_time - ahb_addr_time) / fclk_period) - 1;
     if (error)
       fail("AHB write in the first fclk cycle after ahb_hresetn rose got ERROR");
     else
       write_ends(HOST_TIMING_ADDR, 32'h5);
+    if (waits != 6)
+      fail($sformatf("AHB write in the first fclk cycle after ahb_hresetn rose took %0d wait states, expected 6", waits));
     reg_expect(HOST_TIMING_ADDR, 32'h5, 32'hFFFF_FFFF, "HOST_TIMING written in the first cycle after the AHB reset");
     reg_read(IRQ_ENABLE_ADDR, data);
     if (data != 32'h0F0 && data != 32'h155)
@@ -3696,6 +3766,11 @@ module mdb_tb;
       reg_expect(lane_addr(k, LANE_STATUS), 32'h0, 32'h0000_0007, "LANE_STATUS after scan mode");
     end
     reg_expect(RANK_STATE_ADDR, 32'h0, 32'h0000_0FF3, "RANK_STATE after scan mode");
+
+    // AHB transfers at the first fclk edges after an hclk reset
+    first_access_after_hclk_reset(1'b0);
+    first_access_after_hclk_reset(1'b1);
+    reg_expect(HOST_DLY0_ADDR, regs.host_dly[0], 32'hFFFF_FFFF, "HOST_DLY0 written at the first edge after the reset");
   endtask
 
   //==========================================================================================================
