@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show with
 a failing case. The plan was fixed for each finding in the first table. The changes that followed (rank read
 resynchronization, write burst release, the port budget reference, the code resend, the slip tag mask and the map
-clear state) were reviewed the same way, and the second table holds that result.
+clear state) were reviewed the same way, and the second table holds that result. A read of the first full pass
+(runs, records, constraints, floorplan and layout pictures) gave the third table. The new write schedule that
+answered two of its findings was reviewed before its RTL was written, by a reviewer who had no part in it, and the
+fourth table holds that result.
 
 Runs named below are bench runs unless stated otherwise. The depth-8 and depth-24 builds set ``FIFO_DEPTH`` by a
 define in the bench only. Results are recorded with the runs, not here.
@@ -175,3 +178,132 @@ Second review
      - A clearing map is busy. A run-bit write, a read and a second clear get ERROR until the last zero is written,
        ``MAP_STATUS`` has a clearing bit, and the recentering controller does not touch maps.
      - ``map_forward`` (start, read and second clear inside the clear's 128 hclk), ``registers``
+
+First-pass review
+-----------------
+
+Items F1, F2 and F5 changed the RTL after its freeze. The changes are named in the plan and in their commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One write burst of 2 words with ``wr_slip`` = 3 on DQ1, then no writes for 1 us. The last 3 UIs of word 1 on
+       DQ1 left with the first word of the next burst, 1 us later, so the DRAM received this burst short on DQ1. The
+       read side mirrored it: the first aligned word of an isolated read burst took its low UIs from the last valid
+       capture of the previous burst. A bench that followed the old text passed, because the model followed the same
+       rule.
+     - high
+     - The write bit-slip acts on a stream of one word per rclk with zero where no word leaves, and a burst with any
+       non-zero slip carries a tail cycle with ``dq_wr_valid`` = 1. The read capture register takes every cycle, and
+       the PHY fills the cycle before a valid window with the UIs that precede the burst.
+     - ``write_fill`` (every slip 0 to 7 on every DQ, gaps of 1, 2 and 12 rclk, writes and reads checked per DQ and
+       UI; the 2-word case with 1 us idle), and every run through the model's per-cycle write check
+   * - F2
+     - The write burst of each lane started ``wr_latency`` rclk after its own synchronizer first saw the FIFO
+       non-empty, so the two lanes of a rank started one rclk apart from burst to burst as the strobes drifted.
+       Write levelling is a static training and cannot take up an offset that changes at every burst.
+     - high
+     - A deterministic schedule: words are stamped with a two-hclk write slot marked by ``wr_phase`` from the top, and
+       each lane sends a word when its own slot count, aligned once after link reset, passes the stamp plus
+       ``wr_latency``. Both lanes of a rank keep one offset between resets, below one rclk, which levelling is
+       trained on after every reset. This replaces the burst release of S2.
+     - ``write_latency`` (latency of every word of both lanes of a rank under phase wander, before and after a lane
+       reset, and ``wr_late`` only past the early margin); ``write_fill`` (schedule for ``wr_latency`` 1, 9, 15)
+   * - F3
+     - Both loopback stages sat in the south margin, so the whole north-south crossing of 144 bits lay in the 470 ps
+       input path and crossed the lanes unregistered.
+     - medium
+     - Global placement fences stage 1 under the ``lbt_in`` windows at the north edge and stage 2 in the south margin.
+       The crossing is a whole-cycle register path on M6 and M7.
+     - Run lbt-north-1 (``runs/lbt_stages.rst``); the floorplan check's ``lbt_stages`` rule with its bad case
+   * - F4
+     - The lane's timing view times recovery on ``hrst_n`` and ``rrst_n`` with one number at an ideal edge, up to
+       about 65 ps optimistic at the pins' slew limit, and the top's sign-off uses that view.
+     - medium
+     - The flat run times every recovery check behind each lane reset pin through the lane netlist at the delivered
+       slew and fails on a negative slack or a pin with no check. The integration notes state the view's limit.
+     - ``make check-flat-timing`` (run flat-recovery-1 in ``runs/own_checks.rst``), ``check-flat-timing-bad``
+   * - F5
+     - Three mutants survived: the bridge's hold-off count after an hclk reset starting one cycle early, a write
+       burst counter, and the scan-bypass inverter of the reset synchronizer.
+     - medium
+     - The specification gives the exact first AHB cycle after each reset. The write burst counter left the RTL with
+       the schedule of F2. The inverter stuck at 1 changes no port in either mode, since the asynchronous clear
+       removes the only state in which it differs, and the proof finds it equal to the RTL. The design was not
+       changed for any mutant.
+     - ``host_resets`` (a write at the second and the third fclk edge after an hclk reset, and the cycle it shows on
+       ``host_dly_code``), ``make bench-hold-off-bad``, ``make reset-sync-equiv`` and ``reset-sync-equiv-bad``
+   * - F6
+     - The README took hold from one pair of runs and other figures from later ones, under one commit.
+     - low
+     - Every figure of the README's status and targets comes from one run set, named with its commit.
+     - README
+
+Write schedule review
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - hclk domain released last: the rclk count taken in the first cycles after link reset could load the value that
+       the hclk count held through its reset, one slot ahead, so ``d`` fell below 1 rclk and the latency below the
+       stated window.
+     - medium
+     - The rclk count follows the synchronized count until it sees a step of exactly one after link reset, and only
+       then counts on its own.
+     - The model's per-word schedule check in every run (``d`` within 1 to 2 rclk after each realignment), with the
+       hclk and lane resets of ``host_resets``, ``lane_resets`` and ``write_latency``
+   * - W2
+     - A short hclk reset that an rclk sampler could miss would restart the hclk count and pointers while the rclk
+       side kept its own.
+     - medium
+     - The rclk side takes either domain's reset at once through the reset synchronizers, so every hclk reset puts it
+       in link reset. The text states it and what leaves after the reset.
+     - ``host_resets``, ``write_fill`` (lane reset in a burst)
+   * - W3
+     - A literal compare "R >= S + W" on 6-bit counts sends stamps 60 to 63 four rclk early at the wrap.
+     - medium
+     - 6-bit counts and the due rule ``(R - S - W) mod 64 < 32``, with the alias limit stated.
+     - ``write_latency`` and ``write_fill`` run through many wraps of the count
+   * - W4
+     - A late flag taken as "R past S + W" flags every second word of a slot and every word behind a 2:1 burst.
+     - low
+     - Late only when a word is taken past its due cycle with no word taken in the cycle before.
+     - ``write_latency`` (2:1 bursts at zero drift leave ``wr_late`` at 0)
+   * - W5
+     - The register row said values 0 and 1 of ``wr_latency`` make every word late, which the schedule contradicts.
+     - low
+     - Values below 2 leave no margin for a late synchronizer resolution.
+     - ``write_fill`` (``wr_latency`` 1)
+   * - W6
+     - Wording a bench would assert wrongly: a fixed time for every word (false under queueing), equal stamps in both
+       lanes, ``dq_wr_valid`` as "a write word", and levelling retrained after a lane reset only.
+     - low
+     - The text says when a queued word leaves, that stamps are paired alike, that ``dq_wr_valid`` marks a word or a
+       tail, and that levelling is retrained after any reset.
+     - ``write_latency``, ``write_fill``
+   * - W7
+     - The unit table still gave write FIFO entries of 32 bits, without the stamp.
+     - low
+     - Entries are 32 bits and a 6-bit stamp; sizes follow from the new synthesis.
+     - Synthesis of the changed RTL
+   * - W8
+     - At depth 8 a word occupies up to ``W + 6.5`` entries, so ``W`` = 2 drops writes at line rate.
+     - low
+     - The plan states that depth 8 needs ``W`` = 1, with no margin, and drops words of 2:1 host bursts. Depth 24
+       stays chosen.
+     - ``make bench-depths`` (depth 8 with ``wr_latency`` 1)
