@@ -114,6 +114,24 @@ write words are dropped and read slots are invalid until the lanes are ready and
 *MDB core interface* states (Resets of one domain, Rank read state). The host must also leave the read gap that the
 interface requires after a lane reset or a read overflow.
 
+DRAM-side PHY
+-------------
+
+The DRAM-side PHY of each nibble must meet these requirements, which *MDB core interface* gives in full (Lane read
+path, Lane write path, Write bit-slip):
+
+- Write levelling is trained again after every reset of the lane's rclk domain or of the hclk domain. Between resets
+  each word leaves a lane at a fixed schedule, and the two lanes of a rank keep one offset below one rclk, but a
+  reset can move that offset by up to one rclk.
+- ``dramK_wr_valid`` marks every cycle of write data, including the tail cycle that follows a burst when any DQ has
+  a non-zero write slip. The PHY drives the DQ for every such cycle.
+- In the cycle before each run of ``dramK_rd_valid`` = 1, the PHY presents on ``dramK_rd_data`` and
+  ``dramK_rd_shadow`` the samples of the UIs that precede the burst, since a read slip takes the first word's low
+  UIs from that cycle.
+- rclkK runs without a stop between resets of lane K. Its phase may wander against hclk by up to the margins of the
+  plan's drift table (5.6 ns early and about 26 ns late at the default ``wr_latency`` of 4), counted from the lane's
+  last reset, and no sustained frequency offset is allowed. Beyond the early margin ``LANE_STATUS.wr_late`` is set.
+
 Port budgets
 ------------
 
@@ -191,8 +209,9 @@ Loopback and training bus
 -------------------------
 
 ``lbt_in[143:0]`` enters on the north edge and ``lbt_out[143:0]`` leaves on the south edge, two hclk later. The two
-pipeline stages belong to the core, and the latency is fixed at two cycles. The bus crosses the die on M7 over the
-lanes. Both stages are zero while the hclk domain is in reset. The receivers on the south side are hclk neighbours and
+pipeline stages belong to the core, and the latency is fixed at two cycles. The first stage stands at the north edge
+under the ``lbt_in`` pins and the second in the south margin above the ``lbt_out`` pins, so the bus crosses the die
+between the two stages, on M6 and M7 over the lanes. Both stages are zero while the hclk domain is in reset. The receivers on the south side are hclk neighbours and
 fall under the clock alignment requirement above.
 
 Power
