@@ -86,7 +86,7 @@ foreach iterm [concat $ram_clock_pins $lane_clock_pins] {
 # fclk gets its own small tree at the AHB slave. rclk has no register at this
 # level, so no tree is built for it.
 clock_tree_synthesis -clk_nets {hclk fclk} -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 
 # RCLK PORT BUFFERS
 # Each rclk passes straight up to its lane through one buffer in the south

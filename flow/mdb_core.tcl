@@ -52,6 +52,9 @@ set partition_chains 2
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_en_buffer BUFx4_ASAP7_75t_R
 set scan_en_fanout 24
+# The top's repair rebuilds its scan enable tree within the slew limit. A
+# kept tree gave a layout with 1,000 more hold buffers (8.05% of cell area).
+set scan_en_keep 0
 
 # CLOCK TREE
 # The builder makes the register tree of RVT buffers. The chain and branches
@@ -60,6 +63,10 @@ set clock_layers M4-M5
 set clock_buffers {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 25
+# Left to itself the builder hung about 28 registers on a leaf buffer, and
+# routing then spread the registers over 35 ps at FF, against 17 ps with
+# about 17 a leaf, at the cost of a thousand more hold buffers.
+set clock_cluster_size 16
 set clock_sample_step 20
 
 # SKEW SCHEDULE
@@ -91,8 +98,11 @@ set route_entry_hold -5.0
 set lbt_long_net 20.0                            ;# um, lbt_ nets between the stages held to M6 and M7
 
 # POST-ROUTE REPAIR
-set repair_trigger 0.0
-set repair_hold_margin 0
+# As in the lane, routing takes a few ps of hold that the estimate at the
+# clock tree does not see, so the routed top is repaired again where
+# extracted hold falls below 8 ps.
+set repair_trigger 8.0
+set repair_hold_margin 10
 
 # SCHEDULE ECO
 set schedule_tolerance 4.0                       ;# ps at SS

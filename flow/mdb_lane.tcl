@@ -31,6 +31,10 @@ set partition_chains 0
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_en_buffer BUFx4_ASAP7_75t_R
 set scan_en_fanout 24
+# scan_en is constant in the functional mode, and repair after the clock
+# tree took 46 of the lane's scan enable buffers out, leaving one buffer to
+# drive 79 scan enable pins at 0.37 ns of slew, so the tree is kept.
+set scan_en_keep 1
 
 # TIMING MODEL
 set reset_ports {hrst_n rrst_n}

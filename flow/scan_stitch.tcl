@@ -402,7 +402,8 @@ puts "scan stitch: $dangling dangling buffers removed"
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. Its loads are grouped by
 # place into clusters of at most scan_en_fanout, each behind a buffer at its
-# centre, level by level up to one root buffer beside the port.
+# centre, level by level up to one root buffer beside the port. Where
+# scan_en_keep is set, the buffers are kept from repair.
 proc cluster_centre {iterms} {
   set x 0
   set y 0
@@ -448,6 +449,7 @@ foreach iterm $loads {
 }
 puts "scan enable: [llength $loads] pins"
 set port_xy [pin_location [$block findBTerm scan_en]]
+set enable_buffers {}
 set level_index 0
 while {[llength $loads] > 1} {
   set ordered [order_by_bands [lmap iterm $loads {$iterm getInst}] $scan_port_edge]
@@ -472,6 +474,7 @@ while {[llength $loads] > 1} {
     }
     set name scan_en_buffer_${level_index}_[llength $next]
     set buffer [new_buffer $name $scan_en_buffer $x $y]
+    lappend enable_buffers $buffer
     set net [new_net ${name}_out]
     [$buffer findITerm Y] connect $net
     foreach iterm $cluster {
@@ -484,6 +487,11 @@ while {[llength $loads] > 1} {
   puts "scan enable tree level $level_index: [llength $next] buffers"
   set loads $next
   incr level_index
+}
+if {$scan_en_keep} {
+  foreach buffer $enable_buffers {
+    $buffer setDoNotTouch 1
+  }
 }
 
 global_connect

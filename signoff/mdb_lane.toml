@@ -122,8 +122,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # STRUCTURE
 # These cfg_wdata bits are the top bit of each 4-bit field of LANE_SLIP, which no register holds (bit 11 serves
-# LANE_TIMING).
+# LANE_TIMING and bit 3 LANE_STATUS).
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[3]", "cfg_wdata[7]", "cfg_wdata[15]", "cfg_wdata[19]", "cfg_wdata[23]", "cfg_wdata[27]", "cfg_wdata[31]"]
+names = ["cfg_wdata[7]", "cfg_wdata[15]", "cfg_wdata[19]", "cfg_wdata[23]", "cfg_wdata[27]", "cfg_wdata[31]"]
 reason = "bits of the register bus that no lane register holds"
