@@ -731,7 +731,9 @@ module mdb_tb;
 
     lbt_in = {random64(), random64(), 16'($urandom)};
     lbt_hist[c & 7] = lbt_in;
-    scan_in = 11'($urandom);
+    // scan_in comes from the cycle count, not from $urandom: the simulator drops the draw where no scan
+    // chain reads scan_in, which would give RTL and each netlist a different stimulus for one seed.
+    scan_in = 11'(mix64(run_seed ^ {8'd40, 56'(c)}));
   end
 
   //==========================================================================================================
@@ -751,29 +753,41 @@ module mdb_tb;
     return (hedge_time >= capture) ? hcycle - 1 : hcycle;
   endfunction
 
+  // A request goes to the free slot nearest its target, the earlier one first. Taking the later slot
+  // whenever the other rank holds the target leaves both ranks at the last slot of their windows while
+  // they stream together, and a capture edge that then crosses an hclk edge finds no slot.
   function automatic void schedule_read(int rank, longint word, real capture, int mode, int earliest);
     longint m;
-    longint c;
+    longint first;
+    longint target;
+    longint low;
+    longint reach;
     bit     placed;
     m = capture_cycle(capture);
-    c = m + earliest;
+    first = m + 3;
+    target = m + earliest;
     if (capture_guard > 0.0 && (hedge_time + ((m == hcycle) ? hclk_period : 0.0)) - capture < capture_guard) begin
-      c++;
+      first++;
+      target++;
       guarded++;
     end
-    if (c <= hcycle)
-      c = hcycle + 1;
-    if (c <= slot_last[rank])
-      c = slot_last[rank] + 1;
+    low = (target < first) ? target : first;
+    if (low <= hcycle)
+      low = hcycle + 1;
+    if (low <= slot_last[rank])
+      low = slot_last[rank] + 1;
+    reach = (target - low > m + 6 - target) ? target - low : m + 6 - target;
     placed = 1'b0;
-    for (longint x = c; x <= m + 6 && !placed; x++)
-      placed = take_slot(x, rank, word, mode, capture);
-    for (longint x = c - 1; x >= m + 3 && x > slot_last[rank] && x > hcycle && !placed; x--)
-      placed = take_slot(x, rank, word, mode, capture);
+    for (longint d = 0; d <= reach && !placed; d++) begin
+      if (target - d >= low && target - d <= m + 6)
+        placed = take_slot(target - d, rank, word, mode, capture);
+      if (!placed && d > 0 && target + d >= low && target + d <= m + 6)
+        placed = take_slot(target + d, rank, word, mode, capture);
+    end
     if (!placed) begin
       string taken;
       taken = "";
-      for (longint x = m + 3; x <= m + 6; x++)
+      for (longint x = first; x <= m + 6; x++)
         taken = {taken, $sformatf(" %0d:%0d", x, (slot_cycle[x % SLOTS] == x) ? slot_rank[x % SLOTS] : -1)};
       fail($sformatf("bench schedule: no request slot within 14 hclk for rank %0d word %0d (capture cycle %0d, now %0d, last %0d, slots%s)",
                      rank, word, m, hcycle, slot_last[rank], taken));
