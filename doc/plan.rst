@@ -148,7 +148,8 @@ override at instantiation. The sign-off command's size ceilings are twice the pl
 cells.
 
 The change of the write schedule after the RTL freeze (see Write path) adds a slot stamp to each write FIFO entry,
-the slot counters and the late flag, a few hundred cells in each lane.
+the slot counts and the late flag: the write FIFO grows from 1,159 to 1,428 cells and from 866 to 1,047 flops, and
+the lane synthesizes to 8,294 cells and 3,051 flops.
 
 Clocks, modes and resets
 ------------------------
