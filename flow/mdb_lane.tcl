@@ -57,10 +57,12 @@ set route_entry_hold -5.0
 
 # POST-ROUTE REPAIR
 # Routing takes about 3.5 ps of hold from the input port paths, which the
-# estimate at the clock tree does not see, so the routed lane is repaired
-# again where extracted hold falls below 8 ps.
-set repair_trigger 8.0
-set repair_hold_margin 10
+# estimate at the clock tree does not see, and the sign-off extraction
+# reads the lane's worst hold path 3.2 ps below the flow's (8.4 against
+# 5.2 ps in run lane-signoff-6), so the routed lane is repaired again to a
+# 12 ps margin.
+set repair_trigger 12.0
+set repair_hold_margin 12
 
 # FILL
 # Each Vt has its own fillers, as the implant must run on beside its cells.

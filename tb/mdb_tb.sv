@@ -1494,6 +1494,13 @@ module mdb_tb;
         tail_seen(k, r - 1);
     end
 
+    // The slip from before an hclk reset may still shape the tail of the last word before it
+    if (valid && r <= slip_grace[k] && wq_last_emit[k] == r - 1 && any_slip(wr_slips(slip_before[k]))
+        && seen === slip_word(32'h0, wq_prev[k], wr_slips(slip_before[k]))) begin
+      tail_seen(k, r);
+      return;
+    end
+
     tail_allowed = (wq_last_emit[k] == r - 1) && any_slip(slips);
     tail = slip_word(32'h0, wq_prev[k], slips);
     if (!valid) begin
@@ -2989,7 +2996,7 @@ module mdb_tb;
   endtask
 
   //==========================================================================================================
-  // RUN: write_latency (latency of every write word under wander, lane reset, early drift past the margin)
+  // RUN: write_latency (latency of every write word under wander, lane reset, early drift past the margin, hclk reset)
   //==========================================================================================================
 
   task automatic write_latency_notes(int first, int last);
@@ -3088,6 +3095,57 @@ module mdb_tb;
     for (int k = 0; k < 4; k++)
       check_lane_status(k, 4);
     write_latency_notes(2, 3);
+
+    // hclk reset under write traffic
+    // Rank 1 takes no reads here, because lane 2 still runs 6 rclk ahead of lane 3.
+    start_traffic(12, 1'b0);
+    rd_mode[1] = RD_OFF;
+    wr_mode = WR_MIX;
+    wait_hclk(300);
+    @(negedge hclk);
+    #0.1;
+    hrst_n = 1'b0;
+    hclk_reset_model();
+    wr_mode = WR_OFF;
+    rd_mode[0] = RD_OFF;
+    rd_mode[1] = RD_OFF;
+    for (int q = 0; q < 2; q++) begin
+      rank_loosen(q);
+      wr_drop_ok[q] = 1'b1;
+      wr_lose_mask[q] = 2'b11;
+    end
+    wait_hclk(11);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+    wait_hclk(20);
+
+    // The lane clocks keep running after the reset, so every word after it is judged against a schedule
+    // that each lane took again from the restarted host slot count.
+    wait_rank_state_clear(60);
+    for (int q = 0; q < 2; q++) begin
+      wr_drop_ok[q] = 1'b0;
+      wr_lose_mask[q] = 2'b00;
+    end
+    configure_lanes(7, 4, 3);
+    configure_codes();
+    for (int k = 0; k < 4; k++)
+      sched.restart_figures(k);
+    start_traffic(12, 1'b0);
+    rd_mode[1] = RD_OFF;
+    wr_mode = WR_MIX;
+    wait_hclk(1000);
+    stop_traffic();
+    check_results(1'b0);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k, 4);
+    write_latency_notes(0, 3);
+    for (int k = 0; k < 4; k++)
+      if (sched.on_time[k] < 50 || sched.lost[k])
+        fail($sformatf("bench: lane %0d sent %0d words on time after the hclk reset%s", k, sched.on_time[k],
+                       sched.lost[k] ? ", and its schedule was not judged" : ""));
+    for (int q = 0; q < 2; q++)
+      if (sched.pairs[q] < 50)
+        fail($sformatf("bench: rank %0d sent %0d words from both lanes after the hclk reset", q, sched.pairs[q]));
   endtask
 
   //==========================================================================================================
