@@ -125,6 +125,8 @@ path, Lane write path, Write bit-slip):
   reset can move that offset by up to one rclk.
 - ``dramK_wr_valid`` marks every cycle of write data, including the tail cycle that follows a burst when any DQ has
   a non-zero write slip. The PHY drives the DQ for every such cycle.
+- The two nibbles of a rank deliver each read word within 2 rclk of each other (``dram0_`` with ``dram1_``,
+  ``dram2_`` with ``dram3_``).
 - In the cycle before each run of ``dramK_rd_valid`` = 1, the PHY presents on ``dramK_rd_data`` and
   ``dramK_rd_shadow`` the samples of the UIs that precede the burst, since a read slip takes the first word's low
   UIs from that cycle.

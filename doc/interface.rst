@@ -115,6 +115,9 @@ latency of L hclk (11 to 14, programmed in the host) therefore puts the request 
 falls within 50 ps before an hclk edge may need its request one cycle later, because the write pointer synchronizer
 can miss that edge. Every word must reach ``host_rd_data`` within 14 hclk (13.18 ns) of its capture edge.
 
+Both lanes of a rank must capture each read word within 2 rclk of each other. A larger lead overflows the read FIFO
+of the earlier lane, and the rank resynchronizes.
+
 Rank read state. Each rank is either aligned or resynchronizing. A rank enters resynchronizing when either of its
 lanes raises ``rd_error`` (its rclk domain was reset, its read FIFO overflowed, or its read side is not ready). While
 resynchronizing, requests to the rank pop nothing, return ``host_rd_valid`` = 0, set ``STATUS.rd_underflow`` and count

@@ -239,6 +239,12 @@ tenth cycle, so it stays at most 7 hclk in the FIFO. A lane receives one word pe
 in use. We make the FIFO 8 deep to leave room for the read pointer synchronizer and an early word. More depth could
 not be used. ``LANE_STATUS.rd_peak`` reports the largest occupancy seen, and the workload run checks it.
 
+The same depth bounds how far one lane of a rank may run ahead of the other on reads. A lane that captures each word
+D rclk before its partner holds D more words, since the pops follow the later lane. With up to four words in use at
+R = 14 and about two more that the rclk side still counts until the read pointer returns through its synchronizer,
+D may be at most 2 rclk. A larger lead overflows the early lane's FIFO, which puts the rank into resynchronizing;
+the bench saw that at a lead of 6 rclk.
+
 Write path
 ----------
 
