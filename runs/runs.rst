@@ -208,3 +208,153 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - not read
      - ``lbt_stages.rst``
+   * - lane-w1
+     - lane
+     - routed, changed RTL
+     - +156.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 1,816.8
+     - ``write_schedule.rst``
+   * - lane-w2
+     - lane
+     - routed, hold margin 12 at the tree
+     - +139.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 1,841.8
+     - ``write_schedule.rst``
+   * - lane-w3
+     - lane
+     - routed, post-route hold repair below 8 ps
+     - +156.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,828.5
+     - ``write_schedule.rst``
+   * - core-w1
+     - top
+     - routed with lane-w3 views
+     - +86.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,692.1
+     - ``write_schedule.rst``
+   * - lane-signoff-5
+     - lane
+     - sign-off, FAIL (structure, electrical, gate-level fifo_pointers)
+     - +160.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,828.5
+     - ``write_schedule.rst``
+   * - lane-w4
+     - lane
+     - routed, scan enable tree kept
+     - +173.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 1,820.8
+     - ``write_schedule.rst``
+   * - core-w2
+     - top
+     - routed, scan enable tree kept
+     - +40.1
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 4,832.7
+     - ``write_schedule.rst``
+   * - core-w3
+     - top
+     - routed, top tree left to repair
+     - +56.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,828.4
+     - ``write_schedule.rst``
+   * - core-w4
+     - top
+     - routed, max skew 15
+     - +56.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,828.4
+     - ``write_schedule.rst``
+   * - core-w5
+     - top
+     - routed, 16 registers a leaf buffer
+     - +69.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,742.2
+     - ``write_schedule.rst``
+   * - core-w6
+     - top
+     - routed, post-route hold repair below 8 ps
+     - +69.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 4,771.7
+     - ``write_schedule.rst``
+   * - lane-signoff-6
+     - lane
+     - sign-off, PASS, recorded
+     - +180.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,820.8
+     - ``signoff_final.rst``
+   * - core-signoff-4
+     - top
+     - sign-off, FAIL (mutants, gate-level write_latency: bench edited during the run)
+     - +69.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,771.7
+     - ``signoff_final.rst``
+   * - lane-w5
+     - lane
+     - routed, post-route hold repair to 13 ps
+     - +173.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 1,858.9
+     - ``write_schedule.rst``
+   * - lane-w6
+     - lane
+     - routed, post-route hold repair to 12 ps
+     - +173.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 1,842.2
+     - ``write_schedule.rst``

@@ -62,6 +62,11 @@ which ``LANE_STATUS.wr_late`` now takes. It also failed gate-level simulation of
 netlist, which was a fault of the bench's read-request scheduler (14 of 60 RTL seeds failed the same way), exposed on
 that netlist alone because the simulator drops an unread ``$urandom`` draw elsewhere. The bench was fixed.
 
+The sign-off command then passed the lane whole (run lane-signoff-6), but read its worst hold path at +5.2 ps against
+the flow's +8.4 ps, below the 7.5 ps the lane had before the change. The post-route repair was set to a 12 ps margin:
+a 13 ps margin (run lane-w5) left +12.9 ps with 1,186 hold buffers, 2.1% more cell area, and 12 ps (run lane-w6) left
++12.1 ps with 959 hold buffers (3.89%).
+
 Top
 ---
 
