@@ -113,32 +113,32 @@ $(BUILD)/%/2_1_outline.stamp: $(BUILD)/%/1_synth.v $$(FUNC_SDC_$$*) $$(MACRO_LEF
 $(BUILD)/%/2_1_outline.odb: $(BUILD)/%/2_1_outline.stamp | $(BUILD)/%/1_synth.v
 	@$(call stage,flow/floorplan.tcl)
 
-$(BUILD)/%/2_2_scan.stamp: $(BUILD)/%/2_1_outline.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/2_2_scan.stamp: $(BUILD)/%/2_1_outline.odb flow/scan_swap.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.stamp | $(BUILD)/%/2_1_outline.odb
 	@$(call stage,flow/scan_swap.tcl)
 
-$(BUILD)/%/2_3_taps.stamp: $(BUILD)/%/2_2_scan.odb flow/taps.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/2_3_taps.stamp: $(BUILD)/%/2_2_scan.odb flow/taps.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(BUILD)/%/2_3_taps.odb: $(BUILD)/%/2_3_taps.stamp | $(BUILD)/%/2_2_scan.odb
 	@$(call stage,flow/taps.tcl)
 
-$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/2_3_taps.odb flow/grid.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/2_3_taps.odb flow/grid.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp | $(BUILD)/%/2_3_taps.odb
 	@$(call stage,flow/grid.tcl)
 
-$(BUILD)/%/3_1_global.stamp: $(BUILD)/%/2_floorplan.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/3_1_global.stamp: $(BUILD)/%/2_floorplan.odb flow/global_place.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(BUILD)/%/3_1_global.odb: $(BUILD)/%/3_1_global.stamp | $(BUILD)/%/2_floorplan.odb
 	@$(call stage,flow/global_place.tcl)
 
-$(BUILD)/%/3_2_stitch.stamp: $(BUILD)/%/3_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/3_2_stitch.stamp: $(BUILD)/%/3_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(BUILD)/%/3_2_stitch.odb: $(BUILD)/%/3_2_stitch.stamp | $(BUILD)/%/3_1_global.odb
 	@$(call stage,flow/scan_stitch.tcl)
 
-$(BUILD)/%/3_place.stamp: $(BUILD)/%/3_2_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/3_2_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp | $(BUILD)/%/3_2_stitch.odb
 	@$(call stage,flow/detail_place.tcl)
@@ -183,7 +183,7 @@ ROUTE_COMMON := $(FLOW_COMMON) flow/reports.tcl $$(FUNC_SDC_$$*) constraints/$$*
 CTS_SCRIPTS_mdb_lane :=
 CTS_SCRIPTS_mdb_core := flow/core_clock.tcl flow/clock_schedule.tcl
 
-$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb flow/cts.tcl $$(CTS_SCRIPTS_$$*) $(ROUTE_COMMON) FORCE
+$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb flow/cts.tcl $$(CTS_SCRIPTS_$$*) $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
 	@$(two_corners); $(call stage,flow/cts.tcl)
@@ -191,19 +191,19 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
 GRT_SCRIPTS_mdb_lane :=
 GRT_SCRIPTS_mdb_core := flow/core_route.tcl
 
-$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(GRT_SCRIPTS_$$*) $(ROUTE_COMMON) FORCE
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(GRT_SCRIPTS_$$*) $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp | $(BUILD)/%/4_cts.odb
 	@$(two_corners); $(call stage,flow/global_route.tcl)
 
-$(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb flow/route.tcl $(ROUTE_COMMON) FORCE
+$(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb flow/route.tcl $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp | $(BUILD)/%/5_1_grt.odb
 	@$(two_corners); $(call stage,flow/route.tcl)
 
 # The post-route repair passes the route on unchanged where extracted slack
 # meets the trigger.
-$(BUILD)/%/5_3_repair.stamp: $(BUILD)/%/5_2_route.odb flow/route_repair.tcl $(ROUTE_COMMON) FORCE
+$(BUILD)/%/5_3_repair.stamp: $(BUILD)/%/5_2_route.odb flow/route_repair.tcl $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/5_3_repair.odb: $(BUILD)/%/5_3_repair.stamp | $(BUILD)/%/5_2_route.odb
 	@$(two_corners); $(call stage,flow/route_repair.tcl)
@@ -214,7 +214,7 @@ $(BUILD)/%/5_3_repair.odb: $(BUILD)/%/5_3_repair.stamp | $(BUILD)/%/5_2_route.od
 # The top's skew schedule is read again on the extracted layout and put right
 # by an ECO where it is off.
 $(BUILD)/%/5_4_clock.stamp: $(BUILD)/%/5_3_repair.odb flow/core_clock_eco.tcl flow/clock_schedule.tcl \
-  $(ROUTE_COMMON) FORCE
+  $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/5_4_clock.odb: $(BUILD)/%/5_4_clock.stamp | $(BUILD)/%/5_3_repair.odb
 	@$(two_corners); $(call stage,flow/core_clock_eco.tcl)
@@ -222,7 +222,7 @@ $(BUILD)/%/5_4_clock.odb: $(BUILD)/%/5_4_clock.stamp | $(BUILD)/%/5_3_repair.odb
 ROUTED_mdb_lane := 5_3_repair
 ROUTED_mdb_core := 5_4_clock
 
-$(BUILD)/%/final.stamp: $(BUILD)/%/$$(ROUTED_$$*).odb flow/finish.tcl $(ROUTE_COMMON) FORCE
+$(BUILD)/%/final.stamp: $(BUILD)/%/$$(ROUTED_$$*).odb flow/finish.tcl $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp | $(BUILD)/%/$$(ROUTED_$$*).odb
 	@$(two_corners); $(call stage,flow/finish.tcl)
