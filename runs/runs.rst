@@ -358,3 +358,13 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - 1,842.2
      - ``write_schedule.rst``
+   * - core-w7
+     - top
+     - routed with lane-w6 views
+     - +79.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 4,809.0
+     - ``write_schedule.rst``

@@ -122,6 +122,13 @@ Top
      - 4,313 (7.46%)
      - 421
      - 20.1
+   * - core-w7
+     - lane-w6 views, every stage hashing them
+     - +79.3
+     - +14.2
+     - 4,292 (7.65%)
+     - 621
+     - 27.7
 
 After core-w2 and core-w3 the hold buffers went over 8% of the top's cell area. Most of the extra buffers sat on the
 host input registers (``u_host_if``, 1,039 against 688 in core-w1) and on the register file and rank mux inputs. At
@@ -131,6 +138,12 @@ but routing spread the registers of the sparse tree over 35 ps at FF. A tighter 
 (core-w4 is identical to core-w3), since the builder already met its own limit before routing. Limiting the leaf
 clusters to 16 registers gave 421 tree cells, a spread of 20 ps at FF and 6.91% hold buffers (core-w5). The top's
 post-route repair then runs below 8 ps like the lane's and leaves +12.4 ps of hold at 7.46% (core-w6).
+
+After the lane's post-route repair moved to 12 ps (run lane-w6), a rebuild reran only the top's outline stage,
+whose database came out the same, and took the rest of the top from before. The stamps after the floorplan named
+the lane's views but did not hash their content, so the top stayed laid out against the lane-w4 timing views. Every
+top stage now hashes the views it reads. Laid out against the lane-w6 views (run core-w7), the top has setup +79.3 ps
+at SS, hold +14.2 ps at FF and 4,292 hold buffers (7.65%).
 
 The loopback stages stand in their fences in every run: the first under the ``lbt_in`` windows, the second in the south
 margin. The detailed router left no violations in any run.
