@@ -361,8 +361,12 @@ mdb_lane-equiv-bad: $(BUILD)/mdb_lane/3_2_stitch.v
 # because the output is a reset.
 .PHONY: reset-sync-equiv reset-sync-equiv-bad
 RESET_SYNC_DIR := $(BUILD)/check/reset_sync
-# $(1) case: stuck1 or stuck0
-reset_sync_netlist = $(call synthesize_module,reset_sync,$(SS_LIBS),tests/cases/reset_sync_func_mode_$(1).sv, \
+# $(1) case: stuck1 or stuck0. The faulty copy is made from the RTL by the
+# case's edit, which must change it.
+faulty_copy = sed -f $(1) $(2) > $(3) && if cmp -s $(2) $(3); then echo "$(1) changes nothing in $(2)"; exit 1; fi
+reset_sync_netlist = $(call faulty_copy,tests/cases/reset_sync_func_mode_$(1).sed,rtl/reset_sync.sv, \
+  $(RESET_SYNC_DIR)/reset_sync_$(1).sv) && \
+  $(call synthesize_module,reset_sync,$(SS_LIBS),$(RESET_SYNC_DIR)/reset_sync_$(1).sv, \
   $(RESET_SYNC_DIR)/$(1).v,$(RESET_SYNC_DIR)/$(1)_stages,$(RESET_SYNC_DIR)/$(1)_synth.log)
 reset_sync_equiv = DESIGN=reset_sync RTL_FILES=rtl/reset_sync.sv BLACKBOXES= LIB_FILES="$(SS_LIBS)" \
   STAGES_DIR=$(RESET_SYNC_DIR)/$(1)_stages CLOCKS=clk SCAN_ENABLE= SCAN_OUTPUTS= BUDGET_S=$(EQUIV_BUDGET_S) \
@@ -625,9 +629,11 @@ bench-depths: $(BENCH_LIST)
 # the cycle in which a write shows on host_dly_code.
 .PHONY: bench-hold-off-bad
 BENCH_BAD_LIST := $(BUILD)/bench/files_hold_off_bad.f
+BENCH_BAD_BRIDGE := $(BUILD)/bench/reg_bridge_hold_early.sv
 bench-hold-off-bad: $(BENCH_LIST)
-	@sed 's|^rtl/reg_bridge.sv$$|tests/cases/reg_bridge_hold_early.sv|' $(BENCH_LIST) > $(BENCH_BAD_LIST)
-	@grep -qx tests/cases/reg_bridge_hold_early.sv $(BENCH_BAD_LIST) \
+	@$(call faulty_copy,tests/cases/reg_bridge_hold_early.sed,rtl/reg_bridge.sv,$(BENCH_BAD_BRIDGE))
+	@sed 's|^rtl/reg_bridge.sv$$|$(BENCH_BAD_BRIDGE)|' $(BENCH_LIST) > $(BENCH_BAD_LIST)
+	@grep -qx $(BENCH_BAD_BRIDGE) $(BENCH_BAD_LIST) \
 	  || { echo "bench-hold-off-bad: the file list holds no rtl/reg_bridge.sv"; exit 1; }
 	@BENCH_ARGS="+test=host_resets +period_ns=$(HCLK_PERIOD_NS)"; log=$(BUILD)/bench/hold_off_bad.log; \
 	  $(subst $(BENCH_LIST),$(BENCH_BAD_LIST),$(run_bench)) > $$log 2>&1; \

@@ -522,11 +522,12 @@ Only the last can survive. In scan mode it differs from the RTL only while ``hel
 mode the asserting edge of the reset waits for the clear of ``held`` to reach its output, a delay that no check of
 function sees.
 
-We therefore proved the mutated module equal to the RTL. ``make reset-sync-equiv`` synthesizes
-``tests/cases/reset_sync_func_mode_stuck1.sv`` and proves the netlist against ``rtl/reset_sync.sv``, with the
-prover's guard against new pulses on clocks and resets turned on. As in the level proofs, the proof is one way: every
-run of the copy, from any start, is a run of the RTL from some start. ``make reset-sync-equiv-bad`` does the same with
-``tests/cases/reset_sync_func_mode_stuck0.sv`` and passes only when the prover finds a difference.
+We therefore proved the mutated module equal to the RTL. ``make reset-sync-equiv`` makes a copy of
+``rtl/reset_sync.sv`` with the edit ``tests/cases/reset_sync_func_mode_stuck1.sed``, synthesizes it and proves the
+netlist against the RTL, with the prover's guard against new pulses on clocks and resets turned on. As in the level
+proofs, the proof is one way: every run of the copy, from any start, is a run of the RTL from some start.
+``make reset-sync-equiv-bad`` does the same with ``tests/cases/reset_sync_func_mode_stuck0.sed`` and passes only when
+the prover finds a difference. Each target fails if its edit leaves the RTL unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,1 @@
+s/^      hold_count <= '0;$/      hold_count <= 6'd1;/

@@ -1,0 +1,1 @@
+/u_func_mode (/{n;s/\.A (scan_mode)/.A (1'b1)/;}
