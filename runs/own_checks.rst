@@ -33,8 +33,39 @@ a bad case that must fail it.
 ``make check-own`` runs them all and ``make check-own-bad`` runs the bad cases. The checks read the layouts as they
 stand and rebuild nothing.
 
-Layouts measured
-----------------
+Final layouts, run flat-4
+-------------------------
+
+Run flat-4 is the ``make check-own`` at the end of the clean ``make signoff`` at commit ``797b0a1``, on the layouts
+that the sign-off runs lane-signoff-8 and core-signoff-6 judged. Every check passed, with no FAIL line::
+
+    PASS setup func slow: WNS 78.7 ps, TNS 0.0 ps, limit 0 ps
+    PASS hold func fast: WNS 12.1 ps, TNS 0.0 ps, limit 0 ps
+    PASS setup shift slow: WNS 378.9 ps, TNS 0.0 ps, limit 0 ps
+    PASS hold shift fast: WNS 12.1 ps, TNS 0.0 ps, limit 0 ps
+    PASS skew slow: 13420 hclk registers, 581.3 to 611.4 ps, skew 30.1 ps, limit 100 ps
+    PASS skew fast: 13420 hclk registers, 311.6 to 340.0 ps, skew 28.4 ps, limit 100 ps
+    PASS offset slow: 12 RAM clock pins 105.8 to 107.7 ps early, limit 100 to 120 ps
+    PASS offset fast: 12 RAM clock pins 59.9 to 61.6 ps early, limit 30 to 120 ps
+    PASS insertion slow: 7936 lane registers 588.3 to 600.7 ps, mean 593.2 ps, limit 545 to 645 ps
+    PASS recovery slow u_lane0/hrst_n: 2 checks, worst slack 616.2 ps, release slew 26.7 ps at the pin
+    PASS hold mdb_lane: 959 hold buffers, 71.63 of 1842.21 um2 of cell area, 3.89%, limit under 8%
+    PASS slvt mdb_lane: 26 of 10217 cells SLVT, 0.25%, limit 25%
+    PASS hold mdb_core: 4292 hold buffers, 367.82 of 4808.95 um2 of cell area, 7.65%, limit under 8%
+    PASS slvt mdb_core: 1335 of 35763 cells SLVT, 3.73%, limit 25%
+    PASS utilization: 59.7% at the floorplan, target 58.0%        (lane)
+    PASS utilization: 52.4% at the floorplan, target 52.0%        (top)
+    PASS aspect: die 219.888 x 99.900 um, 2.20:1
+    PASS lbt_stages: 0 of 144 lbt_stage registers outside the north strip
+    PASS mdb_core chain 8: 2741 flops, 200 of 200 bits out as shifted in, limit 0 mismatches
+
+The recovery checks behind every lane reset pin passed at both corners and in both modes; the least recovery slack
+was 616.2 ps (func, SS, ``u_lane0/hrst_n``) and the least removal figure 31.9 ps (FF, ``u_lane3/rrst_n``). The
+reset-X simulation found no control output unknown after reset on the RTL and on the final netlists, and every one
+of the eleven chains shifted 200 of 200 bits through. The sections below describe the checks on earlier layouts.
+
+Layouts measured before the write schedule change
+-------------------------------------------------
 
 The results below are from the lane with final stamp ``4c4f2180`` and the top with final stamp ``271346af``, built
 from commit ``40e112d`` with the top's clock and route scripts as they stood in the working tree. The top's floorplan

@@ -368,3 +368,53 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - 4,809.0
      - ``write_schedule.rst``
+   * - lane-signoff-7
+     - lane
+     - sign-off, PASS, recorded
+     - +180.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,842.2
+     - ``signoff_final.rst``
+   * - core-signoff-5
+     - top
+     - sign-off, PASS, recorded
+     - +77.6
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 4,809.0
+     - ``signoff_final.rst``
+   * - lane-signoff-8
+     - lane
+     - clean ``make signoff`` at ``797b0a1``: SIGNOFF PASS
+     - +180.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,842.2
+     - ``signoff_final.rst``
+   * - core-signoff-6
+     - top
+     - clean ``make signoff`` at ``797b0a1``: SIGNOFF PASS
+     - +77.6
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 4,809.0
+     - ``signoff_final.rst``
+   * - flat-4
+     - both
+     - own checks of the clean run: all pass
+     - +78.7 (flat)
+     - 0
+     - +12.1 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``own_checks.rst``

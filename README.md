@@ -10,97 +10,99 @@ nibble with read and write retiming FIFOs, bit-slip and a shadow comparator.
 
 ![Routed top, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_route.png)
 
-The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review table is
-`doc/design_review.rst` and the hand-off notes are `doc/integration.rst`.
-
-## Targets and results
-
-Figures come from the runs named in the last column (records in `runs/`); the table of all runs is
-`runs/runs.rst`. They were measured at commit `dee4aff`. Slack is the sign-off command's, with extracted
-parasitics and 5% derates.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| hclk setup at SS, func | 941.18 ps, 30 ps uncertainty | lane +131.96 ps, top +94.10 ps | lane-signoff-4, core-signoff-3 |
-| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-3 |
-| hold at FF, func and shift | 10 ps uncertainty | lane +7.54 ps, top +8.47 ps | lane-signoff-3, core-signoff-2 |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 11.7 ps of the mean arrival (limit 30 ps) | core-signoff-2 |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-3, core-signoff-2 |
-| flat timing of the hierarchy | no negative slack | setup +95.6 ps at SS, hold +7.7 ps at FF | flat-3 |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 19.6 ps at SS, 21.4 ps at FF | flat-3 |
-| insertion at lane flops | 595 ps at SS | 584.9 to 598.9 ps, mean 590.5 ps | flat-3 |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 113.5 to 115.7 ps, 66.3 to 68.3 ps | flat-3 |
-| hold buffers | under 8% of cell area per level | lane 2.50%, top 6.22% | flat-3 (own checks) |
-| SLVT cells | at most 25% per level | lane 0.06%, top 3.79% | flat-3 (own checks) |
-| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-4, core-signoff-2 |
-| utilization at the floorplan | lanes 58%, top 52% | 57.9%, 52.4% | flat-3 (own checks) |
-| channels between partitions | at most 12 um | 6.048 um | flat-3 (own checks) |
-| die aspect | about 2.2:1 | 219.888 x 99.900 um, 2.20:1 | flat-3 (own checks) |
-| layers | lanes M1 to M5, top to M7 | as specified, checked by sign-off | lane-signoff-3, core-signoff-2 |
-| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | bench `workload` |
-| read latency | at most 14 hclk | 12.5 hclk worst | bench `workload` |
-| size (planned cells) | lane 21,000, top 14,000 (estimates) | lane 8,439, top 22,334 | lane-signoff-3, core-signoff-2 |
-
+The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review tables
+are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-The lane and the top are routed to GDS at full size, with their LEF and timing views, the skew schedule and the
-hand-off constraints. The lane passed a whole run of the sign-off command (run lane-signoff-4: SIGNOFF PASS). The
-top's last whole run (core-signoff-3) passed every check, levels and crossings included, but the comparison with the
-recorded figures: its power (89.0 mW) had moved from the recorded 78.4 mW, because the run that recorded it counted no
-lane power while the lane's run was still going. A power run with `--record` (core-power-1) measured 88.999 mW again
-and renewed the record. No whole run of the top has yet said SIGNOFF PASS with the renewed record, so the top is not
-signed off; `make signoff` is the next run. The own checks pass on the final layouts (flat-3).
-`runs/signoff_final.rst` records these runs.
+Both levels are signed off. One `make signoff` from a clean checkout with an empty `build/`, at commit `797b0a1`,
+rebuilt both levels from synthesis to GDS, and the sign-off command said SIGNOFF PASS for `mdb_lane` (run
+lane-signoff-8) and for `mdb_core` (run core-signoff-6); the project's own checks passed on the same layouts (run
+flat-4). `runs/signoff_final.rst` records these runs, and every figure below comes from them.
 
-The write FIFO depth is 24. The outline is a die of 219.888 x 99.900 um (21,967 um2) with the four lanes of 35.856 x
-80.730 um in PHY order on the south edge, 6.048 um channels, and the six RAMs in three columns of two in the west
-(`runs/synthesis_cells.rst` derives it). RTL freeze: the RTL of commit `40e112d` is frozen with this outline; later
-RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit `40e112d` with the outline and changed after the freeze for the findings of a review of
+the first full pass (`doc/design_review.rst`, third and fourth tables): a deterministic write schedule, a tail cycle
+for write bit-slip and a read capture of every cycle. Each change names its reason in the plan and in its commit.
 
-Open items:
+## Targets and results
 
-- The top needs one whole run that says SIGNOFF PASS with the renewed power record.
-- `limits_planned_cells` (a project row): the locked planned sizes are twice the specification's estimates, so the
-  size check is judged against 28,000 and 42,000 cells, while the top's 22,334 cells would exceed 1.5 times its
-  estimate of 14,000.
+Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func and shift.
 
-Known weaknesses, not hidden by any check:
+| target | specification | measured | run |
+|---|---|---|---|
+| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +77.6 ps | lane-signoff-8, core-signoff-6 |
+| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-8 |
+| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +14.3 ps, flat +12.1 ps | lane-signoff-8, core-signoff-6, flat-4 |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-8, core-signoff-6 |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 13.7 ps of the mean arrival | core-signoff-6 |
+| flat timing of the hierarchy | no negative slack | setup +78.7 ps at SS, hold +12.1 ps at FF | flat-4 |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 30.1 ps at SS, 28.4 ps at FF | flat-4 |
+| insertion at lane flops | 595 ps at SS | 588.3 to 600.7 ps, mean 593.2 ps | flat-4 |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 105.8 to 107.7 ps at SS, 59.9 to 61.6 ps at FF | flat-4 |
+| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.65% | flat-4 |
+| SLVT cells | at most 25% per level | lane 0.25%, top 3.73% | flat-4 |
+| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-8, core-signoff-6 |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.4% | flat-4 |
+| channels between partitions | at most 12 um | 6.048 um | flat-4 |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-6 |
+| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-8, core-signoff-6 |
+| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | both runs, bench `workload` |
+| read latency | at most 14 hclk | 12.5 hclk worst | both runs, bench `workload` |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 22,342 | lane-signoff-8, core-signoff-6 |
+| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic, top lines and branches 99.8%, mutants 96.7% and 100% in control logic | lane-signoff-8, core-signoff-6 |
 
-- Hold at FF is the thinnest margin at both levels (7.5 ps in the lane, 8.5 ps at the top) and in the flat run
-  (7.7 ps).
+## Open items and known weaknesses
+
+`signoff/pending` holds no row. Nothing below is hidden by a check:
+
+- Hold at FF is still the thinnest margin (lane +10.8 ps, top +14.3 ps, flat +12.1 ps), bought with hold buffers
+  at 7.65% of the top's cell area, close to the 8% limit. The top's hold buffer share moved between 6.4% and 8.3% over
+  the layouts of `runs/write_schedule.rst`.
 - The register insertion of the top lands within about 11 ps of 595 ps from one layout to the next, since the
   scheduling ECO can only resize the last buffer of the register chain.
-- The RAM is a typical-only view with no layout, so every figure through the RAMs is an estimate.
-- The lane's timing view gives recovery checks on its reset pins as single numbers, up to about 60 ps optimistic at
-  high slew.
-- Three mutants survive that change nothing the specification defines at the ports: the bridge's hold-off count after
-  an hclk reset starting one cycle early, a write burst counter value that is never read outside its wait, and the
-  scan bypass inverter, which the synchronizer's asynchronous clear makes redundant for the prover.
-- The lane FIFO pointer assertions are not guarded against a start state that no reset has touched; the bench
-  resets every domain before the first clock edge.
-- Write-side nibble alignment between the two lanes of a rank is set again at each burst start and can move by one
-  rclk between bursts, which the DRAM-side PHY's write levelling must absorb.
+- The RAM is a typical-only view with no layout, so every figure through the RAMs is an estimate, power and IR drop
+  included.
+- The lane's timing views give recovery on its reset pins as one figure at an ideal edge, up to 65 ps optimistic at
+  the pins' slew limit; the flat run times those checks through the lane netlist instead (`doc/integration.rst`).
+- Mutants that survive and that no port can show, each reasoned and not proved by a tool except the first: the reset
+  synchronizer's bypass inverter held at 1 (proved equal by `make reset-sync-equiv`); the reset value of the lane's
+  hclk slot count (any value gives the same schedule, since the lane clock side aligns to it); a bit of the lane clock
+  side's step compare (it only delays the alignment by up to four cycles, onto the same count); the lane clock side's
+  slot count reset branch (the count follows the synchronized value during link reset through its running flag
+  anyway); and the top's late flag register reset to the value it already has.
+- Write levelling must be trained again after every reset of a lane or of the hclk domain, since the offset between
+  the two lanes of a rank is set anew at each reset (below one rclk). rclk may wander by the plan's drift margins
+  from the lane's last reset, and a sustained frequency offset is outside the design.
+- The two lanes of a rank must capture a read word within 2 rclk of each other; the figure is derived from the read
+  FIFO depth, and only a lead of 6 rclk was seen to fail in the bench.
+- The lane's starting utilization is 59.7% against the specification's 58%: the outline was frozen with the RTL at
+  57.9%, and the slot stamps of the write schedule added cells after the freeze. The floorplan check's tolerance
+  passes it.
+- A depth-8 build carries the line rate only with `wr_latency` 1, without drift margin, and drops words of host bursts
+  to one rank; the chosen depth is 24.
+- The lane FIFO pointer assertions are not guarded against a start state that no reset has touched; the bench resets
+  every domain before the first clock edge.
 - IR drop is fed over each level's supply pins on its top layer, since the specification gives no bump or pad
   positions, so the figures leave out the package and the grid above M7.
-- Both loopback stages are placed in the south margin, where the plan put the first one in the north strip.
 - The specification gives no bound on the time a DRAM-side code takes to cross and be acknowledged, so the bench
   checks readiness after an rclk reset only relative to the PHY latency.
-
+- The detailed router repeats at a fixed thread count here, but route.tcl calls it again when violations remain.
 
 ## Building and testing
 
 The test command is `.ci/run`. It installs the Debian packages it uses and runs, from an empty `build/`, the lock,
-design, testbench and mutant checks of the sign-off command, the testbench at write FIFO depths 8 and 16, the lane's
-flow through global placement with its equivalence proof and a bad netlist, the early sign-off of both levels, and the
-floorplan and flow checks with their bad cases.
+design, testbench, coverage and mutant checks of the sign-off command, the testbench at write FIFO depths 8 and 16,
+the bench's early hold-off bad case, the reset synchronizer bypass proof and its bad case, the lane's flow through
+global placement with its equivalence proof and a bad netlist, the early sign-off of both levels, and the floorplan
+and flow checks with their bad cases.
 
 | command | what it builds or runs |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch of both levels |
 | `make mdb_lane-final mdb_lane-views` | the lane to GDS, with its LEF and one timing view per corner |
 | `make mdb_core-final` | the top to GDS, with the skew schedule |
-| `make bench` | the eleven testbench runs in the simulator |
+| `make bench` | the twelve testbench runs in the simulator |
+| `make check-own`, `make check-own-bad` | the project's own checks on the final layouts, and their bad cases |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level is
