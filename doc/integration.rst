@@ -67,7 +67,7 @@ Clocks
    * - ``hclk``
      - 941.18 ps
      - north, north of centre
-     - 595 ps at SS, other corners in the Liberty view
+     - mean leaf arrival below
      - host PHY and ``lbt_`` neighbours
    * - ``rclk0`` to ``rclk3``
      - 1882.35 ps
@@ -77,18 +77,36 @@ Clocks
    * - ``fclk``
      - 4.0 ns
      - west
-     - in the Liberty view
+     - mean leaf arrival below
      - AHB-Lite fabric
 
 The clocks are asynchronous to each other, and the chip need not balance one against another. All hclk sinks of the
 core, the lane flops included, sit at a common insertion of 595 ps at SS, apart from the scheduled RAM offset, which
-stays inside the core.
+stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the schedule as measured.
+
+.. list-table:: Mean leaf clock arrival from the clock pin, run core-signoff-6 at commit ``797b0a1``
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``hclk``
+     - 591.8 ps
+     - 419.1 ps
+     - 320.8 ps
+   * - ``fclk``
+     - 93.1 ps
+     - 65.4 ps
+     - 50.2 ps
 
 Port budgets count from the mean arrival of the core's leaf clock, not from its clock pin. Each neighbour must
-therefore clock its I/O registers from a clock aligned with the core's leaf clock at each corner. For hclk this means
-the host PHY and the ``lbt_`` neighbours take a clock whose insertion matches the core's 595 ps at SS and tracks it at
-FF. A neighbour clocked from the core's hclk pin instead would be off by the whole insertion, more than half a period,
-and its setup and hold with the core would fail although the core signs off.
+therefore clock its I/O registers from a clock aligned with the core's leaf clock at each corner. For hclk this
+applies to the host PHY, to the source of ``lbt_in`` on the north side and to the receivers of ``lbt_out`` on the
+south side. Their clock must reach their I/O registers at the arrival in the table and track it from SS to FF. Any
+difference comes out of the port budget of that interface. A delay matched at SS alone would be 271 ps late at FF,
+and a neighbour clocked from the core's hclk pin would be off by the whole insertion, more than half a period at SS.
+In both cases its setup or hold with the core fails although the core signs off.
 
 Resets
 ------
@@ -99,20 +117,28 @@ Resets
    * - Reset
      - Domain
      - Requirement
+     - First access after release
    * - ``hrst_n``
      - hclk, top and lanes
      - Asserted at any time, released at any time. The core synchronizes the release.
+     - Host requests are taken from the first cycle. Writes are dropped until the lanes are ready, ``2 * L + 4``
+       hclk after the code acknowledge, and reads return ``host_rd_valid`` = 0 until their rank has resynchronized.
+       No register access starts before cycle n0 + 41. ``lbt_out`` is zero until two cycles after the release.
    * - ``rrst0_n`` to ``rrst3_n``
      - rclk of lane K
      - As ``hrst_n``
+     - Writes to the rank of lane K are dropped until lane K is ready, and reads of that rank return
+       ``host_rd_valid`` = 0 until the rank has resynchronized.
    * - ``ahb_hresetn``
      - fclk, AHB slave and bridge
      - Released on an ``fclk`` edge, timed as an AHB input
+     - An address phase in the first fclk cycle with ``ahb_hresetn`` = 1 is taken and served, with one wait state
+       more than usual.
 
-Each reset can be applied alone, with the others running. Traffic may resume in the first cycle after a reset, but
-write words are dropped and read slots are invalid until the lanes are ready and their ranks have resynchronized, as
-*MDB core interface* states (Resets of one domain, Rank read state). The host must also leave the read gap that the
-interface requires after a lane reset or a read overflow.
+Each reset can be applied alone, with the others running. The cycles in the table are defined in *MDB core
+interface* (Resets of one domain, Rank read state, Loopback and training bus), with ``L`` = ``LANE_TIMING.phy_latency``
+and n0 the first cycle after the hclk domain leaves reset. The host must also leave the read gap that the interface
+requires after a lane reset or a read overflow.
 
 DRAM-side PHY
 -------------
@@ -186,7 +212,8 @@ Scan chains
 The core has 11 scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``, with ``scan_en`` and ``scan_mode``. Shift
 runs at 10 ns on the clock of each chain. Chains 2K and 2K + 1 are lane K's hclk and rclk chains, 8 and 9 are the
 top's hclk chains and 10 is the fclk chain. In ``scan_mode`` the reset synchronizers are bypassed, so the test
-controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0.
+controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. The lengths below
+are those of the final netlists, through which run flat-4 shifted a pattern on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -196,13 +223,13 @@ controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``s
      - Length
    * - 0, 2, 4, 6
      - ``hclk``
-     - 1,816 each
+     - 1,978 each
    * - 1, 3, 5, 7
      - ``rclk0`` to ``rclk3``
-     - 1,038 each
+     - 1,063 each
    * - 8, 9
      - ``hclk``
-     - 2,739 each
+     - 2,741 each
    * - 10
      - ``fclk``
      - 109
@@ -213,14 +240,107 @@ Loopback and training bus
 ``lbt_in[143:0]`` enters on the north edge and ``lbt_out[143:0]`` leaves on the south edge, two hclk later. The two
 pipeline stages belong to the core, and the latency is fixed at two cycles. The first stage stands at the north edge
 under the ``lbt_in`` pins and the second in the south margin above the ``lbt_out`` pins, so the bus crosses the die
-between the two stages, on M6 and M7 over the lanes. Both stages are zero while the hclk domain is in reset. The receivers on the south side are hclk neighbours and
-fall under the clock alignment requirement above.
+between the two stages, on M6 and M7 over the lanes. Both stages are zero while the hclk domain is in reset. The
+source on the north side and the receivers on the south side are hclk neighbours and fall under the clock alignment
+requirement above.
 
 Power
 -----
 
-The supply pins are the core's M7 straps. Inside, the top grid on M6 and M7 feeds the lanes' M5 straps and the RAMs'
-M4 pins. The static IR-drop limit of 3% per rail is used entirely inside the core, 1.5% in the lanes and 1.5% at the
-top, counted from the M7 pins. Drop in the chip grid up to those pins adds to it and must be budgeted by the chip.
-Each map RAM is counted at 5 mW, and the six sit together in the west part of the core. The core's power at the
-workload activity is reported with its sign-off run.
+The supply pins are the core's M7 straps. They run north to south over the full height of the core area, from
+y = 0.53 um to 99.37 um, and come in VSS and VDD pairs at a 10.8 um pitch. Inside, the top grid on M6 and M7 feeds the
+lanes' M5 straps and the RAMs' M4 pins.
+
+.. list-table:: M7 supply straps
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Centre of the first
+     - Centre of the last
+     - Pitch
+   * - ``VSS``
+     - 21
+     - 0.544 um
+     - x = 3.432 um
+     - x = 219.432 um
+     - 10.8 um
+   * - ``VDD``
+     - 20
+     - 0.544 um
+     - x = 4.072 um
+     - x = 209.272 um
+     - 10.8 um
+
+The first VSS strap stands 3.0 um east of the west core edge (x = 0.432 um), and each VDD strap follows its VSS strap
+at 0.096 um spacing. The chip must connect every strap from M8, with connections spread along its height. Our IR-drop
+analysis treats each strap as an ideal supply over its full length, so fewer or sparser connections raise the drop
+inside the core above the figures below.
+
+The static IR-drop limit of 3% per rail is shared out between the levels, since their drops add, with 1.5% in the
+lanes and 1.5% at the top. Each level is fed over its own supply pins on its top layer (M5 for the lane, M7 for the
+top), because the specification gives no bump or pad positions. Drop in the chip grid up to the M7 straps is not
+included and must be budgeted by the chip. Each map RAM is counted at 5 mW, and the six sit together in the west part
+of the core.
+
+.. list-table:: Static IR drop, worst rail
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - Share
+     - Worst point
+     - Run
+   * - Top
+     - 8.71 mV (VSS)
+     - 1.24%
+     - at ``u_map5``'s RAM
+     - core-signoff-6
+   * - Lane
+     - 0.80 mV (VDD)
+     - 0.11%
+     - at an hclk leaf buffer
+     - lane-signoff-8
+
+The top's figure rests on the typical-only RAM view and is an estimate. Since the drops add, the sum of the two levels'
+worst points on one rail, 1.35% on VSS, bounds the drop at any cell of the core. The bound is pessimistic,
+because the two worst points lie in different parts of the die. The core's power at the workload activity is reported
+with its sign-off run.
+
+Routing and keep-outs
+---------------------
+
+- Each lane owns M1 to M5 over its whole outline. Its abstract closes every layer that it uses, so the top routes
+  over the lanes on M6 and M7 only.
+- The top routes signals on M2 to M7 and carries its supply straps on M6 and M7 over the whole die. No layer up to
+  M7 is free over the core, so chip routing over it must stay on M8 and above.
+- The 144 long nets of the loopback bus between its two stages are held to M6 and M7, so they pass over the lanes and
+  leave the channels to the top's own north-south traffic.
+- Signal pins sit on M5 on the north and south edges and on M4 on the west edge, at least 1.0 um from a corner. The
+  east edge has no signal pins.
+
+The layer limits and margins are set in the flow's settings of each level (``flow/mdb_core.tcl``,
+``flow/mdb_lane.tcl``).
+
+Limits of the views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Limit
+     - Consequence for the chip
+   * - Map RAM, ``fakeregfile_128x64``
+     - Typical Liberty only, timed with a 10% derate, and no layout
+     - Every figure through the RAMs is an estimate, IR drop and power included. The chip flow fills the RAM
+       references in the GDS.
+   * - Lane Liberty, reset pins
+     - One recovery figure each for ``hrst_n`` and ``rrst_n``, taken at an ideal edge, and no removal check
+     - The view can be optimistic at SS by up to 65 ps on ``hrst_n`` and 35 ps on ``rrst_n``. A level that times
+       the lanes from the views must keep that margin on these pins, or time the lane netlist flat.
+   * - SPEF of both levels
+     - One extraction with the kit's single rule set, read at SS, TT and FF alike
+     - Wire delay does not follow the corner. The sign-off runs report the same wire capacitance at every corner
+       (42.88 pF top, 7.45 pF lane).

@@ -650,6 +650,165 @@ Scan chains do not mix clock domains. Each lane has one hclk and one rclk chain 
 has two hclk chains split by location and one fclk chain. Flops are swapped to scan flops after the floorplan, and the
 chains are stitched by location after global placement.
 
+Measured schedule
+~~~~~~~~~~~~~~~~~
+
+The final top has one scheduled offset, the RAM clock pins. The figures below come from the skew schedule report of
+the final top, the layout that run core-signoff-6 judged at commit ``797b0a1``. The report times the routed top with
+its extracted parasitics at SS and FF and measures each offset against the mean insertion of the top registers.
+
+.. list-table:: Skew schedule, final top
+   :header-rows: 1
+
+   * - Offset
+     - Clock pins
+     - Target
+     - Measured at SS
+     - Measured at FF
+   * - RAM clock pins
+     - ``rclk`` and ``wclk`` of ``u_map0`` to ``u_map5`` (12 pins)
+     - 100 to 120 ps early at SS, at least 30 ps early at FF
+     - 107.3 to 109.2 ps early
+     - 63.4 to 65.1 ps early
+
+.. list-table:: Paths served by the RAM offset
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Worst slack
+   * - Map loop setup, RAM read data to the accumulator
+     - SS
+     - 108.8 ps
+   * - Hold at the RAM inputs
+     - FF
+     - 34.6 ps
+   * - Hold from the RAM outputs
+     - FF
+     - 105.9 ps
+   * - Setup at the RAM inputs
+     - SS
+     - 151.4 ps
+
+The report gives hclk insertion at the clock pins, midway between early and late arrival. Lane registers are not
+timed through the lane netlist here. Their range is the arrival at the lane's ``hclk`` pin plus the shortest and
+longest insertion of the lane's timing view at the slew that the pin receives, so the report gives no count for them.
+
+.. list-table:: hclk insertion, final top (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS least
+     - SS mean
+     - SS most
+     - FF least
+     - FF mean
+     - FF most
+   * - Top registers
+     - 5,484
+     - 581.3
+     - 595.7
+     - 611.4
+     - 312.3
+     - 322.0
+     - 340.0
+   * - ``u_lane0`` hclk pin
+     - 1
+     - 444.6
+     - 444.6
+     - 444.6
+     - 232.1
+     - 232.1
+     - 232.1
+   * - ``u_lane0`` registers
+     -
+     - 587.4
+     - 597.2
+     - 607.0
+     - 312.5
+     - 318.1
+     - 323.6
+   * - ``u_lane1`` hclk pin
+     - 1
+     - 441.5
+     - 441.5
+     - 441.5
+     - 228.9
+     - 228.9
+     - 228.9
+   * - ``u_lane1`` registers
+     -
+     - 584.2
+     - 594.0
+     - 603.8
+     - 309.3
+     - 314.9
+     - 320.4
+   * - ``u_lane2`` hclk pin
+     - 1
+     - 441.5
+     - 441.5
+     - 441.5
+     - 229.1
+     - 229.1
+     - 229.1
+   * - ``u_lane2`` registers
+     -
+     - 584.1
+     - 594.0
+     - 603.8
+     - 309.4
+     - 315.0
+     - 320.5
+   * - ``u_lane3`` hclk pin
+     - 1
+     - 444.2
+     - 444.2
+     - 444.2
+     - 231.7
+     - 231.7
+     - 231.7
+   * - ``u_lane3`` registers
+     -
+     - 586.9
+     - 596.7
+     - 606.5
+     - 312.1
+     - 317.6
+     - 323.2
+   * - RAM clock pins
+     - 12
+     - 486.5
+     - 487.6
+     - 488.4
+     - 256.9
+     - 257.9
+     - 258.7
+
+Skew across the hierarchy outside the offset is the spread over the top and lane registers. The flat timing run
+flat-4 measures the same spread on the same layouts with the lane netlists and parasitics in place of the view, over
+13,420 hclk registers. At FF the view puts the earliest lane register 2.3 ps earlier than the netlist does.
+
+.. list-table:: hclk skew outside the offset (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Skew schedule report
+     - Flat timing, run flat-4
+     - Limit
+   * - SS
+     - 30.1
+     - 30.1
+     - 100
+   * - FF
+     - 30.7
+     - 28.4
+     - 100
+
+Run flat-4 also measures the RAM offset against the mean of every other hclk register, lane registers included, and
+finds 105.8 to 107.7 ps early at SS and 59.9 to 61.6 ps at FF.
+
 Port budget reference
 ---------------------
 

@@ -62,7 +62,42 @@ that the sign-off runs lane-signoff-8 and core-signoff-6 judged. Every check pas
 The recovery checks behind every lane reset pin passed at both corners and in both modes; the least recovery slack
 was 616.2 ps (func, SS, ``u_lane0/hrst_n``) and the least removal figure 31.9 ps (FF, ``u_lane3/rrst_n``). The
 reset-X simulation found no control output unknown after reset on the RTL and on the final netlists, and every one
-of the eleven chains shifted 200 of 200 bits through. The sections below describe the checks on earlier layouts.
+of the eleven chains shifted 200 of 200 bits through.
+
+The hold-buffer share per level is taken from the two ``check-cells`` logs of the run. Each counts the buffers that
+hold repair inserted, against the standard-cell area of its level, without macros, partitions, taps, fillers and
+decaps. The flat hierarchy is not a level of its own. Its row adds four lane rows to the top row, since the top
+places the one lane layout four times, and its share is the summed hold-buffer area over the summed cell area.
+
+.. list-table:: Hold buffers at FF, run flat-4
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Hold-buffer area
+     - Cell area
+     - Share
+     - Limit
+   * - Lane (``mdb_lane``)
+     - 959
+     - 71.63 um\ :sup:`2`
+     - 1,842.21 um\ :sup:`2`
+     - 3.89%
+     - under 8%
+   * - Top (``mdb_core``)
+     - 4,292
+     - 367.82 um\ :sup:`2`
+     - 4,808.95 um\ :sup:`2`
+     - 7.65%
+     - under 8%
+   * - Flat hierarchy, top and four lanes
+     - 8,128
+     - 654.34 um\ :sup:`2`
+     - 12,177.79 um\ :sup:`2`
+     - 5.37%
+     - per level only
+
+The sections below describe the checks on earlier layouts.
 
 Layouts measured before the write schedule change
 -------------------------------------------------

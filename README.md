@@ -39,7 +39,7 @@ Slack is the sign-off command's, with its extracted parasitics and 5% derates, w
 | hclk skew across the hierarchy | 100 ps outside scheduled offsets | 30.1 ps at SS, 28.4 ps at FF | flat-4 |
 | insertion at lane flops | 595 ps at SS | 588.3 to 600.7 ps, mean 593.2 ps | flat-4 |
 | RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 105.8 to 107.7 ps at SS, 59.9 to 61.6 ps at FF | flat-4 |
-| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.65% | flat-4 |
+| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.65%, flat hierarchy 5.37% (four lanes and the top summed) | flat-4 |
 | SLVT cells | at most 25% per level | lane 0.25%, top 3.73% | flat-4 |
 | static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-8, core-signoff-6 |
 | utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.4% | flat-4 |
