@@ -53,7 +53,12 @@ Slack is the sign-off command's, with its extracted parasitics and 5% derates, w
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds no row. Nothing below is hidden by a check:
+`signoff/pending` holds no row. Open for the hand-off: the Makefile has no `handoff` target yet. The final build holds
+the GDS of both levels, the lane's LEF and its Liberty views at three corners, the netlists, the SPEF and the skew
+schedule, but there is no abstract or timing view of `mdb_core` itself, and the constraints still source the sign-off
+command's helper for the port budgets' reference, so no plain SDC is handed off. No release is tagged.
+
+Nothing below is hidden by a check:
 
 - Hold at FF is still the thinnest margin (lane +10.8 ps, top +14.3 ps, flat +12.1 ps), bought with hold buffers
   at 7.65% of the top's cell area, close to the 8% limit. The top's hold buffer share moved between 6.4% and 8.3% over
