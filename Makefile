@@ -259,21 +259,22 @@ LANE_DIR := $(BUILD)/mdb_lane
 VIEW_LIBS_slow := $(SS_LIBS)
 VIEW_LIBS_typical := $(TT_LIBS)
 VIEW_LIBS_fast := $(FF_LIBS)
-view = mkdir -p $(LANE_DIR)/logs && echo "$(@F): mdb_lane" && \
-  LEVEL=mdb_lane INPUT=$(LANE_DIR)/final.odb OUTPUT=$@ REPORTS_DIR=$(LANE_DIR)/reports SDC_FILE=$(FUNC_SDC_mdb_lane) \
-  MACRO_LEFS="$(MACRO_LEFS_mdb_lane)" $(call layout,$(1),$(LANE_DIR)/logs/$(@F).log)
+# $(1) stage script, $(2) level
+view = mkdir -p $(BUILD)/$(2)/logs && echo "$(@F): $(2)" && \
+  LEVEL=$(2) INPUT=$(BUILD)/$(2)/final.odb OUTPUT=$@ REPORTS_DIR=$(BUILD)/$(2)/reports SDC_FILE=$(FUNC_SDC_$(2)) \
+  MACRO_LEFS="$(MACRO_LEFS_$(2))" $(call layout,$(1),$(BUILD)/$(2)/logs/$(@F).log)
 
 LANE_VIEW_INPUTS := flow/load.tcl flow/mdb_lane.tcl $(FUNC_SDC_mdb_lane) constraints/mdb_lane.sdc constraints/common.sdc
 
 $(LANE_DIR)/mdb_lane.lef.stamp: $(LANE_DIR)/final.odb flow/abstract.tcl $(LANE_VIEW_INPUTS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS))
 $(LANE_DIR)/mdb_lane.lef: $(LANE_DIR)/mdb_lane.lef.stamp | $(LANE_DIR)/final.odb
-	@export LIB_FILES="$(SS_LIBS)"; $(call view,flow/abstract.tcl)
+	@export LIB_FILES="$(SS_LIBS)"; $(call view,flow/abstract.tcl,mdb_lane)
 
 $(LANE_DIR)/mdb_lane_%.lib.stamp: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/timing_model.tcl $(LANE_VIEW_INPUTS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(VIEW_LIBS_$*))
 $(LANE_DIR)/mdb_lane_%.lib: $(LANE_DIR)/mdb_lane_%.lib.stamp | $(LANE_DIR)/final.odb
-	@export SPEF_FILE=$(LANE_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*)"; $(call view,flow/timing_model.tcl)
+	@export SPEF_FILE=$(LANE_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*)"; $(call view,flow/timing_model.tcl,mdb_lane)
 
 # ROUTED PICTURE
 $(BUILD)/%_route.png.stamp: $(BUILD)/%/final.def flow/image.tcl FORCE
@@ -645,17 +646,183 @@ sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }
 	$(run_sim)
 
+# HAND-OFF
+# The views that chip integration takes, gathered from the final layouts of
+# both levels. The top's abstract and timing views are made as the lane's
+# are.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+VIEW_CORNER_ss := slow
+VIEW_CORNER_tt := typical
+VIEW_CORNER_ff := fast
+SIGNOFF_CORNER_ss := SS
+SIGNOFF_CORNER_tt := TT
+SIGNOFF_CORNER_ff := FF
+HANDOFF_MODES := func shift
+CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc
+
+$(CORE_DIR)/mdb_core.lef: $(CORE_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
+	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $(call view,flow/abstract.tcl,mdb_core)
+
+$(CORE_DIR)/mdb_core_%.lib: $(CORE_DIR)/final.odb $(CORE_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
+  $(CORE_VIEW_INPUTS)
+	@export SPEF_FILE=$(CORE_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
+	  $(call view,flow/timing_model.tcl,mdb_core)
+
+# The hand-off extraction is OpenROAD's, from the final DEF with the vias'
+# resistance, as sign-off extracts. The flow's own extraction put up to 6.6 ps
+# of setup slack between the hand-off constraints and sign-off.
+$(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.def flow/handoff_spef.tcl $$(MACRO_LEFS_$$*)
+	@mkdir -p $(@D)/logs && echo "$(@F)"
+	@DEF_FILE=$< OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" openroad -no_splash -exit -threads $(THREADS) \
+	  flow/handoff_spef.tcl > $(@D)/logs/$(@F).log 2>&1 || { tail -n 20 $(@D)/logs/$(@F).log; exit 1; }
+
+# OpenSTA disables the kit's clock gate arc from CLK to GCLK under its
+# condition "ENA + !ENA * SE" once shift mode holds SE at 1, and every
+# register behind a clock gate goes unclocked. The hand-off constraints are
+# written and checked with the kit's sequential Liberty with that condition
+# taken out, as sign-off times them.
+STA_LIB_DIR := $(BUILD)/sta_liberty
+$(STA_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@if cmp -s $< $@; then echo "$<: no clock gate condition to take out"; exit 1; fi
+STA_CELL_LIBS = $(foreach lib,$(VIEW_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(STA_LIB_DIR)/$(notdir $(lib)),$(lib)))
+STA_EDITED_LIBS := $(sort $(foreach corner,slow typical fast,$(filter $(STA_LIB_DIR)/%,$(call STA_CELL_LIBS,$(corner)))))
+
+# The constraints of each mode at each corner, written by OpenSTA after it has
+# read the layout, the hand-off parasitics and the project constraints, as
+# sign-off reads them, so that a plain timer reads them without the port
+# budget helper. The layout tool's session chose other reference registers,
+# up to 4.9 ps of setup slack away from sign-off's.
+HANDOFF_LIBS_mdb_lane = $(STA_CELL_LIBS)
+HANDOFF_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$(1).lib
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc
+$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/final.def $(HANDOFF_DIR)/$(1).spef flow/handoff_sdc.tcl \
+  constraints/$(1).$(2).sdc constraints/$(1).sdc constraints/common.sdc $$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3))) \
+  $(MACRO_LEFS_$(1))
+	@mkdir -p $$(@D)/logs && echo "$$(@F)"
+	@LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/final.def OUTPUT=$$@ SDC_FILE=constraints/$(1).$(2).sdc \
+	  SPEF_FILE=$(HANDOFF_DIR)/$(1).spef CORNER=$(VIEW_CORNER_$(3)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  LIB_FILES="$$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3)))" openroad -no_splash -exit -threads $(THREADS) \
+	  flow/handoff_sdc.tcl > $$(@D)/logs/$$(@F).log 2>&1 || { tail -n 20 $$(@D)/logs/$$(@F).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc)))
+
+# Copies of the final views under the names that integration uses.
+HANDOFF_COPIES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(level), \
+  .gds .lef .v _pg.v $(foreach corner,slow typical fast,_$(corner).lib))) \
+  $(HANDOFF_DIR)/mdb_core.skew_schedule.txt
+
+copy_view = mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/%.gds: $(BUILD)/%/final.gds
+	@$(copy_view)
+$(HANDOFF_DIR)/%.lef: $(BUILD)/%/$$*.lef
+	@$(copy_view)
+$(HANDOFF_DIR)/%.v: $(BUILD)/%/final.v
+	@$(copy_view)
+$(HANDOFF_DIR)/%_pg.v: $(BUILD)/%/final_pg.v
+	@$(copy_view)
+$(HANDOFF_DIR)/mdb_lane_%.lib: $(LANE_DIR)/mdb_lane_%.lib
+	@$(copy_view)
+$(HANDOFF_DIR)/mdb_core_%.lib: $(CORE_DIR)/mdb_core_%.lib
+	@$(copy_view)
+$(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(CORE_DIR)/reports/skew_schedule.txt
+	@$(copy_view)
+
+.PHONY: handoff check-handoff check-handoff-bad
+handoff: mdb_lane-final mdb_lane-views mdb_core-final $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
+  $(HANDOFF_SDCS)
+	@ls -l $(HANDOFF_DIR) | tail -n +2
+
+# HAND-OFF CHECK
+# Each abstract is read back by the layout tool and each timing view by the
+# timer, and compared with the netlist's ports and the layout's outline. Each
+# constraints file is read by a plain timer with the netlist, the hand-off
+# extraction and the corner's Liberty, must read without a message, and must
+# give the worst setup and hold slack of the sign-off run of its mode and
+# corner within HANDOFF_TOLERANCE_PS, which allows for rounding only.
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_TOLERANCE_PS := 0.5
+check_views = $(call layout_run,scripts/check_handoff.tcl,$(1))
+# $(1) level, $(2) abstract, $(3) log
+check_abstract = LEVEL=$(1) NETLIST=$(HANDOFF_DIR)/$(1).v LEF_FILE=$(2) LAYOUT_DEF=$(BUILD)/$(1)/final.def \
+  $(call check_views,$(3))
+
+STA_LIBS_mdb_lane = $(STA_CELL_LIBS)
+STA_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(HANDOFF_DIR)/mdb_lane_$(1).lib
+
+# $(1) level, $(2) constraints, $(3) mode, $(4) corner, $(5) log: a message
+# between the start and the end of the read fails the read.
+check_sdc = name=$(notdir $(2)); LEVEL=$(1) LIB_FILES="$(call STA_LIBS_$(1),$(VIEW_CORNER_$(4)))" \
+  NETLIST=$(HANDOFF_DIR)/$(1).v SPEF_FILE=$(HANDOFF_DIR)/$(1).spef SDC_FILE=$(2) MODE=$(3) CORNER=$(SIGNOFF_CORNER_$(4)) \
+  SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  sta -no_splash -exit scripts/handoff_sta.tcl > $(5) 2>&1; sta_status=$$?; \
+  if sed -n '/^reading /,/^constraints read$$/p' $(5) | grep -qiE 'warning|error'; then \
+    echo "FAIL $$name: messages while reading"; sed -n '/^reading /,$$p' $(5) | grep -iE 'warning|error' | head -n 5; false; \
+  elif [ $$sta_status -ne 0 ] || [ $$(grep -c '^PASS' $(5)) -ne 2 ]; then \
+    grep '^FAIL' $(5) || tail -n 5 $(5); false; \
+  else grep '^PASS' $(5); fi
+
+.PHONY: $(foreach level,$(LEVELS),check-handoff-$(level)) check-handoff-sdc
+check-handoff: $(foreach level,$(LEVELS),check-handoff-$(level)) check-handoff-sdc
+
+$(foreach level,$(LEVELS),check-handoff-$(level)): check-handoff-%:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; $(call check_abstract,$*,$(HANDOFF_DIR)/$*.lef,$(HANDOFF_CHECK_DIR)/$*.lef.log) || status=1; \
+	  $(call own_result,$(HANDOFF_CHECK_DIR)/$*.lef.log); \
+	for corner in slow typical fast; do log=$(HANDOFF_CHECK_DIR)/$*_$$corner.lib.log; \
+	  LEVEL=$* NETLIST=$(HANDOFF_DIR)/$*.v LIB_FILE=$(HANDOFF_DIR)/$*_$$corner.lib $(call check_views,$$log) || status=1; \
+	  $(call own_result,$$log); \
+	done; exit $$status
+
+check-handoff-sdc: $(STA_EDITED_LIBS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  { $(call check_sdc,$(level),$(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc,$(mode),$(corner), \
+	  $(HANDOFF_CHECK_DIR)/$(level).$(mode).$(corner).sdc.log); } || status=1;))) exit $$status
+
+# Each bad case is a copy of a view with one edit, which the check must fail.
+check-handoff-bad: $(STA_EDITED_LIBS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(call faulty_copy,tests/cases/lane_lef_pin_renamed.sed,$(HANDOFF_DIR)/mdb_lane.lef,$(HANDOFF_CHECK_DIR)/mdb_lane.lef)
+	@if $(call check_abstract,mdb_lane,$(HANDOFF_CHECK_DIR)/mdb_lane.lef,$(HANDOFF_CHECK_DIR)/lef_bad.log); then \
+	  echo "check-handoff-bad: the check passed an abstract with a renamed pin"; exit 1; fi
+	@$(call own_expect,check-handoff-bad,tests/cases/lane_lef_pin_renamed.sed,$(HANDOFF_CHECK_DIR)/lef_bad.log)
+	@$(call faulty_copy,tests/cases/lane_sdc_port_renamed.sed,$(HANDOFF_DIR)/mdb_lane.func.ss.sdc, \
+	  $(HANDOFF_CHECK_DIR)/mdb_lane.func.ss.sdc)
+	@if { $(call check_sdc,mdb_lane,$(HANDOFF_CHECK_DIR)/mdb_lane.func.ss.sdc,func,ss,$(HANDOFF_CHECK_DIR)/sdc_bad.log); } \
+	    > $(HANDOFF_CHECK_DIR)/sdc_bad.result; then \
+	  echo "check-handoff-bad: the check passed constraints on a missing port"; exit 1; fi
+	@$(call own_expect,check-handoff-bad,tests/cases/lane_sdc_port_renamed.sed,$(HANDOFF_CHECK_DIR)/sdc_bad.result)
+	@mkdir -p $(HANDOFF_CHECK_DIR)/period
+	@$(call faulty_copy,tests/cases/lane_sdc_hclk_fast.sed,$(HANDOFF_DIR)/mdb_lane.func.ss.sdc, \
+	  $(HANDOFF_CHECK_DIR)/period/mdb_lane.func.ss.sdc)
+	@if { $(call check_sdc,mdb_lane,$(HANDOFF_CHECK_DIR)/period/mdb_lane.func.ss.sdc,func,ss, \
+	    $(HANDOFF_CHECK_DIR)/sdc_period_bad.log); } > $(HANDOFF_CHECK_DIR)/sdc_period_bad.result; then \
+	  echo "check-handoff-bad: the check passed constraints with a shorter hclk period"; exit 1; fi
+	@$(call own_expect,check-handoff-bad,tests/cases/lane_sdc_hclk_fast.sed,$(HANDOFF_CHECK_DIR)/sdc_period_bad.result)
+
 # SIGN-OFF
 # Every level is built to GDS and judged whole, the lane first, since the top's check of levels reads the lane's
-# run. The own checks follow. A level that fails does not stop the next, so one run shows all that is open.
+# run. The own checks and the hand-off views follow. A level that fails does not stop the next, so one run shows
+# all that is open. A release sets SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
 signoff: mdb_lane-final mdb_lane-views mdb_core-final
 	@status=0; \
-	signoff run signoff/mdb_lane.toml --out $(BUILD)/signoff/mdb_lane || status=1; \
-	signoff run signoff/mdb_core.toml --out $(BUILD)/signoff/mdb_core || status=1; \
+	signoff run signoff/mdb_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_lane || status=1; \
+	signoff run signoff/mdb_core.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) handoff check-handoff check-handoff-bad || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR) $(HANDOFF_DIR) $(STA_LIB_DIR)
 
 FORCE:

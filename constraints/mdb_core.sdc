@@ -11,7 +11,10 @@ set_clock_uncertainty -setup 50 [get_clocks fclk]
 set_clock_uncertainty -hold 10 [get_clocks fclk]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written with ::block_views set and no port drivers, as the lane's are.
+if {![info exists ::block_views] || !$::block_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* ahb_irq}]
 

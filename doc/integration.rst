@@ -10,33 +10,105 @@ floorplan and clocking in *MDB core plan*.
 Hand-off views
 --------------
 
+``make handoff`` builds the views of both levels in ``build/handoff`` from the final layouts, and ``make
+check-handoff`` reads them back. ``make signoff`` runs both after the sign-off runs of the two levels. The views are
+built, never kept in the repository.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-     - Corners or modes
+     - Files
+     - Made by
+     - Rests on
    * - GDS
-     - Core layout with the lane layouts merged
-     -
+     - ``mdb_core.gds``, ``mdb_lane.gds``
+     - KLayout merge of the final DEF with the kit's cell layouts (``flow/gds_merge.py``)
+     - Final layout. The top holds the lane layout four times and leaves the RAMs as empty references.
    * - LEF
-     - Core abstract, pins and obstructions on M1 to M7
-     -
+     - ``mdb_core.lef``, ``mdb_lane.lef``
+     - abstract stage on the final database (``flow/abstract.tcl``)
+     - Pins, supply pins, and obstructions over every layer used (lane M1 to M5, top M1 to M7)
    * - Liberty
-     - Core timing model, clock insertion included
-     - SS (0.63 V, 100 C) and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing-model stage (``flow/timing_model.tcl``), one corner a session, from the func constraints without port
+       drivers
+     - Final netlist, the flow's extraction, propagated clocks. The top's views rest on the lane's.
    * - Netlist
-     - Verilog of the top and of the lane
-     -
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - final stage, without and with supply pins
+     - Final layout, taps and fillers left out
    * - SPEF
-     - Parasitics of the top and of the lane
-     - SS and FF
+     - ``LEVEL.spef``
+     - OpenROAD's extraction of the final DEF (``flow/handoff_spef.tcl``)
+     - The kit's rule set with the platform's via resistances, extracted as sign-off extracts. The kit has one rule
+       set, so one file serves SS, TT and FF.
    * - SDC
-     - Constraints of the core
-     - ``func`` and ``shift``
+     - ``LEVEL.MODE.CORNER.sdc`` for ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+     - written by OpenSTA after it reads the final DEF, the hand-off SPEF and the project constraints
+       (``flow/handoff_sdc.tcl``)
+     - Port budgets as numbers for that corner and this layout
    * - Skew schedule
-     - Each scheduled hclk offset with the path it serves
-     - SS and FF
+     - ``mdb_core.skew_schedule.txt``
+     - skew schedule report on the final layout (``flow/skew_schedule.tcl``)
+     - Extracted parasitics at SS and FF
+
+The project constraints give each port budget against the clock arrival at the register nearest the mean leaf
+arrival, which a helper script of the sign-off tool finds. The hand-off constraints need no helper. Each corner's file
+holds that register's arrival at its corner in the port delays, the late arrival in every maximum delay and the early
+one in every minimum delay, added to input delays and taken off output delays. A file therefore holds only at its own
+corner and for this layout. The reason of each exception stands in a comment block at the head of each file.
+
+The kit's clock gate (``ICGx1``) has a condition on its arc from ``CLK`` to ``GCLK``. OpenSTA disables the arc under
+that condition once shift mode holds ``SE`` at 1, and every register behind a clock gate then goes unclocked. A
+chip team that times shift mode in OpenSTA must read the kit's sequential Liberty with that condition taken out, as
+sign-off does and as ``make check-handoff`` does.
+
+``make check-handoff`` reads each abstract back in the layout tool and each Liberty view in the timer, and compares
+their pins with the netlist's ports and the abstract's size with the layout. It reads each SDC file in a plain OpenSTA
+session with the final netlist, the hand-off SPEF and the corner's Liberty. The read must give no message, and the worst
+setup and hold slack must agree with the sign-off run of the same mode and corner within 0.5 ps. ``make
+check-handoff-bad`` shows the check failing on an abstract with a renamed pin, on constraints that name a missing port
+and on constraints with a shorter hclk period.
+
+Every exception of the hand-off constraints and its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level and mode
+     - Reason
+   * - ``scan_en`` and ``scan_mode`` held at 0 (1 in shift)
+     - both levels
+     - The mode is set by these pins.
+   * - ``set_max_delay`` of one hclk period from the resets, no hold check
+     - both levels, func
+     - Resets are asserted asynchronously and released through the reset synchronizers of each level. The release
+       must reach every synchronizer within one hclk period.
+   * - ``set_max_delay`` of 8 ns from the resets, no hold check
+     - both levels, shift
+     - With the synchronizers bypassed the resets are tester inputs, given the shift period less the tester's 2 ns.
+   * - ``set_max_delay`` of one hclk period between ``hclk`` and ``rclk`` at the first synchronizer stages, no hold
+       check
+     - ``mdb_lane``
+     - Pointers, flags, the code handshake, quasi-static settings and the reset of each domain cross through two-flop
+       synchronizers. The bound keeps the bits of a Gray pointer within one source cycle.
+   * - ``set_max_delay`` of one hclk period from the read and write FIFO entries, no hold check
+     - ``mdb_lane``
+     - An entry is read only after the synchronized write pointer shows it.
+   * - ``set_max_delay`` of one hclk period from the sent codes to ``rclk``, no hold check
+     - ``mdb_lane``
+     - The codes stay still from the send toggle until its acknowledge, and ``rclk`` loads them only after the
+       synchronized toggle.
+   * - ``set_max_delay`` of one hclk period between ``fclk`` and ``hclk`` at the first synchronizer stages, no hold
+       check
+     - ``mdb_core``
+     - The bridge request and acknowledge, the reset state of each side and the interrupt cross through two-flop
+       synchronizers.
+   * - ``set_max_delay`` of one hclk period from the bridge request fields and answer, no hold check
+     - ``mdb_core``
+     - Each is held until the other side has taken it on its synchronized handshake.
 
 The map RAMs (``fakeregfile_128x64``) come with a LEF and a typical Liberty view only, and with no layout. The GDS
 leaves them as references that the chip flow must fill. Timing through them rests on the typical view with a 10% derate
@@ -344,3 +416,15 @@ Limits of the views
      - One extraction with the kit's single rule set, read at SS, TT and FF alike
      - Wire delay does not follow the corner. The sign-off runs report the same wire capacitance at every corner
        (42.88 pF top, 7.45 pF lane).
+   * - Liberty of both levels
+     - Written from the flow's own extraction, which gives the vias no resistance, where sign-off and the hand-off
+       SPEF count them
+     - The arcs leave out the via resistance of the paths inside the level, and so does the flat timing run, which
+       reads the same extraction. The difference per arc was not measured.
+   * - Liberty of both levels
+     - Exceptions with ``-through`` or ``-to`` inside the level are not kept in the model
+     - The top's timing model does not carry the crossing bounds inside the top. They are met in the top's own
+       sign-off run.
+   * - SDC of both levels
+     - Port delays hold the reference register's arrival of one corner and this layout
+     - A file serves only its own corner, and a new layout needs new files.

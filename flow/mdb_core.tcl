@@ -56,6 +56,9 @@ set scan_en_fanout 24
 # kept tree gave a layout with 1,000 more hold buffers (8.05% of cell area).
 set scan_en_keep 0
 
+# TIMING MODEL
+set reset_ports {hrst_n rrst0_n rrst1_n rrst2_n rrst3_n}
+
 # CLOCK TREE
 # The builder makes the register tree of RVT buffers. The chain and branches
 # around it are placed by core_clock.tcl.

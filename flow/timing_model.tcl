@@ -5,15 +5,16 @@ source flow/load.tcl
 # TIMING MODEL
 # Taken from the placed lane under ideal clocks and placement parasitics, it
 # lets the top time its paths to and from the lanes until the lane's routed
-# views replace it. A routed view has the lane's own clock trees and its
-# extracted wires, and is written with one corner loaded.
+# views replace it. A routed view, of the lane for the top or of the top for
+# the chip, has the level's own clock trees and its extracted wires, and is
+# written with one corner loaded.
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
   read_spef $env(SPEF_FILE)
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name mdb_lane -cell_name mdb_lane $env(OUTPUT)
+write_timing_model -library_name $level -cell_name $level $env(OUTPUT)
 
 # RESET PORTS
 # The model keeps no recovery checks. A reset port would keep only the setup

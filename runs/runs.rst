@@ -418,3 +418,13 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``own_checks.rst``
+   * - handoff-1 to handoff-3
+     - both
+     - hand-off views of the ``797b0a1`` layouts, constraints timed against sign-off, equal in handoff-3
+     - +180.7 / +77.6
+     - 0
+     - +10.8 / +14.3
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff.rst``
