@@ -53,10 +53,10 @@ Slack is the sign-off command's, with its extracted parasitics and 5% derates, w
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds no row. Open for the hand-off: the Makefile has no `handoff` target yet. The final build holds
-the GDS of both levels, the lane's LEF and its Liberty views at three corners, the netlists, the SPEF and the skew
-schedule, but there is no abstract or timing view of `mdb_core` itself, and the constraints still source the sign-off
-command's helper for the port budgets' reference, so no plain SDC is handed off. No release is tagged.
+`signoff/pending` holds no row. `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty at
+three corners, netlists, SPEF, plain SDC for both modes at three corners, and the skew schedule), and `make
+check-handoff` reads them back; every hand-off SDC gives sign-off's worst setup and hold slack in a plain timer
+(`runs/handoff.rst`, `doc/integration.rst`).
 
 Nothing below is hidden by a check:
 
@@ -67,6 +67,8 @@ Nothing below is hidden by a check:
   scheduling ECO can only resize the last buffer of the register chain.
 - The RAM is a typical-only view with no layout, so every figure through the RAMs is an estimate, power and IR drop
   included.
+- The Liberty views of both levels are written from the flow's own extraction, which gives vias no resistance,
+  while sign-off and the hand-off SPEF count them; the difference per arc was not measured.
 - The lane's timing views give recovery on its reset pins as one figure at an ideal edge, up to 65 ps optimistic at
   the pins' slew limit; the flat run times those checks through the lane netlist instead (`doc/integration.rst`).
 - Mutants that survive and that no port can show, each reasoned and not proved by a tool except the first: the reset
@@ -108,7 +110,8 @@ and flow checks with their bad cases.
 | `make mdb_core-final` | the top to GDS, with the skew schedule |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make check-own`, `make check-own-bad` | the project's own checks on the final layouts, and their bad cases |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks |
+| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels in `build/handoff`, their read-back check, and its bad cases |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, the own checks and the hand-off views with their check (`SIGNOFF_FLAGS=--release` for a release) |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level is
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
