@@ -418,8 +418,9 @@ Limits of the views
        (42.88 pF top, 7.45 pF lane).
    * - Liberty of both levels
      - Written from the flow's own extraction, which is not sign-off's and not the hand-off SPEF
-     - Timed with the flow's extraction, the lane read 174.1 ps of setup slack at SS against sign-off's 180.7 ps
-       (run handoff-1). The flat timing run reads the same extraction. The difference per arc was not measured.
+     - Timed with an extraction by the same tool, the lane read 174.1 ps of setup slack at SS against sign-off's
+       180.7 ps (run handoff-1). The flat timing run reads the flow's extraction too. The difference per arc was not
+       measured.
    * - Liberty of both levels
      - Exceptions with ``-through`` or ``-to`` inside the level are not kept in the model
      - The top's timing model does not carry the crossing bounds inside the top. They are met in the top's own

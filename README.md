@@ -67,9 +67,9 @@ Nothing below is hidden by a check:
   scheduling ECO can only resize the last buffer of the register chain.
 - The RAM is a typical-only view with no layout, so every figure through the RAMs is an estimate, power and IR drop
   included.
-- The Liberty views of both levels are written from the flow's own extraction, which is not sign-off's: timed with
-  it, the lane read 174.1 ps of setup slack at SS against sign-off's 180.7 ps (run handoff-1). The difference per arc
-  of the views was not measured.
+- The Liberty views of both levels are written from the flow's own extraction, which is not sign-off's. Timed with
+  an extraction by the same tool, the lane read 174.1 ps of setup slack at SS against sign-off's 180.7 ps (run
+  handoff-1). The difference per arc of the views was not measured.
 - The lane's timing views give recovery on its reset pins as one figure at an ideal edge, up to 65 ps optimistic at
   the pins' slew limit; the flat run times those checks through the lane netlist instead (`doc/integration.rst`).
 - Mutants that survive and that no port can show, each reasoned and not proved by a tool except the first: the reset
