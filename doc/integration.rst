@@ -412,6 +412,13 @@ Limits of the views
      - One recovery figure each for ``hrst_n`` and ``rrst_n``, taken at an ideal edge, and no removal check
      - The view can be optimistic at SS by up to 65 ps on ``hrst_n`` and 35 ps on ``rrst_n``. A level that times
        the lanes from the views must keep that margin on these pins, or time the lane netlist flat.
+   * - Top Liberty, reset pins
+     - One recovery figure each for ``hrst_n`` and ``rrst0_n`` to ``rrst3_n`` against its clock, the worst arrival
+       plus check over all paths at that corner, taken at an ideal edge, and no removal check. Paths into the lanes
+       rest on the lane views' figures.
+     - At SS the view asks 309.5 ps on ``hrst_n`` and 86.4 to 88.0 ps on ``rrst0_n`` to ``rrst3_n`` before the clock
+       edge at the core's pins (run handoff-3). The figures rest on the lane views, so the lane margin above applies
+       to them too.
    * - SPEF of both levels
      - One extraction with the kit's single rule set, read at SS, TT and FF alike
      - Wire delay does not follow the corner. The sign-off runs report the same wire capacitance at every corner
