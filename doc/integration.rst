@@ -12,7 +12,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels in ``build/handoff`` from the final layouts, and ``make
 check-handoff`` reads them back. ``make signoff`` runs both after the sign-off runs of the two levels. The views are
-built, never kept in the repository.
+built, never kept in the repository. The views of release 1.0 come from ``make signoff SIGNOFF_FLAGS=--release`` at
+commit ``2d133a6`` (run handoff-4 of release-1, ``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,8 @@ sign-off does and as ``make check-handoff`` does.
 ``make check-handoff`` reads each abstract back in the layout tool and each Liberty view in the timer, and compares
 their pins with the netlist's ports and the abstract's size with the layout. It reads each SDC file in a plain OpenSTA
 session with the final netlist, the hand-off SPEF and the corner's Liberty. The read must give no message, and the worst
-setup and hold slack must agree with the sign-off run of the same mode and corner within 0.5 ps. ``make
+setup and hold slack must agree with the sign-off run of the same mode and corner within 0.5 ps. In release-1 all 24
+figures agreed to 0.1 ps. ``make
 check-handoff-bad`` shows the check failing on an abstract with a renamed pin, on constraints that name a missing port
 and on constraints with a shorter hclk period.
 

@@ -428,3 +428,43 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``handoff.rst``
+   * - lane-signoff-9
+     - lane
+     - release ``make signoff`` at ``2d133a6``: SIGNOFF PASS with ``--release``
+     - +180.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,842.2
+     - ``release.rst``
+   * - core-signoff-7
+     - top
+     - release ``make signoff`` at ``2d133a6``: SIGNOFF PASS with ``--release``
+     - +77.6
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 4,809.0
+     - ``release.rst``
+   * - flat-5
+     - both
+     - own checks of the release run: all pass
+     - +78.7 (flat)
+     - 0
+     - +12.1 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - handoff-4
+     - both
+     - hand-off views of the release run: every SDC figure equal to sign-off's
+     - +180.7 / +77.6
+     - 0
+     - +10.8 / +14.3
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``

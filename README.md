@@ -15,10 +15,26 @@ are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Both levels are signed off. One `make signoff` from a clean checkout with an empty `build/`, at commit `797b0a1`,
-rebuilt both levels from synthesis to GDS, and the sign-off command said SIGNOFF PASS for `mdb_lane` (run
-lane-signoff-8) and for `mdb_core` (run core-signoff-6); the project's own checks passed on the same layouts (run
-flat-4). `runs/signoff_final.rst` records these runs, and every figure below comes from them.
+Both levels are signed off, and this is release 1.0 (tag `v1.0`).
+
+## Release 1.0
+
+Release 1.0 was built and signed off at commit `2d133a6`. One `make signoff SIGNOFF_FLAGS=--release`, in a fresh
+clone with an empty `build/`, rebuilt both levels from synthesis to GDS, ran the sign-off command with its release
+bars on each level, ran the project's own checks and built and checked the hand-off views (run release-1, recorded in
+`runs/release.rst`). The commits after `2d133a6` up to the tag change documents and run records only.
+
+```
+SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS mdb_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+Every own check passed (run flat-5), and every hand-off view read back, with each hand-off SDC giving sign-off's
+worst setup and hold slack at every mode and corner of both levels (run handoff-4). The layouts are byte for byte
+those of the earlier clean run at `797b0a1` (lane-signoff-8, core-signoff-6, flat-4), whose figures the release run
+repeated. The table below comes from the release run. Closed: every target of the specification at both levels, the
+hand-off views, the skew schedule and the hold-buffer shares. Open: nothing is pending; the known weaknesses are
+listed below.
 
 The RTL was frozen at commit `40e112d` with the outline and changed after the freeze for the findings of a review of
 the first full pass (`doc/design_review.rst`, third and fourth tables): a deterministic write schedule, a tail cycle
@@ -30,26 +46,26 @@ Slack is the sign-off command's, with its extracted parasitics and 5% derates, w
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +77.6 ps | lane-signoff-8, core-signoff-6 |
-| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-8 |
-| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +14.3 ps, flat +12.1 ps | lane-signoff-8, core-signoff-6, flat-4 |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-8, core-signoff-6 |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 13.7 ps of the mean arrival | core-signoff-6 |
-| flat timing of the hierarchy | no negative slack | setup +78.7 ps at SS, hold +12.1 ps at FF | flat-4 |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 30.1 ps at SS, 28.4 ps at FF | flat-4 |
-| insertion at lane flops | 595 ps at SS | 588.3 to 600.7 ps, mean 593.2 ps | flat-4 |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 105.8 to 107.7 ps at SS, 59.9 to 61.6 ps at FF | flat-4 |
-| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.65%, flat hierarchy 5.37% (four lanes and the top summed) | flat-4 |
-| SLVT cells | at most 25% per level | lane 0.25%, top 3.73% | flat-4 |
-| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-8, core-signoff-6 |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.4% | flat-4 |
-| channels between partitions | at most 12 um | 6.048 um | flat-4 |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-6 |
-| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-8, core-signoff-6 |
+| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +77.6 ps | lane-signoff-9, core-signoff-7 |
+| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-9 |
+| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +14.3 ps, flat +12.1 ps | lane-signoff-9, core-signoff-7, flat-5 |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-9, core-signoff-7 |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 13.7 ps of the mean arrival | core-signoff-7 |
+| flat timing of the hierarchy | no negative slack | setup +78.7 ps at SS, hold +12.1 ps at FF | flat-5 |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 30.1 ps at SS, 28.4 ps at FF | flat-5 |
+| insertion at lane flops | 595 ps at SS | 588.3 to 600.7 ps, mean 593.2 ps | flat-5 |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 105.8 to 107.7 ps at SS, 59.9 to 61.6 ps at FF | flat-5 |
+| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.65%, flat hierarchy 5.37% (four lanes and the top summed) | flat-5 |
+| SLVT cells | at most 25% per level | lane 0.25%, top 3.73% | flat-5 |
+| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-9, core-signoff-7 |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.4% | flat-5 |
+| channels between partitions | at most 12 um | 6.048 um | flat-5 |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-7 |
+| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-9, core-signoff-7 |
 | throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | both runs, bench `workload` |
 | read latency | at most 14 hclk | 12.5 hclk worst | both runs, bench `workload` |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 22,342 | lane-signoff-8, core-signoff-6 |
-| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic, top lines and branches 99.8%, mutants 96.7% and 100% in control logic | lane-signoff-8, core-signoff-6 |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 22,342 | lane-signoff-9, core-signoff-7 |
+| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic, top lines and branches 99.8%, mutants 96.7% and 100% in control logic | lane-signoff-9, core-signoff-7 |
 
 ## Open items and known weaknesses
 
