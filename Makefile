@@ -80,13 +80,15 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum >
   && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(VT_TAGS) $(DONT_USE)
-FLOW_COMMON := flow/load.tcl flow/$$*.tcl
+# Every stage reads the mode constraints and the files that they source.
+SDC_COMMON := $$(FUNC_SDC_$$*) constraints/$$*.sdc constraints/common.sdc
+FLOW_COMMON := flow/load.tcl flow/$$*.tcl $(SDC_COMMON)
 
 export PLATFORM_DIR THREADS
 export TECH_LEF CELL_LEFS SDC_DIR
 
 # SYNTHESIS
-$(BUILD)/%/1_synth.stamp: $$(RTL_$$*) $$(FUNC_SDC_$$*) tools/synth.tcl FORCE
+$(BUILD)/%/1_synth.stamp: $$(RTL_$$*) $(SDC_COMMON) tools/synth.tcl FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(BLACKBOXES_$*) $(SYNTH_LIBS_$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
@@ -107,7 +109,7 @@ stage = mkdir -p $(@D)/logs $(@D)/reports && echo "$(@F): $*" && \
 
 LAYOUT_SETTINGS = $(SETTINGS) $(MACRO_LEFS_$*) $(MACRO_LIBS_$*)
 
-$(BUILD)/%/2_1_outline.stamp: $(BUILD)/%/1_synth.v $$(FUNC_SDC_$$*) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) flow/floorplan.tcl \
+$(BUILD)/%/2_1_outline.stamp: $(BUILD)/%/1_synth.v $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) flow/floorplan.tcl \
   $(FLOW_COMMON) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(BUILD)/%/2_1_outline.odb: $(BUILD)/%/2_1_outline.stamp | $(BUILD)/%/1_synth.v
@@ -177,7 +179,7 @@ FAST_MACRO_LIBS_mdb_core := $(RAM_LIB) $(LANE_FAST_LIB)
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) $(FAST_MACRO_LIBS_$*)
 two_corners = export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_$*)" \
   FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_$*)"
-ROUTE_COMMON := $(FLOW_COMMON) flow/reports.tcl $$(FUNC_SDC_$$*) constraints/$$*.sdc constraints/common.sdc
+ROUTE_COMMON := $(FLOW_COMMON) flow/reports.tcl
 
 # The top's tree is built by scripts of its own around the builder's.
 CTS_SCRIPTS_mdb_lane :=

@@ -36,6 +36,10 @@ repeated. The table below comes from the release run. Closed: every target of th
 hand-off views, the skew schedule and the hold-buffer shares. Open: nothing is pending; the known weaknesses are
 listed below.
 
+Since the tag, every stage's content stamp also covers the constraint files that the mode constraints source, so a
+change there reruns synthesis and every later stage; before, only the mode file and the routing stages counted them.
+A rebuild with the new stamps gave the same final DEFs and lane views, byte for byte.
+
 The RTL was frozen at commit `40e112d` with the outline and changed after the freeze for the findings of a review of
 the first full pass (`doc/design_review.rst`, third and fourth tables): a deterministic write schedule, a tail cycle
 for write bit-slip and a read capture of every cycle. Each change names its reason in the plan and in its commit.
