@@ -8,7 +8,8 @@ resynchronization, write burst release, the port budget reference, the code rese
 clear state) were reviewed the same way, and the second table holds that result. A read of the first full pass
 (runs, records, constraints, floorplan and layout pictures) gave the third table. The new write schedule that
 answered two of its findings was reviewed before its RTL was written, by a reviewer who had no part in it, and the
-fourth table holds that result.
+fourth table holds that result. The map saturation flags of release 1.1 were reviewed the same way before their RTL
+patch was written, from the requirements and the interface text alone, and the fifth table holds that result.
 
 Runs named below are bench runs unless stated otherwise. The depth-8 and depth-24 builds set ``FIFO_DEPTH`` by a
 define in the bench only. Results are recorded with the runs, not here.
@@ -307,3 +308,75 @@ Write schedule review
      - The plan states that depth 8 needs ``W`` = 1, with no margin, and drops words of 2:1 host bursts. Depth 24
        stays chosen.
      - ``make bench-depths`` (depth 8 with ``wr_latency`` 1)
+
+Saturation flag review (release 1.1)
+------------------------------------
+
+The reviewer worked the Release 1.1 section of ``doc/interface.rst`` cycle by cycle against the rest of that text.
+Every finding was fixed in the text before the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A W1C of ``STATUS[4]`` in cycle s against a point written in cycle s + 1: the text gave the outcome by the
+       cycle s in which a request reaches the register file, which no port shows, and no cycle for lane points
+       from the top ports. No check could be written for the same-cycle rows.
+     - medium
+     - Cycle s is given from the fclk edge that raises the bridge request (third rising hclk edge after it, one
+       later inside the synchronizer window), and a lane point's write cycle from ``host_rd_req`` (n + 10 and n + 11).
+     - ``registers`` (W1C against a set at s, s + 1), ``map_forward`` (lane and host write cycles)
+   * - S2
+     - A clear written in cycle s: Map read and clear wrote zeros from cycle s + 1, Release 1.1 made the map clearing
+       and the flag 0 from s + 3, so zeros were written while ``MAP_STATUS`` showed the map saturated.
+     - medium
+     - One set of cycles in both sections: zeros in s + 3 to s + 130, clearing over the same cycles, flag 0 from
+       s + 3.
+     - ``map_forward`` (clear against the flag)
+   * - S3
+     - An interrupt handler reads ``MAP_STATUS`` and then clears ``STATUS[4]``; a second map saturating in between is
+       lost for good, since its bit is set and can no longer rise.
+     - medium
+     - The text gives the order: W1C first, then read ``MAP_STATUS``, with the cycles that make it safe.
+     - ``registers`` (a second map saturating after the W1C sets ``STATUS[4]`` again)
+   * - S4
+     - ``rrstK_n`` in mid-traffic: the text said map K writes no new point, but words delivered before the reset
+       reaches the hclk side still give their points, which can set the flag.
+     - medium
+     - The text says those points are still written, up to 9 cycles after the word's pop, and that no later word is
+       delivered.
+     - ``lane_resets``
+   * - S5
+     - The row for a saturating write in the cycle the clear starts gave an outcome that no port can show and that
+       contradicted the Timing rule.
+     - low
+     - The row keeps only "cannot occur" with its reason (the clear is refused while busy and starts two cycles
+       after the check).
+     - ``map_forward`` (clear refused while a point is in the pipeline)
+   * - S6
+     - The W1C row mixed "written in" and "rise in", leaving a point written in cycle s undefined.
+     - low
+     - The row speaks of the cycle in which the point is written, both ways.
+     - ``registers``
+   * - S7
+     - The fall of ``ahb_irq`` on an hclk reset was bounded at two fclk cycles, without the synchronizer's window.
+     - low
+     - The hclk interrupt register falls at the first hclk edge in reset, and ``ahb_irq`` at the second fclk edge
+       after it, or the third.
+     - ``host_resets``
+   * - S8
+     - "A clear is the only way to lower one" contradicted the reset rule of the same section.
+     - low
+     - "A clear or an hclk reset".
+     - ``host_resets``
+   * - S9
+     - The opening counted 768 map halves; six maps of 128 words have 1,536.
+     - low
+     - Corrected.
+     - none needed

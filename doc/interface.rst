@@ -222,9 +222,11 @@ Top registers
      - RO
    * - 0x004
      - ``STATUS``
-     - [0] rd_underflow, [1] wr_drop, [2] resync rank 0, [3] resync rank 1, [8] host_done, [9] dram_done
+     - [0] rd_underflow, [1] wr_drop, [2] resync rank 0, [3] resync rank 1, [4] map_saturated (release 1.1),
+       [8] host_done, [9] dram_done
      - 0
-     - W1C sticky flags. host_done and dram_done are set when a recentering sweep of that side ends.
+     - W1C sticky flags. host_done and dram_done are set when a recentering sweep of that side ends, map_saturated
+       when a saturated bit of ``MAP_STATUS`` rises (Release 1.1).
    * - 0x008
      - ``IRQ_ENABLE``
      - [9:0]
@@ -302,9 +304,10 @@ Top registers
      - WO, writing 1 starts the clear of that map. Reads 0.
    * - 0x068
      - ``MAP_STATUS``
-     - [5:0] busy, [13:8] clearing
+     - [5:0] busy, [13:8] clearing, [21:16] saturated (release 1.1)
      - 0
-     - RO. busy is ``MAP_RUN`` or a point still in the pipeline or clearing.
+     - RO. busy is ``MAP_RUN`` or a point still in the pipeline or clearing. saturated is set when the map writes a
+       count of 255 and cleared when its next clear starts (Release 1.1).
    * - 0x070
      - ``HCNT_CLEAR``
      - [0]
@@ -356,9 +359,10 @@ A map word read returns the 32-bit half named by the address. The word address o
 ``{w[6:4], w[3:0], h}``. Byte ``d`` of the half is the saturating 8-bit count of DQ ``d`` of the map (for map 5, host
 DQ ``d + 4``).
 
-A clear writes zeros to all 128 words, one a cycle, in 128 hclk from the cycle after the write reaches the register
-file. The map is clearing, and so busy, until the last zero is written. While a map is clearing, its points are
-discarded, a read of it and a ``MAP_RUN`` write that sets its bit get ERROR, and a second clear gets ERROR.
+A clear writes zeros to all 128 words, one a cycle. For a ``MAP_CLEAR`` write that starts in cycle s (Release 1.1,
+Timing), the zeros are written in cycles s + 3 to s + 130. The map is clearing, and so busy, until the last zero is
+written. While a map is clearing, its points are discarded, a read of it and a ``MAP_RUN`` write that sets its bit
+get ERROR, and a second clear gets ERROR.
 
 Map accumulation
 ~~~~~~~~~~~~~~~~
@@ -683,3 +687,117 @@ maps, codes and recentering go on. An address phase in the first fclk cycle with
 served. One in the cycle before, with ``ahb_hresetn`` = 0, is ignored like an IDLE transfer, so the first cycle shows
 ``ahb_hreadyout`` = 1 with OKAY, and nothing is written. A transfer taken in the first cycle takes one wait state more
 than usual, because the bridge raises its request to the hclk side one fclk cycle later.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a saturation flag to every pass map, so that firmware running long dwells learns from ``STATUS``
+that a map count has reached full scale, without reading the 1,536 map halves. Everything else is as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bits
+     - Release 1.0
+     - Release 1.1
+   * - ``MAP_STATUS[21:16]`` saturated
+     - Read 0.
+     - RO. Bit M is 1 once map M has written a point with any of its four counts at 255, until the next clear of
+       map M starts or the hclk domain is reset.
+   * - ``STATUS[4]`` map_saturated
+     - Read 0, and writes had no effect.
+     - W1C sticky. Set when any saturated bit of ``MAP_STATUS`` rises.
+   * - ``IRQ_ENABLE[4]``
+     - Read and written like the other enables, with no effect on ``ahb_irq``.
+     - Routes ``STATUS[4]`` to ``ahb_irq`` like every other enable.
+
+Timing
+~~~~~~
+
+We count cycles at the map RAM's write port. A point accepted by map M is written in cycle t:
+
+- for maps 4 and 5, t = n + 5 for a host write word with ``host_wr_valid`` = 1 in cycle n;
+- for map K from 0 to 3, t = m + 4 for a point that lane K delivers with ``map_valid`` = 1 in cycle m. A
+  ``host_rd_req`` in cycle n that its rank takes pops both lanes at their ``rd_pop`` ports in cycle p = n + 2, and
+  with the lane's point buffer empty a word delivered for that pop gives its points in cycles m = p + 4 and p + 5
+  (Lane comparison), so they are written in cycles n + 10 and n + 11.
+
+The write of cycle t sets the saturated bit of map M when any of the four counts in the addressed half, as written, is
+255. That includes a count that reaches exactly 255 without losing a mismatch, and a point that adds 0 to a count
+already at 255. The other half of the word is not looked at. Then:
+
+- ``MAP_STATUS[16 + M]`` is 1 from cycle t + 1;
+- if that bit was 0 in cycle t, ``STATUS[4]`` is 1 from cycle t + 1;
+- with ``IRQ_ENABLE[4]`` = 1, the hclk interrupt register is 1 from cycle t + 2, and ``ahb_irq`` rises at the second
+  rising ``fclk`` edge after the ``hclk`` edge that begins cycle t + 2. When that ``hclk`` edge falls within the
+  synchronizer's setup and hold window of the next ``fclk`` edge, ``ahb_irq`` may rise one ``fclk`` edge later.
+
+A register access starts in cycle s, the cycle in which the request reaches the hclk register file. For an AHB
+transfer whose address phase is sampled at ``fclk`` edge F, the bridge raises its request at the next rising ``fclk``
+edge F + 1, and cycle s begins at the third rising ``hclk`` edge after F + 1. When F + 1 falls within the
+synchronizer's setup and hold window of an ``hclk`` edge, s may be one cycle later. This holds in release 1.0 as well,
+outside the hold-off after an hclk reset. An access that starts in cycle s reads the values that stand in cycle
+s + 1, the cycle in which it is read, and a write takes effect from cycle s + 2. A ``MAP_STATUS`` read that starts in cycle
+s therefore shows a point written in cycle s or earlier. A W1C write of ``STATUS[4]`` that starts in cycle s clears the
+bit from cycle s + 2. ``ahb_irq`` falls as it rises, one hclk and two fclk cycles after ``STATUS & IRQ_ENABLE``
+becomes 0.
+
+A ``MAP_CLEAR`` write that starts in cycle s and is accepted writes the first zero in cycle s + 3 and the last in
+cycle s + 130. ``MAP_STATUS`` shows the map clearing from cycle s + 3 to s + 130, and its saturated bit is 0 from
+cycle s + 3. A ``MAP_STATUS`` read never shows a map both clearing and saturated. The zeros of a clear never set the
+bit.
+
+The saturated bits stay set while their map runs and while it is stopped. A clear or an hclk reset is the only way
+to lower one, so ``STATUS[4]`` is set again after its W1C only when another map saturates, or when a cleared map
+saturates again. An interrupt handler must therefore write the W1C of ``STATUS[4]`` first and read ``MAP_STATUS``
+after it: with the W1C starting in cycle s, a rise from a point written in cycle s or earlier shows in the later
+read, and one from a point written after cycle s sets ``STATUS[4]`` again. A handler that reads ``MAP_STATUS`` first and clears ``STATUS[4]`` later can lose a map that saturates in
+between, whose bit is already set and can no longer rise.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A point written in cycle s + 1 raises a saturated bit, and a W1C write of ``STATUS[4]`` starts in cycle s
+     - The set wins: ``STATUS[4]`` stays 1. The set of a point written in cycle s or earlier is cleared by the
+       write.
+   * - A saturating point is written in the cycle in which the map's clear starts
+     - Cannot occur. A ``MAP_CLEAR`` write is refused (ERROR) while the map is busy, a map is busy from the cycle
+       in which it accepts a point until that point is written, and an accepted clear starts two cycles after the
+       check.
+   * - A point is still in the accumulate pipeline when software writes ``MAP_CLEAR``
+     - The clear is refused (ERROR) and the map is not cleared, so the point is written, may set the saturated bit, and
+       the bit stays. Software clears ``MAP_RUN``, waits for busy to fall and then clears.
+   * - A saturated bit rises while ``MAP_STATUS`` is read
+     - A read that starts in cycle s shows the bit if the point was written in cycle s or earlier.
+   * - Two maps saturate in one cycle, or one map while another is already saturated
+     - Each bit rises for its own map. ``STATUS[4]`` is set once for the cycle, and again for any later rise.
+   * - A map is run before it has been cleared since power-up
+     - The RAM is never reset, so its counts have no defined value and the saturated bit may be set by the first
+       point written to any word. Software clears every map before its first run.
+   * - A map holds counts of 255 from before an hclk reset and runs again without a clear
+     - The reset lowers the bit. The first point written to a half that holds a count of 255 sets it again, with
+       ``STATUS[4]``.
+
+Resets
+~~~~~~
+
+``hrst_n`` alone. The saturated bits, ``STATUS[4]``, ``IRQ_ENABLE[4]`` and the hclk interrupt register are 0 while the
+hclk domain is in reset. Points in the accumulate pipeline when the reset starts are lost, unwritten, and set no bit.
+The maps stop (run bits 0), so no bit can be set after the reset until software runs a map again. The first register
+access that the bridge serves after the reset (see Resets of one domain) reads 0 in all of these bits. The hclk
+interrupt register is 0 from the first rising ``hclk`` edge after ``hrst_n`` falls, and ``ahb_irq`` falls at the
+second rising ``fclk`` edge after that edge, or the third when it falls within the synchronizer's window.
+
+``ahb_hresetn`` alone. The saturated bits and ``STATUS[4]`` are in the hclk domain and are kept. ``ahb_irq`` is 0 from
+the first rising ``fclk`` edge with ``ahb_hresetn`` = 0, and after ``ahb_hresetn`` rises it follows ``STATUS &
+IRQ_ENABLE`` again from the second rising ``fclk`` edge. An access in the first fclk cycle after ``ahb_hresetn``
+rises is taken and served as in release 1.0, and reads the bits as they stand.
+
+``rrstK_n`` alone. The flags are kept. Lane K's FIFOs are held empty, so it delivers no word after the reset
+reaches its hclk side. A word delivered before that still gives its two points, which map K writes as usual, up to
+9 cycles after the word's pop, and which can set the saturated bit and ``STATUS[4]``.
