@@ -262,9 +262,9 @@ VIEW_LIBS_slow := $(SS_LIBS)
 VIEW_LIBS_typical := $(TT_LIBS)
 VIEW_LIBS_fast := $(FF_LIBS)
 # $(1) stage script, $(2) level
-view = mkdir -p $(BUILD)/$(2)/logs && echo "$(@F): $(2)" && \
-  LEVEL=$(2) INPUT=$(BUILD)/$(2)/final.odb OUTPUT=$@ REPORTS_DIR=$(BUILD)/$(2)/reports SDC_FILE=$(FUNC_SDC_$(2)) \
-  MACRO_LEFS="$(MACRO_LEFS_$(2))" $(call layout,$(1),$(BUILD)/$(2)/logs/$(@F).log)
+view = mkdir -p $(LEVEL_DIR_$(2))/logs && echo "$(@F): $(2)" && \
+  LEVEL=$(2) INPUT=$(LEVEL_DIR_$(2))/final.odb OUTPUT=$@ REPORTS_DIR=$(LEVEL_DIR_$(2))/reports SDC_FILE=$(FUNC_SDC_$(2)) \
+  MACRO_LEFS="$(MACRO_LEFS_$(2))" $(call layout,$(1),$(LEVEL_DIR_$(2))/logs/$(@F).log)
 
 LANE_VIEW_INPUTS := flow/load.tcl flow/mdb_lane.tcl $(FUNC_SDC_mdb_lane) constraints/mdb_lane.sdc constraints/common.sdc
 
@@ -298,6 +298,36 @@ $(BUILD)/%/reports/skew_schedule.txt: $(BUILD)/%/final.odb $(BUILD)/%/final.spef
 	  $(call layout,flow/skew_schedule.tcl,$(BUILD)/$*/logs/skew_schedule.log)
 
 CORE_DIR := $(BUILD)/mdb_core
+
+# RELEASES
+# Release 1.1 is release 1.0 with ECO 1 on the top. The own checks and the
+# hand-off views take the top of RELEASE: the ECO'd top, or with
+# RELEASE=1.0 the top of release 1.0, whose layouts make still builds.
+RELEASE ?= 1.1
+ECO1_DIR := $(BUILD)/eco1
+ECO1_CORE := $(BUILD)/mdb_core_eco1
+ECO1_RTL_DIR := $(ECO1_DIR)/rtl
+ECO1_TB_DIR := $(ECO1_DIR)/tb
+ECO1_CORE_RTL := $(patsubst rtl/%,$(ECO1_RTL_DIR)/%,$(CORE_RTL))
+ifeq ($(RELEASE),1.0)
+TOP_DIR := $(CORE_DIR)
+TOP_RTL := $(CORE_RTL)
+TOP_SOURCES := $(sort $(CORE_RTL) $(LANE_RTL))
+TOP_SIGNOFF := mdb_core
+TOP_FINAL := mdb_core-final
+else ifeq ($(RELEASE),1.1)
+TOP_DIR := $(ECO1_CORE)
+TOP_RTL := $(ECO1_CORE_RTL)
+TOP_SOURCES := $(sort $(patsubst rtl/%,$(ECO1_RTL_DIR)/%,$(CORE_RTL) $(LANE_RTL)))
+TOP_SIGNOFF := mdb_core_eco1
+TOP_FINAL := mdb_core_eco1-final
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+LEVEL_DIR_mdb_lane := $(LANE_DIR)
+LEVEL_DIR_mdb_core := $(TOP_DIR)
+SIGNOFF_NAME_mdb_lane := mdb_lane
+SIGNOFF_NAME_mdb_core := $(TOP_SIGNOFF)
 
 .PHONY: mdb_core-cts mdb_core-route mdb_core-final
 mdb_core-cts: $(CORE_DIR)/4_cts.odb
@@ -483,8 +513,8 @@ CORNER_LIBS_fast = $(FF_LIBS) $(RAM_LIB)
 # $(1) mode, $(2) corner, $(3) lane netlist, $(4) log, $(5) lane parasitics
 # where they are not the layout's
 flat_timing = MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
-  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(CORE_DIR)/final.v CORE_SPEF=$(CORE_DIR)/final.spef \
-  SCHEDULE=$(CORE_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
+  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(TOP_DIR)/final.v CORE_SPEF=$(TOP_DIR)/final.spef \
+  SCHEDULE=$(TOP_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
 
 check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
 
@@ -515,7 +545,7 @@ check-cells: $(foreach level,$(LEVELS),check-cells-$(level))
 
 $(foreach level,$(LEVELS),check-cells-$(level)): check-cells-%:
 	@mkdir -p $(OWN_DIR)
-	@status=0; LEVEL=$* DEF=$(BUILD)/$*/final.def MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	@status=0; LEVEL=$* DEF=$(LEVEL_DIR_$*)/final.def MACRO_LEFS="$(MACRO_LEFS_$*)" \
 	  $(check_cells) > $(OWN_DIR)/cells_$*.log 2>&1 || status=$$?; \
 	  $(call own_result,$(OWN_DIR)/cells_$*.log); exit $$status
 
@@ -541,23 +571,23 @@ $(CELL_MODELS): $(KIT_CELL_MODELS)
 # the resets are released: on the RTL, with the lane's final netlist, and on
 # both final netlists.
 RESET_X_RUNS := rtl lane final
-RESET_X_FILES_rtl := $(sort $(CORE_RTL) $(LANE_RTL))
-RESET_X_FILES_lane := $(filter-out rtl/mdb_lane.sv,$(CORE_RTL)) $(LANE_DIR)/final.v
-RESET_X_FILES_final := $(CORE_DIR)/final.v $(LANE_DIR)/final.v
+RESET_X_FILES_rtl := $(TOP_SOURCES)
+RESET_X_FILES_lane := $(filter-out %/mdb_lane.sv,$(TOP_RTL)) $(LANE_DIR)/final.v
+RESET_X_FILES_final := $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 # $(1) design files, $(2) label, $(3) log
 reset_x = $(call check_sim,$(CELL_MODELS) models/fakeregfile_128x64.sv $(1) scripts/reset_x_tb.sv,reset_x_tb,, \
   +label=$(2),$(3))
 
 check-reset-x: $(foreach run,$(RESET_X_RUNS),check-reset-x-$(run))
 
-$(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS)
+$(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS) $(TOP_SOURCES)
 	@mkdir -p $(OWN_DIR)
 	@status=0; $(call reset_x,$(RESET_X_FILES_$*),$*,$(OWN_DIR)/reset_x_$*.log) || status=$$?; \
 	  $(call own_result,$(OWN_DIR)/reset_x_$*.log); exit $$status
 
-check-reset-x-bad: $(CELL_MODELS)
+check-reset-x-bad: $(CELL_MODELS) $(TOP_SOURCES)
 	@mkdir -p $(OWN_DIR)
-	@if $(call reset_x,$(filter-out rtl/reset_sync.sv,$(RESET_X_FILES_rtl)) tests/cases/reset_sync_stuck.sv,bad, \
+	@if $(call reset_x,$(filter-out %/reset_sync.sv,$(RESET_X_FILES_rtl)) tests/cases/reset_sync_stuck.sv,bad, \
 	    $(OWN_DIR)/reset_x_bad.log); then echo "check-reset-x-bad: the check passed a stuck reset synchronizer"; exit 1; fi
 	@$(call own_expect,check-reset-x-bad,tests/cases/reset_sync_stuck.sv,$(OWN_DIR)/reset_x_bad.log)
 
@@ -565,9 +595,9 @@ check-reset-x-bad: $(CELL_MODELS)
 # A pattern shifted through every chain of each level's final netlist, with
 # the chain lengths of the stitch report.
 SCAN_FILES_mdb_lane := $(LANE_DIR)/final.v
-SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(CORE_DIR)/final.v $(LANE_DIR)/final.v
+SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 SCAN_DEFINES_mdb_core := CORE
-SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(CORE_DIR)/reports/scan_chains.txt
+SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(TOP_DIR)/reports/scan_chains.txt
 # $(1) design files, $(2) defines, $(3) log
 scan_shift = $(call check_sim,$(CELL_MODELS) $(1) scripts/scan_shift_tb.sv,scan_shift_tb,$(2),$(SCAN_REPORTS),$(3))
 
@@ -663,18 +693,18 @@ SIGNOFF_CORNER_ff := FF
 HANDOFF_MODES := func shift
 CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc
 
-$(CORE_DIR)/mdb_core.lef: $(CORE_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
+$(TOP_DIR)/mdb_core.lef: $(TOP_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
 	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $(call view,flow/abstract.tcl,mdb_core)
 
-$(CORE_DIR)/mdb_core_%.lib: $(CORE_DIR)/final.odb $(CORE_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
+$(TOP_DIR)/mdb_core_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
   $(CORE_VIEW_INPUTS)
-	@export SPEF_FILE=$(CORE_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
+	@export SPEF_FILE=$(TOP_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
 	  $(call view,flow/timing_model.tcl,mdb_core)
 
 # The hand-off extraction is OpenROAD's, from the final DEF with the vias'
 # resistance, as sign-off extracts. The flow's own extraction put up to 6.6 ps
 # of setup slack between the hand-off constraints and sign-off.
-$(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.def flow/handoff_spef.tcl $$(MACRO_LEFS_$$*)
+$(HANDOFF_DIR)/%.spef: $$(LEVEL_DIR_$$*)/final.def flow/handoff_spef.tcl $$(MACRO_LEFS_$$*)
 	@mkdir -p $(@D)/logs && echo "$(@F)"
 	@DEF_FILE=$< OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" openroad -no_splash -exit -threads $(THREADS) \
 	  flow/handoff_spef.tcl > $(@D)/logs/$(@F).log 2>&1 || { tail -n 20 $(@D)/logs/$(@F).log; exit 1; }
@@ -701,11 +731,11 @@ HANDOFF_LIBS_mdb_lane = $(STA_CELL_LIBS)
 HANDOFF_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$(1).lib
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
-$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/final.def $(HANDOFF_DIR)/$(1).spef flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(LEVEL_DIR_$(1))/final.def $(HANDOFF_DIR)/$(1).spef flow/handoff_sdc.tcl \
   constraints/$(1).$(2).sdc constraints/$(1).sdc constraints/common.sdc $$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3))) \
   $(MACRO_LEFS_$(1))
 	@mkdir -p $$(@D)/logs && echo "$$(@F)"
-	@LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/final.def OUTPUT=$$@ SDC_FILE=constraints/$(1).$(2).sdc \
+	@LEVEL=$(1) DEF_FILE=$(LEVEL_DIR_$(1))/final.def OUTPUT=$$@ SDC_FILE=constraints/$(1).$(2).sdc \
 	  SPEF_FILE=$(HANDOFF_DIR)/$(1).spef CORNER=$(VIEW_CORNER_$(3)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  LIB_FILES="$$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3)))" openroad -no_splash -exit -threads $(THREADS) \
 	  flow/handoff_sdc.tcl > $$(@D)/logs/$$(@F).log 2>&1 || { tail -n 20 $$(@D)/logs/$$(@F).log; exit 1; }
@@ -723,23 +753,23 @@ HANDOFF_COPIES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),
 
 copy_view = mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/%.gds: $(BUILD)/%/final.gds
+$(HANDOFF_DIR)/%.gds: $$(LEVEL_DIR_$$*)/final.gds
 	@$(copy_view)
-$(HANDOFF_DIR)/%.lef: $(BUILD)/%/$$*.lef
+$(HANDOFF_DIR)/%.lef: $$(LEVEL_DIR_$$*)/$$*.lef
 	@$(copy_view)
-$(HANDOFF_DIR)/%.v: $(BUILD)/%/final.v
+$(HANDOFF_DIR)/%.v: $$(LEVEL_DIR_$$*)/final.v
 	@$(copy_view)
-$(HANDOFF_DIR)/%_pg.v: $(BUILD)/%/final_pg.v
+$(HANDOFF_DIR)/%_pg.v: $$(LEVEL_DIR_$$*)/final_pg.v
 	@$(copy_view)
 $(HANDOFF_DIR)/mdb_lane_%.lib: $(LANE_DIR)/mdb_lane_%.lib
 	@$(copy_view)
-$(HANDOFF_DIR)/mdb_core_%.lib: $(CORE_DIR)/mdb_core_%.lib
+$(HANDOFF_DIR)/mdb_core_%.lib: $(TOP_DIR)/mdb_core_%.lib
 	@$(copy_view)
-$(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(CORE_DIR)/reports/skew_schedule.txt
+$(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(TOP_DIR)/reports/skew_schedule.txt
 	@$(copy_view)
 
 .PHONY: handoff check-handoff check-handoff-bad
-handoff: mdb_lane-final mdb_lane-views mdb_core-final $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
+handoff: mdb_lane-final mdb_lane-views $(TOP_FINAL) $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
   $(HANDOFF_SDCS)
 	@ls -l $(HANDOFF_DIR) | tail -n +2
 
@@ -754,7 +784,7 @@ HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 HANDOFF_TOLERANCE_PS := 0.5
 check_views = $(call layout_run,scripts/check_handoff.tcl,$(1))
 # $(1) level, $(2) abstract, $(3) log
-check_abstract = LEVEL=$(1) NETLIST=$(HANDOFF_DIR)/$(1).v LEF_FILE=$(2) LAYOUT_DEF=$(BUILD)/$(1)/final.def \
+check_abstract = LEVEL=$(1) NETLIST=$(HANDOFF_DIR)/$(1).v LEF_FILE=$(2) LAYOUT_DEF=$(LEVEL_DIR_$(1))/final.def \
   $(call check_views,$(3))
 
 STA_LIBS_mdb_lane = $(STA_CELL_LIBS)
@@ -764,7 +794,7 @@ STA_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(HANDOFF_DIR)/mdb_lane_$(1).lib
 # between the start and the end of the read fails the read.
 check_sdc = name=$(notdir $(2)); LEVEL=$(1) LIB_FILES="$(call STA_LIBS_$(1),$(VIEW_CORNER_$(4)))" \
   NETLIST=$(HANDOFF_DIR)/$(1).v SPEF_FILE=$(HANDOFF_DIR)/$(1).spef SDC_FILE=$(2) MODE=$(3) CORNER=$(SIGNOFF_CORNER_$(4)) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  SIGNOFF_REPORT=$(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
   sta -no_splash -exit scripts/handoff_sta.tcl > $(5) 2>&1; sta_status=$$?; \
   if sed -n '/^reading /,/^constraints read$$/p' $(5) | grep -qiE 'warning|error'; then \
     echo "FAIL $$name: messages while reading"; sed -n '/^reading /,$$p' $(5) | grep -iE 'warning|error' | head -n 5; false; \
@@ -811,20 +841,127 @@ check-handoff-bad: $(STA_EDITED_LIBS)
 	  echo "check-handoff-bad: the check passed constraints with a shorter hclk period"; exit 1; fi
 	@$(call own_expect,check-handoff-bad,tests/cases/lane_sdc_hclk_fast.sed,$(HANDOFF_CHECK_DIR)/sdc_period_bad.result)
 
+# ECO 1
+# Release 1.1 adds the map saturation flags to the released top by a
+# functional ECO on its routed database. The RTL and bench changes are
+# patches, applied to copies in the build folder, so rtl/ and tb/ stay those
+# of release 1.0 and make still builds its layouts.
+
+# $(1) patch, $(2) original folder, $(3) copy
+apply_patch = rm -rf $(3) && mkdir -p $(3) && cp $(2)/*.sv $(3)/ && patch -s -p1 -d $(3) < $(1) \
+  || { echo "$(1) does not apply to $(2)"; exit 1; }
+
+$(ECO1_DIR)/rtl.stamp: eco/eco1/rtl.patch $(wildcard rtl/*.sv) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),)
+$(ECO1_RTL_DIR)/.patched: $(ECO1_DIR)/rtl.stamp
+	@echo "patch: eco/eco1/rtl.patch"
+	@$(call apply_patch,eco/eco1/rtl.patch,rtl,$(@D)) && touch $@
+$(ECO1_DIR)/tb.stamp: eco/eco1/tb.patch $(wildcard tb/*.sv) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),)
+$(ECO1_TB_DIR)/.patched: $(ECO1_DIR)/tb.stamp
+	@echo "patch: eco/eco1/tb.patch"
+	@$(call apply_patch,eco/eco1/tb.patch,tb,$(@D)) && touch $@
+$(patsubst rtl/%,$(ECO1_RTL_DIR)/%,$(wildcard rtl/*.sv)): $(ECO1_RTL_DIR)/.patched ;
+
+# The design description of the patched RTL and bench, for sign-off.
+$(ECO1_DIR)/design.json: design.json $(ECO1_RTL_DIR)/.patched $(ECO1_TB_DIR)/.patched
+	@sed -e 's|"rtl/|"$(ECO1_RTL_DIR)/|' -e 's|"tb/|"$(ECO1_TB_DIR)/|' $< > $@
+	@if grep -qE '"(rtl|tb)/' $@; then echo "$@ still names release 1.0 sources"; exit 1; fi
+
+.PHONY: eco1-patch
+eco1-patch: $(ECO1_DIR)/design.json
+
+# The patched RTL is synthesized as the top was, as the reference of the
+# equivalence proof and for the estimate of the change.
+ECO1_SDC := $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc
+
+$(ECO1_CORE)/1_synth.stamp: $(ECO1_CORE_RTL) $(ECO1_SDC) tools/synth.tcl FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(BLACKBOXES_mdb_core) $(SYNTH_LIBS_mdb_core))
+$(ECO1_CORE)/1_synth.v: $(ECO1_CORE)/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synthesis: mdb_core with ECO 1"
+	@DESIGN=mdb_core RTL_FILES="$(ECO1_CORE_RTL)" BLACKBOXES="$(BLACKBOXES_mdb_core)" \
+	  LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_mdb_core)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+	  DONT_USE="$(DONT_USE)" SDC_FILE=$(FUNC_SDC_mdb_core) REPORTS_DIR=$(@D)/reports NETLIST=$@ \
+	  STAGES_DIR=$(@D)/1_synth_stages $(call synthesize,$(@D)/logs/1_synth.log)
+
+# The change's own size: the cells of the patched synthesis that the new
+# registers add, feed or change. The ECO's cell budget is twice this.
+$(ECO1_CORE)/reports/eco1_estimate.txt: $(ECO1_CORE)/1_synth.v $(CORE_DIR)/1_synth.v scripts/eco_estimate.tcl
+	@echo "change estimate: mdb_core ECO 1"
+	@DESIGN=mdb_core NETLIST=$< RELEASED_NETLIST=$(CORE_DIR)/1_synth.v OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_mdb_core)" \
+	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" openroad -no_splash -exit scripts/eco_estimate.tcl \
+	  > $(ECO1_CORE)/logs/eco1_estimate.log 2>&1 || { tail -n 20 $(ECO1_CORE)/logs/eco1_estimate.log; exit 1; }
+	@tail -n 1 $@
+
+# THE ECO STAGE
+# One stage on the released routed database of the top: new cells by query,
+# placement in free sites, incremental routing, repair of the changed nets
+# and fill. It writes the same files as the final stage of a level.
+$(ECO1_CORE)/final.stamp: $(CORE_DIR)/final.odb $(CORE_DIR)/reports/scan_chains.txt flow/eco1.tcl \
+  flow/load.tcl flow/mdb_core.tcl flow/reports.tcl $(ECO1_SDC) $(MACRO_LEFS_mdb_core) $(MACRO_LIBS_mdb_core) $(FAST_MACRO_LIBS_mdb_core) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(MACRO_LEFS_mdb_core) $(MACRO_LIBS_mdb_core) $(FAST_MACRO_LIBS_mdb_core))
+$(ECO1_CORE)/final.odb: $(ECO1_CORE)/final.stamp | $(CORE_DIR)/final.odb
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(@F): mdb_core ECO 1"
+	@export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
+	  FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_mdb_core)"; \
+	  LEVEL=mdb_core INPUT=$| OUTPUT=$@ REPORTS_DIR=$(@D)/reports SDC_FILE=$(FUNC_SDC_mdb_core) \
+	  START_CHAINS=$(CORE_DIR)/reports/scan_chains.txt LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
+	  MACRO_LEFS="$(MACRO_LEFS_mdb_core)" $(call layout,flow/eco1.tcl,$(@D)/logs/final.odb.log)
+$(ECO1_CORE)/final.def $(ECO1_CORE)/final.v $(ECO1_CORE)/final.spef $(ECO1_CORE)/reports/scan_chains.txt: \
+  $(ECO1_CORE)/final.odb ;
+$(ECO1_CORE)/synth.v: $(ECO1_CORE)/1_synth.v
+	@cp $< $@
+
+$(ECO1_CORE)/final.gds.stamp: $(ECO1_CORE)/final.def $(MACRO_GDS_mdb_core) flow/gds_merge.py FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(MACRO_LEFS_mdb_core) $(GDS_ALLOW_EMPTY_mdb_core))
+$(ECO1_CORE)/final.gds: $(ECO1_CORE)/final.gds.stamp | $(ECO1_CORE)/final.def
+	@echo "gds: mdb_core ECO 1"
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$| -rd gds_file=$@ -rd top_cell=mdb_core \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_mdb_core))" \
+	  -rd "cell_gds_files=$(CELL_GDS) $(MACRO_GDS_mdb_core)" -rd "allow_empty=$(GDS_ALLOW_EMPTY_mdb_core)" \
+	  > $(@D)/logs/final.gds.log 2>&1 || { tail -n 20 $(@D)/logs/final.gds.log; exit 1; }
+
+# The skew schedule and the picture of the ECO'd top, as for the top.
+$(ECO1_CORE)/reports/skew_schedule.txt: $(ECO1_CORE)/final.odb $(ECO1_CORE)/final.spef flow/skew_schedule.tcl \
+  flow/clock_schedule.tcl
+	@echo "skew schedule: mdb_core ECO 1"
+	@export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
+	  FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_mdb_core)"; \
+	  LEVEL=mdb_core INPUT=$(ECO1_CORE)/final.odb OUTPUT=$@ SPEF_FILE=$(ECO1_CORE)/final.spef REPORTS_DIR=$(@D) \
+	  SDC_FILE=$(FUNC_SDC_mdb_core) MACRO_LEFS="$(MACRO_LEFS_mdb_core)" \
+	  $(call layout,flow/skew_schedule.tcl,$(ECO1_CORE)/logs/skew_schedule.log)
+MACRO_LEFS_mdb_core_eco1 := $(MACRO_LEFS_mdb_core)
+
+.PHONY: mdb_core_eco1-final
+mdb_core_eco1-final: $(ECO1_CORE)/final.odb $(ECO1_CORE)/final.gds $(ECO1_CORE)/synth.v $(ECO1_DIR)/design.json \
+  $(ECO1_CORE)/reports/eco1_estimate.txt $(ECO1_CORE)/reports/skew_schedule.txt $(BUILD)/mdb_core_eco1_route.png
+
 # SIGN-OFF
 # Every level is built to GDS and judged whole, the lane first, since the top's check of levels reads the lane's
-# run. The own checks and the hand-off views follow. A level that fails does not stop the next, so one run shows
-# all that is open. A release sets SIGNOFF_FLAGS=--release.
+# run, then the top of release 1.0 and the ECO'd top of release 1.1. The final DEFs of release 1.0 must be those
+# that were released, byte for byte, since the ECO starts from them. The own checks and the hand-off views of the
+# current release follow. A level that fails does not stop the next, so one run shows all that is open. A release
+# sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: mdb_lane-final mdb_lane-views mdb_core-final
+RELEASED_DEFS := signoff/release-1.0.sha256
+
+.PHONY: check-release-1.0
+check-release-1.0: $(CORE_DIR)/final.def $(LANE_DIR)/final.def
+	@sha256sum -c $(RELEASED_DEFS) || { echo "check-release-1.0: the layouts of release 1.0 did not rebuild byte for byte"; exit 1; }
+
+signoff: mdb_lane-final mdb_lane-views mdb_core-final mdb_core_eco1-final
 	@status=0; \
+	$(MAKE) check-release-1.0 || status=1; \
 	signoff run signoff/mdb_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_lane || status=1; \
 	signoff run signoff/mdb_core.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core || status=1; \
+	signoff run signoff/mdb_core_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core_eco1 || status=1; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) handoff check-handoff check-handoff-bad || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR) $(HANDOFF_DIR) $(STA_LIB_DIR)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO1_DIR) $(ECO1_CORE) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR) $(HANDOFF_DIR) $(STA_LIB_DIR)
 
 FORCE:
