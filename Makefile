@@ -590,6 +590,12 @@ check-reset-x-bad: $(CELL_MODELS) $(TOP_SOURCES)
 	@if $(call reset_x,$(filter-out %/reset_sync.sv,$(RESET_X_FILES_rtl)) tests/cases/reset_sync_stuck.sv,bad, \
 	    $(OWN_DIR)/reset_x_bad.log); then echo "check-reset-x-bad: the check passed a stuck reset synchronizer"; exit 1; fi
 	@$(call own_expect,check-reset-x-bad,tests/cases/reset_sync_stuck.sv,$(OWN_DIR)/reset_x_bad.log)
+ifeq ($(RELEASE),1.1)
+	@$(call faulty_copy,tests/cases/map_flag_no_reset.sed,$(ECO1_RTL_DIR)/map_acc.sv,$(OWN_DIR)/map_acc_flag_no_reset.sv)
+	@if $(call reset_x,$(filter-out %/map_acc.sv,$(RESET_X_FILES_rtl)) $(OWN_DIR)/map_acc_flag_no_reset.sv,flag, \
+	    $(OWN_DIR)/reset_x_flag_bad.log); then echo "check-reset-x-bad: the check passed a flag without reset"; exit 1; fi
+	@$(call own_expect,check-reset-x-bad,tests/cases/map_flag_no_reset.sed,$(OWN_DIR)/reset_x_flag_bad.log)
+endif
 
 # SCAN SHIFT
 # A pattern shifted through every chain of each level's final netlist, with

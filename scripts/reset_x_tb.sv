@@ -27,8 +27,8 @@ module reset_x_tb;
   end
 
   // INPUTS
-  // Every input stands at a known idle value, and one AHB write and two
-  // reads run after the resets.
+  // Every input stands at a known idle value, and one AHB write and four
+  // reads run after the resets, the status registers among them.
   logic [15:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = '0;
   logic        ahb_hsel = 1'b0;
@@ -158,6 +158,8 @@ module reset_x_tb;
   initial begin
     int          failures;
     logic [31:0] read_data;
+    logic [31:0] status_read;
+    logic [31:0] map_status_read;
     if (!$value$plusargs("label=%s", label)) begin
       label = "design";
     end
@@ -187,6 +189,10 @@ module reset_x_tb;
     transfer(1'b1, 16'h0008, 32'h0000_03ff, read_data);
     transfer(1'b0, 16'h0008, '0, read_data);
     $display("NOTE %s IRQ_ENABLE read as %h", label, read_data);
+    transfer(1'b0, 16'h0004, '0, read_data);
+    status_read = read_data;
+    transfer(1'b0, 16'h0068, '0, read_data);
+    map_status_read = read_data;
     if ($realtime < end_ns) begin
       #(end_ns - $realtime);
     end
@@ -203,6 +209,15 @@ module reset_x_tb;
         $display("FAIL %s %s: unknown in %0d of %0d samples, limit 0", label, name, unknown[name], samples);
         failures++;
       end
+    end
+    // The sticky flags, the map saturation flags among them, must read known.
+    if ($isunknown({status_read, map_status_read})) begin
+      $display("FAIL %s status registers: STATUS %h and MAP_STATUS %h read with unknown bits", label, status_read,
+               map_status_read);
+      failures++;
+    end else begin
+      $display("PASS %s status registers: STATUS %h and MAP_STATUS %h read known", label, status_read,
+               map_status_read);
     end
     if (samples == 0 || unknown.size() != 31) begin
       $fatal(1, "FAIL %s setup: %0d samples of %0d outputs", label, samples, unknown.size());
