@@ -798,6 +798,8 @@ the first rising ``fclk`` edge with ``ahb_hresetn`` = 0, and after ``ahb_hresetn
 IRQ_ENABLE`` again from the second rising ``fclk`` edge. An access in the first fclk cycle after ``ahb_hresetn``
 rises is taken and served as in release 1.0, and reads the bits as they stand.
 
-``rrstK_n`` alone. The flags are kept. Lane K's FIFOs are held empty, so it delivers no word after the reset
-reaches its hclk side. A word delivered before that still gives its two points, which map K writes as usual, up to
-9 cycles after the word's pop, and which can set the saturated bit and ``STATUS[4]``.
+``rrstK_n`` alone. The flags are kept. The lane's hclk side takes the reset at the first rising ``hclk`` edge after
+``rrstK_n`` falls: from then on both FIFOs of lane K are held empty and it delivers no word. A word delivered with
+``rd_valid`` = 1 before that edge still gives its two points, which map K writes as usual, up to 9 cycles after the
+word's pop, and which can set the saturated bit and ``STATUS[4]``. Words of the other lane of the rank that are
+discarded while the rank resynchronizes give no points.

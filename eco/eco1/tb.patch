@@ -1,6 +1,6 @@
 diff -ruN a/mdb_model.sv b/mdb_model.sv
---- a/mdb_model.sv	2026-12-21 09:07:11.393317708 +0000
-+++ b/mdb_model.sv	2026-12-21 09:13:54.012188290 +0000
+--- a/mdb_model.sv	2026-12-21 10:02:36.883734928 +0000
++++ b/mdb_model.sv	2026-12-21 10:02:36.889856687 +0000
 @@ -198,6 +198,7 @@
    class mdb_map_model;
      logic [7:0] count [6][256][4];
@@ -23,8 +23,8 @@ diff -ruN a/mdb_model.sv b/mdb_model.sv
        points[map]++;
      endfunction
 diff -ruN a/mdb_tb.sv b/mdb_tb.sv
---- a/mdb_tb.sv	2026-12-21 09:07:11.393452866 +0000
-+++ b/mdb_tb.sv	2026-12-21 09:28:45.668456819 +0000
+--- a/mdb_tb.sv	2026-12-21 10:02:36.883876404 +0000
++++ b/mdb_tb.sv	2026-12-21 10:18:29.585183348 +0000
 @@ -300,6 +300,7 @@
    int dram_eye_hi [4][4];
    int phy_eval_vref;                   // Vref row where the eye is widest
@@ -296,7 +296,7 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
    task automatic check_maps(logic [5:0] which);
      for (int m = 0; m < 6; m++)
        if (which[m]) begin
-@@ -2458,6 +2625,155 @@
+@@ -2458,6 +2625,278 @@
        fail($sformatf("ahb_irq %b with STATUS %03h and IRQ_ENABLE %03h", level, first[9:0], regs.irq_enable[9:0]));
    endtask
  
@@ -449,18 +449,146 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
 +      fail($sformatf("bench: map %0d reached 255 in cycle %0d, planned for %0d", map, sat_rise[map], t));
 +  endtask
 +
++  // DQs of lane k named in failing fail at every point, the others pass at every point.
++  task automatic lane_eyes_for(int k, logic [3:0] failing);
++    for (int d = 0; d < 4; d++) begin
++      dram_eye_lo[k][d] = failing[d] ? 40 : -100;
++      dram_eye_hi[k][d] = failing[d] ? -40 : 100;
++    end
++  endtask
++
++  // One burst from the PHY of rank q. The rclk cycle before the burst gives the low UIs of its first word after a
++  // slip, so the burst starts one cycle later than it could, and that cycle sees the eyes set before the call.
++  task automatic send_words(int q, int words);
++    wait_rclk(2 * q, 2);
++    #0.1;
++    start_reads(q, RD_CONT, 0, 0, 1'b0);
++    rd_stop_cycle[q] = rcycle[2 * q] + words - 1;
++  endtask
++
++  // Words that wait in both read FIFOs of rank q with no request, numbered from first.
++  task automatic hold_words(int q, int words, output longint first);
++    longint last;
++    int     n;
++    rd_suppress[q] = 1'b1;
++    first = rd_next_word[q];
++    last = first + words - 1;
++    send_words(q, words);
++    n = 0;
++    while (n < 2 * words + 20 && (lw_word[2 * q][last % LW] != last || lw_word[2 * q + 1][last % LW] != last)) begin
++      @(posedge hclk);
++      n++;
++    end
++    if (rd_next_word[q] != last + 1 || n == 2 * words + 20)
++      fail($sformatf("bench: rank %0d holds words up to %0d, expected %0d to %0d", q, rd_next_word[q] - 1, first, last));
++  endtask
++
++  // The held words first to first + words - 1 bring a count of lane map k to 255 with the last of them. They are
++  // requested two hclk apart, so the point buffer is empty for each, and the saturating point of the last word is
++  // written in cycle s + offset, where s is the start of the register read made here. With reset_after, rrstK_n
++  // falls at the first falling rclk edge after that word has entered the lane's comparator, before its points
++  // are written.
++  task automatic lane_saturate_at_access(int k, logic [15:0] addr, int offset, longint first, int words, bit reset_after,
++                                         output logic [31:0] rdata, output bit error, output longint start);
++    int     q;
++    int     level [4];
++    int     word_at;
++    int     half;
++    real    sample_time;
++    real    phase;
++    longint cycle;
++    longint t;
++    longint last_request;
++    longint request;
++    q = k / 2;
++    for (int d = 0; d < 4; d++)
++      level[d] = int'(maps.count[k][lw_tag[k][first % LW]][d]);
++    word_at = -1;
++    half = 0;
++    for (int i = 0; i < words && word_at < 0; i++)
++      for (int h = 0; h < 2 && word_at < 0; h++)
++        for (int d = 0; d < 4; d++) begin
++          level[d] += lane_half_count(lw_mismatch[k][(first + i) % LW], d, h);
++          if (level[d] >= 255 && word_at < 0) begin
++            word_at = i;
++            half = h;
++          end
++        end
++    if (word_at != words - 1)
++      fail($sformatf("bench: held word %0d of %0d brings lane map %0d to 255", word_at, words, k));
++
++    plan_edge(2 * words + 14, 1'b1, sample_time, cycle, phase);
++    start = access_start(sample_time);
++    t = start + offset;
++    last_request = t - 10 - half;
++    for (int i = 0; i < words; i++) begin
++      request = last_request - 2 * (words - 1 - i);
++      if (request <= hcycle + 1 || !take_slot(request, q, first + i, RQ_STRICT, 0.0))
++        fail($sformatf("bench: request %0d for held word %0d is taken or too late (now %0d)", request, first + i, hcycle));
++    end
++
++    fork
++      begin : planned_read
++        timed_transfer(sample_time, addr, 1'b0, 32'h0, rdata, error);
++      end
++      begin : lane_reset
++        if (reset_after) begin
++          while (hcycle < last_request + 5) begin
++            @(posedge hclk);
++            #0.1;
++          end
++          rclk_reset(k, 10);
++
++          // requests that find the rank resynchronizing
++          for (int i = 0; i < 2; i++) begin
++            schedule_empty_request(q, hcycle + 2 + 2 * i);
++            slot_mode[(hcycle + 2 + 2 * i) % SLOTS] = RQ_INVALID;
++          end
++        end
++      end
++    join
++    while (hcycle <= t + 2)
++      @(posedge hclk);
++    rd_suppress[q] = 1'b0;
++    if (sat_rise[k] != t)
++      fail($sformatf("bench: lane map %0d reached 255 in cycle %0d, planned for %0d", k, sat_rise[k], t));
++  endtask
++
++  // A read that starts in the cycle of the saturating write shows the bit of map k, and STATUS.map_saturated when
++  // it was clear, while a read that starts one cycle earlier shows neither.
++  task automatic check_planned_flag(int k, logic [15:0] addr, int offset, logic [31:0] data, bit error, longint start);
++    logic [31:0] want;
++    logic [31:0] mask;
++    want = {10'h0, 6'h0, 10'h0, regs.map_run[5:0]};
++    mask = 32'h003F_3F3F;
++    for (int m = 0; m < 6; m++)
++      want[16 + m] = (m == k) ? (offset == 0) : sat_bit[m];
++    if (addr == STATUS_ADDR) begin
++      want = {27'h0, offset == 0, 4'h0};
++      mask = 32'h10;
++    end
++    if (error || (data & mask) !== want)
++      fail($sformatf("%s %08h read from cycle %0d, lane map %0d wrote 255 in cycle %0d: error %b, expected %08h under mask %08h",
++                     (addr == STATUS_ADDR) ? "STATUS" : "MAP_STATUS", data, start, k, start + offset, error, want, mask));
++  endtask
++
    //==========================================================================================================
    // RUN SETTINGS
    //==========================================================================================================
-@@ -3392,6 +3708,7 @@
+@@ -3392,6 +3831,12 @@
      logic [31:0] data;
      bit          error;
      real         clear_time;
 +    longint      start;
++    int          q;
++    int          offset;
++    logic [15:0] addr;
++    longint      first;
++    longint      next;
      bench_reset();
      init_core();
      default_eyes();
-@@ -3494,6 +3811,131 @@
+@@ -3494,6 +3939,173 @@
      wait_maps_idle(3);
      stop_traffic();
      check_results(1'b0);
@@ -589,10 +717,52 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
 +    for (int k = 0; k < 4; k++)
 +      if (map_known[k])
 +        check_map_word(k, point_of(regs.dram_point[k]));
++
++    // lane map flags at planned cycles
++    // Thirty words a rank bring every lane map to 240. In the first round two full words reach 255 in the
++    // second point of the last one. In the second, three words with one mismatch a DQ and two full words reach
++    // exactly 255 in the first point of the last one.
++    for (int round = 0; round < 2; round++) begin
++      clear_maps(6'h0F);
++      reg_write(MAP_RUN_ADDR, 32'h0F);
++      flip_mode = 3;
++      for (int k = 0; k < 4; k++)
++        lane_eyes_for(k, 4'hF);
++      for (int j = 0; j < 2; j++) begin
++        rank_rebase(j);
++        send_words(j, 30);
++      end
++      wait_hclk(100);
++
++      for (int k = 0; k < 4; k++) begin
++        q = k / 2;
++        offset = (k + round) % 2;
++        addr = (round == 0) ? MAP_STATUS_ADDR : STATUS_ADDR;
++        reg_write(STATUS_ADDR, 32'h10);
++        for (int j = 0; j < 4; j++)
++          lane_eyes_for(j, (j == k) ? 4'hF : 4'h0);
++        if (round == 1) begin
++          flip_mode = 0;
++          hold_words(q, 3, first);
++          flip_mode = 3;
++          hold_words(q, 2, next);
++        end
++        else
++          hold_words(q, 2, first);
++        lane_saturate_at_access(k, addr, offset, first, 2 + 3 * round, 1'b0, data, error, start);
++        check_planned_flag(k, addr, offset, data, error, start);
++      end
++      check_saturation("after the lane maps saturated at planned cycles", 32'h30F);
++      reg_write(MAP_RUN_ADDR, 0);
++      wait_maps_idle(10);
++    end
++    check_results(1'b1);
++    for (int k = 0; k < 4; k++)
++      check_map_word(k, point_of(regs.dram_point[k]));
    endtask
  
    //==========================================================================================================
-@@ -3509,15 +3951,27 @@
+@@ -3509,15 +4121,30 @@
    endfunction
  
    task automatic run_lane_resets();
@@ -604,6 +774,9 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
 +    longint      first_write [2];
 +    logic [31:0] data;
 +    bit          error;
++    longint      first;
++    longint      held;
++    longint      start;
      bench_reset();
      init_core();
      default_eyes();
@@ -623,7 +796,7 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
      for (int k = 0; k < 4; k++)
        reg_write(lane_addr(k, LANE_STATUS), 32'h7);
      start_traffic(12, 1'b0);
-@@ -3530,6 +3984,9 @@
+@@ -3530,6 +4157,9 @@
  
        // the PHY word in the first rclk cycle after the reset ends is the last before a gap
        rd_stop_cycle[q] = rcycle[k] + 2;
@@ -633,7 +806,7 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
        wait_hclk(30);
        wait_rank_state_clear(60);
        wr_drop_ok[q] = 1'b0;
-@@ -3537,6 +3994,7 @@
+@@ -3537,6 +4167,7 @@
        check_dram_codes_settled();
        reg_expect(STATUS_ADDR, 32'h4 << q, 32'h4 << q, $sformatf("STATUS.resync of rank %0d", q));
        reg_write(STATUS_ADDR, 32'h4 << q);
@@ -641,17 +814,59 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
        reg_expect(lane_addr(k, LANE_STATUS), 32'h4, 32'h4, $sformatf("lane %0d rclk_reset_seen", k));
        reg_write(lane_addr(k, LANE_STATUS), 32'h4);
        for (int j = 0; j < 4; j++)
-@@ -3549,6 +4007,9 @@
+@@ -3549,6 +4180,51 @@
      stop_traffic();
      check_results(1'b0);
      check_host_counters();
 +    reg_write(MAP_RUN_ADDR, 0);
 +    wait_maps_idle(40);
 +    check_saturation("after the lane resets", 32'h0);
++
++    // points of the last words popped before a lane reset
++    // DQs 1 and 3 of both lanes of the rank fail only in the two words still held when the reset falls, so a
++    // point of either would show in a map word.
++    noise = 1'b0;
++    flip_mode = 3;
++    calibrate_start();
++    clear_maps(6'h0F);
++    reg_write(MAP_RUN_ADDR, 32'h0F);
++    for (int k = 0; k < 4; k++)
++      lane_eyes_for(k, 4'b0101);
++    for (int j = 0; j < 2; j++) begin
++      rank_rebase(j);
++      send_words(j, 30);
++    end
++    wait_hclk(100);
++    for (int k = 0; k < 4; k++) begin
++      q = k / 2;
++      reg_write(STATUS_ADDR, 32'h10);
++      for (int j = 0; j < 4; j++)
++        lane_eyes_for(j, (j == k) ? 4'b0101 : 4'b0000);
++      hold_words(q, 2, first);
++      lane_eyes_for(k, 4'b1111);
++      lane_eyes_for(k ^ 1, 4'b1111);
++      hold_words(q, 2, held);
++      lane_saturate_at_access(k, (k % 2 == 0) ? MAP_STATUS_ADDR : STATUS_ADDR, k / 2, first, 2, 1'b1, data, error, start);
++      check_planned_flag(k, (k % 2 == 0) ? MAP_STATUS_ADDR : STATUS_ADDR, k / 2, data, error, start);
++
++      wait_rank_state_clear(60);
++      wr_drop_ok[q] = 1'b0;
++      wr_lose_mask[q] = 2'b00;
++      check_dram_codes_settled();
++      reg_write(STATUS_ADDR, 32'h4 << q);
++      reg_write(lane_addr(k, LANE_STATUS), 32'h4);
++      rank_rebase(q);
++      check_saturation($sformatf("after the lane %0d reset with its last points in flight", k), 32'h0);
++    end
++    reg_write(MAP_RUN_ADDR, 0);
++    wait_maps_idle(10);
++    for (int k = 0; k < 4; k++)
++      check_map_word(k, point_of(regs.dram_point[k]));
++    noise = 1'b1;
  
      // readiness after an rclk reset grows by two hclk for each rclk of PHY latency
      for (int i = 0; i < 2; i++) begin
-@@ -3843,6 +4304,94 @@
+@@ -3843,6 +4519,94 @@
      first_access_after_hclk_reset(1'b0);
      first_access_after_hclk_reset(1'b1);
      reg_expect(HOST_DLY0_ADDR, regs.host_dly[0], 32'hFFFF_FFFF, "HOST_DLY0 written at the first edge after the reset");
@@ -746,7 +961,7 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
    endtask
  
    //==========================================================================================================
-@@ -4134,7 +4683,35 @@
+@@ -4134,7 +4898,35 @@
      bench_reset();
      wait_rank_state_clear(60);
      check_reset_values();
@@ -782,7 +997,7 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
      default_eyes();
  
      // read-write registers
-@@ -4339,7 +4916,7 @@
+@@ -4339,7 +5131,7 @@
      wait_hclk(200);
      stop_traffic();
      check_results(1'b0);
@@ -791,7 +1006,7 @@ diff -ruN a/mdb_tb.sv b/mdb_tb.sv
      check_irq();
      reg_write(STATUS_ADDR, 32'h1);
      reg_expect(STATUS_ADDR, 32'h2, 32'h3, "STATUS after clearing rd_underflow");
-@@ -4572,7 +5149,29 @@
+@@ -4572,7 +5364,29 @@
      ahb_wait_limit = 400;
      irq_write_open = 1'b0;
      irq_quiet_since = 0;
