@@ -628,18 +628,28 @@ check-scan-shift-bad: $(CELL_MODELS)
 
 # SIMULATION
 # The testbench runs in the simulator, one run for each test of design.json, with the kit's cell models for the
-# clock gates and the reset bypass cells that the RTL instantiates.
+# clock gates and the reset bypass cells that the RTL instantiates. It takes the RTL and bench of RELEASE.
 BENCH_TOP := mdb_tb
 BENCH_TESTS := workload rank_drift write_fill write_latency fifo_pointers read_latency code_change map_forward \
   lane_resets host_resets recenter registers
 BENCH_SEED ?= 1
 KIT_MODELS := $(foreach group,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020, \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
-BENCH_FILES := tb/mdb_model.sv tb/mdb_tb.sv $(sort $(wildcard rtl/*.sv)) models/fakeregfile_128x64.sv $(KIT_MODELS)
+ifeq ($(RELEASE),1.0)
+BENCH_TB_DIR := tb
+BENCH_RTL_DIR := rtl
+BENCH_PATCHED :=
+else
+BENCH_TB_DIR := $(ECO1_TB_DIR)
+BENCH_RTL_DIR := $(ECO1_RTL_DIR)
+BENCH_PATCHED := $(ECO1_RTL_DIR)/.patched $(ECO1_TB_DIR)/.patched
+endif
+BENCH_FILES := $(BENCH_TB_DIR)/mdb_model.sv $(BENCH_TB_DIR)/mdb_tb.sv \
+  $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))) models/fakeregfile_128x64.sv $(KIT_MODELS)
 BENCH_LIST := $(BUILD)/bench/files.f
 HCLK_PERIOD_NS := 0.94118
 
-$(BENCH_LIST): FORCE
+$(BENCH_LIST): $(BENCH_PATCHED) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BENCH_FILES) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -670,10 +680,10 @@ bench-depths: $(BENCH_LIST)
 BENCH_BAD_LIST := $(BUILD)/bench/files_hold_off_bad.f
 BENCH_BAD_BRIDGE := $(BUILD)/bench/reg_bridge_hold_early.sv
 bench-hold-off-bad: $(BENCH_LIST)
-	@$(call faulty_copy,tests/cases/reg_bridge_hold_early.sed,rtl/reg_bridge.sv,$(BENCH_BAD_BRIDGE))
-	@sed 's|^rtl/reg_bridge.sv$$|$(BENCH_BAD_BRIDGE)|' $(BENCH_LIST) > $(BENCH_BAD_LIST)
+	@$(call faulty_copy,tests/cases/reg_bridge_hold_early.sed,$(BENCH_RTL_DIR)/reg_bridge.sv,$(BENCH_BAD_BRIDGE))
+	@sed 's|^$(BENCH_RTL_DIR)/reg_bridge.sv$$|$(BENCH_BAD_BRIDGE)|' $(BENCH_LIST) > $(BENCH_BAD_LIST)
 	@grep -qx $(BENCH_BAD_BRIDGE) $(BENCH_BAD_LIST) \
-	  || { echo "bench-hold-off-bad: the file list holds no rtl/reg_bridge.sv"; exit 1; }
+	  || { echo "bench-hold-off-bad: the file list holds no $(BENCH_RTL_DIR)/reg_bridge.sv"; exit 1; }
 	@BENCH_ARGS="+test=host_resets +period_ns=$(HCLK_PERIOD_NS)"; log=$(BUILD)/bench/hold_off_bad.log; \
 	  $(subst $(BENCH_LIST),$(BENCH_BAD_LIST),$(run_bench)) > $$log 2>&1; \
 	  if ! grep -q '^BENCH FAIL host_resets: .*host_dly_code .* in cycle n0 + 42 after an hclk reset' $$log; then \
