@@ -7,13 +7,34 @@ the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and traini
 leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
 floorplan and clocking in *MDB core plan*.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO on the top, the map saturation flags (*MDB core interface*,
+Release 1.1). The lane is unchanged, byte for byte. For a chip team the change is:
+
+- Registers: ``MAP_STATUS[21:16]`` saturated (RO), ``STATUS[4]`` map_saturated (W1C) and ``IRQ_ENABLE[4]``, which now
+  routes ``STATUS[4]`` to ``ahb_irq``. Firmware that wrote 1 to ``IRQ_ENABLE[4]`` under release 1.0 gets that
+  interrupt now. An interrupt handler clears ``STATUS[4]`` before it reads ``MAP_STATUS``.
+- Scan: six new hclk flops in chain 8, which grows from 2,741 to 2,747 flops. Test patterns of release 1.0 for
+  chain 8 must be generated again. The other ten chains are unchanged.
+- Layout: 289 cells added in free sites of the top, none of the released cells moved or removed, ports, pins, pin
+  order and outline unchanged, 485 released nets routed again. The LEF abstract of the top is the same in size and
+  pins.
+- Timing views: the top's Liberty views, netlist, SPEF and SDC are rebuilt from the ECO'd layout. No port register
+  changed, and the worst port paths keep their slack within 1 ps. The lane's views are those of release 1.0.
+
+``make handoff`` builds the views of release 1.1, and ``make handoff RELEASE=1.0`` those of release 1.0 from the same
+checkout, since the release 1.0 layouts still build byte for byte.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels in ``build/handoff`` from the final layouts, and ``make
-check-handoff`` reads them back. ``make signoff`` runs both after the sign-off runs of the two levels. The views are
-built, never kept in the repository. The views of release 1.0 come from ``make signoff SIGNOFF_FLAGS=--release`` at
-commit ``2d133a6`` (run handoff-4 of release-1, ``runs/release.rst``).
+``make handoff`` builds the views of both levels in ``build/handoff`` from the final layouts, the ECO'd top for
+release 1.1, and ``make check-handoff`` reads them back. ``make signoff`` runs both after the sign-off runs of the
+levels. The views are built, never kept in the repository. The views of release 1.0 come from ``make signoff
+SIGNOFF_FLAGS=--release`` at commit ``2d133a6`` (run handoff-4 of release-1, ``runs/release.rst``), and those of
+release 1.1 from the release run of ``runs/release.rst``, Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +179,7 @@ The clocks are asynchronous to each other, and the chip need not balance one aga
 core, the lane flops included, sit at a common insertion of 595 ps at SS, apart from the scheduled RAM offset, which
 stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the schedule as measured.
 
-.. list-table:: Mean leaf clock arrival from the clock pin, run core-signoff-6 at commit ``797b0a1``
+.. list-table:: Mean leaf clock arrival from the clock pin, release 1.1 (run eco1-signoff-1)
    :header-rows: 1
 
    * - Clock
@@ -166,13 +187,16 @@ stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the 
      - TT
      - FF
    * - ``hclk``
-     - 591.8 ps
-     - 419.1 ps
-     - 320.8 ps
+     - 592.2 ps
+     - 419.4 ps
+     - 321.1 ps
    * - ``fclk``
-     - 93.1 ps
+     - 93.2 ps
      - 65.4 ps
      - 50.2 ps
+
+In release 1.0 the hclk figures were 591.8, 419.1 and 320.8 ps (run core-signoff-6), since the new flag registers
+hang on existing leaves.
 
 Port budgets count from the mean arrival of the core's leaf clock, not from its clock pin. Each neighbour must
 therefore clock its I/O registers from a clock aligned with the core's leaf clock at each corner. For hclk this
@@ -287,7 +311,7 @@ The core has 11 scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``, with ``
 runs at 10 ns on the clock of each chain. Chains 2K and 2K + 1 are lane K's hclk and rclk chains, 8 and 9 are the
 top's hclk chains and 10 is the fclk chain. In ``scan_mode`` the reset synchronizers are bypassed, so the test
 controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. The lengths below
-are those of the final netlists, through which run flat-4 shifted a pattern on every chain.
+are those of the final netlists of release 1.1, through which run flat-6 shifted a pattern on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +325,12 @@ are those of the final netlists, through which run flat-4 shifted a pattern on e
    * - 1, 3, 5, 7
      - ``rclk0`` to ``rclk3``
      - 1,063 each
-   * - 8, 9
+   * - 8
      - ``hclk``
-     - 2,741 each
+     - 2,747 (2,741 in release 1.0)
+   * - 9
+     - ``hclk``
+     - 2,741
    * - 10
      - ``fclk``
      - 109
@@ -370,7 +397,7 @@ of the core.
      - 8.71 mV (VSS)
      - 1.24%
      - at ``u_map5``'s RAM
-     - core-signoff-6
+     - core-signoff-6, and eco1-signoff-1 for release 1.1
    * - Lane
      - 0.80 mV (VDD)
      - 0.11%

@@ -67,7 +67,8 @@ Levels and units
      - Host write data against host shadow samples, 64 mismatch counters (8 DQ by 8 UI), points for maps 4 and 5
    * - ``map_acc`` (six)
      - hclk
-     - Read, forward, add and write back one map point per hclk per map
+     - Read, forward, add and write back one map point per hclk per map; from release 1.1 a saturation flag taken at
+       the RAM write port, outside the accumulate loop
    * - ``recenter``
      - hclk
      - Host-side and DRAM-side sweep sequencers, pass record, main code steps
@@ -808,6 +809,32 @@ flat-4 measures the same spread on the same layouts with the lane netlists and p
 
 Run flat-4 also measures the RAM offset against the mean of every other hclk register, lane registers included, and
 finds 105.8 to 107.7 ps early at SS and 59.9 to 61.6 ps at FF.
+
+The ECO'd top of release 1.1 keeps the one offset and its tree; its six flag registers hang on existing leaves. Its
+skew schedule report gives the figures below, and run flat-6 measures 30.8 ps of skew at SS and 29.3 ps at FF over
+13,426 hclk registers, with the RAM offset 105.4 to 107.2 ps early at SS and 59.6 to 61.4 ps at FF.
+
+.. list-table:: Skew schedule, ECO'd top of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - RAM clock pins early against the top registers
+     - 107.0 to 108.9 ps
+     - 63.2 to 65.0 ps
+   * - Top registers, mean insertion
+     - 596.0 ps (5,490 registers)
+     - 322.2 ps
+   * - Map loop setup, RAM read data to the accumulator
+     - 109.5 ps
+     -
+   * - Hold at the RAM inputs and from the RAM outputs
+     -
+     - 35.2 ps and 105.2 ps
+   * - Setup at the RAM inputs
+     - 147.3 ps
+     -
 
 Port budget reference
 ---------------------

@@ -468,3 +468,83 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - eco-1
+     - top
+     - ECO 1 stage: stopped at the scan chain, then at fixing the released cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eco1.rst``
+   * - eco-2
+     - top
+     - ECO 1 routed clean; equivalence failed on ``bus_rdata[21:16]`` (sign-off ``--only``)
+     - +36.8 (flow)
+     - 0
+     - +14.2 (flow)
+     - 0
+     - 0
+     - 4,839.9
+     - ``eco1.rst``
+   * - eco-3
+     - top
+     - far-access term mended; sign-off passed every check but the record, read cells far from their registers
+     - +46.5
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 4,839.5
+     - ``eco1.rst``
+   * - eco-4
+     - top
+     - read and status cells at their registers, repair held to sizing and buffering
+     - -22.4 (flow)
+     - -22.4
+     - +14.2 (flow)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
+   * - eco-5
+     - top
+     - rise terms taken apart (``AO222``, ``AO221``)
+     - +23.7 (flow)
+     - 0
+     - +14.2 (flow)
+     - 0
+     - 0
+     - n/a
+     - ``eco1.rst``
+   * - eco-6
+     - top
+     - written half from ``acc_half`` instead of the write mask: final ECO layout
+     - +74.5 (flow)
+     - 0
+     - +14.2 (flow)
+     - 0
+     - 0
+     - 4,838.3
+     - ``eco1.rst``
+   * - eco1-signoff-1
+     - ECO'd top
+     - whole sign-off of eco-6: SIGNOFF PASS, figures recorded
+     - +76.9
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 4,838.3
+     - ``eco1.rst``
+   * - flat-6
+     - both
+     - own checks on the lane and the ECO'd top of eco-6: all pass
+     - +74.5 (flat)
+     - 0
+     - +12.1 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``eco1.rst``
