@@ -736,9 +736,9 @@ A register access starts in cycle s, the cycle in which the request reaches the 
 transfer whose address phase is sampled at ``fclk`` edge F, the bridge raises its request at the next rising ``fclk``
 edge F + 1, and cycle s begins at the third rising ``hclk`` edge after F + 1. When F + 1 falls within the
 synchronizer's setup and hold window of an ``hclk`` edge, s may be one cycle later. This holds in release 1.0 as well,
-outside the hold-off after an hclk reset. An access that starts in cycle s reads the values that stand in cycle
-s + 1, the cycle in which it is read, and a write takes effect from cycle s + 2. A ``MAP_STATUS`` read that starts in cycle
-s therefore shows a point written in cycle s or earlier. A W1C write of ``STATUS[4]`` that starts in cycle s clears the
+outside the hold-off after an hclk reset. An access that starts in cycle s reads the values that stand in cycle s + 1,
+the cycle in which it is read, and a write takes effect from cycle s + 2. A ``MAP_STATUS`` read that starts in cycle s
+therefore shows a point written in cycle s or earlier. A W1C write of ``STATUS[4]`` that starts in cycle s clears the
 bit from cycle s + 2. ``ahb_irq`` falls as it rises, one hclk and two fclk cycles after ``STATUS & IRQ_ENABLE``
 becomes 0.
 
@@ -747,12 +747,12 @@ cycle s + 130. ``MAP_STATUS`` shows the map clearing from cycle s + 3 to s + 130
 cycle s + 3. A ``MAP_STATUS`` read never shows a map both clearing and saturated. The zeros of a clear never set the
 bit.
 
-The saturated bits stay set while their map runs and while it is stopped. A clear or an hclk reset is the only way
-to lower one, so ``STATUS[4]`` is set again after its W1C only when another map saturates, or when a cleared map
+The saturated bits stay set while their map runs and while it is stopped. A clear or an hclk reset is the only way to
+lower one, so ``STATUS[4]`` is set again after its W1C only when another map saturates, or when a cleared map
 saturates again. An interrupt handler must therefore write the W1C of ``STATUS[4]`` first and read ``MAP_STATUS``
-after it: with the W1C starting in cycle s, a rise from a point written in cycle s or earlier shows in the later
-read, and one from a point written after cycle s sets ``STATUS[4]`` again. A handler that reads ``MAP_STATUS`` first and clears ``STATUS[4]`` later can lose a map that saturates in
-between, whose bit is already set and can no longer rise.
+after it: with the W1C starting in cycle s, a rise from a point written in cycle s or earlier shows in the later read,
+and one from a point written after cycle s sets ``STATUS[4]`` again. A handler that reads ``MAP_STATUS`` first and
+clears ``STATUS[4]`` later can lose a map that saturates in between, whose bit is already set and can no longer rise.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -143,6 +143,10 @@ changed, the 485 released nets that the ECO touched, the new nets and the nets t
 The DRC deck's unjudged markers in the rules that stock blocks break too went from 34,216 to 34,393 in the same 44
 windows.
 
+The routed ECO'd top (``pictures/mdb_core_eco1_route.png``, drawn by ``flow/image.tcl`` from the final DEF and
+reduced to 64 colours) looks as the top of release 1.0: the new cells take 29.4 um2 in sites that fillers
+held.
+
 Not run or not judged
 ---------------------
 
