@@ -690,6 +690,38 @@ bench-hold-off-bad: $(BENCH_LIST)
 	    echo "bench-hold-off-bad: the early hold-off was not caught (see $$log)"; exit 1; fi; \
 	  grep '^BENCH FAIL' $$log; echo "bench-hold-off-bad: the early hold-off was caught"
 
+# Release 1.1: each case tests/cases/eco1_*.sed breaks the file of the patched RTL that its '# file' line names, and
+# at least one of the runs that its '# tests' line names must then fail. A case with '# miss' lines is a listed miss,
+# which the bench does not catch, for the reason that those lines give; it fails the target once it is caught, so
+# that the list stays true. The runs go one after the other.
+ECO1_BAD_CASES := $(sort $(wildcard tests/cases/eco1_*.sed))
+ECO1_BAD_DIR := $(BUILD)/bench/eco1_bad
+.PHONY: bench-eco1-bad
+bench-eco1-bad: $(BENCH_LIST)
+	@test "$(RELEASE)" = 1.1 || { echo "bench-eco1-bad: the cases break the RTL of release 1.1, not $(RELEASE)"; exit 1; }
+	@test -n "$(ECO1_BAD_CASES)" || { echo "bench-eco1-bad: no case in tests/cases"; exit 1; }
+	@missed=; listed=0; for case in $(ECO1_BAD_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(ECO1_BAD_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  file=$$(sed -n 's/^# file //p' $$case); tests=$$(sed -n 's/^# tests //p' $$case); \
+	  if [ -z "$$file" ] || [ -z "$$tests" ]; then echo "bench-eco1-bad: $$case names no file or no tests"; exit 1; fi; \
+	  $(call faulty_copy,$$case,$(BENCH_RTL_DIR)/$$file,$$dir/$$file); \
+	  sed "s|^$(BENCH_RTL_DIR)/$$file\$$|$$dir/$$file|" $(BENCH_LIST) > $$dir/files.f; \
+	  grep -qx "$$dir/$$file" $$dir/files.f || { echo "bench-eco1-bad: the file list holds no $$file"; exit 1; }; \
+	  caught=; for test in $$tests; do \
+	    BENCH_ARGS="+test=$$test +period_ns=$(HCLK_PERIOD_NS)"; log=$$dir/$$test.log; \
+	    $(subst $(BENCH_LIST),$$dir/files.f,$(run_bench)) > $$log 2>&1; \
+	    if grep -q '^BENCH FAIL' $$log || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	      caught="$$caught $$test"; echo "$$name, $$test: $$(grep -m 1 -E '^BENCH FAIL|rror' $$log || echo 'no BENCH PASS line')"; fi; \
+	  done; \
+	  if grep -q '^# miss ' $$case; then \
+	    if [ -n "$$caught" ]; then echo "$$name: caught, though listed as a miss"; missed="$$missed $$name"; \
+	    else echo "$$name: listed miss, not caught: $$(sed -n 's/^# miss //p' $$case | tr '\n' ' ')"; \
+	      listed=$$((listed + 1)); fi; \
+	  elif [ -z "$$caught" ]; then echo "$$name: NOT CAUGHT by $$tests"; missed="$$missed $$name"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bench-eco1-bad: wrong outcome for:$$missed"; exit 1; fi; \
+	echo "bench-eco1-bad: $(words $(ECO1_BAD_CASES)) broken copies, $$listed listed misses, every other one caught"
+
 sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }
 	$(run_sim)
