@@ -89,3 +89,123 @@ Not run or not judged
 - The RAMs have a typical view only and no layout, so power, IR drop and timing through them are estimates.
 - The Liberty views of both levels were read back for their pins only; their arcs were not compared with flat
   timing.
+
+Release 1.1
+===========
+
+Run release-3 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``720af75``, in a fresh clone beside the
+working checkout with an empty ``build/``, on 8 threads. It synthesized and laid out both levels of release 1.0 to
+GDS, compared both final DEFs with ``signoff/release-1.0.sha256``, patched the RTL and bench for release 1.1,
+synthesized the patched top, ran the ECO stage on the released top, ran the sign-off command with its release bars
+on the lane (run lane-signoff-11), the top of release 1.0 (run core-signoff-9) and the ECO'd top (run
+eco1-signoff-3), then the own checks on the lane and the ECO'd top (run flat-7), and built and checked the hand-off
+views of release 1.1 (run handoff-6). The whole run took 82 minutes, the first 14 of them beside a CI run on 4
+threads. The commits after ``720af75`` change documents and run records only.
+
+An earlier release run, release-2 at ``03e5e06`` (the same build files; the commits since change documents only),
+reached the same three verdict lines and the same ECO'd DEF, and was cut off by a shutdown of the machine while its
+own checks ran. Its own checks and hand-off were never finished and nothing of them is recorded.
+
+Release 1.0 rebuilt
+-------------------
+
+Both final DEFs of release 1.0, rebuilt from the release's RTL and scripts, are byte for byte those recorded at its
+release::
+
+    build/mdb_core/final.def: OK
+    build/mdb_lane/final.def: OK
+
+The ECO'd top's final DEF has the SHA-256 ``a239a528...`` of eco-6 and of release-2.
+
+Sign-off
+--------
+
+With ``--release`` the command runs every check and allows no open item. In the clone beside the working checkout the
+lock comparison applied and passed for all three designs.
+
+Lane, run lane-signoff-11 (figures as lane-signoff-9)::
+
+    PASS  slack        36 of 36 items passed, 102 s
+    PASS  mutants      2 of 2 items passed, 676 s
+    figures: ... synth_cells=8294 die_area_um2=2894.7 core_area_um2=2787.1 cell_area_um2=1842.2 wire_length_um=51039
+    power_mw=2.7912 period_ns=0.94118 setup_slack_ns=0.18073 hold_slack_ns=0.010825 timed_endpoints=12582 ...
+    SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top of release 1.0, run core-signoff-9 (figures as core-signoff-7)::
+
+    PASS  slack        42 of 42 items passed, 268 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... synth_cells=22342 die_area_um2=21967 core_area_um2=21644 cell_area_um2=4809 wire_length_um=2.4688e+05
+    power_mw=90.266 period_ns=0.94118 setup_slack_ns=0.077632 hold_slack_ns=0.014323 timed_endpoints=26617 ...
+    SIGNOFF PASS mdb_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ECO'd top of release 1.1, run eco1-signoff-3 (figures as eco1-signoff-1)::
+
+    PASS  frozen       5 of 5 items passed, 241 s
+    PASS  equiv        6 of 6 items passed, 256 s
+    PASS  slack        42 of 42 items passed, 266 s
+    PASS  drc          3 of 3 items passed, 895 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... synth_cells=21976 die_area_um2=21967 core_area_um2=21644 cell_area_um2=4838.3 wire_length_um=2.5148e+05
+    power_mw=90.281 period_ns=0.94118 setup_slack_ns=0.076926 hold_slack_ns=0.014323 timed_endpoints=26641 ...
+    SIGNOFF PASS mdb_core_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+All three reports carry ``"release": true`` and an empty ``not_run`` list.
+
+Own checks
+----------
+
+Run flat-7 passed every own check on the lane and the ECO'd top: flat setup +74.5 ps at SS and hold +12.1 ps at FF,
+hclk skew 30.8 ps at SS and 29.3 ps at FF, RAM clock pins 105.4 to 107.2 ps early at SS and 59.6 to 61.4 ps at FF,
+lane insertion 588.3 to 600.7 ps (mean 593.2 ps), hold buffers 3.89% of the lane's cell area and 7.60% of the ECO'd
+top's, SLVT 0.25% and 3.74%, the four-state reset check with ``STATUS`` and ``MAP_STATUS`` read known after reset in
+the RTL, the lane netlist in the RTL top and the final netlists, and every scan chain shifted 200 bits through the
+final netlists, chain 8 with the six new flag registers::
+
+    PASS skew slow: 13426 hclk registers, 582.1 to 612.8 ps, skew 30.8 ps, limit 100 ps
+    PASS offset slow: 12 RAM clock pins 105.4 to 107.2 ps early, limit 100 to 120 ps
+    PASS hold mdb_core: 4292 hold buffers, 367.82 of 4838.34 um2 of cell area, 7.60%, limit under 8%
+    PASS final status registers: STATUS 0000000c and MAP_STATUS 00000000 read known
+    PASS mdb_core chain 8: 2747 flops, 200 of 200 bits out as shifted in, limit 0 mismatches
+
+The floorplan check of the top reads the floorplan and placement stages of release 1.0, which the ECO does not
+change, and so counts chain 8 at its released 2,741 flops; the shift simulation reads the ECO'd netlist.
+
+Hand-off views
+--------------
+
+Run handoff-6 built every view of release 1.1 in ``build/handoff`` from the lane and the ECO'd top, and read each
+back. Both abstracts have the layout's size and a pin for every port, each Liberty view has every port, and each of
+the 24 SDC figures equals sign-off's::
+
+    PASS mdb_lane.func.ff.sdc hold func at FF: 10.8 ps against sign-off's 10.8 ps
+    PASS mdb_core.func.ss.sdc setup func at SS: 76.9 ps against sign-off's 76.9 ps
+    PASS mdb_core.func.ff.sdc hold func at FF: 14.3 ps against sign-off's 14.3 ps
+    PASS mdb_core.shift.ss.sdc setup shift at SS: 572.3 ps against sign-off's 572.3 ps
+
+The three bad cases failed as due::
+
+    FAIL mdb_lane.lef: ports without a pin shape: 1 rd_valid
+    FAIL mdb_lane.lef: pins that the netlist lacks: 1 rd_valid_moved
+    FAIL mdb_lane.func.ss.sdc: messages while reading
+    FAIL mdb_lane.func.ss.sdc: setup differs from sign-off, mdb_lane.func.ss.sdc setup func at SS: 139.6 ps against sign-off's 180.7 ps
+
+Not run or not judged
+---------------------
+
+- The command found no antenna rules in the kit, no ``[[fault]]`` and no ``[[rebuilt]]`` view, and said so (N/A).
+- DRC judges the kit's deck apart from the rules that stock blocks break too (17,384 markers in 12 rules in the lane,
+  34,216 in 15 rules in the top of release 1.0 and 34,393 in the ECO'd top), as the command states. At both tops the
+  deck ran on 44 of the die's 220 windows, drawn by the command; the other windows were not checked in this run.
+- The kit has no LVS deck. The command traced the GDS's metal and vias to the cells' pins and extracted no device,
+  and it traced the lanes in the top to their pins only.
+- Equivalence and the RTL comparison held ``scan_en`` at 0 and did not compare the scan outputs. The scan chains,
+  the new flag registers' places in chain 8 included, are covered by the own shift simulation instead.
+- The ECO'd top's mutant draw on the patched RTL fell on no line of the change; it left one survivor, the top's late
+  flag register reset to the value it already has, as in release 1.0. The new bench checks were seen to fail on
+  broken copies of the patched RTL made by hand (``runs/eco1.rst``).
+- The top's crossing check did not search shift mode or the crossings inside the lanes; the lane's own run checks
+  those.
+- The RAMs have a typical view only and no layout, so power, IR drop and timing through them are estimates.
+- The Liberty views of both levels were read back for their pins only; their arcs were not compared with flat
+  timing.

@@ -548,3 +548,64 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``eco1.rst``
+   * - lane-signoff-10, core-signoff-8, eco1-signoff-2
+     - both, ECO'd top
+     - release run release-2 at ``03e5e06``: three SIGNOFF PASS with ``--release``, then cut off by a shutdown of the
+       machine during the own checks; own checks and hand-off not recorded
+     - +180.7 / +77.6 / +76.9
+     - 0
+     - +10.8 / +14.3 / +14.3
+     - 0
+     - 0
+     - 1,842.2 / 4,809.0 / 4,838.3
+     - ``release.rst``
+   * - lane-signoff-11
+     - lane
+     - release run release-3 at ``720af75``: SIGNOFF PASS with ``--release``
+     - +180.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,842.2
+     - ``release.rst``
+   * - core-signoff-9
+     - top of release 1.0
+     - release run release-3 at ``720af75``: SIGNOFF PASS with ``--release``, both DEFs of release 1.0 byte for byte
+     - +77.6
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 4,809.0
+     - ``release.rst``
+   * - eco1-signoff-3
+     - ECO'd top
+     - release run release-3 at ``720af75``: SIGNOFF PASS with ``--release``
+     - +76.9
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 4,838.3
+     - ``release.rst``
+   * - flat-7
+     - both
+     - own checks of release-3 on the lane and the ECO'd top: all pass
+     - +74.5 (flat)
+     - 0
+     - +12.1 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - handoff-6
+     - both
+     - hand-off views of release 1.1 in release-3: every SDC figure equal to sign-off's
+     - +180.7 / +76.9
+     - 0
+     - +10.8 / +14.3
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``

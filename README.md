@@ -8,18 +8,48 @@ while the traffic runs: shadow samples are compared with the main samples, count
 and a 144-bit loopback pipeline. Four copies of the hardened lane partition `mdb_lane` each serve one DRAM-side
 nibble with read and write retiming FIFOs, bit-slip and a shadow comparator.
 
-![Routed top, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_route.png)
+![Routed top of release 1.1, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_eco1_route.png)
 
 The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review tables
 are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Both levels are signed off, and this is release 1.0 (tag `v1.0`).
+Release 1.1 is signed off: the lane, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS
+from one clean `make signoff`. Release 1.1 adds a saturation flag to every pass map, made as a functional ECO on the
+routed top of release 1.0.
+
+## Release 1.1
+
+Release 1.1 was built and signed off at commit `720af75` (tag `v1.1`). One `make signoff SIGNOFF_FLAGS=--release`,
+in a fresh clone with an empty `build/`, rebuilt both levels of release 1.0 from synthesis to GDS, found both final
+DEFs byte for byte those of release 1.0 (`signoff/release-1.0.sha256`), ran the ECO stage on the released top, ran
+the sign-off command with its release bars on the three designs, ran the project's own checks on the lane and the
+ECO'd top and built and checked the hand-off views of release 1.1 (run release-3, `runs/release.rst`). The commits
+after `720af75` change documents and run records, and add the bench's bad cases of release 1.1 (`make
+bench-eco1-bad`, run by CI and not by `make signoff`).
+
+```
+SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS mdb_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS mdb_core_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+The change (*MDB core interface*, Release 1.1): `MAP_STATUS[21:16]` shows which maps have written a count of 255
+since their last clear, `STATUS[4]` is a W1C flag set when any of them rises, and `IRQ_ENABLE[4]` routes it to
+`ahb_irq`. The specification change was reviewed before the RTL patch by a reviewer who had no part in it
+(`doc/design_review.rst`, fifth table). The RTL and bench changes are patches in `eco/eco1/`, applied by make to
+copies in `build/eco1/`, so `rtl/` and `tb/` are those of release 1.0. The ECO (`flow/eco1.tcl`) adds 289 cells by
+query to `build/mdb_core/final.odb`, with no released cell moved or removed, and routes 485 released nets again; the
+map loop keeps its slack (+109.5 ps against +108.8 ps). `runs/eco1.rst` records it with a before-and-after table.
+
+Closed: every target of the specification at both levels in release 1.1, the ECO's own targets (no cell moved or
+removed, 289 cells added against at most 384), the hand-off views of the ECO'd top, the skew schedule and the
+hold-buffer shares. Open: nothing is pending; the known weaknesses are listed below.
 
 ## Release 1.0
 
-Release 1.0 was built and signed off at commit `2d133a6`. One `make signoff SIGNOFF_FLAGS=--release`, in a fresh
+Release 1.0 (tag `v1.0`) was built and signed off at commit `2d133a6`. One `make signoff SIGNOFF_FLAGS=--release`, in a fresh
 clone with an empty `build/`, rebuilt both levels from synthesis to GDS, ran the sign-off command with its release
 bars on each level, ran the project's own checks and built and checked the hand-off views (run release-1, recorded in
 `runs/release.rst`). The commits after `2d133a6` up to the tag change documents and run records only.
@@ -46,42 +76,47 @@ for write bit-slip and a read capture of every cycle. Each change names its reas
 
 ## Targets and results
 
-Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func and shift.
+The table gives release 1.1, from the release run release-3: the lane (lane-signoff-11), the ECO'd top
+(eco1-signoff-3) and the own checks on both (flat-7). The figures of release 1.0 stand in the Release 1.0 record
+(`runs/release.rst`), and `runs/eco1.rst` sets the two side by side. Slack is the sign-off command's, with its
+extracted parasitics and 5% derates, worst over func and shift.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +77.6 ps | lane-signoff-9, core-signoff-7 |
-| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-9 |
-| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +14.3 ps, flat +12.1 ps | lane-signoff-9, core-signoff-7, flat-5 |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-9, core-signoff-7 |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 13.7 ps of the mean arrival | core-signoff-7 |
-| flat timing of the hierarchy | no negative slack | setup +78.7 ps at SS, hold +12.1 ps at FF | flat-5 |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 30.1 ps at SS, 28.4 ps at FF | flat-5 |
-| insertion at lane flops | 595 ps at SS | 588.3 to 600.7 ps, mean 593.2 ps | flat-5 |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 105.8 to 107.7 ps at SS, 59.9 to 61.6 ps at FF | flat-5 |
-| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.65%, flat hierarchy 5.37% (four lanes and the top summed) | flat-5 |
-| SLVT cells | at most 25% per level | lane 0.25%, top 3.73% | flat-5 |
-| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-9, core-signoff-7 |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.4% | flat-5 |
-| channels between partitions | at most 12 um | 6.048 um | flat-5 |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-7 |
-| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-9, core-signoff-7 |
+| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +76.9 ps | lane-signoff-11, eco1-signoff-3 |
+| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-11 |
+| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +14.3 ps, flat +12.1 ps | lane-signoff-11, eco1-signoff-3, flat-7 |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-11, eco1-signoff-3 |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 13.4 ps of the mean arrival | eco1-signoff-3 |
+| flat timing of the hierarchy | no negative slack | setup +74.5 ps at SS, hold +12.1 ps at FF | flat-7 |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 30.8 ps at SS, 29.3 ps at FF | flat-7 |
+| insertion at lane flops | 595 ps at SS | 588.3 to 600.7 ps, mean 593.2 ps | flat-7 |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 105.4 to 107.2 ps at SS, 59.6 to 61.4 ps at FF | flat-7 |
+| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.60%, flat hierarchy 5.36% (four lanes and the top summed) | flat-7 |
+| SLVT cells | at most 25% per level | lane 0.25%, top 3.74% | flat-7 |
+| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-11, eco1-signoff-3 |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.4% | flat-7 |
+| channels between partitions | at most 12 um | 6.048 um | flat-7 |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | eco1-signoff-3 |
+| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-11, eco1-signoff-3 |
 | throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | both runs, bench `workload` |
 | read latency | at most 14 hclk | 12.5 hclk worst | both runs, bench `workload` |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 22,342 | lane-signoff-9, core-signoff-7 |
-| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic, top lines and branches 99.8%, mutants 96.7% and 100% in control logic | lane-signoff-9, core-signoff-7 |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 21,976 (patched synthesis) | lane-signoff-11, eco1-signoff-3 |
+| ECO: released cells moved or removed | none | 0 and 0 | eco1-signoff-3 |
+| ECO: cells added | at most twice the change's estimate of 192 | 289 | eco1-signoff-3 |
+| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; ECO'd top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic | lane-signoff-11, eco1-signoff-3 |
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds no row. `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty at
-three corners, netlists, SPEF, plain SDC for both modes at three corners, and the skew schedule), and `make
-check-handoff` reads them back; every hand-off SDC gives sign-off's worst setup and hold slack in a plain timer
-(`runs/handoff.rst`, `doc/integration.rst`).
+`signoff/pending` holds no row. `make handoff` builds the hand-off views of release 1.1 (GDS, LEF, Liberty at three
+corners, netlists, SPEF, plain SDC for both modes at three corners, and the skew schedule) from the lane and the
+ECO'd top, and `make check-handoff` reads them back; every hand-off SDC gives sign-off's worst setup and hold slack in
+a plain timer (`runs/release.rst`, `doc/integration.rst`). `make handoff RELEASE=1.0` builds those of release 1.0.
 
 Nothing below is hidden by a check:
 
 - Hold at FF is still the thinnest margin (lane +10.8 ps, top +14.3 ps, flat +12.1 ps), bought with hold buffers
-  at 7.65% of the top's cell area, close to the 8% limit. The top's hold buffer share moved between 6.4% and 8.3% over
+  at 7.60% of the ECO'd top's cell area (7.65% in release 1.0), close to the 8% limit. The top's hold buffer share moved between 6.4% and 8.3% over
   the layouts of `runs/write_schedule.rst`.
 - The register insertion of the top lands within about 11 ps of 595 ps from one layout to the next, since the
   scheduling ECO can only resize the last buffer of the register chain.
@@ -115,24 +150,46 @@ Nothing below is hidden by a check:
 - The specification gives no bound on the time a DRAM-side code takes to cross and be acknowledged, so the bench
   checks readiness after an rclk reset only relative to the PHY latency.
 - The detailed router repeats at a fixed thread count here, but route.tcl calls it again when violations remain.
+- Release 1.1: the sign-off command's mutant draw on the patched RTL fell on no line of the change. `make
+  bench-eco1-bad` breaks the patched RTL in 14 ways (`tests/cases/eco1_*.sed`) and the bench catches 12 of them.
+  Two are listed misses that no port can show, by reasoning and not by proof: the flag cleared one cycle after the
+  clear starts (a read would have to start two hclk cycles after the `MAP_CLEAR` write, and accesses start at
+  least one fclk apart), and `STATUS[4]` raised by a point written in the cycle in which its map's clear starts
+  (which cannot occur, since a clear is refused while its map is busy). The four-state reset check fails on a flag
+  without reset (`make check-reset-x-bad`).
+- Release 1.1: a map run before its first clear leaves `STATUS[4]` unknown in four-state simulation, since its set
+  term reads the unknown RAM contents; the bench accepts it there and the specification leaves the counts undefined.
+- Release 1.1: the exact clear window (clearing from s + 3 to s + 130) is checked only at its end and by the rule
+  that no read shows a map both clearing and saturated, since no second access can start a few cycles after the
+  clear's.
+- Release 1.1: the floorplan check reads the placement of release 1.0, which the ECO leaves as it is; the new cells
+  are judged by the sign-off command's placement and frozen checks. The ECO's repair buffered 79 changed or new nets
+  for wire length and slew.
 
 ## Building and testing
 
 The test command is `.ci/run`. It installs the Debian packages it uses and runs, from an empty `build/`, the lock,
-design, testbench, coverage and mutant checks of the sign-off command, the testbench at write FIFO depths 8 and 16,
-the bench's early hold-off bad case, the reset synchronizer bypass proof and its bad case, the lane's flow through
-global placement with its equivalence proof and a bad netlist, the early sign-off of both levels, and the floorplan
-and flow checks with their bad cases.
+design, testbench, coverage and mutant checks of the sign-off command on the top of release 1.0, the testbench of
+release 1.1 at write FIFO depths 8 and 16, its early hold-off bad case, the reset synchronizer bypass proof and its
+bad case, the lane's flow through global placement with its equivalence proof and a bad netlist, the early sign-off
+of both levels, and the floorplan and flow checks with their bad cases. It applies the ECO's patches, runs the bench
+on the 14 broken copies of the patched RTL, and beside the flow steps runs the lock, design and testbench checks of
+`signoff/mdb_core_eco1.toml`. The ECO itself needs the
+routed top of release 1.0, so it runs in `make signoff` and not in CI.
 
 | command | what it builds or runs |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch of both levels |
 | `make mdb_lane-final mdb_lane-views` | the lane to GDS, with its LEF and one timing view per corner |
-| `make mdb_core-final` | the top to GDS, with the skew schedule |
-| `make bench` | the twelve testbench runs in the simulator |
-| `make check-own`, `make check-own-bad` | the project's own checks on the final layouts, and their bad cases |
-| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels in `build/handoff`, their read-back check, and its bad cases |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, the own checks and the hand-off views with their check (`SIGNOFF_FLAGS=--release` for a release) |
+| `make mdb_core-final` | the top of release 1.0 to GDS, with the skew schedule |
+| `make check-release-1.0` | the final DEFs of release 1.0 against their released checksums |
+| `make eco1-patch` | the patched RTL and bench of release 1.1 in `build/eco1` |
+| `make mdb_core_eco1-final` | the patched synthesis, the change estimate and the ECO on the released top, to GDS, with the skew schedule |
+| `make bench` | the twelve testbench runs in the simulator, on release 1.1 (`RELEASE=1.0` for release 1.0) |
+| `make bench-eco1-bad` | the bench on 14 broken copies of the patched RTL, two of them listed misses |
+| `make check-own`, `make check-own-bad` | the project's own checks on the lane and the top of release 1.1, and their bad cases |
+| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of release 1.1 in `build/handoff`, their read-back check, and its bad cases |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS and their checksums, the ECO, the sign-off command on the lane, the released top and the ECO'd top, the own checks and the hand-off views with their check (`SIGNOFF_FLAGS=--release` for a release) |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level is
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
