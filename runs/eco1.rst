@@ -147,6 +147,36 @@ The routed ECO'd top (``pictures/mdb_core_eco1_route.png``, drawn by ``flow/imag
 reduced to 64 colours) looks as the top of release 1.0: the new cells take 29.4 um2 in sites that fillers
 held.
 
+Bench on broken RTL
+-------------------
+
+``make bench-eco1-bad`` applies each of the 14 cases ``tests/cases/eco1_*.sed`` to a copy of one file of the patched
+RTL and runs the bench tests that the case names. In the CI run at ``03b57e9`` it caught twelve, each by the first
+failing check shown here, and the two listed misses were not caught, as listed::
+
+    eco1_flag_never_set, map_forward: ... MAP_STATUS 00000010 read from cycle 77508, in which map 4 wrote 255, expected 00100010
+    eco1_flag_late, map_forward: ... MAP_STATUS 00000010 read from cycle 77508, in which map 4 wrote 255, expected 00100010
+    eco1_flag_early, map_forward: ... MAP_STATUS 00300030 read from cycle 77797, before map 5 wrote 255, expected 00100030
+    eco1_flag_kept_at_clear, map_forward: ... MAP_STATUS 003f0000 with every map cleared, expected 00000000 under mask ffffffff
+    eco1_rise_when_set, map_forward: ... ahb_irq 1 at fclk edge 18293, but the hclk interrupt register was 0 in cycle 77739
+    eco1_w1c_wins, map_forward: ... ahb_irq 0 at fclk edge 18440, but the hclk interrupt register was 1 in cycle 78364
+    eco1_status_bit_missing, map_forward: ... ahb_irq 0 at fclk edge 18240, but the hclk interrupt register was 1 in cycle 77514
+    eco1_irq_enable_ignored, host_resets: ... ahb_irq 0 at fclk edge 14712, but the hclk interrupt register was 1 in cycle 62520
+    eco1_irq_kept_at_reset, host_resets: ... ahb_irq 1 at fclk edge 14586, but the hclk interrupt register was 0 in cycle 61984
+    eco1_map_status_rotated, map_forward: ... MAP_STATUS 00080010 read from cycle 77508, in which map 4 wrote 255, expected 00100010
+    eco1_lane_flags_swapped, map_forward: ... MAP_STATUS 002b0000 after map 2 saturated, expected 00270000 under mask ffffffff
+    eco1_map1_lane_reset, lane_resets: ... MAP_STATUS read in the first cycle after the lane 1 reset: error 0, data 000d000f
+    eco1_flag_cleared_late: listed miss, not caught
+    eco1_rise_against_clear: listed miss, not caught
+    bench-eco1-bad: 14 broken copies, 2 listed misses, every other one caught
+
+The two misses are reasoned, not proved: a flag cleared one cycle after its clear starts differs only in cycle s + 3
+of a ``MAP_CLEAR`` write that starts in cycle s, which a read would show only if it started two hclk cycles after
+that write, while accesses start at least one fclk (4.25 hclk) apart; and ``STATUS[4]`` raised by a point written in
+the cycle in which its map's clear starts needs a case that cannot occur, since a clear is refused while its map is
+busy. A first run of the target, before the two were listed, failed on them. One line a case is shown; the case
+``eco1_irq_enable_ignored`` failed both of its tests.
+
 Not run or not judged
 ---------------------
 

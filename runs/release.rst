@@ -171,6 +171,17 @@ final netlists, chain 8 with the six new flag registers::
 The floorplan check of the top reads the floorplan and placement stages of release 1.0, which the ECO does not
 change, and so counts chain 8 at its released 2,741 flops; the shift simulation reads the ECO'd netlist.
 
+After the run, ``make check-own-bad`` on the same build (not part of ``make signoff``) saw every bad case of the own
+checks fail as due, the flag without reset among them::
+
+    check-flat-timing-bad: 5 failures, each expected one among them
+    check-flat-timing-bad: 9 failures, each expected one among them
+    check-cells-bad: 2 failures, each expected one among them
+    check-floorplan-bad: failures found: 6
+    check-reset-x-bad: 20 failures, each expected one among them
+    check-reset-x-bad: 1 failures, each expected one among them
+    check-scan-shift-bad: 1 failures, each expected one among them
+
 Hand-off views
 --------------
 
