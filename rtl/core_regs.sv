@@ -64,6 +64,8 @@ module core_regs (
   output logic [5:0]   map_clear_start,
   input  logic [5:0]   map_busy,
   input  logic [5:0]   map_clearing,
+  input  logic [5:0]   map_saturated,
+  input  logic [5:0]   map_saturating,
   output logic [5:0]   map_rd_req,
   output logic [6:0]   map_rd_word,
   input  logic [5:0]   map_rd_valid,
@@ -93,7 +95,7 @@ module core_regs (
   localparam int REGS        = 25;
 
   localparam logic [31:0] ID_VALUE    = 32'h4D44_4231;
-  localparam logic [9:0]  STATUS_BITS = 10'b11_0000_1111;
+  localparam logic [9:0]  STATUS_BITS = 10'b11_0001_1111;
   localparam logic [5:0]  DLY_RESET   = 6'd32;
   localparam logic [7:0]  POINT_RESET = {3'd4, 5'd16};
 
@@ -199,7 +201,7 @@ module core_regs (
   logic [15:0] underflows;
   logic [15:0] drops;
 
-  assign status_set = {dram_done, host_done, 4'b0000, resync_done, wr_drop, rd_underflow};
+  assign status_set = {dram_done, host_done, 3'b000, |map_saturating, resync_done, wr_drop, rd_underflow};
 
   // A flag raised in the cycle of its W1C write stays set, so no event is lost.
   always_ff @(posedge clk) begin
@@ -398,7 +400,7 @@ module core_regs (
     if (dec_reg[RC_DWELL]) top_rdata |= {16'b0, rc_dwell};
     if (dec_reg[RC_SWEEPS]) top_rdata |= {dram_sweeps, host_sweeps};
     if (dec_reg[MAP_RUN]) top_rdata |= {26'b0, map_run};
-    if (dec_reg[MAP_STATUS]) top_rdata |= {18'b0, map_clearing, 2'b00, map_busy};
+    if (dec_reg[MAP_STATUS]) top_rdata |= {10'b0, map_saturated, 2'b00, map_clearing, 2'b00, map_busy};
     if (dec_hcnt) top_rdata |= {16'b0, hcnt_value};
   end
 

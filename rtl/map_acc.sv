@@ -9,6 +9,8 @@ module map_acc (
   input  logic        clear_start,
   output logic        busy,
   output logic        clearing,
+  output logic        saturated,
+  output logic        saturating,
   input  logic        rd_req,
   input  logic [6:0]  rd_word,
   output logic        rd_valid,
@@ -160,6 +162,31 @@ module map_acc (
     .wr_data (ram_wr_data),
     .wr_mask (ram_wr_mask)
   );
+
+  // SATURATION FLAG
+  // The counts are taken at the RAM write port, behind the accumulator, so the flag adds no stage and no compare to
+  // the accumulate loop. A clear writes zeros, which never match.
+  logic [7:0] byte_full;
+  logic       full_write;
+  logic       clear_begin;
+
+  for (genvar b = 0; b < 8; b++) begin : g_full
+    assign byte_full[b] = (&ram_wr_data[8*b +: 8]) && ram_wr_mask[8*b];
+  end
+
+  assign full_write  = ram_wr_en && |byte_full;
+  assign clear_begin = clear_start && !clearing;
+  assign saturating  = full_write && !saturated && !clear_begin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (clear_begin) begin
+      saturated <= 1'b0;
+    end else if (full_write) begin
+      saturated <= 1'b1;
+    end
+  end
 
   // REGISTER READ
   always_ff @(posedge clk) begin

@@ -209,6 +209,8 @@ module mdb_core #(
   logic [5:0]   map_clear_start;
   logic [5:0]   map_busy;
   logic [5:0]   map_clearing;
+  logic [5:0]   map_saturated;
+  logic [5:0]   map_saturating;
   logic [5:0]   map_rd_req;
   logic [6:0]   map_rd_word;
   logic [5:0]   map_rd_valid;
@@ -265,6 +267,8 @@ module mdb_core #(
     .map_clear_start  (map_clear_start),
     .map_busy         (map_busy),
     .map_clearing     (map_clearing),
+    .map_saturated    (map_saturated),
+    .map_saturating   (map_saturating),
     .map_rd_req       (map_rd_req),
     .map_rd_word      (map_rd_word),
     .map_rd_valid     (map_rd_valid),
@@ -427,6 +431,8 @@ module mdb_core #(
     .clear_start  (map_clear_start[0]),
     .busy         (map_busy[0]),
     .clearing     (map_clearing[0]),
+    .saturated    (map_saturated[0]),
+    .saturating   (map_saturating[0]),
     .rd_req       (map_rd_req[0]),
     .rd_word      (map_rd_word),
     .rd_valid     (map_rd_valid[0]),
@@ -443,6 +449,8 @@ module mdb_core #(
     .clear_start  (map_clear_start[1]),
     .busy         (map_busy[1]),
     .clearing     (map_clearing[1]),
+    .saturated    (map_saturated[1]),
+    .saturating   (map_saturating[1]),
     .rd_req       (map_rd_req[1]),
     .rd_word      (map_rd_word),
     .rd_valid     (map_rd_valid[1]),
@@ -459,6 +467,8 @@ module mdb_core #(
     .clear_start  (map_clear_start[2]),
     .busy         (map_busy[2]),
     .clearing     (map_clearing[2]),
+    .saturated    (map_saturated[2]),
+    .saturating   (map_saturating[2]),
     .rd_req       (map_rd_req[2]),
     .rd_word      (map_rd_word),
     .rd_valid     (map_rd_valid[2]),
@@ -475,6 +485,8 @@ module mdb_core #(
     .clear_start  (map_clear_start[3]),
     .busy         (map_busy[3]),
     .clearing     (map_clearing[3]),
+    .saturated    (map_saturated[3]),
+    .saturating   (map_saturating[3]),
     .rd_req       (map_rd_req[3]),
     .rd_word      (map_rd_word),
     .rd_valid     (map_rd_valid[3]),
@@ -491,6 +503,8 @@ module mdb_core #(
     .clear_start  (map_clear_start[4]),
     .busy         (map_busy[4]),
     .clearing     (map_clearing[4]),
+    .saturated    (map_saturated[4]),
+    .saturating   (map_saturating[4]),
     .rd_req       (map_rd_req[4]),
     .rd_word      (map_rd_word),
     .rd_valid     (map_rd_valid[4]),
@@ -507,6 +521,8 @@ module mdb_core #(
     .clear_start  (map_clear_start[5]),
     .busy         (map_busy[5]),
     .clearing     (map_clearing[5]),
+    .saturated    (map_saturated[5]),
+    .saturating   (map_saturating[5]),
     .rd_req       (map_rd_req[5]),
     .rd_word      (map_rd_word),
     .rd_valid     (map_rd_valid[5]),

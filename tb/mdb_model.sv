@@ -198,6 +198,7 @@ package mdb_model_pkg;
   class mdb_map_model;
     logic [7:0] count [6][256][4];
     longint unsigned points [6];
+    bit         full;                  // the last point wrote a count of 255
 
     function new();
       for (int m = 0; m < 6; m++)
@@ -213,9 +214,12 @@ package mdb_model_pkg;
 
     function void add(int map, logic [7:0] point, int dq_counts [4]);
       int sum;
+      full = 1'b0;
       for (int d = 0; d < 4; d++) begin
         sum = int'(count[map][point][d]) + dq_counts[d];
         count[map][point][d] = (sum > 255) ? 8'd255 : 8'(sum);
+        if (count[map][point][d] == 8'd255)
+          full = 1'b1;
       end
       points[map]++;
     endfunction
