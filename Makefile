@@ -299,35 +299,8 @@ $(BUILD)/%/reports/skew_schedule.txt: $(BUILD)/%/final.odb $(BUILD)/%/final.spef
 
 CORE_DIR := $(BUILD)/mdb_core
 
-# RELEASES
-# Release 1.1 is release 1.0 with ECO 1 on the top. The own checks and the
-# hand-off views take the top of RELEASE: the ECO'd top, or with
-# RELEASE=1.0 the top of release 1.0, whose layouts make still builds.
-RELEASE ?= 1.1
-ECO1_DIR := $(BUILD)/eco1
-ECO1_CORE := $(BUILD)/mdb_core_eco1
-ECO1_RTL_DIR := $(ECO1_DIR)/rtl
-ECO1_TB_DIR := $(ECO1_DIR)/tb
-ECO1_CORE_RTL := $(patsubst rtl/%,$(ECO1_RTL_DIR)/%,$(CORE_RTL))
-ifeq ($(RELEASE),1.0)
-TOP_DIR := $(CORE_DIR)
-TOP_RTL := $(CORE_RTL)
-TOP_SOURCES := $(sort $(CORE_RTL) $(LANE_RTL))
-TOP_SIGNOFF := mdb_core
-TOP_FINAL := mdb_core-final
-else ifeq ($(RELEASE),1.1)
-TOP_DIR := $(ECO1_CORE)
-TOP_RTL := $(ECO1_CORE_RTL)
-TOP_SOURCES := $(sort $(patsubst rtl/%,$(ECO1_RTL_DIR)/%,$(CORE_RTL) $(LANE_RTL)))
-TOP_SIGNOFF := mdb_core_eco1
-TOP_FINAL := mdb_core_eco1-final
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
 LEVEL_DIR_mdb_lane := $(LANE_DIR)
-LEVEL_DIR_mdb_core := $(TOP_DIR)
-SIGNOFF_NAME_mdb_lane := mdb_lane
-SIGNOFF_NAME_mdb_core := $(TOP_SIGNOFF)
+LEVEL_DIR_mdb_core := $(CORE_DIR)
 
 .PHONY: mdb_core-cts mdb_core-route mdb_core-final
 mdb_core-cts: $(CORE_DIR)/4_cts.odb
@@ -513,8 +486,8 @@ CORNER_LIBS_fast = $(FF_LIBS) $(RAM_LIB)
 # $(1) mode, $(2) corner, $(3) lane netlist, $(4) log, $(5) lane parasitics
 # where they are not the layout's
 flat_timing = MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
-  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(TOP_DIR)/final.v CORE_SPEF=$(TOP_DIR)/final.spef \
-  SCHEDULE=$(TOP_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
+  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(CORE_DIR)/final.v CORE_SPEF=$(CORE_DIR)/final.spef \
+  SCHEDULE=$(CORE_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
 
 check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
 
@@ -571,39 +544,37 @@ $(CELL_MODELS): $(KIT_CELL_MODELS)
 # the resets are released: on the RTL, with the lane's final netlist, and on
 # both final netlists.
 RESET_X_RUNS := rtl lane final
-RESET_X_FILES_rtl := $(TOP_SOURCES)
-RESET_X_FILES_lane := $(filter-out %/mdb_lane.sv,$(TOP_RTL)) $(LANE_DIR)/final.v
-RESET_X_FILES_final := $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+RESET_X_FILES_rtl := $(sort $(CORE_RTL) $(LANE_RTL))
+RESET_X_FILES_lane := $(filter-out %/mdb_lane.sv,$(CORE_RTL)) $(LANE_DIR)/final.v
+RESET_X_FILES_final := $(CORE_DIR)/final.v $(LANE_DIR)/final.v
 # $(1) design files, $(2) label, $(3) log
 reset_x = $(call check_sim,$(CELL_MODELS) models/fakeregfile_128x64.sv $(1) scripts/reset_x_tb.sv,reset_x_tb,, \
   +label=$(2),$(3))
 
 check-reset-x: $(foreach run,$(RESET_X_RUNS),check-reset-x-$(run))
 
-$(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS) $(TOP_SOURCES)
+$(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS)
 	@mkdir -p $(OWN_DIR)
 	@status=0; $(call reset_x,$(RESET_X_FILES_$*),$*,$(OWN_DIR)/reset_x_$*.log) || status=$$?; \
 	  $(call own_result,$(OWN_DIR)/reset_x_$*.log); exit $$status
 
-check-reset-x-bad: $(CELL_MODELS) $(TOP_SOURCES)
+check-reset-x-bad: $(CELL_MODELS)
 	@mkdir -p $(OWN_DIR)
 	@if $(call reset_x,$(filter-out %/reset_sync.sv,$(RESET_X_FILES_rtl)) tests/cases/reset_sync_stuck.sv,bad, \
 	    $(OWN_DIR)/reset_x_bad.log); then echo "check-reset-x-bad: the check passed a stuck reset synchronizer"; exit 1; fi
 	@$(call own_expect,check-reset-x-bad,tests/cases/reset_sync_stuck.sv,$(OWN_DIR)/reset_x_bad.log)
-ifeq ($(RELEASE),1.1)
-	@$(call faulty_copy,tests/cases/map_flag_no_reset.sed,$(ECO1_RTL_DIR)/map_acc.sv,$(OWN_DIR)/map_acc_flag_no_reset.sv)
+	@$(call faulty_copy,tests/cases/map_flag_no_reset.sed,rtl/map_acc.sv,$(OWN_DIR)/map_acc_flag_no_reset.sv)
 	@if $(call reset_x,$(filter-out %/map_acc.sv,$(RESET_X_FILES_rtl)) $(OWN_DIR)/map_acc_flag_no_reset.sv,flag, \
 	    $(OWN_DIR)/reset_x_flag_bad.log); then echo "check-reset-x-bad: the check passed a flag without reset"; exit 1; fi
 	@$(call own_expect,check-reset-x-bad,tests/cases/map_flag_no_reset.sed,$(OWN_DIR)/reset_x_flag_bad.log)
-endif
 
 # SCAN SHIFT
 # A pattern shifted through every chain of each level's final netlist, with
 # the chain lengths of the stitch report.
 SCAN_FILES_mdb_lane := $(LANE_DIR)/final.v
-SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(CORE_DIR)/final.v $(LANE_DIR)/final.v
 SCAN_DEFINES_mdb_core := CORE
-SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(TOP_DIR)/reports/scan_chains.txt
+SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(CORE_DIR)/reports/scan_chains.txt
 # $(1) design files, $(2) defines, $(3) log
 scan_shift = $(call check_sim,$(CELL_MODELS) $(1) scripts/scan_shift_tb.sv,scan_shift_tb,$(2),$(SCAN_REPORTS),$(3))
 
@@ -628,28 +599,18 @@ check-scan-shift-bad: $(CELL_MODELS)
 
 # SIMULATION
 # The testbench runs in the simulator, one run for each test of design.json, with the kit's cell models for the
-# clock gates and the reset bypass cells that the RTL instantiates. It takes the RTL and bench of RELEASE.
+# clock gates and the reset bypass cells that the RTL instantiates.
 BENCH_TOP := mdb_tb
 BENCH_TESTS := workload rank_drift write_fill write_latency fifo_pointers read_latency code_change map_forward \
   lane_resets host_resets recenter registers
 BENCH_SEED ?= 1
 KIT_MODELS := $(foreach group,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020, \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
-ifeq ($(RELEASE),1.0)
-BENCH_TB_DIR := tb
-BENCH_RTL_DIR := rtl
-BENCH_PATCHED :=
-else
-BENCH_TB_DIR := $(ECO1_TB_DIR)
-BENCH_RTL_DIR := $(ECO1_RTL_DIR)
-BENCH_PATCHED := $(ECO1_RTL_DIR)/.patched $(ECO1_TB_DIR)/.patched
-endif
-BENCH_FILES := $(BENCH_TB_DIR)/mdb_model.sv $(BENCH_TB_DIR)/mdb_tb.sv \
-  $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))) models/fakeregfile_128x64.sv $(KIT_MODELS)
+BENCH_FILES := tb/mdb_model.sv tb/mdb_tb.sv $(sort $(wildcard rtl/*.sv)) models/fakeregfile_128x64.sv $(KIT_MODELS)
 BENCH_LIST := $(BUILD)/bench/files.f
 HCLK_PERIOD_NS := 0.94118
 
-$(BENCH_LIST): $(BENCH_PATCHED) FORCE
+$(BENCH_LIST): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BENCH_FILES) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -680,33 +641,32 @@ bench-depths: $(BENCH_LIST)
 BENCH_BAD_LIST := $(BUILD)/bench/files_hold_off_bad.f
 BENCH_BAD_BRIDGE := $(BUILD)/bench/reg_bridge_hold_early.sv
 bench-hold-off-bad: $(BENCH_LIST)
-	@$(call faulty_copy,tests/cases/reg_bridge_hold_early.sed,$(BENCH_RTL_DIR)/reg_bridge.sv,$(BENCH_BAD_BRIDGE))
-	@sed 's|^$(BENCH_RTL_DIR)/reg_bridge.sv$$|$(BENCH_BAD_BRIDGE)|' $(BENCH_LIST) > $(BENCH_BAD_LIST)
+	@$(call faulty_copy,tests/cases/reg_bridge_hold_early.sed,rtl/reg_bridge.sv,$(BENCH_BAD_BRIDGE))
+	@sed 's|^rtl/reg_bridge.sv$$|$(BENCH_BAD_BRIDGE)|' $(BENCH_LIST) > $(BENCH_BAD_LIST)
 	@grep -qx $(BENCH_BAD_BRIDGE) $(BENCH_BAD_LIST) \
-	  || { echo "bench-hold-off-bad: the file list holds no $(BENCH_RTL_DIR)/reg_bridge.sv"; exit 1; }
+	  || { echo "bench-hold-off-bad: the file list holds no rtl/reg_bridge.sv"; exit 1; }
 	@BENCH_ARGS="+test=host_resets +period_ns=$(HCLK_PERIOD_NS)"; log=$(BUILD)/bench/hold_off_bad.log; \
 	  $(subst $(BENCH_LIST),$(BENCH_BAD_LIST),$(run_bench)) > $$log 2>&1; \
 	  if ! grep -q '^BENCH FAIL host_resets: .*host_dly_code .* in cycle n0 + 42 after an hclk reset' $$log; then \
 	    echo "bench-hold-off-bad: the early hold-off was not caught (see $$log)"; exit 1; fi; \
 	  grep '^BENCH FAIL' $$log; echo "bench-hold-off-bad: the early hold-off was caught"
 
-# Release 1.1: each case tests/cases/eco1_*.sed breaks the file of the patched RTL that its '# file' line names, and
-# at least one of the runs that its '# tests' line names must then fail. A case with '# miss' lines is a listed miss,
-# which the bench does not catch, for the reason that those lines give; it fails the target once it is caught, so
-# that the list stays true. The runs go one after the other.
-ECO1_BAD_CASES := $(sort $(wildcard tests/cases/eco1_*.sed))
-ECO1_BAD_DIR := $(BUILD)/bench/eco1_bad
-.PHONY: bench-eco1-bad
-bench-eco1-bad: $(BENCH_LIST)
-	@test "$(RELEASE)" = 1.1 || { echo "bench-eco1-bad: the cases break the RTL of release 1.1, not $(RELEASE)"; exit 1; }
-	@test -n "$(ECO1_BAD_CASES)" || { echo "bench-eco1-bad: no case in tests/cases"; exit 1; }
-	@missed=; listed=0; for case in $(ECO1_BAD_CASES); do \
-	  name=$$(basename $$case .sed); dir=$(ECO1_BAD_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+# Each case tests/cases/saturation_*.sed breaks the RTL file that its '# file' line names, and at least one of the
+# runs that its '# tests' line names must then fail. A case with '# miss' lines is a listed miss, which the bench
+# does not catch, for the reason that those lines give. It fails the target once it is caught, so that the list
+# stays true. The runs go one after the other.
+FLAG_CASES := $(sort $(wildcard tests/cases/saturation_*.sed))
+FLAG_CASES_DIR := $(BUILD)/bench/flags_bad
+.PHONY: bench-flags-bad
+bench-flags-bad: $(BENCH_LIST)
+	@test -n "$(FLAG_CASES)" || { echo "bench-flags-bad: no case in tests/cases"; exit 1; }
+	@missed=; listed=0; for case in $(FLAG_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(FLAG_CASES_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
 	  file=$$(sed -n 's/^# file //p' $$case); tests=$$(sed -n 's/^# tests //p' $$case); \
-	  if [ -z "$$file" ] || [ -z "$$tests" ]; then echo "bench-eco1-bad: $$case names no file or no tests"; exit 1; fi; \
-	  $(call faulty_copy,$$case,$(BENCH_RTL_DIR)/$$file,$$dir/$$file); \
-	  sed "s|^$(BENCH_RTL_DIR)/$$file\$$|$$dir/$$file|" $(BENCH_LIST) > $$dir/files.f; \
-	  grep -qx "$$dir/$$file" $$dir/files.f || { echo "bench-eco1-bad: the file list holds no $$file"; exit 1; }; \
+	  if [ -z "$$file" ] || [ -z "$$tests" ]; then echo "bench-flags-bad: $$case names no file or no tests"; exit 1; fi; \
+	  $(call faulty_copy,$$case,rtl/$$file,$$dir/$$file); \
+	  sed "s|^rtl/$$file\$$|$$dir/$$file|" $(BENCH_LIST) > $$dir/files.f; \
+	  grep -qx "$$dir/$$file" $$dir/files.f || { echo "bench-flags-bad: the file list holds no rtl/$$file"; exit 1; }; \
 	  caught=; for test in $$tests; do \
 	    BENCH_ARGS="+test=$$test +period_ns=$(HCLK_PERIOD_NS)"; log=$$dir/$$test.log; \
 	    $(subst $(BENCH_LIST),$$dir/files.f,$(run_bench)) > $$log 2>&1; \
@@ -719,8 +679,8 @@ bench-eco1-bad: $(BENCH_LIST)
 	      listed=$$((listed + 1)); fi; \
 	  elif [ -z "$$caught" ]; then echo "$$name: NOT CAUGHT by $$tests"; missed="$$missed $$name"; fi; \
 	done; \
-	if [ -n "$$missed" ]; then echo "bench-eco1-bad: wrong outcome for:$$missed"; exit 1; fi; \
-	echo "bench-eco1-bad: $(words $(ECO1_BAD_CASES)) broken copies, $$listed listed misses, every other one caught"
+	if [ -n "$$missed" ]; then echo "bench-flags-bad: wrong outcome for:$$missed"; exit 1; fi; \
+	echo "bench-flags-bad: $(words $(FLAG_CASES)) broken copies, $$listed listed misses, every other one caught"
 
 sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }
@@ -741,12 +701,12 @@ SIGNOFF_CORNER_ff := FF
 HANDOFF_MODES := func shift
 CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc
 
-$(TOP_DIR)/mdb_core.lef: $(TOP_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
+$(CORE_DIR)/mdb_core.lef: $(CORE_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
 	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $(call view,flow/abstract.tcl,mdb_core)
 
-$(TOP_DIR)/mdb_core_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
+$(CORE_DIR)/mdb_core_%.lib: $(CORE_DIR)/final.odb $(CORE_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
   $(CORE_VIEW_INPUTS)
-	@export SPEF_FILE=$(TOP_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
+	@export SPEF_FILE=$(CORE_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
 	  $(call view,flow/timing_model.tcl,mdb_core)
 
 # The hand-off extraction is OpenROAD's, from the final DEF with the vias'
@@ -811,13 +771,13 @@ $(HANDOFF_DIR)/%_pg.v: $$(LEVEL_DIR_$$*)/final_pg.v
 	@$(copy_view)
 $(HANDOFF_DIR)/mdb_lane_%.lib: $(LANE_DIR)/mdb_lane_%.lib
 	@$(copy_view)
-$(HANDOFF_DIR)/mdb_core_%.lib: $(TOP_DIR)/mdb_core_%.lib
+$(HANDOFF_DIR)/mdb_core_%.lib: $(CORE_DIR)/mdb_core_%.lib
 	@$(copy_view)
-$(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(TOP_DIR)/reports/skew_schedule.txt
+$(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(CORE_DIR)/reports/skew_schedule.txt
 	@$(copy_view)
 
 .PHONY: handoff check-handoff check-handoff-bad
-handoff: mdb_lane-final mdb_lane-views $(TOP_FINAL) $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
+handoff: mdb_lane-final mdb_lane-views mdb_core-final $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
   $(HANDOFF_SDCS)
 	@ls -l $(HANDOFF_DIR) | tail -n +2
 
@@ -842,7 +802,7 @@ STA_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(HANDOFF_DIR)/mdb_lane_$(1).lib
 # between the start and the end of the read fails the read.
 check_sdc = name=$(notdir $(2)); LEVEL=$(1) LIB_FILES="$(call STA_LIBS_$(1),$(VIEW_CORNER_$(4)))" \
   NETLIST=$(HANDOFF_DIR)/$(1).v SPEF_FILE=$(HANDOFF_DIR)/$(1).spef SDC_FILE=$(2) MODE=$(3) CORNER=$(SIGNOFF_CORNER_$(4)) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
   sta -no_splash -exit scripts/handoff_sta.tcl > $(5) 2>&1; sta_status=$$?; \
   if sed -n '/^reading /,/^constraints read$$/p' $(5) | grep -qiE 'warning|error'; then \
     echo "FAIL $$name: messages while reading"; sed -n '/^reading /,$$p' $(5) | grep -iE 'warning|error' | head -n 5; false; \
@@ -889,127 +849,20 @@ check-handoff-bad: $(STA_EDITED_LIBS)
 	  echo "check-handoff-bad: the check passed constraints with a shorter hclk period"; exit 1; fi
 	@$(call own_expect,check-handoff-bad,tests/cases/lane_sdc_hclk_fast.sed,$(HANDOFF_CHECK_DIR)/sdc_period_bad.result)
 
-# ECO 1
-# Release 1.1 adds the map saturation flags to the released top by a
-# functional ECO on its routed database. The RTL and bench changes are
-# patches, applied to copies in the build folder, so rtl/ and tb/ stay those
-# of release 1.0 and make still builds its layouts.
-
-# $(1) patch, $(2) original folder, $(3) copy
-apply_patch = rm -rf $(3) && mkdir -p $(3) && cp $(2)/*.sv $(3)/ && patch -s -p1 -d $(3) < $(1) \
-  || { echo "$(1) does not apply to $(2)"; exit 1; }
-
-$(ECO1_DIR)/rtl.stamp: eco/eco1/rtl.patch $(wildcard rtl/*.sv) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),)
-$(ECO1_RTL_DIR)/.patched: $(ECO1_DIR)/rtl.stamp
-	@echo "patch: eco/eco1/rtl.patch"
-	@$(call apply_patch,eco/eco1/rtl.patch,rtl,$(@D)) && touch $@
-$(ECO1_DIR)/tb.stamp: eco/eco1/tb.patch $(wildcard tb/*.sv) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),)
-$(ECO1_TB_DIR)/.patched: $(ECO1_DIR)/tb.stamp
-	@echo "patch: eco/eco1/tb.patch"
-	@$(call apply_patch,eco/eco1/tb.patch,tb,$(@D)) && touch $@
-$(patsubst rtl/%,$(ECO1_RTL_DIR)/%,$(wildcard rtl/*.sv)): $(ECO1_RTL_DIR)/.patched ;
-
-# The design description of the patched RTL and bench, for sign-off.
-$(ECO1_DIR)/design.json: design.json $(ECO1_RTL_DIR)/.patched $(ECO1_TB_DIR)/.patched
-	@sed -e 's|"rtl/|"$(ECO1_RTL_DIR)/|' -e 's|"tb/|"$(ECO1_TB_DIR)/|' $< > $@
-	@if grep -qE '"(rtl|tb)/' $@; then echo "$@ still names release 1.0 sources"; exit 1; fi
-
-.PHONY: eco1-patch
-eco1-patch: $(ECO1_DIR)/design.json
-
-# The patched RTL is synthesized as the top was, as the reference of the
-# equivalence proof and for the estimate of the change.
-ECO1_SDC := $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc
-
-$(ECO1_CORE)/1_synth.stamp: $(ECO1_CORE_RTL) $(ECO1_SDC) tools/synth.tcl FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(BLACKBOXES_mdb_core) $(SYNTH_LIBS_mdb_core))
-$(ECO1_CORE)/1_synth.v: $(ECO1_CORE)/1_synth.stamp
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@echo "synthesis: mdb_core with ECO 1"
-	@DESIGN=mdb_core RTL_FILES="$(ECO1_CORE_RTL)" BLACKBOXES="$(BLACKBOXES_mdb_core)" \
-	  LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_mdb_core)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
-	  DONT_USE="$(DONT_USE)" SDC_FILE=$(FUNC_SDC_mdb_core) REPORTS_DIR=$(@D)/reports NETLIST=$@ \
-	  STAGES_DIR=$(@D)/1_synth_stages $(call synthesize,$(@D)/logs/1_synth.log)
-
-# The change's own size: the cells of the patched synthesis that the new
-# registers add, feed or change. The ECO's cell budget is twice this.
-$(ECO1_CORE)/reports/eco1_estimate.txt: $(ECO1_CORE)/1_synth.v $(CORE_DIR)/1_synth.v scripts/eco_estimate.tcl
-	@echo "change estimate: mdb_core ECO 1"
-	@DESIGN=mdb_core NETLIST=$< RELEASED_NETLIST=$(CORE_DIR)/1_synth.v OUTPUT=$@ MACRO_LEFS="$(MACRO_LEFS_mdb_core)" \
-	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" openroad -no_splash -exit scripts/eco_estimate.tcl \
-	  > $(ECO1_CORE)/logs/eco1_estimate.log 2>&1 || { tail -n 20 $(ECO1_CORE)/logs/eco1_estimate.log; exit 1; }
-	@tail -n 1 $@
-
-# THE ECO STAGE
-# One stage on the released routed database of the top: new cells by query,
-# placement in free sites, incremental routing, repair of the changed nets
-# and fill. It writes the same files as the final stage of a level.
-$(ECO1_CORE)/final.stamp: $(CORE_DIR)/final.odb $(CORE_DIR)/reports/scan_chains.txt flow/eco1.tcl \
-  flow/load.tcl flow/mdb_core.tcl flow/reports.tcl $(ECO1_SDC) $(MACRO_LEFS_mdb_core) $(MACRO_LIBS_mdb_core) $(FAST_MACRO_LIBS_mdb_core) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(MACRO_LEFS_mdb_core) $(MACRO_LIBS_mdb_core) $(FAST_MACRO_LIBS_mdb_core))
-$(ECO1_CORE)/final.odb: $(ECO1_CORE)/final.stamp | $(CORE_DIR)/final.odb
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@echo "$(@F): mdb_core ECO 1"
-	@export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
-	  FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_mdb_core)"; \
-	  LEVEL=mdb_core INPUT=$| OUTPUT=$@ REPORTS_DIR=$(@D)/reports SDC_FILE=$(FUNC_SDC_mdb_core) \
-	  START_CHAINS=$(CORE_DIR)/reports/scan_chains.txt LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
-	  MACRO_LEFS="$(MACRO_LEFS_mdb_core)" $(call layout,flow/eco1.tcl,$(@D)/logs/final.odb.log)
-$(ECO1_CORE)/final.def $(ECO1_CORE)/final.v $(ECO1_CORE)/final.spef $(ECO1_CORE)/reports/scan_chains.txt: \
-  $(ECO1_CORE)/final.odb ;
-$(ECO1_CORE)/synth.v: $(ECO1_CORE)/1_synth.v
-	@cp $< $@
-
-$(ECO1_CORE)/final.gds.stamp: $(ECO1_CORE)/final.def $(MACRO_GDS_mdb_core) flow/gds_merge.py FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(MACRO_LEFS_mdb_core) $(GDS_ALLOW_EMPTY_mdb_core))
-$(ECO1_CORE)/final.gds: $(ECO1_CORE)/final.gds.stamp | $(ECO1_CORE)/final.def
-	@echo "gds: mdb_core ECO 1"
-	@klayout -zz -r flow/gds_merge.py -rd def_file=$| -rd gds_file=$@ -rd top_cell=mdb_core \
-	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_mdb_core))" \
-	  -rd "cell_gds_files=$(CELL_GDS) $(MACRO_GDS_mdb_core)" -rd "allow_empty=$(GDS_ALLOW_EMPTY_mdb_core)" \
-	  > $(@D)/logs/final.gds.log 2>&1 || { tail -n 20 $(@D)/logs/final.gds.log; exit 1; }
-
-# The skew schedule and the picture of the ECO'd top, as for the top.
-$(ECO1_CORE)/reports/skew_schedule.txt: $(ECO1_CORE)/final.odb $(ECO1_CORE)/final.spef flow/skew_schedule.tcl \
-  flow/clock_schedule.tcl
-	@echo "skew schedule: mdb_core ECO 1"
-	@export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
-	  FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_mdb_core)"; \
-	  LEVEL=mdb_core INPUT=$(ECO1_CORE)/final.odb OUTPUT=$@ SPEF_FILE=$(ECO1_CORE)/final.spef REPORTS_DIR=$(@D) \
-	  SDC_FILE=$(FUNC_SDC_mdb_core) MACRO_LEFS="$(MACRO_LEFS_mdb_core)" \
-	  $(call layout,flow/skew_schedule.tcl,$(ECO1_CORE)/logs/skew_schedule.log)
-MACRO_LEFS_mdb_core_eco1 := $(MACRO_LEFS_mdb_core)
-
-.PHONY: mdb_core_eco1-final
-mdb_core_eco1-final: $(ECO1_CORE)/final.odb $(ECO1_CORE)/final.gds $(ECO1_CORE)/synth.v $(ECO1_DIR)/design.json \
-  $(ECO1_CORE)/reports/eco1_estimate.txt $(ECO1_CORE)/reports/skew_schedule.txt $(BUILD)/mdb_core_eco1_route.png
-
 # SIGN-OFF
 # Every level is built to GDS and judged whole, the lane first, since the top's check of levels reads the lane's
-# run, then the top of release 1.0 and the ECO'd top of release 1.1. The final DEFs of release 1.0 must be those
-# that were released, byte for byte, since the ECO starts from them. The own checks and the hand-off views of the
-# current release follow. A level that fails does not stop the next, so one run shows all that is open. A release
-# sets SIGNOFF_FLAGS=--release.
+# run. The own checks and the hand-off views follow. A level that fails does not stop the next, so one run shows
+# all that is open. A release sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-RELEASED_DEFS := signoff/release-1.0.sha256
-
-.PHONY: check-release-1.0
-check-release-1.0: $(CORE_DIR)/final.def $(LANE_DIR)/final.def
-	@sha256sum -c $(RELEASED_DEFS) || { echo "check-release-1.0: the layouts of release 1.0 did not rebuild byte for byte"; exit 1; }
-
-signoff: mdb_lane-final mdb_lane-views mdb_core-final mdb_core_eco1-final
+signoff: mdb_lane-final mdb_lane-views mdb_core-final
 	@status=0; \
-	$(MAKE) check-release-1.0 || status=1; \
 	signoff run signoff/mdb_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_lane || status=1; \
 	signoff run signoff/mdb_core.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core || status=1; \
-	signoff run signoff/mdb_core_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core_eco1 || status=1; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) handoff check-handoff check-handoff-bad || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO1_DIR) $(ECO1_CORE) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR) $(HANDOFF_DIR) $(STA_LIB_DIR)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/check $(BUILD)/*_place.png* $(OWN_DIR) $(HANDOFF_DIR) $(STA_LIB_DIR)
 
 FORCE:
