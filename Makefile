@@ -850,12 +850,27 @@ check-handoff-bad: $(STA_EDITED_LIBS)
 	@$(call own_expect,check-handoff-bad,tests/cases/lane_sdc_hclk_fast.sed,$(HANDOFF_CHECK_DIR)/sdc_period_bad.result)
 
 # SIGN-OFF
-# Every level is built to GDS and judged whole, the lane first, since the top's check of levels reads the lane's
-# run. The own checks and the hand-off views follow. A level that fails does not stop the next, so one run shows
-# all that is open. A release sets SIGNOFF_FLAGS=--release.
+# Every level is built to GDS and judged whole, the lane first, since the
+# top's check of levels reads the lane's run. The lane keeps the RTL and
+# layout of release 1.1, so its final DEF must be that release's, byte for
+# byte. The own checks and the hand-off views follow. A step that fails does
+# not stop the next, so one run shows all that is open. A release sets
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: mdb_lane-final mdb_lane-views mdb_core-final
+LANE_DEF_SUM := signoff/mdb_lane.def.sha256
+
+# The DEF is read as it stands, as the own checks read the layouts.
+.PHONY: check-lane-def
+check-lane-def:
+	@test -s $(LANE_DEF_SUM) || { echo "check-lane-def: no checksum in $(LANE_DEF_SUM)"; exit 1; }
+	@echo "$$(cut -d ' ' -f 1 $(LANE_DEF_SUM))  $(LANE_DIR)/final.def" | sha256sum -c \
+	  || { echo "check-lane-def: the lane's final DEF is not that of release 1.1"; exit 1; }
+
+signoff:
 	@status=0; \
+	$(MAKE) mdb_lane-final mdb_lane-views || status=1; \
+	$(MAKE) check-lane-def || status=1; \
+	$(MAKE) mdb_core-final || status=1; \
 	signoff run signoff/mdb_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_lane || status=1; \
 	signoff run signoff/mdb_core.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core || status=1; \
 	$(MAKE) check-own || status=1; \
