@@ -76,3 +76,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "AHB-Lite signals that the slave ignores by specification"
+
+# RELEASE 1.2 GOALS
+[[goal]]
+figure = "cell_area_um2"
+max = 4838.3                    # release 1.1, sign-off run eco1-signoff-3
+
+[[goal]]
+figure = "power_mw"
+max = 90.28                     # release 1.1, sign-off run eco1-signoff-3
