@@ -522,11 +522,19 @@ $(foreach level,$(LEVELS),check-cells-$(level)): check-cells-%:
 	  $(check_cells) > $(OWN_DIR)/cells_$*.log 2>&1 || status=$$?; \
 	  $(call own_result,$(OWN_DIR)/cells_$*.log); exit $$status
 
+# The top's case lies between the top's hold-buffer bar and the lane's, so it
+# must fail as the top and pass the hold rule as the lane.
 check-cells-bad:
 	@mkdir -p $(OWN_DIR)
 	@if LEVEL=mdb_lane DEF=tests/cases/cells_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_bad.log 2>&1; then \
 	  echo "check-cells-bad: the check passed a bad layout"; exit 1; fi
 	@$(call own_expect,check-cells-bad,tests/cases/cells_bad.def,$(OWN_DIR)/cells_bad.log)
+	@if LEVEL=mdb_core DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_top_bad.log 2>&1; then \
+	  echo "check-cells-bad: the check passed a top over its hold-buffer bar"; exit 1; fi
+	@$(call own_expect,check-cells-bad,tests/cases/cells_top_bad.def,$(OWN_DIR)/cells_top_bad.log)
+	@LEVEL=mdb_lane DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_top_as_lane.log 2>&1; \
+	  grep '^PASS hold mdb_lane' $(OWN_DIR)/cells_top_as_lane.log \
+	  || { echo "check-cells-bad: tests/cases/cells_top_bad.def fails the lane's bar too"; exit 1; }
 
 # SIMULATION MODELS
 # The kit's Verilog models cover the RVT cells. LVT and SLVT cells have the

@@ -2,7 +2,10 @@ set level $env(LEVEL)
 set failures 0
 
 # LIMITS
-set hold_limit 8.0                               ;# % of standard-cell area
+# Hold-buffer share of standard-cell area at FF. The lane keeps the
+# specification's bar of under 8%. From release 1.2 the top is held to 5.0%,
+# and only a share above that fails.
+set hold_bars {mdb_lane {under 8.0} mdb_core {at most 5.0}}
 set slvt_limit 25.0                              ;# % of standard cells
 
 proc verdict {ok rule text} {
@@ -15,6 +18,9 @@ proc verdict {ok rule text} {
 }
 
 if {[catch {
+  if {![dict exists $hold_bars $level]} {
+    error "no hold-buffer bar for level $level"
+  }
   foreach file [concat $env(TECH_LEF) $env(CELL_LEFS) $env(MACRO_LEFS) $env(DEF)] {
     if {![file readable $file]} {
       error "can't read $file"
@@ -78,10 +84,17 @@ if {$cells == 0} {
 }
 
 # HOLD BUFFERS
+set hold_bar [dict get $hold_bars $level]
+set hold_limit [lindex $hold_bar end]
 set share [expr {100.0 * $hold_area / $area}]
-verdict [expr {$share < $hold_limit}] "hold $level" \
-  [format "%d hold buffers, %.2f of %.2f um2 of cell area, %.2f%%, limit under %.0f%%" $hold_cells $hold_area $area \
-    $share $hold_limit]
+if {[lindex $hold_bar 0] eq "under"} {
+  set hold_ok [expr {$share < $hold_limit}]
+} else {
+  set hold_ok [expr {$share <= $hold_limit}]
+}
+verdict $hold_ok "hold $level" \
+  [format "%d hold buffers, %.2f of %.2f um2 of cell area, %.2f%%, limit %s %.1f%%" $hold_cells $hold_area $area \
+    $share [lrange $hold_bar 0 end-1] $hold_limit]
 dict for {name count} $hold_masters {
   puts "  $name $count"
 }
