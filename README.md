@@ -19,6 +19,21 @@ Release 1.1 is signed off: the lane, the top of release 1.0 and the ECO'd top of
 from one clean `make signoff`. Release 1.1 adds a saturation flag to every pass map, made as a functional ECO on the
 routed top of release 1.0.
 
+## Releases
+
+Every release rebuilds from its own commit, in a fresh clone with an empty `build/`. The ECO of release 1.1 and its
+patches stay at `720af75`, since `main` lays the top out again from `rtl/`.
+
+| release | commit | what it holds | rebuild |
+|---|---|---|---|
+| 1.0 | `2d133a6` | both levels laid out from `rtl/` | `git checkout 2d133a6 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | `720af75` | the lane and top of release 1.0, and ECO 1 (map saturation flags) on the routed top | `git checkout 720af75 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | `main` | the lane of release 1.1, and the top laid out again from `rtl/`, which holds the RTL of release 1.1 | `make signoff SIGNOFF_FLAGS=--release` |
+
+At both earlier commits `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
+the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
+and `tb/mdb_tb.sv` changed).
+
 ## Release 1.1
 
 Release 1.1 was built and signed off at commit `720af75` (tag `v1.1`). One `make signoff SIGNOFF_FLAGS=--release`,
@@ -108,10 +123,10 @@ extracted parasitics and 5% derates, worst over func and shift.
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds no row. `make handoff` builds the hand-off views of release 1.1 (GDS, LEF, Liberty at three
-corners, netlists, SPEF, plain SDC for both modes at three corners, and the skew schedule) from the lane and the
-ECO'd top, and `make check-handoff` reads them back; every hand-off SDC gives sign-off's worst setup and hold slack in
-a plain timer (`runs/release.rst`, `doc/integration.rst`). `make handoff RELEASE=1.0` builds those of release 1.0.
+`tb/pending` holds no row. `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists,
+SPEF, plain SDC for both modes at three corners, and the skew schedule) from the lane and the top in `build/`, and
+`make check-handoff` reads them back. In release 1.1 every hand-off SDC gave sign-off's worst setup and hold slack in
+a plain timer (`runs/release.rst`, `doc/integration.rst`). The views of releases 1.0 and 1.1 build at their commits.
 
 Nothing below is hidden by a check:
 
@@ -151,7 +166,8 @@ Nothing below is hidden by a check:
   checks readiness after an rclk reset only relative to the PHY latency.
 - The detailed router repeats at a fixed thread count here, but route.tcl calls it again when violations remain.
 - Release 1.1: the sign-off command's mutant draw on the patched RTL fell on no line of the change. `make
-  bench-eco1-bad` breaks the patched RTL in 14 ways (`tests/cases/eco1_*.sed`) and the bench catches 12 of them.
+  bench-flags-bad` breaks the flag logic in `rtl/` in 14 ways (`tests/cases/saturation_*.sed`, named `eco1_*.sed`
+  in release 1.1) and the bench catches 12 of them.
   Two are listed misses that no port can show, by reasoning and not by proof: the flag cleared one cycle after the
   clear starts (a read would have to start two hclk cycles after the `MAP_CLEAR` write, and accesses start at
   least one fclk apart), and `STATUS[4]` raised by a point written in the cycle in which its map's clear starts
@@ -169,27 +185,26 @@ Nothing below is hidden by a check:
 ## Building and testing
 
 The test command is `.ci/run`. It installs the Debian packages it uses and runs, from an empty `build/`, the lock,
-design, testbench, coverage and mutant checks of the sign-off command on the top of release 1.0, the testbench of
-release 1.1 at write FIFO depths 8 and 16, its early hold-off bad case, the reset synchronizer bypass proof and its
-bad case, the lane's flow through global placement with its equivalence proof and a bad netlist, the early sign-off
-of both levels, and the floorplan and flow checks with their bad cases. It applies the ECO's patches, runs the bench
-on the 14 broken copies of the patched RTL, and beside the flow steps runs the lock, design and testbench checks of
-`signoff/mdb_core_eco1.toml`. The ECO itself needs the
-routed top of release 1.0, so it runs in `make signoff` and not in CI.
+design, testbench, coverage and mutant checks of the sign-off command on the top, the testbench at write FIFO depths
+8 and 16, its early hold-off bad case, the testbench on the 14 broken copies of the saturation flag logic, the reset
+synchronizer bypass proof and its bad case, the lane's flow through global placement with its equivalence proof and a
+bad netlist, the early sign-off of both levels, and the floorplan and flow checks with their bad cases.
+
+`make signoff` builds the lane to GDS with its views, checks that the lane's final DEF is that of release 1.1 byte for
+byte, builds the top to GDS, runs the sign-off command on both levels and then the own checks and the hand-off views.
+A step that fails does not stop the next, and the exit status is nonzero if any step failed.
 
 | command | what it builds or runs |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch of both levels |
 | `make mdb_lane-final mdb_lane-views` | the lane to GDS, with its LEF and one timing view per corner |
-| `make mdb_core-final` | the top of release 1.0 to GDS, with the skew schedule |
-| `make check-release-1.0` | the final DEFs of release 1.0 against their released checksums |
-| `make eco1-patch` | the patched RTL and bench of release 1.1 in `build/eco1` |
-| `make mdb_core_eco1-final` | the patched synthesis, the change estimate and the ECO on the released top, to GDS, with the skew schedule |
-| `make bench` | the twelve testbench runs in the simulator, on release 1.1 (`RELEASE=1.0` for release 1.0) |
-| `make bench-eco1-bad` | the bench on 14 broken copies of the patched RTL, two of them listed misses |
-| `make check-own`, `make check-own-bad` | the project's own checks on the lane and the top of release 1.1, and their bad cases |
-| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of release 1.1 in `build/handoff`, their read-back check, and its bad cases |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS and their checksums, the ECO, the sign-off command on the lane, the released top and the ECO'd top, the own checks and the hand-off views with their check (`SIGNOFF_FLAGS=--release` for a release) |
+| `make check-lane-def` | the lane's final DEF in `build/` against that of release 1.1 (`signoff/mdb_lane.def.sha256`) |
+| `make mdb_core-final` | the top to GDS, with the skew schedule |
+| `make bench` | the twelve testbench runs in the simulator, on `rtl/` and `tb/` |
+| `make bench-flags-bad` | the bench on 14 broken copies of the saturation flag logic, two of them listed misses |
+| `make check-own`, `make check-own-bad` | the project's own checks on the lane and the top, and their bad cases |
+| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views in `build/handoff`, their read-back check, and its bad cases |
+| `make signoff` | the lane and its DEF check, the top, the sign-off command on each level, the own checks and the hand-off views with their checks (`SIGNOFF_FLAGS=--release` for a release) |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level is
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
