@@ -24,8 +24,7 @@ Release 1.1). The lane is unchanged, byte for byte. For a chip team the change i
 - Timing views: the top's Liberty views, netlist, SPEF and SDC are rebuilt from the ECO'd layout. No port register
   changed, and the worst port paths keep their slack within 1 ps. The lane's views are those of release 1.0.
 
-``make handoff`` builds the views of release 1.1, and ``make handoff RELEASE=1.0`` those of release 1.0 from the same
-checkout, since the release 1.0 layouts still build byte for byte.
+The views of release 1.1 build with ``make handoff`` at commit ``720af75``, and those of release 1.0 at ``2d133a6``.
 
 Hand-off views
 --------------
