@@ -380,3 +380,63 @@ Every finding was fixed in the text before the RTL patch was written.
      - low
      - Corrected.
      - none needed
+
+Hold plan review (release 1.2)
+------------------------------
+
+A reviewer who had no part in the hold plan of release 1.2 worked it through with the requirements, the constraints
+and the kit's Liberty at FF and SS, at the port, boundary and RAM registers. The plan was mended before the layout.
+Setup at SS on every port and boundary class, the RAM paths at both corners and the delay per area of the delay cells
+were worked too and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A DRAM read input at FF: the top's timing counts it from the ``rclkK`` port, where the top has no rclk
+       register, while Port budget reference asks the PHY to align with the lane's leaf clock and flat timing counts
+       from the lane registers' mean. The plan gave the two readings without saying which one binds, and did not
+       budget the delay chains.
+     - medium
+     - Port budget reference states that the top counts the DRAM budgets from the port, the stricter reading at hold,
+       and meets it, while flat timing counts from the lane registers. The chains, about 0.2 um2 a bit, are budgeted
+       inside the 5.0%.
+     - Sign-off of the top (hold at FF), flat timing, the hold-buffer check
+   * - H2
+     - A host write input at FF: the plan put the reference's early arrival 28 ps under the mean by the derate alone,
+       where the derate gives 16 ps, and took 50 ps of skew for every input.
+     - low
+     - The 28 ps are the reference register's own 12 ps under the mean and the 16 ps of derate. The skew runs from 22
+       to 51 ps with the capture register.
+     - ``runs/hold_recovery.rst`` (diagnosis)
+   * - H3
+     - A 47 ps offset at SS on the port registers keeps about 59% at FF, as the RAM offset does, not half, and with
+       the registers' own spread the window allows 19 to 28 ps at FF, not 22 ps.
+     - low
+     - The bound is given from the measured ratio and the spread, and the case against the offset from the derate
+       cost of the unshared branch at FF.
+     - None needed (no offset is built)
+   * - H4
+     - A DRAM read input at FF needs about 76 ps (21 ps clock branch with its derate, 44 ps view hold, 10 ps
+       uncertainty), not 65 ps.
+     - low
+     - The plan gives 76 ps, of which the bit's own path gives 13 ps.
+     - Sign-off of the top (hold at FF)
+   * - H5
+     - An hclk input left at the 4 ps trigger after the post-route repair reads 3.3 ps worse in flat timing, since
+       the flat mean takes in the lane registers (318.7 against 322.0 ps at FF), and would end at 0.6 ps.
+     - low
+     - The post-route repair triggers under 5 ps and repairs to 6 ps.
+     - Flat timing (hold at FF), sign-off of the top
+   * - H6
+     - Without the RAM offset the RAM inputs would need one delay cell a net, about 50 um2, not most of the top's
+       share, while the map loop would lose about 113 ps of setup at SS and fail.
+     - low
+     - Budgets gives the map loop's setup as the reason for the RAM offset and the hold cost as the second.
+     - Skew schedule report (map loop setup at SS)

@@ -651,6 +651,58 @@ Scan chains do not mix clock domains. Each lane has one hclk and one rclk chain 
 has two hclk chains split by location and one fclk chain. Flops are swapped to scan flops after the floorplan, and the
 chains are stitched by location after global placement.
 
+Hold plan
+~~~~~~~~~
+
+Release 1.1 met hold at FF with 4,292 hold buffers, 7.60% of the top's cell area against the 8% limit. We read where
+they sat and why from its final layout (``runs/hold_recovery.rst``). Most of the need is real and comes from the
+port budgets, but the buffers paid for it about twice over.
+
+- Host write inputs and ``lbt_in`` (1,498 buffers). The input delay counts from the reference register's early
+  arrival, while the capture register is timed at its late arrival, and the two clock paths share only the hclk port.
+  At FF the reference register sits some 12 ps under the mean of 321 ps, and the 5% derate puts its early arrival
+  another 16 ps lower. A capture register's late arrival lies up to 35 ps over the mean, so an input sees 22 to
+  51 ps of skew, 50 ps on average in release 1.1, against 17 to 26 ps of data path.
+- DRAM inputs into the lanes (1,603 buffers). The top has no rclk register, so these inputs count from the rclk port.
+  The lane captures them at its ``rclk`` pin, 21 ps behind the port buffer, and its timing view asks 44 ps of hold
+  there for its own tree. With the 10 ps uncertainty and the late derate each of the 260 bits needs about 76 ps, of
+  which its own path of 13 ps gives the first part.
+- Scan inputs (664 buffers). Chains are stitched by location, so neighbours often sit on different leaves.
+- The rest (527 buffers) sit on the lane outputs, the register file, the AHB side and scattered paths, most of them
+  added at the global route.
+
+The buffered endpoints ended some 30 ps over the margin on average. Each of three stages repaired to 10 ps on its
+own estimate, and each added buffers of about 15 ps to endpoints that drifted below. The estimates themselves were
+close. Between the placement estimate and the extracted route, 95% of the hold endpoints lost less than 1.4 ps and
+99% less than 10 ps. Against the global-route estimate the figures were 2.6 ps and 12 ps.
+
+For release 1.2 we pay each class at its cause as follows.
+
+- Hold repair takes the kit's delay cells HB1xp67 to HB4xp67 and no other repair may. At FF and about 1 fF HB4xp67
+  gives 38 ps in 0.102 um2, BUFx2 14 ps in 0.073 um2, so the delay per area is about twice as high. On the placed top
+  of release 1.2 the same repair needed 98 um2 with them against 224 um2 without.
+- The clock tree stage repairs hold to 4 ps, where the placement estimate is close to the route. The global route
+  repairs only endpoints that it sees fail, since its estimate is the least exact. After detailed routing, endpoints
+  under 5 ps are repaired to 6 ps. That covers the 0.1 ps between the flow's extraction and sign-off's, and the
+  3.3 ps by which flat timing reads every hclk input worse than the top alone, because its mean arrival takes in the
+  lane registers (318.7 ps against 322.0 ps at FF). No stage pads endpoints that already meet its margin.
+- Port registers get no offset. The window of 47 ps around the mean holds at every corner and binds at SS, and an
+  offset keeps about 59% of itself at FF (the RAM offset, 107 ps at SS and 63 ps at FF). With the registers' own
+  spread of some 14 ps, an offset could give the inputs 19 to 28 ps at FF. It needs a branch of its own, and the
+  port registers then share little clock path with the rank mux and host comparator registers that they feed. A
+  trial tree for the 276 port registers reached them 164 ps below its root against 387 ps for the register tree, so
+  hung at the schedule it would put about 180 ps of unshared path at FF on each side of those paths, and the 5%
+  derates on it cost about 18 ps of hold there. The host input registers feed the 128 lane write data registers of
+  the rank mux through one multiplexer, and those paths would take that cost and the offset itself, more than the
+  inputs would save.
+- The DRAM inputs keep their need, since the lane's layout and its timing view stay those of release 1.1. Their
+  delay comes from the delay cells, about 0.2 um2 a bit, 52 um2 in all, inside the 5.0%.
+- The RAM offset stays as it is, 100 to 120 ps early at SS. The leaf clustering stays at about 16 registers a leaf,
+  which release 1.0 chose after routing at FF.
+
+The top's hold buffers must stay at or under 5.0% of its cell area at FF from release 1.2 on, with hold positive at
+every corner and mode and in flat timing, and setup positive at SS.
+
 Measured schedule
 ~~~~~~~~~~~~~~~~~
 
@@ -844,7 +896,9 @@ insertion a budget counted from the port would be wrong by more than half a peri
 inputs missing hold once the core sits beside its neighbours. The host PHY and each neighbour on ``lbt_`` must
 therefore clock their I/O registers from a clock aligned with the core's hclk leaf clock at each corner, and the
 DRAM-side PHY from a clock aligned with the lane's rclk leaf clock. This is a requirement on them, stated in
-*MDB core integration notes* together with the budget table. Inside the core, port registers sit close to the mean
+*MDB core integration notes* together with the budget table. The top holds no rclk register, so its own timing
+counts the DRAM budgets from the ``rclkK`` port, which is the stricter reading at hold, and the top meets it. Flat
+timing finds the lane registers and counts from their mean, as the lane's own timing does. Inside the core, port registers sit close to the mean
 arrival and get no scheduled offset, so the budget holds for each bit.
 
 Power grid and IR drop
@@ -884,10 +938,11 @@ uncertainty, rclk 50 ps setup uncertainty.
    * - Left with the offset
      - about 700
 
-- Hold buffers stay under 8% of cell area per level at FF. Each RAM has 82 input nets (two 7-bit addresses, two
-  enables, 64 data bits and two half masks). At a common insertion these would take several buffers each and use most
-  of the top's share, which is why the RAM offset is fixed. The budget then goes to the host input bus, ``lbt_in`` and
-  the lane boundary.
+- Hold buffers stay under 8% of cell area per level at FF, and from release 1.2 at or under 5.0% at the top. The RAM
+  offset is fixed first for the map loop, whose setup at SS would lose about 113 ps at a common insertion and fail.
+  It also spares the RAM inputs (82 nets a RAM, two 7-bit addresses, two enables, 64 data bits and two half masks)
+  about 67 ps of hold each at FF, some 50 um2 of delay cells. The rest of the budget goes to the host input bus,
+  ``lbt_in``, the DRAM inputs and the scan paths.
 - SLVT cells stay at or under 25% of cells per level. We expect them mainly in the map loop.
 - Throughput from the bench's workload run must reach 1000 per 1000 hclk for ``host_wr_words_per_kcycle``,
   ``host_rd_words_per_kcycle`` and ``map_points_per_kcycle``, the last taken as the least over the six maps while each
