@@ -87,7 +87,7 @@ estimate_parasitics -placement
 # Hold is repaired at the fast corner with a margin for routing.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -18,7 +18,7 @@ report_slacks $reports/5_1_grt_slack_before_repair.csv
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -verbose -end_incremental -congestion_report_file $reports/5_1_grt_congestion_after_repair.rpt

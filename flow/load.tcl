@@ -115,6 +115,22 @@ proc check_supply_grid {} {
   }
 }
 
+# HOLD REPAIR
+# Where a level names hold_cells, hold repair may take those delay cells,
+# which give more delay per area at FF than any buffer, and no other repair
+# may. Without the list it takes the buffers that every repair takes. A
+# level's hold_options go to each hold repair.
+proc repair_hold {margin} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+  set options [expr {[info exists ::hold_options] ? $::hold_options : {}}]
+  repair_timing -hold -hold_margin $margin {*}$options
+  if {[info exists ::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
 proc save_stage {} {
   write_db $::env(OUTPUT)
   write_def [file rootname $::env(OUTPUT)].def

@@ -91,8 +91,20 @@ set route_bias [dict create registers 11.0 maps 4.0 lanes 8.0]
 set rclk_buffer_y [expr {[lindex $core_margin 0] + $south_margin / 2.0}]
 
 # REPAIR
+# Hold buffers are the HB delay cells, which give about twice the delay per
+# area of BUFx2 at FF. Each stage repairs hold to a small margin only: the
+# placement estimate foretells extracted hold within 1.4 ps at 95% of the
+# endpoints, and the global-route estimate within 2.6 ps, so a margin of 10
+# ps at each of three stages left the hold endpoints of release 1.1 some 30
+# ps over on average. The global route repairs only what it sees fail.
+# Left to itself, hold repair also pads endpoints that meet the margin
+# narrowly: at the global route of run layout-1 that took 1,162 buffers for
+# 89 failing endpoints.
 set setup_margin 10
-set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_options {-hold_missed_only}
+set hold_margin 4
+set route_hold_margin 0
 
 # ROUTING
 # Detailed routing needs a global route within 2% of the hclk period on setup.
@@ -101,11 +113,13 @@ set route_entry_hold -5.0
 set lbt_long_net 20.0                            ;# um, lbt_ nets between the stages held to M6 and M7
 
 # POST-ROUTE REPAIR
-# As in the lane, routing takes a few ps of hold that the estimate at the
-# clock tree does not see, so the routed top is repaired again where
-# extracted hold falls below 8 ps.
-set repair_trigger 8.0
-set repair_hold_margin 10
+# The routed top is repaired again where extracted hold falls below 5 ps.
+# Sign-off read the top's hold within 0.1 ps of the flow's extraction (run
+# eco1-signoff-3), and flat timing reads every hclk input 3.3 ps worse than
+# the top alone, as its mean arrival takes in the lane registers, so a
+# margin of 6 ps keeps both positive.
+set repair_trigger 5.0
+set repair_hold_margin 6
 
 # SCHEDULE ECO
 set schedule_tolerance 4.0                       ;# ps at SS

@@ -49,6 +49,7 @@ set clock_max_skew 20
 # REPAIR
 set setup_margin 10
 set hold_margin 10
+set route_hold_margin 10
 
 # ROUTING
 # Detailed routing needs a global route within 2% of the hclk period on setup.

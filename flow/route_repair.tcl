@@ -22,7 +22,7 @@ if {$worst < $repair_trigger} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $repair_hold_margin
+  repair_hold $repair_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
