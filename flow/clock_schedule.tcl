@@ -116,8 +116,11 @@ proc trim_buffer {inst sinks target} {
 }
 
 # The tap and the size of the branch's first buffer that bring the sinks'
-# mean nearest the target. A target beyond the last tap puts chain buffers
-# ahead of the branch. Returns the branch's first buffer and the error left.
+# mean nearest the target. A branch that every tap and size leaves more
+# than schedule_tolerance early gets chain buffers ahead of it, and the
+# search starts again. A chain step is about 30 ps at SS, so without them
+# the lane branch of run layout-3 stayed 15 ps early. Returns the branch's
+# first buffer and the error left.
 proc hang_branch {name first sinks target} {
   set padding 0
   while {1} {
@@ -142,7 +145,7 @@ proc hang_branch {name first sinks target} {
     $iterm connect [lindex $::taps $index]
     $first swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
-    if {$error > -$::chain_step / 2.0} {
+    if {$error > -$::schedule_tolerance} {
       break
     }
     set location [list [expr {[lindex [$first getLocation] 0] / double($::dbu)}] \
