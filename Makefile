@@ -302,6 +302,39 @@ CORE_DIR := $(BUILD)/mdb_core
 LEVEL_DIR_mdb_lane := $(LANE_DIR)
 LEVEL_DIR_mdb_core := $(CORE_DIR)
 
+# HOLD AND AREA DIAGNOSIS
+# The top's hold buffers by endpoint group at FF on its extracted final
+# layout, its cells by origin from placement to the final layout, and, once
+# sign-off has run, its workload power by class.
+DIAGNOSIS_DIR := $(CORE_DIR)/reports/diagnosis
+DIAGNOSIS_STAGES := 3_place 4_cts 5_1_grt 5_3_repair final
+
+.PHONY: diagnosis
+diagnosis: $(DIAGNOSIS_DIR)/hold_groups.csv $(DIAGNOSIS_DIR)/cell_origins.csv $(DIAGNOSIS_DIR)/power_classes.csv
+
+$(DIAGNOSIS_DIR)/hold_groups.csv: $(CORE_DIR)/final.odb $(CORE_DIR)/final.spef scripts/hold_groups.tcl \
+  scripts/hold_groups.py
+	@mkdir -p $(@D)
+	@echo "hold groups: mdb_core"
+	@LEVEL=mdb_core INPUT=$(CORE_DIR)/final.odb SPEF_FILE=$(CORE_DIR)/final.spef OUTPUT=$(@D)/hold_groups \
+	  REPORTS_DIR=$(@D) SDC_FILE=$(FUNC_SDC_mdb_core) LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_mdb_core)" \
+	  MACRO_LEFS="$(MACRO_LEFS_mdb_core)" $(call layout,scripts/hold_groups.tcl,$(@D)/hold_groups.log)
+	@python3 scripts/hold_groups.py $(@D)/hold_groups \
+	  --stages $(foreach stage,4_cts 5_1_grt 5_3_repair,$(stage)=$(CORE_DIR)/$(stage).def) > $@.new && mv $@.new $@
+	@cat $@
+
+$(DIAGNOSIS_DIR)/cell_origins.csv: $(foreach stage,$(DIAGNOSIS_STAGES),$(CORE_DIR)/$(stage).odb) $(CORE_DIR)/1_synth.v \
+  scripts/cell_origins.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_origins.py $(CORE_DIR)/1_synth.v $(foreach stage,$(DIAGNOSIS_STAGES),$(stage)=$(CORE_DIR)/$(stage).def) \
+	  --lef $(CELL_LEFS) > $@.new && mv $@.new $@
+	@cat $@
+
+$(DIAGNOSIS_DIR)/power_classes.csv: $(BUILD)/signoff/mdb_core/report.json scripts/power_classes.py
+	@mkdir -p $(@D)
+	@python3 scripts/power_classes.py $(BUILD)/signoff/mdb_core > $@.new && mv $@.new $@
+	@cat $@
+
 .PHONY: mdb_core-cts mdb_core-route mdb_core-final
 mdb_core-cts: $(CORE_DIR)/4_cts.odb
 mdb_core-route: $(CORE_DIR)/5_4_clock.odb
