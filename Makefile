@@ -894,9 +894,9 @@ check-handoff-bad: $(STA_EDITED_LIBS)
 # Every level is built to GDS and judged whole, the lane first, since the
 # top's check of levels reads the lane's run. The lane keeps the RTL and
 # layout of release 1.1, so its final DEF must be that release's, byte for
-# byte. The own checks and the hand-off views follow. A step that fails does
-# not stop the next, so one run shows all that is open. A release sets
-# SIGNOFF_FLAGS=--release.
+# byte. The own checks, the top's hold and area diagnosis and the hand-off
+# views follow. A step that fails does not stop the next, so one run shows
+# all that is open. A release sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 LANE_DEF_SUM := signoff/mdb_lane.def.sha256
 
@@ -915,6 +915,7 @@ signoff:
 	signoff run signoff/mdb_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_lane || status=1; \
 	signoff run signoff/mdb_core.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) diagnosis || status=1; \
 	$(MAKE) handoff check-handoff check-handoff-bad || status=1; \
 	exit $$status
 
