@@ -33,6 +33,47 @@ a bad case that must fail it.
 ``make check-own`` runs them all and ``make check-own-bad`` runs the bad cases. The checks read the layouts as they
 stand and rebuild nothing.
 
+Release 1.2, run flat-8
+-----------------------
+
+Run flat-8 is the ``make check-own`` of the release run release-4 at commit ``10fcfcc``, on the lane of release 1.1
+and the top of release 1.2 that the sign-off runs lane-signoff-12 and core-signoff-11 judged. Every check passed,
+with no FAIL line; ``runs/release.rst`` quotes its lines. From release 1.2 the top's hold-buffer share is judged at
+5.0% (``scripts/check_cells.tcl``), and its bad case ``tests/cases/cells_top_bad.def``, at 6.25%, failed as due.
+
+.. list-table:: Hold buffers at FF, run flat-8
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Hold-buffer area
+     - Cell area
+     - Share
+     - Limit
+   * - Lane (``mdb_lane``)
+     - 959
+     - 71.63 um\ :sup:`2`
+     - 1,842.21 um\ :sup:`2`
+     - 3.89%
+     - under 8%
+   * - Top (``mdb_core``)
+     - 1,118
+     - 97.64 um\ :sup:`2`
+     - 4,570.54 um\ :sup:`2`
+     - 2.14%
+     - at most 5.0%
+   * - Flat hierarchy, top and four lanes
+     - 4,954
+     - 384.16 um\ :sup:`2`
+     - 11,939.38 um\ :sup:`2`
+     - 3.22%
+     - per level only
+
+Of the top's 1,118 hold cells, 1,080 are the kit's delay cells (81 HB1xp67, 115 HB2xp67, 590 HB3xp67 and 294
+HB4xp67) and 38 are BUFx2 and BUFx4; ``runs/hold_recovery.rst`` gives them by endpoint group. Flat timing read setup +113.6 ps at SS and hold +4.7 ps at FF in func mode, +378.9 ps and +4.7 ps in shift
+mode, skew 29.6 ps at SS and 29.4 ps at FF, the least recovery slack behind a lane reset pin 691.8 ps (SS,
+``u_lane0/hrst_n``) and the least removal figure 31.9 ps (FF, ``u_lane3/rrst_n``).
+
 Final layouts, run flat-4
 -------------------------
 

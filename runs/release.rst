@@ -220,3 +220,121 @@ Not run or not judged
 - The RAMs have a typical view only and no layout, so power, IR drop and timing through them are estimates.
 - The Liberty views of both levels were read back for their pins only; their arcs were not compared with flat
   timing.
+
+Release 1.2
+===========
+
+Run release-4 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``10fcfcc``, in a fresh clone beside the
+working checkout with an empty ``build/``, on 8 threads. It synthesized and laid out the lane to GDS with its views,
+found its final DEF byte for byte that of release 1.1 (``signoff/mdb_lane.def.sha256``), synthesized the top from
+the RTL of release 1.1 and laid it out to GDS with the hold plan of release 1.2, ran the sign-off command with its
+release bars on the lane (run lane-signoff-12) and on the top (run core-signoff-11), then the own checks (run
+flat-8), built and checked the hand-off views (run handoff-7) and wrote the top's diagnosis
+(``build/mdb_core/reports/diagnosis``). The whole run took 63 minutes, the first 19 of them beside a CI run on 4
+threads, and exited with status 0. The commits after ``10fcfcc`` change documents and run records only.
+
+Lane DEF::
+
+    build/mdb_lane/final.def: OK
+
+Sign-off
+--------
+
+With ``--release`` the command runs every check and allows no open item. In the clone beside the working checkout the
+lock comparison applied and passed for both levels.
+
+Lane, run lane-signoff-12 (figures as lane-signoff-11)::
+
+    PASS  slack        36 of 36 items passed, 107 s
+    PASS  mutants      2 of 2 items passed, 725 s
+    figures: ... synth_cells=8294 die_area_um2=2894.7 core_area_um2=2787.1 cell_area_um2=1842.2 wire_length_um=51039
+    power_mw=2.7912 period_ns=0.94118 setup_slack_ns=0.18073 hold_slack_ns=0.010825 timed_endpoints=12582 ...
+    SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top of release 1.2, run core-signoff-11 (figures as core-signoff-10 on layout-4)::
+
+    PASS  slack        42 of 42 items passed, 306 s
+    PASS  drc          3 of 3 items passed, 735 s
+    PASS  mutants      2 of 2 items passed, 820 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... synth_cells=21976 die_area_um2=21967 core_area_um2=21644 cell_area_um2=4570.5 wire_length_um=2.5383e+05
+    power_mw=89.291 period_ns=0.94118 setup_slack_ns=0.1148 hold_slack_ns=0.0059 timed_endpoints=26641 ...
+    SIGNOFF PASS mdb_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true`` and an empty ``not_run`` list. The goals of ``signoff/mdb_core.toml`` hold
+cell area at most 4,838.3 um2 and power at most 90.28 mW; the report gives 4,570.54 um2 and 89.291 mW. The top's
+worst setup path at SS is an ``lbt_in`` port path, and its worst hold path at FF runs from ``dram2_rd_data[9]`` into
+``u_lane2``. The top's port registers lie within 20.9 ps of the mean hclk leaf arrival (FF; limit 47.1 ps), its IR
+drop is 1.24% and its clock skew 32.8 ps.
+
+Own checks
+----------
+
+Run flat-8 passed every own check on the lane and the top of release 1.2::
+
+    PASS setup func slow: WNS 113.6 ps, TNS 0.0 ps, limit 0 ps
+    PASS hold func fast: WNS 4.7 ps, TNS 0.0 ps, limit 0 ps
+    PASS skew slow: 13426 hclk registers, 583.9 to 613.6 ps, skew 29.6 ps, limit 100 ps
+    PASS skew fast: 13426 hclk registers, 308.6 to 338.0 ps, skew 29.4 ps, limit 100 ps
+    PASS offset slow: 12 RAM clock pins 109.1 to 111.0 ps early, limit 100 to 120 ps
+    PASS offset fast: 12 RAM clock pins 59.3 to 61.2 ps early, limit 30 to 120 ps
+    PASS insertion slow: 7936 lane registers 593.9 to 607.9 ps, mean 599.6 ps, limit 545 to 645 ps
+    PASS hold mdb_lane: 959 hold buffers, 71.63 of 1842.21 um2 of cell area, 3.89%, limit under 8.0%
+    PASS slvt mdb_lane: 26 of 10217 cells SLVT, 0.25%, limit 25%
+    PASS hold mdb_core: 1118 hold buffers, 97.64 of 4570.54 um2 of cell area, 2.14%, limit at most 5.0%
+    PASS slvt mdb_core: 1916 of 33179 cells SLVT, 5.77%, limit 25%
+    PASS final status registers: STATUS 0000000c and MAP_STATUS 00000000 read known
+    PASS mdb_core chain 8: 2744 flops, 200 of 200 bits out as shifted in, limit 0 mismatches
+    PASS mdb_core chain 9: 2744 flops, 200 of 200 bits out as shifted in, limit 0 mismatches
+    PASS mdb_core chain 10: 109 flops, 200 of 200 bits out as shifted in, limit 0 mismatches
+    check_floorplan mdb_core: 0 failed
+
+Shift mode gave setup +378.9 ps at SS and hold +4.7 ps at FF in flat timing. The floorplan check read 52.2% at the
+top's floorplan and 57.9% placed, 6.048 um channels and every ``lbt_`` stage register in its strip. Every scan chain
+of both levels shifted 200 bits through the final netlists, and the four-state reset check passed on the RTL, the
+lane netlist in the RTL top and the final netlists.
+
+After the run, ``make check-own-bad`` on the same build (not part of ``make signoff``) saw every bad case of the own
+checks fail as due, the top's hold-share check at its new bar among them::
+
+    check-flat-timing-bad: 4 failures, each expected one among them
+    check-flat-timing-bad: 9 failures, each expected one among them
+    check-cells-bad: 2 failures, each expected one among them
+    FAIL hold mdb_core: 1 hold buffers, 0.07 of 1.17 um2 of cell area, 6.25%, limit at most 5.0%
+    check-cells-bad: 1 failures, each expected one among them
+    check-floorplan-bad: failures found: 6
+    check-reset-x-bad: 20 failures, each expected one among them
+    check-reset-x-bad: 1 failures, each expected one among them
+    check-scan-shift-bad: 1 failures, each expected one among them
+
+The first flat-timing bad case, which delays the lanes' hclk, expects the skew and insertion checks to fail. It gave
+4 failures (hold at SS, skew, RAM offset and insertion) where release 1.1 gave 5; release 1.1's record does not name
+its failures, so the one that dropped out is not known.
+
+Hand-off views
+--------------
+
+Run handoff-7 built every view of release 1.2 in ``build/handoff`` from the lane and the top, and read each back.
+Both abstracts have the layout's size and a pin for every port, each Liberty view has every port, and each of the 24
+SDC figures equals sign-off's::
+
+    PASS mdb_lane.func.ff.sdc hold func at FF: 10.8 ps against sign-off's 10.8 ps
+    PASS mdb_core.func.ss.sdc setup func at SS: 114.8 ps against sign-off's 114.8 ps
+    PASS mdb_core.func.ff.sdc hold func at FF: 5.9 ps against sign-off's 5.9 ps
+    PASS mdb_core.shift.ss.sdc setup shift at SS: 554.9 ps against sign-off's 554.9 ps
+
+The three bad cases failed as due (4 failures, as in release 1.1).
+
+Not run or not judged
+---------------------
+
+- As in release 1.1: no antenna rules in the kit, no ``[[fault]]`` and no ``[[rebuilt]]`` view (N/A); DRC judged
+  apart from the 15 rules that stock blocks break too (34,681 unjudged markers in the top, 17,384 in the lane), on 44
+  of the top's 220 windows; no LVS deck, so the command traced metal and vias to the cells' pins; equivalence with
+  ``scan_en`` at 0 and the scan outputs left to the own shift simulation; the top's crossing check not searching
+  shift mode or the lanes' insides; RAMs with a typical view only and no layout.
+- The lane's timing views were not compared with those of release 1.1, whose build is gone; its final DEF was, and
+  its views are written from it by the same scripts.
+- The release run's top was not compared byte for byte with layout-4, whose build was not kept; their flow figures
+  are equal.

@@ -609,3 +609,103 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - layout-0
+     - top, RTL of release 1.1
+     - to GDS with the flow of release 1.1
+     - +51.4 (flow)
+     - 0
+     - +11.2 (flow)
+     - 0
+     - 0
+     - 4,812.5
+     - ``hold_recovery.rst``
+   * - layout-1
+     - top
+     - to GDS: delay cells for hold, margins 4, 0 and 5 ps
+     - +47.6 (flow)
+     - 0
+     - +6.1 (flow)
+     - 0
+     - 0
+     - 4,628.3
+     - ``hold_recovery.rst``
+   * - layout-2
+     - top
+     - to GDS: and only missed hold endpoints repaired
+     - +46.8 (flow)
+     - 0
+     - +5.5 (flow)
+     - 0
+     - 0
+     - 4,577.5
+     - ``hold_recovery.rst``
+   * - layout-3
+     - top
+     - to GDS: and 6 ps after routing; lanes 14.7 ps early
+     - +46.8 (flow)
+     - 0
+     - +6.1 (flow)
+     - 0
+     - 0
+     - 4,577.6
+     - ``hold_recovery.rst``
+   * - layout-4
+     - top
+     - to GDS: and padding ahead of an early branch
+     - +112.4 (flow)
+     - 0
+     - +5.8 (flow)
+     - 0
+     - 0
+     - 4,570.5
+     - ``hold_recovery.rst``
+   * - core-signoff-10
+     - top, layout-4
+     - every check passed but levels, which read a lane run made on the RTL before the merge; record written
+     - +114.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,570.5
+     - ``hold_recovery.rst``
+   * - lane-signoff-12
+     - lane
+     - release run release-4 at ``10fcfcc``: SIGNOFF PASS with ``--release``, final DEF of release 1.1 byte for byte
+     - +180.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,842.2
+     - ``release.rst``
+   * - core-signoff-11
+     - top of release 1.2
+     - release run release-4 at ``10fcfcc``: SIGNOFF PASS with ``--release``
+     - +114.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,570.5
+     - ``release.rst``
+   * - flat-8
+     - both
+     - own checks of release-4 on the lane and the top of release 1.2: all pass
+     - +113.6 (flat)
+     - 0
+     - +4.7 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - handoff-7
+     - both
+     - hand-off views of release 1.2 in release-4: every SDC figure equal to sign-off's
+     - +180.7 / +114.8
+     - 0
+     - +10.8 / +5.9
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
