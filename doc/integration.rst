@@ -7,6 +7,29 @@ the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and traini
 leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
 floorplan and clocking in *MDB core plan*.
 
+Release 1.2
+-----------
+
+Release 1.2 lays the top out again from the RTL of release 1.1, with a new hold plan (*MDB core plan*, Hold plan).
+The function at every port and register is that of release 1.1. The lane's layout is that of release 1.1 byte for
+byte (the release run compares its final DEF), and its views are written from it by the same scripts. For a chip team
+the change is:
+
+- Layout: every cell of the top is placed and routed anew. The outline, the pins and their order, and so the size and
+  pins of the top's LEF abstract, are unchanged. Hold cells are now mostly the kit's HB delay cells
+  (1,080 of 1,118).
+- Clock: the RAM offset stays the only scheduled offset, and no port register is scheduled early or late. The mean
+  leaf clock arrival of hclk is 1.7 ps earlier at SS and 4.9 ps earlier at FF (table under Clocks).
+- Timing views: the top's Liberty views, netlist, SPEF and SDC are rebuilt. Hold at FF is met with less margin than
+  in release 1.1 (+5.9 ps at the top against +14.3 ps, +4.7 ps flat against +12.1 ps), and setup at SS with more
+  (+114.8 ps against +76.9 ps), from runs core-signoff-11 and flat-8 of the release run.
+- Scan: the top's hclk chains are stitched again, chain 8 with 2,744 flops (2,747 in release 1.1) and chain 9 with
+  2,744 (2,741). Chain 10 keeps its 109 flops. The stitch follows the new placement, so test patterns for chains 8,
+  9 and 10 must be generated again. The lanes' chains are unchanged.
+
+The views of release 1.2 build with ``make handoff`` on ``main`` at the release commit, those of release 1.1 at
+``720af75`` and those of release 1.0 at ``2d133a6``.
+
 Release 1.1
 -----------
 
@@ -178,7 +201,7 @@ The clocks are asynchronous to each other, and the chip need not balance one aga
 core, the lane flops included, sit at a common insertion of 595 ps at SS, apart from the scheduled RAM offset, which
 stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the schedule as measured.
 
-.. list-table:: Mean leaf clock arrival from the clock pin, release 1.1 (run eco1-signoff-1)
+.. list-table:: Mean leaf clock arrival from the clock pin, release 1.2 (run core-signoff-11)
    :header-rows: 1
 
    * - Clock
@@ -186,16 +209,18 @@ stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the 
      - TT
      - FF
    * - ``hclk``
-     - 592.2 ps
-     - 419.4 ps
-     - 321.1 ps
+     - 590.5 ps
+     - 416.0 ps
+     - 316.2 ps
    * - ``fclk``
-     - 93.2 ps
-     - 65.4 ps
-     - 50.2 ps
+     - 92.7 ps
+     - 65.1 ps
+     - 50.3 ps
 
-In release 1.0 the hclk figures were 591.8, 419.1 and 320.8 ps (run core-signoff-6), since the new flag registers
-hang on existing leaves.
+In release 1.1 the figures were 592.2, 419.4 and 321.1 ps for hclk and 93.2, 65.4 and 50.2 ps for fclk (run
+eco1-signoff-1), and in release 1.0 the hclk figures were 591.8, 419.1 and 320.8 ps (run core-signoff-6). A neighbour
+aligned to release 1.1 sees the hclk arrival of release 1.2 1.7 ps earlier at SS and 4.9 ps earlier at FF, which
+comes out of its port budgets.
 
 Port budgets count from the mean arrival of the core's leaf clock, not from its clock pin. Each neighbour must
 therefore clock its I/O registers from a clock aligned with the core's leaf clock at each corner. For hclk this
@@ -310,7 +335,7 @@ The core has 11 scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``, with ``
 runs at 10 ns on the clock of each chain. Chains 2K and 2K + 1 are lane K's hclk and rclk chains, 8 and 9 are the
 top's hclk chains and 10 is the fclk chain. In ``scan_mode`` the reset synchronizers are bypassed, so the test
 controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. The lengths below
-are those of the final netlists of release 1.1, through which run flat-6 shifted a pattern on every chain.
+are those of the final netlists of release 1.2, through which the release run shifted a pattern on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +351,10 @@ are those of the final netlists of release 1.1, through which run flat-6 shifted
      - 1,063 each
    * - 8
      - ``hclk``
-     - 2,747 (2,741 in release 1.0)
+     - 2,744 (2,747 in release 1.1, 2,741 in release 1.0)
    * - 9
      - ``hclk``
-     - 2,741
+     - 2,744 (2,741 before)
    * - 10
      - ``fclk``
      - 109

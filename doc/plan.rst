@@ -888,6 +888,41 @@ skew schedule report gives the figures below, and run flat-6 measures 30.8 ps of
      - 147.3 ps
      -
 
+The top of release 1.2 is laid out again with the same schedule: the RAM offset and no other. Its lane branch hangs
+behind one padding buffer, so the lane registers land within 8 ps of the top registers' mean at SS. Hold at the RAM
+inputs now keeps only what the repair leaves, since no stage pads endpoints beyond its margin. The figures come from
+the skew schedule report of the final top of release 1.2 in the release run release-4 at ``10fcfcc``. Flat timing in
+the same run (flat-8) measures 29.6 ps of skew at SS and 29.4 ps at FF over 13,426 hclk registers, with the RAM
+offset 109.1 to 111.0 ps early at SS and 59.3 to 61.2 ps at FF against the mean of every other hclk register.
+
+.. list-table:: Skew schedule, top of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - RAM clock pins early against the top registers
+     - 107.6 to 109.5 ps
+     - 62.3 to 64.1 ps
+   * - Top registers, mean insertion
+     - 597.0 ps (5,490 registers)
+     - 319.0 ps
+   * - Lane registers, mean insertion by the lanes' views
+     - 599.5 to 604.4 ps
+     - 311.8 to 316.7 ps
+   * - Map loop setup, RAM read data to the accumulator
+     - 124.4 ps
+     -
+   * - Hold at the RAM inputs and from the RAM outputs
+     -
+     - 15.9 ps and 123.9 ps
+   * - Setup at the RAM inputs
+     - 170.7 ps
+     -
+   * - Skew across the hierarchy outside the offset
+     - 30.3 ps
+     - 31.7 ps
+
 Port budget reference
 ---------------------
 
