@@ -8,31 +8,74 @@ while the traffic runs: shadow samples are compared with the main samples, count
 and a 144-bit loopback pipeline. Four copies of the hardened lane partition `mdb_lane` each serve one DRAM-side
 nibble with read and write retiming FIFOs, bit-slip and a shadow comparator.
 
-![Routed top of release 1.1, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_eco1_route.png)
+![Routed top of release 1.2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r12_route.png)
+
+The picture is the routed top of release 1.2 from the release run release-4 at `10fcfcc`, drawn by `flow/image.tcl`
+and reduced to 800 pixels and 64 colours.
 
 The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review tables
 are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.1 is signed off: the lane, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS
-from one clean `make signoff`. Release 1.1 adds a saturation flag to every pass map, made as a functional ECO on the
-routed top of release 1.0.
+Release 1.2 is signed off: the lane and the top each give SIGNOFF PASS with the release bars from one clean `make
+signoff` at `10fcfcc` (run release-4), the own checks and the hand-off checks pass, and the lane's final DEF is that
+of release 1.1 byte for byte. Release 1.2 lays the top out again from the RTL of release 1.1 with a new hold plan:
+its hold buffers fall from 4,292 (7.60% of its cell area at FF) to 1,118 (2.14%), its cell area from 4,838.3 to
+4,570.5 um2 and its power from 90.28 to 89.29 mW, with the function of release 1.1 at every port and register.
+Nothing is pending (`tb/pending` holds no row); the known weaknesses are listed below.
 
 ## Releases
 
 Every release rebuilds from its own commit, in a fresh clone with an empty `build/`. The ECO of release 1.1 and its
-patches stay at `720af75`, since `main` lays the top out again from `rtl/`.
+patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each release commit carries a tag.
 
 | release | commit | what it holds | rebuild |
 |---|---|---|---|
-| 1.0 | `2d133a6` | both levels laid out from `rtl/` | `git checkout 2d133a6 && make signoff SIGNOFF_FLAGS=--release` |
-| 1.1 | `720af75` | the lane and top of release 1.0, and ECO 1 (map saturation flags) on the routed top | `git checkout 720af75 && make signoff SIGNOFF_FLAGS=--release` |
-| 1.2 | `main` | the lane of release 1.1, and the top laid out again from `rtl/`, which holds the RTL of release 1.1 | `make signoff SIGNOFF_FLAGS=--release` |
+| 1.0 | `2d133a6` (`v1.0`) | both levels laid out from `rtl/` | `git checkout v1.0 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | `720af75` (`v1.1`) | the lane and top of release 1.0, and ECO 1 (map saturation flags) on the routed top | `git checkout v1.1 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | `10fcfcc` (`v1.2`) | the lane of release 1.1, and the top laid out again from `rtl/`, which holds the RTL of release 1.1 | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--release` |
 
 At both earlier commits `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
 and `tb/mdb_tb.sv` changed).
+
+## Release 1.2
+
+Release 1.2 was built and signed off at commit `10fcfcc` (tag `v1.2`). One `make signoff SIGNOFF_FLAGS=--release`,
+in a fresh clone with an empty `build/` on 8 threads, built the lane to GDS with its views, found its final DEF byte
+for byte that of release 1.1 (`signoff/mdb_lane.def.sha256`), laid the top out from synthesis to GDS, ran the
+sign-off command with its release bars on both levels, ran the own checks and built and checked the hand-off views,
+in 63 minutes with exit status 0 (run release-4, `runs/release.rst`). The commits after `10fcfcc` change documents
+and run records only.
+
+```
+build/mdb_lane/final.def: OK
+SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS mdb_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+`rtl/` and `tb/` hold the RTL and bench of release 1.1, and the ECO stage has left `main`. The hold plan
+(*MDB core plan*, Hold plan) rests on a diagnosis of release 1.1's top (`runs/hold_recovery.rst`) and was reviewed
+before the released layout by a reviewer who had no part in it (`doc/design_review.rst`, Hold plan review). In the flow, hold
+repair alone takes the kit's HB delay cells, each stage repairs only the endpoints under its own margin (4 ps at the
+clock tree, 0 at the global route, 6 ps after routing, from the measured gap between the flow's timing and
+sign-off's), and the skew schedule pads a branch that lands more than 4 ps early. No port register is scheduled and
+no RTL changed. `runs/hold_recovery.rst` gives the causes, the fixes, the runs and what failed on the way, with a
+before-and-after table against release 1.1; `doc/integration.rst` says what changed for a chip team (new layout and
+views of the top, chains 8 and 9 stitched again, the mean hclk leaf arrival 1.7 ps earlier at SS and 4.9 ps at FF).
+
+| target of release 1.2 | limit | release 1.1 | release 1.2 (release-4) |
+|---|---|---|---|
+| hold buffers of the top at FF | at most 5.0% of its cell area | 4,292, 7.60% | 1,118, 97.64 um2, 2.14% (flat-8) |
+| cell area of the top | at most 4,838.3 um2 (goal) | 4,838.34 um2 | 4,570.54 um2 (core-signoff-11) |
+| power of the top in the workload at TT | at most 90.28 mW (goal) | 90.281 mW | 89.291 mW (core-signoff-11) |
+| lane's final DEF | that of release 1.1 | n/a | byte for byte (`make check-lane-def`) |
+
+Closed: every target of release 1.2 and every target of the specification at both levels (table below). Open:
+nothing is pending. What release 1.2 gives up, each within its limit: hold at FF is met with +5.9 ps at the top and
++4.7 ps flat (release 1.1: +14.3 and +12.1 ps), the hclk port registers spread 20.9 ps around the mean leaf arrival
+(13.4 ps), and SLVT cells rose from 3.74% to 5.77% of the top's cells.
 
 ## Release 1.1
 
@@ -64,10 +107,11 @@ hold-buffer shares. Open: nothing is pending; the known weaknesses are listed be
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) was built and signed off at commit `2d133a6`. One `make signoff SIGNOFF_FLAGS=--release`, in a fresh
-clone with an empty `build/`, rebuilt both levels from synthesis to GDS, ran the sign-off command with its release
-bars on each level, ran the project's own checks and built and checked the hand-off views (run release-1, recorded in
-`runs/release.rst`). The commits after `2d133a6` up to the tag change documents and run records only.
+Release 1.0 was built and signed off at commit `2d133a6` (tag `v1.0`). One `make signoff SIGNOFF_FLAGS=--release`,
+in a fresh clone with an empty `build/`, rebuilt both levels from synthesis to GDS, ran the sign-off command with its
+release bars on each level, ran the project's own checks and built and checked the hand-off views (run release-1,
+recorded in `runs/release.rst`). The commits after `2d133a6` up to the work of release 1.1 change documents and run
+records only.
 
 ```
 SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -91,50 +135,62 @@ for write bit-slip and a read capture of every cycle. Each change names its reas
 
 ## Targets and results
 
-The table gives release 1.1, from the release run release-3: the lane (lane-signoff-11), the ECO'd top
-(eco1-signoff-3) and the own checks on both (flat-7). The figures of release 1.0 stand in the Release 1.0 record
-(`runs/release.rst`), and `runs/eco1.rst` sets the two side by side. Slack is the sign-off command's, with its
-extracted parasitics and 5% derates, worst over func and shift.
+The table gives release 1.2, from the release run release-4: the lane (lane-signoff-12), the top (core-signoff-11)
+and the own checks on both (flat-8). The figures of releases 1.0 and 1.1 stand in their records
+(`runs/release.rst`), and `runs/hold_recovery.rst` sets release 1.1 and 1.2 side by side. Slack is the sign-off
+command's, with its extracted parasitics and 5% derates, worst over func and shift.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +76.9 ps | lane-signoff-11, eco1-signoff-3 |
-| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-11 |
-| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +14.3 ps, flat +12.1 ps | lane-signoff-11, eco1-signoff-3, flat-7 |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-11, eco1-signoff-3 |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, port registers within 13.4 ps of the mean arrival | eco1-signoff-3 |
-| flat timing of the hierarchy | no negative slack | setup +74.5 ps at SS, hold +12.1 ps at FF | flat-7 |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 30.8 ps at SS, 29.3 ps at FF | flat-7 |
-| insertion at lane flops | 595 ps at SS | 588.3 to 600.7 ps, mean 593.2 ps | flat-7 |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 105.4 to 107.2 ps at SS, 59.6 to 61.4 ps at FF | flat-7 |
-| hold buffers | under 8% of cell area per level at FF | lane 3.89%, top 7.60%, flat hierarchy 5.36% (four lanes and the top summed) | flat-7 |
-| SLVT cells | at most 25% per level | lane 0.25%, top 3.74% | flat-7 |
-| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-11, eco1-signoff-3 |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.4% | flat-7 |
-| channels between partitions | at most 12 um | 6.048 um | flat-7 |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | eco1-signoff-3 |
-| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-11, eco1-signoff-3 |
+| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +114.8 ps | lane-signoff-12, core-signoff-11 |
+| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-12 |
+| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +5.9 ps, flat +4.7 ps | lane-signoff-12, core-signoff-11, flat-8 |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-12, core-signoff-11 |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 20.9 ps of the mean arrival (limit 47.1 ps) | core-signoff-11 |
+| flat timing of the hierarchy | no negative slack | setup +113.6 ps at SS, hold +4.7 ps at FF | flat-8 |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 29.6 ps at SS, 29.4 ps at FF | flat-8 |
+| insertion at lane flops | 595 ps at SS | 593.9 to 607.9 ps, mean 599.6 ps | flat-8 |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 109.1 to 111.0 ps at SS, 59.3 to 61.2 ps at FF | flat-8 |
+| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.89%, top 2.14% | flat-8 |
+| SLVT cells | at most 25% per level | lane 0.25%, top 5.77% | flat-8 |
+| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-12, core-signoff-11 |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.2% | flat-8 |
+| channels between partitions | at most 12 um | 6.048 um | flat-8 |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-11 |
+| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-12, core-signoff-11 |
 | throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | both runs, bench `workload` |
 | read latency | at most 14 hclk | 12.5 hclk worst | both runs, bench `workload` |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 21,976 (patched synthesis) | lane-signoff-11, eco1-signoff-3 |
-| ECO: released cells moved or removed | none | 0 and 0 | eco1-signoff-3 |
-| ECO: cells added | at most twice the change's estimate of 192 | 289 | eco1-signoff-3 |
-| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; ECO'd top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic | lane-signoff-11, eco1-signoff-3 |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 21,976 | lane-signoff-12, core-signoff-11 |
+| cell area and power of the top | at most 4,838.3 um2 and 90.28 mW (goals of release 1.2) | 4,570.54 um2, 89.291 mW | core-signoff-11 |
+| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic | lane-signoff-12, core-signoff-11 |
 
 ## Open items and known weaknesses
 
 `tb/pending` holds no row. `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists,
 SPEF, plain SDC for both modes at three corners, and the skew schedule) from the lane and the top in `build/`, and
-`make check-handoff` reads them back. In release 1.1 every hand-off SDC gave sign-off's worst setup and hold slack in
+`make check-handoff` reads them back. In release 1.2 every hand-off SDC gave sign-off's worst setup and hold slack in
 a plain timer (`runs/release.rst`, `doc/integration.rst`). The views of releases 1.0 and 1.1 build at their commits.
 
 Nothing below is hidden by a check:
 
-- Hold at FF is still the thinnest margin (lane +10.8 ps, top +14.3 ps, flat +12.1 ps), bought with hold buffers
-  at 7.60% of the ECO'd top's cell area (7.65% in release 1.0), close to the 8% limit. The top's hold buffer share moved between 6.4% and 8.3% over
-  the layouts of `runs/write_schedule.rst`.
+- Release 1.2: hold at FF is the thinnest margin (lane +10.8 ps, top +5.9 ps, flat +4.7 ps). The top's repair
+  margins are set from the measured gap between the flow's timing and sign-off's (0.1 ps) and flat timing's (3.3 ps),
+  so that no endpoint is padded beyond need. A later change that moves the lane's views or the extraction by more
+  than some 5 ps needs the margins set again. The hold at the RAM inputs fell from +35.2 ps to +15.9 ps at FF for
+  the same reason.
+- Release 1.2: the hclk port registers spread 20.9 ps around the mean leaf arrival at FF (13.4 ps in release 1.1,
+  limit 47.1 ps), and the top's worst setup path at SS is an `lbt_in` port path through delay cells (+114.8 ps).
+- Release 1.2: the DRAM inputs keep 520 delay cells (49.22 um2), since the top times them from the rclk port and the
+  lane's view asks 31 ps of hold at its `dq_` pins on average; only a change of the lane's layout would remove them.
+- Release 1.2: the router's repair at the global route buffers 2,564 nets that run into or over the lanes and RAMs
+  for slew and capacitance, 3,591 cells in all against 2,263 in release 1.1. No limit of the specification asks for
+  them, and the repair was left on.
+- Release 1.2: the release run's top was not compared byte for byte with layout-4, on which the flow was tuned, since
+  layout-4's build was not kept; their flow figures are equal. The lane's Liberty views were not compared with
+  those of release 1.1, whose build was not kept either; its final DEF was.
 - The register insertion of the top lands within about 11 ps of 595 ps from one layout to the next, since the
-  scheduling ECO can only resize the last buffer of the register chain.
+  scheduling ECO can only resize the last buffer of the register chain. In release 1.2 the lanes' registers land at
+  599.6 ps on average in flat timing at SS, behind one padding buffer that the schedule put on their branch.
 - The RAM is a typical-only view with no layout, so every figure through the RAMs is an estimate, power and IR drop
   included.
 - The Liberty views of both levels are written from the flow's own extraction, which is not sign-off's. Timed with
@@ -180,7 +236,8 @@ Nothing below is hidden by a check:
   clear's.
 - Release 1.1: the floorplan check reads the placement of release 1.0, which the ECO leaves as it is; the new cells
   are judged by the sign-off command's placement and frozen checks. The ECO's repair buffered 79 changed or new nets
-  for wire length and slew.
+  for wire length and slew. Since release 1.2 the top is laid out again, and the floorplan check reads its own
+  placement.
 
 ## Building and testing
 
@@ -188,11 +245,14 @@ The test command is `.ci/run`. It installs the Debian packages it uses and runs,
 design, testbench, coverage and mutant checks of the sign-off command on the top, the testbench at write FIFO depths
 8 and 16, its early hold-off bad case, the testbench on the 14 broken copies of the saturation flag logic, the reset
 synchronizer bypass proof and its bad case, the lane's flow through global placement with its equivalence proof and a
-bad netlist, the early sign-off of both levels, and the floorplan and flow checks with their bad cases.
+bad netlist, the early sign-off of both levels, and the floorplan and flow checks with their bad cases. At
+`10fcfcc` it passed in 17 minutes (1,041 s) with an empty `HOME` on 4 threads, beside the release run on 8; its
+time alone was not measured.
 
 `make signoff` builds the lane to GDS with its views, checks that the lane's final DEF is that of release 1.1 byte for
-byte, builds the top to GDS, runs the sign-off command on both levels and then the own checks and the hand-off views.
-A step that fails does not stop the next, and the exit status is nonzero if any step failed.
+byte, builds the top to GDS, runs the sign-off command on both levels, then the own checks, the hand-off views with
+their checks and the top's diagnosis (`make diagnosis`: hold buffers by endpoint group, cells by origin per stage and
+power by class, in `build/mdb_core/reports/diagnosis`). A step that fails does not stop the next, and the exit status is nonzero if any step failed.
 
 | command | what it builds or runs |
 |---|---|
@@ -204,7 +264,8 @@ A step that fails does not stop the next, and the exit status is nonzero if any 
 | `make bench-flags-bad` | the bench on 14 broken copies of the saturation flag logic, two of them listed misses |
 | `make check-own`, `make check-own-bad` | the project's own checks on the lane and the top, and their bad cases |
 | `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views in `build/handoff`, their read-back check, and its bad cases |
-| `make signoff` | the lane and its DEF check, the top, the sign-off command on each level, the own checks and the hand-off views with their checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make diagnosis` | the top's hold buffers by endpoint group, its cells by origin and its power by class (power after the top's sign-off run) |
+| `make signoff` | the lane and its DEF check, the top, the sign-off command on each level, the own checks, the hand-off views with their checks and the top's diagnosis (`SIGNOFF_FLAGS=--release` for a release) |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level is
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
