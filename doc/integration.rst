@@ -12,8 +12,8 @@ Release 1.2
 
 Release 1.2 lays the top out again from the RTL of release 1.1, with a new hold plan (*MDB core plan*, Hold plan).
 The function at every port and register is that of release 1.1. The lane's layout is that of release 1.1 byte for
-byte (the release run compares its final DEF), and its views are written from it by the same scripts. For a chip team
-the change is:
+byte (the release run compares its final DEF), and so are its LEF abstract, Liberty views and netlist, compared with
+a rebuild of release 1.1 (``runs/release.rst``, Release 1.1 rebuilt beside it). For a chip team the change is:
 
 - Layout: every cell of the top is placed and routed anew. The outline, the pins and their order, and so the size and
   pins of the top's LEF abstract, are unchanged. Hold cells are now mostly the kit's HB delay cells

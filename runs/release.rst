@@ -334,7 +334,25 @@ Not run or not judged
   of the top's 220 windows; no LVS deck, so the command traced metal and vias to the cells' pins; equivalence with
   ``scan_en`` at 0 and the scan outputs left to the own shift simulation; the top's crossing check not searching
   shift mode or the lanes' insides; RAMs with a typical view only and no layout.
-- The lane's timing views were not compared with those of release 1.1, whose build is gone; its final DEF was, and
-  its views are written from it by the same scripts.
 - The release run's top was not compared byte for byte with layout-4, whose build was not kept; their flow figures
   are equal.
+
+Release 1.1 rebuilt beside it
+-----------------------------
+
+After the release run, run rebuild-1.1 built the hand-off views of release 1.1 with ``make handoff`` at ``v1.1``
+(``720af75``) in a clone with an empty ``build/`` on 8 threads, to compare what release 1.2 claims to keep. Its
+ECO'd top's final DEF has the SHA-256 ``a239a528...`` of release 1.1. Against release-4:
+
+- the lane's final DEF, LEF abstract, three Liberty views and netlist are byte for byte equal; its GDS differs only
+  in the header's dates (equal by KLayout's layout comparison), and its SPEF only in its ``*DATE`` line;
+- the top's LEF abstract is byte for byte equal, and so are the ``PINS`` sections and die areas of the two tops'
+  final DEFs;
+- the top's hand-off SDCs differ in their port delays, which count from the mean leaf arrival
+  (``doc/integration.rst``).
+
+At ``720af75`` a ``make handoff`` from an empty ``build/`` stopped once the top was laid out, with no rule for
+``build/mdb_core/reports/scan_chains.txt``, which the ECO stage names as an input and the stitch stage writes
+without a rule of its own; a second ``make handoff`` went on and passed. Release-3 ran ``make signoff``, the
+release's rebuild command, at that commit from an empty ``build/`` and did not stop there; why the one target stops
+and the other did not was not looked into. ``main`` no longer names that file as a prerequisite.

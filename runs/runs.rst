@@ -709,3 +709,13 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - rebuild-1.1
+     - both, release 1.1
+     - ``make handoff`` at ``v1.1``: ECO'd top's DEF that of release 1.1; lane views and the top's LEF equal to release 1.2's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``

@@ -186,8 +186,12 @@ Nothing below is hidden by a check:
   for slew and capacitance, 3,591 cells in all against 2,263 in release 1.1. No limit of the specification asks for
   them, and the repair was left on.
 - Release 1.2: the release run's top was not compared byte for byte with layout-4, on which the flow was tuned, since
-  layout-4's build was not kept; their flow figures are equal. The lane's Liberty views were not compared with
-  those of release 1.1, whose build was not kept either; its final DEF was.
+  layout-4's build was not kept; their flow figures are equal. A rebuild of release 1.1 at `v1.1` gave the lane's
+  views and the top's LEF abstract byte for byte equal to release 1.2's (`runs/release.rst`, Release 1.1 rebuilt
+  beside it).
+- At `v1.1`, `make handoff` alone from an empty `build/` stops once the top is laid out (no rule for the top's
+  `scan_chains.txt`), and a second `make handoff` goes on. The release's rebuild command, `make signoff`, did not
+  stop there in release-3; it was not run again at `v1.1`.
 - The register insertion of the top lands within about 11 ps of 595 ps from one layout to the next, since the
   scheduling ECO can only resize the last buffer of the register chain. In release 1.2 the lanes' registers land at
   599.6 ps on average in flat timing at SS, behind one padding buffer that the schedule put on their branch.
@@ -246,8 +250,8 @@ design, testbench, coverage and mutant checks of the sign-off command on the top
 8 and 16, its early hold-off bad case, the testbench on the 14 broken copies of the saturation flag logic, the reset
 synchronizer bypass proof and its bad case, the lane's flow through global placement with its equivalence proof and a
 bad netlist, the early sign-off of both levels, and the floorplan and flow checks with their bad cases. At
-`10fcfcc` it passed in 17 minutes (1,041 s) with an empty `HOME` on 4 threads, beside the release run on 8; its
-time alone was not measured.
+`10fcfcc` it passed in 17 minutes (1,041 s) with an empty `HOME` on 4 threads, beside the release run on 8, and at
+`3409435` (the same build files) in 15 minutes (923 s) with nothing else running.
 
 `make signoff` builds the lane to GDS with its views, checks that the lane's final DEF is that of release 1.1 byte for
 byte, builds the top to GDS, runs the sign-off command on both levels, then the own checks, the hand-off views with
