@@ -81,7 +81,7 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum >
 
 SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(VT_TAGS) $(DONT_USE)
 # Every stage reads the mode constraints and the files that they source.
-SDC_COMMON := $$(FUNC_SDC_$$*) constraints/$$*.sdc constraints/common.sdc
+SDC_COMMON := $$(FUNC_SDC_$$*) constraints/$$*.sdc constraints/common.sdc constraints/grade_9600.sdc
 FLOW_COMMON := flow/load.tcl flow/$$*.tcl $(SDC_COMMON)
 
 export PLATFORM_DIR THREADS
@@ -193,7 +193,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
 GRT_SCRIPTS_mdb_lane :=
 GRT_SCRIPTS_mdb_core := flow/core_route.tcl
 
-$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(GRT_SCRIPTS_$$*) $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(GRT_SCRIPTS_$$*) $(PRE_GLOBAL_ROUTE_TCL) $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp | $(BUILD)/%/4_cts.odb
 	@$(two_corners); $(call stage,flow/global_route.tcl)
@@ -266,7 +266,7 @@ view = mkdir -p $(LEVEL_DIR_$(2))/logs && echo "$(@F): $(2)" && \
   LEVEL=$(2) INPUT=$(LEVEL_DIR_$(2))/final.odb OUTPUT=$@ REPORTS_DIR=$(LEVEL_DIR_$(2))/reports SDC_FILE=$(FUNC_SDC_$(2)) \
   MACRO_LEFS="$(MACRO_LEFS_$(2))" $(call layout,$(1),$(LEVEL_DIR_$(2))/logs/$(@F).log)
 
-LANE_VIEW_INPUTS := flow/load.tcl flow/mdb_lane.tcl $(FUNC_SDC_mdb_lane) constraints/mdb_lane.sdc constraints/common.sdc
+LANE_VIEW_INPUTS := flow/load.tcl flow/mdb_lane.tcl $(FUNC_SDC_mdb_lane) constraints/mdb_lane.sdc constraints/common.sdc constraints/grade_9600.sdc
 
 $(LANE_DIR)/mdb_lane.lef.stamp: $(LANE_DIR)/final.odb flow/abstract.tcl $(LANE_VIEW_INPUTS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS))
@@ -310,7 +310,28 @@ DIAGNOSIS_DIR := $(CORE_DIR)/reports/diagnosis
 DIAGNOSIS_STAGES := 3_place 4_cts 5_1_grt 5_3_repair final
 
 .PHONY: diagnosis
-diagnosis: $(DIAGNOSIS_DIR)/hold_groups.csv $(DIAGNOSIS_DIR)/cell_origins.csv $(DIAGNOSIS_DIR)/power_classes.csv
+diagnosis: $(DIAGNOSIS_DIR)/hold_groups.csv $(DIAGNOSIS_DIR)/cell_origins.csv $(DIAGNOSIS_DIR)/power_classes.csv \
+  $(DIAGNOSIS_DIR)/setup_groups.csv $(LANE_DIAGNOSIS_DIR)/setup_groups.csv
+
+# Setup endpoints by group at SS, and the makeup of each group's worst
+# paths. The lane's window reaches its rclk side and crossings.
+LANE_DIAGNOSIS_DIR := $(LANE_DIR)/reports/diagnosis
+SETUP_WINDOW_mdb_core := 100
+SETUP_WINDOW_mdb_lane := 1200
+setup_groups = mkdir -p $(2) && echo "setup groups: $(1)" && LEVEL=$(1) INPUT=$(LEVEL_DIR_$(1))/final.odb \
+  SPEF_FILE=$(LEVEL_DIR_$(1))/final.spef OUTPUT=$(2)/setup_groups REPORTS_DIR=$(2) SDC_FILE=$(FUNC_SDC_$(1)) \
+  SLACK_WINDOW=$(SETUP_WINDOW_$(1)) LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  $(call layout,scripts/setup_groups.tcl,$(2)/setup_groups.log) \
+  && python3 scripts/setup_groups.py $(2)/setup_groups --level $(1) --def $(LEVEL_DIR_$(1))/final.def > $(3).new \
+  && mv $(3).new $(3) && cat $(3)
+
+$(DIAGNOSIS_DIR)/setup_groups.csv: $(CORE_DIR)/final.odb $(CORE_DIR)/final.spef scripts/setup_groups.tcl \
+  scripts/setup_groups.py
+	@$(call setup_groups,mdb_core,$(@D),$@)
+
+$(LANE_DIAGNOSIS_DIR)/setup_groups.csv: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef scripts/setup_groups.tcl \
+  scripts/setup_groups.py
+	@$(call setup_groups,mdb_lane,$(@D),$@)
 
 $(DIAGNOSIS_DIR)/hold_groups.csv: $(CORE_DIR)/final.odb $(CORE_DIR)/final.spef scripts/hold_groups.tcl \
   scripts/hold_groups.py
@@ -649,7 +670,7 @@ KIT_MODELS := $(foreach group,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 BENCH_FILES := tb/mdb_model.sv tb/mdb_tb.sv $(sort $(wildcard rtl/*.sv)) models/fakeregfile_128x64.sv $(KIT_MODELS)
 BENCH_LIST := $(BUILD)/bench/files.f
-HCLK_PERIOD_NS := 0.94118
+HCLK_PERIOD_NS := 0.83333
 
 $(BENCH_LIST): FORCE
 	@mkdir -p $(@D)
@@ -740,7 +761,7 @@ SIGNOFF_CORNER_ss := SS
 SIGNOFF_CORNER_tt := TT
 SIGNOFF_CORNER_ff := FF
 HANDOFF_MODES := func shift
-CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc
+CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc constraints/grade_9600.sdc
 
 $(CORE_DIR)/mdb_core.lef: $(CORE_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
 	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $(call view,flow/abstract.tcl,mdb_core)
@@ -781,7 +802,7 @@ HANDOFF_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$(1).li
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
 $(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(LEVEL_DIR_$(1))/final.def $(HANDOFF_DIR)/$(1).spef flow/handoff_sdc.tcl \
-  constraints/$(1).$(2).sdc constraints/$(1).sdc constraints/common.sdc $$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3))) \
+  constraints/$(1).$(2).sdc constraints/$(1).sdc constraints/common.sdc constraints/grade_9600.sdc $$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3))) \
   $(MACRO_LEFS_$(1))
 	@mkdir -p $$(@D)/logs && echo "$$(@F)"
 	@LEVEL=$(1) DEF_FILE=$(LEVEL_DIR_$(1))/final.def OUTPUT=$$@ SDC_FILE=constraints/$(1).$(2).sdc \
@@ -892,28 +913,43 @@ check-handoff-bad: $(STA_EDITED_LIBS)
 
 # SIGN-OFF
 # Every level is built to GDS and judged whole, the lane first, since the
-# top's check of levels reads the lane's run. The lane keeps the RTL and
-# layout of release 1.1, so its final DEF must be that release's, byte for
-# byte. The own checks, the top's hold and area diagnosis and the hand-off
-# views follow. A step that fails does not stop the next, so one run shows
-# all that is open. A release sets SIGNOFF_FLAGS=--release.
+# top's check of levels reads the lane's run. Each level's final DEF must be
+# the one recorded for the release, byte for byte, so a rebuild at a release
+# commit is checked. The layouts are also timed at the grade of releases 1.0
+# to 1.2 (sign-off's slack check on its own output folder). The own checks,
+# the diagnosis and the hand-off views follow. A step that fails does not
+# stop the next, so one run shows all that is open. A release sets
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-LANE_DEF_SUM := signoff/mdb_lane.def.sha256
+DEF_SUM_DIR ?= signoff
+OLD_GRADE := 8500
 
 # The DEF is read as it stands, as the own checks read the layouts.
-.PHONY: check-lane-def
-check-lane-def:
-	@test -s $(LANE_DEF_SUM) || { echo "check-lane-def: no checksum in $(LANE_DEF_SUM)"; exit 1; }
-	@echo "$$(cut -d ' ' -f 1 $(LANE_DEF_SUM))  $(LANE_DIR)/final.def" | sha256sum -c \
-	  || { echo "check-lane-def: the lane's final DEF is not that of release 1.1"; exit 1; }
+.PHONY: check-def check-def-bad
+check-def:
+	@for level in $(LEVELS); do \
+	  sum=$(DEF_SUM_DIR)/$$level.def.sha256; \
+	  test -s $$sum || { echo "check-def: no checksum in $$sum"; exit 1; }; \
+	  echo "$$(cut -d ' ' -f 1 $$sum)  $(BUILD)/$$level/final.def" | sha256sum -c \
+	    || { echo "check-def: $$level's final DEF is not the one in $$sum"; exit 1; }; \
+	done
+
+check-def-bad:
+	@if $(MAKE) --no-print-directory check-def DEF_SUM_DIR=tests/cases/def_sums_bad; then \
+	  echo "check-def-bad: the check passed a checksum of another layout"; exit 1; fi
+	@echo "check-def-bad: failed as due on tests/cases/def_sums_bad"
 
 signoff:
 	@status=0; \
 	$(MAKE) mdb_lane-final mdb_lane-views || status=1; \
-	$(MAKE) check-lane-def || status=1; \
 	$(MAKE) mdb_core-final || status=1; \
+	$(MAKE) check-def || status=1; \
 	signoff run signoff/mdb_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_lane || status=1; \
 	signoff run signoff/mdb_core.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -D grade=$(OLD_GRADE) --only slack \
+	    --out $(BUILD)/signoff/$${level}_$(OLD_GRADE) || status=1; \
+	done; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) diagnosis || status=1; \
 	$(MAKE) handoff check-handoff check-handoff-bad || status=1; \

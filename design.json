@@ -27,28 +27,28 @@
   "clocks": [
     {
       "port": "hclk",
-      "period_ns": 0.94118,
-      "target_ns": 0.94118
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
     },
     {
       "port": "rclk0",
-      "period_ns": 1.88235,
-      "target_ns": 1.88235
+      "period_ns": 1.66667,
+      "target_ns": 1.66667
     },
     {
       "port": "rclk1",
-      "period_ns": 1.88235,
-      "target_ns": 1.88235
+      "period_ns": 1.66667,
+      "target_ns": 1.66667
     },
     {
       "port": "rclk2",
-      "period_ns": 1.88235,
-      "target_ns": 1.88235
+      "period_ns": 1.66667,
+      "target_ns": 1.66667
     },
     {
       "port": "rclk3",
-      "period_ns": 1.88235,
-      "target_ns": 1.88235
+      "period_ns": 1.66667,
+      "target_ns": 1.66667
     },
     {
       "port": "fclk",

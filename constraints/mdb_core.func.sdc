@@ -1,7 +1,12 @@
 # CLOCKS
-create_clock -name hclk -period 941.18 [get_ports hclk]
+# The speed grade gives the periods. A grade file read ahead of this one sets them, and 9,600 MT/s applies
+# otherwise.
+if {![info exists ::hclk_period]} {
+  source [file join [file dirname [info script]] grade_9600.sdc]
+}
+create_clock -name hclk -period $::hclk_period [get_ports hclk]
 foreach lane {0 1 2 3} {
-  create_clock -name rclk$lane -period 1882.35 [get_ports rclk$lane]
+  create_clock -name rclk$lane -period $::rclk_period [get_ports rclk$lane]
 }
 create_clock -name fclk -period 4000 [get_ports fclk]
 
@@ -17,7 +22,7 @@ source [file join [file dirname [info script]] mdb_core.sdc]
 # each level, so they carry no hold or removal check. The release must reach every synchronizer within one hclk
 # period.
 set resets [get_ports {hrst_n rrst0_n rrst1_n rrst2_n rrst3_n}]
-set_max_delay 941.18 -ignore_clock_latency -from $resets
+set_max_delay $::hclk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # PORT BUDGETS
@@ -44,13 +49,16 @@ port_budget input fclk 1800 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htra
 port_budget output fclk 1800 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* ahb_irq}]
 
 # SCAN
-# Chain 2K shifts on hclk and chain 2K + 1 on rclkK in lane K, chains 8 and 9 on hclk and chain 10 on fclk.
-port_budget input hclk 188.3 [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[9]}]
-port_budget output hclk 188.3 [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[9]}]
+# Chain 2K shifts on hclk and chain 2K + 1 on rclkK in lane K, chains 8 and 9 on hclk and chain 10 on fclk. Each
+# gets 20% of its clock's period.
+set hclk_scan_budget [expr {0.2 * $::hclk_period}]
+set rclk_scan_budget [expr {0.2 * $::rclk_period}]
+port_budget input hclk $hclk_scan_budget [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[9]}]
+port_budget output hclk $hclk_scan_budget [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[9]}]
 foreach lane {0 1 2 3} {
   set chain [expr {2 * $lane + 1}]
-  port_budget input rclk$lane 376.5 [get_ports "scan_in\[$chain\]"]
-  port_budget output rclk$lane 376.5 [get_ports "scan_out\[$chain\]"]
+  port_budget input rclk$lane $rclk_scan_budget [get_ports "scan_in\[$chain\]"]
+  port_budget output rclk$lane $rclk_scan_budget [get_ports "scan_out\[$chain\]"]
 }
 port_budget input fclk 800 [get_ports {scan_in[10]}]
 port_budget output fclk 800 [get_ports {scan_out[10]}]

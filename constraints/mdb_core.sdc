@@ -33,7 +33,7 @@ source [file join [file dirname [info script]] common.sdc]
 # FCLK AND HCLK CROSSINGS
 # The bridge request and acknowledge, the reset state of each side and the interrupt cross through two-flop
 # synchronizers, bounded to one hclk period.
-set crossing_bound 941.18
+set crossing_bound $::hclk_period
 set hclk_first_stages [registers_named {*_sync.meta*} hclk]
 set fclk_first_stages [registers_named {*_sync.meta*} fclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fclk] -to $hclk_first_stages

@@ -26,7 +26,7 @@ source [file join [file dirname [info script]] common.sdc]
 # Pointers, flags, the code request and acknowledge and the quasi-static lane settings cross through two-flop
 # synchronizers, and each domain's reset reaches the other through a reset synchronizer. The bound of one hclk
 # period keeps the bits of a Gray pointer within one source cycle.
-set crossing_bound 941.18
+set crossing_bound $::hclk_period
 set hclk_first_stages [registers_named {*_sync.meta* *_reset_on_hclk.*} hclk]
 set rclk_first_stages [registers_named {*_sync.meta* *_reset_on_rclk.*} rclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk] -to $hclk_first_stages

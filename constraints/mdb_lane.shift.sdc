@@ -8,6 +8,11 @@ create_clock -name rclk -period 10000 [get_ports rclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The crossings keep the functional bound of one hclk period of the speed grade.
+if {![info exists ::hclk_period]} {
+  source [file join [file dirname [info script]] grade_9600.sdc]
+}
+
 source [file join [file dirname [info script]] mdb_lane.sdc]
 
 # RESETS

@@ -16,13 +16,13 @@
   "clocks": [
     {
       "port": "hclk",
-      "period_ns": 0.94118,
-      "target_ns": 0.94118
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
     },
     {
       "port": "rclk",
-      "period_ns": 1.88235,
-      "target_ns": 1.88235
+      "period_ns": 1.66667,
+      "target_ns": 1.66667
     }
   ],
   "reset": {

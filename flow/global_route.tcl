@@ -3,6 +3,11 @@ source flow/load.tcl
 source flow/reports.tcl
 set_propagated_clock [all_clocks]
 
+# ROUTER SETTINGS
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
 # GLOBAL ROUTE
 # Signals use M2 to M5 and clocks M4 and M5. Overflow stops the stage.
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers

@@ -2,8 +2,8 @@
 
 module reset_x_tb;
 
-  localparam real HCLK_NS = 0.94118;
-  localparam real RCLK_NS = 1.88235;
+  localparam real HCLK_NS = 0.83333;
+  localparam real RCLK_NS = 1.66667;
   localparam real FCLK_NS = 4.0;
   localparam real RESET_NS = 60.0;               // every reset held low from the start
   localparam real WATCH_NS = 3000.0;             // judged after the last release

@@ -1,6 +1,11 @@
 include = "signoff/mdb_core.limits.toml"
 design = "design.json"
 
+# The speed grade's periods are read ahead of each mode's constraints. -D grade=8500 times the layout at the
+# grade of releases 1.0 to 1.2.
+[vars]
+grade = "9600"
+
 [files]
 synth = "build/mdb_core/synth.v"
 def = "build/mdb_core/final.def"
@@ -8,11 +13,11 @@ gds = "build/mdb_core/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mdb_core.func.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/mdb_core.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mdb_core.shift.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/mdb_core.shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -77,11 +82,31 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "AHB-Lite signals that the slave ignores by specification"
 
-# RELEASE 1.2 GOALS
+# GOALS OF THE 9,600 MT/S GRADE
 [[goal]]
-figure = "cell_area_um2"
-max = 4838.3                    # release 1.1, sign-off run eco1-signoff-3
+figure = "period_hclk_ns"
+max = 0.83334                   # 1.2 GHz
+
+[[goal]]
+figure = "period_rclk0_ns"
+max = 1.66667                   # 600 MHz
+
+[[goal]]
+figure = "period_rclk1_ns"
+max = 1.66667
+
+[[goal]]
+figure = "period_rclk2_ns"
+max = 1.66667
+
+[[goal]]
+figure = "period_rclk3_ns"
+max = 1.66667
 
 [[goal]]
 figure = "power_mw"
-max = 90.28                     # release 1.1, sign-off run eco1-signoff-3
+max = 100.85                    # release 1.2's 89.291 mW (run release-4) times 1.2 / 1.0625
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4838.3                    # release 1.1, sign-off run eco1-signoff-3
