@@ -50,6 +50,11 @@ BLACKBOXES_mdb_lane :=
 BLACKBOXES_mdb_core := mdb_lane
 FUNC_SDC_mdb_lane ?= constraints/mdb_lane.func.sdc
 FUNC_SDC_mdb_core ?= constraints/mdb_core.func.sdc
+# Synthesis and the layout stages read these, the timing views and sign-off
+# the functional ones. The lane keeps the layout of release 1.2 and reads
+# the constraints it was laid out with.
+LAYOUT_SDC_mdb_lane ?= constraints/mdb_lane.layout.sdc
+LAYOUT_SDC_mdb_core ?= $(FUNC_SDC_mdb_core)
 
 # The top's synthesis takes the lane as a black box. Its layout takes the lane
 # as a block through the routed lane's abstract and timing views, or with
@@ -81,7 +86,8 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum >
 
 SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(VT_TAGS) $(DONT_USE)
 # Every stage reads the mode constraints and the files that they source.
-SDC_COMMON := $$(FUNC_SDC_$$*) constraints/$$*.sdc constraints/common.sdc constraints/grade_9600.sdc
+SDC_COMMON := $$(LAYOUT_SDC_$$*) constraints/$$*.sdc constraints/common.sdc constraints/grade_9600.sdc \
+  constraints/grade_8500.sdc
 FLOW_COMMON := flow/load.tcl flow/$$*.tcl $(SDC_COMMON)
 
 export PLATFORM_DIR THREADS
@@ -96,14 +102,14 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@echo "synthesis: $*"
 	@DESIGN=$* RTL_FILES="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	  LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_$*)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
-	  DONT_USE="$(DONT_USE)" SDC_FILE=$(FUNC_SDC_$*) REPORTS_DIR=$(@D)/reports NETLIST=$@ STAGES_DIR=$(@D)/1_synth_stages \
+	  DONT_USE="$(DONT_USE)" SDC_FILE=$(LAYOUT_SDC_$*) REPORTS_DIR=$(@D)/reports NETLIST=$@ STAGES_DIR=$(@D)/1_synth_stages \
 	  $(call synthesize,$(@D)/logs/1_synth.log)
 
 # LAYOUT STAGES
 # $(1) stage script; the input database is the order-only prerequisite, so
 # that a rebuilt input with the same content reruns nothing.
 stage = mkdir -p $(@D)/logs $(@D)/reports && echo "$(@F): $*" && \
-  LEVEL=$* INPUT=$| OUTPUT=$@ REPORTS_DIR=$(@D)/reports SDC_FILE=$(FUNC_SDC_$*) \
+  LEVEL=$* INPUT=$| OUTPUT=$@ REPORTS_DIR=$(@D)/reports SDC_FILE=$(LAYOUT_SDC_$*) \
   LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
   $(call layout,$(1),$(@D)/logs/$(@F).log)
 
@@ -193,10 +199,10 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
 GRT_SCRIPTS_mdb_lane :=
 GRT_SCRIPTS_mdb_core := flow/core_route.tcl
 
-$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(GRT_SCRIPTS_$$*) $(PRE_GLOBAL_ROUTE_TCL) $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(GRT_SCRIPTS_$$*) $$(PRE_GLOBAL_ROUTE_TCL_$$*) $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp | $(BUILD)/%/4_cts.odb
-	@$(two_corners); $(call stage,flow/global_route.tcl)
+	@$(two_corners); export PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL_$*); $(call stage,flow/global_route.tcl)
 
 $(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb flow/route.tcl $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
@@ -266,7 +272,8 @@ view = mkdir -p $(LEVEL_DIR_$(2))/logs && echo "$(@F): $(2)" && \
   LEVEL=$(2) INPUT=$(LEVEL_DIR_$(2))/final.odb OUTPUT=$@ REPORTS_DIR=$(LEVEL_DIR_$(2))/reports SDC_FILE=$(FUNC_SDC_$(2)) \
   MACRO_LEFS="$(MACRO_LEFS_$(2))" $(call layout,$(1),$(LEVEL_DIR_$(2))/logs/$(@F).log)
 
-LANE_VIEW_INPUTS := flow/load.tcl flow/mdb_lane.tcl $(FUNC_SDC_mdb_lane) constraints/mdb_lane.sdc constraints/common.sdc constraints/grade_9600.sdc
+LANE_VIEW_INPUTS := flow/load.tcl flow/mdb_lane.tcl $(FUNC_SDC_mdb_lane) constraints/mdb_lane.sdc constraints/common.sdc \
+  constraints/grade_9600.sdc
 
 $(LANE_DIR)/mdb_lane.lef.stamp: $(LANE_DIR)/final.odb flow/abstract.tcl $(LANE_VIEW_INPUTS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS))
@@ -451,7 +458,7 @@ reset-sync-equiv-bad:
 # that stage with every message that its file expects.
 # $(1) case file, $(2) level, $(3) stage script, $(4) input, $(5) settings
 flow_case = name=$(basename $(notdir $(1))); log=$(BUILD)/check/$$name.log; \
-  if LEVEL=$(2) INPUT=$(4) OUTPUT=$(BUILD)/check/$$name.odb REPORTS_DIR=$(BUILD)/check SDC_FILE=$(FUNC_SDC_$(2)) \
+  if LEVEL=$(2) INPUT=$(4) OUTPUT=$(BUILD)/check/$$name.odb REPORTS_DIR=$(BUILD)/check SDC_FILE=$(LAYOUT_SDC_$(2)) \
       LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_$(2))" MACRO_LEFS="$(MACRO_LEFS_$(2))" $(5) $(call layout_run,$(3),$$log); then \
     echo "check-flow-bad: $$name passed $(3)"; exit 1; \
   fi; \
@@ -761,7 +768,8 @@ SIGNOFF_CORNER_ss := SS
 SIGNOFF_CORNER_tt := TT
 SIGNOFF_CORNER_ff := FF
 HANDOFF_MODES := func shift
-CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc constraints/grade_9600.sdc
+CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc \
+  constraints/grade_9600.sdc
 
 $(CORE_DIR)/mdb_core.lef: $(CORE_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
 	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $(call view,flow/abstract.tcl,mdb_core)

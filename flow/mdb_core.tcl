@@ -108,7 +108,7 @@ set route_hold_margin 0
 
 # ROUTING
 # Detailed routing needs a global route within 2% of the hclk period on setup.
-set route_entry_setup -19.0
+set route_entry_setup -16.7
 set route_entry_hold -5.0
 set lbt_long_net 20.0                            ;# um, lbt_ nets between the stages held to M6 and M7
 
