@@ -316,13 +316,14 @@ LEVEL_DIR_mdb_core := $(CORE_DIR)
 DIAGNOSIS_DIR := $(CORE_DIR)/reports/diagnosis
 DIAGNOSIS_STAGES := 3_place 4_cts 5_1_grt 5_3_repair final
 
+LANE_DIAGNOSIS_DIR := $(LANE_DIR)/reports/diagnosis
+
 .PHONY: diagnosis
 diagnosis: $(DIAGNOSIS_DIR)/hold_groups.csv $(DIAGNOSIS_DIR)/cell_origins.csv $(DIAGNOSIS_DIR)/power_classes.csv \
   $(DIAGNOSIS_DIR)/setup_groups.csv $(LANE_DIAGNOSIS_DIR)/setup_groups.csv
 
 # Setup endpoints by group at SS, and the makeup of each group's worst
 # paths. The lane's window reaches its rclk side and crossings.
-LANE_DIAGNOSIS_DIR := $(LANE_DIR)/reports/diagnosis
 SETUP_WINDOW_mdb_core := 100
 SETUP_WINDOW_mdb_lane := 1200
 setup_groups = mkdir -p $(2) && echo "setup groups: $(1)" && LEVEL=$(1) INPUT=$(LEVEL_DIR_$(1))/final.odb \

@@ -440,3 +440,89 @@ were worked too and showed no fault.
      - low
      - Budgets gives the map loop's setup as the reason for the RAM offset and the hold cost as the second.
      - Skew schedule report (map loop setup at SS)
+
+Speed grade review (release 1.3)
+--------------------------------
+
+A reviewer who had no part in the plan of the 9,600 MT/s grade worked it through with the requirements, the
+specification and the kit's Liberty at SS and FF: the map loop with the RAM offset, the host and ``lbt_`` port
+registers with their delay cells, and the lane boundary. The plan was mended before the layouts of the release. The
+map loop arithmetic, setup and hold at the RAM pins, the host and ``lbt_`` output paths, the derived bounds (crossing
+and reset bounds, scan budgets, the port register window, release latency and drift in ns) and the reset cases of the
+register port were worked too and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The worst ``lbt_in`` bit of release 1.2 has +14.0 ps at 833.33 ps with 133 ps of delay cells. A hold rule
+       that keeps 10 ps of setup in hand leaves 4 ps at SS, which buys about 1.5 ps of hold at FF, while 5% of the
+       hold endpoints lose more than 1.4 ps between the clock tree and the route. Such a bit is left failing hold
+       after routing, and one that loses over 9.4 ps can meet neither check.
+     - high
+     - The setup margin rule for hold repair was dropped. The plan counts the delay cells' setup cost in the
+       ``lbt_in`` budget and names the capture clock as the lever that gains at both corners. The skew schedule
+       report now gives the port registers' arrivals against the mean with their worst port slacks at SS and FF.
+     - Sign-off of the top (setup at SS and hold at FF on ``lbt_in`` and the host inputs), flat timing,
+       ``runs/speed_grade.rst`` (setup groups)
+   * - G2
+     - On a hold-bound port input the plan's means for a missing group lose: an SLVT port buffer gains 11.3 ps at
+       SS and loses 4.9 ps at FF, which costs 12.7 to 15.7 ps of setup to buy back. A later capture leaf costs setup
+       too, against the plan's reason for no port offset.
+     - medium
+     - The plan gives separate means for register paths and for hold-bound port inputs, whose lever is the capture
+       leaf inside the window.
+     - As G1
+   * - G3
+     - Lane boundary: two shares of 401.7 ps fill 833.33 - 30 ps exactly and leave nothing for the derates on the
+       clock paths that the two sides do not share (15 to 60 ps) or for the lane registers landing up to 7.4 ps
+       after the top's. A lane using its whole share would pass its own sign-off and break the top's.
+     - medium
+     - A reserve of 67 ps comes off the period first. Each side takes 368.2 ps, the lane's constraints put 435.2 ps
+       outside each boundary port, and the lane's bar is 51.5% of the period.
+     - Sign-off of the lane (port budgets), flat timing (lane to top and top to lane)
+   * - G4
+     - The plan's setup table bottomed out at +11.9 ps while the top's worst was +6.9 ps at sign-off and +5.7 ps
+       flat, in a group that the table did not name.
+     - medium
+     - The table names the register file status and host comparator paths (+8.1 and +11.1 ps by the flow's
+       extraction) with their budget.
+     - Sign-off of the top, flat timing
+   * - G5
+     - The map loop's +16.5 ps covers an SS access of at most 256.5 ps, 18% over the typical 218 ps. A register file
+       that slowed like the kit's buffers (1.38 times) would miss by 44 ps at 9,600 MT/s. The plan did not mark the
+       figures as estimates.
+     - medium
+     - The map loop figures are marked as estimates on a typical-only view, and the access that the grade tolerates
+       is stated (about 256 ps, 266 ps with the offset at 118 ps).
+     - Sign-off of the top (its note on typical-only views), skew schedule report
+   * - G6
+     - An offset moved to 120 ps as the top measures it reads about 1.5 ps larger in flat timing, over the limit.
+     - low
+     - The plan caps a moved offset at 118 ps as the top measures it.
+     - Flat timing (offset at SS)
+   * - G7
+     - A delay cell's SS to FF ratio was given as 2.5 to 2.8 where the plan's own pairs give 2.47 and 2.86, and 2.7 to
+       3.2 with the derates.
+     - low
+     - Restated.
+     - None needed
+   * - G8
+     - The host row of the setup budgets left out the register's setup on inputs and its clock to output on
+       outputs, which the ``lbt_in`` row deducts: about 380 ps in and 327 ps out, not 410 ps.
+     - low
+     - Restated.
+     - Sign-off of the top (port budgets)
+   * - G9
+     - The interface specification gave only the periods of 8,500 MT/s and the read bound, write latency and drift
+       limits in ns at that grade. A check in ns at the new clocks would accept a read at 15.8 hclk.
+     - low
+     - *MDB core interface* gives both grades' periods and each figure in ns at both grades; the limits stay in
+       cycles.
+     - Bench runs at the 9,600 MT/s periods (``write_latency``, ``read_latency``)

@@ -7,6 +7,36 @@ the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and traini
 leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
 floorplan and clocking in *MDB core plan*.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 9,600 MT/s grade: hclk at 1.2 GHz (833.33 ps) and rclk0 to rclk3 at 600 MHz (1666.66 ps), with
+the function of release 1.2 at every port and register and the same port budgets in ps. fclk and the scan shift
+clock are unchanged. The core also meets 8,500 MT/s, and the release run times it at both grades. For a chip team the
+change is:
+
+- Clocks and constraints: the hand-off SDC of both levels, both modes and three corners is written at the new
+  periods. The crossing and reset bounds are one hclk period (833.33 ps), and the scan ports take 20% of their
+  clock's period in ``func`` (166.7 ps on hclk, 333.3 ps on rclk). To time the core at 8,500 MT/s, read
+  ``constraints/grade_8500.sdc`` ahead of the project constraints.
+- Lane: its layout, LEF abstract, netlist and slow and fast Liberty views are those of releases 1.1 and 1.2 byte for
+  byte; the typical view differs in two values by 0.06 fs. Its boundary constraints now keep a reserve of 67 ps for
+  the clock paths that the top and the lane do not share, so each side of a boundary path takes 368.2 ps.
+- Top: every cell is placed and routed anew, with the same outline, pins and pin order, so the LEF abstract keeps
+  its size and pins. The RAM offset stays the only scheduled offset (109.8 to 112.1 ps early at SS), and no port
+  register is scheduled. The mean hclk leaf arrival is 590.9 ps at SS, 419.9 ps at TT and 322.1 ps at FF, 0.4 ps
+  later at SS, 3.9 ps later at TT and 5.9 ps later at FF than in release 1.2 (table under Clocks), which comes out of
+  the neighbours' port budgets if they stay aligned to release 1.2.
+- Timing views: the top's Liberty views, netlist, SPEF and SDC are rebuilt. At 9,600 MT/s setup at SS is met with
+  +38.4 ps at the top and hold at FF with +5.2 ps (run core-signoff-13).
+- Scan: the top's hclk chains are stitched again on the new placement, chain 8 and chain 9 with 2,744 flops each and
+  chain 10 with 109, so test patterns for chains 8, 9 and 10 must be generated again. The lanes' chains are those of
+  release 1.2.
+- Read latency: the limit stays 14 hclk, which is 11.67 ns at 9,600 MT/s.
+
+The views of release 1.3 build with ``make handoff`` on ``main`` at the release commit, and those of release 1.2 at
+``10fcfcc``.
+
 Release 1.2
 -----------
 
@@ -182,12 +212,12 @@ Clocks
      - Insertion to the core's flops
      - Neighbours that must align
    * - ``hclk``
-     - 941.18 ps
+     - 833.33 ps (941.18 ps at 8,500 MT/s)
      - north, north of centre
      - mean leaf arrival below
      - host PHY and ``lbt_`` neighbours
    * - ``rclk0`` to ``rclk3``
-     - 1882.35 ps
+     - 1666.66 ps (1882.35 ps at 8,500 MT/s)
      - south, under lane K
      - in the Liberty view
      - DRAM-side PHY of nibble K
@@ -201,7 +231,7 @@ The clocks are asynchronous to each other, and the chip need not balance one aga
 core, the lane flops included, sit at a common insertion of 595 ps at SS, apart from the scheduled RAM offset, which
 stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the schedule as measured.
 
-.. list-table:: Mean leaf clock arrival from the clock pin, release 1.2 (run core-signoff-11)
+.. list-table:: Mean leaf clock arrival from the clock pin, release 1.3 (run core-signoff-13)
    :header-rows: 1
 
    * - Clock
@@ -209,15 +239,16 @@ stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the 
      - TT
      - FF
    * - ``hclk``
-     - 590.5 ps
-     - 416.0 ps
-     - 316.2 ps
+     - 590.9 ps
+     - 419.9 ps
+     - 322.1 ps
    * - ``fclk``
-     - 92.7 ps
-     - 65.1 ps
-     - 50.3 ps
+     - 86.7 ps
+     - 60.5 ps
+     - 46.5 ps
 
-In release 1.1 the figures were 592.2, 419.4 and 321.1 ps for hclk and 93.2, 65.4 and 50.2 ps for fclk (run
+In release 1.2 the figures were 590.5, 416.0 and 316.2 ps for hclk and 92.7, 65.1 and 50.3 ps for fclk (run
+core-signoff-11). In release 1.1 the figures were 592.2, 419.4 and 321.1 ps for hclk and 93.2, 65.4 and 50.2 ps for fclk (run
 eco1-signoff-1), and in release 1.0 the hclk figures were 591.8, 419.1 and 320.8 ps (run core-signoff-6). A neighbour
 aligned to release 1.1 sees the hclk arrival of release 1.2 1.7 ps earlier at SS and 4.9 ps earlier at FF, which
 comes out of its port budgets.

@@ -30,10 +30,10 @@ Clocks and resets
      - Period
      - Domain
    * - ``hclk``
-     - 941.18 ps
+     - 833.33 ps at 9,600 MT/s, 941.18 ps at 8,500 MT/s
      - host side, maps, register file, lane read and write FIFO host sides, lane comparators
    * - ``rclk0`` to ``rclk3``
-     - 1882.35 ps
+     - 1666.66 ps at 9,600 MT/s, 1882.35 ps at 8,500 MT/s
      - DRAM side of lane K
    * - ``fclk``
      - 4.0 ns
@@ -95,7 +95,7 @@ on consecutive rclk. A write sent in cycle n of the host port reaches its lanes'
 hclk edge that ends cycle n to the rclkK edge that starts the lane's ``dramK_wr_valid`` cycle, a word that waits behind
 no earlier word takes ``(W + 3)`` rclk plus ``d`` when n is the first cycle of its slot and ``(W + 2.5)`` rclk plus
 ``d`` when it is the second, with ``W`` and ``d`` of the lane (see Lane write path). With ``d`` between 1 and 2 rclk
-this is between ``W + 3.5`` and ``W + 5`` rclk (14.1 to 16.9 ns at ``W`` = 4), one rclk more when a synchronizer
+this is between ``W + 3.5`` and ``W + 5`` rclk (12.5 to 15.0 ns at 9,600 MT/s and 14.1 to 16.9 ns at 8,500 MT/s, at ``W`` = 4), one rclk more when a synchronizer
 resolves late. Between resets of a lane its ``d`` is fixed but for drift, so the latency of every word of a lane takes
 one of two values one hclk apart, set by the slot position, and the two lanes of a rank differ by the same amount,
 less than one rclk (two with a late resolution), for every word. A word that waits behind earlier words of its rank
@@ -113,7 +113,7 @@ it with ``dramK_rd_valid`` = 1. Counting the hclk cycle that holds the capture e
 cycle 4 or later finds the word in both lanes, and its ``host_rd_valid`` cycle is cycle 11 or later. A release
 latency of L hclk (11 to 14, programmed in the host) therefore puts the request in cycle L - 7. A capture edge that
 falls within 50 ps before an hclk edge may need its request one cycle later, because the write pointer synchronizer
-can miss that edge. Every word must reach ``host_rd_data`` within 14 hclk (13.18 ns) of its capture edge.
+can miss that edge. Every word must reach ``host_rd_data`` within 14 hclk (11.67 ns at 9,600 MT/s, 13.18 ns at 8,500 MT/s) of its capture edge.
 
 Both lanes of a rank must capture each read word within 2 rclk of each other. A larger lead overflows the read FIFO
 of the earlier lane, and the rank resynchronizes.
@@ -471,7 +471,7 @@ slot, and the edge before it when m is the second.
 A word that has not reached the rclk side when it falls due is taken in the first cycle that finds it. A word taken
 with ``(R - S - W) mod 64`` above 0, when no word was taken in the cycle before, sets ``LANE_STATUS.wr_late``, so
 words that only wait behind earlier words set nothing. This happens only when the rclk edges have drifted earlier against
-hclk by more than ``W - 1`` rclk since ``R`` started (5.6 ns at ``W`` = 4), or ``W`` is below 2 and a synchronizer
+hclk by more than ``W - 1`` rclk since ``R`` started (at ``W`` = 4, 5.0 ns at 9,600 MT/s and 5.6 ns at 8,500 MT/s), or ``W`` is below 2 and a synchronizer
 resolves late. Words behind a late word leave in order, one per rclk, until the schedule is met again. A word could
 wait in the FIFO up to ``FIFO_DEPTH + W + 3`` rclk, well inside the 32 slots of the compare. Beyond a late drift of
 ``32 - W`` rclk the compare aliases, so the schedule no longer holds.

@@ -6,7 +6,8 @@ pseudo-ranks at 4,250 MT/s, and it measures the data eye of each DQ while that t
 DRAM-side PHYs stay outside the core. They hand us 8-UI words per DQ together with shadow samples taken at a
 programmable offset and Vref step. We compare the shadow samples with the main samples to fill pass maps and to keep
 the main delay codes centred in the eye. The target is ASAP7 at a 1.0625 GHz host clock, with about 98,000 placed
-instances and six SRAMs.
+instances and six SRAMs. From release 1.3 it is laid out and signed off at the product's next grade, 9,600 MT/s
+with a 1.2 GHz host clock, under the same limits (see Speed grade of 9,600 MT/s).
 
 The core has two levels. The top, ``mdb_core``, holds the host interface, the rank mux, the host comparator, the six
 pass maps, the recentering controller, the register port and the loopback and training pipeline. The lane,
@@ -163,11 +164,11 @@ Clocks, modes and resets
      - Enters
      - Clocks
    * - ``hclk``
-     - 941.18 ps
+     - 941.18 ps (833.33 ps at 9,600 MT/s)
      - north edge, north of centre
      - top datapath, maps, register file, lane FIFO host sides, lane comparators
    * - ``rclk0`` to ``rclk3``
-     - 1882.35 ps
+     - 1882.35 ps (1666.66 ps at 9,600 MT/s)
      - south edge, under lane K
      - lane capture and bit-slip, FIFO DRAM sides, PHY output registers
    * - ``fclk``
@@ -193,6 +194,125 @@ Clocks, modes and resets
   domain are out of reset.
 
 What a reset of one domain alone does is given under Special cases.
+
+Speed grade of 9,600 MT/s
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next grade of the product carries one host byte at 9,600 MT/s and two pseudo-ranks at 4,800 MT/s. It has the
+function of 8,500 MT/s at every port and register and the same PHYs, so only the periods change. The specification's
+limits stay those of 8,500 MT/s, whose periods are the longest allowed, and a layout timed at 9,600 MT/s is held to
+every one of them as well. The constraints take the periods from a grade file, ``constraints/grade_9600.sdc`` unless
+``grade_8500.sdc`` is read ahead of them, and each bound that they derive from the hclk period follows.
+
+.. list-table:: Clocks and derived bounds by grade
+   :header-rows: 1
+
+   * - Item
+     - 8,500 MT/s
+     - 9,600 MT/s
+   * - hclk
+     - 1.0625 GHz, 941.18 ps
+     - 1.2 GHz, 833.33 ps
+   * - ``rclk0`` to ``rclk3`` (lane ``rclk``)
+     - 531.25 MHz, 1882.35 ps
+     - 600 MHz, 1666.66 ps
+   * - fclk, scan shift
+     - 4 ns, 10 ns
+     - unchanged
+   * - Uncertainty and port budgets
+     - as in Budgets
+     - unchanged, in ps
+   * - Crossing and reset bounds
+     - 941.18 ps
+     - 833.33 ps
+   * - Scan ports of the top in ``func``, 20% of their clock
+     - 188.2 ps on hclk, 376.5 ps on rclk
+     - 166.7 ps, 333.3 ps
+   * - Lane boundary, each side's share after the setup uncertainty and a reserve of 67 ps
+     - 422.1 ps (455.6 ps before release 1.3)
+     - 368.2 ps
+   * - Port registers around the mean leaf arrival, 5% of the period
+     - 47.1 ps
+     - 41.7 ps
+
+The release latency stays 11 to 14 hclk, which is 9.2 to 11.7 ns at 9,600 MT/s. The write FIFO absorbs the same
+drift in rclk cycles, so at depth 24 and ``W`` = 4 it takes 3 rclk (5.0 ns) early and about 14 rclk (23 ns) late.
+
+Release 1.2's layouts, timed with the new clocks alone, already meet the grade with little to spare
+(``runs/speed_grade.rst``). Sign-off reads +6.9 ps of setup at SS for the top and +72.9 ps for the lane, and flat
+timing +5.7 ps. Hold does not depend on the period. No group misses, and none needs the RTL, so the RTL stays that of
+release 1.2 and the grade is a layout job. Map loop figures rest on the register file's typical-only view with its
+10% derate and are estimates.
+
+.. list-table:: Setup budgets at SS, 9,600 MT/s
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Release 1.2's layout at 833.33 ps
+   * - Map loop: 833 ps less 30 ps of uncertainty, 240 ps of RAM access and a 70 ps allowance for setup and OCV,
+       plus the RAM offset of at least 100 ps
+     - about 593 ps for the forwarding mux and the adds (about 700 ps at 8,500 MT/s)
+     - +16.5 ps from the RAM data, +11.9 ps from ``use_acc`` (estimates)
+   * - Map status and clear into ``u_core_regs.status``, and the host comparator's counters: register to register
+     - 833 ps less 30 ps, setup and OCV, about 740 ps
+     - +8.1 ps and +11.1 ps; the top's worst at sign-off (+6.9 ps) and flat (+5.7 ps) lie here
+   * - ``lbt_in`` to the first stage: 833 ps less 30 ps and the 470 ps budget, less about 60 ps by which the 5%
+       derates part the reference and capture clock paths, and the register's setup
+     - about 240 ps for the port buffer, the wire and any delay cells
+     - +14.0 ps, with 133 ps of delay cells on the worst bit
+   * - Host inputs and outputs: 833 ps less 30 ps, the 330 ps budget and the same derates, less the register's
+       setup on inputs and its clock to output on outputs
+     - about 380 ps in, 327 ps out
+     - +26.3 ps (``host_dly_code`` outputs)
+   * - Lane boundary: each side's share (table above and below)
+     - 368.2 ps
+     - +16.5 ps (lane outputs into ``lane_point_counts``), lane ports +163.5 ps in the lane at 401.7 ps a side
+   * - Lane rclk side: 1666.66 ps less 50 ps
+     - about 1,600 ps
+     - +500.9 ps
+
+The map loop closes as long as the register file's access at SS stays under about 256 ps, or 266 ps with the offset
+at 118 ps. A register file that slowed from its typical view like the kit's buffers (about 1.38 times) would miss by
+some 44 ps at 9,600 MT/s and still meet 8,500 MT/s, so the loop is the first place to look if a characterized view
+comes.
+
+The plan for the grade is as follows.
+
+- The top is laid out again from release 1.2's RTL with the new constraints, so every setup repair aims at 833.33 ps
+  with the same margin of 10 ps. The floorplan, the grid, the trees and the skew schedule stay as they are: the RAM
+  offset of 100 to 120 ps early at SS and no other offset. Port registers get none.
+- The hold plan of release 1.2 stays. Its setup cost on the port inputs is counted in the budgets above. A delay
+  cell costs 2.5 to 2.9 times its FF delay at SS (HB1xp67 37 ps against 15 ps, HB4xp67 106 ps against 37 ps in release
+  1.2's top), and with the 5% derates 2.7 to 3.2 times, so each picosecond of hold bought at FF on an input takes
+  about 3 ps of setup at SS. Hold repair in the router takes no setup slack below zero. The capture clock is the only
+  lever that gains at both corners: an input register on a leaf earlier than the mean needs fewer delay cells at FF
+  and loses less setup at SS than the cells would cost, and a later leaf costs setup twice over. The skew schedule
+  report gives the port registers' arrivals against the mean and their worst port slacks at SS and FF. If a port
+  input misses, its capture registers move to an earlier leaf inside the 41.7 ps window.
+- The lane boundary keeps a reserve of 67 ps out of the period for the 5% derates on the clock paths that the top and
+  the lane do not share (up to 60 ps where they share only the port) and for the lane registers' mean landing up to
+  7.4 ps after the top's. Each side then takes (833.33 - 30 - 67) / 2 = 368.2 ps, so the lane's constraints put
+  435.2 ps outside each boundary port (52.2% of the period) and the lane's bar is 51.5%.
+- The lane keeps the layout of releases 1.1 and 1.2. It meets the grade (+72.9 ps of setup at SS), and three
+  layouts made again at 9,600 MT/s drew 3.19 to 3.21 mW in the workload against its goal of 3.152 mW, where release
+  1.2's lane draws 3.147 mW (``runs/speed_grade.rst``). Its synthesis and layout stages read the constraints that it
+  was laid out with (``constraints/mdb_lane.layout.sdc``, 8,500 MT/s), which rebuild its final DEF byte for byte.
+  Sign-off, the timing views and the hand-off read its constraints at the grade, one corner a session for the
+  views. The views do not depend on the period: written at 9,600 MT/s they equal release 1.2's.
+- The router's repair at the global route buffers for slew, capacitance and fanout only. Its cures against
+  crosstalk on nets into and over the lanes and RAMs and on long wires answered no limit of the specification (see
+  ``runs/speed_grade.rst``, Repair at the global route) and are turned off.
+- Cell area may grow to release 1.1's 4,838.3 um2 at the top and to 1,934.3 um2 in the lane. Workload power may rise
+  with the clock, to 100.85 mW at the top and 3.152 mW in the lane (release 1.2's figures times 1.2/1.0625). The
+  static drop is held to the same 1.5% per level at the higher power.
+- If a group misses after the layout, the means in order are: for a register-to-register path, placement of the
+  group's registers by their pins and loads, sizing and threshold voltage, the RAM offset moved within 100 to 118 ps
+  at SS as the top measures it (flat timing reads it about 1.5 ps larger), and only then RTL inside a unit where the
+  path shows logic depth, keeping every cycle that the bench checks. For a hold-bound port input, sizing, threshold
+  voltage and shorter wires cost more hold than they gain setup, so the lever is the leaf of the capture register
+  inside the window. A port budget, an uncertainty, a minimum of 0, the outline, the pin sides and the lanes' order
+  do not move, and no false or multicycle path is added.
 
 Read path
 ---------
@@ -922,6 +1042,72 @@ offset 109.1 to 111.0 ps early at SS and 59.3 to 61.2 ps at FF against the mean 
    * - Skew across the hierarchy outside the offset
      - 30.3 ps
      - 31.7 ps
+
+The top of release 1.3 is laid out again at 9,600 MT/s with the same schedule, on the lane of release 1.2. The figures
+come from the skew schedule report of its final layout (run core-signoff-13, the layout of the release), which now
+also gives the hclk port registers against the mean of the top registers.
+
+.. list-table:: Skew schedule, top of release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - RAM clock pins early against the top registers
+     - 109.8 to 112.1 ps
+     - 66.7 to 69.0 ps
+   * - Top registers, mean insertion
+     - 593.1 ps (5,490 registers)
+     - 322.2 ps
+   * - Lane registers, mean insertion by the lanes' views
+     - 592.4 to 598.1 ps
+     - 313.5 to 319.2 ps
+   * - Map loop setup, RAM read data to the accumulator (833.33 ps)
+     - 57.9 ps
+     -
+   * - Hold at the RAM inputs and from the RAM outputs
+     -
+     - 41.9 ps and 102.8 ps
+   * - Setup at the RAM inputs (833.33 ps)
+     - 76.8 ps
+     -
+   * - Skew across the hierarchy outside the offset
+     - 26.3 ps
+     - 32.3 ps
+
+.. list-table:: hclk port registers of release 1.3 against the mean of the top registers (ps)
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - SS least, mean, most
+     - FF least, mean, most
+     - Worst setup at SS
+     - Worst hold at FF
+   * - Host inputs
+     - 132
+     - -10.3, -3.3, +0.5
+     - -15.6, -7.1, +5.3
+     - 157.6
+     - 7.4
+   * - ``lbt_in`` first stage
+     - 144
+     - -10.7, -4.5, -0.4
+     - -15.1, -10.4, -0.4
+     - 35.5
+     - 6.7
+   * - Host outputs
+     - 121
+     - -10.8, -4.1, +4.2
+     - -15.9, -5.8, +8.1
+     - 84.4
+     - 24.1
+   * - ``lbt_out`` second stage
+     - 144
+     - -5.0, +1.7, +10.2
+     - -5.1, +1.0, +9.0
+     - 116.7
+     - 36.3
 
 Port budget reference
 ---------------------

@@ -609,6 +609,10 @@ added stand under ties and ECO cells and under slew repair. Release 1.2 is laid 
      - 0.799
      - 0.806
 
+The RAM and lane rows above split the macros' power wrongly: the lanes count with 4 x 2.791 mW (11.164 mW), and the
+RAMs with their Liberty power of 35.076 mW and the 5 mW that the limits state for each beside it (65.076 mW in all).
+``scripts/power_classes.py`` reads the lanes' share from the sign-off report since release 1.3; the totals stand.
+
 What the release gives up, each within its limit: hold at FF is met with about 6 ps at the top and 5 ps flat instead of
 12 to 14 ps, since no stage pads an endpoint beyond its margin; the hclk port registers spread 20.9 ps around the
 mean instead of 13.4 ps; SLVT rose from 3.74% to 5.77% of the cells; and the router's repair for slew, capacitance,

@@ -33,6 +33,48 @@ a bad case that must fail it.
 ``make check-own`` runs them all and ``make check-own-bad`` runs the bad cases. The checks read the layouts as they
 stand and rebuild nothing.
 
+Release 1.3, run flat-10
+------------------------
+
+Run flat-10 is the ``make check-own`` of a ``make signoff`` in the working build on the layouts of commit
+``6fbf421``: the lane of release 1.2 and the top of release 1.3 at 9,600 MT/s that the sign-off runs lane-signoff-15
+and core-signoff-13 judged. The own checks read the grade's constraints and simulate at its periods. Every check
+passed, with no FAIL line.
+
+.. list-table:: Hold buffers at FF, run flat-10
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Hold-buffer area
+     - Cell area
+     - Share
+     - Limit
+   * - Lane (``mdb_lane``)
+     - 959
+     - 71.63 um\ :sup:`2`
+     - 1,842.21 um\ :sup:`2`
+     - 3.89%
+     - under 8%
+   * - Top (``mdb_core``)
+     - 1,068
+     - 95.72 um\ :sup:`2`
+     - 4,319.73 um\ :sup:`2`
+     - 2.22%
+     - at most 5.0%
+   * - Flat hierarchy, top and four lanes
+     - 4,904
+     - 382.24 um\ :sup:`2`
+     - 11,688.57 um\ :sup:`2`
+     - 3.27%
+     - per level only
+
+Of the top's 1,068 hold cells, 1,039 are the kit's delay cells (66 HB1xp67, 128 HB2xp67, 409 HB3xp67 and 436
+HB4xp67) and 29 are BUFx2 and BUFx4. Flat timing read setup +35.2 ps at SS and hold +4.3 ps at FF in func mode,
++271.0 ps and +4.3 ps in shift mode, where the worst path is a crossing bounded by one hclk period (+378.9 ps at
+941.18 ps in release 1.2), skew 22.2 ps at SS and 32.3 ps at FF, the least recovery slack behind a lane reset pin
+614.1 ps (SS, ``u_lane3/hrst_n``) and the least removal figure 31.9 ps (FF, ``u_lane0/rrst_n``).
+
 Release 1.2, run flat-8
 -----------------------
 

@@ -719,3 +719,173 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - diag-1
+     - both, release 1.2 at 9,600 MT/s
+     - sign-off slack, clocks, sdc, constrained and electrical on release-4's layouts with the grade's constraints: slack passes, sdc fails on an hclk period of 833.333 ps
+     - +72.9 / +6.9
+     - 0
+     - +10.8 / +5.9
+     - n/a
+     - n/a
+     - 1,842.2 / 4,570.5
+     - ``speed_grade.rst``
+   * - diag-2
+     - top, release 1.2 at 8,500 MT/s
+     - sign-off slack with ``-D grade=8500``: release 1.2's figures again
+     - +114.8
+     - 0
+     - +5.9
+     - n/a
+     - n/a
+     - 4,570.5
+     - ``speed_grade.rst``
+   * - flat-9
+     - both, release 1.2 at 9,600 MT/s
+     - flat timing of release-4's layouts with the grade's constraints: all pass
+     - +5.7 (flat)
+     - 0
+     - +4.7 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``speed_grade.rst``
+   * - grt-probe
+     - top, release 1.2
+     - global route of release 1.2's clock tree database at 9,600 MT/s in three variants (repair as is, none, crosstalk cures off), routed and extracted
+     - +1.5 / -7.8 / -14.1
+     - 0 / -27.7 / -87.3
+     - +2.9 / +2.5 / +1.9
+     - no stop; peak cell use 144% / 121% / 120%
+     - 0 / 3 / 0
+     - 4,580.3 / 4,391.2 / 4,300.7 (at the global route)
+     - ``speed_grade.rst``
+   * - lane-layout-1, lane-signoff-13
+     - lane
+     - laid out again at 9,600 MT/s; sign-off fails the power goal (3.193 mW) and the record
+     - +129.8
+     - 0
+     - +10.5
+     - n/a
+     - 0
+     - 1,857.7
+     - ``speed_grade.rst``
+   * - layout-5
+     - top
+     - release 1.2's flow at 9,600 MT/s on lane-layout-1; flow figures only
+     - +32.9 (flow)
+     - 0
+     - +6.1 (flow)
+     - none
+     - 0
+     - 4,578.0
+     - ``speed_grade.rst``
+   * - lane-layout-2, lane-signoff-14
+     - lane
+     - with the boundary reserve and the router's crosstalk cures off; fails the power goal (3.213 mW) and the record
+     - +146.9
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 1,855.7
+     - ``speed_grade.rst``
+   * - layout-6, core-signoff-12
+     - top
+     - crosstalk cures off at the global route, on lane-layout-2; sign-off of placement, sdc, slack, electrical and power passes
+     - +44.3
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 4,438.6
+     - ``speed_grade.rst``
+   * - lane-layout-3, lane-power-2
+     - lane
+     - as lane-layout-2 without BUFx12 clock leaves; power only, 3.203 mW
+     - +142.0 (flow)
+     - 0
+     - +12.0 (flow)
+     - n/a
+     - 0
+     - 1,845.2
+     - ``speed_grade.rst``
+   * - lane-power-1
+     - lane, release 1.2
+     - power of release 1.2's lane at 9,600 MT/s: 3.147 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,842.2
+     - ``speed_grade.rst``
+   * - layout-7, lane-signoff-15, core-signoff-13
+     - both
+     - ``make signoff`` in the working build on the layouts of ``6fbf421``: every check passes but ``record`` (both levels, before the record was renewed) and the top's ``levels``; DEF checks fail on the top's then unrecorded checksum
+     - +72.9 / +38.4
+     - 0
+     - +10.8 / +5.2
+     - none
+     - 0
+     - 1,842.2 / 4,319.7
+     - ``speed_grade.rst``
+   * - flat-10
+     - both
+     - own checks of that run: all pass
+     - +35.2 (flat)
+     - 0
+     - +4.3 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - ``own_checks.rst``
+   * - handoff-8
+     - both
+     - hand-off views of that run at 9,600 MT/s: every SDC figure equal to sign-off's, bad cases fail
+     - +72.9 / +38.4
+     - 0
+     - +10.8 / +5.2
+     - n/a
+     - n/a
+     - n/a
+     - ``speed_grade.rst``
+   * - signoff-8500-1
+     - both
+     - that run's slack check at 8,500 MT/s (``-D grade=8500``)
+     - +180.7 / +146.2
+     - 0
+     - +10.8 / +5.2
+     - n/a
+     - n/a
+     - n/a
+     - ``speed_grade.rst``
+   * - record-13
+     - both
+     - ``--record`` runs on layout-7 (lane: bench, slack, power, constrained, exceptions; top: whole run) renew ``runs/signoff.csv``
+     - +72.9 / +38.4
+     - 0
+     - +10.8 / +5.2
+     - n/a
+     - n/a
+     - 1,842.2 / 4,319.7
+     - ``speed_grade.rst``
+   * - goals-bad-1
+     - both
+     - period goals on release 1.2's layouts with ``-D grade=8500``, cell area and the top's power against lowered bounds in scratch configurations: each fails as due
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``speed_grade.rst``
+   * - rebuild-1.2
+     - both, release 1.2
+     - flow of ``10fcfcc`` from a fresh clone on 8 threads: both final DEFs those of ``signoff/release-1.2.sha256``; ``signoff lock`` passes there
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``

@@ -1,23 +1,23 @@
 name,figure,value
-mdb_core,bench_cycles,67123
+mdb_core,bench_cycles,70938
 mdb_core,bench_host_rd_words_per_kcycle,1000
 mdb_core,bench_host_wr_words_per_kcycle,1000
 mdb_core,bench_map_points_per_kcycle,1000
 mdb_core,bench_max_read_latency_hclk,12.5
-mdb_core,cell_area_um2,4570.54
+mdb_core,cell_area_um2,4319.73
 mdb_core,core_area_um2,21644
 mdb_core,die_area_um2,21966.8
 mdb_core,excepted_endpoints,5352
 mdb_core,exceptions,16
-mdb_core,hold_slack_ns,0.0059
-mdb_core,max_delays_ns,8.94118
-mdb_core,period_ns,0.94118
-mdb_core,power_mw,89.2914
-mdb_core,setup_slack_ns,0.114796
-mdb_core,synth_cells,21976
+mdb_core,hold_slack_ns,0.005185
+mdb_core,max_delays_ns,8.83333
+mdb_core,period_ns,0.83333
+mdb_core,power_mw,96.7525
+mdb_core,setup_slack_ns,0.038372
+mdb_core,synth_cells,22531
 mdb_core,timed_endpoints,26641
-mdb_core,wire_length_um,253834
-mdb_lane,bench_cycles,67123
+mdb_core,wire_length_um,253081
+mdb_lane,bench_cycles,70938
 mdb_lane,bench_host_rd_words_per_kcycle,1000
 mdb_lane,bench_host_wr_words_per_kcycle,1000
 mdb_lane,bench_map_points_per_kcycle,1000
@@ -28,10 +28,10 @@ mdb_lane,die_area_um2,2894.65
 mdb_lane,excepted_endpoints,4114
 mdb_lane,exceptions,18
 mdb_lane,hold_slack_ns,0.010825
-mdb_lane,max_delays_ns,8.94118
-mdb_lane,period_ns,0.94118
-mdb_lane,power_mw,2.79122
-mdb_lane,setup_slack_ns,0.180734
+mdb_lane,max_delays_ns,8.83333
+mdb_lane,period_ns,0.83333
+mdb_lane,power_mw,3.14687
+mdb_lane,setup_slack_ns,0.072884
 mdb_lane,synth_cells,8294
 mdb_lane,timed_endpoints,12582
 mdb_lane,wire_length_um,51039.1

@@ -13,7 +13,7 @@ CLASSES = [
     ("registers", "registers and clock gates"),
     ("logic", "logic"),
     ("hold", "hold buffers"),
-    ("rams", "RAMs (typical-only view, estimate)"),
+    ("rams", "RAMs (typical-only view and stated power, estimate)"),
     ("lanes", "lanes (each lane's own run)"),
 ]
 
@@ -40,7 +40,14 @@ def main():
     args = parser.parse_args()
 
     with open(f"{args.run}/report.json") as source:
-        figures = json.load(source)["figures"]
+        report = json.load(source)
+    figures = report["figures"]
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    lane_runs = [re.search(r"each mdb_lane counts with the ([0-9.]+) mW of its own run", note) for note in notes]
+    lane_runs = [float(match.group(1)) for match in lane_runs if match]
+    if len(lane_runs) != 1:
+        print(f"no power of the lane's own run among the power notes of {args.run}/report.json")
+        return 1
     for key in ("power_mw", "macro_power_mw", "leakage_power_mw", "clock_power_mw"):
         if key not in figures:
             print(f"no figure {key} in {args.run}/report.json")
@@ -58,8 +65,11 @@ def main():
             count[key] += 1
             leakage += 1e3 * float(row["leakage_w"])
 
-    # The lanes carry no power in the instance table: the report counts each copy with its own run's power.
-    power["lanes"] = figures["macro_power_mw"] - power["rams"]
+    # The lanes carry no power in the instance table: the report counts each copy with its own run's power. The
+    # RAMs count with their Liberty power in the table and with the power that the limits state for each beside it,
+    # so the rest of the macros' power is theirs.
+    power["lanes"] = count["lanes"] * lane_runs[0]
+    power["rams"] = figures["macro_power_mw"] - power["lanes"]
     total = sum(power.values())
     if abs(total - figures["power_mw"]) > 0.01 * figures["power_mw"]:
         print(f"classes sum to {total:.2f} mW, the report gives {figures['power_mw']:.2f} mW")

@@ -7,6 +7,8 @@ import json
 import re
 import sys
 
+from hold_groups import LANE, RAM
+
 TOP_GROUPS = [
     ("map", "map loop (RAM data, forwarding, adds, accumulator)"),
     ("ram", "RAM write inputs"),
@@ -29,8 +31,6 @@ LANE_GROUPS = [
     ("scan", "scan"),
 ]
 
-LANE = re.compile(r"^u_lane[0-3]/")
-RAM = re.compile(r"^u_map[0-5]\.u_ram\.u_ram/")
 MAP = re.compile(r"^u_map[0-5]\.")
 HOLD_CELL = re.compile(r"^HB[0-9]")
 BUFFER = re.compile(r"^(BUF|INV)")
