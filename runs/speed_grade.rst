@@ -564,3 +564,59 @@ sign-off's worst setup and hold slack of its level, mode and corner in a plain t
 and the top's +38.4 ps, hold +10.8 ps and +5.2 ps at FF), and each bad case of the hand-off check failed as due, the
 lane SDC with hclk at 800 ps among them. The same ``make signoff`` timed both layouts at 8,500 MT/s with
 ``-D grade=8500``: setup at SS +180.7 ps in the lane and +146.2 ps at the top, hold unchanged.
+
+.. list-table:: Hold cells of the top at FF by endpoint group, release 1.2 and 1.3 (``make diagnosis``; means over each group's endpoints in ps)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2: cells, um2
+     - Release 1.3: cells, um2
+     - Release 1.3: skew, data, cells' delay, slack
+   * - Host write inputs
+     - 269, 23.14
+     - 234, 19.44
+     - 37.5, 17.0, 49.8, 16.6
+   * - ``lbt_in`` first stage
+     - 278, 21.88
+     - 150, 15.00
+     - 33.9, 22.7, 42.2, 16.8
+   * - DRAM inputs into the lanes
+     - 520, 49.22
+     - 520, 49.28
+     - 20.8, 11.6, 63.1, 12.6
+   * - Lane outputs into the top
+     - none
+     - 33, 2.55
+     - 113.0, 158.9, 26.3, 57.6
+   * - Register file and rank mux
+     - none
+     - 17, 1.20
+     - 27.4, 67.0, 22.3, 46.4
+   * - Scan paths
+     - 50, 3.34
+     - 98, 7.04
+     - 26.8, 41.2, 32.2, 29.5
+   * - AHB and the rest
+     - 1, 0.06
+     - 16, 1.21
+     - 28.6, 78.3, 23.0, 52.7
+   * - Total
+     - 1,118, 97.64
+     - 1,068, 95.72
+     -
+
+The ``lbt_in`` registers now sit 4.5 ps before the top registers' mean at SS and 10.4 ps at FF on average (skew
+schedule report), so their inputs took 150 delay cells against 278. The cells added at the global route (33 on
+lane outputs, 15 on the register file, 16 elsewhere) follow the router's repair without its crosstalk cures.
+
+What failed on the way
+----------------------
+
+- The first grade file gave hclk as 833.333 ps, over the design's target of 0.83333 ns, and the ``sdc`` item of
+  diag-1 failed; the periods are now 833.33 ps and 1666.66 ps.
+- Three lanes laid out again at the grade missed its power goal (above). The release keeps release 1.2's lane.
+- Run layout-5's sign-off and lane-layout-2's full run were stopped, or run only in part, once a later change had
+  made them moot.
+- The first ``make signoff`` on layout-7 stopped its diagnosis on a rule whose folder was defined below it, so the
+  lane's setup groups were not written; the rule was fixed and ``make diagnosis`` run again on the same build.
+- Release 1.2's power by class had split the RAMs' and lanes' power wrongly (``runs/hold_recovery.rst``).
