@@ -28,7 +28,7 @@ change is:
   later at SS, 3.9 ps later at TT and 5.9 ps later at FF than in release 1.2 (table under Clocks), which comes out of
   the neighbours' port budgets if they stay aligned to release 1.2.
 - Timing views: the top's Liberty views, netlist, SPEF and SDC are rebuilt. At 9,600 MT/s setup at SS is met with
-  +38.4 ps at the top and hold at FF with +5.2 ps (run core-signoff-13).
+  +38.4 ps at the top and hold at FF with +5.2 ps (run core-signoff-13, and the release run's core-signoff-14 with the same figures).
 - Scan: the top's hclk chains are stitched again on the new placement, chain 8 and chain 9 with 2,744 flops each and
   chain 10 with 109, so test patterns for chains 8, 9 and 10 must be generated again. The lanes' chains are those of
   release 1.2.
@@ -231,7 +231,7 @@ The clocks are asynchronous to each other, and the chip need not balance one aga
 core, the lane flops included, sit at a common insertion of 595 ps at SS, apart from the scheduled RAM offset, which
 stays inside the core. *MDB core plan* (Clock tree and skew schedule) gives the schedule as measured.
 
-.. list-table:: Mean leaf clock arrival from the clock pin, release 1.3 (run core-signoff-13)
+.. list-table:: Mean leaf clock arrival from the clock pin, release 1.3 (runs core-signoff-13 and core-signoff-14)
    :header-rows: 1
 
    * - Clock

@@ -356,3 +356,110 @@ At ``720af75`` a ``make handoff`` from an empty ``build/`` stopped once the top 
 without a rule of its own; a second ``make handoff`` went on and passed. Release-3 ran ``make signoff``, the
 release's rebuild command, at that commit from an empty ``build/`` and did not stop there; why the one target stops
 and the other did not was not looked into. ``main`` no longer names that file as a prerequisite.
+
+Release 1.3
+===========
+
+Run release-5 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``fcdc7ea``, in a fresh clone beside the
+working checkout with an empty ``build/``, on 8 threads. It built the lane from the constraints it was laid out with
+and the top at 9,600 MT/s to GDS with their views, found both final DEFs byte for byte those recorded in
+``signoff/`` (the lane's that of releases 1.1 and 1.2, the top's that of layout-7), ran the sign-off command with its
+release bars and the grade's goals on the lane (run lane-signoff-16) and on the top (run core-signoff-14), timed both
+at 8,500 MT/s (run signoff-8500-2), then ran the own checks (run flat-11), wrote the diagnosis and built and checked
+the hand-off views at the new periods (run handoff-9). The whole run took 69 minutes, the first 20 of them beside a
+CI run on 4 threads, and exited with status 0. The commits after ``fcdc7ea`` change
+documents and run records only. A CI run at ``fcdc7ea`` (``.ci/run``, empty ``HOME``, 4 threads) passed beside it in
+1,182 s.
+
+Final DEFs::
+
+    build/mdb_lane/final.def: OK
+    build/mdb_core/final.def: OK
+
+Sign-off
+--------
+
+With ``--release`` the command runs every check and allows no open item. In the clone beside the working checkout the
+lock comparison applied and passed for both levels. Both reports carry ``"release": true`` and an empty ``not_run``
+list, and every figure equals that of the working build's runs lane-signoff-15 and core-signoff-13 on the same
+layouts.
+
+Lane, run lane-signoff-16::
+
+    PASS  slack        36 of 36 items passed, 118 s
+    PASS  power        4 of 4 items passed, 620 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=8294 die_area_um2=2894.7 core_area_um2=2787.1 cell_area_um2=1842.2 wire_length_um=51039
+    power_mw=3.1469 period_ns=0.83333 setup_slack_ns=0.072884 hold_slack_ns=0.010825 timed_endpoints=12582 ...
+    SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top, run core-signoff-14::
+
+    PASS  slack        42 of 42 items passed, 290 s
+    PASS  drc          3 of 3 items passed, 746 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=22531 die_area_um2=21967 core_area_um2=21644 cell_area_um2=4319.7 wire_length_um=2.5308e+05
+    power_mw=96.752 period_ns=0.83333 setup_slack_ns=0.038372 hold_slack_ns=0.005185 timed_endpoints=26641 ...
+    SIGNOFF PASS mdb_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The goals of the grade hold: hclk at 0.83333 ns and every rclk at 1.6667 ns on both levels, the top's power 96.752 mW
+(at most 100.85 mW) and cell area 4,319.7 um2 (at most 4,838.3 um2), the lane's 3.147 mW (at most 3.152 mW) and
+1,842.2 um2 (at most 1,934.3 um2). The top's worst setup path at SS is ``lbt_in[115]`` into its first stage
+(+38.4 ps), and its worst hold path at FF runs from ``u_map1.acc_data[40]`` to ``u_map1.req_counts[3]`` (+5.2 ps),
+inside the map loop. The top's port registers lie within
+17.0 ps of the mean hclk leaf arrival (limit 41.7 ps), its IR drop is 1.33% and its clock skew 31.9 ps.
+
+At 8,500 MT/s (``-D grade=8500 --only slack``, each level on its own output folder) the lane read +180.7 ps of
+setup at SS and the top +146.2 ps, with hold as at the grade, and each run passed its 36 and 42 items.
+
+Own checks
+----------
+
+Run flat-11 passed every own check, with the figures of flat-10 (``runs/own_checks.rst``)::
+
+    PASS setup func slow: WNS 35.2 ps, TNS 0.0 ps, limit 0 ps
+    PASS hold func fast: WNS 4.3 ps, TNS 0.0 ps, limit 0 ps
+    PASS skew slow: 13426 hclk registers, 581.6 to 603.8 ps, skew 22.2 ps, limit 100 ps
+    PASS skew fast: 13426 hclk registers, 305.4 to 337.7 ps, skew 32.3 ps, limit 100 ps
+    PASS offset slow: 12 RAM clock pins 109.3 to 111.6 ps early, limit 100 to 120 ps
+    PASS offset fast: 12 RAM clock pins 62.7 to 65.0 ps early, limit 30 to 120 ps
+    PASS insertion slow: 7936 lane registers 586.7 to 601.6 ps, mean 592.3 ps, limit 545 to 645 ps
+    PASS hold mdb_lane: 959 hold buffers, 71.63 of 1842.21 um2 of cell area, 3.89%, limit under 8.0%
+    PASS hold mdb_core: 1068 hold buffers, 95.72 of 4319.73 um2 of cell area, 2.22%, limit at most 5.0%
+    PASS slvt mdb_core: 1313 of 29684 cells SLVT, 4.42%, limit 25%
+    PASS mdb_core chain 8: 2744 flops, 200 of 200 bits out as shifted in, limit 0 mismatches
+    PASS final status registers: STATUS 0000000c and MAP_STATUS 00000000 read known
+
+Hand-off views
+--------------
+
+Run handoff-9 built the hand-off views of both levels at the new periods and read them back. Each of the 24 hand-off
+SDCs (two levels, two modes, three corners) gave sign-off's worst setup and hold slack in a plain timer, for
+example::
+
+    PASS mdb_lane.func.ss.sdc setup func at SS: 72.9 ps against sign-off's 72.9 ps
+    PASS mdb_core.func.ss.sdc setup func at SS: 38.4 ps against sign-off's 38.4 ps
+    PASS mdb_core.shift.ff.sdc hold shift at FF: 5.2 ps against sign-off's 5.2 ps
+
+and each bad case of the check failed as due, the lane's func SDC with hclk at 800 ps among them (39.6 ps against
+sign-off's 72.9 ps).
+
+Bad cases
+---------
+
+``make check-own-bad check-def-bad`` on the release build failed every bad case as due: flat timing (a slow lane
+clock root, a cut reset pin), the cell shares (the top's hold share at 6.25%), the floorplan, the four-state reset
+check, the scan shift and the DEF check. The lane's line of the DEF check's bad case holds release 1.2's lane
+checksum, which is also release 1.3's, so only the top's line fails there.
+
+Release 1.2 rebuilt
+-------------------
+
+During release 1.3's work a fresh clone at ``10fcfcc`` built both levels on 8 threads (``make mdb_lane-final
+mdb_lane-views mdb_core-final``, run rebuild-1.2), and both final DEFs matched ``signoff/release-1.2.sha256``: the
+lane ``3c9bee86...`` and the top ``6f684c30...``, the checksum of release-4 at the same commit and of a clean ``make
+signoff SIGNOFF_FLAGS=--release`` at ``9251c19``, the sources of ``10fcfcc``. ``signoff lock`` passes at
+``10fcfcc``.

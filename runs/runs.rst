@@ -889,3 +889,23 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - release-5
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` at ``fcdc7ea`` in a fresh clone, 69 min: both DEFs as recorded, SIGNOFF PASS on both levels (lane-signoff-16, core-signoff-14), 8,500 MT/s slack (signoff-8500-2), own checks (flat-11) and hand-off (handoff-9) pass
+     - +72.9 / +38.4
+     - 0
+     - +10.8 / +5.2
+     - none
+     - 0
+     - 1,842.2 / 4,319.7
+     - ``release.rst``
+   * - ci-17
+     - both
+     - ``.ci/run`` at ``fcdc7ea``, empty ``HOME``, 4 threads: passed in 1,182 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``

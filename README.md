@@ -1,29 +1,30 @@
 # MDB core
 
-The MDB core is the digital part of an MRDIMM data buffer in ASAP7. It carries one host byte at 8,500 MT/s
-(64 bits per hclk at 1.0625 GHz) to and from two pseudo-ranks at 4,250 MT/s, and measures the data eye of every DQ
+The MDB core is the digital part of an MRDIMM data buffer in ASAP7. It carries one host byte at 9,600 MT/s
+(64 bits per hclk at 1.2 GHz) to and from two pseudo-ranks at 4,800 MT/s, and measures the data eye of every DQ
 while the traffic runs: shadow samples are compared with the main samples, counted into six pass maps held in
 128x64 register files, and a recentering controller steps the main delay codes toward the eye centre. The top,
 `mdb_core`, holds the host interface, the rank mux, the maps, the recentering controller, an AHB-Lite register port
 and a 144-bit loopback pipeline. Four copies of the hardened lane partition `mdb_lane` each serve one DRAM-side
-nibble with read and write retiming FIFOs, bit-slip and a shadow comparator.
+nibble with read and write retiming FIFOs, bit-slip and a shadow comparator. The specification's grade is
+8,500 MT/s (hclk at 1.0625 GHz); release 1.3 signs the core off at 9,600 MT/s and meets 8,500 MT/s as well.
 
-![Routed top of release 1.2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r12_route.png)
+![Routed top of release 1.3, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r13_route.png)
 
-The picture is the routed top of release 1.2 from the release run release-4 at `10fcfcc`, drawn by `flow/image.tcl`
-and reduced to 800 pixels and 64 colours.
+The picture is the routed top of release 1.3 from the release run release-5, drawn by `flow/image.tcl` and reduced
+to 800 pixels and 64 colours.
 
 The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review tables
 are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.2 is signed off: the lane and the top each give SIGNOFF PASS with the release bars from one clean `make
-signoff` at `10fcfcc` (run release-4), the own checks and the hand-off checks pass, and the lane's final DEF is that
-of release 1.1 byte for byte. Release 1.2 lays the top out again from the RTL of release 1.1 with a new hold plan:
-its hold buffers fall from 4,292 (7.60% of its cell area at FF) to 1,118 (2.14%), its cell area from 4,838.3 to
-4,570.5 um2 and its power from 90.28 to 89.29 mW, with the function of release 1.1 at every port and register.
-Nothing is pending (`tb/pending` holds no row); the known weaknesses are listed below.
+Release 1.3 is signed off at 9,600 MT/s: the lane and the top each give SIGNOFF PASS with the release bars and the
+goals of the grade (hclk at 1.2 GHz, rclk at 600 MHz) from one clean `make signoff` at `fcdc7ea` (run
+release-5), the own checks and the hand-off checks pass, both levels' final DEFs are the recorded ones, and the same
+run times both layouts at 8,500 MT/s with no negative slack. The lane keeps the layout of releases 1.1 and 1.2, and
+the top is laid out again from the same RTL. Nothing is pending (`tb/pending` holds no row); the known weaknesses
+are listed below.
 
 ## Releases
 
@@ -35,10 +36,63 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 | 1.0 | `2d133a6` (`v1.0`) | both levels laid out from `rtl/` | `git checkout v1.0 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `720af75` (`v1.1`) | the lane and top of release 1.0, and ECO 1 (map saturation flags) on the routed top | `git checkout v1.1 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | `10fcfcc` (`v1.2`) | the lane of release 1.1, and the top laid out again from `rtl/`, which holds the RTL of release 1.1 | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | `fcdc7ea` (`v1.3`) | the 9,600 MT/s grade: the lane of release 1.2, and the top laid out again at 1.2 GHz from the same RTL | `git checkout v1.3 && make signoff SIGNOFF_FLAGS=--release` |
 
-At both earlier commits `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
+At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
-and `tb/mdb_tb.sv` changed).
+and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone at `10fcfcc` on 8 threads during
+release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), and so they were in
+a clean `make signoff SIGNOFF_FLAGS=--release` at `9251c19`, the sources of `10fcfcc`, which gave SIGNOFF PASS on
+both levels.
+
+## Release 1.3
+
+Release 1.3 was built and signed off at commit `fcdc7ea` (tag `v1.3`). One `make signoff
+SIGNOFF_FLAGS=--release`, in a fresh clone with an empty `build/` on 8 threads, built both levels to GDS with their
+views, found both final DEFs byte for byte those recorded in `signoff/mdb_lane.def.sha256` and
+`signoff/mdb_core.def.sha256`, ran the sign-off command with its release bars and the grade's goals on both levels,
+timed both at 8,500 MT/s (the command's slack check with `-D grade=8500`, each on its own output folder), ran the own
+checks, wrote the diagnosis and built and checked the hand-off views at the new periods (run release-5,
+`runs/release.rst`). It took 69 minutes and exited with status 0. The commits after `fcdc7ea` change documents and run records only.
+
+```
+build/mdb_lane/final.def: OK
+build/mdb_core/final.def: OK
+SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS mdb_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+The grade changes only the periods (*MDB core plan*, Speed grade of 9,600 MT/s). The constraints read the periods
+from `constraints/grade_9600.sdc`, and every bound derived from the hclk period follows; `grade_8500.sdc` read ahead
+of them times a layout at the old grade. Release 1.2's layouts, timed with the new clocks alone, met them with +6.9 ps
+at the top and +5.7 ps flat, so no RTL changed (`runs/speed_grade.rst`). The plan's grade section was reviewed before
+the layouts of the release by a reviewer who had no part in it (`doc/design_review.rst`, Speed grade review).
+
+- The lane keeps the layout of releases 1.1 and 1.2. It meets the grade with +72.9 ps of setup, and three lanes laid
+  out again at 9,600 MT/s drew 3.19 to 3.21 mW in the workload against the grade's goal of 3.152 mW, where it draws
+  3.147 mW. Its synthesis and layout read the constraints it was laid out with (`constraints/mdb_lane.layout.sdc`),
+  which rebuild it byte for byte; its views, sign-off and hand-off read the grade's.
+- The top is laid out again at 1.2 GHz with the router's crosstalk cures off at the global route
+  (`tools/global_route.tcl`). On release 1.2's top those cures had added about 3,500 cells, and without any repair
+  only one net, the scan enable, broke a sign-off limit (slew).
+- The lane boundary keeps a reserve of 67 ps for the derates on the clock paths that the two sides do not share, so
+  each side takes 368.2 ps.
+
+| goal of release 1.3 | bound | release 1.2 at its grade | release 1.3 (release-5) |
+|---|---|---|---|
+| hclk period | at most 0.83334 ns | 0.94118 ns | 0.83333 ns, both levels |
+| rclk periods | at most 1.66667 ns | 1.88235 ns | 1.66666 ns, all five |
+| power of the top in the workload at TT | at most 100.85 mW | 89.291 mW | 96.752 mW |
+| power of the lane in the workload at TT | at most 3.152 mW | 2.791 mW | 3.147 mW |
+| cell area of the top | at most 4,838.3 um2 | 4,570.5 um2 | 4,319.7 um2 |
+| cell area of the lane | at most 1,934.3 um2 | 1,842.2 um2 | 1,842.2 um2 |
+| setup at SS at 8,500 MT/s | no negative slack | lane +180.7 ps, top +114.8 ps | lane +180.7 ps, top +146.2 ps |
+| both levels' final DEFs | those recorded in `signoff/` | lane only | both (`make check-def`) |
+
+Closed: every goal of release 1.3 and every target of the specification at both levels (table below). Open: nothing
+is pending. What release 1.3 gives up, each within its limit: setup at SS at 9,600 MT/s is +38.4 ps at the top
+(+114.8 ps at 8,500 MT/s in release 1.2), the map loop's figures rest on the register file's typical-only view, and
+the lane draws 3.147 mW against its goal of 3.152 mW.
 
 ## Release 1.2
 
@@ -135,66 +189,81 @@ for write bit-slip and a read capture of every cycle. Each change names its reas
 
 ## Targets and results
 
-The table gives release 1.2, from the release run release-4: the lane (lane-signoff-12), the top (core-signoff-11)
-and the own checks on both (flat-8). The figures of releases 1.0 and 1.1 stand in their records
-(`runs/release.rst`), and `runs/hold_recovery.rst` sets release 1.1 and 1.2 side by side. Slack is the sign-off
-command's, with its extracted parasitics and 5% derates, worst over func and shift.
+The table gives release 1.3 at 9,600 MT/s, from the release run release-5: the lane (lane-signoff-16), the top
+(core-signoff-14) and the own checks on both (flat-11). The specification's limits are those of 8,500 MT/s, whose
+periods are the longest allowed, so the layouts are held to each of them at the shorter periods. The figures of
+releases 1.0 to 1.2 stand in their records (`runs/release.rst`), and `runs/speed_grade.rst` sets release 1.2 and 1.3
+side by side. Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func and
+shift.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hclk setup at SS | 941.18 ps, 30 ps uncertainty | lane +180.7 ps, top +114.8 ps | lane-signoff-12, core-signoff-11 |
-| rclk setup at SS | 1882.35 ps, 50 ps uncertainty | met in the lane (included above) | lane-signoff-12 |
-| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +5.9 ps, flat +4.7 ps | lane-signoff-12, core-signoff-11, flat-8 |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-12, core-signoff-11 |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 20.9 ps of the mean arrival (limit 47.1 ps) | core-signoff-11 |
-| flat timing of the hierarchy | no negative slack | setup +113.6 ps at SS, hold +4.7 ps at FF | flat-8 |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 29.6 ps at SS, 29.4 ps at FF | flat-8 |
-| insertion at lane flops | 595 ps at SS | 593.9 to 607.9 ps, mean 599.6 ps | flat-8 |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 109.1 to 111.0 ps at SS, 59.3 to 61.2 ps at FF | flat-8 |
-| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.89%, top 2.14% | flat-8 |
-| SLVT cells | at most 25% per level | lane 0.25%, top 5.77% | flat-8 |
-| static IR drop | 1.5% per level (3% in all) | lane 0.11%, top 1.24% | lane-signoff-12, core-signoff-11 |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.2% | flat-8 |
-| channels between partitions | at most 12 um | 6.048 um | flat-8 |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-11 |
-| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-12, core-signoff-11 |
+| hclk setup at SS | 941.18 ps at most (833.33 ps in release 1.3), 30 ps uncertainty | lane +72.9 ps, top +38.4 ps | lane-signoff-16, core-signoff-14 |
+| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) | lane-signoff-16 |
+| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +5.2 ps, flat +4.3 ps | lane-signoff-16, core-signoff-14, flat-11 |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-16, core-signoff-14 |
+| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, top +146.2 ps; hold as above | release-5 (`-D grade=8500`) |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 17.0 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) | core-signoff-14 |
+| flat timing of the hierarchy | no negative slack | setup +35.2 ps at SS, hold +4.3 ps at FF | flat-11 |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 22.2 ps at SS, 32.3 ps at FF | flat-11 |
+| insertion at lane flops | 595 ps at SS | 586.7 to 601.6 ps, mean 592.3 ps | flat-11 |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 109.3 to 111.6 ps at SS, 62.7 to 65.0 ps at FF | flat-11 |
+| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.89%, top 2.22% | flat-11 |
+| SLVT cells | at most 25% per level | lane 0.25%, top 4.42% | flat-11 |
+| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% | lane-signoff-16, core-signoff-14 |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.7% | flat-11 |
+| channels between partitions | at most 12 um | 6.048 um | flat-11 |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-14 |
+| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-16, core-signoff-14 |
 | throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | both runs, bench `workload` |
 | read latency | at most 14 hclk | 12.5 hclk worst | both runs, bench `workload` |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 21,976 | lane-signoff-12, core-signoff-11 |
-| cell area and power of the top | at most 4,838.3 um2 and 90.28 mW (goals of release 1.2) | 4,570.54 um2, 89.291 mW | core-signoff-11 |
-| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic | lane-signoff-12, core-signoff-11 |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 22,531 | lane-signoff-16, core-signoff-14 |
+| cell area and power (goals of release 1.3) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,319.7 um2 and 96.752 mW, lane 1,842.2 um2 and 3.147 mW | core-signoff-14, lane-signoff-16 |
+| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic | lane-signoff-16, core-signoff-14 |
 
 ## Open items and known weaknesses
 
 `tb/pending` holds no row. `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists,
-SPEF, plain SDC for both modes at three corners, and the skew schedule) from the lane and the top in `build/`, and
-`make check-handoff` reads them back. In release 1.2 every hand-off SDC gave sign-off's worst setup and hold slack in
-a plain timer (`runs/release.rst`, `doc/integration.rst`). The views of releases 1.0 and 1.1 build at their commits.
+SPEF, plain SDC for both modes at three corners at the grade's periods, and the skew schedule) from the lane and the
+top in `build/`, and `make check-handoff` reads them back. In release 1.3 every hand-off SDC gave sign-off's worst
+setup and hold slack in a plain timer (`runs/release.rst`, `doc/integration.rst`). The views of releases 1.0 to 1.2
+build at their commits.
 
 Nothing below is hidden by a check:
 
-- Release 1.2: hold at FF is the thinnest margin (lane +10.8 ps, top +5.9 ps, flat +4.7 ps). The top's repair
-  margins are set from the measured gap between the flow's timing and sign-off's (0.1 ps) and flat timing's (3.3 ps),
-  so that no endpoint is padded beyond need. A later change that moves the lane's views or the extraction by more
-  than some 5 ps needs the margins set again. The hold at the RAM inputs fell from +35.2 ps to +15.9 ps at FF for
-  the same reason.
-- Release 1.2: the hclk port registers spread 20.9 ps around the mean leaf arrival at FF (13.4 ps in release 1.1,
-  limit 47.1 ps), and the top's worst setup path at SS is an `lbt_in` port path through delay cells (+114.8 ps).
-- Release 1.2: the DRAM inputs keep 520 delay cells (49.22 um2), since the top times them from the rclk port and the
-  lane's view asks 31 ps of hold at its `dq_` pins on average; only a change of the lane's layout would remove them.
-- Release 1.2: the router's repair at the global route buffers 2,564 nets that run into or over the lanes and RAMs
-  for slew and capacitance, 3,591 cells in all against 2,263 in release 1.1. No limit of the specification asks for
-  them, and the repair was left on.
-- Release 1.2: the release run's top was not compared byte for byte with layout-4, on which the flow was tuned, since
-  layout-4's build was not kept; their flow figures are equal. A rebuild of release 1.1 at `v1.1` gave the lane's
-  views and the top's LEF abstract byte for byte equal to release 1.2's (`runs/release.rst`, Release 1.1 rebuilt
-  beside it).
+- Release 1.3: setup at SS at 9,600 MT/s is +38.4 ps at the top, on an `lbt_in` port path whose delay cells for hold
+  at FF cost about three times their FF delay at SS, and +35.2 ps flat. Hold at FF is met with +5.2 ps at the top and
+  +4.3 ps flat, by the hold plan of release 1.2, whose margins are set from the measured gap between the flow's
+  timing and sign-off's. A later change that moves the lane's views or the extraction by more than some 5 ps needs
+  the margins set again.
+- Release 1.3: the map loop meets 833.33 ps with the register file's typical-only view and its 10% derate. It
+  closes as long as the register file's access at SS stays under about 256 ps; one that slowed from its typical view
+  as the kit's buffers do would miss by some 44 ps at 9,600 MT/s and still meet 8,500 MT/s.
+- Release 1.3: the lane draws 3.147 mW in the workload against the grade's goal of 3.152 mW. Its layout is release
+  1.2's, made with the constraints of 8,500 MT/s (`constraints/mdb_lane.layout.sdc`) and signed off at 9,600 MT/s;
+  three lanes laid out again at the new clocks drew 3.19 to 3.21 mW, mostly in a clock tree of larger leaf buffers.
+  A change of the lane's RTL or layout must meet the power goal again.
+- Release 1.3: the top's power of 96.752 mW counts each RAM with its Liberty power and the 5 mW that the limits
+  state beside it, and each lane with its own run (3.147 mW). Release 1.2's power by class split the RAMs and lanes
+  wrongly (the totals stand); `runs/hold_recovery.rst` gives the correction.
+- The router's repair at the global route added about 3,500 cells on release 1.2's top against crosstalk on nets
+  into and over the lanes and RAMs and on long wires, which no limit of the specification asks for; without any
+  repair one net, the scan enable, broke the slew limit. Release 1.3 turns those cures off at the top and keeps the
+  repair for slew, capacitance and fanout, which leaves 127 such cells. The lane keeps its layout, cures included.
+- The hclk port registers spread 17.0 ps around the mean leaf arrival (limit 41.7 ps at 1.2 GHz and 47.1 ps at
+  1.0625 GHz).
+- The DRAM inputs keep 520 delay cells (49.28 um2), since the top times them from the rclk port and the lane's view
+  asks 31 ps of hold at its `dq_` pins on average; only a change of the lane's layout would remove them.
+- Both levels' final DEFs are compared with recorded checksums from release 1.3 on. Release 1.2's top
+  (`6f684c30...`) was rebuilt three times with the same checksum (release-4 at `10fcfcc`, a clean run at `9251c19`
+  and a fresh clone at `10fcfcc` during release 1.3); it was never compared with layout-4, on which its flow was
+  tuned, whose build did not survive a machine change.
 - At `v1.1`, `make handoff` alone from an empty `build/` stops once the top is laid out (no rule for the top's
   `scan_chains.txt`), and a second `make handoff` goes on. The release's rebuild command, `make signoff`, did not
   stop there in release-3; it was not run again at `v1.1`.
 - The register insertion of the top lands within about 11 ps of 595 ps from one layout to the next, since the
-  scheduling ECO can only resize the last buffer of the register chain. In release 1.2 the lanes' registers land at
-  599.6 ps on average in flat timing at SS, behind one padding buffer that the schedule put on their branch.
+  scheduling ECO can only resize the last buffer of the register chain. In release 1.3 the lanes' registers land at
+  592.3 ps on average in flat timing at SS, and the top's at 593.1 ps.
 - The RAM is a typical-only view with no layout, so every figure through the RAMs is an estimate, power and IR drop
   included.
 - The Liberty views of both levels are written from the flow's own extraction, which is not sign-off's. Timed with
@@ -249,27 +318,28 @@ The test command is `.ci/run`. It installs the Debian packages it uses and runs,
 design, testbench, coverage and mutant checks of the sign-off command on the top, the testbench at write FIFO depths
 8 and 16, its early hold-off bad case, the testbench on the 14 broken copies of the saturation flag logic, the reset
 synchronizer bypass proof and its bad case, the lane's flow through global placement with its equivalence proof and a
-bad netlist, the early sign-off of both levels, and the floorplan and flow checks with their bad cases. At
-`10fcfcc` it passed in 17 minutes (1,041 s) with an empty `HOME` on 4 threads, beside the release run on 8, and at
-`3409435` (the same build files) in 15 minutes (923 s) with nothing else running.
+bad netlist, the early sign-off of both levels at 9,600 MT/s, and the floorplan and flow checks with their bad cases.
+The lane's flow reads the constraints it was laid out with, as in `make signoff`. At `fcdc7ea` it passed in 20
+minutes (1,182 s) with an empty `HOME` on 4 threads, beside the release run on 8.
 
-`make signoff` builds the lane to GDS with its views, checks that the lane's final DEF is that of release 1.1 byte for
-byte, builds the top to GDS, runs the sign-off command on both levels, then the own checks, the hand-off views with
-their checks and the top's diagnosis (`make diagnosis`: hold buffers by endpoint group, cells by origin per stage and
-power by class, in `build/mdb_core/reports/diagnosis`). A step that fails does not stop the next, and the exit status is nonzero if any step failed.
+`make signoff` builds the lane to GDS with its views and the top to GDS, checks both final DEFs against the
+release's checksums, runs the sign-off command on both levels, then its slack check on both at 8,500 MT/s (`-D
+grade=8500`, each on its own output folder), the own checks, the diagnosis (`make diagnosis`, in
+`build/LEVEL/reports/diagnosis`) and the hand-off views with their checks. A step that fails does not stop the
+next, and the exit status is nonzero if any step failed.
 
 | command | what it builds or runs |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch of both levels |
 | `make mdb_lane-final mdb_lane-views` | the lane to GDS, with its LEF and one timing view per corner |
-| `make check-lane-def` | the lane's final DEF in `build/` against that of release 1.1 (`signoff/mdb_lane.def.sha256`) |
+| `make check-def`, `make check-def-bad` | both levels' final DEFs in `build/` against the release's checksums (`signoff/mdb_lane.def.sha256`, `signoff/mdb_core.def.sha256`), and its bad case |
 | `make mdb_core-final` | the top to GDS, with the skew schedule |
 | `make bench` | the twelve testbench runs in the simulator, on `rtl/` and `tb/` |
 | `make bench-flags-bad` | the bench on 14 broken copies of the saturation flag logic, two of them listed misses |
 | `make check-own`, `make check-own-bad` | the project's own checks on the lane and the top, and their bad cases |
 | `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views in `build/handoff`, their read-back check, and its bad cases |
-| `make diagnosis` | the top's hold buffers by endpoint group, its cells by origin and its power by class (power after the top's sign-off run) |
-| `make signoff` | the lane and its DEF check, the top, the sign-off command on each level, the own checks, the hand-off views with their checks and the top's diagnosis (`SIGNOFF_FLAGS=--release` for a release) |
+| `make diagnosis` | setup endpoints by group with the makeup of their worst paths at SS (both levels), the top's hold buffers by endpoint group, its cells by origin and its power by class (power after the top's sign-off run) |
+| `make signoff` | both levels and their DEF check, the sign-off command on each level, its slack check at 8,500 MT/s, the own checks, the diagnosis and the hand-off views with their checks (`SIGNOFF_FLAGS=--release` for a release) |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level is
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and which one runs each step are
