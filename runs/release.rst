@@ -460,6 +460,5 @@ Release 1.2 rebuilt
 
 During release 1.3's work a fresh clone at ``10fcfcc`` built both levels on 8 threads (``make mdb_lane-final
 mdb_lane-views mdb_core-final``, run rebuild-1.2), and both final DEFs matched ``signoff/release-1.2.sha256``: the
-lane ``3c9bee86...`` and the top ``6f684c30...``, the checksum of release-4 at the same commit and of a clean ``make
-signoff SIGNOFF_FLAGS=--release`` at ``9251c19``, the sources of ``10fcfcc``. ``signoff lock`` passes at
-``10fcfcc``.
+lane ``3c9bee86...`` and the top ``6f684c30...``, the checksums of release-4 at the same commit. ``signoff lock``
+passes at ``10fcfcc``.

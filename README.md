@@ -41,9 +41,8 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
 and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone at `10fcfcc` on 8 threads during
-release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), and so they were in
-a clean `make signoff SIGNOFF_FLAGS=--release` at `9251c19`, the sources of `10fcfcc`, which gave SIGNOFF PASS on
-both levels.
+release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), those of its release
+run release-4.
 
 ## Release 1.3
 
@@ -53,7 +52,8 @@ views, found both final DEFs byte for byte those recorded in `signoff/mdb_lane.d
 `signoff/mdb_core.def.sha256`, ran the sign-off command with its release bars and the grade's goals on both levels,
 timed both at 8,500 MT/s (the command's slack check with `-D grade=8500`, each on its own output folder), ran the own
 checks, wrote the diagnosis and built and checked the hand-off views at the new periods (run release-5,
-`runs/release.rst`). It took 69 minutes and exited with status 0. The commits after `fcdc7ea` change documents and run records only.
+`runs/release.rst`). It took 69 minutes and exited with status 0. The commits after `fcdc7ea` change documents
+and run records only.
 
 ```
 build/mdb_lane/final.def: OK
@@ -255,9 +255,9 @@ Nothing below is hidden by a check:
 - The DRAM inputs keep 520 delay cells (49.28 um2), since the top times them from the rclk port and the lane's view
   asks 31 ps of hold at its `dq_` pins on average; only a change of the lane's layout would remove them.
 - Both levels' final DEFs are compared with recorded checksums from release 1.3 on. Release 1.2's top
-  (`6f684c30...`) was rebuilt three times with the same checksum (release-4 at `10fcfcc`, a clean run at `9251c19`
-  and a fresh clone at `10fcfcc` during release 1.3); it was never compared with layout-4, on which its flow was
-  tuned, whose build did not survive a machine change.
+  (`6f684c30...`) was built twice with the same checksum (release-4 at `10fcfcc` and a fresh clone at `10fcfcc`
+  during release 1.3); it was never compared with layout-4, on which its flow was tuned, whose build did not
+  survive a machine change.
 - At `v1.1`, `make handoff` alone from an empty `build/` stops once the top is laid out (no rule for the top's
   `scan_chains.txt`), and a second `make handoff` goes on. The release's rebuild command, `make signoff`, did not
   stop there in release-3; it was not run again at `v1.1`.
