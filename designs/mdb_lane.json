@@ -48,11 +48,14 @@
       "rtl/recenter.sv",
       "rtl/ahb_slave.sv",
       "rtl/reg_bridge.sv",
+      "rtl/metal_rev.sv",
       "rtl/core_regs.sv",
       "rtl/lbt_pipe.sv",
       "rtl/mdb_core.sv",
       "tb/mdb_model.sv",
-      "tb/mdb_tb.sv"
+      "tb/mdb_tb.sv",
+      "models/tie_high.v",
+      "models/tie_low.v"
     ],
     "inc": [],
     "data": [],

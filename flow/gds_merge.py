@@ -11,6 +11,8 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lef_files.split()
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2    # every cell as an empty placeholder, filled from the kit's GDS below
+# The placement fences of the DEF would land on a layer that the kit's map does not name, and are no mask.
+lefdef.produce_regions = False
 
 layout = pya.Layout()
 layout.read(def_file, options)

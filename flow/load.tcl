@@ -74,8 +74,34 @@ proc check_constraints {} {
   set report $::reports/${::stage}_check_setup.txt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
   set in [open $report]
-  set findings [string trim [read $in]]
+  set lines [split [string trim [read $in]] "\n"]
   close $in
+
+  # Spare flops are clocked by their tie cell until a fix in metal uses
+  # them, so their clock pins are set aside, and a finding whose every pin
+  # is a spare's goes with them.
+  set findings {}
+  set section {}
+  set spare_pins 0
+  foreach line [concat $lines [list "end"]] {
+    if {[string match " *" $line]} {
+      if {[regexp {^\s+spare_\S+/CLK$} $line]} {
+        incr spare_pins
+      } else {
+        lappend section $line
+      }
+      continue
+    }
+    if {[info exists header] && ([llength $section] > 0 || ![string match "*unclocked register*" $header])} {
+      lappend findings $header {*}$section
+    }
+    set header $line
+    set section {}
+  }
+  set findings [string trim [join $findings "\n"]]
+  if {$spare_pins > 0} {
+    puts "constraints: $spare_pins clock pins of spare flops set aside"
+  }
   if {$findings ne ""} {
     puts $findings
     error "the constraints leave endpoints or registers untimed, see $report"

@@ -56,6 +56,73 @@ set scan_en_fanout 24
 # kept tree gave a layout with 1,000 more hold buffers (8.05% of cell area).
 set scan_en_keep 0
 
+# SPARES
+# Groups of spare cells serve fixes made in metal alone. Each unit where a
+# fix is most likely gets a full group at the centre of its cells: the
+# register file and the AHB bridge, the recentering controller, the rank
+# mux and the control of each map. Smaller groups, one cell of each kind,
+# are added until no cell is farther than the reach from a group centre.
+# Logic spares are LVT, so that a fix on a timed path keeps up with the
+# cells around it. The flops and delay cells are the kinds that the design
+# and hold repair use.
+set spare_reach 25.0                             ;# um
+set spare_units {
+  registers {u_core_regs.*}
+  bridge {u_reg_bridge.* u_ahb_slave.*}
+  recenter {u_recenter.*}
+  rank_mux {u_rank_mux.*}
+  map0 {u_map0.clear* u_map0.saturated* u_map0.*_valid*}
+  map1 {u_map1.clear* u_map1.saturated* u_map1.*_valid*}
+  map2 {u_map2.clear* u_map2.saturated* u_map2.*_valid*}
+  map3 {u_map3.clear* u_map3.saturated* u_map3.*_valid*}
+  map4 {u_map4.clear* u_map4.saturated* u_map4.*_valid*}
+  map5 {u_map5.clear* u_map5.saturated* u_map5.*_valid*}
+}
+set spare_cells {
+  INVx2_ASAP7_75t_L 3
+  INVx4_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 3
+  OR2x2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_R 2
+  DFFASRHQNx1_ASAP7_75t_R 1
+  HB4xp67_ASAP7_75t_R 2
+}
+set spare_reach_cells {
+  INVx2_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_R 1
+  DFFASRHQNx1_ASAP7_75t_R 1
+  HB4xp67_ASAP7_75t_R 1
+}
+set spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_high_pins {SETN}                       ;# the asynchronous flop's set is held off
+set tie_fanout 16
+set spare_row_search 16                          ;# rows above and below a group centre
+set spare_macro_halo 0.540
+set spare_after_route 0
+# The spare flops' clock pins are tied, as in the lane. Hung on hclk ahead
+# of the tree they drew about 1.5 uW each at TT, and that layout's detailed
+# route left three violations at a RAM's pins that no further call cleared.
+set spare_clock ""
+set revision_pattern {^u_core_regs\.u_metal_rev\.g_bit\\?\[[0-9]\\?\]\.u_high$}
+set revision_bits 8
+
 # TIMING MODEL
 set reset_ports {hrst_n rrst0_n rrst1_n rrst2_n rrst3_n}
 

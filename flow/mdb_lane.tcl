@@ -65,6 +65,60 @@ set route_entry_hold -5.0
 set repair_trigger 12.0
 set repair_hold_margin 12
 
+# SPARES
+# The lane keeps the routed layout of releases 1.2 and 1.3, and its spares
+# go into the free sites of that layout with no cell moved, then their ties
+# are routed. The lane registers get a full group of their own, and smaller
+# groups are added until no cell is farther than the reach from one. Logic
+# spares are LVT, as the clock buffers are.
+set spare_reach 14.0                             ;# um
+set spare_units {
+  registers {u_regs.*}
+}
+set spare_cells {
+  INVx2_ASAP7_75t_L 2
+  INVx4_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 2
+  OR2x2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_R 1
+  DFFASRHQNx1_ASAP7_75t_R 1
+  HB4xp67_ASAP7_75t_R 1
+}
+set spare_reach_cells {
+  INVx2_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_R 1
+  DFFASRHQNx1_ASAP7_75t_R 1
+  HB4xp67_ASAP7_75t_R 1
+}
+set spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_high_pins {SETN}
+set tie_fanout 16
+set spare_row_search 16
+set spare_macro_halo 0
+set spare_after_route 1
+# On hclk, the lane's spare flops would draw about 40 uW at TT, against a
+# margin of 3 uW to the lane's power goal, so their clock pins are tied.
+set spare_clock ""
+set revision_pattern {^$}                        ;# the lane has no revision byte
+set revision_bits 0
+
 # FILL
 # Each Vt has its own fillers, as the implant must run on beside its cells.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -94,7 +94,7 @@ module core_regs (
   localparam int HCNT_CLEAR  = 24;
   localparam int REGS        = 25;
 
-  localparam logic [31:0] ID_VALUE    = 32'h4D44_4231;
+  localparam logic [23:0] ID_PREFIX   = 24'h4D_4442;
   localparam logic [9:0]  STATUS_BITS = 10'b11_0001_1111;
   localparam logic [5:0]  DLY_RESET   = 6'd32;
   localparam logic [7:0]  POINT_RESET = {3'd4, 5'd16};
@@ -377,12 +377,19 @@ module core_regs (
   assign hcnt_index  = bus_addr[7:2];
   assign map_rd_word = bus_addr[9:3];
 
+  // METAL REVISION
+  logic [7:0] metal_revision;
+
+  metal_rev u_metal_rev (
+    .revision (metal_revision)
+  );
+
   // TOP READ MUX
   logic [31:0] top_rdata;
 
   always_comb begin
     top_rdata = '0;
-    if (dec_reg[ID]) top_rdata |= ID_VALUE;
+    if (dec_reg[ID]) top_rdata |= {ID_PREFIX, metal_revision};
     if (dec_reg[STATUS]) top_rdata |= {22'b0, status};
     if (dec_reg[IRQ_ENABLE]) top_rdata |= {22'b0, irq_enable};
     if (dec_reg[UNDERFLOWS]) top_rdata |= {16'b0, underflows};

@@ -391,9 +391,16 @@ proc next_on_chain {net} {
   return $found
 }
 
+# A spare flop joins a chain only when a fix in metal takes it into use.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -462,7 +469,7 @@ dict for {name count} $scan_flops {
   }
 }
 verdict [expr {$unchained == 0 && $doubled == 0}] chains \
-  "[dict size $scan_flops] scan flops, $unchained on no chain, $doubled on several"
+  "[dict size $scan_flops] scan flops, $unchained on no chain, $doubled on several, $spare_flops spares left out"
 
 puts "check_floorplan $level: $failures failed"
 exit [expr {$failures > 0}]

@@ -1,0 +1,8 @@
+// Kit tie-high cell with the function of its Liberty view.
+module TIEHIx1_ASAP7_75t_R (
+  output H
+);
+
+  assign H = 1'b1;
+
+endmodule
