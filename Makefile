@@ -15,6 +15,8 @@ BUILD := build
 THREADS ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 SDC_DIR ?= /opt/signoff
+# A Python with KLayout's module, for the layer comparison of the top.
+PYTHON_EXE ?= python3
 
 all: place images
 
@@ -41,7 +43,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 LANE_RTL := rtl/mdb_lane.sv rtl/lane_rx.sv rtl/lane_rd_fifo.sv rtl/lane_cmp.sv rtl/lane_wr_fifo.sv rtl/lane_tx.sv \
   rtl/lane_regs.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 CORE_RTL := rtl/mdb_core.sv rtl/host_if.sv rtl/rank_mux.sv rtl/host_cmp.sv rtl/map_acc.sv rtl/map_ram.sv \
-  rtl/recenter.sv rtl/ahb_slave.sv rtl/reg_bridge.sv rtl/core_regs.sv rtl/lbt_pipe.sv \
+  rtl/recenter.sv rtl/ahb_slave.sv rtl/reg_bridge.sv rtl/metal_rev.sv rtl/core_regs.sv rtl/lbt_pipe.sv \
   rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/mdb_lane.sv
 
 RTL_mdb_lane := $(LANE_RTL)
@@ -146,9 +148,21 @@ $(BUILD)/%/3_2_stitch.stamp: $(BUILD)/%/3_1_global.odb flow/scan_stitch.tcl $(FL
 $(BUILD)/%/3_2_stitch.odb: $(BUILD)/%/3_2_stitch.stamp | $(BUILD)/%/3_1_global.odb
 	@$(call stage,flow/scan_stitch.tcl)
 
-$(BUILD)/%/3_place.stamp: $(BUILD)/%/3_2_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
+# SPARE CELLS
+# The top's spares are placed and fixed after global placement. The lane
+# keeps its routed layout, and its spares go into its free sites after the
+# post-route repair.
+$(BUILD)/%/3_3_spares.stamp: $(BUILD)/%/3_2_stitch.odb flow/spares.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
-$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp | $(BUILD)/%/3_2_stitch.odb
+$(BUILD)/%/3_3_spares.odb: $(BUILD)/%/3_3_spares.stamp | $(BUILD)/%/3_2_stitch.odb
+	@$(call stage,flow/spares.tcl)
+
+PLACE_INPUT_mdb_lane := 3_2_stitch
+PLACE_INPUT_mdb_core := 3_3_spares
+
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/$$(PLACE_INPUT_$$*).odb flow/detail_place.tcl $(FLOW_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp | $(BUILD)/%/$$(PLACE_INPUT_$$*).odb
 	@$(call stage,flow/detail_place.tcl)
 
 # ABSTRACT AND TIMING MODEL
@@ -227,7 +241,12 @@ $(BUILD)/%/5_4_clock.stamp: $(BUILD)/%/5_3_repair.odb flow/core_clock_eco.tcl fl
 $(BUILD)/%/5_4_clock.odb: $(BUILD)/%/5_4_clock.stamp | $(BUILD)/%/5_3_repair.odb
 	@$(two_corners); $(call stage,flow/core_clock_eco.tcl)
 
-ROUTED_mdb_lane := 5_3_repair
+$(BUILD)/%/5_4_spares.stamp: $(BUILD)/%/5_3_repair.odb flow/spares.tcl $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(BUILD)/%/5_4_spares.odb: $(BUILD)/%/5_4_spares.stamp | $(BUILD)/%/5_3_repair.odb
+	@$(call stage,flow/spares.tcl)
+
+ROUTED_mdb_lane := 5_4_spares
 ROUTED_mdb_core := 5_4_clock
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/$$(ROUTED_$$*).odb flow/finish.tcl $(ROUTE_COMMON) $$(MACRO_LEFS_$$*) $$(MACRO_LIBS_$$*) $$(FAST_MACRO_LIBS_$$*) FORCE
@@ -306,8 +325,20 @@ $(BUILD)/%/reports/skew_schedule.txt: $(BUILD)/%/final.odb $(BUILD)/%/final.spef
 
 CORE_DIR := $(BUILD)/mdb_core
 
+# Release 1.4 hands off the top with ECO 2, made on the base top in
+# CORE_DIR. The own checks, the top's views and the hand-off take the ECO'd
+# top, and the hold and cell diagnosis takes the base.
+ECO2_CORE := $(BUILD)/mdb_core_eco2
+ECO2_DIR := $(BUILD)/eco2
+ECO2_RTL_DIR := $(ECO2_DIR)/rtl
+ECO2_TB_DIR := $(ECO2_DIR)/tb
+ECO2_CORE_RTL := $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(CORE_RTL))
+ECO2_SOURCES := $(sort $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(CORE_RTL) $(LANE_RTL)))
+TOP_DIR := $(ECO2_CORE)
 LEVEL_DIR_mdb_lane := $(LANE_DIR)
-LEVEL_DIR_mdb_core := $(CORE_DIR)
+LEVEL_DIR_mdb_core := $(TOP_DIR)
+SIGNOFF_NAME_mdb_lane := mdb_lane
+SIGNOFF_NAME_mdb_core := mdb_core_eco2
 
 # HOLD AND AREA DIAGNOSIS
 # The top's hold buffers by endpoint group at FF on its extracted final
@@ -533,10 +564,11 @@ own_expect = sed -n 's/^[/\#]* expect //p' $(2) > $(3).expect; \
   done < $(3).expect; grep '^FAIL' $(3); echo "$(1): $$(grep -c '^FAIL' $(3)) failures, each expected one among them"
 
 .PHONY: check-own check-own-bad check-flat-timing check-flat-timing-bad check-cells check-cells-bad \
-  check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
+  check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-spares check-spares-bad
 
-check-own: check-flat-timing check-cells check-floorplan check-reset-x check-scan-shift
-check-own-bad: check-flat-timing-bad check-cells-bad check-floorplan-bad check-reset-x-bad check-scan-shift-bad
+check-own: check-flat-timing check-cells check-floorplan check-reset-x check-scan-shift check-spares
+check-own-bad: check-flat-timing-bad check-cells-bad check-floorplan-bad check-reset-x-bad check-scan-shift-bad \
+  check-spares-bad
 
 # FLAT TIMING
 # Both levels' netlists and parasitics in one timer, one mode and corner a
@@ -548,8 +580,8 @@ CORNER_LIBS_fast = $(FF_LIBS) $(RAM_LIB)
 # $(1) mode, $(2) corner, $(3) lane netlist, $(4) log, $(5) lane parasitics
 # where they are not the layout's
 flat_timing = MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
-  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(CORE_DIR)/final.v CORE_SPEF=$(CORE_DIR)/final.spef \
-  SCHEDULE=$(CORE_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
+  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(TOP_DIR)/final.v CORE_SPEF=$(TOP_DIR)/final.spef \
+  SCHEDULE=$(TOP_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
 
 check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
 
@@ -598,6 +630,41 @@ check-cells-bad:
 	  grep '^PASS hold mdb_lane' $(OWN_DIR)/cells_top_as_lane.log \
 	  || { echo "check-cells-bad: tests/cases/cells_top_bad.def fails the lane's bar too"; exit 1; }
 
+# SPARE CELLS
+# Each spare stands where its level's inventory puts it, with its inputs on
+# its group's tie cells (or, at the top, a flop's clock on the tree), its
+# outputs open and its tie nets unbuffered. Every cell lies within the reach
+# of a group, and the spares take 1% to 3% of the cell area. The ECO'd top
+# is read against the base's inventory, less the spares that ECO 2 used.
+# The lane's tied spare flops are the only registers without a clock.
+SPARE_ARGS_mdb_lane := --reach 14
+SPARE_ARGS_mdb_core := --reach 25 --revision-bits 8
+# $(1) level, $(2) DEF, $(3) log, $(4) further arguments
+check_spares = python3 scripts/check_spares.py --def $(2) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$(1))) \
+  --inventory $(BUILD)/$(1)/reports/spares.txt $(SPARE_ARGS_$(1)) $(4) > $(3) 2>&1
+
+check-spares:
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	$(call check_spares,mdb_lane,$(LANE_DIR)/final.def,$(OWN_DIR)/spares_mdb_lane.log) || status=1; \
+	  $(call own_result,$(OWN_DIR)/spares_mdb_lane.log); \
+	$(call check_spares,mdb_core,$(CORE_DIR)/final.def,$(OWN_DIR)/spares_mdb_core.log) || status=1; \
+	  $(call own_result,$(OWN_DIR)/spares_mdb_core.log); \
+	$(call check_spares,mdb_core,$(TOP_DIR)/final.def,$(OWN_DIR)/spares_mdb_core_eco2.log, \
+	  --used $(TOP_DIR)/reports/eco2_spares.txt) || status=1; \
+	  $(call own_result,$(OWN_DIR)/spares_mdb_core_eco2.log); \
+	exit $$status
+
+# Each case moves one spare or one of its inputs, in a copy of each level's
+# final DEF, and must fail.
+check-spares-bad:
+	@mkdir -p $(OWN_DIR)
+	@$(foreach level,mdb_lane mdb_core,$(foreach case,moved input_free, \
+	  $(call faulty_copy,tests/cases/spares_$(case).sed,$(BUILD)/$(level)/final.def,$(OWN_DIR)/spares_$(level)_$(case).def); \
+	  if $(call check_spares,$(level),$(OWN_DIR)/spares_$(level)_$(case).def,$(OWN_DIR)/spares_$(level)_$(case).log); then \
+	    echo "check-spares-bad: the check passed $(level) with tests/cases/spares_$(case).sed"; exit 1; fi; \
+	  $(call own_expect,check-spares-bad,tests/cases/spares_$(case).sed,$(OWN_DIR)/spares_$(level)_$(case).log);))
+
 # SIMULATION MODELS
 # The kit's Verilog models cover the RVT cells. LVT and SLVT cells have the
 # same functions, so run-time copies take their names.
@@ -611,40 +678,45 @@ $(CELL_MODELS): $(KIT_CELL_MODELS)
 
 # FOUR-STATE RESET
 # From an unknown start, no control output of mdb_core may be unknown once
-# the resets are released: on the RTL, with the lane's final netlist, and on
-# both final netlists.
+# the resets are released: on the RTL of ECO 2, with the lane's final
+# netlist, and on both final netlists. Every map runs and takes points
+# before any clear, with its RAM still unknown.
 RESET_X_RUNS := rtl lane final
-RESET_X_FILES_rtl := $(sort $(CORE_RTL) $(LANE_RTL))
-RESET_X_FILES_lane := $(filter-out %/mdb_lane.sv,$(CORE_RTL)) $(LANE_DIR)/final.v
-RESET_X_FILES_final := $(CORE_DIR)/final.v $(LANE_DIR)/final.v
+RESET_X_FILES_rtl := $(ECO2_SOURCES)
+RESET_X_FILES_lane := $(filter-out %/mdb_lane.sv,$(ECO2_CORE_RTL)) $(LANE_DIR)/final.v
+RESET_X_FILES_final := $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 # $(1) design files, $(2) label, $(3) log
 reset_x = $(call check_sim,$(CELL_MODELS) models/fakeregfile_128x64.sv $(1) scripts/reset_x_tb.sv,reset_x_tb,, \
-  +label=$(2),$(3))
+  +map_run +label=$(2),$(3))
 
 check-reset-x: $(foreach run,$(RESET_X_RUNS),check-reset-x-$(run))
 
-$(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS)
+$(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS) $(ECO2_RTL_DIR)/.patched
 	@mkdir -p $(OWN_DIR)
 	@status=0; $(call reset_x,$(RESET_X_FILES_$*),$*,$(OWN_DIR)/reset_x_$*.log) || status=$$?; \
 	  $(call own_result,$(OWN_DIR)/reset_x_$*.log); exit $$status
 
-check-reset-x-bad: $(CELL_MODELS)
+# The base RTL, whose flags may rise from uncleared RAM, must fail as well.
+check-reset-x-bad: $(CELL_MODELS) $(ECO2_RTL_DIR)/.patched
 	@mkdir -p $(OWN_DIR)
 	@if $(call reset_x,$(filter-out %/reset_sync.sv,$(RESET_X_FILES_rtl)) tests/cases/reset_sync_stuck.sv,bad, \
 	    $(OWN_DIR)/reset_x_bad.log); then echo "check-reset-x-bad: the check passed a stuck reset synchronizer"; exit 1; fi
 	@$(call own_expect,check-reset-x-bad,tests/cases/reset_sync_stuck.sv,$(OWN_DIR)/reset_x_bad.log)
-	@$(call faulty_copy,tests/cases/map_flag_no_reset.sed,rtl/map_acc.sv,$(OWN_DIR)/map_acc_flag_no_reset.sv)
+	@$(call faulty_copy,tests/cases/map_flag_no_reset.sed,$(ECO2_RTL_DIR)/map_acc.sv,$(OWN_DIR)/map_acc_flag_no_reset.sv)
 	@if $(call reset_x,$(filter-out %/map_acc.sv,$(RESET_X_FILES_rtl)) $(OWN_DIR)/map_acc_flag_no_reset.sv,flag, \
 	    $(OWN_DIR)/reset_x_flag_bad.log); then echo "check-reset-x-bad: the check passed a flag without reset"; exit 1; fi
 	@$(call own_expect,check-reset-x-bad,tests/cases/map_flag_no_reset.sed,$(OWN_DIR)/reset_x_flag_bad.log)
+	@if $(call reset_x,$(sort $(CORE_RTL) $(LANE_RTL)),base,$(OWN_DIR)/reset_x_base_bad.log); then \
+	  echo "check-reset-x-bad: the check passed the base RTL with uncleared maps"; exit 1; fi
+	@$(call own_expect,check-reset-x-bad,tests/cases/reset_x_uncleared_maps.txt,$(OWN_DIR)/reset_x_base_bad.log)
 
 # SCAN SHIFT
 # A pattern shifted through every chain of each level's final netlist, with
 # the chain lengths of the stitch report.
 SCAN_FILES_mdb_lane := $(LANE_DIR)/final.v
-SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(CORE_DIR)/final.v $(LANE_DIR)/final.v
+SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 SCAN_DEFINES_mdb_core := CORE
-SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(CORE_DIR)/reports/scan_chains.txt
+SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(TOP_DIR)/reports/scan_chains.txt
 # $(1) design files, $(2) defines, $(3) log
 scan_shift = $(call check_sim,$(CELL_MODELS) $(1) scripts/scan_shift_tb.sv,scan_shift_tb,$(2),$(SCAN_REPORTS),$(3))
 
@@ -756,6 +828,114 @@ sim:
 	@test -n "$(SIM_LIST)" || { echo "sim: the testbench defines no SIM_LIST"; exit 1; }
 	$(run_sim)
 
+# ECO 2
+# Release 1.4 is the base layout of both levels and ECO 2, a change made in
+# metal alone on the base's routed top. The RTL and bench changes are
+# patches, applied to copies in the build folder, so rtl/ and tb/ stay those
+# of the base and make still builds its layouts.
+# $(1) patch, $(2) original folder, $(3) copy
+apply_patch = rm -rf $(3) && mkdir -p $(3) && cp $(2)/*.sv $(3)/ && patch -s -p1 -d $(3) < $(1) \
+  || { echo "$(1) does not apply to $(2)"; exit 1; }
+
+$(ECO2_DIR)/rtl.stamp: eco/eco2/rtl.patch $(wildcard rtl/*.sv) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),)
+$(ECO2_RTL_DIR)/.patched: $(ECO2_DIR)/rtl.stamp
+	@echo "patch: eco/eco2/rtl.patch"
+	@$(call apply_patch,eco/eco2/rtl.patch,rtl,$(@D)) && touch $@
+$(ECO2_DIR)/tb.stamp: eco/eco2/tb.patch $(wildcard tb/*.sv) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),)
+$(ECO2_TB_DIR)/.patched: $(ECO2_DIR)/tb.stamp
+	@echo "patch: eco/eco2/tb.patch"
+	@$(call apply_patch,eco/eco2/tb.patch,tb,$(@D)) && touch $@
+$(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(wildcard rtl/*.sv)): $(ECO2_RTL_DIR)/.patched ;
+
+# The design description of the patched RTL and bench, for sign-off.
+$(ECO2_DIR)/design.json: design.json $(ECO2_RTL_DIR)/.patched $(ECO2_TB_DIR)/.patched
+	@sed -e 's|"rtl/|"$(ECO2_RTL_DIR)/|' -e 's|"tb/|"$(ECO2_TB_DIR)/|' $< > $@
+	@if grep -qE '"(rtl|tb)/' $@; then echo "$@ still names the base's sources"; exit 1; fi
+
+.PHONY: eco2-patch eco2-bench
+eco2-patch: $(ECO2_DIR)/design.json
+
+# The patched bench on the patched RTL, run by run as make bench runs the
+# base.
+ECO2_BENCH_LIST := $(ECO2_DIR)/bench/files.f
+ECO2_BENCH_FILES := $(ECO2_TB_DIR)/mdb_model.sv $(ECO2_TB_DIR)/mdb_tb.sv \
+  $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))) models/fakeregfile_128x64.sv $(KIT_MODELS)
+
+$(ECO2_BENCH_LIST): $(ECO2_RTL_DIR)/.patched $(ECO2_TB_DIR)/.patched FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO2_BENCH_FILES) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco2-bench: $(ECO2_BENCH_LIST)
+	@for test in $(BENCH_TESTS); do \
+	  BENCH_ARGS="+test=$$test +period_ns=$(HCLK_PERIOD_NS)"; log=$(ECO2_DIR)/bench/$$test.log; \
+	  $(subst $(BENCH_LIST),$(ECO2_BENCH_LIST),$(run_bench)) > $$log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; \
+	  then echo "eco2 bench $$test: pass"; else echo "eco2 bench $$test: FAIL (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+# The patched RTL is synthesized as the top was, as the reference of the
+# equivalence proof.
+ECO2_SDC := $(LAYOUT_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc constraints/grade_9600.sdc \
+  constraints/grade_8500.sdc
+
+$(ECO2_CORE)/1_synth.stamp: $(ECO2_CORE_RTL) $(ECO2_SDC) tools/synth.tcl FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(BLACKBOXES_mdb_core) $(SYNTH_LIBS_mdb_core))
+$(ECO2_CORE)/1_synth.v: $(ECO2_CORE)/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synthesis: mdb_core with ECO 2"
+	@DESIGN=mdb_core RTL_FILES="$(ECO2_CORE_RTL)" BLACKBOXES="$(BLACKBOXES_mdb_core)" \
+	  LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_mdb_core)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+	  DONT_USE="$(DONT_USE)" SDC_FILE=$(LAYOUT_SDC_mdb_core) REPORTS_DIR=$(@D)/reports NETLIST=$@ \
+	  STAGES_DIR=$(@D)/1_synth_stages $(call synthesize,$(@D)/logs/1_synth.log)
+$(ECO2_CORE)/synth.v: $(ECO2_CORE)/1_synth.v
+	@cp $< $@
+
+# THE ECO STAGE
+# One stage on the base's routed top: spares and the revision's tie cells
+# connected by query, the changed nets routed again, and no instance added,
+# removed or moved. It writes the same files as the final stage of a level.
+ECO2_INPUTS := $(CORE_DIR)/final.odb $(CORE_DIR)/reports/scan_chains.txt flow/eco2.tcl flow/load.tcl flow/mdb_core.tcl \
+  flow/reports.tcl $(ECO2_SDC) $(MACRO_LEFS_mdb_core) $(MACRO_LIBS_mdb_core) $(FAST_MACRO_LIBS_mdb_core)
+
+$(ECO2_CORE)/final.stamp: $(ECO2_INPUTS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS))
+$(ECO2_CORE)/final.odb: $(ECO2_CORE)/final.stamp | $(CORE_DIR)/final.odb
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(@F): mdb_core ECO 2"
+	@export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
+	  FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_mdb_core)"; \
+	  LEVEL=mdb_core INPUT=$| OUTPUT=$@ REPORTS_DIR=$(@D)/reports SDC_FILE=$(FUNC_SDC_mdb_core) \
+	  START_CHAINS=$(CORE_DIR)/reports/scan_chains.txt LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
+	  MACRO_LEFS="$(MACRO_LEFS_mdb_core)" $(call layout,flow/eco2.tcl,$(@D)/logs/final.odb.log)
+$(ECO2_CORE)/final.def $(ECO2_CORE)/final.v $(ECO2_CORE)/final_pg.v $(ECO2_CORE)/final.spef \
+  $(ECO2_CORE)/reports/scan_chains.txt: $(ECO2_CORE)/final.odb ;
+
+$(ECO2_CORE)/final.gds.stamp: $(ECO2_CORE)/final.def $(MACRO_GDS_mdb_core) flow/gds_merge.py FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(CELL_GDS) $(MACRO_LEFS_mdb_core) $(GDS_ALLOW_EMPTY_mdb_core))
+$(ECO2_CORE)/final.gds: $(ECO2_CORE)/final.gds.stamp | $(ECO2_CORE)/final.def
+	@echo "gds: mdb_core ECO 2"
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$| -rd gds_file=$@ -rd top_cell=mdb_core \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_mdb_core))" \
+	  -rd "cell_gds_files=$(CELL_GDS) $(MACRO_GDS_mdb_core)" -rd "allow_empty=$(GDS_ALLOW_EMPTY_mdb_core)" \
+	  > $(@D)/logs/final.gds.log 2>&1 || { tail -n 20 $(@D)/logs/final.gds.log; exit 1; }
+
+# The skew schedule and the picture of the ECO'd top, as for the top.
+$(ECO2_CORE)/reports/skew_schedule.txt: $(ECO2_CORE)/final.odb $(ECO2_CORE)/final.spef flow/skew_schedule.tcl \
+  flow/clock_schedule.tcl
+	@echo "skew schedule: mdb_core ECO 2"
+	@export CORNERS="slow fast" SLOW_LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)" \
+	  FAST_LIB_FILES="$(FF_LIBS) $(FAST_MACRO_LIBS_mdb_core)"; \
+	  LEVEL=mdb_core INPUT=$(ECO2_CORE)/final.odb OUTPUT=$@ SPEF_FILE=$(ECO2_CORE)/final.spef REPORTS_DIR=$(@D) \
+	  SDC_FILE=$(FUNC_SDC_mdb_core) MACRO_LEFS="$(MACRO_LEFS_mdb_core)" \
+	  $(call layout,flow/skew_schedule.tcl,$(ECO2_CORE)/logs/skew_schedule.log)
+MACRO_LEFS_mdb_core_eco2 := $(MACRO_LEFS_mdb_core)
+
+.PHONY: mdb_core_eco2-final
+mdb_core_eco2-final: $(ECO2_CORE)/final.odb $(ECO2_CORE)/final.gds $(ECO2_CORE)/synth.v $(ECO2_DIR)/design.json \
+  $(ECO2_CORE)/reports/skew_schedule.txt $(BUILD)/mdb_core_eco2_route.png
+
 # HAND-OFF
 # The views that chip integration takes, gathered from the final layouts of
 # both levels. The top's abstract and timing views are made as the lane's
@@ -772,12 +952,12 @@ HANDOFF_MODES := func shift
 CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc \
   constraints/grade_9600.sdc
 
-$(CORE_DIR)/mdb_core.lef: $(CORE_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
+$(TOP_DIR)/mdb_core.lef: $(TOP_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
 	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $(call view,flow/abstract.tcl,mdb_core)
 
-$(CORE_DIR)/mdb_core_%.lib: $(CORE_DIR)/final.odb $(CORE_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
+$(TOP_DIR)/mdb_core_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
   $(CORE_VIEW_INPUTS)
-	@export SPEF_FILE=$(CORE_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
+	@export SPEF_FILE=$(TOP_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
 	  $(call view,flow/timing_model.tcl,mdb_core)
 
 # The hand-off extraction is OpenROAD's, from the final DEF with the vias'
@@ -828,7 +1008,8 @@ HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(fore
 # Copies of the final views under the names that integration uses.
 HANDOFF_COPIES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(level), \
   .gds .lef .v _pg.v $(foreach corner,slow typical fast,_$(corner).lib))) \
-  $(HANDOFF_DIR)/mdb_core.skew_schedule.txt
+  $(HANDOFF_DIR)/mdb_core.skew_schedule.txt $(HANDOFF_DIR)/mdb_lane.spares.txt $(HANDOFF_DIR)/mdb_core.spares.txt \
+  $(HANDOFF_DIR)/mdb_core.eco2_spares.txt $(HANDOFF_DIR)/mdb_core.eco2_layers.txt
 
 copy_view = mkdir -p $(@D) && cp $< $@
 
@@ -842,13 +1023,26 @@ $(HANDOFF_DIR)/%_pg.v: $$(LEVEL_DIR_$$*)/final_pg.v
 	@$(copy_view)
 $(HANDOFF_DIR)/mdb_lane_%.lib: $(LANE_DIR)/mdb_lane_%.lib
 	@$(copy_view)
-$(HANDOFF_DIR)/mdb_core_%.lib: $(CORE_DIR)/mdb_core_%.lib
+$(HANDOFF_DIR)/mdb_core_%.lib: $(TOP_DIR)/mdb_core_%.lib
 	@$(copy_view)
-$(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(CORE_DIR)/reports/skew_schedule.txt
+$(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(TOP_DIR)/reports/skew_schedule.txt
 	@$(copy_view)
 
+# The spare inventories of the base layouts, the spares that ECO 2 took,
+# and the layers that ECO 2 changed, from the two GDS files of the top.
+$(HANDOFF_DIR)/mdb_lane.spares.txt: $(LANE_DIR)/final.odb
+	@mkdir -p $(@D) && cp $(LANE_DIR)/reports/spares.txt $@
+$(HANDOFF_DIR)/mdb_core.spares.txt: $(CORE_DIR)/final.odb
+	@mkdir -p $(@D) && cp $(CORE_DIR)/reports/spares.txt $@
+$(HANDOFF_DIR)/mdb_core.eco2_spares.txt: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D) && cp $(TOP_DIR)/reports/eco2_spares.txt $@
+$(HANDOFF_DIR)/mdb_core.eco2_layers.txt: $(CORE_DIR)/final.gds $(TOP_DIR)/final.gds scripts/layer_diff.py
+	@mkdir -p $(@D) && echo "layers changed by ECO 2"
+	@$(PYTHON_EXE) scripts/layer_diff.py $(CORE_DIR)/final.gds $(TOP_DIR)/final.gds --top mdb_core > $@.new \
+	  && mv $@.new $@ && tail -n 2 $@
+
 .PHONY: handoff check-handoff check-handoff-bad
-handoff: mdb_lane-final mdb_lane-views mdb_core-final $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
+handoff: mdb_lane-final mdb_lane-views mdb_core-final mdb_core_eco2-final $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
   $(HANDOFF_SDCS)
 	@ls -l $(HANDOFF_DIR) | tail -n +2
 
@@ -873,7 +1067,7 @@ STA_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(HANDOFF_DIR)/mdb_lane_$(1).lib
 # between the start and the end of the read fails the read.
 check_sdc = name=$(notdir $(2)); LEVEL=$(1) LIB_FILES="$(call STA_LIBS_$(1),$(VIEW_CORNER_$(4)))" \
   NETLIST=$(HANDOFF_DIR)/$(1).v SPEF_FILE=$(HANDOFF_DIR)/$(1).spef SDC_FILE=$(2) MODE=$(3) CORNER=$(SIGNOFF_CORNER_$(4)) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  SIGNOFF_REPORT=$(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
   sta -no_splash -exit scripts/handoff_sta.tcl > $(5) 2>&1; sta_status=$$?; \
   if sed -n '/^reading /,/^constraints read$$/p' $(5) | grep -qiE 'warning|error'; then \
     echo "FAIL $$name: messages while reading"; sed -n '/^reading /,$$p' $(5) | grep -iE 'warning|error' | head -n 5; false; \
@@ -922,10 +1116,11 @@ check-handoff-bad: $(STA_EDITED_LIBS)
 
 # SIGN-OFF
 # Every level is built to GDS and judged whole, the lane first, since the
-# top's check of levels reads the lane's run. Each level's final DEF must be
-# the one recorded for the release, byte for byte, so a rebuild at a release
-# commit is checked. The layouts are also timed at the grade of releases 1.0
-# to 1.2 (sign-off's slack check on its own output folder). The own checks,
+# top's check of levels reads the lane's run, then the base top and the top
+# with ECO 2. Each final DEF must be the one recorded for the release, byte
+# for byte, so a rebuild at a release commit is checked. The lane and the
+# ECO'd top are also timed at the grade of releases 1.0 to 1.2 (sign-off's
+# slack check on its own output folder). The own checks,
 # the diagnosis and the hand-off views follow. A step that fails does not
 # stop the next, so one run shows all that is open. A release sets
 # SIGNOFF_FLAGS=--release.
@@ -935,8 +1130,9 @@ OLD_GRADE := 8500
 
 # The DEF is read as it stands, as the own checks read the layouts.
 .PHONY: check-def check-def-bad
+DEF_LEVELS := $(LEVELS) mdb_core_eco2
 check-def:
-	@for level in $(LEVELS); do \
+	@for level in $(DEF_LEVELS); do \
 	  sum=$(DEF_SUM_DIR)/$$level.def.sha256; \
 	  test -s $$sum || { echo "check-def: no checksum in $$sum"; exit 1; }; \
 	  echo "$$(cut -d ' ' -f 1 $$sum)  $(BUILD)/$$level/final.def" | sha256sum -c \
@@ -952,12 +1148,14 @@ signoff:
 	@status=0; \
 	$(MAKE) mdb_lane-final mdb_lane-views || status=1; \
 	$(MAKE) mdb_core-final || status=1; \
+	$(MAKE) mdb_core_eco2-final || status=1; \
 	$(MAKE) check-def || status=1; \
-	signoff run signoff/mdb_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_lane || status=1; \
-	signoff run signoff/mdb_core.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mdb_core || status=1; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -D grade=$(OLD_GRADE) --only slack \
-	    --out $(BUILD)/signoff/$${level}_$(OLD_GRADE) || status=1; \
+	for name in mdb_lane mdb_core mdb_core_eco2; do \
+	  signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || status=1; \
+	done; \
+	for name in mdb_lane mdb_core_eco2; do \
+	  signoff run signoff/$$name.toml -D grade=$(OLD_GRADE) --only slack \
+	    --out $(BUILD)/signoff/$${name}_$(OLD_GRADE) || status=1; \
 	done; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) diagnosis || status=1; \

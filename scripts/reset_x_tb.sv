@@ -8,6 +8,8 @@ module reset_x_tb;
   localparam real RESET_NS = 60.0;               // every reset held low from the start
   localparam real WATCH_NS = 3000.0;             // judged after the last release
   localparam real SAMPLE_NS = 0.1;
+  localparam int  HOST_WORDS = 16;               // host write words with +map_run
+  localparam int  READ_WORDS = 4;                // DRAM read words per lane with +map_run
 
   // CLOCKS AND RESETS
   logic       hclk = 1'b0;
@@ -28,12 +30,22 @@ module reset_x_tb;
 
   // INPUTS
   // Every input stands at a known idle value, and one AHB write and four
-  // reads run after the resets, the status registers among them.
+  // reads run after the resets, the status registers among them. With
+  // +map_run every map also runs on host writes and DRAM reads before the
+  // status reads, with its RAM never cleared.
   logic [15:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = '0;
   logic        ahb_hsel = 1'b0;
   logic        ahb_hwrite = 1'b0;
   logic [31:0] ahb_hwdata = '0;
+  logic [63:0] host_wr_data = '0;
+  logic [63:0] host_wr_shadow = '0;
+  logic        host_wr_valid = 1'b0;
+  logic        host_rd_req = 1'b0;
+  logic        host_rd_rank = 1'b0;
+  logic [3:0][31:0] dram_rd_data = '0;
+  logic [3:0][31:0] dram_rd_shadow = '0;
+  logic [3:0]  dram_rd_valid = '0;
 
   // CONTROL OUTPUTS
   logic        host_rd_valid;
@@ -59,20 +71,20 @@ module reset_x_tb;
     .hclk (hclk), .hrst_n (hrst_n), .fclk (fclk),
     .rclk0 (rclk[0]), .rclk1 (rclk[1]), .rclk2 (rclk[2]), .rclk3 (rclk[3]),
     .rrst0_n (rrst_n[0]), .rrst1_n (rrst_n[1]), .rrst2_n (rrst_n[2]), .rrst3_n (rrst_n[3]),
-    .host_wr_data ('0), .host_wr_shadow ('0), .host_wr_valid (1'b0), .host_wr_rank (1'b0),
-    .host_rd_req (1'b0), .host_rd_rank (1'b0),
+    .host_wr_data (host_wr_data), .host_wr_shadow (host_wr_shadow), .host_wr_valid (host_wr_valid),
+    .host_wr_rank (1'b0), .host_rd_req (host_rd_req), .host_rd_rank (host_rd_rank),
     .host_rd_data (host_rd_data), .host_rd_valid (host_rd_valid), .host_dly_code (host_dly_code),
     .host_shadow_code (host_shadow_code), .host_vref_step (host_vref_step),
-    .dram0_rd_data ('0), .dram0_rd_shadow ('0), .dram0_rd_valid (1'b0),
+    .dram0_rd_data (dram_rd_data[0]), .dram0_rd_shadow (dram_rd_shadow[0]), .dram0_rd_valid (dram_rd_valid[0]),
     .dram0_wr_data (dram_wr_data[0]), .dram0_wr_valid (dram_wr_valid[0]), .dram0_dly_code (dram_dly_code[0]),
     .dram0_shadow_code (dram_shadow_code[0]), .dram0_vref_step (dram_vref_step[0]),
-    .dram1_rd_data ('0), .dram1_rd_shadow ('0), .dram1_rd_valid (1'b0),
+    .dram1_rd_data (dram_rd_data[1]), .dram1_rd_shadow (dram_rd_shadow[1]), .dram1_rd_valid (dram_rd_valid[1]),
     .dram1_wr_data (dram_wr_data[1]), .dram1_wr_valid (dram_wr_valid[1]), .dram1_dly_code (dram_dly_code[1]),
     .dram1_shadow_code (dram_shadow_code[1]), .dram1_vref_step (dram_vref_step[1]),
-    .dram2_rd_data ('0), .dram2_rd_shadow ('0), .dram2_rd_valid (1'b0),
+    .dram2_rd_data (dram_rd_data[2]), .dram2_rd_shadow (dram_rd_shadow[2]), .dram2_rd_valid (dram_rd_valid[2]),
     .dram2_wr_data (dram_wr_data[2]), .dram2_wr_valid (dram_wr_valid[2]), .dram2_dly_code (dram_dly_code[2]),
     .dram2_shadow_code (dram_shadow_code[2]), .dram2_vref_step (dram_vref_step[2]),
-    .dram3_rd_data ('0), .dram3_rd_shadow ('0), .dram3_rd_valid (1'b0),
+    .dram3_rd_data (dram_rd_data[3]), .dram3_rd_shadow (dram_rd_shadow[3]), .dram3_rd_valid (dram_rd_valid[3]),
     .dram3_wr_data (dram_wr_data[3]), .dram3_wr_valid (dram_wr_valid[3]), .dram3_dly_code (dram_dly_code[3]),
     .dram3_shadow_code (dram_shadow_code[3]), .dram3_vref_step (dram_vref_step[3]),
     .lbt_in ('0), .lbt_out (lbt_out),
@@ -128,6 +140,31 @@ module reset_x_tb;
     end
   end
 
+  // DRAM READ WORDS
+  // Once read_burst is set, every lane sends READ_WORDS words back to back,
+  // driven on the falling rclk edge as the PHY drives them.
+  bit read_burst = 1'b0;
+  int read_words_seen = 0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_dram_read
+    int sent = 0;
+
+    always @(negedge rclk[lane]) begin
+      dram_rd_valid[lane] = read_burst && sent < READ_WORDS;
+      dram_rd_data[lane] = {4{8'(16 * lane + sent)}};
+      dram_rd_shadow[lane] = ~dram_rd_data[lane];
+      if (dram_rd_valid[lane]) begin
+        sent++;
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (host_rd_valid === 1'b1) begin
+      read_words_seen++;
+    end
+  end
+
   // AHB TRANSFERS
   // Address phase after an fclk edge, data phase until HREADYOUT, with a
   // bound so that an unknown HREADYOUT cannot hang the run.
@@ -155,14 +192,49 @@ module reset_x_tb;
     read_data = ahb_hrdata;
   endtask
 
+  // MAP RUN BEFORE ANY CLEAR
+  // Maps 4 and 5 take one point per host write word, at the reset value of
+  // HOST_POINT. Maps 0 to 3 take two points per read word that both lanes of
+  // a rank return. The reads are requested 12 hclk after the burst starts, so
+  // every word has reached its lane's read FIFO.
+  task automatic run_maps();
+    logic [31:0] read_data;
+
+    // Only map_saturated goes to ahb_irq, because the resync flags of the
+    // reset are set and would hold ahb_irq at 1 whatever STATUS[4] is.
+    transfer(1'b1, 16'h0008, 32'h0000_0010, read_data);
+    transfer(1'b1, 16'h0060, 32'h0000_003f, read_data);
+
+    @(negedge hclk);
+    for (int word = 0; word < HOST_WORDS; word++) begin
+      host_wr_valid = 1'b1;
+      host_wr_data = {8{8'(word)}};
+      host_wr_shadow = ~host_wr_data;
+      @(negedge hclk);
+    end
+    host_wr_valid = 1'b0;
+
+    read_burst = 1'b1;
+    repeat (12) @(negedge hclk);
+    for (int word = 0; word < 2 * READ_WORDS; word++) begin
+      host_rd_req = 1'b1;
+      host_rd_rank = word[0];
+      @(negedge hclk);
+    end
+    host_rd_req = 1'b0;
+    repeat (16) @(negedge hclk);
+  endtask
+
   initial begin
     int          failures;
     logic [31:0] read_data;
     logic [31:0] status_read;
     logic [31:0] map_status_read;
+    bit          map_run;
     if (!$value$plusargs("label=%s", label)) begin
       label = "design";
     end
+    map_run = $test$plusargs("map_run");
 
     // The design's own assertions see unknown pointers until the resets have
     // reached them, so they are held off until the release.
@@ -189,6 +261,9 @@ module reset_x_tb;
     transfer(1'b1, 16'h0008, 32'h0000_03ff, read_data);
     transfer(1'b0, 16'h0008, '0, read_data);
     $display("NOTE %s IRQ_ENABLE read as %h", label, read_data);
+    if (map_run) begin
+      run_maps();
+    end
     transfer(1'b0, 16'h0004, '0, read_data);
     status_read = read_data;
     transfer(1'b0, 16'h0068, '0, read_data);
@@ -218,6 +293,18 @@ module reset_x_tb;
     end else begin
       $display("PASS %s status registers: STATUS %h and MAP_STATUS %h read known", label, status_read,
                map_status_read);
+    end
+    // The map run counts only if every map was still running and every read
+    // word came back valid.
+    if (map_run) begin
+      if (map_status_read[5:0] === 6'h3f && read_words_seen == 2 * READ_WORDS) begin
+        $display("PASS %s map run: maps 0 to 5 running, %0d host words, %0d read words", label, HOST_WORDS,
+                 read_words_seen);
+      end else begin
+        $display("FAIL %s map run: MAP_STATUS busy %b, %0d of %0d read words valid", label, map_status_read[5:0],
+                 read_words_seen, 2 * READ_WORDS);
+        failures++;
+      end
     end
     if (samples == 0 || unknown.size() != 31) begin
       $fatal(1, "FAIL %s setup: %0d samples of %0d outputs", label, samples, unknown.size());
