@@ -526,3 +526,83 @@ register port were worked too and held.
      - *MDB core interface* gives both grades' periods and each figure in ns at both grades; the limits stay in
        cycles.
      - Bench runs at the 9,600 MT/s periods (``write_latency``, ``read_latency``)
+
+ECO 2 specification review (release 1.4)
+----------------------------------------
+
+A reviewer who had no part in ECO 2 worked its cases through the requirements and the interface text (*MDB core
+interface*, Release 1.4), and the text was mended for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A testbench writer looks up the base of release 1.4. The section named release 1.3 as its reference, which
+       the note never defined, and said that all text outside the section described the base, the Release 1.0
+       column included. ``ID`` gave no release.
+     - medium
+     - The section opens with what releases 1.2 and 1.3 are at the ports (the function of release 1.1 and its
+       ECO 1, laid out again from its RTL, then the 9,600 MT/s grade) and says that releases 1.0 to 1.3 and the base
+       read 0x4D444231. The sentence on the base excepts the Release 1.0 column.
+     - ECO 2 bench, run ``registers`` (``ID`` value)
+   * - E2
+     - An accepted clear of map 2 after power-up, cut at s + 60 by an hclk reset of 3 ns that the fclk side does not
+       see. Firmware reads clearing at 0, runs the map and waits for ``STATUS[4]``, which never rises with ECO 2. The
+       text asked for a clear after each hclk reset but gave no way to recognize one.
+     - medium
+     - No readable bit was added, because ECO 2 is kept to the smallest change in metal. Release 1.4, Resets, says
+       how firmware recognizes an hclk reset (a run bit, an enable or ``RC_DWELL`` that it set reads its reset value,
+       and an ERROR need not be seen), that it must then clear every map again, and that a map whose clear was cut by
+       an unseen reset has its flag disabled until its next clear, with nothing to show it.
+     - ECO 2 bench, run ``host_resets`` (hclk reset during a clear and in mid-traffic, map run after an hclk reset
+       without a clear, access in the first cycle after the reset)
+   * - E3
+     - An accepted clear starting in cycle s made the map cleared from s + 4, which no port can tell from any cycle
+       up to s + 131, while three other sentences read as if the clear had to finish.
+     - low
+     - The rule is given first as a testbench sees it (a point written in s + 131 or later can raise the bit, and
+       the clear's own zeros never do), then at the registers with s + 4, in one wording.
+     - ECO 2 bench, run ``registers`` (clear then saturate)
+   * - E4
+     - Maps 0 and 4 run while ``ahb_hresetn`` pulses, and ``MAP_CLEAR`` = 0x11 follows in the first fclk cycle
+       after it. The text said that the write clears the maps, where the busy maps refuse it with ERROR.
+     - low
+     - A ``MAP_CLEAR`` there is accepted or refused as at any other time, and an accepted one makes the map count as
+       cleared as under Release 1.4, Timing.
+     - text only
+   * - E5
+     - Outcomes were stated two to four times, and the copies differed. Only the release 1.4 copy of a map run
+       before its first clear gave the four-state outcome of release 1.3.
+     - low
+     - Each release 1.4 outcome is stated once, under Timing, and the table and Resets refer to it. The column of
+       releases 1.1 to 1.3 refers to the Release 1.1 rows, which now hold the four-state remark.
+     - ECO 2 bench, run ``registers`` (map run before any clear with counts of 255, refused clear arms nothing),
+       four-state reset check on the ECO 2 RTL
+   * - E6
+     - A reader who starts at the register map finds the release 1.1 rule for ``ID``, ``STATUS[4]`` and the
+       saturated bits with no pointer to ECO 2, and the sentence on every other port left out ``ahb_irq``.
+     - low
+     - Those rows and the Release 1.1 rows of a map run without a clear say that they differ with ECO 2. The
+       sentence excepts ``ahb_irq`` through ``STATUS[4]``.
+     - text only
+   * - E7
+     - A clear cut at s + 60 by an hclk reset. The text gave neither the order of the words nor whether the zero due
+       at the cut is written, so the map words read back after the reset could not be predicted.
+     - low
+     - Map read and clear gives word w in cycle s + 3 + w. Resets of one domain says that with ``hrst_n`` falling in
+       cycle c the zero due in cycle c is still written, because the RAM write port has no reset, and later words
+       keep their old counts. Both were checked against the accumulator RTL.
+     - ECO 2 bench, run ``host_resets`` (hclk reset during a clear)
+   * - E8
+     - "Cleared" named a complete clear, the W1C of ``STATUS[4]`` and the new state, and "when map M is cleared in
+       cycle t" read as the cycle of the clear itself.
+     - low
+     - The state is always "counts as cleared", and the text says once that it is not the clearing field of
+       ``MAP_STATUS``.
+     - text only

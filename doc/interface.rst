@@ -219,14 +219,15 @@ Top registers
      - ``ID``
      - [31:0]
      - 0x4D444231
-     - RO
+     - RO (differs in release 1.4 with ECO 2, see Release 1.4)
    * - 0x004
      - ``STATUS``
      - [0] rd_underflow, [1] wr_drop, [2] resync rank 0, [3] resync rank 1, [4] map_saturated (release 1.1),
        [8] host_done, [9] dram_done
      - 0
      - W1C sticky flags. host_done and dram_done are set when a recentering sweep of that side ends, map_saturated
-       when a saturated bit of ``MAP_STATUS`` rises (Release 1.1).
+       when a saturated bit of ``MAP_STATUS`` rises (Release 1.1). map_saturated differs in release 1.4 with ECO 2,
+       see Release 1.4.
    * - 0x008
      - ``IRQ_ENABLE``
      - [9:0]
@@ -307,7 +308,8 @@ Top registers
      - [5:0] busy, [13:8] clearing, [21:16] saturated (release 1.1)
      - 0
      - RO. busy is ``MAP_RUN`` or a point still in the pipeline or clearing. saturated is set when the map writes a
-       count of 255 and cleared when its next clear starts (Release 1.1).
+       count of 255 and cleared when its next clear starts (Release 1.1). saturated differs in release 1.4 with
+       ECO 2, see Release 1.4.
    * - 0x070
      - ``HCNT_CLEAR``
      - [0]
@@ -359,10 +361,10 @@ A map word read returns the 32-bit half named by the address. The word address o
 ``{w[6:4], w[3:0], h}``. Byte ``d`` of the half is the saturating 8-bit count of DQ ``d`` of the map (for map 5, host
 DQ ``d + 4``).
 
-A clear writes zeros to all 128 words, one a cycle. For a ``MAP_CLEAR`` write that starts in cycle s (Release 1.1,
-Timing), the zeros are written in cycles s + 3 to s + 130. The map is clearing, and so busy, until the last zero is
-written. While a map is clearing, its points are discarded, a read of it and a ``MAP_RUN`` write that sets its bit
-get ERROR, and a second clear gets ERROR.
+A clear writes zeros to all 128 words in address order, one a cycle. For a ``MAP_CLEAR`` write that starts in cycle s
+(Release 1.1, Timing), word w is written in cycle s + 3 + w, so the zeros fill cycles s + 3 to s + 130. The map is
+clearing, and so busy, until the last zero is written. While a map is clearing, its points are discarded, a read of it
+and a ``MAP_RUN`` write that sets its bit get ERROR, and a second clear gets ERROR.
 
 Map accumulation
 ~~~~~~~~~~~~~~~~
@@ -663,11 +665,13 @@ Resets of one domain
 
 ``hrst_n`` alone. The top's hclk registers and every lane's hclk side take their reset values. Both FIFOs of every lane
 are held empty, so the rclk sides stop sending write words and discard read words. Host outputs are zero except the
-codes, which show their reset values. Maps keep their RAM contents but stop (run bits 0), and a clear in progress
-stops part way, so the map must be cleared again. AHB transfers get ERROR (see AHB responses). After
-release, the lanes resend their held codes (reset values), and each lane is ready ``2 * L + 4`` hclk after the
-acknowledge, about 20 hclk. Host requests in the first cycle after the reset ends are taken: a write is dropped until
-its lanes are ready, a read returns ``host_rd_valid`` = 0 until its rank has resynchronized.
+codes, which show their reset values. Maps keep their RAM contents but stop (run bits 0), and a clear in progress stops
+part way, so the map must be cleared again. The RAM write port has no reset, so with ``hrst_n`` falling in cycle c the
+zero due in cycle c is still written. The zeros due from cycle c + 1 on are not, and those words keep their old counts.
+AHB transfers get ERROR (see AHB responses). After release, the lanes resend their held codes (reset values), and each
+lane is ready ``2 * L + 4`` hclk after the acknowledge, about 20 hclk. Host requests in the first cycle after the reset
+ends are taken: a write is dropped until its lanes are ready, a read returns ``host_rd_valid`` = 0 until its rank has
+resynchronized.
 
 The register bridge holds every AHB request for 40 hclk after an hclk reset. A request raised just before the fclk
 side saw the reset is dropped there, and the hold keeps it from being carried out after its ERROR. With n0 the first
@@ -778,10 +782,12 @@ Requests that meet
      - Each bit rises for its own map. ``STATUS[4]`` is set once for the cycle, and again for any later rise.
    * - A map is run before it has been cleared since power-up
      - The RAM is never reset, so its counts have no defined value and the saturated bit may be set by the first
-       point written to any word. Software clears every map before its first run.
+       point written to any word. In four-state simulation such a point can make ``STATUS[4]`` unknown, and
+       ``ahb_irq`` with it while ``IRQ_ENABLE[4]`` is 1. Software clears every map before its first run. This case
+       differs in release 1.4 with ECO 2, see Release 1.4.
    * - A map holds counts of 255 from before an hclk reset and runs again without a clear
      - The reset lowers the bit. The first point written to a half that holds a count of 255 sets it again, with
-       ``STATUS[4]``.
+       ``STATUS[4]``. This case differs in release 1.4 with ECO 2, see Release 1.4.
 
 Resets
 ~~~~~~
@@ -803,3 +809,121 @@ rises is taken and served as in release 1.0, and reads the bits as they stand.
 ``rd_valid`` = 1 before that edge still gives its two points, which map K writes as usual, up to 9 cycles after the
 word's pop, and which can set the saturated bit and ``STATUS[4]``. Words of the other lane of the rank that are
 discarded while the rank resynchronizes give no points.
+
+Release 1.4
+-----------
+
+Releases 1.2 and 1.3 change nothing at the ports and registers. Release 1.1 added the map saturation flags by an ECO on
+the top of release 1.0 (ECO 1). Release 1.2 builds the same function from its RTL and lays the top out again. Release
+1.3 is the 9,600 MT/s grade (hclk 833.33 ps, rclk 1666.66 ps) with the same function. Releases 1.1 to 1.3 therefore
+behave as Release 1.1 describes, and all of them read ``ID`` as 0x4D444231. Release 1.0 reads the same value.
+
+Release 1.4 comes as two layouts. The base has the function of release 1.3 at every port and register, cycle for
+cycle, and reads the same ``ID``. Only ``ID[7:0]`` is built differently. It is the metal revision byte, and each of
+its bits is driven by a tie cell with a tie cell of the other value placed beside it, so that a later revision is a
+change of metal and vias alone. Outside this section, the note describes the base as well, apart from the Release 1.0
+column of the Release 1.1 table.
+
+ECO 2 is made in metal only on the base. It changes the revision byte, and it lets a saturated bit of ``MAP_STATUS``
+rise only from a map that counts as cleared. The map RAM is never reset, so without ECO 2 a map run before its first
+clear can raise ``STATUS[4]`` and ``ahb_irq`` from counts that no mismatch made. The counts, their reads and every
+other port and register, apart from ``ahb_irq`` through ``STATUS[4]``, stay as in the base. In the rest of this
+section, release 1.4 means the ECO 2 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bits
+     - Releases 1.1 to 1.3 and the base of release 1.4
+     - Release 1.4 with ECO 2
+   * - ``ID``
+     - RO, 0x4D444231.
+     - RO, 0x4D444232. ``ID[31:8]`` are unchanged.
+   * - ``MAP_STATUS[21:16]`` saturated
+     - Bit M rises on a write of map M with a count at 255 (Release 1.1, Timing).
+     - The same, but only while map M counts as cleared (Timing below).
+   * - ``STATUS[4]`` map_saturated
+     - W1C sticky, set when a saturated bit rises.
+     - Unchanged, so only a map that counts as cleared can set it.
+
+Timing
+~~~~~~
+
+Each map either counts as cleared or does not. This state is not the clearing field of ``MAP_STATUS``, and no
+register shows it. Cycles s and t are those of Release 1.1, Timing.
+
+After an accepted ``MAP_CLEAR`` that starts in cycle s, a point written to the map in cycle s + 131 or later can raise
+its saturated bit, and the clear's own zeros never raise it. This is the form that a testbench checks at the ports. At
+the registers the rule is:
+
+- No map counts as cleared while the hclk domain is in reset, and so in the first cycle after it.
+- An accepted ``MAP_CLEAR`` that starts in cycle s makes the map count as cleared from cycle s + 4, the cycle after
+  its first zero. A testbench cannot tell s + 4 from any later cycle up to s + 131, because the map discards its
+  points until its last zero in cycle s + 130 (Map read and clear).
+- A map that counts as cleared goes on doing so through runs, stops, later clears and refused clears, until the hclk
+  domain is next reset. Nothing else makes a map count as cleared.
+- The write of cycle t sets the saturated bit of map M as in Release 1.1, Timing, when map M counts as cleared in
+  cycle t, and sets nothing otherwise. ``STATUS[4]`` and ``ahb_irq`` follow a rise in the cycles given there. The
+  write itself is unchanged, so the counts saturate at 255 in the RAM and read back as before.
+
+The cases that differ from release 1.3 follow from this rule:
+
+- Run before the first clear. A map run after power-up before its first clear raises no bit, however many points it
+  writes. ``STATUS[4]`` is a known 0 from the reset on, in four-state simulation too, until a map that counts as
+  cleared saturates.
+- Run after an hclk reset. A map that holds counts of 255 from before an hclk reset and runs again without a clear
+  raises no bit, however many points it writes, until it counts as cleared.
+- Refused clear. A refused ``MAP_CLEAR`` changes for no map named in it whether it counts as cleared. A point still in
+  the pipeline is written and sets its map's bit only if that map counts as cleared.
+
+``ID`` is wired and has no reset, so every access that is served reads it, the first one after each reset included.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+For a map that counts as cleared, every case of Release 1.1, Requests that meet, has the same outcome in release 1.4.
+The cases below differ for a map that does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Releases 1.1 to 1.3
+     - Release 1.4
+   * - A map is run before it has been cleared since power-up
+     - As the same row of Release 1.1, Requests that meet
+     - Timing above (run before the first clear)
+   * - A map holds counts of 255 from before an hclk reset and runs again without a clear
+     - As the same row of Release 1.1, Requests that meet
+     - Timing above (run after an hclk reset)
+   * - A point is still in the accumulate pipeline when software writes ``MAP_CLEAR``
+     - As the same row of Release 1.1, Requests that meet
+     - Timing above (refused clear)
+
+Resets
+~~~~~~
+
+``hrst_n`` alone. No map counts as cleared from the start of the reset, whatever it was before, and a clear cut by
+the reset leaves the words that it had not written with their old counts (Resets of one domain). Firmware must clear
+every map again after each hclk reset, the one at power-up included, before it relies on the saturated bits or on
+``STATUS[4]``. A ``MAP_CLEAR`` write in the first access that the bridge serves after the reset is accepted, since no
+map is busy or clearing then, and the map counts as cleared as given under Timing.
+
+Firmware recognizes an hclk reset by a register that only firmware writes and that it has set away from its reset value:
+a run bit of ``MAP_RUN``, an enable in ``IRQ_ENABLE`` or ``RC_CTRL``, or ``RC_DWELL``. Each of these reads its reset
+value after an hclk reset. The code registers serve only while recentering is off, because the recentering controller
+can leave them at their reset values. Firmware sets such a register before it clears the maps and reads it after the
+flags that it relies on, so that a reset between the two is not missed. The lack of an ERROR response proves nothing,
+because an hclk reset shorter than one fclk period may pass unseen by the fclk side (AHB responses). A map whose clear
+was cut by an hclk reset that firmware did not see has its flag disabled until its next clear, and nothing shows this.
+
+``ahb_hresetn`` alone. Whether a map counts as cleared is hclk state and is kept. A ``MAP_CLEAR`` write in the first
+fclk cycle after ``ahb_hresetn`` rises is accepted or refused as at any other time (AHB responses), and an accepted
+one makes the map count as cleared as under Release 1.4, Timing. A ``MAP_CLEAR`` write cut by the reset may or may not
+have started its clear (Meeting requests), so firmware writes it again. If the map was idle before the first write,
+the second is accepted, or refused because the first clear is still running, and in both cases the map then counts
+as cleared.
+
+``rrstK_n`` alone. Every map keeps its state. The points of words that lane K delivered before the reset (Release 1.1,
+Resets) set the bit of map K only if map K counts as cleared. Register accesses are served during the lane reset and
+in the first hclk cycle after it, and the first points of lane K after it are written to map K as before.

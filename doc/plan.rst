@@ -738,6 +738,72 @@ north strip height, the lane aspect, the channel width and the RAM arrangement, 
      - about 2.2:1
      - 219.888 x 99.900 um, 2.20:1, 21,967 um\ :sup:`2`
 
+Spare cells and metal revision
+------------------------------
+
+From release 1.4 on, a fix after tape-out must be made in the metal layers alone, so both levels carry spare cells
+in their base layers and ``ID[7:0]`` is a metal revision byte.
+
+Spare cells stand in groups. Each unit where a fix is most likely gets a full group at the centre of its cells:
+
+- the register file and the AHB bridge, because register behaviour is what software finds wrong first;
+- the control of each map (clearing, saturation flag and the valid stages), because the map rules changed twice after
+  release 1.0;
+- the recentering controller, whose step rules depend on measurements on silicon;
+- the rank mux, whose scheduling meets the host's timing directly.
+
+Further groups, with one cell of each kind, go one at a time to the cell farthest from every group until no cell is
+farther than the reach from a group centre (25 um at the top, 14 um in the lane), and each then moves to the middle
+of the cells it serves. A group whose middle falls on a macro is placed on the nearest free sites beside it.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - Kind
+     - Full group
+     - Other groups
+   * - Inverters (``INVx2``, ``INVx4``)
+     - 3 + 1 (the lane 2 + 1)
+     - 1
+   * - Buffers (``BUFx2``, ``BUFx4``)
+     - 1 + 1
+     - 1 + 0
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each (the lane 1)
+     - 1 each
+   * - ``AND2x2``, ``OR2x2``
+     - 3 and 1 (the lane 2 and 1)
+     - 1 each
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 1 each
+   * - Scan flop ``SDFHx1`` and flop with asynchronous reset ``DFFASRHQNx1``
+     - 2 and 1 (the lane 1 and 1)
+     - 1 each
+   * - Delay cell ``HB4xp67``, the largest that hold repair uses
+     - 2 (the lane 1)
+     - 1
+   * - Tie-low and tie-high cells
+     - one tie-low cell for every 16 tied inputs, one tie-high cell
+     - the same
+
+Logic spares are LVT, so that a fix on a timed path keeps up with the cells around it. The flops and the delay cell
+are the RVT kinds that the design and hold repair use. Every input is tied to the group's tie cells, the flop's
+asynchronous set high and all other inputs low, and every output is open. The top's spares are placed and fixed
+after global placement, and the lane's go into the free sites of its routed layout with no lane cell moved, so the
+lane keeps the layout of releases 1.2 and 1.3. Repair may not size or buffer a spare or its tie nets.
+
+The spare flops' clock pins are tied low in both levels, so they draw no clock power, and timing takes them as
+constant. On hclk each clock pin draws about 1.5 uW at TT (0.9 fJ of internal energy a cycle at 1.2 GHz, with its
+pin). The lane's margin to its power goal is about 3 uW, against about 40 uW for its spare flops. The top's first
+layout of release 1.4 hung its spare flops on hclk ahead of the clock tree, and its detailed route left three
+violations at a RAM's pins that no further call cleared. A fix that uses a spare flop connects its clock pin to the
+nearest hclk leaf.
+
+Each bit of ``ID[7:0]`` is driven by one cell of a pair of tie cells (``metal_rev``), and the cell of the other value
+stands beside it unconnected. Both are kept through synthesis and fixed side by side where the driving cell was
+placed, so a new revision moves a wire from one cell of the pair to the other.
+
 Clock tree and skew schedule
 ----------------------------
 
