@@ -99,29 +99,45 @@ proc tree_nets {root} {
   return $found
 }
 
-# The net of a wanted polarity in a tree whose driver lies nearest to a point.
-proc nearest_net {candidates polarity x y} {
+# Of candidate nets, the one whose pins, with a new pin at a point, span the
+# smallest box, so that its new wiring stays short and on the lower layers.
+proc pin_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  return $box
+}
+
+proc cheapest_net {nets x y} {
   set best ""
   set best_span 1e30
-  foreach candidate $candidates {
-    lassign $candidate net net_polarity
-    if {$net_polarity != $polarity} {
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set span [span_um $x $y {*}[centre [$driver getInst]]]
+  foreach net $nets {
+    lassign [pin_box $net] x0 y0 x1 y1
+    set span [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
     if {$span < $best_span} {
       set best $net
       set best_span $span
     }
   }
   if {$best eq ""} {
-    error "no net of polarity $polarity in the tree"
+    error "no candidate net near ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}]) um"
   }
   return $best
+}
+
+proc tree_polarity {tree polarity} {
+  lmap candidate $tree {
+    if {[lindex $candidate 1] != $polarity || [driver_of [lindex $candidate 0]] eq ""} {
+      continue
+    }
+    lindex $candidate 0
+  }
 }
 
 # SPARES
@@ -186,16 +202,18 @@ proc new_net {name} {
   return $net
 }
 
-# RESET
+# RESET AND SCAN ENABLE
 # The synchronized hclk reset is the output of the reset synchronizer's last
-# gate, buffered and inverted on its way to the registers. Polarity 0 is the
-# active-high reset.
-set reset_tree [tree_nets [pin_net u_hrst_sync.u_out Y]]
+# gate, buffered and inverted on its way to the registers, and the scan
+# enable is buffered from its port. A new pin joins the net of the right
+# polarity whose pins it widens least.
+set reset_nets [tree_polarity [tree_nets [pin_net u_hrst_sync.u_out Y]] 1]
+set enable_nets [tree_polarity [tree_nets [[$block findBTerm scan_en] getNet]] 1]
 
 # CLOCK LEAVES
 # The hclk nets that drive register clock pins, from the port through the
-# tree's buffers and the schedule's taps. A new flop takes the leaf whose
-# buffer is nearest.
+# tree's buffers and the schedule's taps. A new flop takes the nearest leaf,
+# the one whose pins it widens least.
 set leaf_nets {}
 foreach candidate [tree_nets [[$block findBTerm hclk] getNet]] {
   lassign $candidate net polarity
@@ -211,19 +229,6 @@ foreach candidate [tree_nets [[$block findBTerm hclk] getNet]] {
 }
 if {[llength $leaf_nets] == 0} {
   error "no hclk leaf net found"
-}
-
-proc nearest_leaf {x y} {
-  set best ""
-  set best_span 1e30
-  foreach net $::leaf_nets {
-    set span [span_um $x $y {*}[centre [[driver_of $net] getInst]]]
-    if {$span < $best_span} {
-      set best $net
-      set best_span $span
-    }
-  }
-  return $best
 }
 
 # SCAN NEIGHBOURS
@@ -330,11 +335,51 @@ proc delayed {net x y purpose name} {
   return $late
 }
 
+# Where a flag reaches the cone through a chain of buffers that feeds the
+# cone alone, the new condition goes in at the head of the chain, beside the
+# flag register, and the chain's long wires stay as they are. The pins
+# returned are those on the flag's own net that lead only into the cone.
+proc feeds_cone {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::cone_cells [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || ![feeds_cone [[$inst findITerm Y] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc cone_heads {flag_net cone_pins} {
+  set heads {}
+  foreach iterm $cone_pins {
+    set net [$iterm getNet]
+    set head $iterm
+    while {$net ne $flag_net} {
+      set driver [[driver_of $net] getInst]
+      if {![feeds_cone $net] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set head [$driver findITerm A]
+      set net [$head getNet]
+    }
+    if {[lsearch -exact $heads $head] < 0} {
+      lappend heads $head
+    }
+  }
+  return $heads
+}
+
 # MAP FLAGS
 # Each map gets a flop that is set from the first cycle of a clear and
 # reset with the hclk domain. Its spares are taken nearest to the map's
 # flag register.
-#   cleared next    = (cleared or clearing) and not reset     AOI21
+#   cleared next    = not reset and (cleared or clearing)       NAND2, AND2
 #   saturated next  = old next state and (cleared or saturated)  NAND2, AND2
 #   saturating term = not saturated and cleared                 INV, AND2
 set new_flops {}
@@ -349,16 +394,21 @@ for {set map 0} {$map < 6} {incr map} {
 
   set flop [take_spare sdfhx1 $fx $fy "$unit cleared register"]
   lassign [centre $flop] cx cy
-  set gate [take_spare aoi21x1 $cx $cy "$unit cleared next state"]
+  set keep [take_spare nand2x1 $cx $cy "$unit cleared or clearing"]
+  set gate [take_spare and2x2 $cx $cy "$unit cleared next state"]
   set cleared_n [new_net ${name}_cleared_n]
+  set kept [new_net ${name}_cleared_kept]
   set cleared_next [new_net ${name}_cleared_next]
   connect $flop QN $cleared_n
-  connect $gate A1 $cleared_n
-  connect $gate A2 [delayed $clearing_n $cx $cy "$unit clearing for hold" ${name}_clearing_late]
-  connect $gate B [nearest_net $reset_tree 0 {*}[centre $gate]]
+  connect $keep A $cleared_n
+  connect $keep B [delayed $clearing_n $cx $cy "$unit clearing for hold" ${name}_clearing_late]
+  connect $keep Y $kept
+  connect $gate A $kept
+  connect $gate B [cheapest_net $reset_nets {*}[centre $gate]]
   connect $gate Y $cleared_next
   connect $flop D $cleared_next
-  connect $flop CLK [nearest_leaf $cx $cy]
+  connect $flop CLK [cheapest_net $leaf_nets $cx $cy]
+  connect $flop SE [cheapest_net $enable_nets $cx $cy]
 
   set inverter [take_spare invx2 $cx $cy "$unit cleared"]
   set cleared [new_net ${name}_cleared]
@@ -387,14 +437,13 @@ for {set map 0} {$map < 6} {incr map} {
       error "map $map's flag reaches the STATUS\[4\] cone inverted at [[[lindex $entry 0] getInst] getName]"
     }
   }
-  lassign [centre [[lindex $pins 0 0] getInst]] sx sy
-  set gate_s [take_spare and2x2 $sx $sy "$unit saturating term"]
+  set moved_pins [cone_heads $flag_n [lmap entry $pins {lindex $entry 0}]]
+  set gate_s [take_spare and2x2 $fx $fy "$unit saturating term"]
   set rise [new_net ${name}_saturating]
   connect $gate_s A $flag_n
   connect $gate_s B $cleared
   connect $gate_s Y $rise
-  foreach entry $pins {
-    set iterm [lindex $entry 0]
+  foreach iterm $moved_pins {
     connect [$iterm getInst] [[$iterm getMTerm] getName] $rise
   }
   lappend new_flops [list $flop [nearest_flop "$unit.*" $cx $cy] "$unit.cleared"]
@@ -438,7 +487,7 @@ puts "eco: $revision_moves revision bits moved to revision [format 0x%02X $revis
 
 # SCAN CHAIN
 # Each new flop goes into the hclk chain right after its neighbour, a
-# register of its own map, and takes that register's scan enable.
+# register of its own map.
 set chain_file $env(START_CHAINS)
 set in [open $chain_file]
 set chain_lines [split [string trim [read $in]] \n]
@@ -449,7 +498,6 @@ foreach entry $new_flops {
   set next_si [successors $neighbour]
   set out_net [pin_net [$neighbour getName] QN]
   connect $flop SI $out_net
-  connect $flop SE [pin_net [$neighbour getName] SE]
   foreach iterm $next_si {
     connect [$iterm getInst] SI [[$flop findITerm QN] getNet]
   }

@@ -174,6 +174,10 @@ set hold_margin 4
 set route_hold_margin 0
 
 # ROUTING
+# Sign-off's extraction read the scan enable tree of the first top of
+# release 1.4 up to 7% over the 320 ps slew limit at SS (22 pins), where the
+# flow's read it within, so the global route's repair keeps a margin.
+set route_slew_margin 15                         ;# percent
 # Detailed routing needs a global route within 2% of the hclk period on setup.
 set route_entry_setup -16.7
 set route_entry_hold -5.0

@@ -52,6 +52,7 @@ set hold_margin 10
 set route_hold_margin 10
 
 # ROUTING
+set route_slew_margin 0                          ;# percent
 # Detailed routing needs a global route within 2% of the hclk period on setup.
 set route_entry_setup -19.0
 set route_entry_hold -5.0

@@ -111,21 +111,40 @@ proc unused_input {name} {
 with_output_to_variable findings {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
+# A spare flop's clock pin, held by its group's tie cell, is unclocked by
+# design and is counted apart. Any other unclocked pin is a finding.
+proc tied_spare_clock {name} {
+  if {![regexp {(^|/)spare_[^/]+/CLK$} $name]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set faults {}
 set unused {}
+set spare_clocks 0
 foreach line [split $findings \n] {
-  if {[regexp {^\s*$} $line] || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} {
+  if {[regexp {^\s*$} $line] || [regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)\.$} $line]} {
     continue
   }
   set name [string trim $line]
   if {[regexp {^\s} $line] && [unused_input $name]} {
     lappend unused $name
+  } elseif {[regexp {^\s} $line] && [tied_spare_clock $name]} {
+    incr spare_clocks
   } else {
     lappend faults $name
   }
 }
 verdict [expr {[llength $faults] == 0}] constrained \
-  "[llength $faults] findings [lrange $faults 0 5], [llength $unused] unused inputs [lrange $unused 0 7]"
+  "[llength $faults] findings [lrange $faults 0 5], [llength $unused] unused inputs [lrange $unused 0 7],\
+  $spare_clocks tied clock pins of spare flops"
 
 # Every driver with a load carries extracted parasitics, lane copies included.
 with_output_to_variable annotation {

@@ -113,11 +113,14 @@ figure = "cell_area_um2"
 max = 4838.3                    # release 1.1, sign-off run eco1-signoff-3
 
 # FROZEN
-# The ECO starts from the base's final database of the same build and changes metal and vias only. Its six flops
+# The ECO starts from the base's final layout of the same build and changes metal and vias only. Its six flops
 # are spares whose clock pins were tied, and each now hangs on its nearest hclk leaf, so the clock tree gains six
 # sinks and is not kept.
 [frozen]
-start = "build/mdb_core/final.odb"
+start = "build/mdb_core/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+# The changed nets are routed again on M2 to M7, so every routing layer and via layer up to V6 changes. M1 keeps its
+# shapes (the GDS comparison), but sign-off counts the M1 enclosure of each new V1 via as a change there, so no
+# layer is listed.
 layers = []
 reason = "a change in metal and vias alone on the base's routed top, made from its spare and revision tie cells"
