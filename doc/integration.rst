@@ -7,6 +7,41 @@ the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and traini
 leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
 floorplan and clocking in *MDB core plan*.
 
+Release 1.4
+-----------
+
+Release 1.4 comes as two layouts of the top, with one lane. The base has the function of release 1.3 at every port
+and register, and carries spare cells and a metal revision byte in its base layers. ECO 2 is a change made on the
+base in metal and vias alone, the way a fix after tape-out must be made, and it is the top that release 1.4 hands
+off. Both are signed off at 9,600 MT/s. For a chip team the change is:
+
+- Registers: ``ID`` reads 0x4D444232. Its low byte is the metal revision, 0x31 in the base and 0x32 with ECO 2, and
+  ``ID[31:8]`` stay 0x4D4442. A map's saturated bit, and ``STATUS[4]`` and ``ahb_irq`` through it, now rise only
+  from a map that has been cleared since the hclk domain last left reset. Firmware clears every map after each hclk
+  reset before it relies on the flags (*MDB core interface*, Release 1.4).
+- Spare cells: 33 groups in the top's base layers (638 spares and the 16 tie cells of the revision byte, 79.0 um2,
+  1.8% of the cell area) and 14 in each lane (229 cells, 29.0 um2, 1.6%), every standard cell within 25 um of a group
+  at the top and 14 um in the lane. ``mdb_lane.spares.txt`` and ``mdb_core.spares.txt`` in the hand-off list every
+  spare by instance, cell, group and location, and ``mdb_core.eco2_spares.txt`` the 48 that ECO 2 took. Their inputs
+  are tied and their outputs open, and the spare flops' clock pins are tied too (*MDB core plan*, Spare cells and
+  metal revision).
+- Lane: its cells are those of releases 1.2 and 1.3, none moved, with its spares in the free sites, so its pins,
+  abstract and timing views are unchanged in substance. Its final DEF, netlist and GDS now hold the spares.
+- Top: the base is laid out again with its spares, with the same outline, pins and pin order. ECO 2 adds, removes,
+  moves and resizes no cell, and the fill is untouched.
+- Scan: ECO 2 stitches six new hclk flops into chain 8, which grows from 2,744 to 2,750 flops. Chains 9 (2,744) and
+  10 (109) and the lanes' chains are those of the base. Test patterns for chain 8 must be generated again, and those
+  of the base's layout for chains 8 to 10, since the top was placed again.
+- Masks: ECO 2 changes M2 to M7 and the vias V1 to V6 (``mdb_core.eco2_layers.txt``, a comparison of the two GDS
+  files by layer). The base layers, V0 and M1 are unchanged.
+
+The next fix after tape-out follows ``flow/eco2.tcl``: load the routed top, start an incremental global route, take
+spares by query nearest to the logic they serve (clearing their tie connections), connect them and the revision tie
+cells to the nets found by query, hang any spare flop on the hclk leaf that it widens least and stitch it after a
+register of its unit, end the incremental route, remove the wires of every changed net of the base, route in detail
+and check that no instance was added, removed or moved. The patches of the change go in ``eco/``, a sign-off
+configuration with a ``[frozen]`` table judges it, and the revision byte moves to the next value.
+
 Release 1.3
 -----------
 
