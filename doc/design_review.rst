@@ -312,7 +312,7 @@ Write schedule review
 Saturation flag review (release 1.1)
 ------------------------------------
 
-The reviewer worked the Release 1.1 section of ``doc/interface.rst`` cycle by cycle against the rest of that text.
+The reviewer worked the Release 1.1 section of *MDB core interface* cycle by cycle against the rest of that text.
 Every finding was fixed in the text before the RTL patch was written.
 
 .. list-table::

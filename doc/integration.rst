@@ -401,7 +401,8 @@ The core has 11 scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``, with ``
 runs at 10 ns on the clock of each chain. Chains 2K and 2K + 1 are lane K's hclk and rclk chains, 8 and 9 are the
 top's hclk chains and 10 is the fclk chain. In ``scan_mode`` the reset synchronizers are bypassed, so the test
 controller drives the reset ports directly. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0. The lengths below
-are those of the final netlists of release 1.2, through which the release run shifted a pattern on every chain.
+are those of the final netlists of release 1.4 with ECO 2, through which the release run shifted a pattern on every
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,8 @@ are those of the final netlists of release 1.2, through which the release run sh
      - 1,063 each
    * - 8
      - ``hclk``
-     - 2,744 (2,747 in release 1.1, 2,741 in release 1.0)
+     - 2,750 with ECO 2 (2,744 in the base of release 1.4 and in releases 1.2 and 1.3, 2,747 in release 1.1, 2,741
+       in release 1.0)
    * - 9
      - ``hclk``
      - 2,744 (2,741 before)

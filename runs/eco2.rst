@@ -117,8 +117,8 @@ layer.
 Before and after
 ----------------
 
-Sign-off runs core-signoff-17 (base) and eco2-signoff-3 (ECO'd top), and the own checks flat-12, which read the
-ECO'd top only; the cells are the same in both, so the hold-buffer share is too.
+Sign-off runs core-signoff-17 (base) and eco2-signoff-3 (ECO'd top), and the own checks flat-13 of the release run
+on the same layouts, which read the ECO'd top only; the cells are the same in both, so the hold-buffer share is too.
 
 .. list-table:: Base against ECO 2
    :header-rows: 1
@@ -137,10 +137,10 @@ ECO'd top only; the cells are the same in both, so the hold-buffer share is too.
      - 10.2 ps
    * - Flat setup at SS and hold at FF
      - not run
-     - +3.3 ps and +4.5 ps
+     - +3.3 ps and +6.1 ps
    * - hclk skew across the hierarchy, SS and FF
      - not run
-     - 28.6 ps and 23.9 ps
+     - 28.6 ps and 23.7 ps
    * - Insertion at lane flops at SS
      - not run
      - 592.6 to 605.4 ps, mean 597.8 ps

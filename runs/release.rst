@@ -462,3 +462,59 @@ During release 1.3's work a fresh clone at ``10fcfcc`` built both levels on 8 th
 mdb_lane-views mdb_core-final``, run rebuild-1.2), and both final DEFs matched ``signoff/release-1.2.sha256``: the
 lane ``3c9bee86...`` and the top ``6f684c30...``, the checksums of release-4 at the same commit. ``signoff lock``
 passes at ``10fcfcc``.
+
+Release 1.4
+===========
+
+Run release-6 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``e3179b8``, in a fresh clone beside the
+working checkout with an empty ``build/``, on 8 threads. It built the lane (its cells those of release 1.3, with its
+spares in the free sites), the base top with its spares and the top with ECO 2 to GDS with their views, found the
+three final DEFs byte for byte those recorded in ``signoff/``, ran the sign-off command with its release bars and the
+grade's goals on the lane (run lane-signoff-18), the base top (run core-signoff-18) and the ECO'd top (run
+eco2-signoff-4), timed the lane and the ECO'd top at 8,500 MT/s (run signoff-8500-3), then ran the own checks on the
+lane and the ECO'd top (run flat-13), wrote the diagnosis of the base and built and checked the hand-off views (run
+handoff-10). The whole run took 82 minutes, the first 21 of them beside a CI run on 4 threads (ci-18, passed), and
+exited with status 1, since two levels fail. Every figure equals that of the working build's runs on the same layouts.
+
+Final DEFs::
+
+    build/mdb_lane/final.def: OK
+    build/mdb_core/final.def: OK
+    build/mdb_core_eco2/final.def: OK
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mdb_core (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL mdb_core_eco2 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+
+The two tops fail on one check, and on the same pins::
+
+    FAIL  electrical   11 of 13 items passed, 165 s
+            fail slew/func/SS: 23 pins over; worst load_slew11448/A 0.3754 ns (at most 0.32), scan_en_buffer_0_127/A
+            0.3754 ns (at most 0.32) [open: 23 scan enable pins over the 320 ps slew limit at SS, ...]
+
+The miss stands in ``tb/pending``, which ``--release`` does not accept, so the two tops are not signed off. The ECO'd
+top passes its frozen check (no change to base layers, ports, pins, pin order or outline; 109 nets rerouted),
+equivalence with the patched synthesis and with the patched RTL, its bench, coverage (99.8% of lines, 99.8% of
+branches) and mutants (30 of 30 and 20 of 20). At 8,500 MT/s setup at SS is +180.7 ps in the lane and +114.5 ps at
+the ECO'd top.
+
+Own checks and hand-off
+-----------------------
+
+Run flat-13 passed every own check on the lane and the ECO'd top: flat setup +3.3 ps at SS and hold +6.1 ps at FF,
+hclk skew 28.6 ps at SS and 23.7 ps at FF, RAM clock pins 108.5 to 110.3 ps early at SS and 55.4 to 57.1 ps at FF,
+lane insertion 592.6 to 605.4 ps (mean 597.8 ps), hold buffers 3.83% of the lane's cell area and 2.41% of the top's,
+SLVT 0.25% and 5.28%, the four-state reset check with every map fed before any clear (``STATUS`` 0000000c and
+``MAP_STATUS`` 0000003f read known on the ECO's RTL and on both netlists), every scan chain shifted through the final
+netlists with chain 8 at 2,750 flops, and the spare cells as inventoried (the top's 638 within 21.6 um of every
+cell, 1.8% of its cell area; the lane's 229 within 12.5 um, 1.6%). Every bad case failed as due.
+
+Run handoff-10 built the hand-off views of the lane and the ECO'd top with both levels' spare inventories, the list
+of spares that ECO 2 took and the layers it changed, read every abstract and timing view back, and gave sign-off's
+worst setup and hold slack of each mode and corner from every hand-off SDC in a plain timer, within 0.5 ps (for
+example ``mdb_core.func.ss.sdc`` setup 6.7 ps against sign-off's 6.7 ps). Its bad cases failed as due.

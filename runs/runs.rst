@@ -909,3 +909,103 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - coupling-1
+     - top
+     - coupling share of reset, scan enable, clock and lane input nets from sign-off's SS parasitics of releases 1.2 and 1.3: no class clearly higher without the cures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``coupling.rst``
+   * - layout-8
+     - both
+     - base with spares: spare flops' clock pins left open; ECO eco-1 and eco-2 on it met hold at FF by 0.0 ps, so the clearing term takes a delay cell
+     - +5.4 (flow)
+     - 0
+     - +6.1 (flow)
+     - 1 edge
+     - 0
+     - 1,871.2 / 4,423.4
+     - ``eco2.rst``
+   * - layout-9
+     - top
+     - spare flops hung on hclk ahead of the tree: detailed route left 3 violations at a RAM pin, also after two more calls
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3
+     - n/a
+     - ``eco2.rst``
+   * - layout-10
+     - top
+     - spare flops tied: routed clean; core-signoff-15 fails electrical, 22 scan enable pins over 320 ps (341 ps)
+     - +7.5
+     - 0
+     - +5.2
+     - none
+     - 0
+     - 4,431.3
+     - ``eco2.rst``
+   * - layout-11
+     - top
+     - slew margin 15% at the global route: core-signoff-16 fails electrical, 5 pins (349 ps); eco-3 to eco-6 on it
+     - +13.2 (flow)
+     - 0
+     - +6.1 (flow)
+     - none
+     - 0
+     - 4,431.1
+     - ``eco2.rst``
+   * - layout-12
+     - top
+     - post-route slew repair at 40%: core-signoff-17 fails electrical alone, 23 pins (375 ps); the release layout
+     - +7.3
+     - 0
+     - +5.3
+     - none
+     - 0
+     - 4,430.3
+     - ``eco2.rst``
+   * - eco-7
+     - top
+     - ECO 2 on layout-12: 48 spares, 109 nets, no cell added, removed or moved; eco2-signoff-3 fails electrical alone; frozen, equiv and rtl pass
+     - +6.7
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 4,430.3
+     - ``eco2.rst``
+   * - layout-13
+     - top
+     - scan enable buffers with over 16 loads sized up after the post-route repair: that repair's route left 3 violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3
+     - n/a
+     - ``eco2.rst``
+   * - release-6
+     - all three
+     - ``make signoff SIGNOFF_FLAGS=--release`` at ``e3179b8`` in a fresh clone, 82 min: three DEFs as recorded, SIGNOFF PASS for the lane (lane-signoff-18), FAIL on electrical alone for the base top (core-signoff-18) and the ECO'd top (eco2-signoff-4), 8,500 MT/s slack (signoff-8500-3), own checks (flat-13) and hand-off (handoff-10) pass
+     - +72.9 / +7.3 / +6.7
+     - 0
+     - +10.9 / +5.3 / +5.6
+     - none
+     - 0
+     - 1,871.2 / 4,430.3
+     - ``release.rst``
+   * - ci-18
+     - both
+     - ``.ci/run`` at ``e3179b8``, empty ``HOME``, 4 threads: passed, 1,247 s over its steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``

@@ -7,24 +7,28 @@ while the traffic runs: shadow samples are compared with the main samples, count
 `mdb_core`, holds the host interface, the rank mux, the maps, the recentering controller, an AHB-Lite register port
 and a 144-bit loopback pipeline. Four copies of the hardened lane partition `mdb_lane` each serve one DRAM-side
 nibble with read and write retiming FIFOs, bit-slip and a shadow comparator. The specification's grade is
-8,500 MT/s (hclk at 1.0625 GHz); release 1.3 signs the core off at 9,600 MT/s and meets 8,500 MT/s as well.
+8,500 MT/s (hclk at 1.0625 GHz); releases 1.3 and 1.4 run the core at 9,600 MT/s and meet 8,500 MT/s as well.
+Release 1.4 carries spare cells and a metal revision byte in its base layers, and hands off the top with ECO 2, a
+change made in metal alone.
 
-![Routed top of release 1.3, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r13_route.png)
+![Routed top of release 1.4 with ECO 2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r14_route.png)
 
-The picture is the routed top of release 1.3 from the release run release-5, drawn by `flow/image.tcl` and reduced
-to 800 pixels and 64 colours.
+The picture is the routed top of release 1.4 with ECO 2 from the release run release-6, drawn by `flow/image.tcl` and
+reduced to 800 pixels and 64 colours.
 
 The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review tables
 are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.3 is signed off at 9,600 MT/s: the lane and the top each give SIGNOFF PASS with the release bars and the
-goals of the grade (hclk at 1.2 GHz, rclk at 600 MHz) from one clean `make signoff` at `fcdc7ea` (run
-release-5), the own checks and the hand-off checks pass, both levels' final DEFs are the recorded ones, and the same
-run times both layouts at 8,500 MT/s with no negative slack. The lane keeps the layout of releases 1.1 and 1.2, and
-the top is laid out again from the same RTL. Nothing is pending (`tb/pending` holds no row); the known weaknesses
-are listed below.
+Release 1.4 is not signed off. One clean `make signoff SIGNOFF_FLAGS=--release` at the release commit builds the
+lane, the base top and the top with ECO 2, finds all three final DEFs as recorded, and gives SIGNOFF PASS for the
+lane. The base top and the ECO'd top pass every check of the sign-off command but one: its electrical check finds 23
+pins of the scan enable tree over the 320 ps slew limit at SS (worst 375 ps), where the flow's timing reads 95 ps on
+the same parasitics. The miss stands in `tb/pending` with its figures. Everything else is met, the goals of the
+9,600 MT/s grade among them, and the own checks and the hand-off checks pass (section Release 1.4 below). Release
+1.3 stays signed off at its commit; its rebuild was not run again during release 1.4's work. The figures below come
+from the release run at `e3179b8`, and the commits after it change documents and run records only.
 
 ## Releases
 
@@ -37,12 +41,73 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 | 1.1 | `720af75` (`v1.1`) | the lane and top of release 1.0, and ECO 1 (map saturation flags) on the routed top | `git checkout v1.1 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | `10fcfcc` (`v1.2`) | the lane of release 1.1, and the top laid out again from `rtl/`, which holds the RTL of release 1.1 | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.3 | `fcdc7ea` (`v1.3`) | the 9,600 MT/s grade: the lane of release 1.2, and the top laid out again at 1.2 GHz from the same RTL | `git checkout v1.3 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.4 | `e3179b8` (`v1.4`) | spare cells and a metal revision byte in the base layers: the lane of release 1.3 with spares in its free sites, the top laid out again with its spares; and ECO 2 in metal alone on the base's routed top | `git checkout v1.4 && make signoff SIGNOFF_FLAGS=--release` |
 
 At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
 and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone at `10fcfcc` on 8 threads during
 release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), those of its release
 run release-4.
+
+## Release 1.4
+
+Release 1.4 was built at commit `e3179b8` (tag `v1.4`). One `make signoff SIGNOFF_FLAGS=--release`, in a fresh clone
+with an empty `build/` on 8 threads, built the lane, the base top and the top with ECO 2 to GDS with their views,
+checked all three final DEFs against `signoff/*.def.sha256`, ran the sign-off command with its release bars and the
+grade's goals on the three, timed the lane and the ECO'd top at 8,500 MT/s, ran the own checks on the ECO'd top,
+wrote the diagnosis and built and checked the hand-off views (run release-6, `runs/release.rst`). It took 82
+minutes and exited with status 1, because two of the three levels fail one check:
+
+```
+build/mdb_lane/final.def: OK
+build/mdb_core/final.def: OK
+build/mdb_core_eco2/final.def: OK
+SIGNOFF PASS mdb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF FAIL mdb_core (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF FAIL mdb_core_eco2 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+```
+
+The own checks on the lane and the ECO'd top, the 8,500 MT/s slack checks (lane +180.7 ps, ECO'd top +114.5 ps)
+and the hand-off checks all pass.
+
+- Base layers. `ID[7:0]` is a metal revision byte: each bit is driven by one of a pair of kept tie cells, fixed side
+  by side, so a new revision is a wire moved in metal. Both levels carry spare cells (*MDB core plan*, Spare cells and
+  metal revision): 33 groups at the top (638 spares, 1.8% of its cell area, every cell within 21.6 um of a group)
+  and 14 in the lane (229 spares, 1.6%, within 12.5 um), with full groups at the register file and AHB bridge, the
+  recentering controller, the rank mux and each map's control. The lane's spares went into the free sites of release
+  1.3's routed lane with no cell moved, so the lane keeps its power (3.147 mW against the goal of 3.152 mW), which a
+  lane laid out again had missed. Spare flops' clock pins are tied in both levels: on hclk the lane's would have
+  drawn about 40 uW against its 3 uW of room, and the top's first layout with them on hclk left route violations at a
+  RAM's pins. `scripts/check_spares.py` holds the spares to their inventory, ties, reach and area share.
+- ECO 2 (`runs/eco2.rst`): a map's saturated bit, and `STATUS[4]` through it, rise only from a map cleared since the
+  last hclk reset, and `ID` reads 0x4D444232. The RTL and bench changes are `eco/eco2/*.patch`; the specification was
+  reviewed before the patch (`doc/design_review.rst`, table E1 to E8). `flow/eco2.tcl` takes 48 spares by query,
+  moves two revision bits, reroutes the 59 changed nets of the base and 50 new ones, and adds, removes, moves or
+  resizes no cell. It changes twelve masks, M2 to M7 and V1 to V6; M1 and the base layers keep their shapes. The
+  patched bench passes all twelve runs, the mutant draw is caught 30 of 30, and the four-state reset check, run with
+  every map fed before any clear, shows `STATUS[4]` and `ahb_irq` known, which closes release 1.1's weakness.
+- Crosstalk cures (`runs/coupling.rst`): the coupling share of the top's synchronized reset nets (58.2% cures on
+  against 57.8% off), clock nets (26.3% against 26.6%), scan enable and lane inputs does not rise clearly without the
+  router's cures, so the base keeps them off and adds no shielding or spacing. No glitch analysis is run by the flow
+  or by the sign-off command; the coupling share is the only figure measured.
+
+| goal of release 1.4 | bound | release 1.3 | release 1.4 (release-6) |
+|---|---|---|---|
+| hclk period | at most 0.83334 ns | 0.83333 ns | 0.83333 ns, all three |
+| rclk periods | at most 1.66667 ns | 1.66666 ns | 1.66666 ns |
+| power of the top in the workload at TT | at most 100.85 mW | 96.752 mW | base 96.651 mW, ECO 2 96.662 mW |
+| power of the lane in the workload at TT | at most 3.152 mW | 3.147 mW | 3.147 mW |
+| cell area of the top | at most 4,838.3 um2 | 4,319.7 um2 | 4,430.3 um2, both |
+| cell area of the lane | at most 1,934.3 um2 | 1,842.2 um2 | 1,871.2 um2 |
+| setup at SS, 9,600 MT/s | no negative slack | lane +72.9 ps, top +38.4 ps | lane +72.9 ps, base +7.3 ps, ECO 2 +6.7 ps |
+| hold at FF | no negative slack | lane +10.8 ps, top +5.2 ps | lane +10.9 ps, base +5.3 ps, ECO 2 +5.6 ps |
+| slew at SS | at most 320 ps | met | lane met; 23 scan enable pins of the top at up to 375 ps (pending) |
+| ECO 2 | metal and vias only | not applicable | base layers, ports, pins, pin order and outline frozen; 0 cells added, moved or resized |
+
+Closed: every goal of release 1.4 and every target of the specification but the slew limit on the top's scan enable
+tree. Open: that slew miss, listed in `tb/pending` for `mdb_core` and `mdb_core_eco2`. Setup at SS at the top fell
+from +38.4 ps in release 1.3 to +7.3 ps, and flat to +3.3 ps, with the spares and the repair for slew in the new
+layout; the paths were not diagnosed further.
 
 ## Release 1.3
 
@@ -189,47 +254,74 @@ for write bit-slip and a read capture of every cycle. Each change names its reas
 
 ## Targets and results
 
-The table gives release 1.3 at 9,600 MT/s, from the release run release-5: the lane (lane-signoff-16), the top
-(core-signoff-14) and the own checks on both (flat-11). The specification's limits are those of 8,500 MT/s, whose
-periods are the longest allowed, so the layouts are held to each of them at the shorter periods. The figures of
-releases 1.0 to 1.2 stand in their records (`runs/release.rst`), and `runs/speed_grade.rst` sets release 1.2 and 1.3
-side by side. Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func and
-shift.
+The table gives release 1.4 at 9,600 MT/s, from the release run release-6: the lane (lane-signoff-18), the base top
+(core-signoff-18), the top with ECO 2 (eco2-signoff-4) and the own checks on the lane and the ECO'd top (flat-13).
+The specification's limits are those of 8,500 MT/s, whose periods are the longest allowed, so the layouts are held
+to each of them at the shorter periods. The figures of releases 1.0 to 1.3 stand in their records
+(`runs/release.rst`). Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func
+and shift.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hclk setup at SS | 941.18 ps at most (833.33 ps in release 1.3), 30 ps uncertainty | lane +72.9 ps, top +38.4 ps | lane-signoff-16, core-signoff-14 |
-| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) | lane-signoff-16 |
-| hold at FF | 10 ps uncertainty | lane +10.8 ps, top +5.2 ps, flat +4.3 ps | lane-signoff-16, core-signoff-14, flat-11 |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | lane-signoff-16, core-signoff-14 |
-| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, top +146.2 ps; hold as above | release-5 (`-D grade=8500`) |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 17.0 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) | core-signoff-14 |
-| flat timing of the hierarchy | no negative slack | setup +35.2 ps at SS, hold +4.3 ps at FF | flat-11 |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 22.2 ps at SS, 32.3 ps at FF | flat-11 |
-| insertion at lane flops | 595 ps at SS | 586.7 to 601.6 ps, mean 592.3 ps | flat-11 |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 109.3 to 111.6 ps at SS, 62.7 to 65.0 ps at FF | flat-11 |
-| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.89%, top 2.22% | flat-11 |
-| SLVT cells | at most 25% per level | lane 0.25%, top 4.42% | flat-11 |
-| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% | lane-signoff-16, core-signoff-14 |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.7% | flat-11 |
-| channels between partitions | at most 12 um | 6.048 um | flat-11 |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | core-signoff-14 |
-| layers | lanes M1 to M5, top to M7 | as specified | lane-signoff-16, core-signoff-14 |
-| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | both runs, bench `workload` |
-| read latency | at most 14 hclk | 12.5 hclk worst | both runs, bench `workload` |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, top 22,531 | lane-signoff-16, core-signoff-14 |
-| cell area and power (goals of release 1.3) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,319.7 um2 and 96.752 mW, lane 1,842.2 um2 and 3.147 mW | core-signoff-14, lane-signoff-16 |
-| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic | lane-signoff-16, core-signoff-14 |
+| hclk setup at SS | 941.18 ps at most (833.33 ps from release 1.3), 30 ps uncertainty | lane +72.9 ps, base top +7.3 ps, ECO'd top +6.7 ps | lane-signoff-18, core-signoff-18, eco2-signoff-4 |
+| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) | lane-signoff-18 |
+| hold at FF | 10 ps uncertainty | lane +10.9 ps, base top +5.3 ps, ECO'd top +5.6 ps, flat +6.1 ps | the three runs, flat-13 |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | the three runs |
+| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, ECO'd top +114.5 ps | release-6 (`-D grade=8500`) |
+| slew, capacitance and fanout | Liberty's limits (320 ps of slew at SS) | lane met; 23 pins of the top's scan enable tree up to 375 ps at SS, base and ECO'd top (pending) | core-signoff-18, eco2-signoff-4 |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 10.2 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) | eco2-signoff-4 |
+| flat timing of the hierarchy | no negative slack | setup +3.3 ps at SS, hold +6.1 ps at FF | flat-13 |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 28.6 ps at SS, 23.7 ps at FF | flat-13 |
+| insertion at lane flops | 595 ps at SS | 592.6 to 605.4 ps, mean 597.8 ps | flat-13 |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 108.5 to 110.3 ps at SS, 55.4 to 57.1 ps at FF | flat-13 |
+| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.83%, top 2.41% | flat-13 |
+| SLVT cells | at most 25% per level | lane 0.25%, top 5.28% | flat-13 |
+| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% | lane-signoff-18, eco2-signoff-4 |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.3% | flat-13 |
+| channels between partitions | at most 12 um | 6.048 um | flat-13 |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | eco2-signoff-4 |
+| layers | lanes M1 to M5, top to M7 | as specified | the three runs |
+| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | the three runs, bench `workload` |
+| read latency | at most 14 hclk | 12.5 hclk worst | the three runs, bench `workload` |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, base top 22,213, ECO 2's patched synthesis 22,060 | the three runs |
+| cell area and power (goals of release 1.3 and 1.4) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,430.3 um2 and 96.651 mW (ECO 2 96.662 mW), lane 1,871.2 um2 and 3.147 mW | the three runs |
+| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; base top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic; ECO 2's bench 30 of 30 | lane-signoff-18, core-signoff-18, eco2-signoff-4 |
 
 ## Open items and known weaknesses
 
-`tb/pending` holds no row. `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists,
+`tb/pending` holds two rows, the scan enable slew of the base top and of the ECO'd top. `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists,
 SPEF, plain SDC for both modes at three corners at the grade's periods, and the skew schedule) from the lane and the
 top in `build/`, and `make check-handoff` reads them back. In release 1.3 every hand-off SDC gave sign-off's worst
 setup and hold slack in a plain timer (`runs/release.rst`, `doc/integration.rst`). The views of releases 1.0 to 1.2
 build at their commits.
 
 Nothing below is hidden by a check:
+
+- Release 1.4: 23 pins of the top's scan enable tree exceed the 320 ps slew limit at SS in sign-off's timing (worst
+  375 ps), in the base and, unchanged, in the ECO'd top. The flow's timer reads 95 ps at those pins on sign-off's own
+  parasitics, so its repair does not see them: a 15% margin at the global route left 5 pins over, a 40% margin after
+  routing 23, and giving the tree's widest buffers the strongest drive left three route violations. The scan enable is
+  constant in the functional mode and shifts at 100 MHz, so the slow edges cost no timing (shift slack +271 ps at SS),
+  but the limit is not met.
+- Release 1.4: setup at SS is +7.3 ps at the base top and +6.7 ps with ECO 2 (+3.3 ps flat), against +38.4 ps in
+  release 1.3; the layout with spares and the slew repair was not diagnosed path by path.
+- Release 1.4: ECO 2 changes twelve masks, M2 to M7 and V1 to V6. Holding the changed nets below M6 failed three ways
+  (the incremental global route's layer range and its capacity on M6 and M7 had no effect, and a detailed route
+  capped at M5 rerouted the whole top), so a fix that must keep the upper masks needs its wiring spliced in by hand.
+  Sign-off's frozen check counts the M1 enclosures of new V1 vias as M1 changes, though the GDS keeps M1's shapes, so
+  the frozen table lists no layer. Its figures count 2 cells removed, where both DEFs hold the same 145,571 components
+  in the same places and the ECO stage's own comparison finds none changed; the count was not traced.
+- Release 1.4: the lane's spare flops have tied clock pins, so a fix that uses one routes a new branch of an hclk
+  leaf in the lane. The top's ECO flops joined leaves the same way, and the clock tree is not frozen for ECO 2.
+- Release 1.4: the cycle from which a map counts as cleared (s + 4) cannot be told at the ports from any cycle up to
+  s + 131, so the bench checks the rule, not the cycle. A `MAP_CLEAR` whose answer is still crossing when `hrst_n`
+  falls is left untested, since the interface text gives it two readings (an ERROR that changes nothing, and a clear
+  cut part way). An extra mutant draw on the patched RTL (`--seed 2`) left four survivors outside the change: a FIFO
+  entry's clock gate inverted, lane 2's slot count synchronizer, lane 0's point history address and a recentering
+  fail bit; the last two are real gaps of the bench.
+- Release 1.4: the base keeps release 1.1's weakness below (a map run before its first clear can make `STATUS[4]`
+  unknown in four-state simulation); ECO 2 closes it, and the four-state check runs on the ECO'd RTL and netlist with
+  every map fed before any clear, while the base RTL is its bad case.
 
 - Release 1.3: setup at SS at 9,600 MT/s is +38.4 ps at the top, on an `lbt_in` port path whose delay cells for hold
   at FF cost about three times their FF delay at SS, and +35.2 ps flat. Hold at FF is met with +5.2 ps at the top and
@@ -302,8 +394,8 @@ Nothing below is hidden by a check:
   least one fclk apart), and `STATUS[4]` raised by a point written in the cycle in which its map's clear starts
   (which cannot occur, since a clear is refused while its map is busy). The four-state reset check fails on a flag
   without reset (`make check-reset-x-bad`).
-- Release 1.1: a map run before its first clear leaves `STATUS[4]` unknown in four-state simulation, since its set
-  term reads the unknown RAM contents; the bench accepts it there and the specification leaves the counts undefined.
+- Releases 1.1 to 1.3 and the base of 1.4: a map run before its first clear leaves `STATUS[4]` unknown in
+  four-state simulation, since its set term reads the unknown RAM contents. ECO 2 closes this.
 - Release 1.1: the exact clear window (clearing from s + 3 to s + 130) is checked only at its end and by the rule
   that no read shows a map both clearing and saturated, since no second access can start a few cycles after the
   clear's.
@@ -316,15 +408,18 @@ Nothing below is hidden by a check:
 
 The test command is `.ci/run`. It installs the Debian packages it uses and runs, from an empty `build/`, the lock,
 design, testbench, coverage and mutant checks of the sign-off command on the top, the testbench at write FIFO depths
-8 and 16, its early hold-off bad case, the testbench on the 14 broken copies of the saturation flag logic, the reset
+8 and 16, its early hold-off bad case, the ECO 2 patches with the patched bench on the patched RTL and the sign-off
+command's lock, design and bench checks of `mdb_core_eco2`, the testbench on the 14 broken copies of the saturation
+flag logic, the reset
 synchronizer bypass proof and its bad case, the lane's flow through global placement with its equivalence proof and a
 bad netlist, the early sign-off of both levels at 9,600 MT/s, and the floorplan and flow checks with their bad cases.
-The lane's flow reads the constraints it was laid out with, as in `make signoff`. At `fcdc7ea` it passed in 20
-minutes (1,182 s) with an empty `HOME` on 4 threads, beside the release run on 8.
+The lane's flow reads the constraints it was laid out with, as in `make signoff`. At `e3179b8` it passed in 21
+minutes (1,247 s over its steps) with an empty `HOME` on 4 threads, beside the release run on 8 (run ci-18).
 
-`make signoff` builds the lane to GDS with its views and the top to GDS, checks both final DEFs against the
-release's checksums, runs the sign-off command on both levels, then its slack check on both at 8,500 MT/s (`-D
-grade=8500`, each on its own output folder), the own checks, the diagnosis (`make diagnosis`, in
+`make signoff` builds the lane to GDS with its views, the base top to GDS and the top with ECO 2 to GDS, checks the
+three final DEFs against the release's checksums, runs the sign-off command on the lane, the base top and the ECO'd
+top, then its slack check on the lane and the ECO'd top at 8,500 MT/s (`-D grade=8500`, each on its own output
+folder), the own checks on the ECO'd top, the diagnosis of the base (`make diagnosis`, in
 `build/LEVEL/reports/diagnosis`) and the hand-off views with their checks. A step that fails does not stop the
 next, and the exit status is nonzero if any step failed.
 
@@ -332,12 +427,14 @@ next, and the exit status is nonzero if any step failed.
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch of both levels |
 | `make mdb_lane-final mdb_lane-views` | the lane to GDS, with its LEF and one timing view per corner |
-| `make check-def`, `make check-def-bad` | both levels' final DEFs in `build/` against the release's checksums (`signoff/mdb_lane.def.sha256`, `signoff/mdb_core.def.sha256`), and its bad case |
-| `make mdb_core-final` | the top to GDS, with the skew schedule |
+| `make check-def`, `make check-def-bad` | the final DEFs of the lane, the base top and the ECO'd top in `build/` against the release's checksums (`signoff/*.def.sha256`), and its bad case |
+| `make mdb_core-final` | the base top to GDS, with the skew schedule |
+| `make eco2-patch`, `make eco2-bench` | the ECO 2 patches applied to copies in `build/eco2`, and the twelve runs of the patched bench on the patched RTL |
+| `make mdb_core_eco2-final` | ECO 2 on the base's routed top (`flow/eco2.tcl`), to GDS with its skew schedule |
 | `make bench` | the twelve testbench runs in the simulator, on `rtl/` and `tb/` |
 | `make bench-flags-bad` | the bench on 14 broken copies of the saturation flag logic, two of them listed misses |
-| `make check-own`, `make check-own-bad` | the project's own checks on the lane and the top, and their bad cases |
-| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views in `build/handoff`, their read-back check, and its bad cases |
+| `make check-own`, `make check-own-bad` | the project's own checks on the lane and the ECO'd top (flat timing, cell shares, floorplan, four-state reset, scan shift, spare cells), and their bad cases |
+| `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of the lane and the ECO'd top in `build/handoff`, with both levels' spare inventories and the layers changed by ECO 2, their read-back check, and its bad cases |
 | `make diagnosis` | setup endpoints by group with the makeup of their worst paths at SS (both levels), the top's hold buffers by endpoint group, its cells by origin and its power by class (power after the top's sign-off run) |
 | `make signoff` | both levels and their DEF check, the sign-off command on each level, its slack check at 8,500 MT/s, the own checks, the diagnosis and the hand-off views with their checks (`SIGNOFF_FLAGS=--release` for a release) |
 
