@@ -948,3 +948,73 @@ running, and in both cases the map then counts as cleared.
 ``rrstK_n`` alone. Every map keeps its state. The points of words that lane K delivered before the reset (Release 1.1,
 Resets) set the bit of map K only if map K counts as cleared. Register accesses are served during the lane reset and
 in the first hclk cycle after it, and the first points of lane K after it are written to map K as before.
+
+Derivative mdb_core_c16
+-----------------------
+
+The derivative ``mdb_core_c16`` holds 16-bit map counts. It has every port, clock, reset, mode and scan chain of
+``mdb_core``, the lane ``mdb_lane`` unchanged, and the function of release 1.4 with ECO 2 (Release 1.4) at every port
+and register, apart from the map counts, their register range and ``ID``. Its GDS and netlist top cell is
+``mdb_core_c16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mdb_core`` with ECO 2
+     - ``mdb_core_c16``
+   * - ``ID``
+     - RO, 0x4D444232
+     - RO, 0x4D444332. ``ID[7:0]`` is the metal revision byte, as in the base.
+   * - Count per DQ and point
+     - 8 bits, saturating at 255
+     - 16 bits, saturating at 65,535
+   * - Map words
+     - 0x8000 + 0x400M + 8w + 4h
+     - 0x8000 + 0x800M + 8p + 4h
+   * - ``MAP_STATUS[21:16]`` saturated
+     - a write of map M with a count at 255
+     - a write of map M with a count at 65,535
+
+Map read
+~~~~~~~~
+
+Map M (0 to 5) occupies byte addresses 0x8000 + 0x800M to 0x8000 + 0x800M + 0x7FC. The read at address
+0x8000 + 0x800M + 8p + 4h returns point p = ``{vref, shadow}`` (0 to 255), with h = 0 for DQ 0 and 1 and h = 1 for
+DQ 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - ``ahb_hrdata[15:0]``
+     - ``ahb_hrdata[31:16]``
+   * - 0
+     - count of DQ 0
+     - count of DQ 1
+   * - 1
+     - count of DQ 2
+     - count of DQ 3
+
+For map 5, DQ d is host DQ d + 4. Every other rule of Map read and clear holds, among them the ERROR of a read while
+the map is busy or clearing and of any write to the map range. Addresses from 0xB000 to 0xFFFF are in no listed range.
+
+Map accumulation and clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each point adds its four per-DQ counts into its own four 16-bit counts, each saturating at 65,535. Points to one point,
+to the two points that share a word (shadow codes 2k and 2k + 1) and to other points all count in consecutive cycles,
+as in the base. A point is written in the cycle t of Release 1.1, Timing.
+
+A clear writes zeros to all 256 points, two points a cycle: for a ``MAP_CLEAR`` write that starts in cycle s, the
+points ``{w[6:4], w[3:0], 0}`` and ``{w[6:4], w[3:0], 1}`` are written in cycle s + 3 + w, for w from 0 to 127. A clear
+cut by ``hrst_n`` in cycle c leaves zeros at the points of words 0 to c - s - 3, both points of each, as Release 1.4,
+Resets gives for words.
+
+Saturation
+~~~~~~~~~~
+
+The write of cycle t sets the saturated bit of map M, under the rule of Release 1.4, Timing, when any of the four
+counts of the point written is 65,535. That includes a count that reaches exactly 65,535 and a point that adds 0 to a
+count already there. The other point of the word is not looked at. ``STATUS[4]``, ``IRQ_ENABLE[4]`` and ``ahb_irq``
+follow a rise as in Release 1.1, Timing.

@@ -1324,3 +1324,113 @@ subjects above. The remaining sizes follow.
    * - RAM supply current
      - 7.9 mA each, 48 mA in all
      - 5 mW at 0.63 V
+
+Derivative with 16-bit map counts
+---------------------------------
+
+At 8-bit counts a point at full mismatch saturates within one dwell, so the maps show where the eye closes but not
+how far. The derivative ``mdb_core_c16`` holds four 16-bit per-DQ counts per point, saturating at 65,535. It keeps
+every port, clock, mode, lane and register of the top with ECO 2 (Spare cells and metal revision), and its own
+``ID``. The lane is ``mdb_lane`` as laid out for the base, unchanged, and the derivative is laid out and signed off
+at 9,600 MT/s beside the base.
+
+One RTL source builds both tops. The define ``MDB_C16`` names the top ``mdb_core_c16`` and sets the map count width
+to 16, and the derivative is built from the sources with ECO 2 applied. Without the define the sources build the base
+exactly as before.
+
+Map layout of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each point is one 64-bit word of four 16-bit counts. A map holds 256 points in two ``fakeregfile_128x64`` side by
+side, which act as one map of 128 words of 128 bits. The word address stays ``{vref, shadow[4:1]}``, and
+``shadow[0]`` picks the register file (0 for even shadow codes, 1 for odd). That register file's write enable takes
+the place of the half mask, so each write port writes whole words. The top carries twelve register files.
+
+.. list-table:: Maps in the base and the derivative
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - Count per DQ and point
+     - 8 bits, saturating at 255
+     - 16 bits, saturating at 65,535
+   * - Register files per map
+     - one, write mask per 32-bit half
+     - two, write enable per register file
+   * - Accumulator and write-back register
+     - 64 bits
+     - 128 bits
+   * - Point selected by ``shadow[0]``
+     - 32-bit half
+     - 64-bit register file word
+   * - Map register range
+     - 0x8000 + 0x400M, 1 KB a map
+     - 0x8000 + 0x800M, 2 KB a map
+   * - Clear
+     - 128 words in 128 hclk
+     - both register files together, 128 words in 128 hclk
+
+The accumulate pipeline keeps its three stages, its two forwarding sources and its cycle numbers (Accumulate
+pipeline). The accumulator and the write-back register hold the whole 128-bit word, and the adds change only the
+addressed point, so a point that follows its neighbour in the other register file sees the neighbour's latest count.
+The accumulator writes its addressed 64 bits to the register file that ``shadow[0]`` names, and the other register
+file is not written. A clear writes zeros to both register files at the same word in each cycle, so the clear timing
+of the base stands.
+
+A register read names the point and one 32-bit half of it, and reads the register file word of that point. The read
+data of the named register file is selected after the RAM, in the cycle of the read, and the half is picked in
+``core_regs`` as in the base. The saturated flag looks at the four counts of the 64-bit word written, as the base
+looks at the written half. The recentering controller keeps its own pass record and never reads a map, so the count
+width does not reach it.
+
+A lane point adds at most 4 per DQ and a host point at most 8, so a point at full mismatch saturates after 16,384
+lane points or 8,192 host points, 256 dwells at the default ``RC_DWELL``.
+
+Map loop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from the register file's read data through the 128-bit forwarding mux and the point select to the
+four saturating adds and back through the accumulator. Each count adds a value of 0 to 8, so each add is a 4-bit
+adder on the low bits and a 12-bit incrementer on the rest, which the carry of the low bits selects. The incrementer
+and the test of the high bits for all ones work on the forwarded data in parallel with the low adder, so the add is
+a 4-bit carry, one select and the saturation, against an 8-bit carry and the saturation in the base. The half select
+after the adds has its select registered a cycle early.
+
+.. list-table:: Map loop of the derivative at SS, 9,600 MT/s
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - hclk period
+     - 833
+   * - Setup uncertainty
+     - -30
+   * - RAM access, 218 ps with the 10% derate of a typical-only view
+     - -240
+   * - Accumulator setup and OCV, allowance
+     - -65
+   * - Left for the 128-bit forwarding mux, the point select and four saturating 16-bit adds, without offset
+     - about 500
+   * - RAM clock offset, least at SS
+     - +100
+   * - Left with the offset
+     - about 600
+
+The base closed its loop at this grade with the same offset and 8-bit adds. The derivative's adds are no deeper, but
+the forwarding mux and the point select drive twice the bits, and the register files of one map sit on both sides of
+its accumulator column. Long paths found at placement are fixed in the RTL first.
+
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative adds 64 accumulator bits, 64 write-back bits and the wider adds to each map, about 2,000 cells over the
+base's 22,500. The planned size is 24,500 cells, and its ceiling in the limits is twice that, 49,000.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes stand on the south edge in PHY order, all R0, with the base's channels. The twelve register files sit in
+the west block, in pairs facing a shared ``map_acc`` column, the even register file of each map MY on the west side of
+its column and the odd one R0 on the east. The outline follows the rules of the base (Floorplan), with twelve
+register files in the RAM area, and is solved from the derivative's first synthesis and frozen with its RTL.
