@@ -606,3 +606,99 @@ interface*, Release 1.4), and the text was mended for each finding below.
      - The state is always "counts as cleared", and the text says once that it is not the clearing field of
        ``MAP_STATUS``.
      - text only
+
+Derivative review (``mdb_core_c16``)
+------------------------------------
+
+A reviewer who had no part in the plan of the derivative worked it through with the requirements, the plan and the
+interface text before its RTL was written, reading the base's accumulator and register file to see what the
+derivative extends. The plan and the interface were mended for each finding below. The forwarding at 128 bits was
+worked cycle by cycle and held: a point followed by its neighbour in the other register file one and two requests
+later, the same point back to back, alternate register files on one word, and a write of request t - 2 on the edge
+that reads the same word for request t, with the compares on the 7-bit word and both register files read with every
+point. A clear cut by ``hrst_n`` leaves the same words zero in both register files, since one clearing flop enables
+both. The address decode of the 2 KB map ranges, the ERROR of byte, unaligned and busy accesses, saturation at exactly
+65,535, a point adding 0 to 65,535, the flag on the written point alone and the cleared rule of ECO 2 also held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Twelve register files under the base's floorplan rules. Three high (100.8 um, 105.1 um with gaps) breaks the
+       rule of a stack no taller than the lane height and 3 um (83.7 um). Two high, at 52% and 2.2:1 with the top
+       cell area grown by about 500 um2, gives a die of about 238.5 x 108.4 um and a west block of 63.6 um, of which
+       six register files take 50.2 um and leave 13.4 um for three ``map_acc`` columns that need about 31 um. Widening
+       the block to 81.4 um puts the top at 41% (2.2:1) or 46% (2.36:1).
+     - high
+     - Register files three high in two map columns with the west block at the full die height. The die height of
+       about 108.4 um that the area sets clears the stack by 3.3 um, the columns get about 15.1 um each, and the
+       north strip starts east of the block with the AHB nets crossing it on M6 and M7. The plan gives the sizes as
+       estimates, and the floorplan check takes the three-high stack in place of the base's RAM height.
+     - Floorplan of the derivative's first synthesis, floorplan check in CI, layout run (utilization and outline)
+   * - C2
+     - Map loop at SS, 9,600 MT/s. The table took 65 ps for setup and OCV where the base takes 70 ps at the same
+       grade, and claimed no added depth. The base's mux and adds used about 535 ps of 593 ps (57.9 ps left in
+       release 1.3, +11.9 ps from ``use_acc`` in release 1.2's layout, its worst start point). At 128 bits each
+       forwarding select drives 128 loads and the register file select 192, twice the base's, and the carry and
+       saturation of a 16-bit add fan out to 12 and 16 bits. Each costs a buffer level of 20 to 30 ps at SS on a path
+       that the RAM offset does not help, which would take release 1.2's +11.9 ps below zero.
+     - medium
+     - Allowance back to 70 ps (about 493 ps, 593 ps with the offset). Selects held in copies of at most 32 loads.
+       The high bits select between the old value and the incremented one forced to all ones, the carry is formed
+       twice, and saturation loads only the low four bits. The expected slack is stated against the base's.
+     - Layout run of the derivative (map loop setup at SS in the skew schedule report), sign-off of the derivative
+   * - C3
+     - The derivative is built with ECO 2's patch applied to sources that carry the ``MDB_C16`` changes. The patch's
+       hunks sit on the RAM instance and the flag's assignments, which the 16-bit width changes. A flag copied under
+       the define keeps no cleared state, so a derivative map run before its first clear raises ``STATUS[4]``, or a
+       hunk applies with fuzz to the wrong branch.
+     - medium
+     - The width changes only the full-count test and the RAM instance, the flag's assignments stay single lines for
+       both widths, and the build applies the patch without fuzz and stops on a failed hunk.
+     - Derivative bench: map run before any clear with counts of 65,535 (no flag), clear then saturate, and the
+       derivative's build from a clean checkout
+   * - C4
+     - Map 0 runs and ``hrst_n`` falls in cycle c, the write cycle t of a point. The interface said that points in the
+       pipeline are lost and unwritten, but the write enable is a flop with a synchronous reset and the RAM write port
+       has no reset, so the point is written in cycle c, as the zero of a clear is. A read after the reset shows it.
+     - medium
+     - *MDB core interface*, Release 1.1, Resets: the point due in cycle c is written and sets no bit, later ones are
+       lost. The derivative's section adds that it goes to its own register file alone. The plan's table of an hclk
+       reset says the same.
+     - Derivative bench: reset cut part way, with a point written in cycle c and one in cycle c + 1, map read after
+       the reset
+   * - C5
+     - Read of point 2k + 1 of map 2 after its last point was even. The plan selected the named register file "in
+       the cycle of the read" without a register for it, and the base's request register loads the half only for a
+       point. A select left on the point path returns point 2k.
+     - low
+     - The request register takes ``shadow[0]`` of a read with its word, and its copy one stage later selects the
+       read data in cycle s + 4.
+     - Derivative bench: a map read of every half, alternating with points to the other register file
+   * - C6
+     - Twelve register files at 5 mW each draw 60 mW, 95 mA at 0.63 V, twice the 48 mA that the base's grid in the
+       west block was sized for within the top's 1.5%, and the RAM offset covered 12 clock pins where there are 24.
+       The plan was silent on both.
+     - medium
+     - The plan counts twelve sources at 5 mW for the grid and the IR drop check, and the offset covers all 24 pins
+       with the base's targets.
+     - Layout run and sign-off of the derivative (static IR drop, skew schedule report)
+   * - C7
+     - Size. The plan's own list (128 flops a map) gives 768 flops, and the four 64-bit muxes added to each map
+       (forwarding, merge, zero of a clear, read select) 1,536 cells more, already over the planned 2,000.
+     - low
+     - About 520 cells a map, 3,100 in all, and a planned size of 25,600. The locked ceiling of 49,000 stays, 1.9
+       times the planned size.
+     - First synthesis of the derivative (cell table by unit)
+   * - C8
+     - A host point adds up to 8, so a host map point at full mismatch saturates after 8,192 points, 128 dwells at
+       one point per hclk and the default ``RC_DWELL``, not 256.
+     - low
+     - Restated as 256 dwells for lane points and 128 for host points.
+     - Derivative bench: 16-bit saturation at its exact count

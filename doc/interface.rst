@@ -793,7 +793,9 @@ Resets
 ~~~~~~
 
 ``hrst_n`` alone. The saturated bits, ``STATUS[4]``, ``IRQ_ENABLE[4]`` and the hclk interrupt register are 0 while the
-hclk domain is in reset. Points in the accumulate pipeline when the reset starts are lost, unwritten, and set no bit.
+hclk domain is in reset. With ``hrst_n`` falling in cycle c, a point whose write is due in cycle c (t = c) is still
+written, as the zero of a clear is, because the RAM write port has no reset, and it sets no bit. The points due from
+cycle c + 1 on are lost, unwritten.
 The maps stop (run bits 0), so no bit can be set after the reset until software runs a map again. The first register
 access that the bridge serves after the reset (see Resets of one domain) reads 0 in all of these bits. The hclk
 interrupt register is 0 from the first rising ``hclk`` edge after ``hrst_n`` falls, and ``ahb_irq`` falls at the
@@ -1009,7 +1011,8 @@ as in the base. A point is written in the cycle t of Release 1.1, Timing.
 A clear writes zeros to all 256 points, two points a cycle: for a ``MAP_CLEAR`` write that starts in cycle s, the
 points ``{w[6:4], w[3:0], 0}`` and ``{w[6:4], w[3:0], 1}`` are written in cycle s + 3 + w, for w from 0 to 127. A clear
 cut by ``hrst_n`` in cycle c leaves zeros at the points of words 0 to c - s - 3, both points of each, as Release 1.4,
-Resets gives for words.
+Resets gives for words. A point due to be written in cycle c is written to its own register file alone and sets no
+bit (Release 1.1, Resets).
 
 Saturation
 ~~~~~~~~~~

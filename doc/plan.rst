@@ -595,8 +595,8 @@ No port accepts a transfer while the logic behind it is in reset. The port-level
      - Held empty, so the rclk sides send no write words and discard read words
      - Released when the lane is ready
    * - Maps
-     - RAM contents kept, run bits 0, points in the pipeline lost. A clear in progress stops part way, so that map must
-       be cleared again.
+     - RAM contents kept, run bits 0, points in the pipeline lost but the one whose write falls in the cycle of the
+       reset. A clear in progress stops part way, so that map must be cleared again.
      - Stopped until software sets a run bit
    * - Codes
      - Registers take reset values, host code outputs show them at once
@@ -1338,6 +1338,12 @@ One RTL source builds both tops. The define ``MDB_C16`` names the top ``mdb_core
 to 16, and the derivative is built from the sources with ECO 2 applied. Without the define the sources build the base
 exactly as before.
 
+ECO 2's patch changes the lines of ``map_acc`` that raise the saturated flag and adds the cleared state beside the RAM
+instance. The derivative must reach the same lines, so the count width changes only the test for full counts and the
+RAM instance, and the flag's assignments stay single lines for both widths. A copy of them under the define would be
+left without the cleared state, and a derivative map run before its first clear would raise ``STATUS[4]``. The build
+applies the patch without fuzz and stops when a hunk does not apply.
+
 Map layout of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1378,24 +1384,35 @@ The accumulator writes its addressed 64 bits to the register file that ``shadow[
 file is not written. A clear writes zeros to both register files at the same word in each cycle, so the clear timing
 of the base stands.
 
-A register read names the point and one 32-bit half of it, and reads the register file word of that point. The read
-data of the named register file is selected after the RAM, in the cycle of the read, and the half is picked in
-``core_regs`` as in the base. The saturated flag looks at the four counts of the 64-bit word written, as the base
-looks at the written half. The recentering controller keeps its own pass record and never reads a map, so the count
-width does not reach it.
+A register read names the point and one 32-bit half of it, and reads the register file word of that point. The request
+register takes ``shadow[0]`` of a read together with its word, as it does for a point, and its copy one stage later
+selects the read data of the named register file in the cycle in which the data arrive (s + 4 for an access that
+starts in cycle s). The base's request register takes the half of a point only, so a select left on the point path
+would return the other register file's point on a read. The half is picked in ``core_regs`` as in the base. The
+saturated flag looks at the four counts of the 64-bit word written, as the base looks at the written half. The
+recentering controller keeps its own pass record and never reads a map, so the count width does not reach it.
 
 A lane point adds at most 4 per DQ and a host point at most 8, so a point at full mismatch saturates after 16,384
-lane points or 8,192 host points, 256 dwells at the default ``RC_DWELL``.
+lane points or 8,192 host points, which is 256 or 128 dwells at the default ``RC_DWELL`` with one point per hclk.
 
 Map loop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The loop runs from the register file's read data through the 128-bit forwarding mux and the point select to the
 four saturating adds and back through the accumulator. Each count adds a value of 0 to 8, so each add is a 4-bit
-adder on the low bits and a 12-bit incrementer on the rest, which the carry of the low bits selects. The incrementer
-and the test of the high bits for all ones work on the forwarded data in parallel with the low adder, so the add is
-a 4-bit carry, one select and the saturation, against an 8-bit carry and the saturation in the base. The half select
-after the adds has its select registered a cycle early.
+adder on the low bits and a 12-bit incrementer on the rest. The incrementer and the test of the high bits for all
+ones work on the forwarded data in parallel with the low adder. The high bits take the incremented value, or all
+ones when they were all ones already, and the carry of the low bits selects between that and the old high bits. The
+low bits take all ones when the carry meets high bits of all ones. The add is then a 4-bit carry and one select,
+and saturation loads only the four low bits. The carry is formed twice, each copy driving six selects.
+
+The base's loop at this grade left 57.9 ps at SS in the layout of release 1.3 and +11.9 ps from ``use_acc`` in
+release 1.2's layout, so its mux and adds took about 535 ps of the 593 ps below. Selects launched from ordinary flops
+gain nothing from the RAM offset, and ``use_acc`` was already the worst start point. At 128 bits each forwarding
+select would drive 128 loads and the register file select 192 (64 in the point select, 128 in the merge after the
+adds), twice the base's, and a buffer level more costs 20 to 30 ps at SS. Each select is therefore held in copies of
+at most 32 loads, which costs about 20 flops a map. The carry and saturation fanout above would cost as much again
+if left to one net.
 
 .. list-table:: Map loop of the derivative at SS, 9,600 MT/s
    :header-rows: 1
@@ -1408,29 +1425,89 @@ after the adds has its select registered a cycle early.
      - -30
    * - RAM access, 218 ps with the 10% derate of a typical-only view
      - -240
-   * - Accumulator setup and OCV, allowance
-     - -65
+   * - Accumulator setup and OCV, allowance as in the base
+     - -70
    * - Left for the 128-bit forwarding mux, the point select and four saturating 16-bit adds, without offset
-     - about 500
+     - about 493
    * - RAM clock offset, least at SS
      - +100
    * - Left with the offset
-     - about 600
+     - about 593
 
-The base closed its loop at this grade with the same offset and 8-bit adds. The derivative's adds are no deeper, but
-the forwarding mux and the point select drive twice the bits, and the register files of one map sit on both sides of
-its accumulator column. Long paths found at placement are fixed in the RTL first.
+The budget is the base's. The derivative keeps the base's depth only with the copied selects and the carry above,
+and we expect its slack to lie within some 20 ps of the base's 57.9 ps. The figures rest on the register file's
+typical-only view and are estimates. Long paths found at placement are fixed in the RTL first.
 
 Size of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative adds 64 accumulator bits, 64 write-back bits and the wider adds to each map, about 2,000 cells over the
-base's 22,500. The planned size is 24,500 cells, and its ceiling in the limits is twice that, 49,000.
+The derivative adds to each map 64 accumulator bits, 64 write-back bits, 64 bits each of the forwarding mux, the
+merge after the adds, the zero of a clear and the read select, 32 bits of the point select, the wider adds and the
+select copies. That is about 520 cells a map and 3,100 over the base's 22,500, so the planned size is 25,600 cells.
+The ceiling in the limits stays 49,000, 1.9 times the planned size.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lanes stand on the south edge in PHY order, all R0, with the base's channels. The twelve register files sit in
-the west block, in pairs facing a shared ``map_acc`` column, the even register file of each map MY on the west side of
-its column and the odd one R0 on the east. The outline follows the rules of the base (Floorplan), with twelve
-register files in the RAM area, and is solved from the derivative's first synthesis and frozen with its RTL.
+The lanes stand on the south edge in PHY order, all R0, with the base's channels. Each map's two register files face
+a shared ``map_acc`` column, the even register file MY on the west side of the column and the odd one R0 on the east.
+
+The base's rule of a RAM stack no taller than the lane height and 3 um (83.7 um) leaves two high as the only choice
+for twelve register files, and two high does not fit. With the top at 52% and the die at 2.2:1 the outline below
+leaves a west block about 63.6 um wide. Six register files side by side take 50.2 um of it, and the three
+``map_acc`` columns, each serving two maps, would have 13.4 um among them. The base's map logic took 19.9 um of
+columns, and the derivative's is about 1.6 times as large, so about 31 um are needed. A west block of 81.4 um would
+put the top at 41% at 2.2:1, or at 46% at 2.36:1.
+
+The register files therefore stand three high in two map columns, maps 0 to 2 in the west one and maps 3 to 5 in the
+east one, and the west block runs the full die height. A stack is 100.8 um high, 105.1 um with the base's gaps. The
+north strip starts east of the west block, with ``ahb_slave`` and ``reg_bridge`` at its west end. The AHB pins stay on
+the west edge, north of centre, and their nets cross the west block on M6 and M7.
+
+.. list-table:: Floorplan sizes of the derivative, estimated by the base's rules
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - RAM area
+     - 12 x 8.36 um x 33.6 um
+     - 3,371 um\ :sup:`2`
+   * - Top cell area
+     - the base's 3,554.5 um\ :sup:`2` and about 500 um\ :sup:`2` for the wider maps
+     - about 4,050 um\ :sup:`2`
+   * - Top area
+     - 52% utilization, RAMs included
+     - about 14,280 um\ :sup:`2`
+   * - Die width and height
+     - about 2.2:1, lanes and channels as in the base
+     - about 238.5 x 108.4 um, 25,860 um\ :sup:`2`
+   * - North strip height
+     - die height less the lanes' 80.73 um and the base's 4.05 um
+     - about 23.6 um
+   * - West block width
+     - die width less 143.42 um of lanes and 31.46 um of channels and margins
+     - about 63.6 um, 33.4 um of it register files
+   * - Register file stack and free height
+     - three high, with the base's gaps
+     - 105.1 um, about 3.3 um under the die height
+
+The two map columns get about 15.1 um each. Over the full height they hold about 3,270 um\ :sup:`2`, against the 2,630
+um\ :sup:`2` that 31 um of columns would give over the base's west block height, so the map logic fits at a lower
+density than in the base. The stack needs about 106 um of die height, which the top area gives for any top cell area
+above about 3,460 um\ :sup:`2`, less than the base's. The outline is solved from the derivative's first synthesis and
+frozen with its RTL, and the floorplan check holds the derivative to the three-high stack, the full-height west block
+and the orientations above in place of the base's RAM height.
+
+Power grid and clock of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both register files of a map are read with every point, so each counts at 5 mW like a RAM of the base. The twelve draw
+60 mW, 95 mA at 0.63 V, twice the base's 48 mA, within the top's 1.5%. The west block grows about 1.8 times over the
+base's, so the current per area there rises by about a tenth. The grid over the west block is laid out and checked for
+that current, with all twelve register files listed as sources.
+
+The RAM offset of the skew schedule covers the ``rclk`` and ``wclk`` pins of all twelve register files, 24 pins, with
+the base's target of 100 to 120 ps early at SS and at least 30 ps at FF. The register file inputs are 80 nets each
+(two 7-bit addresses, a read and a write enable and 64 data bits), 960 in all against the base's 492, and their
+hold at FF relies on the offset as in the base.
