@@ -1129,3 +1129,13 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - rebuild-1
+     - both
+     - ``make signoff`` at ``35b5c55`` on a newly installed machine, empty ``build/``, 8 threads, 60 min: all six final DEF and GDS files as recorded for release 1.5; sign-off FAIL on the lock check alone at every level (the derivative's limits were added to the specification after that commit) and on the levels check that follows it; own checks and hand-off pass
+     - +30.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 4,413.6
+     - README (Targets and results)

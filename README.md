@@ -313,38 +313,41 @@ for write bit-slip and a read capture of every cycle. Each change names its reas
 
 ## Targets and results
 
-The table gives release 1.4 at 9,600 MT/s, from the release run release-6: the lane (lane-signoff-18), the base top
-(core-signoff-18), the top with ECO 2 (eco2-signoff-4) and the own checks on the lane and the ECO'd top (flat-13).
-The specification's limits are those of 8,500 MT/s, whose periods are the longest allowed, so the layouts are held
-to each of them at the shorter periods. The figures of releases 1.0 to 1.3 stand in their records
-(`runs/release.rst`). Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func
-and shift.
+The table gives release 1.5 at 9,600 MT/s, from run rebuild-1: `make signoff` at `35b5c55` (the sources of
+`a41c7e4`, with records only added) on a newly installed machine, in an empty `build/`, 8 threads. Its final DEF and
+GDS files of the lane, the base top and the ECO'd top were those recorded for release 1.5. Its three sign-off
+verdicts were FAIL on the lock check alone (with the levels check, which reads the lane's verdict), because the
+specification's limits of the derivative had been added after that commit; every other check passed. The
+specification's limits are those of 8,500 MT/s, whose periods are the longest allowed, so the layouts are held to
+each of them at the shorter periods. The figures of releases 1.0 to 1.4 stand in their records (`runs/release.rst`).
+Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func and shift.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| hclk setup at SS | 941.18 ps at most (833.33 ps from release 1.3), 30 ps uncertainty | lane +72.9 ps, base top +7.3 ps, ECO'd top +6.7 ps | lane-signoff-18, core-signoff-18, eco2-signoff-4 |
-| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) | lane-signoff-18 |
-| hold at FF | 10 ps uncertainty | lane +10.9 ps, base top +5.3 ps, ECO'd top +5.6 ps, flat +6.1 ps | the three runs, flat-13 |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | the three runs |
-| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, ECO'd top +114.5 ps | release-6 (`-D grade=8500`) |
-| slew, capacitance and fanout | Liberty's limits (320 ps of slew at SS) | lane met; 23 pins of the top's scan enable tree up to 375 ps at SS, base and ECO'd top (pending) | core-signoff-18, eco2-signoff-4 |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 10.2 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) | eco2-signoff-4 |
-| flat timing of the hierarchy | no negative slack | setup +3.3 ps at SS, hold +6.1 ps at FF | flat-13 |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 28.6 ps at SS, 23.7 ps at FF | flat-13 |
-| insertion at lane flops | 595 ps at SS | 592.6 to 605.4 ps, mean 597.8 ps | flat-13 |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 108.5 to 110.3 ps at SS, 55.4 to 57.1 ps at FF | flat-13 |
-| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.83%, top 2.41% | flat-13 |
-| SLVT cells | at most 25% per level | lane 0.25%, top 5.28% | flat-13 |
-| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% | lane-signoff-18, eco2-signoff-4 |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.3% | flat-13 |
-| channels between partitions | at most 12 um | 6.048 um | flat-13 |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | eco2-signoff-4 |
-| layers | lanes M1 to M5, top to M7 | as specified | the three runs |
-| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | the three runs, bench `workload` |
-| read latency | at most 14 hclk | 12.5 hclk worst | the three runs, bench `workload` |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, base top 22,213, ECO 2's patched synthesis 22,060 | the three runs |
-| cell area and power (goals of release 1.3 and 1.4) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,430.3 um2 and 96.651 mW (ECO 2 96.662 mW), lane 1,871.2 um2 and 3.147 mW | the three runs |
-| coverage, mutants | sign-off's bars | lane lines and branches 100%, mutants 90% (27 of 30) and 95% in control logic; base top lines 99.8% and branches 99.8%, mutants 96.7% (29 of 30) and 100% in control logic; ECO 2's bench 30 of 30 | lane-signoff-18, core-signoff-18, eco2-signoff-4 |
+| target | specification | release 1.5 (rebuild-1) |
+|---|---|---|
+| hclk setup at SS | 941.18 ps at most (833.33 ps from release 1.3), 30 ps uncertainty | lane +72.9 ps, base top +31.3 ps, ECO'd top +30.0 ps |
+| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) |
+| hold at FF | 10 ps uncertainty | lane +10.9 ps, base top +4.1 ps, ECO'd top +4.1 ps, flat +6.1 ps |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere |
+| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, ECO'd top +137.9 ps (`-D grade=8500`) |
+| slew, capacitance and fanout | Liberty's limits (320 ps of slew at SS) | met at every level; worst slew lane 182.4 ps, top 198.2 ps |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 9.0 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) |
+| flat timing of the hierarchy | no negative slack | setup +25.6 ps at SS, hold +6.1 ps at FF (ECO'd top with the lane) |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 21.0 ps at SS, 19.7 ps at FF over 13,500 registers |
+| insertion at lane flops | 595 ps at SS | 590.8 to 603.9 ps, mean 596.1 ps |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 107.2 to 109.7 ps at SS, 62.7 to 65.1 ps at FF, 12 pins |
+| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.83%, top 2.30% |
+| SLVT cells | at most 25% per level | lane 0.25%, top 4.38% |
+| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.3% |
+| channels between partitions | at most 12 um | 6.048 um |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um |
+| layers | lanes M1 to M5, top to M7 | as specified |
+| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 |
+| read latency | at most 14 hclk | 12.5 hclk worst |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, base top 22,213, ECO 2's patched synthesis 22,060 |
+| cell area and power (goals of releases 1.3 and 1.4) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,413.6 um2 and 97.246 mW (ECO 2 97.248 mW), lane 1,871.2 um2 and 3.147 mW |
+| coverage | 90% of lines and branches | lane 100% and 100%, base top 99.8% and 99.8%, ECO 2's bench 99.8% and 99.8% |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20, base top 29 of 30 and 20 of 20, ECO 2's bench 30 of 30 and 20 of 20 |
 
 ## Open items and known weaknesses
 
