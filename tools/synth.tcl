@@ -11,6 +11,11 @@ set rtl_options [list -top $design]
 foreach box $env(BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
+if {[info exists env(DEFINES)]} {
+  foreach define $env(DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
 read_rtl {*}$rtl_options {*}$env(RTL_FILES)
 
 # REGISTERS AND HIERARCHY
