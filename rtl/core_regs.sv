@@ -68,6 +68,9 @@ module core_regs (
   input  logic [5:0]   map_saturating,
   output logic [5:0]   map_rd_req,
   output logic [6:0]   map_rd_word,
+`ifdef MDB_C16
+  output logic         map_rd_file,
+`endif
   input  logic [5:0]   map_rd_valid,
   input  logic [383:0] map_rd_data
 );
@@ -94,7 +97,11 @@ module core_regs (
   localparam int HCNT_CLEAR  = 24;
   localparam int REGS        = 25;
 
+`ifdef MDB_C16
+  localparam logic [23:0] ID_PREFIX   = 24'h4D_4443;
+`else
   localparam logic [23:0] ID_PREFIX   = 24'h4D_4442;
+`endif
   localparam logic [9:0]  STATUS_BITS = 10'b11_0001_1111;
   localparam logic [5:0]  DLY_RESET   = 6'd32;
   localparam logic [7:0]  POINT_RESET = {3'd4, 5'd16};
@@ -146,7 +153,11 @@ module core_regs (
       lane_hit[k] = (bus_addr[15:10] == 6'b000100) && (bus_addr[9:8] == 2'(k));
     end
     for (int m = 0; m < 6; m++) begin
+`ifdef MDB_C16
+      map_hit[m] = (bus_addr[15:14] == 2'b10) && (bus_addr[13:11] == 3'(m));
+`else
       map_hit[m] = (bus_addr[15:13] == 3'b100) && (bus_addr[12:10] == 3'(m));
+`endif
     end
   end
 
@@ -375,7 +386,12 @@ module core_regs (
   end
 
   assign hcnt_index  = bus_addr[7:2];
+`ifdef MDB_C16
+  assign map_rd_word = bus_addr[10:4];
+  assign map_rd_file = bus_addr[3];
+`else
   assign map_rd_word = bus_addr[9:3];
+`endif
 
   // METAL REVISION
   logic [7:0] metal_revision;

@@ -1,5 +1,9 @@
 // MDB core top: host interface, rank mux, pass maps, recentering, register port and four lanes.
+`ifdef MDB_C16
+module mdb_core_c16 #(
+`else
 module mdb_core #(
+`endif
   parameter int SCAN_CHAINS = 11
 ) (
   // CLOCKS AND RESETS
@@ -213,6 +217,9 @@ module mdb_core #(
   logic [5:0]   map_saturating;
   logic [5:0]   map_rd_req;
   logic [6:0]   map_rd_word;
+`ifdef MDB_C16
+  logic         map_rd_file;
+`endif
   logic [5:0]   map_rd_valid;
   logic [383:0] map_rd_data;
 
@@ -271,6 +278,9 @@ module mdb_core #(
     .map_saturating   (map_saturating),
     .map_rd_req       (map_rd_req),
     .map_rd_word      (map_rd_word),
+`ifdef MDB_C16
+    .map_rd_file      (map_rd_file),
+`endif
     .map_rd_valid     (map_rd_valid),
     .map_rd_data      (map_rd_data)
   );
@@ -435,6 +445,9 @@ module mdb_core #(
     .saturating   (map_saturating[0]),
     .rd_req       (map_rd_req[0]),
     .rd_word      (map_rd_word),
+`ifdef MDB_C16
+    .rd_file      (map_rd_file),
+`endif
     .rd_valid     (map_rd_valid[0]),
     .rd_data      (map_rd_data[63:0])
   );
@@ -453,6 +466,9 @@ module mdb_core #(
     .saturating   (map_saturating[1]),
     .rd_req       (map_rd_req[1]),
     .rd_word      (map_rd_word),
+`ifdef MDB_C16
+    .rd_file      (map_rd_file),
+`endif
     .rd_valid     (map_rd_valid[1]),
     .rd_data      (map_rd_data[127:64])
   );
@@ -471,6 +487,9 @@ module mdb_core #(
     .saturating   (map_saturating[2]),
     .rd_req       (map_rd_req[2]),
     .rd_word      (map_rd_word),
+`ifdef MDB_C16
+    .rd_file      (map_rd_file),
+`endif
     .rd_valid     (map_rd_valid[2]),
     .rd_data      (map_rd_data[191:128])
   );
@@ -489,6 +508,9 @@ module mdb_core #(
     .saturating   (map_saturating[3]),
     .rd_req       (map_rd_req[3]),
     .rd_word      (map_rd_word),
+`ifdef MDB_C16
+    .rd_file      (map_rd_file),
+`endif
     .rd_valid     (map_rd_valid[3]),
     .rd_data      (map_rd_data[255:192])
   );
@@ -507,6 +529,9 @@ module mdb_core #(
     .saturating   (map_saturating[4]),
     .rd_req       (map_rd_req[4]),
     .rd_word      (map_rd_word),
+`ifdef MDB_C16
+    .rd_file      (map_rd_file),
+`endif
     .rd_valid     (map_rd_valid[4]),
     .rd_data      (map_rd_data[319:256])
   );
@@ -525,6 +550,9 @@ module mdb_core #(
     .saturating   (map_saturating[5]),
     .rd_req       (map_rd_req[5]),
     .rd_word      (map_rd_word),
+`ifdef MDB_C16
+    .rd_file      (map_rd_file),
+`endif
     .rd_valid     (map_rd_valid[5]),
     .rd_data      (map_rd_data[383:320])
   );

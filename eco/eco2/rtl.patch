@@ -1,8 +1,8 @@
 --- a/map_acc.sv
 +++ b/map_acc.sv
-@@ -163,6 +163,19 @@
-     .wr_mask (ram_wr_mask)
+@@ -286,6 +286,19 @@
    );
+ `endif
  
 +  // CLEARED SINCE RESET
 +  // The RAM is never reset, so after an hclk reset it holds counts that no mismatch made. The flag may rise only
@@ -20,9 +20,9 @@
    // SATURATION FLAG
    // The counts are taken at the RAM write port, behind the accumulator, so the flag adds no stage and no compare to
    // the accumulate loop. A clear writes zeros, which never match.
-@@ -176,14 +189,14 @@
- 
+@@ -311,14 +324,14 @@
    assign full_write  = ram_wr_en && |byte_full;
+ `endif
    assign clear_begin = clear_start && !clearing;
 -  assign saturating  = full_write && !saturated && !clear_begin;
 +  assign saturating  = full_write && cleared && !saturated && !clear_begin;
