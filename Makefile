@@ -970,6 +970,43 @@ MACRO_LEFS_mdb_core_eco2 := $(MACRO_LEFS_mdb_core)
 mdb_core_eco2-final: $(ECO2_CORE)/final.odb $(ECO2_CORE)/final.gds $(ECO2_CORE)/synth.v $(ECO2_DIR)/design.json \
   $(ECO2_CORE)/reports/skew_schedule.txt $(BUILD)/mdb_core_eco2_route.png
 
+# DERIVATIVE
+# mdb_core_c16 is the top with ECO 2 and 16-bit map counts. It is built from
+# the patched copies of rtl/ and tb/ with MDB_C16 defined, and its synthesis
+# reads the base's constraints, since its ports and clocks are the base's.
+C16_CORE := $(BUILD)/mdb_core_c16
+C16_DIR := $(BUILD)/c16
+DEFINES_mdb_core_c16 := MDB_C16
+RTL_mdb_core_c16 := $(ECO2_CORE_RTL)
+BLACKBOXES_mdb_core_c16 := $(BLACKBOXES_mdb_core)
+SYNTH_LIBS_mdb_core_c16 := $(SYNTH_LIBS_mdb_core)
+LAYOUT_SDC_mdb_core_c16 ?= $(LAYOUT_SDC_mdb_core)
+C16_SDC := $(LAYOUT_SDC_mdb_core_c16) $(filter-out $(LAYOUT_SDC_mdb_core),$(ECO2_SDC))
+
+$(C16_CORE)/1_synth.stamp: $(RTL_mdb_core_c16) $(C16_SDC) tools/synth.tcl FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(DEFINES_mdb_core_c16) $(BLACKBOXES_mdb_core_c16) \
+	  $(SYNTH_LIBS_mdb_core_c16))
+$(C16_CORE)/1_synth.v: $(C16_CORE)/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synthesis: mdb_core_c16"
+	@DESIGN=mdb_core_c16 RTL_FILES="$(RTL_mdb_core_c16)" DEFINES="$(DEFINES_mdb_core_c16)" \
+	  BLACKBOXES="$(BLACKBOXES_mdb_core_c16)" LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_mdb_core_c16)" \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" DONT_USE="$(DONT_USE)" SDC_FILE=$(LAYOUT_SDC_mdb_core_c16) \
+	  REPORTS_DIR=$(@D)/reports NETLIST=$@ STAGES_DIR=$(@D)/1_synth_stages \
+	  $(call synthesize,$(@D)/logs/1_synth.log)
+
+# The design description for sign-off names the patched sources, the
+# derivative's top and its define, for the design and the bench alike.
+$(C16_DIR)/design.json: $(ECO2_DIR)/design.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["top"] = "mdb_core_c16"; \
+	  design["defines"] = sys.argv[2:]; design["bench"]["defines"] = sys.argv[2:]; print(json.dumps(design, indent=2))' \
+	  $< $(DEFINES_mdb_core_c16) > $@
+
+.PHONY: mdb_core_c16-synth c16-design
+mdb_core_c16-synth: $(C16_CORE)/1_synth.v
+c16-design: $(C16_DIR)/design.json
+
 # HAND-OFF
 # The views that chip integration takes, gathered from the final layouts of
 # both levels. The top's abstract and timing views are made as the lane's
