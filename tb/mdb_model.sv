@@ -32,7 +32,11 @@ package mdb_model_pkg;
   localparam int CNT_BASE    = 16;
 
   // RESET VALUES
+`ifdef MDB_C16
+  localparam logic [31:0] ID_VALUE         = 32'h4D44_4332;
+`else
   localparam logic [31:0] ID_VALUE         = 32'h4D44_4231;
+`endif
   localparam logic [5:0]  RESET_DLY        = 6'd32;
   localparam logic [4:0]  RESET_SHADOW     = 5'd16;
   localparam logic [2:0]  RESET_VREF       = 3'd4;
@@ -49,6 +53,20 @@ package mdb_model_pkg;
   localparam logic [31:0] RC_CTRL_MASK     = 32'h0000_0703;
   localparam logic [31:0] LANE_SLIP_MASK   = 32'h7777_7777;
   localparam logic [31:0] LANE_TIME_MASK   = 32'h0000_0F07;
+
+  // MAP SIZE
+  // The derivative reads a map by point, two DQ counts a read, in a range twice as large.
+`ifdef MDB_C16
+  localparam int          COUNT_MAX = 65535;
+  localparam int          MAP_ROWS  = 256;          // points
+  localparam logic [15:0] MAP_SPAN  = 16'h0800;
+`else
+  localparam int          COUNT_MAX = 255;
+  localparam int          MAP_ROWS  = 128;          // words
+  localparam logic [15:0] MAP_SPAN  = 16'h0400;
+`endif
+  localparam int          COUNT_BITS = $clog2(COUNT_MAX + 1);
+  localparam logic [15:0] MAP_END    = MAP_BASE + 16'd6 * MAP_SPAN;
 
   // ADDRESS HELPERS
   function automatic logic [15:0] dram_dly_addr(int lane);
@@ -71,8 +89,9 @@ package mdb_model_pkg;
     return LANE_BASE + 16'(256 * lane) + 16'(4 * word);
   endfunction
 
-  function automatic logic [15:0] map_addr(int map, int word, int half);
-    return MAP_BASE + 16'(1024 * map) + 16'(8 * word) + 16'(4 * half);
+  // row: the word in the base, the point in the derivative
+  function automatic logic [15:0] map_addr(int map, int row, int half);
+    return MAP_BASE + 16'(map) * MAP_SPAN + 16'(8 * row) + 16'(4 * half);
   endfunction
 
   // CODE WORDS
@@ -196,9 +215,12 @@ package mdb_model_pkg;
 
   // MAPS
   class mdb_map_model;
-    logic [7:0] count [6][256][4];
+    logic [COUNT_BITS-1:0] count [6][256][4];
     longint unsigned points [6];
-    bit         full;                  // the last point wrote a count of 255
+    bit         full;                  // the last point wrote a count at its maximum
+`ifdef MDB_C16
+    logic [7:0] last_point;
+`endif
 
     function new();
       for (int m = 0; m < 6; m++)
@@ -217,17 +239,26 @@ package mdb_model_pkg;
       full = 1'b0;
       for (int d = 0; d < 4; d++) begin
         sum = int'(count[map][point][d]) + dq_counts[d];
-        count[map][point][d] = (sum > 255) ? 8'd255 : 8'(sum);
-        if (count[map][point][d] == 8'd255)
+        count[map][point][d] = COUNT_BITS'((sum > COUNT_MAX) ? COUNT_MAX : sum);
+        if (int'(count[map][point][d]) == COUNT_MAX)
           full = 1'b1;
       end
       points[map]++;
+`ifdef MDB_C16
+      last_point = point;
+`endif
     endfunction
 
-    function logic [31:0] half_word(int map, int word, int half);
+    // Read data at map_addr(map, row, half).
+    function logic [31:0] read_data(int map, int row, int half);
       int p;
-      p = 2 * word + half;
+`ifdef MDB_C16
+      p = row;
+      return {count[map][p][2 * half + 1], count[map][p][2 * half]};
+`else
+      p = 2 * row + half;
       return {count[map][p][3], count[map][p][2], count[map][p][1], count[map][p][0]};
+`endif
     endfunction
   endclass
 

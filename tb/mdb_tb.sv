@@ -73,7 +73,11 @@ module mdb_tb;
   logic [10:0] scan_in;
   logic [10:0] scan_out;
 
+`ifdef MDB_C16
+  mdb_core_c16 dut (
+`else
   mdb_core dut (
+`endif
     .hclk              (hclk),
     .hrst_n            (hrst_n),
     .rclk0             (rclk[0]),
@@ -461,6 +465,24 @@ module mdb_tb;
   int          start_offset;           // hclk cycles from an address phase to the start of its access
   real         start_phase;            // phase of that address phase after the last rising hclk edge
 
+`ifdef MDB_C16
+  // DERIVATIVE MAPS
+  // Full mismatch adds 8 to a host count and 4 to a lane count in each point, so 8,160 host words, or 8,160 words
+  // of a rank with their two points in each lane, raise a count by 65,280. The 255 that the base adds for its
+  // saturation checks then ends at 65,535.
+  localparam int RAISE_WORDS   = (COUNT_MAX - 255) / 8;
+  localparam int SATURATE_HCLK = 16500;  // 16,384 lane points of 4 from zero, one a cycle
+
+  int          host_fill_left;         // host words of full mismatch still to write
+  bit          host_raise;             // saturate_at_access raises the host maps first
+  longint      point_cycle [6];        // map write cycle of the last point
+  logic [7:0]  point_last [6];
+  longint      point_pairs [6][6];     // same point 1 to 3 cycles after, other point of its word 1 to 3 after
+  localparam int ALONE_ROUNDS  = 1;      // rounds of lane maps saturated one at a time
+`else
+  localparam int ALONE_ROUNDS  = 2;
+`endif
+
   // THROUGHPUT WINDOW
   longint fig_start;
   longint fig_end;
@@ -701,6 +723,13 @@ module mdb_tb;
         mix_step(valid, rank);
       default: ;
     endcase
+`ifdef MDB_C16
+    if (host_fill_left > 0) begin
+      valid = 1'b1;
+      rank = int'((c >> 1) & 1);
+      host_fill_left--;
+    end
+`endif
     if (c >= wr_directed_cycle && c < wr_directed_cycle + wr_directed_step * wr_directed_words &&
         (c - wr_directed_cycle) % wr_directed_step == 0) begin
       valid = 1'b1;
@@ -1140,6 +1169,9 @@ module mdb_tb;
   function automatic void note_map_write(int m, longint t);
     if (maps.full)
       sat_write[m][t & 7] = t;
+`ifdef MDB_C16
+    follow_point(m, maps.last_point, t);
+`endif
   endfunction
 
   // A running map that the model no longer follows can raise its flag unseen, unless the flag is up already.
@@ -2529,34 +2561,50 @@ module mdb_tb;
           reg_expect(lane_addr(k, CNT_BASE + i), counters.lane[k][i], 32'hFFFF_FFFF, $sformatf("lane %0d CNT[%0d]", k, i));
   endtask
 
+  function automatic string map_place(int m, int row, int half);
+`ifdef MDB_C16
+    return $sformatf("map %0d point %02h half %0d", m, row, half);
+`else
+    return $sformatf("map %0d word %0d half %0d", m, row, half);
+`endif
+  endfunction
+
   task automatic check_map(int m);
     logic [31:0] data;
     logic [31:0] want;
     int          bad;
     bad = 0;
-    for (int w = 0; w < 128; w++)
+    for (int row = 0; row < MAP_ROWS; row++)
       for (int h = 0; h < 2; h++) begin
-        reg_read(map_addr(m, w, h), data);
-        want = maps.half_word(m, w, h);
+        reg_read(map_addr(m, row, h), data);
+        want = maps.read_data(m, row, h);
         if (data !== want) begin
           bad++;
+`ifdef MDB_C16
           if (bad <= 6)
-            fail($sformatf("map %0d word %0d half %0d (point %02h): expected %08h, seen %08h", m, w, h, 2*w + h, want, data));
+            fail($sformatf("%s: expected %08h, seen %08h", map_place(m, row, h), want, data));
+`else
+          if (bad <= 6)
+            fail($sformatf("%s (point %02h): expected %08h, seen %08h", map_place(m, row, h), 2*row + h, want, data));
+`endif
         end
       end
     if (bad > 6)
       fail($sformatf("map %0d: %0d halves differ in all", m, bad));
   endtask
 
-  // Both halves of the map word that holds the point.
+  // Both halves of the map word that holds the point, which in the derivative are both halves of each of its two
+  // points.
   task automatic check_map_word(int m, logic [7:0] point);
     logic [31:0] data;
-    for (int h = 0; h < 2; h++) begin
-      reg_read(map_addr(m, int'(point[7:1]), h), data);
-      if (data !== maps.half_word(m, int'(point[7:1]), h))
-        fail($sformatf("map %0d word %0d half %0d: expected %08h, seen %08h", m, point[7:1], h,
-                       maps.half_word(m, int'(point[7:1]), h), data));
-    end
+    int          row;
+    for (int i = 0; i < MAP_ROWS / 128; i++)
+      for (int h = 0; h < 2; h++) begin
+        row = (MAP_ROWS / 128) * int'(point[7:1]) + i;
+        reg_read(map_addr(m, row, h), data);
+        if (data !== maps.read_data(m, row, h))
+          fail($sformatf("%s: expected %08h, seen %08h", map_place(m, row, h), maps.read_data(m, row, h), data));
+      end
   endtask
 
   task automatic check_maps(logic [5:0] which);
@@ -2639,12 +2687,15 @@ module mdb_tb;
   task automatic wait_saturated(logic [5:0] which, int limit);
     int n;
     n = 0;
+`ifdef MDB_C16
+    limit += SATURATE_HCLK;
+`endif
     while (n < limit && (({sat_bit[5], sat_bit[4], sat_bit[3], sat_bit[2], sat_bit[1], sat_bit[0]} & which) != which)) begin
       @(posedge hclk);
       n++;
     end
     if (n == limit)
-      fail($sformatf("bench: maps %02h did not reach a count of 255 within %0d hclk", which, limit));
+      fail($sformatf("bench: maps %02h did not reach a count of %0d within %0d hclk", which, COUNT_MAX, limit));
   endtask
 
   // Flags at rest, with the release 1.0 bits of MAP_STATUS and the STATUS bits of other_bits, which must be 0.
@@ -2751,6 +2802,11 @@ module mdb_tb;
     real    phase;
     longint cycle;
     longint t;
+`ifdef MDB_C16
+    if (host_raise)
+      raise_host_counts();
+    calibrate_start();
+`endif
     plan_edge(2 * words + 12, 1'b0, sample_time, cycle, phase);
     start = cycle + start_offset;
     if (start != access_start(sample_time))
@@ -2834,13 +2890,13 @@ module mdb_tb;
       for (int h = 0; h < 2 && word_at < 0; h++)
         for (int d = 0; d < 4; d++) begin
           level[d] += lane_half_count(lw_mismatch[k][(first + i) % LW], d, h);
-          if (level[d] >= 255 && word_at < 0) begin
+          if (level[d] >= COUNT_MAX && word_at < 0) begin
             word_at = i;
             half = h;
           end
         end
     if (word_at != words - 1)
-      fail($sformatf("bench: held word %0d of %0d brings lane map %0d to 255", word_at, words, k));
+      fail($sformatf("bench: held word %0d of %0d brings lane map %0d to %0d", word_at, words, k, COUNT_MAX));
 
     plan_edge(2 * words + 14, 1'b1, sample_time, cycle, phase);
     start = access_start(sample_time);
@@ -3084,6 +3140,248 @@ module mdb_tb;
         fail($sformatf("STATUS %03h: underflow or drop flagged in a clean run", data[9:0]));
     end
   endtask
+
+`ifdef MDB_C16
+  //==========================================================================================================
+  // DERIVATIVE MAPS
+  //==========================================================================================================
+
+  // Each point against the point before it in its map, by the cycles between their writes.
+  function automatic void follow_point(int m, logic [7:0] point, longint t);
+    longint gap;
+    gap = t - point_cycle[m];
+    if (gap >= 1 && gap <= 3) begin
+      if (point == point_last[m])
+        point_pairs[m][gap - 1]++;
+      else if (point == (point_last[m] ^ 8'h01))
+        point_pairs[m][gap + 2]++;
+    end
+    point_cycle[m] = t;
+    point_last[m] = point;
+  endfunction
+
+  // The map comparisons of a run hold only if its points met the forwarding paths: in every map a point right after
+  // the same point and right after the other point of its word, and in the host maps both also with one idle cycle
+  // between them.
+  task automatic check_point_pairs();
+    for (int m = 0; m < 6; m++) begin
+      note($sformatf("map %0d points after the same point 1, 2, 3 cycles before: %0d, %0d, %0d; after the other point of its word: %0d, %0d, %0d",
+                     m, point_pairs[m][0], point_pairs[m][1], point_pairs[m][2], point_pairs[m][3], point_pairs[m][4],
+                     point_pairs[m][5]));
+      for (int i = 0; i < 6; i++)
+        if (point_pairs[m][i] == 0 && (i % 3 == 0 || (m >= 4 && i % 3 == 1)))
+          fail($sformatf("bench: no point of map %0d followed %s point %0d cycles before", m,
+                         (i < 3) ? "the same" : "the other", i % 3 + 1));
+    end
+  endtask
+
+  // The cycle from which a MAP_RUN write stops a map is not known to the bench, so points that meet it under
+  // traffic must add nothing. Every DQ passes from here until the eyes are set again.
+  task automatic quiet_points();
+    host_eyes_for(2'b00);
+    for (int k = 0; k < 4; k++)
+      lane_eyes_for(k, 4'h0);
+    wait_hclk(60);
+  endtask
+
+  // Host words of full mismatch on the DQs that fail at the host point add RAISE_WORDS * 8 to their counts.
+  task automatic raise_host_counts();
+    int flips;
+    flips = flip_mode;
+    flip_mode = 3;
+    host_fill_left = RAISE_WORDS;
+    while (host_fill_left > 0)
+      @(posedge hclk);
+    wait_hclk(8);
+    flip_mode = flips;
+  endtask
+
+  // Words of full mismatch from both ranks add RAISE_WORDS * 8 to the counts of the lane DQs that fail at each
+  // DRAM point.
+  task automatic raise_lane_counts();
+    int     flips;
+    longint last [2];
+    int     n;
+    flips = flip_mode;
+    flip_mode = 3;
+    for (int q = 0; q < 2; q++) begin
+      rank_rebase(q);
+      last[q] = rd_next_word[q] + RAISE_WORDS - 1;
+      send_words(q, RAISE_WORDS);
+    end
+    n = 0;
+    while (n < 2 * RAISE_WORDS + 200 && (rank_last_word[0] < last[0] || rank_last_word[1] < last[1])) begin
+      @(posedge hclk);
+      n++;
+    end
+    if (rank_last_word[0] < last[0] || rank_last_word[1] < last[1])
+      fail($sformatf("bench: the ranks returned words %0d and %0d of %0d and %0d", rank_last_word[0],
+                     rank_last_word[1], last[0], last[1]));
+    wait_hclk(20);
+    flip_mode = flips;
+  endtask
+
+  // One host word on the host DQs named, with the flips of the pattern given.
+  task automatic host_word_on(logic [7:0] failing, logic [7:0] pattern);
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = failing[d] ? 40 : -100;
+      host_eye_hi[d] = failing[d] ? -40 : 100;
+    end
+    flip_mode = 4;
+    flip_pattern = pattern;
+    wr_directed_rank = 0;
+    wr_directed_step = 1;
+    wr_directed_words = 1;
+    wr_directed_cycle = hcycle + 4;
+    wait_hclk(20);
+    wr_directed_cycle = -1;
+  endtask
+
+  // Host counts of 65,534 raise no flag, and one mismatch more reaches exactly 65,535. A MAP_STATUS read that starts
+  // in the cycle of that write shows the flag of map 4, and one that starts the cycle before the write of map 5
+  // does not yet show its flag. Further points leave every count at 65,535.
+  task automatic exact_saturation();
+    logic [7:0]  point;
+    logic [31:0] data;
+    bit          error;
+    longint      start;
+    point = {3'd5, 5'd9};
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    clear_maps(6'h3F);
+    reg_write(STATUS_ADDR, 32'h10);
+    reg_write(HOST_POINT_ADDR, point_word(point));
+    reg_write(MAP_RUN_ADDR, 32'h30);
+
+    // 8,191 words of 8 mismatches, then 6 more on host DQs 2 and 5
+    host_eyes_for(2'b11);
+    flip_mode = 3;
+    host_fill_left = COUNT_MAX / 8;
+    while (host_fill_left > 0)
+      @(posedge hclk);
+    host_word_on(8'h24, 8'h3F);
+    for (int d = 0; d < 4; d++)
+      if (int'(maps.count[4][point][d]) != ((d == 2) ? 65534 : 65528) ||
+          int'(maps.count[5][point][d]) != ((d == 1) ? 65534 : 65528))
+        fail($sformatf("bench: host maps at DQ %0d hold %0d and %0d", d, maps.count[4][point][d], maps.count[5][point][d]));
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    reg_expect(map_addr(4, point, 1), 32'hFFF8_FFFE, 32'hFFFF_FFFF, "map 4 DQ 3 and 2 at 65,528 and 65,534");
+    reg_expect(map_addr(5, point, 0), 32'hFFFE_FFF8, 32'hFFFF_FFFF, "map 5 DQ 1 and 0 at 65,534 and 65,528");
+    reg_expect(MAP_STATUS_ADDR, 32'h0000_0000, 32'h003F_3F3F, "MAP_STATUS with counts of 65,534");
+    check_saturation("with counts of 65,534", 32'h30F);
+    reg_write(MAP_RUN_ADDR, 32'h30);
+
+    // one mismatch on host DQ 2, then on host DQ 5, each written at a planned cycle
+    host_raise = 1'b0;
+    host_eyes_for(2'b00);
+    host_eye_lo[2] = 40;
+    host_eye_hi[2] = -40;
+    flip_mode = 4;
+    flip_pattern = 8'h01;
+    saturate_at_access(MAP_STATUS_ADDR, 1'b0, 32'h0, 0, 1, 4, data, error, start);
+    if (error || data !== 32'h0010_0030)
+      fail($sformatf("MAP_STATUS %08h read from cycle %0d, in which map 4 wrote 65,535, expected 00100030", data, start));
+    host_eyes_for(2'b00);
+    host_eye_lo[5] = 40;
+    host_eye_hi[5] = -40;
+    saturate_at_access(MAP_STATUS_ADDR, 1'b0, 32'h0, 1, 1, 5, data, error, start);
+    if (error || data !== 32'h0010_0030)
+      fail($sformatf("MAP_STATUS %08h read from cycle %0d, before map 5 wrote 65,535, expected 00100030", data, start));
+    host_raise = 1'b1;
+    check_saturation("after maps 4 and 5 reached exactly 65,535", 32'h30F);
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    reg_expect(map_addr(4, point, 1), 32'hFFF8_FFFF, 32'hFFFF_FFFF, "map 4 DQ 3 and 2 at 65,528 and 65,535");
+    reg_write(MAP_RUN_ADDR, 32'h30);
+
+    // a full word more, and every count stops at 65,535
+    host_word_on(8'hFF, 8'hFF);
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    for (int m = 4; m < 6; m++)
+      for (int h = 0; h < 2; h++)
+        reg_expect(map_addr(m, point, h), 32'hFFFF_FFFF, 32'hFFFF_FFFF, $sformatf("map %0d half %0d saturated", m, h));
+    check_map_word(4, point);
+    check_map_word(5, point);
+  endtask
+
+  // Both points of the first words of every map hold counts when a MAP_CLEAR is cut by hrst_n in cycle
+  // s + CUT_CYCLE. The clear leaves zeros in both points of words 0 to CUT_CYCLE - 3 and the old counts in both
+  // points of the words after them, and a whole clear after the reset zeroes every point.
+  localparam int CUT_CYCLE = 14;
+
+  task automatic clear_cut_both_points();
+    real         sample_time;
+    real         phase;
+    longint      cycle;
+    longint      start;
+    logic [31:0] rdata;
+    bit          error;
+
+    // host and DRAM sweeps from point 0 at dwell 2, full mismatch everywhere
+    clear_maps(6'h3F);
+    host_eyes_for(2'b11);
+    for (int k = 0; k < 4; k++)
+      lane_eyes_for(k, 4'hF);
+    flip_mode = 3;
+    noise = 1'b0;
+    reg_write(RC_DWELL_ADDR, 2);
+    reg_write(MAP_RUN_ADDR, 32'h3F);
+    start_traffic(12, 1'b0);
+    wait_hclk(40);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0003);
+    wait_hclk(40);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0000);
+    dram_sequencer_settle();
+    stop_traffic();
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    for (int p = 0; p < 2 * CUT_CYCLE + 2; p++)
+      if (maps.count[4][p][0] == '0 || maps.count[5][p][0] == '0)
+        fail($sformatf("bench: host map point %02h holds no count before the clear", p));
+
+    // the cut, with the zero of the reset cycle still written
+    calibrate_start();
+    plan_edge(8, 1'b0, sample_time, cycle, phase);
+    start = cycle + start_offset;
+    fork
+      begin : cut_transfer
+        timed_transfer(sample_time, MAP_CLEAR_ADDR, 1'b1, 32'h3F, rdata, error);
+      end
+      begin : cut_reset
+        @(negedge hclk);
+        while (hcycle < start + CUT_CYCLE)
+          @(negedge hclk);
+        #0.1;
+        hrst_n = 1'b0;
+        hclk_reset_model();
+        for (int m = 0; m < 6; m++)
+          for (int p = 0; p < 2 * (CUT_CYCLE - 2); p++)
+            for (int d = 0; d < 4; d++)
+              maps.count[m][p][d] = '0;
+      end
+    join
+    if (error)
+      fail($sformatf("MAP_CLEAR from cycle %0d cut by hrst_n in cycle s + %0d got ERROR", start, CUT_CYCLE));
+    wait_hclk(8);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+    wait_hclk(60);
+    wait_rank_state_clear(60);
+    for (int m = 0; m < 6; m++) begin
+      check_map_word(m, 8'h00);
+      for (int w = CUT_CYCLE - 4; w <= CUT_CYCLE; w++)
+        check_map_word(m, 8'(2 * w));
+    end
+
+    // a whole clear
+    clear_maps(6'h3F);
+    for (int m = 0; m < 6; m++)
+      for (int w = CUT_CYCLE - 3; w <= CUT_CYCLE - 2; w++)
+        check_map_word(m, 8'(2 * w));
+  endtask
+`endif
 
   //==========================================================================================================
   // RUN: workload
@@ -4046,7 +4344,7 @@ module mdb_tb;
         dram_eye_hi[k][d] = -40;
       end
     flip_mode = 3;
-    for (int round = 0; round < 2; round++)
+    for (int round = 0; round < ALONE_ROUNDS; round++)
       for (int k = 0; k < 4; k++) begin
         clear_maps(6'h01 << k);
         reg_write(STATUS_ADDR, 32'h10);
@@ -4080,6 +4378,9 @@ module mdb_tb;
         send_words(j, 30);
       end
       wait_hclk(100);
+`ifdef MDB_C16
+      raise_lane_counts();
+`endif
 
       for (int k = 0; k < 4; k++) begin
         q = k / 2;
@@ -4106,6 +4407,10 @@ module mdb_tb;
     check_results(1'b1);
     for (int k = 0; k < 4; k++)
       check_map_word(k, point_of(regs.dram_point[k]));
+`ifdef MDB_C16
+    exact_saturation();
+    check_point_pairs();
+`endif
   endtask
 
   //==========================================================================================================
@@ -4139,6 +4444,9 @@ module mdb_tb;
     // lane maps saturated before the resets
     reg_write(IRQ_ENABLE_ADDR, 32'h010);
     reg_write(MAP_RUN_ADDR, 32'h0F);
+`ifdef MDB_C16
+    raise_lane_counts();
+`endif
     start_traffic(12, 1'b0);
     wait_saturated(6'h0F, 3000);
     stop_traffic();
@@ -4199,6 +4507,9 @@ module mdb_tb;
       send_words(j, 30);
     end
     wait_hclk(100);
+`ifdef MDB_C16
+    raise_lane_counts();
+`endif
     for (int k = 0; k < 4; k++) begin
       q = k / 2;
       reg_write(STATUS_ADDR, 32'h10);
@@ -4340,8 +4651,14 @@ module mdb_tb;
     reg_write(MAP_RUN_ADDR, 32'h3F);
     start_traffic(12, 1'b0);
     wait_hclk(400);
+`ifdef MDB_C16
+    quiet_points();
+`endif
     reg_write(MAP_RUN_ADDR, 0);
     wait_maps_idle(40);
+`ifdef MDB_C16
+    default_eyes();
+`endif
     wait_hclk(200);
 
     // hclk reset while an AHB read of a lane register waits; the PHY read burst ends with it
@@ -4607,6 +4924,9 @@ module mdb_tb;
     check_results(1'b0);
     check_map_word(4, SAT_POINT);
     check_map_word(5, SAT_POINT);
+`ifdef MDB_C16
+    clear_cut_both_points();
+`endif
   endtask
 
   //==========================================================================================================
@@ -4988,7 +5308,7 @@ module mdb_tb;
     check_unmapped(lane_addr(3, 63));
     check_unmapped(16'h1400);
     check_unmapped(16'h7FFC);
-    check_unmapped(16'h9800);
+    check_unmapped(MAP_END);
     check_unmapped(16'hFFFC);
     reg_expect(IRQ_ENABLE_ADDR, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after writes to unmapped addresses");
     reg_expect(lane_addr(1, LANE_SLIP), regs.lane_slip[1], 32'hFFFF_FFFF, "LANE_SLIP after writes to unmapped addresses");
@@ -5038,7 +5358,7 @@ module mdb_tb;
     wait_maps_idle(10);
     reg_write_refused(map_addr(0, 0, 0), 32'h1, "write to the map range");
     reg_write_refused(map_addr(5, 127, 1), 32'h1, "write to the map range");
-    reg_write_refused(16'h97FC, 32'h1, "write to the map range");
+    reg_write_refused(MAP_END - 16'd4, 32'h1, "write to the map range");
     reg_expect(map_addr(0, 0, 0), 32'h0, 32'hFFFF_FFFF, "map 0 word 0 after a refused write");
     reg_write(MAP_CLEAR_ADDR, 32'h04);
     clear_time = ahb_addr_time;
@@ -5387,6 +5707,16 @@ module mdb_tb;
     end
     start_offset = 0;
     start_phase = 0.0;
+`ifdef MDB_C16
+    host_fill_left = 0;
+    host_raise = 1'b1;
+    for (int m = 0; m < 6; m++) begin
+      point_cycle[m] = -10;
+      point_last[m] = 8'h0;
+      for (int i = 0; i < 6; i++)
+        point_pairs[m][i] = 0;
+    end
+`endif
   endtask
 
   task automatic finish_run();
@@ -5445,6 +5775,9 @@ module mdb_tb;
     fclk_phase = 0.37;
     clocks_nominal();
     watchdog_ns = 200000.0;
+`ifdef MDB_C16
+    watchdog_ns = 400000.0;
+`endif
     case (test_name)
       "workload":      run_workload();
       "rank_drift": begin

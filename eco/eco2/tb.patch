@@ -1,18 +1,18 @@
 --- a/mdb_model.sv
 +++ b/mdb_model.sv
-@@ -32,7 +32,7 @@
-   localparam int CNT_BASE    = 16;
- 
-   // RESET VALUES
+@@ -35,7 +35,7 @@
+ `ifdef MDB_C16
+   localparam logic [31:0] ID_VALUE         = 32'h4D44_4332;
+ `else
 -  localparam logic [31:0] ID_VALUE         = 32'h4D44_4231;
 +  localparam logic [31:0] ID_VALUE         = 32'h4D44_4232;
+ `endif
    localparam logic [5:0]  RESET_DLY        = 6'd32;
    localparam logic [4:0]  RESET_SHADOW     = 5'd16;
-   localparam logic [2:0]  RESET_VREF       = 3'd4;
-@@ -199,17 +199,36 @@
-     logic [7:0] count [6][256][4];
-     longint unsigned points [6];
-     bit         full;                  // the last point wrote a count of 255
+@@ -221,17 +221,36 @@
+ `ifdef MDB_C16
+     logic [7:0] last_point;
+ `endif
 +    bit         cleared [6];           // cleared since the hclk domain last left reset
  
      function new();
@@ -52,7 +52,7 @@
      function void add(int map, logic [7:0] point, int dq_counts [4]);
 --- a/mdb_tb.sv
 +++ b/mdb_tb.sv
-@@ -445,9 +445,11 @@
+@@ -449,9 +449,11 @@
    bit           lbt_taken [8];
  
    // MAP SATURATION
@@ -66,13 +66,16 @@
    bit          sat_bit [6];            // MAP_STATUS saturated bits in the cycle in progress
    bit          sat_status;             // STATUS.map_saturated in the cycle in progress
    longint      sat_rise [6];           // map write cycle of the last rise of each bit
-@@ -1138,14 +1140,15 @@
+@@ -1167,17 +1169,18 @@
    // A point is written to its map in cycle n + 5 for a host word of cycle n. A lane point is written two cycles
    // after its cycle in the point buffer model, which is n + 10 and n + 11 for a request in cycle n.
    function automatic void note_map_write(int m, longint t);
 -    if (maps.full)
 +    if (maps.raises(m))
        sat_write[m][t & 7] = t;
+ `ifdef MDB_C16
+     follow_point(m, maps.last_point, t);
+ `endif
    endfunction
  
 -  // A running map that the model no longer follows can raise its flag unseen, unless the flag is up already.
@@ -85,7 +88,7 @@
          return 1'b0;
      return 1'b1;
    endfunction
-@@ -2319,6 +2322,7 @@
+@@ -2351,6 +2354,7 @@
    // Model side of an hclk reset: every hclk register and counter returns to its reset value.
    function automatic void hclk_reset_model();
      irq_quiet_since = fcycle;
@@ -93,7 +96,7 @@
      for (int m = 0; m < 6; m++) begin
        sat_bit[m] = 1'b0;
        for (int i = 0; i < 8; i++)
-@@ -2656,7 +2660,7 @@
+@@ -2707,7 +2711,7 @@
      mask = 32'hFFC0_FFFF;
      for (int m = 0; m < 6; m++) begin
        want[16 + m] = sat_bit[m];
@@ -102,7 +105,7 @@
      end
      reg_read(MAP_STATUS_ADDR, data);
      if ((data & mask) !== (want & mask))
-@@ -3457,7 +3461,8 @@
+@@ -3755,7 +3759,8 @@
    endtask
  
    task automatic run_write_latency();
@@ -112,7 +115,7 @@
      capture_guard = 0.05;
      bench_reset();
      init_core();
-@@ -3585,6 +3590,40 @@
+@@ -3883,6 +3888,40 @@
      for (int q = 0; q < 2; q++)
        if (sched.pairs[q] < 50)
          fail($sformatf("bench: rank %0d sent %0d words from both lanes after the hclk reset", q, sched.pairs[q]));
@@ -153,7 +156,7 @@
    endtask
  
    //==========================================================================================================
-@@ -4265,33 +4304,50 @@
+@@ -4576,33 +4615,50 @@
    // RUN: host_resets (hclk reset and AHB reset alone under traffic)
    //==========================================================================================================
  
@@ -219,7 +222,7 @@
  
      fork
        begin : code_port
-@@ -4307,16 +4363,9 @@
+@@ -4618,16 +4674,9 @@
          end
        end
        begin : first_transfer
@@ -237,7 +240,7 @@
          if (taken && error)
            fail("HOST_DLY0 write at the third fclk edge after the hclk domain left reset got ERROR");
          else if (taken)
-@@ -4327,11 +4376,202 @@
+@@ -4638,11 +4687,202 @@
      join
    endtask
  
@@ -440,7 +443,7 @@
      bench_reset();
      init_core();
      default_eyes();
-@@ -4386,11 +4626,11 @@
+@@ -4703,11 +4943,11 @@
      hrst_n = 1'b1;
      while (hcycle <= first)
        @(posedge hclk);
@@ -457,7 +460,7 @@
      wait_rank_state_clear(60);
      for (int q = 0; q < 2; q++) begin
        wr_drop_ok[q] = 1'b0;
-@@ -4520,23 +4760,21 @@
+@@ -4837,23 +5077,21 @@
      first_access_after_hclk_reset(1'b1);
      reg_expect(HOST_DLY0_ADDR, regs.host_dly[0], 32'hFFFF_FFFF, "HOST_DLY0 written at the first edge after the reset");
  
@@ -492,7 +495,7 @@
  
      // first access served after it
      first = -1;
-@@ -4549,64 +4787,146 @@
+@@ -4866,64 +5104,146 @@
        fail("no STATUS read served after an hclk reset");
      else if (data[4] !== 1'b0)
        fail($sformatf("STATUS %03h in the first access served after an hclk reset", data[9:0]));
@@ -678,10 +681,10 @@
 -    check_map_word(5, SAT_POINT);
 +    check_map_words(SAT_POINT);
 +    check_map_words(RESET_POINT);
-   endtask
- 
-   //==========================================================================================================
-@@ -4899,32 +5219,19 @@
+ `ifdef MDB_C16
+     clear_cut_both_points();
+ `endif
+@@ -5219,32 +5539,19 @@
      wait_rank_state_clear(60);
      check_reset_values();
  
@@ -724,7 +727,7 @@
      reg_expect(MAP_STATUS_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_STATUS after the first clear");
      reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0313, "STATUS after the W1C that follows the first clear");
      default_eyes();
-@@ -5067,6 +5374,7 @@
+@@ -5387,6 +5694,7 @@
        reg_write_refused(dram_dly_addr(k), 32'h0, "DRAM_DLY while dram_en");
        reg_write_refused(dram_point_addr(k), 32'h0, "DRAM_POINT while dram_en");
      end
