@@ -909,6 +909,43 @@ eco2-bench-clear-cut-bad: $(ECO2_BENCH_LIST)
 	    echo "eco2-bench-clear-cut-bad: the lost zero of the reset cycle was not caught (see $$log)"; exit 1; fi; \
 	  grep -m 3 '^BENCH FAIL' $$log; echo "eco2-bench-clear-cut-bad: the lost zero of the reset cycle was caught"
 
+# DERIVATIVE BENCH
+# The derivative mdb_core_c16 runs the patched bench on the patched RTL, both
+# read with MDB_C16 defined, run by run as make bench runs the base.
+C16_BENCH_DIR := $(BUILD)/c16/bench
+C16_BENCH_DEFINES := +define+MDB_C16
+
+.PHONY: c16-bench c16-bench-bad
+c16-bench: $(ECO2_BENCH_LIST)
+	@mkdir -p $(C16_BENCH_DIR)
+	@for test in $(BENCH_TESTS); do \
+	  BENCH_ARGS="$(C16_BENCH_DEFINES) +test=$$test +period_ns=$(HCLK_PERIOD_NS)"; log=$(C16_BENCH_DIR)/$$test.log; \
+	  $(subst $(BENCH_LIST),$(ECO2_BENCH_LIST),$(run_bench)) > $$log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; \
+	  then echo "c16 bench $$test: pass"; else echo "c16 bench $$test: FAIL (see $$log)"; failed=1; fi; \
+	done; test -z "$$failed"
+
+# Each case tests/cases/c16_*.sed breaks the patched RTL file that its '# file' line names. The run that its
+# '# tests' line names must then fail with a line that matches its '# expect' pattern.
+C16_CASES := $(sort $(wildcard tests/cases/c16_*.sed))
+c16-bench-bad: $(ECO2_BENCH_LIST)
+	@test -n "$(C16_CASES)" || { echo "c16-bench-bad: no case in tests/cases"; exit 1; }
+	@for case in $(C16_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(C16_BENCH_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  file=$$(sed -n 's/^# file //p' $$case); test=$$(sed -n 's/^# tests //p' $$case); \
+	  expect=$$(sed -n 's/^# expect //p' $$case); \
+	  if [ -z "$$file" ] || [ -z "$$test" ] || [ -z "$$expect" ]; then \
+	    echo "c16-bench-bad: $$case names no file, run or expected message"; exit 1; fi; \
+	  $(call faulty_copy,$$case,$(ECO2_RTL_DIR)/$$file,$$dir/$$file); \
+	  sed "s|^$(ECO2_RTL_DIR)/$$file\$$|$$dir/$$file|" $(ECO2_BENCH_LIST) > $$dir/files.f; \
+	  grep -qx "$$dir/$$file" $$dir/files.f || { echo "c16-bench-bad: the file list holds no $(ECO2_RTL_DIR)/$$file"; exit 1; }; \
+	  BENCH_ARGS="$(C16_BENCH_DEFINES) +test=$$test +period_ns=$(HCLK_PERIOD_NS)"; log=$$dir/$$test.log; \
+	  $(subst $(BENCH_LIST),$$dir/files.f,$(run_bench)) > $$log 2>&1; \
+	  if ! grep -qE "^BENCH FAIL $$test: .*$$expect" $$log; then \
+	    echo "c16-bench-bad: $$name was not caught as expected (see $$log)"; exit 1; fi; \
+	  grep -m 3 '^BENCH FAIL' $$log; echo "c16-bench-bad: $$name caught"; \
+	done
+
 # The patched RTL is synthesized as the top was, as the reference of the
 # equivalence proof.
 ECO2_SDC := $(LAYOUT_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc constraints/grade_9600.sdc \

@@ -475,9 +475,10 @@ module mdb_tb;
 
   int          host_fill_left;         // host words of full mismatch still to write
   bit          host_raise;             // saturate_at_access raises the host maps first
-  longint      point_cycle [6];        // map write cycle of the last point
-  logic [7:0]  point_last [6];
-  longint      point_pairs [6][6];     // same point 1 to 3 cycles after, other point of its word 1 to 3 after
+  longint      point_cycle [6][2];     // map write cycles of the last two points, newest in [1]
+  logic [7:0]  point_last [6][2];
+  longint      point_pairs [6][8];     // by PAIR_NAMES
+  longint      host_clean_cycle;       // the host word of this cycle mismatches nowhere
   localparam int ALONE_ROUNDS  = 1;      // rounds of lane maps saturated one at a time
 `else
   localparam int ALONE_ROUNDS  = 2;
@@ -752,6 +753,10 @@ module mdb_tb;
     drv_wr_rank[i] = rank;
     drv_wr_data[i] = data;
     drv_wr_shadow[i] = host_shadow_for(data, c);
+`ifdef MDB_C16
+    if (c == host_clean_cycle)
+      drv_wr_shadow[i] = data;
+`endif
     if (valid)
       wr_last_cycle[rank] = c;
     host_wr_valid = valid;
@@ -3146,33 +3151,106 @@ module mdb_tb;
   // DERIVATIVE MAPS
   //==========================================================================================================
 
-  // Each point against the point before it in its map, by the cycles between their writes.
+  localparam string PAIR_NAMES [8] = '{
+    "the same point 1 cycle before",
+    "the same point 2 cycles before",
+    "the same point 3 cycles before",
+    "the other point of its word 1 cycle before",
+    "the other point of its word 2 cycles before",
+    "the other point of its word 3 cycles before",
+    "itself two points before, the other point of its word between",
+    "itself two points before, another word between"};
+
+  // Each point against the two points before it in its map, by the cycles between their writes.
   function automatic void follow_point(int m, logic [7:0] point, longint t);
     longint gap;
-    gap = t - point_cycle[m];
+    gap = t - point_cycle[m][1];
     if (gap >= 1 && gap <= 3) begin
-      if (point == point_last[m])
+      if (point == point_last[m][1])
         point_pairs[m][gap - 1]++;
-      else if (point == (point_last[m] ^ 8'h01))
+      else if (point == (point_last[m][1] ^ 8'h01))
         point_pairs[m][gap + 2]++;
     end
-    point_cycle[m] = t;
-    point_last[m] = point;
+    if (t - point_cycle[m][0] <= 3 && point == point_last[m][0] && point != point_last[m][1])
+      point_pairs[m][(point_last[m][1] == (point ^ 8'h01)) ? 6 : 7]++;
+    point_cycle[m][0] = point_cycle[m][1];
+    point_last[m][0] = point_last[m][1];
+    point_cycle[m][1] = t;
+    point_last[m][1] = point;
   endfunction
 
   // The map comparisons of a run hold only if its points met the forwarding paths: in every map a point right after
-  // the same point and right after the other point of its word, and in the host maps both also with one idle cycle
-  // between them.
+  // the same point and right after the other point of its word, and in the host maps also with one idle cycle
+  // between them and with a point between them.
   task automatic check_point_pairs();
-    for (int m = 0; m < 6; m++) begin
-      note($sformatf("map %0d points after the same point 1, 2, 3 cycles before: %0d, %0d, %0d; after the other point of its word: %0d, %0d, %0d",
-                     m, point_pairs[m][0], point_pairs[m][1], point_pairs[m][2], point_pairs[m][3], point_pairs[m][4],
-                     point_pairs[m][5]));
-      for (int i = 0; i < 6; i++)
-        if (point_pairs[m][i] == 0 && (i % 3 == 0 || (m >= 4 && i % 3 == 1)))
-          fail($sformatf("bench: no point of map %0d followed %s point %0d cycles before", m,
-                         (i < 3) ? "the same" : "the other", i % 3 + 1));
-    end
+    for (int m = 0; m < 6; m++)
+      for (int i = 0; i < 8; i++) begin
+        note($sformatf("map %0d points after %s: %0d", m, PAIR_NAMES[i], point_pairs[m][i]));
+        if (point_pairs[m][i] == 0 && (i == 0 || i == 3 || (m >= 4 && i != 2 && i != 5)))
+          fail($sformatf("bench: no point of map %0d came after %s", m, PAIR_NAMES[i]));
+      end
+  endtask
+
+  // Points of the host sweep at dwell 1 go back by one when HOST_TIMING.phy_latency rises by 2, so the maps take
+  // point X, X - 1 and X again in consecutive cycles, with X - 1 the other point of the word of X when X is odd. A
+  // rise from an odd latency meets the other parity. Each write is planned to start in cycle s. The interface does
+  // not say whether the host word of cycle s + 1 takes the old latency or the new one, so that word mismatches
+  // nowhere and adds nothing to either point. Each step starts a new sweep, which stays in Vref rows 0 to 3, away
+  // from the evaluation row 7, so the sweep records nothing.
+  task automatic latency_steps();
+    real         sample_time;
+    real         phase;
+    longint      cycle;
+    longint      start;
+    logic [31:0] rdata;
+    bit          error;
+    int          latency [6];
+    logic [7:0]  touched [$];
+    latency = '{2, 3, 5, 7, 1, 0};
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    clear_maps(6'h30);
+    host_eyes_for(2'b11);
+    flip_mode = 3;
+    reg_write(HOST_TIMING_ADDR, 0);
+    reg_write(RC_DWELL_ADDR, 1);
+    calibrate_start();
+    reg_write(MAP_RUN_ADDR, 32'h30);
+    for (int q = 0; q < 2; q++)
+      wr_rank_on[q] = 1'b1;
+    wr_mode = WR_PATTERN;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 6; i++) begin
+        reg_write(RC_CTRL_ADDR, 32'h0000_0701);
+        wait_hclk(10);
+        plan_edge(6, 1'b0, sample_time, cycle, phase);
+        start = cycle + start_offset;
+        host_clean_cycle = start + 1;
+        fork
+          begin : latency_write
+            timed_transfer(sample_time, HOST_TIMING_ADDR, 1'b1, latency[i], rdata, error);
+          end
+          begin : latency_model
+            while (hcycle < start + 2)
+              @(negedge hclk);
+            touched.push_back(host_point_hist[(hcycle - 2 - regs.host_latency()) & 63]);
+            regs.host_timing = latency[i];
+          end
+        join
+        if (error)
+          fail($sformatf("HOST_TIMING write of %0d got ERROR", latency[i]));
+        wait_hclk(20);
+        reg_write(RC_CTRL_ADDR, 32'h0000_0700);
+      end
+    wr_mode = WR_OFF;
+    wait_hclk(20);
+    reg_write(MAP_RUN_ADDR, 0);
+    wait_maps_idle(10);
+    foreach (touched[i])
+      for (int m = 4; m < 6; m++) begin
+        check_map_word(m, touched[i]);
+        check_map_word(m, touched[i] - 8'd2);
+      end
   endtask
 
   // The cycle from which a MAP_RUN write stops a map is not known to the bench, so points that meet it under
@@ -4409,6 +4487,7 @@ module mdb_tb;
       check_map_word(k, point_of(regs.dram_point[k]));
 `ifdef MDB_C16
     exact_saturation();
+    latency_steps();
     check_point_pairs();
 `endif
   endtask
@@ -5710,10 +5789,11 @@ module mdb_tb;
 `ifdef MDB_C16
     host_fill_left = 0;
     host_raise = 1'b1;
+    host_clean_cycle = -1;
     for (int m = 0; m < 6; m++) begin
-      point_cycle[m] = -10;
-      point_last[m] = 8'h0;
-      for (int i = 0; i < 6; i++)
+      point_cycle[m] = '{-10, -10};
+      point_last[m] = '{8'h0, 8'h0};
+      for (int i = 0; i < 8; i++)
         point_pairs[m][i] = 0;
     end
 `endif

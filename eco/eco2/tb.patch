@@ -66,7 +66,7 @@
    bit          sat_bit [6];            // MAP_STATUS saturated bits in the cycle in progress
    bit          sat_status;             // STATUS.map_saturated in the cycle in progress
    longint      sat_rise [6];           // map write cycle of the last rise of each bit
-@@ -1167,17 +1169,18 @@
+@@ -1172,17 +1174,18 @@
    // A point is written to its map in cycle n + 5 for a host word of cycle n. A lane point is written two cycles
    // after its cycle in the point buffer model, which is n + 10 and n + 11 for a request in cycle n.
    function automatic void note_map_write(int m, longint t);
@@ -88,7 +88,7 @@
          return 1'b0;
      return 1'b1;
    endfunction
-@@ -2351,6 +2354,7 @@
+@@ -2356,6 +2359,7 @@
    // Model side of an hclk reset: every hclk register and counter returns to its reset value.
    function automatic void hclk_reset_model();
      irq_quiet_since = fcycle;
@@ -96,7 +96,7 @@
      for (int m = 0; m < 6; m++) begin
        sat_bit[m] = 1'b0;
        for (int i = 0; i < 8; i++)
-@@ -2707,7 +2711,7 @@
+@@ -2712,7 +2716,7 @@
      mask = 32'hFFC0_FFFF;
      for (int m = 0; m < 6; m++) begin
        want[16 + m] = sat_bit[m];
@@ -105,7 +105,7 @@
      end
      reg_read(MAP_STATUS_ADDR, data);
      if ((data & mask) !== (want & mask))
-@@ -3755,7 +3759,8 @@
+@@ -3833,7 +3837,8 @@
    endtask
  
    task automatic run_write_latency();
@@ -115,7 +115,7 @@
      capture_guard = 0.05;
      bench_reset();
      init_core();
-@@ -3883,6 +3888,40 @@
+@@ -3961,6 +3966,40 @@
      for (int q = 0; q < 2; q++)
        if (sched.pairs[q] < 50)
          fail($sformatf("bench: rank %0d sent %0d words from both lanes after the hclk reset", q, sched.pairs[q]));
@@ -156,7 +156,7 @@
    endtask
  
    //==========================================================================================================
-@@ -4576,33 +4615,50 @@
+@@ -4655,33 +4694,50 @@
    // RUN: host_resets (hclk reset and AHB reset alone under traffic)
    //==========================================================================================================
  
@@ -222,7 +222,7 @@
  
      fork
        begin : code_port
-@@ -4618,16 +4674,9 @@
+@@ -4697,16 +4753,9 @@
          end
        end
        begin : first_transfer
@@ -240,7 +240,7 @@
          if (taken && error)
            fail("HOST_DLY0 write at the third fclk edge after the hclk domain left reset got ERROR");
          else if (taken)
-@@ -4638,11 +4687,202 @@
+@@ -4717,11 +4766,202 @@
      join
    endtask
  
@@ -443,7 +443,7 @@
      bench_reset();
      init_core();
      default_eyes();
-@@ -4703,11 +4943,11 @@
+@@ -4782,11 +5022,11 @@
      hrst_n = 1'b1;
      while (hcycle <= first)
        @(posedge hclk);
@@ -460,7 +460,7 @@
      wait_rank_state_clear(60);
      for (int q = 0; q < 2; q++) begin
        wr_drop_ok[q] = 1'b0;
-@@ -4837,23 +5077,21 @@
+@@ -4916,23 +5156,21 @@
      first_access_after_hclk_reset(1'b1);
      reg_expect(HOST_DLY0_ADDR, regs.host_dly[0], 32'hFFFF_FFFF, "HOST_DLY0 written at the first edge after the reset");
  
@@ -495,7 +495,7 @@
  
      // first access served after it
      first = -1;
-@@ -4866,64 +5104,146 @@
+@@ -4945,64 +5183,146 @@
        fail("no STATUS read served after an hclk reset");
      else if (data[4] !== 1'b0)
        fail($sformatf("STATUS %03h in the first access served after an hclk reset", data[9:0]));
@@ -684,7 +684,7 @@
  `ifdef MDB_C16
      clear_cut_both_points();
  `endif
-@@ -5219,32 +5539,19 @@
+@@ -5298,32 +5618,19 @@
      wait_rank_state_clear(60);
      check_reset_values();
  
@@ -727,7 +727,7 @@
      reg_expect(MAP_STATUS_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_STATUS after the first clear");
      reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0313, "STATUS after the W1C that follows the first clear");
      default_eyes();
-@@ -5387,6 +5694,7 @@
+@@ -5466,6 +5773,7 @@
        reg_write_refused(dram_dly_addr(k), 32'h0, "DRAM_DLY while dram_en");
        reg_write_refused(dram_point_addr(k), 32'h0, "DRAM_POINT while dram_en");
      end
