@@ -3757,6 +3757,7 @@ module mdb_tb;
 
   task automatic run_code_change();
     logic [31:0] dly;
+    int          latency_ends [2] = '{7, 1};
     bench_reset();
     init_core();
     default_eyes();
@@ -3800,6 +3801,21 @@ module mdb_tb;
     wait_hclk(300);
     reg_write(RC_CTRL_ADDR, 32'h0000_0200);
     reg_expect(HOST_POINT_ADDR, regs.host_point, 32'hFFFF_FFFF, "HOST_POINT after the sequencer stopped");
+
+    // point tags at both ends of the PHY latency
+    foreach (latency_ends[turn]) begin
+      stop_traffic();
+      for (int k = 0; k < 4; k++)
+        set_lane_timing(k, 2, latency_ends[turn]);
+      wait_hclk(30);
+      start_traffic(12, 1'b0);
+      for (int k = 0; k < 4; k++) begin
+        reg_write(dram_point_addr(k), point_word(8'($urandom)));
+        wait_hclk(20);
+        reg_write_pair(dram_point_addr(k), point_word(8'($urandom)), dram_point_addr(k), point_word(8'($urandom)));
+      end
+      check_dram_codes_settled();
+    end
 
     stop_traffic();
     reg_write(MAP_RUN_ADDR, 0);
@@ -4661,6 +4677,49 @@ module mdb_tb;
     end
   endtask
 
+  // Every point fails on every DQ, so no code moves. Each UI flips and the read slips stay below 4, so both points
+  // of every lane word record a mismatch. The dwell is 8 because at 4 the DRAM-side code requests merge and the
+  // lanes skip every other shadow code.
+  task automatic recenter_no_pass();
+    logic [31:0] host_dly [2];
+    logic [31:0] dram_dly [4];
+    stop_traffic();
+    configure_lanes(3, 2, 0);
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = 99;
+      host_eye_hi[d] = -99;
+    end
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 4; d++) begin
+        dram_eye_lo[k][d] = 99;
+        dram_eye_hi[k][d] = -99;
+      end
+    flip_mode = 3;
+    for (int h = 0; h < 2; h++) begin
+      host_dly[h] = random_dly_word(1, 62);
+      reg_write(h ? HOST_DLY1_ADDR : HOST_DLY0_ADDR, host_dly[h]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      dram_dly[k] = random_dly_word(1, 62);
+      reg_write(dram_dly_addr(k), dram_dly[k]);
+    end
+    reg_write(HOST_POINT_ADDR, point_word({3'd6, 5'd0}));
+    for (int k = 0; k < 4; k++)
+      reg_write(dram_point_addr(k), point_word({3'd6, 5'd0}));
+    check_dram_codes_settled();
+    reg_write(RC_DWELL_ADDR, 8);
+    start_traffic(12, 1'b0);
+    wait_hclk(100);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0303);
+    wait_hclk(2 * (256 * 8 + 90) + 100);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0300);
+    dram_sequencer_settle();
+    reg_expect(HOST_DLY0_ADDR, host_dly[0], DLY_MASK, "HOST_DLY0 after sweeps with no passing point");
+    reg_expect(HOST_DLY1_ADDR, host_dly[1], DLY_MASK, "HOST_DLY1 after sweeps with no passing point");
+    for (int k = 0; k < 4; k++)
+      reg_expect(dram_dly_addr(k), dram_dly[k], DLY_MASK, $sformatf("DRAM_DLY[%0d] after sweeps with no passing point", k));
+  endtask
+
   task automatic run_recenter();
     logic [31:0] data;
     logic [31:0] dly;
@@ -4727,6 +4786,7 @@ module mdb_tb;
     reg_write(RC_DWELL_ADDR, 4);
     for (int turn = 0; turn < 2; turn++)
       recenter_boundary_sweeps(turn);
+    recenter_no_pass();
     stop_traffic();
     check_results(1'b1);
     if (hrc_steps < 4)
