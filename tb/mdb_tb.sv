@@ -3807,14 +3807,16 @@ module mdb_tb;
       stop_traffic();
       for (int k = 0; k < 4; k++)
         set_lane_timing(k, 2, latency_ends[turn]);
+      reg_write(HOST_TIMING_ADDR, latency_ends[turn]);
       wait_hclk(30);
       start_traffic(12, 1'b0);
       for (int k = 0; k < 4; k++) begin
         reg_write(dram_point_addr(k), point_word(8'($urandom)));
-        wait_hclk(20);
+        reg_write(HOST_POINT_ADDR, point_word(8'($urandom)));
         reg_write_pair(dram_point_addr(k), point_word(8'($urandom)), dram_point_addr(k), point_word(8'($urandom)));
       end
       check_dram_codes_settled();
+      reg_expect(RANK_STATE_ADDR, 32'h0, 32'hF00, "RANK_STATE code pending with the crossings settled");
     end
 
     stop_traffic();
@@ -4720,6 +4722,30 @@ module mdb_tb;
       reg_expect(dram_dly_addr(k), dram_dly[k], DLY_MASK, $sformatf("DRAM_DLY[%0d] after sweeps with no passing point", k));
   endtask
 
+  // Host words tagged with a passing point of the evaluation row all arrive before the sweep starts, and no host
+  // word follows, so the record stays empty and no code moves.
+  task automatic recenter_old_words();
+    logic [31:0] host_dly [2];
+    for (int d = 0; d < 8; d++) begin
+      host_eye_lo[d] = -99;
+      host_eye_hi[d] = 99;
+    end
+    reg_write(HOST_POINT_ADDR, point_word({3'd0, 5'd2}));
+    wr_mode = WR_PATTERN;
+    wait_hclk(50);
+    wr_mode = WR_OFF;
+    wait_hclk(50);
+    reg_write(HOST_POINT_ADDR, point_word({3'd6, 5'd0}));
+    reg_read(HOST_DLY0_ADDR, host_dly[0]);
+    reg_read(HOST_DLY1_ADDR, host_dly[1]);
+    reg_write(RC_DWELL_ADDR, 1);
+    reg_write(RC_CTRL_ADDR, 32'h0000_0001);
+    wait_hclk(2 * (256 + 80));
+    reg_write(RC_CTRL_ADDR, 32'h0000_0000);
+    reg_expect(HOST_DLY0_ADDR, host_dly[0], DLY_MASK, "HOST_DLY0 after sweeps with no host word");
+    reg_expect(HOST_DLY1_ADDR, host_dly[1], DLY_MASK, "HOST_DLY1 after sweeps with no host word");
+  endtask
+
   task automatic run_recenter();
     logic [31:0] data;
     logic [31:0] dly;
@@ -4787,6 +4813,7 @@ module mdb_tb;
     for (int turn = 0; turn < 2; turn++)
       recenter_boundary_sweeps(turn);
     recenter_no_pass();
+    recenter_old_words();
     stop_traffic();
     check_results(1'b1);
     if (hrc_steps < 4)
