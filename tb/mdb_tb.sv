@@ -4057,15 +4057,17 @@ module mdb_tb;
     check_map_word(4, SAT_POINT);
     check_map_word(5, SAT_POINT);
 
-    // lane maps one at a time
+    // lane maps one at a time, with every DQ failing and then each DQ alone
     for (int k = 0; k < 4; k++)
       for (int d = 0; d < 4; d++) begin
         dram_eye_lo[k][d] = 40;
         dram_eye_hi[k][d] = -40;
       end
     flip_mode = 3;
-    for (int round = 0; round < 2; round++)
+    for (int round = 0; round < 6; round++)
       for (int k = 0; k < 4; k++) begin
+        if (round >= 2)
+          lane_eyes_for(k, 4'b0001 << (round - 2));
         clear_maps(6'h01 << k);
         reg_write(STATUS_ADDR, 32'h10);
         reg_write(MAP_RUN_ADDR, 32'h01 << k);
@@ -4687,15 +4689,9 @@ module mdb_tb;
     logic [31:0] dram_dly [4];
     stop_traffic();
     configure_lanes(3, 2, 0);
-    for (int d = 0; d < 8; d++) begin
-      host_eye_lo[d] = 99;
-      host_eye_hi[d] = -99;
-    end
+    host_eyes_for(2'b11);
     for (int k = 0; k < 4; k++)
-      for (int d = 0; d < 4; d++) begin
-        dram_eye_lo[k][d] = 99;
-        dram_eye_hi[k][d] = -99;
-      end
+      lane_eyes_for(k, 4'hF);
     flip_mode = 3;
     for (int h = 0; h < 2; h++) begin
       host_dly[h] = random_dly_word(1, 62);
@@ -4726,10 +4722,7 @@ module mdb_tb;
   // word follows, so the record stays empty and no code moves.
   task automatic recenter_old_words();
     logic [31:0] host_dly [2];
-    for (int d = 0; d < 8; d++) begin
-      host_eye_lo[d] = -99;
-      host_eye_hi[d] = 99;
-    end
+    host_eyes_for(2'b00);
     reg_write(HOST_POINT_ADDR, point_word({3'd0, 5'd2}));
     wr_mode = WR_PATTERN;
     wait_hclk(50);

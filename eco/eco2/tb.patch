@@ -153,7 +153,7 @@
    endtask
  
    //==========================================================================================================
-@@ -4283,33 +4322,50 @@
+@@ -4285,33 +4324,50 @@
    // RUN: host_resets (hclk reset and AHB reset alone under traffic)
    //==========================================================================================================
  
@@ -219,7 +219,7 @@
  
      fork
        begin : code_port
-@@ -4325,16 +4381,9 @@
+@@ -4327,16 +4383,9 @@
          end
        end
        begin : first_transfer
@@ -237,7 +237,7 @@
          if (taken && error)
            fail("HOST_DLY0 write at the third fclk edge after the hclk domain left reset got ERROR");
          else if (taken)
-@@ -4345,11 +4394,202 @@
+@@ -4347,11 +4396,202 @@
      join
    endtask
  
@@ -440,7 +440,7 @@
      bench_reset();
      init_core();
      default_eyes();
-@@ -4404,11 +4644,11 @@
+@@ -4406,11 +4646,11 @@
      hrst_n = 1'b1;
      while (hcycle <= first)
        @(posedge hclk);
@@ -457,7 +457,7 @@
      wait_rank_state_clear(60);
      for (int q = 0; q < 2; q++) begin
        wr_drop_ok[q] = 1'b0;
-@@ -4538,23 +4778,21 @@
+@@ -4540,23 +4780,21 @@
      first_access_after_hclk_reset(1'b1);
      reg_expect(HOST_DLY0_ADDR, regs.host_dly[0], 32'hFFFF_FFFF, "HOST_DLY0 written at the first edge after the reset");
  
@@ -492,7 +492,7 @@
  
      // first access served after it
      first = -1;
-@@ -4567,64 +4805,146 @@
+@@ -4569,64 +4807,146 @@
        fail("no STATUS read served after an hclk reset");
      else if (data[4] !== 1'b0)
        fail($sformatf("STATUS %03h in the first access served after an hclk reset", data[9:0]));
@@ -681,7 +681,7 @@
    endtask
  
    //==========================================================================================================
-@@ -4986,32 +5306,19 @@
+@@ -4979,32 +5299,19 @@
      wait_rank_state_clear(60);
      check_reset_values();
  
@@ -724,7 +724,7 @@
      reg_expect(MAP_STATUS_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_STATUS after the first clear");
      reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0313, "STATUS after the W1C that follows the first clear");
      default_eyes();
-@@ -5154,6 +5461,7 @@
+@@ -5147,6 +5454,7 @@
        reg_write_refused(dram_dly_addr(k), 32'h0, "DRAM_DLY while dram_en");
        reg_write_refused(dram_point_addr(k), 32'h0, "DRAM_POINT while dram_en");
      end
