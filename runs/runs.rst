@@ -1129,3 +1129,43 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - mutants-1
+     - top
+     - ``--only mutants --seed 1`` on the base at ``406eb1c``: 26 of 30, 19 of 20 in control logic (25 of 30 at ``3759bc4``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants.rst``
+   * - mutants-2
+     - top
+     - ``--only mutants --seed 2`` on the base at ``406eb1c``: 27 of 30, 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants.rst``
+   * - mutants-3
+     - top
+     - ``--only mutants --seed 1`` on the ECO 2 RTL at ``406eb1c``: 26 of 30, 19 of 20 (25 of 30 at ``3759bc4``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants.rst``
+   * - mutants-4
+     - top
+     - ``--only mutants --seed 2`` on the ECO 2 RTL at ``406eb1c``: 28 of 30, 20 of 20, survivors 23 and 24 of release 1.4's draw caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants.rst``
