@@ -156,7 +156,7 @@
    endtask
  
    //==========================================================================================================
-@@ -4655,33 +4694,50 @@
+@@ -4675,33 +4714,50 @@
    // RUN: host_resets (hclk reset and AHB reset alone under traffic)
    //==========================================================================================================
  
@@ -222,7 +222,7 @@
  
      fork
        begin : code_port
-@@ -4697,16 +4753,9 @@
+@@ -4717,16 +4773,9 @@
          end
        end
        begin : first_transfer
@@ -240,7 +240,7 @@
          if (taken && error)
            fail("HOST_DLY0 write at the third fclk edge after the hclk domain left reset got ERROR");
          else if (taken)
-@@ -4717,11 +4766,202 @@
+@@ -4737,11 +4786,202 @@
      join
    endtask
  
@@ -443,7 +443,7 @@
      bench_reset();
      init_core();
      default_eyes();
-@@ -4782,11 +5022,11 @@
+@@ -4802,11 +5042,11 @@
      hrst_n = 1'b1;
      while (hcycle <= first)
        @(posedge hclk);
@@ -460,7 +460,7 @@
      wait_rank_state_clear(60);
      for (int q = 0; q < 2; q++) begin
        wr_drop_ok[q] = 1'b0;
-@@ -4916,23 +5156,21 @@
+@@ -4936,23 +5176,21 @@
      first_access_after_hclk_reset(1'b1);
      reg_expect(HOST_DLY0_ADDR, regs.host_dly[0], 32'hFFFF_FFFF, "HOST_DLY0 written at the first edge after the reset");
  
@@ -495,7 +495,7 @@
  
      // first access served after it
      first = -1;
-@@ -4945,64 +5183,146 @@
+@@ -4965,64 +5203,146 @@
        fail("no STATUS read served after an hclk reset");
      else if (data[4] !== 1'b0)
        fail($sformatf("STATUS %03h in the first access served after an hclk reset", data[9:0]));
@@ -684,7 +684,7 @@
  `ifdef MDB_C16
      clear_cut_both_points();
  `endif
-@@ -5298,32 +5618,19 @@
+@@ -5378,32 +5698,19 @@
      wait_rank_state_clear(60);
      check_reset_values();
  
@@ -727,7 +727,7 @@
      reg_expect(MAP_STATUS_ADDR, 32'h0, 32'hFFFF_FFFF, "MAP_STATUS after the first clear");
      reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0313, "STATUS after the W1C that follows the first clear");
      default_eyes();
-@@ -5466,6 +5773,7 @@
+@@ -5546,6 +5853,7 @@
        reg_write_refused(dram_dly_addr(k), 32'h0, "DRAM_DLY while dram_en");
        reg_write_refused(dram_point_addr(k), 32'h0, "DRAM_POINT while dram_en");
      end
