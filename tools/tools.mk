@@ -14,10 +14,12 @@ synthesize = gatesyn --run-record $(basename $(1)).run.json tools/synth.tcl > $(
 layout_run = laypnr -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
 layout = $(call layout_run,$(1),$(2)) || { tail -n 30 $(2); exit 1; }
 
-# Router settings of the top's global route stage, sourced by
-# flow/global_route.tcl. The lane keeps its layout of release 1.2.
+# Router settings of the global route stage of the top and of the derivative
+# top, sourced by flow/global_route.tcl. The lane keeps its layout of release
+# 1.2.
 PRE_GLOBAL_ROUTE_TCL_mdb_lane :=
 PRE_GLOBAL_ROUTE_TCL_mdb_core := tools/global_route.tcl
+PRE_GLOBAL_ROUTE_TCL_mdb_core_c16 := tools/global_route.tcl
 
 # SIMULATION
 # The testbench defines BENCH_LIST (a file list), BENCH_TOP, BENCH_SEED and
