@@ -57,6 +57,9 @@ FUNC_SDC_mdb_core ?= constraints/mdb_core.func.sdc
 # the constraints it was laid out with.
 LAYOUT_SDC_mdb_lane ?= constraints/mdb_lane.layout.sdc
 LAYOUT_SDC_mdb_core ?= $(FUNC_SDC_mdb_core)
+# Each mode's constraints source their level's own file.
+LEVEL_SDC_mdb_lane := constraints/mdb_lane.sdc
+LEVEL_SDC_mdb_core := constraints/mdb_core.sdc
 
 # The top's synthesis takes the lane as a black box. Its layout takes the lane
 # as a block through the routed lane's abstract and timing views, or with
@@ -88,9 +91,9 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum >
 
 SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(VT_TAGS) $(DONT_USE)
 # Every stage reads the mode constraints and the files that they source.
-SDC_COMMON := $$(LAYOUT_SDC_$$*) constraints/$$*.sdc constraints/common.sdc constraints/grade_9600.sdc \
+SDC_COMMON := $$(LAYOUT_SDC_$$*) $$(LEVEL_SDC_$$*) constraints/common.sdc constraints/grade_9600.sdc \
   constraints/grade_8500.sdc
-FLOW_COMMON := flow/load.tcl flow/$$*.tcl $(SDC_COMMON)
+FLOW_COMMON := flow/load.tcl flow/$$*.tcl $$(BASE_SETTINGS_$$*) $(SDC_COMMON)
 
 export PLATFORM_DIR THREADS
 export TECH_LEF CELL_LEFS SDC_DIR
@@ -969,6 +972,40 @@ MACRO_LEFS_mdb_core_eco2 := $(MACRO_LEFS_mdb_core)
 .PHONY: mdb_core_eco2-final
 mdb_core_eco2-final: $(ECO2_CORE)/final.odb $(ECO2_CORE)/final.gds $(ECO2_CORE)/synth.v $(ECO2_DIR)/design.json \
   $(ECO2_CORE)/reports/skew_schedule.txt $(BUILD)/mdb_core_eco2_route.png
+
+# DERIVATIVE LAYOUT
+# The derivative top with 16-bit map counts is laid out by the top's stages
+# and scripts, on the lane of the base and its views. Every instance that the
+# base's constraints name is also the derivative's, so it reads them as they
+# are. Its settings start from the top's and change the outline and the RAM
+# block. The base's own targets stay as they were.
+DERIVATIVES := mdb_core_c16
+C16_DIR := $(BUILD)/mdb_core_c16
+FUNC_SDC_mdb_core_c16 := $(FUNC_SDC_mdb_core)
+LAYOUT_SDC_mdb_core_c16 := $(FUNC_SDC_mdb_core)
+LEVEL_SDC_mdb_core_c16 := $(LEVEL_SDC_mdb_core)
+BASE_SETTINGS_mdb_core_c16 := flow/mdb_core.tcl
+MACRO_LEFS_mdb_core_c16 := $(MACRO_LEFS_mdb_core)
+MACRO_LIBS_mdb_core_c16 := $(MACRO_LIBS_mdb_core)
+FAST_MACRO_LIBS_mdb_core_c16 := $(FAST_MACRO_LIBS_mdb_core)
+CTS_SCRIPTS_mdb_core_c16 := $(CTS_SCRIPTS_mdb_core)
+GRT_SCRIPTS_mdb_core_c16 := $(GRT_SCRIPTS_mdb_core)
+STITCH_INPUT_mdb_core_c16 := $(STITCH_INPUT_mdb_core)
+PLACE_INPUT_mdb_core_c16 := $(PLACE_INPUT_mdb_core)
+ROUTED_mdb_core_c16 := $(ROUTED_mdb_core)
+MACRO_GDS_mdb_core_c16 := $(MACRO_GDS_mdb_core)
+GDS_ALLOW_EMPTY_mdb_core_c16 := $(GDS_ALLOW_EMPTY_mdb_core)
+
+.PHONY: $(foreach level,$(DERIVATIVES),$(level)-floorplan $(level)-global $(level)-place $(level)-cts $(level)-grt \
+  $(level)-route $(level)-final)
+$(foreach level,$(DERIVATIVES),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(DERIVATIVES),$(eval $(level)-global: $(BUILD)/$(level)/3_2_stitch.odb))
+$(foreach level,$(DERIVATIVES),$(eval $(level)-place: $(BUILD)/$(level)/3_place.odb))
+$(foreach level,$(DERIVATIVES),$(eval $(level)-cts: $(BUILD)/$(level)/4_cts.odb))
+$(foreach level,$(DERIVATIVES),$(eval $(level)-grt: $(BUILD)/$(level)/5_1_grt.odb))
+$(foreach level,$(DERIVATIVES),$(eval $(level)-route: $(BUILD)/$(level)/5_4_clock.odb))
+mdb_core_c16-final: $(C16_DIR)/final.odb $(C16_DIR)/final.gds $(C16_DIR)/synth.v $(C16_DIR)/reports/skew_schedule.txt \
+  $(BUILD)/mdb_core_c16_route.png
 
 # HAND-OFF
 # The views that chip integration takes, gathered from the final layouts of

@@ -75,8 +75,9 @@ foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
     lappend ram_clock_pins $iterm
   }
 }
-if {[llength $ram_clock_pins] != 12 || [llength $lane_clock_pins] != 4} {
-  error "hclk reaches [llength $ram_clock_pins] RAM clock pins and [llength $lane_clock_pins] lanes, not 12 and 4"
+if {[llength $ram_clock_pins] != 2 * $ram_count || [llength $lane_clock_pins] != 4} {
+  error "hclk reaches [llength $ram_clock_pins] RAM clock pins and [llength $lane_clock_pins] lanes,\
+    not [expr {2 * $ram_count}] and 4"
 }
 foreach iterm [concat $ram_clock_pins $lane_clock_pins] {
   $iterm disconnect

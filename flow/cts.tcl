@@ -68,7 +68,7 @@ set_wire_rc -clock -layer M5
 # hclk against the lane's mean insertion.
 # The top builds its register tree with the builder and hangs its macros on
 # branches of its own, which set the skew schedule.
-if {$level eq "mdb_core"} {
+if {$level in {mdb_core mdb_core_c16}} {
   source flow/core_clock.tcl
 } else {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew

@@ -114,7 +114,7 @@ proc snap {value pitch} {
   expr {round($value / $pitch) * $pitch}
 }
 
-if {$level eq "mdb_core"} {
+if {$level in {mdb_core mdb_core_c16}} {
   # RAMS
   # The RAMs stand in columns at the west core edge, with their pins facing
   # the map logic columns: the west column mirrored so that its pins face
@@ -132,10 +132,20 @@ if {$level eq "mdb_core"} {
   set west_block_width [expr {$x - $margin_west}]
 
   # The RAM pins lie on M4 tracks only with each RAM on the 0.048 um grid.
+  # Where a map has two RAMs (ram_pair_pattern), they stand side by side in
+  # one tier of a column pair, the even one west of the map's logic column.
   set index 0
   foreach ram $rams {
-    set column [expr {$index / $ram_tiers}]
-    set tier [expr {$index % $ram_tiers}]
+    if {[info exists ram_pair_pattern]} {
+      if {![regexp $ram_pair_pattern [$ram getName] -> map side]} {
+        error "[$ram getName] is no even or odd RAM of a map"
+      }
+      set column [expr {2 * ($map / $ram_tiers) + ($side eq "odd")}]
+      set tier [expr {$map % $ram_tiers}]
+    } else {
+      set column [expr {$index / $ram_tiers}]
+      set tier [expr {$index % $ram_tiers}]
+    }
     set y [expr {ceil(($margin_south + $tier * ($ram_height + $ram_gap)) / 0.048) * 0.048}]
     place_macro -macro_name [$ram getName] -location [list [lindex $column_x $column] $y] \
       -orientation [lindex $ram_column_orientations $column] -exact

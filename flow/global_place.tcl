@@ -13,7 +13,7 @@ global_connect
 # margin under its lbt_out window, both windows centred on a channel. The
 # long north-south wires then lie between the two stages, which have a whole
 # cycle, and not in the input budget.
-if {$level eq "mdb_core"} {
+if {$level in {mdb_core mdb_core_c16}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]

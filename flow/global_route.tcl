@@ -11,7 +11,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne
 # GLOBAL ROUTE
 # Signals use M2 to M5 and clocks M4 and M5. Overflow stops the stage.
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
-if {$level eq "mdb_core"} {
+if {$level in {mdb_core mdb_core_c16}} {
   source flow/core_route.tcl
 }
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt

@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-if {$level eq "mdb_core"} {
+if {$level in {mdb_core mdb_core_c16}} {
   # The top covers the whole die with M6 and M7. The vias between them keep
   # the kit's spacing only at a cut pitch of 0.078 um.
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset

@@ -13,6 +13,7 @@ set lane_grid 0.432
 set north_strip_height 15.120
 set ram_column_orientations {MY R0 R0}           ;# west to east
 set map_column_widths {12.150 7.776}
+set ram_count 6
 set ram_tiers 2
 set ram_gap 2.160
 
