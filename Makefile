@@ -973,16 +973,51 @@ MACRO_LEFS_mdb_core_eco2 := $(MACRO_LEFS_mdb_core)
 mdb_core_eco2-final: $(ECO2_CORE)/final.odb $(ECO2_CORE)/final.gds $(ECO2_CORE)/synth.v $(ECO2_DIR)/design.json \
   $(ECO2_CORE)/reports/skew_schedule.txt $(BUILD)/mdb_core_eco2_route.png
 
+# DERIVATIVE
+# mdb_core_c16 is the top with ECO 2 and 16-bit map counts. It is built from
+# the patched copies of rtl/ and tb/ with MDB_C16 defined, and its synthesis
+# reads the base's constraints, since its ports and clocks are the base's.
+C16_CORE := $(BUILD)/mdb_core_c16
+C16_DIR := $(BUILD)/c16
+DEFINES_mdb_core_c16 := MDB_C16
+RTL_mdb_core_c16 := $(ECO2_CORE_RTL)
+BLACKBOXES_mdb_core_c16 := $(BLACKBOXES_mdb_core)
+SYNTH_LIBS_mdb_core_c16 := $(SYNTH_LIBS_mdb_core)
+LAYOUT_SDC_mdb_core_c16 ?= $(LAYOUT_SDC_mdb_core)
+C16_SDC := $(LAYOUT_SDC_mdb_core_c16) $(filter-out $(LAYOUT_SDC_mdb_core),$(ECO2_SDC))
+
+$(C16_CORE)/1_synth.stamp: $(RTL_mdb_core_c16) $(C16_SDC) tools/synth.tcl FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SETTINGS) $(DEFINES_mdb_core_c16) $(BLACKBOXES_mdb_core_c16) \
+	  $(SYNTH_LIBS_mdb_core_c16))
+$(C16_CORE)/1_synth.v: $(C16_CORE)/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synthesis: mdb_core_c16"
+	@DESIGN=mdb_core_c16 RTL_FILES="$(RTL_mdb_core_c16)" DEFINES="$(DEFINES_mdb_core_c16)" \
+	  BLACKBOXES="$(BLACKBOXES_mdb_core_c16)" LIB_FILES="$(SS_LIBS) $(SYNTH_LIBS_mdb_core_c16)" \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" DONT_USE="$(DONT_USE)" SDC_FILE=$(LAYOUT_SDC_mdb_core_c16) \
+	  REPORTS_DIR=$(@D)/reports NETLIST=$@ STAGES_DIR=$(@D)/1_synth_stages \
+	  $(call synthesize,$(@D)/logs/1_synth.log)
+
+# The design description for sign-off names the patched sources, the
+# derivative's top and its define, for the design and the bench alike.
+$(C16_DIR)/design.json: $(ECO2_DIR)/design.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["top"] = "mdb_core_c16"; \
+	  design["defines"] = sys.argv[2:]; design["bench"]["defines"] = sys.argv[2:]; print(json.dumps(design, indent=2))' \
+	  $< $(DEFINES_mdb_core_c16) > $@
+
+.PHONY: mdb_core_c16-synth c16-design
+mdb_core_c16-synth: $(C16_CORE)/1_synth.v
+c16-design: $(C16_DIR)/design.json
+
 # DERIVATIVE LAYOUT
-# The derivative top with 16-bit map counts is laid out by the top's stages
-# and scripts, on the lane of the base and its views. Every instance that the
-# base's constraints name is also the derivative's, so it reads them as they
-# are. Its settings start from the top's and change the outline and the RAM
-# block. The base's own targets stay as they were.
+# The derivative top is laid out by the top's stages and scripts, on the lane
+# of the base and its views. Every instance that the base's constraints name
+# is also the derivative's, so it reads them as they are. Its settings start
+# from the top's and change the outline and the RAM block. The base's own
+# targets stay as they were.
 DERIVATIVES := mdb_core_c16
-C16_DIR := $(BUILD)/mdb_core_c16
 FUNC_SDC_mdb_core_c16 := $(FUNC_SDC_mdb_core)
-LAYOUT_SDC_mdb_core_c16 := $(FUNC_SDC_mdb_core)
 LEVEL_SDC_mdb_core_c16 := $(LEVEL_SDC_mdb_core)
 BASE_SETTINGS_mdb_core_c16 := flow/mdb_core.tcl
 MACRO_LEFS_mdb_core_c16 := $(MACRO_LEFS_mdb_core)
@@ -1004,7 +1039,7 @@ $(foreach level,$(DERIVATIVES),$(eval $(level)-place: $(BUILD)/$(level)/3_place.
 $(foreach level,$(DERIVATIVES),$(eval $(level)-cts: $(BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(DERIVATIVES),$(eval $(level)-grt: $(BUILD)/$(level)/5_1_grt.odb))
 $(foreach level,$(DERIVATIVES),$(eval $(level)-route: $(BUILD)/$(level)/5_4_clock.odb))
-mdb_core_c16-final: $(C16_DIR)/final.odb $(C16_DIR)/final.gds $(C16_DIR)/synth.v $(C16_DIR)/reports/skew_schedule.txt \
+mdb_core_c16-final: $(C16_CORE)/final.odb $(C16_CORE)/final.gds $(C16_CORE)/synth.v $(C16_CORE)/reports/skew_schedule.txt \
   $(BUILD)/mdb_core_c16_route.png
 
 # HAND-OFF
