@@ -1434,3 +1434,53 @@ The lanes stand on the south edge in PHY order, all R0, with the base's channels
 the west block, in pairs facing a shared ``map_acc`` column, the even register file of each map MY on the west side of
 its column and the odd one R0 on the east. The outline follows the rules of the base (Floorplan), with twelve
 register files in the RAM area, and is solved from the derivative's first synthesis and frozen with its RTL.
+
+The first synthesis of the derivative (``make mdb_core_c16-synth``) gives 26,160 standard cells of 3,744.8 um\ :sup:`2`,
+and 4,197.9 um\ :sup:`2` after the scan swap, against 3,579.2 um\ :sup:`2` for the base top after its swap. Twelve
+register files then need a top area of 14,556 um\ :sup:`2` at 52%, about 4,500 um\ :sup:`2` more than the base, and at
+2.2:1 the die becomes about 110 um high. That height decides the RAM block:
+
+- Two high in three column pairs (69.4 um with the gap) would fit under the north strip as in the base, but at 2.2:1
+  it leaves map columns of only 5.3 um, each for the 128-bit accumulators of two maps.
+- Three high in two column pairs (105.1 um with the gaps) fits the core height of 108.8 um and leaves map columns of
+  16.4 um, each for three maps.
+
+We take three high in two column pairs. The RAM stack is then taller than the lanes and the south margin, so the west
+block takes the whole core height and the north strip starts at its east edge. The west pair holds maps 0 to 2 and
+the east pair maps 3 to 5, map 0 and map 3 in the south tier. The pairs stand back to back. The RAMs block M1 to M4,
+so the ``map_acc`` columns are reached over them on M5 to M7 and at their north and south ends, and the AHB and scan
+pins on the west edge reach the logic over the west column.
+
+.. list-table:: Floorplan sizes of the derivative
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - RAM area
+     - 12 x 8.36 um x 33.6 um
+     - 3,371 um\ :sup:`2`
+   * - Lane footprint
+     - the base's lane, unchanged
+     - die 35.856 x 80.730 um, four take 11,579 um\ :sup:`2`
+   * - Top cell area
+     - first synthesis
+     - 3,744.8 um\ :sup:`2`, 4,197.9 um\ :sup:`2` after the scan swap
+   * - Top area
+     - 52% utilization, RAMs included
+     - 14,557 um\ :sup:`2` (52.0% at the floorplan)
+   * - North strip height
+     - free
+     - 25.110 um
+   * - RAM arrangement and west block width
+     - three high in two column pairs, map columns free
+     - map columns 16.362 um, block 66.194 um, full core height
+   * - Channel width
+     - the base's, 12 um at most
+     - 6.048 um between lanes, 6.382 um between the west block and lane 0
+   * - Die width and height
+     - about 2.2:1
+     - 241.056 x 109.890 um, 2.19:1, 26,490 um\ :sup:`2`
+
+The outline is frozen with the derivative's RTL, and the sign-off configuration of the derivative holds the die area
+to 26,490 um\ :sup:`2` as a goal.
