@@ -1451,22 +1451,28 @@ planned size is corrected to 26,200 cells. The ceiling in the limits stays 49,00
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lanes stand on the south edge in PHY order, all R0, with the base's channels. Each map's two register files face
-a shared ``map_acc`` column, the even register file MY on the west side of the column and the odd one R0 on the east.
+The lanes stand on the south edge in PHY order, all R0, with the base's channels. The twelve register files sit in
+the west block, in pairs facing a shared ``map_acc`` column, the even register file of each map MY on the west side of
+its column and the odd one R0 on the east. The outline follows the rules of the base (Floorplan), with twelve
+register files in the RAM area, and is solved from the derivative's first synthesis and frozen with its RTL.
 
-The base's rule of a RAM stack no taller than the lane height and 3 um (83.7 um) leaves two high as the only choice
-for twelve register files, and two high does not fit. With the top at 52% and the die at 2.2:1 the outline below
-leaves a west block about 63.6 um wide. Six register files side by side take 50.2 um of it, and the three
-``map_acc`` columns, each serving two maps, would have 13.4 um among them. The base's map logic took 19.9 um of
-columns, and the derivative's is about 1.6 times as large, so about 31 um are needed. A west block of 81.4 um would
-put the top at 41% at 2.2:1, or at 46% at 2.36:1.
+The first synthesis of the derivative (``make mdb_core_c16-synth``) gives 26,160 standard cells of 3,744.8 um\ :sup:`2`,
+and 4,197.9 um\ :sup:`2` after the scan swap, against 3,579.2 um\ :sup:`2` for the base top after its swap. Twelve
+register files then need a top area of 14,556 um\ :sup:`2` at 52%, about 4,500 um\ :sup:`2` more than the base, and at
+2.2:1 the die becomes about 110 um high. That height decides the RAM block:
 
-The register files therefore stand three high in two map columns, maps 0 to 2 in the west one and maps 3 to 5 in the
-east one, and the west block runs the full die height. A stack is 100.8 um high, 105.1 um with the base's gaps. The
-north strip starts east of the west block, with ``ahb_slave`` and ``reg_bridge`` at its west end. The AHB pins stay on
-the west edge, north of centre, and their nets cross the west block on M6 and M7.
+- Two high in three column pairs (69.4 um with the gap) would fit under the north strip as in the base, but at 2.2:1
+  it leaves map columns of only 5.3 um, each for the 128-bit accumulators of two maps.
+- Three high in two column pairs (105.1 um with the gaps) fits the core height of 108.8 um and leaves map columns of
+  16.4 um, each for three maps.
 
-.. list-table:: Floorplan sizes of the derivative, estimated by the base's rules
+We take three high in two column pairs. The RAM stack is then taller than the lanes and the south margin, so the west
+block takes the whole core height and the north strip starts at its east edge. The west pair holds maps 0 to 2 and
+the east pair maps 3 to 5, map 0 and map 3 in the south tier. The pairs stand back to back. The RAMs block M1 to M4,
+so the ``map_acc`` columns are reached over them on M5 to M7 and at their north and south ends, and the AHB and scan
+pins on the west edge reach the logic over the west column.
+
+.. list-table:: Floorplan sizes of the derivative
    :header-rows: 1
 
    * - Quantity
@@ -1475,41 +1481,27 @@ the west edge, north of centre, and their nets cross the west block on M6 and M7
    * - RAM area
      - 12 x 8.36 um x 33.6 um
      - 3,371 um\ :sup:`2`
+   * - Lane footprint
+     - the base's lane, unchanged
+     - die 35.856 x 80.730 um, four take 11,579 um\ :sup:`2`
    * - Top cell area
-     - the base's 3,554.5 um\ :sup:`2` and about 500 um\ :sup:`2` for the wider maps
-     - about 4,050 um\ :sup:`2`
+     - first synthesis
+     - 3,744.8 um\ :sup:`2`, 4,197.9 um\ :sup:`2` after the scan swap
    * - Top area
      - 52% utilization, RAMs included
-     - about 14,280 um\ :sup:`2`
-   * - Die width and height
-     - about 2.2:1, lanes and channels as in the base
-     - about 238.5 x 108.4 um, 25,860 um\ :sup:`2`
+     - 14,557 um\ :sup:`2` (52.0% at the floorplan)
    * - North strip height
-     - die height less the lanes' 80.73 um and the base's 4.05 um
-     - about 23.6 um
-   * - West block width
-     - die width less 143.42 um of lanes and 31.46 um of channels and margins
-     - about 63.6 um, 33.4 um of it register files
-   * - Register file stack and free height
-     - three high, with the base's gaps
-     - 105.1 um, about 3.3 um under the die height
+     - free
+     - 25.110 um
+   * - RAM arrangement and west block width
+     - three high in two column pairs, map columns free
+     - map columns 16.362 um, block 66.194 um, full core height
+   * - Channel width
+     - the base's, 12 um at most
+     - 6.048 um between lanes, 6.382 um between the west block and lane 0
+   * - Die width and height
+     - about 2.2:1
+     - 241.056 x 109.890 um, 2.19:1, 26,490 um\ :sup:`2`
 
-The two map columns get about 15.1 um each. Over the full height they hold about 3,270 um\ :sup:`2`, against the 2,630
-um\ :sup:`2` that 31 um of columns would give over the base's west block height, so the map logic fits at a lower
-density than in the base. The stack needs about 106 um of die height, which the top area gives for any top cell area
-above about 3,460 um\ :sup:`2`, less than the base's. The outline is solved from the derivative's first synthesis and
-frozen with its RTL, and the floorplan check holds the derivative to the three-high stack, the full-height west block
-and the orientations above in place of the base's RAM height.
-
-Power grid and clock of the derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both register files of a map are read with every point, so each counts at 5 mW like a RAM of the base. The twelve draw
-60 mW, 95 mA at 0.63 V, twice the base's 48 mA, within the top's 1.5%. The west block grows about 1.8 times over the
-base's, so the current per area there rises by about a tenth. The grid over the west block is laid out and checked for
-that current, with all twelve register files listed as sources.
-
-The RAM offset of the skew schedule covers the ``rclk`` and ``wclk`` pins of all twelve register files, 24 pins, with
-the base's target of 100 to 120 ps early at SS and at least 30 ps at FF. The register file inputs are 80 nets each
-(two 7-bit addresses, a read and a write enable and 64 data bits), 960 in all against the base's 492, and their
-hold at FF relies on the offset as in the base.
+The outline is frozen with the derivative's RTL, and the sign-off configuration of the derivative holds the die area
+to 26,490 um\ :sup:`2` as a goal.
