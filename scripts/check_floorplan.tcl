@@ -7,6 +7,7 @@ set settings [expr {[info exists env(SETTINGS)] ? $env(SETTINGS) : "flow/$level.
 set targets {
   mdb_lane {utilization 58.0 max_layer M5}
   mdb_core {utilization 52.0 max_layer M7 aspect 2.2 channel 12.0}
+  mdb_core_c16 {utilization 52.0 max_layer M7 aspect 2.2 channel 12.0 ram_pairs 6 ram_tiers 3}
 }
 set utilization_tolerance 2.0
 set placed_growth 8.0
@@ -35,6 +36,10 @@ set chain_plan {
     8 hclk 9 hclk 10 fclk
   }
 }
+
+# The derivative keeps the top's ports and chains.
+dict set pin_sides mdb_core_c16 [dict get $pin_sides mdb_core]
+dict set chain_plan mdb_core_c16 [dict get $chain_plan mdb_core]
 
 if {![dict exists $targets $level]} {
   puts "FAIL setup: no targets for $level"
@@ -140,6 +145,90 @@ if {[dict exists $target aspect]} {
     [format "die %.3f x %.3f um, %.2f:1" $die_width $die_height $aspect]
 }
 
+# RAM PAIRS
+# Each map has two RAMs in one tier, the even one mirrored (MY) west of the
+# map's logic column and the odd one as drawn (R0) east of it, so that both
+# face the column. The pairs stand the given number of tiers high, each
+# column pair serving maps in order from the west, all of them west of the
+# lanes. The map's own cells must lie, on average, in the column between
+# its RAMs.
+proc check_ram_pairs {block rams lanes pairs tiers} {
+  set pair_rams {}
+  set strays {}
+  foreach ram $rams {
+    if {[regexp {^u_map([0-9]+)\.u_ram_(even|odd)\.} [$ram getName] -> map side]} {
+      dict set pair_rams $map $side $ram
+    } else {
+      lappend strays [$ram getName]
+    }
+  }
+  verdict [expr {[llength $rams] == 2 * $pairs && [llength $strays] == 0}] macros \
+    "[llength $rams] RAMs, [llength $strays] not an even or odd RAM of a map [lrange $strays 0 3]"
+
+  foreach ram $rams {
+    if {[regexp {^u_map[0-9]+\.u_ram_(even|odd)\.} [$ram getName] -> side]} {
+      set expected [expr {$side eq "even" ? "MY" : "R0"}]
+      verdict [expr {[$ram getOrient] eq $expected}] macros "[$ram getName] [$ram getOrient], wants $expected"
+    }
+  }
+
+  # Map logic by map, standard cells only.
+  set sums {}
+  foreach inst [$block getInsts] {
+    if {![is_block $inst] && [regexp {^u_map([0-9]+)\.} [$inst getName] -> map]} {
+      set box [$inst getBBox]
+      dict incr sums $map,count
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      dict set sums $map,x [expr {[dict exists $sums $map,x] ? [dict get $sums $map,x] + $x : $x}]
+    }
+  }
+
+  set columns {}
+  set west_edge [expr {[llength $lanes] ? [tcl::mathfunc::min {*}[lmap lane $lanes {[$lane getBBox] xMin}]] : 0}]
+  for {set map 0} {$map < $pairs} {incr map} {
+    if {![dict exists $pair_rams $map even] || ![dict exists $pair_rams $map odd]} {
+      verdict 0 ram_pairs "map $map lacks its even or odd RAM"
+      continue
+    }
+    set even [[dict get $pair_rams $map even] getBBox]
+    set odd [[dict get $pair_rams $map odd] getBBox]
+    set column [expr {[$odd xMin] - [$even xMax]}]
+    set ok [expr {$column > 0 && [$even yMin] == [$odd yMin]}]
+    set where [format "even %.3f to %.3f, odd %.3f to %.3f, y %.3f and %.3f" [um [$even xMin]] [um [$even xMax]] \
+      [um [$odd xMin]] [um [$odd xMax]] [um [$even yMin]] [um [$odd yMin]]]
+    if {[dict exists $sums $map,count]} {
+      set logic_x [expr {[dict get $sums $map,x] / [dict get $sums $map,count]}]
+      set ok [expr {$ok && $logic_x > [$even xMax] && $logic_x < [$odd xMin]}]
+      append where [format ", logic centre x %.3f" [um $logic_x]]
+    } else {
+      set ok 0
+      append where ", no logic cells"
+    }
+    set ok [expr {$ok && [$odd xMax] <= $west_edge}]
+    verdict $ok ram_pairs [format "map %d faces a %.3f um column: %s" $map [um $column] $where]
+    dict lappend columns [$even xMin] [list $map [$even yMin] [$odd xMin]]
+  }
+
+  # Column pairs west to east, each holding its share of maps in order, one
+  # a tier.
+  set index 0
+  foreach even_x [lsort -integer [dict keys $columns]] {
+    set members [dict get $columns $even_x]
+    set maps [lsort -integer [lmap member $members {lindex $member 0}]]
+    set wanted {}
+    for {set map [expr {$index * $tiers}]} {$map < ($index + 1) * $tiers} {incr map} {
+      lappend wanted $map
+    }
+    set heights [lsort -unique [lmap member $members {lindex $member 1}]]
+    set odd_columns [lsort -unique [lmap member $members {lindex $member 2}]]
+    verdict [expr {$maps eq $wanted && [llength $heights] == $tiers && [llength $odd_columns] == 1}] ram_pairs \
+      [format "column pair %d at %.3f um: maps %s, %d tiers, wants maps %s %d high" $index [um $even_x] \
+        [join $maps ,] [llength $heights] [join $wanted ,] $tiers]
+    incr index
+  }
+  verdict [expr {$index * $tiers == $pairs}] ram_pairs "$index column pairs of $tiers tiers for $pairs maps"
+}
+
 # CHANNELS AND MACROS
 # Partitions stand in PHY order along the south edge, all R0, with channels
 # of at most the target between them. The west RAM column is mirrored (MY)
@@ -169,12 +258,16 @@ if {[dict exists $target channel]} {
       lappend rams $inst
     }
   }
-  set west [lindex [lsort -integer [lmap ram $rams {[$ram getBBox] xMin}]] 0]
-  foreach ram $rams {
-    set expected [expr {[[$ram getBBox] xMin] == $west ? "MY" : "R0"}]
-    verdict [expr {[$ram getOrient] eq $expected}] macros "[$ram getName] [$ram getOrient], wants $expected"
+  if {[dict exists $target ram_pairs]} {
+    check_ram_pairs $block $rams $lanes [dict get $target ram_pairs] [dict get $target ram_tiers]
+  } else {
+    set west [lindex [lsort -integer [lmap ram $rams {[$ram getBBox] xMin}]] 0]
+    foreach ram $rams {
+      set expected [expr {[[$ram getBBox] xMin] == $west ? "MY" : "R0"}]
+      verdict [expr {[$ram getOrient] eq $expected}] macros "[$ram getName] [$ram getOrient], wants $expected"
+    }
+    verdict [expr {[llength $rams] == 6}] macros "[llength $rams] RAMs"
   }
-  verdict [expr {[llength $rams] == 6}] macros "[llength $rams] RAMs"
 }
 
 # KEEP-OUTS
@@ -209,7 +302,7 @@ if {[llength $macros] > 0} {
 # LOOPBACK STAGES
 # One first-stage lbt_ register for each lbt_in port lies in the north strip,
 # and one second-stage register for each lbt_out port in the south margin.
-if {$level eq "mdb_core"} {
+if {$level in {mdb_core mdb_core_c16}} {
   lassign $core_margin margin_south margin_north
   set strip_bottom [expr {[um [$die yMax]] - $margin_north - $north_strip_height}]
   set margin_top [expr {[um [$die yMin]] + $margin_south + $south_margin}]
