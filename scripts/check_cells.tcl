@@ -4,8 +4,10 @@ set failures 0
 # LIMITS
 # Hold-buffer share of standard-cell area at FF. The lane keeps the
 # specification's bar of under 8%. From release 1.2 the top is held to 5.0%,
-# and only a share above that fails.
-set hold_bars {mdb_lane {under 8.0} mdb_core {at most 5.0}}
+# and only a share above that fails. The derivative top is held to the
+# specification's bar and aims at the top's 5.0%, which a note reports.
+set hold_bars {mdb_lane {under 8.0} mdb_core {at most 5.0} mdb_core_c16 {under 8.0}}
+set hold_aims {mdb_core_c16 5.0}
 set slvt_limit 25.0                              ;# % of standard cells
 
 proc verdict {ok rule text} {
@@ -95,6 +97,11 @@ if {[lindex $hold_bar 0] eq "under"} {
 verdict $hold_ok "hold $level" \
   [format "%d hold buffers, %.2f of %.2f um2 of cell area, %.2f%%, limit %s %.1f%%" $hold_cells $hold_area $area \
     $share [lrange $hold_bar 0 end-1] $hold_limit]
+if {[dict exists $hold_aims $level]} {
+  set aim [dict get $hold_aims $level]
+  puts [format "NOTE hold aim %s: %.2f%% %s the aim of %.1f%%" $level $share \
+    [expr {$share <= $aim ? "within" : "above"}] $aim]
+}
 dict for {name count} $hold_masters {
   puts "  $name $count"
 }
