@@ -10,6 +10,11 @@ module reset_x_tb;
   localparam real SAMPLE_NS = 0.1;
   localparam int  HOST_WORDS = 16;               // host write words with +map_run
   localparam int  READ_WORDS = 4;                // DRAM read words per lane with +map_run
+`ifdef MDB_C16
+  localparam int  MAP_BATCHES = 2;               // even and odd shadow codes, one register file each
+`else
+  localparam int  MAP_BATCHES = 1;
+`endif
 
   // CLOCKS AND RESETS
   logic       hclk = 1'b0;
@@ -67,7 +72,11 @@ module reset_x_tb;
   logic [31:0]  ahb_hrdata;
   logic [10:0]  scan_out;
 
+`ifdef MDB_C16
+  mdb_core_c16 dut (
+`else
   mdb_core dut (
+`endif
     .hclk (hclk), .hrst_n (hrst_n), .fclk (fclk),
     .rclk0 (rclk[0]), .rclk1 (rclk[1]), .rclk2 (rclk[2]), .rclk3 (rclk[3]),
     .rrst0_n (rrst_n[0]), .rrst1_n (rrst_n[1]), .rrst2_n (rrst_n[2]), .rrst3_n (rrst_n[3]),
@@ -141,16 +150,16 @@ module reset_x_tb;
   end
 
   // DRAM READ WORDS
-  // Once read_burst is set, every lane sends READ_WORDS words back to back,
-  // driven on the falling rclk edge as the PHY drives them.
-  bit read_burst = 1'b0;
+  // For each burst requested, every lane sends READ_WORDS words back to
+  // back, driven on the falling rclk edge as the PHY drives them.
+  int read_bursts = 0;
   int read_words_seen = 0;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_dram_read
     int sent = 0;
 
     always @(negedge rclk[lane]) begin
-      dram_rd_valid[lane] = read_burst && sent < READ_WORDS;
+      dram_rd_valid[lane] = sent < READ_WORDS * read_bursts;
       dram_rd_data[lane] = {4{8'(16 * lane + sent)}};
       dram_rd_shadow[lane] = ~dram_rd_data[lane];
       if (dram_rd_valid[lane]) begin
@@ -205,24 +214,36 @@ module reset_x_tb;
     transfer(1'b1, 16'h0008, 32'h0000_0010, read_data);
     transfer(1'b1, 16'h0060, 32'h0000_003f, read_data);
 
-    @(negedge hclk);
-    for (int word = 0; word < HOST_WORDS; word++) begin
-      host_wr_valid = 1'b1;
-      host_wr_data = {8{8'(word)}};
-      host_wr_shadow = ~host_wr_data;
-      @(negedge hclk);
-    end
-    host_wr_valid = 1'b0;
+    for (int batch = 0; batch < MAP_BATCHES; batch++) begin
+      // A second batch takes the points of odd shadow code 17, which the
+      // derivative keeps in the other register file of each map.
+      if (batch > 0) begin
+        transfer(1'b1, 16'h0028, 32'h0000_0411, read_data);
+        for (int lane = 0; lane < 4; lane++) begin
+          transfer(1'b1, 16'(16'h0034 + 8 * lane), 32'h0000_0411, read_data);
+        end
+        repeat (16) @(negedge hclk);
+      end
 
-    read_burst = 1'b1;
-    repeat (12) @(negedge hclk);
-    for (int word = 0; word < 2 * READ_WORDS; word++) begin
-      host_rd_req = 1'b1;
-      host_rd_rank = word[0];
       @(negedge hclk);
+      for (int word = 0; word < HOST_WORDS; word++) begin
+        host_wr_valid = 1'b1;
+        host_wr_data = {8{8'(word)}};
+        host_wr_shadow = ~host_wr_data;
+        @(negedge hclk);
+      end
+      host_wr_valid = 1'b0;
+
+      read_bursts++;
+      repeat (12) @(negedge hclk);
+      for (int word = 0; word < 2 * READ_WORDS; word++) begin
+        host_rd_req = 1'b1;
+        host_rd_rank = word[0];
+        @(negedge hclk);
+      end
+      host_rd_req = 1'b0;
+      repeat (16) @(negedge hclk);
     end
-    host_rd_req = 1'b0;
-    repeat (16) @(negedge hclk);
   endtask
 
   initial begin
@@ -297,12 +318,12 @@ module reset_x_tb;
     // The map run counts only if every map was still running and every read
     // word came back valid.
     if (map_run) begin
-      if (map_status_read[5:0] === 6'h3f && read_words_seen == 2 * READ_WORDS) begin
-        $display("PASS %s map run: maps 0 to 5 running, %0d host words, %0d read words", label, HOST_WORDS,
-                 read_words_seen);
+      if (map_status_read[5:0] === 6'h3f && read_words_seen == 2 * READ_WORDS * MAP_BATCHES) begin
+        $display("PASS %s map run: maps 0 to 5 running, %0d host words, %0d read words", label,
+                 HOST_WORDS * MAP_BATCHES, read_words_seen);
       end else begin
         $display("FAIL %s map run: MAP_STATUS busy %b, %0d of %0d read words valid", label, map_status_read[5:0],
-                 read_words_seen, 2 * READ_WORDS);
+                 read_words_seen, 2 * READ_WORDS * MAP_BATCHES);
         failures++;
       end
     end
