@@ -1,5 +1,6 @@
 set mode $env(MODE)
 set corner $env(CORNER)
+set top [expr {[info exists env(TOP)] ? $env(TOP) : "mdb_core"}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set failures 0
 
@@ -30,7 +31,7 @@ if {[catch {
   }
   read_verilog $env(LANE_NETLIST)
   read_verilog $env(CORE_NETLIST)
-  link_design mdb_core
+  link_design $top
   read_spef $env(CORE_SPEF)
   foreach lane $lanes {
     read_spef -path $lane $env(LANE_SPEF)
@@ -230,41 +231,48 @@ if {$mode eq "func"} {
   # The schedule lists each offset with its figures. The RAM clock pins are
   # the only offset that this check can find, so any other listed offset
   # fails until it is added here.
-  if {[catch {open $env(SCHEDULE)} in]} {
-    give_up "can't read the skew schedule: $in"
-  }
-  set scheduled {}
-  set in_table 0
-  while {[gets $in line] >= 0} {
-    if {[string match "Scheduled offsets*" $line]} {
-      set in_table 1
-    } elseif {$in_table && [regexp "^(.*\\S)\\s+$corner\\s+(\\S+)\\s+(\\S+)" $line -> name least most]} {
-      if {![string is double -strict $least] || ![string is double -strict $most]} {
-        give_up "unreadable line in $env(SCHEDULE): $line"
-      }
-      dict set scheduled $name [list $least $most]
-    } elseif {$in_table && [string match "Paths*" $line]} {
-      break
+  # The schedule gives figures at SS and FF only.
+  if {$corner eq "typical"} {
+    puts "NOTE schedule typical: the schedule lists no TT figures"
+  } else {
+    if {[catch {open $env(SCHEDULE)} in]} {
+      give_up "can't read the skew schedule: $in"
     }
-  }
-  close $in
-  if {![dict exists $scheduled "RAM clock pins"]} {
-    give_up "no $corner offset of the RAM clock pins in $env(SCHEDULE)"
-  }
-  dict for {name figures} $scheduled {
-    lassign $figures least most
-    verdict [expr {$name eq "RAM clock pins" && $most <= 120.0}] "schedule $corner" \
-      [format "%s %.1f to %.1f ps early as scheduled, limit 120 ps" $name $least $most]
+    set scheduled {}
+    set in_table 0
+    while {[gets $in line] >= 0} {
+      if {[string match "Scheduled offsets*" $line]} {
+        set in_table 1
+      } elseif {$in_table && [regexp "^(.*\\S)\\s+$corner\\s+(\\S+)\\s+(\\S+)" $line -> name least most]} {
+        if {![string is double -strict $least] || ![string is double -strict $most]} {
+          give_up "unreadable line in $env(SCHEDULE): $line"
+        }
+        dict set scheduled $name [list $least $most]
+      } elseif {$in_table && [string match "Paths*" $line]} {
+        break
+      }
+    }
+    close $in
+    if {![dict exists $scheduled "RAM clock pins"]} {
+      give_up "no $corner offset of the RAM clock pins in $env(SCHEDULE)"
+    }
+    dict for {name figures} $scheduled {
+      lassign $figures least most
+      verdict [expr {$name eq "RAM clock pins" && $most <= 120.0}] "schedule $corner" \
+        [format "%s %.1f to %.1f ps early as scheduled, limit 120 ps" $name $least $most]
+    }
   }
 
   # The RAM offset is measured against the mean of all the other sinks.
   set rams [get_cells * -filter "ref_name == fakeregfile_128x64"]
   set ram_pins [get_pins -of_objects $rams -filter "name == rclk || name == wclk"]
-  if {[llength $ram_pins] != 12} {
-    give_up "[llength $ram_pins] RAM clock pins, where 12 are due"
+  set ram_pins_due [dict get {mdb_core 12 mdb_core_c16 24} $top]
+  if {[llength $ram_pins] != $ram_pins_due} {
+    give_up "[llength $ram_pins] RAM clock pins, where $ram_pins_due are due"
   }
   set offsets [lmap pin $ram_pins {expr {$mean - [arrival $pin]}}]
   lassign [spread $offsets] count earliest - latest
+  # At TT the offset is held to the bounds that hold at both SS and FF.
   if {$corner eq "slow"} {
     set ok [expr {$earliest >= 100.0 && $latest <= 120.0}]
     set limit "100 to 120 ps"

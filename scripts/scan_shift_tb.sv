@@ -2,7 +2,10 @@
 
 module scan_shift_tb;
 
-`ifdef CORE
+`ifdef MDB_C16
+  localparam int    CHAINS = 11;
+  localparam string LEVEL = "mdb_core_c16";
+`elsif CORE
   localparam int    CHAINS = 11;
   localparam string LEVEL = "mdb_core";
 `else
@@ -19,7 +22,9 @@ module scan_shift_tb;
   // DESIGN
   // Every clock runs from the tester clock, with the resets released, scan
   // enable and scan mode high and every other input at 0.
-`ifdef CORE
+`ifdef MDB_C16
+  mdb_core_c16 dut (
+`elsif CORE
   mdb_core dut (
     .hclk (clk), .rclk0 (clk), .rclk1 (clk), .rclk2 (clk), .rclk3 (clk), .fclk (clk),
     .hrst_n (1'b1), .rrst0_n (1'b1), .rrst1_n (1'b1), .rrst2_n (1'b1), .rrst3_n (1'b1), .ahb_hresetn (1'b1),
