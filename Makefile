@@ -530,7 +530,7 @@ check-flow-bad: $(BUILD)/mdb_lane/1_synth.v $(BUILD)/mdb_lane/2_floorplan.odb $(
 # FLOORPLAN CHECK
 check_floorplan = openroad -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+check-floorplan: $(foreach level,$(LEVELS) mdb_core_c16,check-floorplan-$(level))
 
 check-floorplan-%: $(BUILD)/%/3_place.odb
 	@LEVEL=$* DEF=$(BUILD)/$*/3_place.def FLOORPLAN_DEF=$(BUILD)/$*/2_floorplan.def MACRO_LEFS="$(MACRO_LEFS_$*)" \
@@ -561,6 +561,19 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$rule" $(BUILD)/check/scan_enable_bad.log || { echo "check-floorplan-bad: $$rule not caught"; exit 1; }; \
 	done
 	@grep '^FAIL scan_enable' $(BUILD)/check/scan_enable_bad.log
+	@$(MAKE) --no-print-directory check-floorplan-c16-bad
+
+# The derivative's case turns one register file pair away from its column in
+# a copy of the placed derivative, which must fail the pair rule.
+.PHONY: check-floorplan-c16-bad
+check-floorplan-c16-bad: $(BUILD)/mdb_core_c16/3_place.odb
+	@mkdir -p $(BUILD)/check
+	@$(call faulty_copy,tests/cases/floorplan_c16_pair_turned.sed,$(BUILD)/mdb_core_c16/3_place.def, \
+	  $(BUILD)/check/floorplan_c16_pair_turned.def)
+	@if LEVEL=mdb_core_c16 DEF=$(BUILD)/check/floorplan_c16_pair_turned.def FLOORPLAN_DEF=$(BUILD)/mdb_core_c16/2_floorplan.def \
+	    MACRO_LEFS="$(MACRO_LEFS_mdb_core_c16)" $(check_floorplan) > $(BUILD)/check/floorplan_c16_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a register file pair turned away from its column"; exit 1; fi
+	@$(call own_expect,check-floorplan-bad,tests/cases/floorplan_c16_pair_turned.sed,$(BUILD)/check/floorplan_c16_bad.log)
 
 # OWN CHECKS
 # Figures that sign-off does not measure, from the final layouts. Each check
@@ -570,6 +583,9 @@ check-floorplan-bad:
 # the check.
 OWN_DIR := $(BUILD)/own_checks
 own_result = grep -E '^(PASS|FAIL|NOTE)' $(1) || tail -n 20 $(1)
+# The derivative top is checked as the top is, from its own layout.
+OWN_LEVELS := $(LEVELS) mdb_core_c16
+LEVEL_DIR_mdb_core_c16 = $(C16_CORE)
 # $(1) target, $(2) case file, $(3) log: every failure that the case expects
 # must be in the log.
 own_expect = sed -n 's/^[/\#]* expect //p' $(2) > $(3).expect; \
@@ -588,22 +604,29 @@ check-own-bad: check-flat-timing-bad check-cells-bad check-floorplan-bad check-r
 # Both levels' netlists and parasitics in one timer, one mode and corner a
 # session. The func runs also measure hclk skew, the scheduled offsets and
 # the insertion across the hierarchy.
-FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_RUNS := func-slow func-typical func-fast shift-slow shift-typical shift-fast
 CORNER_LIBS_slow = $(SS_LIBS) $(RAM_LIB)
+CORNER_LIBS_typical = $(TT_LIBS) $(RAM_LIB)
 CORNER_LIBS_fast = $(FF_LIBS) $(RAM_LIB)
 # $(1) mode, $(2) corner, $(3) lane netlist, $(4) log, $(5) lane parasitics
-# where they are not the layout's
-flat_timing = MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
-  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(TOP_DIR)/final.v CORE_SPEF=$(TOP_DIR)/final.spef \
-  SCHEDULE=$(TOP_DIR)/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
+# where they are not the layout's, $(6) top, the ECO'd top unless given
+flat_timing = TOP=$(or $(6),mdb_core) MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
+  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(LEVEL_DIR_$(or $(6),mdb_core))/final.v \
+  CORE_SPEF=$(LEVEL_DIR_$(or $(6),mdb_core))/final.spef \
+  SCHEDULE=$(LEVEL_DIR_$(or $(6),mdb_core))/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
+# $(1) run, $(2) log, $(3) top
+flat_timing_run = mkdir -p $(OWN_DIR) && echo "flat timing: $(if $(3),$(3) )$(1)" && \
+  status=0; $(call flat_timing,$(word 1,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1))),$(LANE_DIR)/final.v,$(2),,$(3)) \
+  || status=$$?; $(call own_result,$(2)); exit $$status
 
-check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
+C16_FLAT_RUNS := $(foreach run,$(FLAT_RUNS),check-flat-timing-mdb_core_c16-$(run))
+check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run)) $(C16_FLAT_RUNS)
 
 $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run)): check-flat-timing-%:
-	@mkdir -p $(OWN_DIR)
-	@echo "flat timing: $*"
-	@status=0; $(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(LANE_DIR)/final.v, \
-	  $(OWN_DIR)/flat_timing_$*.log) || status=$$?; $(call own_result,$(OWN_DIR)/flat_timing_$*.log); exit $$status
+	@$(call flat_timing_run,$*,$(OWN_DIR)/flat_timing_$*.log)
+
+$(C16_FLAT_RUNS): check-flat-timing-mdb_core_c16-%:
+	@$(call flat_timing_run,$*,$(OWN_DIR)/flat_timing_mdb_core_c16_$*.log,mdb_core_c16)
 
 check-flat-timing-bad:
 	@mkdir -p $(OWN_DIR)
@@ -622,9 +645,9 @@ check-flat-timing-bad:
 # standard cells.
 check_cells = openroad -no_splash -exit scripts/check_cells.tcl
 
-check-cells: $(foreach level,$(LEVELS),check-cells-$(level))
+check-cells: $(foreach level,$(OWN_LEVELS),check-cells-$(level))
 
-$(foreach level,$(LEVELS),check-cells-$(level)): check-cells-%:
+$(foreach level,$(OWN_LEVELS),check-cells-$(level)): check-cells-%:
 	@mkdir -p $(OWN_DIR)
 	@status=0; LEVEL=$* DEF=$(LEVEL_DIR_$*)/final.def MACRO_LEFS="$(MACRO_LEFS_$*)" \
 	  $(check_cells) > $(OWN_DIR)/cells_$*.log 2>&1 || status=$$?; \
@@ -643,6 +666,12 @@ check-cells-bad:
 	@LEVEL=mdb_lane DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_top_as_lane.log 2>&1; \
 	  grep '^PASS hold mdb_lane' $(OWN_DIR)/cells_top_as_lane.log \
 	  || { echo "check-cells-bad: tests/cases/cells_top_bad.def fails the lane's bar too"; exit 1; }
+	@if LEVEL=mdb_core_c16 DEF=tests/cases/cells_c16_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_c16_bad.log 2>&1; then \
+	  echo "check-cells-bad: the check passed a derivative top over its bars"; exit 1; fi
+	@$(call own_expect,check-cells-bad,tests/cases/cells_c16_bad.def,$(OWN_DIR)/cells_c16_bad.log)
+	@LEVEL=mdb_core_c16 DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_top_as_c16.log 2>&1; \
+	  grep '^PASS hold mdb_core_c16' $(OWN_DIR)/cells_top_as_c16.log \
+	  || { echo "check-cells-bad: tests/cases/cells_top_bad.def fails the derivative's bar too"; exit 1; }
 
 # SPARE CELLS
 # Each spare stands where its level's inventory puts it, with its inputs on
@@ -656,6 +685,7 @@ check-cells-bad:
 # clock.
 SPARE_ARGS_mdb_lane := --reach 14
 SPARE_ARGS_mdb_core := --reach 25 --revision-bits 8 --reset-root u_hrst_sync.u_out/Y
+SPARE_ARGS_mdb_core_c16 := $(SPARE_ARGS_mdb_core)
 # $(1) level, $(2) DEF, $(3) log, $(4) further arguments
 check_spares = python3 scripts/check_spares.py --def $(2) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$(1))) \
   --inventory $(BUILD)/$(1)/reports/spares.txt $(SPARE_ARGS_$(1)) $(4) > $(3) 2>&1
@@ -670,17 +700,21 @@ check-spares:
 	$(call check_spares,mdb_core,$(TOP_DIR)/final.def,$(OWN_DIR)/spares_mdb_core_eco2.log, \
 	  --used $(TOP_DIR)/reports/eco2_spares.txt) || status=1; \
 	  $(call own_result,$(OWN_DIR)/spares_mdb_core_eco2.log); \
+	$(call check_spares,mdb_core_c16,$(C16_CORE)/final.def,$(OWN_DIR)/spares_mdb_core_c16.log) || status=1; \
+	  $(call own_result,$(OWN_DIR)/spares_mdb_core_c16.log); \
 	exit $$status
 
 # Each case moves one spare or one of its inputs, in a copy of the level's
 # final DEF, and must fail. The cases on scan and reset wiring run on the
-# top alone.
+# top alone. The derivative's own inventory and revision byte have a case
+# each.
 SPARE_CASES_mdb_lane := moved input_free
 SPARE_CASES_mdb_core := moved input_free reset_gate_tied enable_tied
+SPARE_CASES_mdb_core_c16 := moved revision_cut
 
 check-spares-bad:
 	@mkdir -p $(OWN_DIR)
-	@$(foreach level,mdb_lane mdb_core,$(foreach case,$(SPARE_CASES_$(level)), \
+	@$(foreach level,mdb_lane mdb_core mdb_core_c16,$(foreach case,$(SPARE_CASES_$(level)), \
 	  $(call faulty_copy,tests/cases/spares_$(case).sed,$(BUILD)/$(level)/final.def,$(OWN_DIR)/spares_$(level)_$(case).def); \
 	  if $(call check_spares,$(level),$(OWN_DIR)/spares_$(level)_$(case).def,$(OWN_DIR)/spares_$(level)_$(case).log); then \
 	    echo "check-spares-bad: the check passed $(level) with tests/cases/spares_$(case).sed"; exit 1; fi; \
@@ -706,11 +740,23 @@ RESET_X_RUNS := rtl lane final
 RESET_X_FILES_rtl := $(ECO2_SOURCES)
 RESET_X_FILES_lane := $(filter-out %/mdb_lane.sv,$(ECO2_CORE_RTL)) $(LANE_DIR)/final.v
 RESET_X_FILES_final := $(TOP_DIR)/final.v $(LANE_DIR)/final.v
-# $(1) design files, $(2) label, $(3) log
-reset_x = $(call check_sim,$(CELL_MODELS) models/fakeregfile_128x64.sv $(1) scripts/reset_x_tb.sv,reset_x_tb,, \
+# $(1) design files, $(2) label, $(3) log, $(4) defines
+reset_x = $(call check_sim,$(CELL_MODELS) models/fakeregfile_128x64.sv $(1) scripts/reset_x_tb.sv,reset_x_tb,$(4), \
   +map_run +label=$(2),$(3))
 
-check-reset-x: $(foreach run,$(RESET_X_RUNS),check-reset-x-$(run))
+# The derivative runs on the same RTL with its define, and on its own final
+# netlist.
+C16_RESET_X_RUNS := $(foreach run,$(RESET_X_RUNS),check-reset-x-mdb_core_c16-$(run))
+RESET_X_FILES_mdb_core_c16-rtl := $(RESET_X_FILES_rtl)
+RESET_X_FILES_mdb_core_c16-lane := $(RESET_X_FILES_lane)
+RESET_X_FILES_mdb_core_c16-final = $(C16_CORE)/final.v $(LANE_DIR)/final.v
+
+check-reset-x: $(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)) $(C16_RESET_X_RUNS)
+
+$(C16_RESET_X_RUNS): check-reset-x-mdb_core_c16-%: $(CELL_MODELS) $(ECO2_RTL_DIR)/.patched
+	@mkdir -p $(OWN_DIR)
+	@status=0; $(call reset_x,$(RESET_X_FILES_mdb_core_c16-$*),mdb_core_c16-$*,$(OWN_DIR)/reset_x_mdb_core_c16_$*.log, \
+	  $(DEFINES_mdb_core_c16)) || status=$$?; $(call own_result,$(OWN_DIR)/reset_x_mdb_core_c16_$*.log); exit $$status
 
 $(foreach run,$(RESET_X_RUNS),check-reset-x-$(run)): check-reset-x-%: $(CELL_MODELS) $(ECO2_RTL_DIR)/.patched
 	@mkdir -p $(OWN_DIR)
@@ -730,6 +776,10 @@ check-reset-x-bad: $(CELL_MODELS) $(ECO2_RTL_DIR)/.patched
 	@if $(call reset_x,$(sort $(CORE_RTL) $(LANE_RTL)),base,$(OWN_DIR)/reset_x_base_bad.log); then \
 	  echo "check-reset-x-bad: the check passed the base RTL with uncleared maps"; exit 1; fi
 	@$(call own_expect,check-reset-x-bad,tests/cases/reset_x_uncleared_maps.txt,$(OWN_DIR)/reset_x_base_bad.log)
+	@if $(call reset_x,$(sort $(CORE_RTL) $(LANE_RTL)),mdb_core_c16-base,$(OWN_DIR)/reset_x_mdb_core_c16_base_bad.log, \
+	    $(DEFINES_mdb_core_c16)); then \
+	  echo "check-reset-x-bad: the check passed the derivative without ECO 2 with uncleared maps"; exit 1; fi
+	@$(call own_expect,check-reset-x-bad,tests/cases/reset_x_c16_uncleared_maps.txt,$(OWN_DIR)/reset_x_mdb_core_c16_base_bad.log)
 
 # SCAN SHIFT
 # A pattern shifted through every chain of each level's final netlist, with
@@ -737,15 +787,20 @@ check-reset-x-bad: $(CELL_MODELS) $(ECO2_RTL_DIR)/.patched
 SCAN_FILES_mdb_lane := $(LANE_DIR)/final.v
 SCAN_FILES_mdb_core := models/fakeregfile_128x64.sv $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 SCAN_DEFINES_mdb_core := CORE
+SCAN_FILES_mdb_core_c16 = models/fakeregfile_128x64.sv $(C16_CORE)/final.v $(LANE_DIR)/final.v
+SCAN_DEFINES_mdb_core_c16 := CORE MDB_C16
 SCAN_REPORTS := +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(TOP_DIR)/reports/scan_chains.txt
-# $(1) design files, $(2) defines, $(3) log
-scan_shift = $(call check_sim,$(CELL_MODELS) $(1) scripts/scan_shift_tb.sv,scan_shift_tb,$(2),$(SCAN_REPORTS),$(3))
+SCAN_REPORTS_mdb_core_c16 = +lane_chains=$(LANE_DIR)/reports/scan_chains.txt +core_chains=$(C16_CORE)/reports/scan_chains.txt
+# $(1) design files, $(2) defines, $(3) log, $(4) chain reports where they
+# are not the ECO'd top's
+scan_shift = $(call check_sim,$(CELL_MODELS) $(1) scripts/scan_shift_tb.sv,scan_shift_tb,$(2),$(or $(4),$(SCAN_REPORTS)),$(3))
 
-check-scan-shift: $(foreach level,$(LEVELS),check-scan-shift-$(level))
+check-scan-shift: $(foreach level,$(OWN_LEVELS),check-scan-shift-$(level))
 
-$(foreach level,$(LEVELS),check-scan-shift-$(level)): check-scan-shift-%: $(CELL_MODELS)
+$(foreach level,$(OWN_LEVELS),check-scan-shift-$(level)): check-scan-shift-%: $(CELL_MODELS)
 	@mkdir -p $(OWN_DIR)
-	@status=0; $(call scan_shift,$(SCAN_FILES_$*),$(SCAN_DEFINES_$*),$(OWN_DIR)/scan_shift_$*.log) || status=$$?; \
+	@status=0; $(call scan_shift,$(SCAN_FILES_$*),$(SCAN_DEFINES_$*),$(OWN_DIR)/scan_shift_$*.log,$(SCAN_REPORTS_$*)) \
+	  || status=$$?; \
 	  $(call own_result,$(OWN_DIR)/scan_shift_$*.log); exit $$status
 
 # The bad case cuts the scan input of the middle flop of lane chain 0, which
@@ -1055,16 +1110,25 @@ SIGNOFF_CORNER_ss := SS
 SIGNOFF_CORNER_tt := TT
 SIGNOFF_CORNER_ff := FF
 HANDOFF_MODES := func shift
+# The derivative's views come from its own layout and settings, in the same
+# way. Its settings start from the top's.
+HANDOFF_LEVELS := $(LEVELS) mdb_core_c16
 CORE_VIEW_INPUTS := flow/load.tcl flow/mdb_core.tcl $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc \
   constraints/grade_9600.sdc
+VIEW_INPUTS_mdb_core := $(CORE_VIEW_INPUTS)
+VIEW_INPUTS_mdb_core_c16 := $(CORE_VIEW_INPUTS) flow/mdb_core_c16.tcl
 
-$(TOP_DIR)/mdb_core.lef: $(TOP_DIR)/final.odb flow/abstract.tcl $(CORE_VIEW_INPUTS) $(MACRO_LEFS_mdb_core)
-	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $(call view,flow/abstract.tcl,mdb_core)
+# $(1) top
+define top_views
+$(LEVEL_DIR_$(1))/$(1).lef: $(LEVEL_DIR_$(1))/final.odb flow/abstract.tcl $(VIEW_INPUTS_$(1)) $(MACRO_LEFS_mdb_core)
+	@export LIB_FILES="$(SS_LIBS) $(MACRO_LIBS_mdb_core)"; $$(call view,flow/abstract.tcl,$(1))
 
-$(TOP_DIR)/mdb_core_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(LANE_DIR)/mdb_lane_%.lib flow/timing_model.tcl \
-  $(CORE_VIEW_INPUTS)
-	@export SPEF_FILE=$(TOP_DIR)/final.spef LIB_FILES="$(VIEW_LIBS_$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$*.lib"; \
-	  $(call view,flow/timing_model.tcl,mdb_core)
+$(LEVEL_DIR_$(1))/$(1)_%.lib: $(LEVEL_DIR_$(1))/final.odb $(LEVEL_DIR_$(1))/final.spef $(LANE_DIR)/mdb_lane_%.lib \
+  flow/timing_model.tcl $(VIEW_INPUTS_$(1))
+	@export SPEF_FILE=$(LEVEL_DIR_$(1))/final.spef LIB_FILES="$$(VIEW_LIBS_$$*) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$$*.lib"; \
+	  $$(call view,flow/timing_model.tcl,$(1))
+endef
+$(foreach level,mdb_core mdb_core_c16,$(eval $(call top_views,$(level))))
 
 # The hand-off extraction is OpenROAD's, from the final DEF with the vias'
 # resistance, as sign-off extracts. The flow's own extraction put up to 6.6 ps
@@ -1094,28 +1158,34 @@ STA_EDITED_LIBS := $(sort $(foreach corner,slow typical fast,$(filter $(STA_LIB_
 # up to 4.9 ps of setup slack away from sign-off's.
 HANDOFF_LIBS_mdb_lane = $(STA_CELL_LIBS)
 HANDOFF_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(LANE_DIR)/mdb_lane_$(1).lib
+HANDOFF_LIBS_mdb_core_c16 = $(HANDOFF_LIBS_mdb_core)
+# The derivative reads the top's constraints.
+SDC_LEVEL_mdb_lane := mdb_lane
+SDC_LEVEL_mdb_core := mdb_core
+SDC_LEVEL_mdb_core_c16 := mdb_core
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
 $(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(LEVEL_DIR_$(1))/final.def $(HANDOFF_DIR)/$(1).spef flow/handoff_sdc.tcl \
-  constraints/$(1).$(2).sdc constraints/$(1).sdc constraints/common.sdc constraints/grade_9600.sdc $$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3))) \
+  constraints/$(SDC_LEVEL_$(1)).$(2).sdc constraints/$(SDC_LEVEL_$(1)).sdc constraints/common.sdc constraints/grade_9600.sdc $$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3))) \
   $(MACRO_LEFS_$(1))
 	@mkdir -p $$(@D)/logs && echo "$$(@F)"
-	@LEVEL=$(1) DEF_FILE=$(LEVEL_DIR_$(1))/final.def OUTPUT=$$@ SDC_FILE=constraints/$(1).$(2).sdc \
+	@LEVEL=$(1) DEF_FILE=$(LEVEL_DIR_$(1))/final.def OUTPUT=$$@ SDC_FILE=constraints/$(SDC_LEVEL_$(1)).$(2).sdc \
 	  SPEF_FILE=$(HANDOFF_DIR)/$(1).spef CORNER=$(VIEW_CORNER_$(3)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  LIB_FILES="$$(call HANDOFF_LIBS_$(1),$(VIEW_CORNER_$(3)))" openroad -no_splash -exit -threads $(THREADS) \
 	  flow/handoff_sdc.tcl > $$(@D)/logs/$$(@F).log 2>&1 || { tail -n 20 $$(@D)/logs/$$(@F).log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc)))
 
 # Copies of the final views under the names that integration uses.
-HANDOFF_COPIES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(level), \
+HANDOFF_COPIES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level), \
   .gds .lef .v _pg.v $(foreach corner,slow typical fast,_$(corner).lib))) \
   $(HANDOFF_DIR)/mdb_core.skew_schedule.txt $(HANDOFF_DIR)/mdb_lane.spares.txt $(HANDOFF_DIR)/mdb_core.spares.txt \
-  $(HANDOFF_DIR)/mdb_core.eco2_spares.txt $(HANDOFF_DIR)/mdb_core.eco2_layers.txt
+  $(HANDOFF_DIR)/mdb_core.eco2_spares.txt $(HANDOFF_DIR)/mdb_core.eco2_layers.txt \
+  $(HANDOFF_DIR)/mdb_core_c16.skew_schedule.txt $(HANDOFF_DIR)/mdb_core_c16.spares.txt
 
 copy_view = mkdir -p $(@D) && cp $< $@
 
@@ -1133,6 +1203,10 @@ $(HANDOFF_DIR)/mdb_core_%.lib: $(TOP_DIR)/mdb_core_%.lib
 	@$(copy_view)
 $(HANDOFF_DIR)/mdb_core.skew_schedule.txt: $(TOP_DIR)/reports/skew_schedule.txt
 	@$(copy_view)
+$(HANDOFF_DIR)/mdb_core_c16_%.lib: $(C16_CORE)/mdb_core_c16_%.lib
+	@$(copy_view)
+$(HANDOFF_DIR)/mdb_core_c16.skew_schedule.txt: $(C16_CORE)/reports/skew_schedule.txt
+	@$(copy_view)
 
 # The spare inventories of the base layouts, the spares that ECO 2 took,
 # and the layers that ECO 2 changed, from the two GDS files of the top.
@@ -1140,6 +1214,8 @@ $(HANDOFF_DIR)/mdb_lane.spares.txt: $(LANE_DIR)/final.odb
 	@mkdir -p $(@D) && cp $(LANE_DIR)/reports/spares.txt $@
 $(HANDOFF_DIR)/mdb_core.spares.txt: $(CORE_DIR)/final.odb
 	@mkdir -p $(@D) && cp $(CORE_DIR)/reports/spares.txt $@
+$(HANDOFF_DIR)/mdb_core_c16.spares.txt: $(C16_CORE)/final.odb
+	@mkdir -p $(@D) && cp $(C16_CORE)/reports/spares.txt $@
 $(HANDOFF_DIR)/mdb_core.eco2_spares.txt: $(TOP_DIR)/final.odb
 	@mkdir -p $(@D) && cp $(TOP_DIR)/reports/eco2_spares.txt $@
 $(HANDOFF_DIR)/mdb_core.eco2_layers.txt: $(CORE_DIR)/final.gds $(TOP_DIR)/final.gds scripts/layer_diff.py
@@ -1148,8 +1224,8 @@ $(HANDOFF_DIR)/mdb_core.eco2_layers.txt: $(CORE_DIR)/final.gds $(TOP_DIR)/final.
 	  && mv $@.new $@ && tail -n 2 $@
 
 .PHONY: handoff check-handoff check-handoff-bad
-handoff: mdb_lane-final mdb_lane-views mdb_core-final mdb_core_eco2-final $(HANDOFF_COPIES) $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).spef) \
-  $(HANDOFF_SDCS)
+handoff: mdb_lane-final mdb_lane-views mdb_core-final mdb_core_eco2-final mdb_core_c16-final $(HANDOFF_COPIES) \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).spef) $(HANDOFF_SDCS)
 	@ls -l $(HANDOFF_DIR) | tail -n +2
 
 # HAND-OFF CHECK
@@ -1168,6 +1244,8 @@ check_abstract = LEVEL=$(1) NETLIST=$(HANDOFF_DIR)/$(1).v LEF_FILE=$(2) LAYOUT_D
 
 STA_LIBS_mdb_lane = $(STA_CELL_LIBS)
 STA_LIBS_mdb_core = $(STA_CELL_LIBS) $(RAM_LIB) $(HANDOFF_DIR)/mdb_lane_$(1).lib
+STA_LIBS_mdb_core_c16 = $(STA_LIBS_mdb_core)
+SIGNOFF_NAME_mdb_core_c16 := mdb_core_c16
 
 # $(1) level, $(2) constraints, $(3) mode, $(4) corner, $(5) log: a message
 # between the start and the end of the read fails the read.
@@ -1181,10 +1259,10 @@ check_sdc = name=$(notdir $(2)); LEVEL=$(1) LIB_FILES="$(call STA_LIBS_$(1),$(VI
     grep '^FAIL' $(5) || tail -n 5 $(5); false; \
   else grep '^PASS' $(5); fi
 
-.PHONY: $(foreach level,$(LEVELS),check-handoff-$(level)) check-handoff-sdc
-check-handoff: $(foreach level,$(LEVELS),check-handoff-$(level)) check-handoff-sdc
+.PHONY: $(foreach level,$(HANDOFF_LEVELS),check-handoff-$(level)) check-handoff-sdc
+check-handoff: $(foreach level,$(HANDOFF_LEVELS),check-handoff-$(level)) check-handoff-sdc
 
-$(foreach level,$(LEVELS),check-handoff-$(level)): check-handoff-%:
+$(foreach level,$(HANDOFF_LEVELS),check-handoff-$(level)): check-handoff-%:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@status=0; $(call check_abstract,$*,$(HANDOFF_DIR)/$*.lef,$(HANDOFF_CHECK_DIR)/$*.lef.log) || status=1; \
 	  $(call own_result,$(HANDOFF_CHECK_DIR)/$*.lef.log); \
@@ -1195,7 +1273,7 @@ $(foreach level,$(LEVELS),check-handoff-$(level)): check-handoff-%:
 
 check-handoff-sdc: $(STA_EDITED_LIBS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@status=0; $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	@status=0; $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  { $(call check_sdc,$(level),$(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc,$(mode),$(corner), \
 	  $(HANDOFF_CHECK_DIR)/$(level).$(mode).$(corner).sdc.log); } || status=1;))) exit $$status
 
@@ -1222,11 +1300,12 @@ check-handoff-bad: $(STA_EDITED_LIBS)
 
 # SIGN-OFF
 # Every level is built to GDS and judged whole, the lane first, since the
-# top's check of levels reads the lane's run, then the base top and the top
-# with ECO 2. Each final DEF and GDS must be the one recorded for the release,
-# byte for byte, so a rebuild at a release commit is checked. The lane and the
-# ECO'd top are also timed at the grade of releases 1.0 to 1.2 (sign-off's
-# slack check on its own output folder). The own checks,
+# top's check of levels reads the lane's run, then the base top, the top
+# with ECO 2 and the derivative top. Each final DEF and GDS must be the one
+# recorded for the release, byte for byte, so a rebuild at a release commit
+# is checked. The lane, the ECO'd top and the derivative are also timed at
+# the grade of releases 1.0 to 1.2 (sign-off's slack check on its own output
+# folder). The own checks,
 # the diagnosis and the hand-off views follow. A step that fails does not
 # stop the next, so one run shows all that is open. A release sets
 # SIGNOFF_FLAGS=--release.
@@ -1239,7 +1318,7 @@ OLD_GRADE := 8500
 # Every level and view is compared before the check fails, so one run lists
 # each mismatch and each missing sum.
 .PHONY: check-sums check-sums-bad check-def check-def-bad
-SUM_LEVELS := $(LEVELS) mdb_core_eco2
+SUM_LEVELS := $(LEVELS) mdb_core_eco2 mdb_core_c16
 GDS_SUM_DIR ?= signoff
 # $(1) file type, $(2) its name in messages, $(3) folder of the sums
 check_sums = for level in $(SUM_LEVELS); do \
@@ -1282,11 +1361,12 @@ signoff:
 	$(MAKE) mdb_lane-final mdb_lane-views || status=1; \
 	$(MAKE) mdb_core-final || status=1; \
 	$(MAKE) mdb_core_eco2-final || status=1; \
+	$(MAKE) mdb_core_c16-final c16-design || status=1; \
 	$(MAKE) check-sums || status=1; \
-	for name in mdb_lane mdb_core mdb_core_eco2; do \
+	for name in mdb_lane mdb_core mdb_core_eco2 mdb_core_c16; do \
 	  signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || status=1; \
 	done; \
-	for name in mdb_lane mdb_core_eco2; do \
+	for name in mdb_lane mdb_core_eco2 mdb_core_c16; do \
 	  signoff run signoff/$$name.toml -D grade=$(OLD_GRADE) --only slack \
 	    --out $(BUILD)/signoff/$${name}_$(OLD_GRADE) || status=1; \
 	done; \
