@@ -653,25 +653,25 @@ $(foreach level,$(OWN_LEVELS),check-cells-$(level)): check-cells-%:
 	  $(check_cells) > $(OWN_DIR)/cells_$*.log 2>&1 || status=$$?; \
 	  $(call own_result,$(OWN_DIR)/cells_$*.log); exit $$status
 
-# The top's case lies between the top's hold-buffer bar and the lane's, so it
-# must fail as the top and pass the hold rule as the lane.
+# The top's case lies between the top's hold-buffer bar and the lane's and
+# the derivative's, so it must fail as the top and pass the hold rule as the
+# lane and as the derivative.
+# $(1) level, $(2) case, $(3) log name, $(4) what the case is
+cells_bad_case = if LEVEL=$(1) DEF=tests/cases/$(2).def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/$(3).log 2>&1; then \
+  echo "check-cells-bad: the check passed $(4)"; exit 1; fi; \
+  $(call own_expect,check-cells-bad,tests/cases/$(2).def,$(OWN_DIR)/$(3).log)
+# $(1) level, $(2) log name, $(3) whose bar
+top_case_passes = LEVEL=$(1) DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/$(2).log 2>&1; \
+  grep '^PASS hold $(1)' $(OWN_DIR)/$(2).log \
+  || { echo "check-cells-bad: tests/cases/cells_top_bad.def fails $(3) bar too"; exit 1; }
+
 check-cells-bad:
 	@mkdir -p $(OWN_DIR)
-	@if LEVEL=mdb_lane DEF=tests/cases/cells_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_bad.log 2>&1; then \
-	  echo "check-cells-bad: the check passed a bad layout"; exit 1; fi
-	@$(call own_expect,check-cells-bad,tests/cases/cells_bad.def,$(OWN_DIR)/cells_bad.log)
-	@if LEVEL=mdb_core DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_top_bad.log 2>&1; then \
-	  echo "check-cells-bad: the check passed a top over its hold-buffer bar"; exit 1; fi
-	@$(call own_expect,check-cells-bad,tests/cases/cells_top_bad.def,$(OWN_DIR)/cells_top_bad.log)
-	@LEVEL=mdb_lane DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_top_as_lane.log 2>&1; \
-	  grep '^PASS hold mdb_lane' $(OWN_DIR)/cells_top_as_lane.log \
-	  || { echo "check-cells-bad: tests/cases/cells_top_bad.def fails the lane's bar too"; exit 1; }
-	@if LEVEL=mdb_core_c16 DEF=tests/cases/cells_c16_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_c16_bad.log 2>&1; then \
-	  echo "check-cells-bad: the check passed a derivative top over its bars"; exit 1; fi
-	@$(call own_expect,check-cells-bad,tests/cases/cells_c16_bad.def,$(OWN_DIR)/cells_c16_bad.log)
-	@LEVEL=mdb_core_c16 DEF=tests/cases/cells_top_bad.def MACRO_LEFS= $(check_cells) > $(OWN_DIR)/cells_top_as_c16.log 2>&1; \
-	  grep '^PASS hold mdb_core_c16' $(OWN_DIR)/cells_top_as_c16.log \
-	  || { echo "check-cells-bad: tests/cases/cells_top_bad.def fails the derivative's bar too"; exit 1; }
+	@$(call cells_bad_case,mdb_lane,cells_bad,cells_bad,a bad layout)
+	@$(call cells_bad_case,mdb_core,cells_top_bad,cells_top_bad,a top over its hold-buffer bar)
+	@$(call top_case_passes,mdb_lane,cells_top_as_lane,the lane's)
+	@$(call cells_bad_case,mdb_core_c16,cells_c16_bad,cells_c16_bad,a derivative top over its bars)
+	@$(call top_case_passes,mdb_core_c16,cells_top_as_c16,the derivative's)
 
 # SPARE CELLS
 # Each spare stands where its level's inventory puts it, with its inputs on
