@@ -609,9 +609,10 @@ CORNER_LIBS_slow = $(SS_LIBS) $(RAM_LIB)
 CORNER_LIBS_typical = $(TT_LIBS) $(RAM_LIB)
 CORNER_LIBS_fast = $(FF_LIBS) $(RAM_LIB)
 # $(1) mode, $(2) corner, $(3) lane netlist, $(4) log, $(5) lane parasitics
-# where they are not the layout's, $(6) top, the ECO'd top unless given
+# where they are not the layout's, $(6) top, the ECO'd top unless given,
+# $(7) top netlist where it is not the layout's
 flat_timing = TOP=$(or $(6),mdb_core) MODE=$(1) CORNER=$(2) LIB_FILES="$(CORNER_LIBS_$(2))" LANE_NETLIST=$(3) \
-  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(LEVEL_DIR_$(or $(6),mdb_core))/final.v \
+  LANE_SPEF=$(or $(5),$(LANE_DIR)/final.spef) CORE_NETLIST=$(or $(7),$(LEVEL_DIR_$(or $(6),mdb_core))/final.v) \
   CORE_SPEF=$(LEVEL_DIR_$(or $(6),mdb_core))/final.spef \
   SCHEDULE=$(LEVEL_DIR_$(or $(6),mdb_core))/reports/skew_schedule.txt $(call layout_run,scripts/flat_timing.tcl,$(4))
 # $(1) run, $(2) log, $(3) top
@@ -639,6 +640,11 @@ check-flat-timing-bad:
 	@if $(call flat_timing,func,slow,$(OWN_DIR)/reset_cut.v,$(OWN_DIR)/flat_timing_reset_bad.log,$(OWN_DIR)/reset_cut.spef); then \
 	  echo "check-flat-timing-bad: the check passed a lane whose reset pin reaches no recovery check"; exit 1; fi
 	@$(call own_expect,check-flat-timing-bad,tests/cases/lane_reset_cut.tcl,$(OWN_DIR)/flat_timing_reset_bad.log)
+	@tclsh tests/cases/ram_clock_late.tcl $(C16_CORE)/final.v $(OWN_DIR)/c16_ram_clock_late.v
+	@if $(call flat_timing,func,slow,$(LANE_DIR)/final.v,$(OWN_DIR)/flat_timing_c16_bad.log,,mdb_core_c16, \
+	    $(OWN_DIR)/c16_ram_clock_late.v); then \
+	  echo "check-flat-timing-bad: the check passed a derivative with one RAM off its clock offset"; exit 1; fi
+	@$(call own_expect,check-flat-timing-bad,tests/cases/ram_clock_late.tcl,$(OWN_DIR)/flat_timing_c16_bad.log)
 
 # CELL SHARES
 # Hold buffers by area and SLVT cells by count, over each level's own
