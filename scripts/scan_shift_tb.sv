@@ -22,10 +22,12 @@ module scan_shift_tb;
   // DESIGN
   // Every clock runs from the tester clock, with the resets released, scan
   // enable and scan mode high and every other input at 0.
+`ifdef CORE
 `ifdef MDB_C16
   mdb_core_c16 dut (
-`elsif CORE
+`else
   mdb_core dut (
+`endif
     .hclk (clk), .rclk0 (clk), .rclk1 (clk), .rclk2 (clk), .rclk3 (clk), .fclk (clk),
     .hrst_n (1'b1), .rrst0_n (1'b1), .rrst1_n (1'b1), .rrst2_n (1'b1), .rrst3_n (1'b1), .ahb_hresetn (1'b1),
     .host_wr_data ('0), .host_wr_shadow ('0), .host_wr_valid (1'b0), .host_wr_rank (1'b0),
