@@ -537,7 +537,10 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 	  $(check_floorplan)
 
 # The bad case must fail, and fail on each rule that it breaks.
-check-floorplan-bad:
+.PHONY: check-floorplan-base-bad check-floorplan-c16-bad
+check-floorplan-bad: check-floorplan-base-bad check-floorplan-c16-bad
+
+check-floorplan-base-bad:
 	@mkdir -p $(BUILD)/check
 	@if LEVEL=mdb_lane DEF=tests/cases/floorplan_bad.def FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
 	    SETTINGS=tests/cases/floorplan_bad.tcl MACRO_LEFS= \
@@ -561,11 +564,9 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$rule" $(BUILD)/check/scan_enable_bad.log || { echo "check-floorplan-bad: $$rule not caught"; exit 1; }; \
 	done
 	@grep '^FAIL scan_enable' $(BUILD)/check/scan_enable_bad.log
-	@$(MAKE) --no-print-directory check-floorplan-c16-bad
 
 # The derivative's case turns one register file pair away from its column in
 # a copy of the placed derivative, which must fail the pair rule.
-.PHONY: check-floorplan-c16-bad
 check-floorplan-c16-bad: $(BUILD)/mdb_core_c16/3_place.odb
 	@mkdir -p $(BUILD)/check
 	@$(call faulty_copy,tests/cases/floorplan_c16_pair_turned.sed,$(BUILD)/mdb_core_c16/3_place.def, \
