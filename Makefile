@@ -642,8 +642,8 @@ check-flat-timing-bad:
 	  echo "check-flat-timing-bad: the check passed a lane whose reset pin reaches no recovery check"; exit 1; fi
 	@$(call own_expect,check-flat-timing-bad,tests/cases/lane_reset_cut.tcl,$(OWN_DIR)/flat_timing_reset_bad.log)
 	@tclsh tests/cases/ram_clock_late.tcl $(C16_CORE)/final.v $(OWN_DIR)/c16_ram_clock_late.v
-	@if $(call flat_timing,func,slow,$(LANE_DIR)/final.v,$(OWN_DIR)/flat_timing_c16_bad.log,,mdb_core_c16, \
-	    $(OWN_DIR)/c16_ram_clock_late.v); then \
+	@if $(call flat_timing,func,slow,$(LANE_DIR)/final.v,$(OWN_DIR)/flat_timing_c16_bad.log,,mdb_core_c16,$(strip \
+	    $(OWN_DIR)/c16_ram_clock_late.v)); then \
 	  echo "check-flat-timing-bad: the check passed a derivative with one RAM off its clock offset"; exit 1; fi
 	@$(call own_expect,check-flat-timing-bad,tests/cases/ram_clock_late.tcl,$(OWN_DIR)/flat_timing_c16_bad.log)
 
