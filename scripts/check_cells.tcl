@@ -4,8 +4,8 @@ set failures 0
 # LIMITS
 # Hold-buffer share of standard-cell area at FF. The lane keeps the
 # specification's bar of under 8%. From release 1.2 the top is held to 5.0%,
-# and only a share above that fails.
-set hold_bars {mdb_lane {under 8.0} mdb_core {at most 5.0}}
+# as is the derivative top, and only a share above that fails.
+set hold_bars {mdb_lane {under 8.0} mdb_core {at most 5.0} mdb_core_c16 {at most 5.0}}
 set slvt_limit 25.0                              ;# % of standard cells
 
 proc verdict {ok rule text} {

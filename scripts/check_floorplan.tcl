@@ -7,6 +7,7 @@ set settings [expr {[info exists env(SETTINGS)] ? $env(SETTINGS) : "flow/$level.
 set targets {
   mdb_lane {utilization 58.0 max_layer M5}
   mdb_core {utilization 52.0 max_layer M7 aspect 2.2 channel 12.0}
+  mdb_core_c16 {utilization 52.0 max_layer M7 aspect 2.2 channel 12.0}
 }
 set utilization_tolerance 2.0
 set placed_growth 8.0
@@ -35,6 +36,10 @@ set chain_plan {
     8 hclk 9 hclk 10 fclk
   }
 }
+
+# The derivative top keeps the top's pins and chains.
+dict set pin_sides mdb_core_c16 [dict get $pin_sides mdb_core]
+dict set chain_plan mdb_core_c16 [dict get $chain_plan mdb_core]
 
 if {![dict exists $targets $level]} {
   puts "FAIL setup: no targets for $level"
@@ -209,7 +214,7 @@ if {[llength $macros] > 0} {
 # LOOPBACK STAGES
 # One first-stage lbt_ register for each lbt_in port lies in the north strip,
 # and one second-stage register for each lbt_out port in the south margin.
-if {$level eq "mdb_core"} {
+if {$level in {mdb_core mdb_core_c16}} {
   lassign $core_margin margin_south margin_north
   set strip_bottom [expr {[um [$die yMax]] - $margin_north - $north_strip_height}]
   set margin_top [expr {[um [$die yMin]] + $margin_south + $south_margin}]
