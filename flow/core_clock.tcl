@@ -144,11 +144,22 @@ foreach name $chain {
 # A branch has a buffer beside each group of sinks, one at their centre that
 # drives these, and repeaters back to the chain no further apart than
 # clock_repeater_span, the last beside the chain so that a tap loads it
-# little. It is built on the hclk port net and then moved to its tap.
-proc build_branch {name groups} {
-  set leaves {}
+# little. It is built on the hclk port net and then moved to its tap. Where
+# columns are given (lists of group indices), the leaves of each column hang
+# on a buffer at their centre, and the head drives those buffers.
+proc centre {locations} {
   set x 0.0
   set y 0.0
+  foreach location $locations {
+    set x [expr {$x + [lindex $location 0] / [llength $locations]}]
+    set y [expr {$y + [lindex $location 1] / [llength $locations]}]
+  }
+  list $x $y
+}
+
+proc build_branch {name groups {columns {}}} {
+  set leaves {}
+  set locations {}
   foreach group $groups {
     foreach iterm $group {
       $iterm connect [$::block findNet hclk]
@@ -158,9 +169,22 @@ proc build_branch {name groups} {
       -buffer_cell [buffer_for_load [pin_load $group]] -location $location \
       -buffer_name ${name}_leaf -net_name ${name}_leaf]
     lappend leaves [get_full_name $leaf]/A
-    set x [expr {$x + [lindex $location 0] / [llength $groups]}]
-    set y [expr {$y + [lindex $location 1] / [llength $groups]}]
+    lappend locations $location
   }
+  if {[llength $columns] > 0} {
+    set column_inputs {}
+    set column_locations {}
+    foreach column $columns {
+      set location [centre [lmap index $column {lindex $locations $index}]]
+      set buffer [insert_buffer -load_pins [lmap index $column {lindex $leaves $index}] -buffer_cell $::branch_buffer \
+        -location $location -buffer_name ${name}_column -net_name ${name}_column]
+      lappend column_inputs [get_full_name $buffer]/A
+      lappend column_locations $location
+    }
+    set leaves $column_inputs
+    set locations $column_locations
+  }
+  lassign [centre $locations] x y
   set head [insert_buffer -load_pins $leaves -buffer_cell $::branch_buffer -location [list $x $y] \
     -buffer_name ${name}_head -net_name ${name}_head]
   set input [get_full_name $head]/A
@@ -184,7 +208,19 @@ set ram_groups {}
 foreach iterm $ram_clock_pins {
   dict lappend ram_groups [[$iterm getInst] getName] $iterm
 }
-set ram_first [build_branch hclk_maps [dict values $ram_groups]]
+# Where a map has two RAMs, the RAMs of each column pair hang on a column
+# buffer of their own, so that no clock net spans the whole RAM block.
+set ram_columns {}
+if {[info exists ram_pair_pattern]} {
+  set index 0
+  foreach name [dict keys $ram_groups] {
+    regexp $ram_pair_pattern $name -> map side
+    dict lappend ram_columns [expr {$map / $ram_tiers}] $index
+    incr index
+  }
+  set ram_columns [dict values $ram_columns]
+}
+set ram_first [build_branch hclk_maps [dict values $ram_groups] $ram_columns]
 set ram_sinks [lmap iterm $ram_clock_pins {get_pins [pin_name $iterm]}]
 
 # Lane hclk pins, each early by the lane's own insertion at the slew that its
@@ -203,6 +239,39 @@ puts [format "lane insertion: %.1f ps at %s, %.1f ps slew" $lane_insertion $slow
 # loads the chain a little, so this is done twice. The branches are legalized before they are
 # tuned, and again after, as their first buffers change size.
 detailed_placement
+
+# RAM LEAF PADDING
+# Where the settings ask for it, a RAM leaf that the head reaches earlier
+# than the latest leaf by more than ram_leaf_tolerance gets a buffer ahead of
+# it, sized to bring its RAM nearest the latest. A column three RAMs high puts
+# the middle tier about 20 ps ahead of the outer ones, more than the window
+# of the offset allows, and a smaller leaf would slow the RAM clock edges.
+if {[info exists ram_leaf_padding] && $ram_leaf_padding} {
+  estimate_parasitics -placement
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match hclk_maps_leaf* [$inst getName]]} {
+      set sinks [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction==input"]
+      dict set leaves [$inst getName] [list $inst $sinks [mean_arrival $sinks hclk $slow]]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {name leaf} $leaves {lindex $leaf 2}]]
+  set padded 0
+  dict for {name leaf} $leaves {
+    lassign $leaf inst sinks arrival
+    if {$arrival > $latest - $ram_leaf_tolerance} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set pad [insert_buffer -load_pins [list $name/A] -buffer_cell [lindex $tap_buffers 0] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $chain_pitch}]] \
+      -buffer_name hclk_maps_pad -net_name hclk_maps_pad]
+    trim_buffer [$block findInst [get_full_name $pad]] $sinks $latest
+    incr padded
+  }
+  puts "RAM leaves: $padded of [dict size $leaves] padded to the latest"
+}
+
 set last [$block findInst [lindex $chain end]]
 foreach round {1 2} {
   trim_buffer $last $sample [expr {$insertion_target - [dict get $route_bias registers]}]

@@ -174,12 +174,20 @@ if {[dict exists $target channel]} {
       lappend rams $inst
     }
   }
+  # Where a map has two RAMs, the even one is mirrored west of the map's
+  # logic column and the odd one stands east of it as drawn.
   set west [lindex [lsort -integer [lmap ram $rams {[$ram getBBox] xMin}]] 0]
   foreach ram $rams {
-    set expected [expr {[[$ram getBBox] xMin] == $west ? "MY" : "R0"}]
+    if {[info exists ram_pair_pattern]} {
+      set side ""
+      regexp $ram_pair_pattern [$ram getName] -> map side
+      set expected [dict get {even MY odd R0 {} none} $side]
+    } else {
+      set expected [expr {[[$ram getBBox] xMin] == $west ? "MY" : "R0"}]
+    }
     verdict [expr {[$ram getOrient] eq $expected}] macros "[$ram getName] [$ram getOrient], wants $expected"
   }
-  verdict [expr {[llength $rams] == 6}] macros "[llength $rams] RAMs"
+  verdict [expr {[llength $rams] == $ram_count}] macros "[llength $rams] RAMs"
 }
 
 # KEEP-OUTS
