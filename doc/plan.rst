@@ -1447,9 +1447,10 @@ register files then need a top area of 14,556 um\ :sup:`2` at 52%, about 4,500 u
 
 We take three high in two column pairs. The RAM stack is then taller than the lanes and the south margin, so the west
 block takes the whole core height and the north strip starts at its east edge. The west pair holds maps 0 to 2 and
-the east pair maps 3 to 5, map 0 and map 3 in the south tier. The pairs stand back to back. The RAMs block M1 to M4,
-so the ``map_acc`` columns are reached over them on M5 to M7 and at their north and south ends, and the AHB and scan
-pins on the west edge reach the logic over the west column.
+the east pair maps 3 to 5, map 0 and map 3 in the south tier. The pairs stand back to back, 0.172 um apart, and the
+east pair stands exactly 77 steps of 0.432 um east of the west pair, so that its pins meet every routing grid as the
+west pair's do. The RAMs block M1 to M4, so the ``map_acc`` columns are reached over them on M5 to M7 and at their
+north and south ends, and the AHB and scan pins on the west edge reach the logic over the west column.
 
 .. list-table:: Floorplan sizes of the derivative
    :header-rows: 1
@@ -1474,13 +1475,22 @@ pins on the west edge reach the logic over the west column.
      - 25.110 um
    * - RAM arrangement and west block width
      - three high in two column pairs, map columns free
-     - map columns 16.362 um, block 66.194 um, full core height
+     - map columns 16.372 um, pairs 0.172 um apart, block 66.356 um, full core height
    * - Channel width
      - the base's, 12 um at most
-     - 6.048 um between lanes, 6.382 um between the west block and lane 0
+     - 6.048 um between lanes, 6.220 um between the west block and lane 0
    * - Die width and height
      - about 2.2:1
      - 241.056 x 109.890 um, 2.19:1, 26,490 um\ :sup:`2`
 
 The outline is frozen with the derivative's RTL, and the sign-off configuration of the derivative holds the die area
 to 26,490 um\ :sup:`2` as a goal.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's tree and schedule: the chain below the hclk pin, the lane branch and one RAM offset,
+now on 24 RAM clock pins. A head buffer over the whole RAM block would reach the middle tier about 20 ps ahead of
+the outer tiers. The RAM branch therefore hangs the six RAM leaves of each column pair on a column buffer at their
+centre, and a leaf that its column buffer reaches more than 4 ps before the latest gets a padding buffer. The routed
+pins still spread over some 14 ps, so the offset is aimed at 112 ps, inside the window of 100 to 120 ps at SS.

@@ -1129,3 +1129,103 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``release.rst``
+   * - c16-synth-1
+     - derivative
+     - synthesis, outline solved: 241.056 x 109.890 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,744.8 (4,197.9 after the scan swap)
+     - ``c16_layout.rst``
+   * - c16-layout-1
+     - derivative
+     - detailed route: 441 violations at the east pair's R0 pins and between the pairs
+     - +5.0 (global route)
+     - 0
+     - +0.7 (global route)
+     - 0
+     - 441
+     - n/a
+     - ``c16_layout.rst``
+   * - c16-layout-2
+     - derivative
+     - detailed route: 1,046 violations at the east pair's MY pins
+     - +21.5 (global route)
+     - 0
+     - +1.0 (global route)
+     - 0
+     - 1,046
+     - n/a
+     - ``c16_layout.rst``
+   * - c16-layout-3
+     - derivative
+     - final, east pair on the west pair's grids: RAM pins 102.7 to 127.2 ps early
+     - +30.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,152.5
+     - ``c16_layout.rst``
+   * - c16-layout-4
+     - derivative
+     - final, early RAM leaves padded: RAM pins 102.6 to 122.0 ps early
+     - +31.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 5,177.8
+     - ``c16_layout.rst``
+   * - c16-layout-5
+     - derivative
+     - final, RAM column buffers: RAM pins 96.7 to 110.8 ps early
+     - +36.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,161.8
+     - ``c16_layout.rst``
+   * - c16-layout-6
+     - derivative
+     - final, schedule tolerance 2 ps: RAM pins 83.2 to 106.0 ps early, dropped
+     - +28.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,135.6
+     - ``c16_layout.rst``
+   * - c16-layout-7
+     - derivative
+     - final, RAM offset aimed at 114 ps: RAM pins 106.4 to 121.3 ps early
+     - +40.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 5,158.9
+     - ``c16_layout.rst``
+   * - c16-layout-8
+     - derivative
+     - final, aimed at 112 ps: RAM pins 102.5 to 116.7 ps early
+     - +25.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,161.6
+     - ``c16_layout.rst``
+   * - c16-signoff-1
+     - derivative
+     - sign-off of c16-layout-8 without drc: layout, timing and equivalence pass, bench checks fail on a stale bench copy
+     - +37.5
+     - 0
+     - +4.7
+     - n/a
+     - 0
+     - 5,161.6
+     - ``c16_layout.rst``
