@@ -142,3 +142,15 @@ Bench, coverage, mutants, gate-level simulation, power and IR drop failed, since
 The patched bench in ``build/eco2/tb`` was still the copy from before the derivative's bench was merged, and it was
 patched again while the run went on. The goals of the bench's figures and the record failed with them. DRC was not
 run.
+
+Run c16-signoff-2 (``--only bench,gatesim,power,ir,goals``, its own output folder) on the same layout, with the
+bench copy made afresh (``make c16-design``), passed the bench, gate-level simulation, power and IR drop. Its goals
+check failed only on the period goals, which the slack check measures and this run left out::
+
+    power_mw=167.9 macro_power_mw=151.6 ir_drop_pct=1.324 ir_drop_mv=9.27
+    bench_host_wr_words_per_kcycle=1000 bench_host_rd_words_per_kcycle=1000 bench_map_points_per_kcycle=1000
+    bench_max_read_latency_hclk=12.5
+
+Run c16-8500-1 (``-D grade=8500 --only slack``) passed, with setup +145.4 ps at SS and hold +4.7 ps at FF.
+
+Coverage, mutants, DRC and the record of a whole run have not been run on the derivative, so it is not signed off.

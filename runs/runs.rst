@@ -1229,3 +1229,23 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - 5,161.6
      - ``c16_layout.rst``
+   * - c16-signoff-2
+     - derivative
+     - sign-off of c16-layout-8, bench, gate-level simulation, power and IR drop: pass (IR 1.324%, 167.9 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,161.6
+     - ``c16_layout.rst``
+   * - c16-8500-1
+     - derivative
+     - slack of c16-layout-8 at 8,500 MT/s: pass
+     - +145.4
+     - 0
+     - +4.7
+     - n/a
+     - n/a
+     - 5,161.6
+     - ``c16_layout.rst``
