@@ -1506,3 +1506,12 @@ north and south ends, and the AHB and scan pins on the west edge reach the logic
 
 The outline is frozen with the derivative's RTL, and the sign-off configuration of the derivative holds the die area
 to 26,490 um\ :sup:`2` as a goal.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's tree and schedule: the chain below the hclk pin, the lane branch and one RAM offset,
+now on 24 RAM clock pins. A head buffer over the whole RAM block would reach the middle tier about 20 ps ahead of
+the outer tiers. The RAM branch therefore hangs the six RAM leaves of each column pair on a column buffer at their
+centre, and a leaf that its column buffer reaches more than 4 ps before the latest gets a padding buffer. The routed
+pins still spread over some 14 ps, so the offset is aimed at 112 ps, inside the window of 100 to 120 ps at SS.
