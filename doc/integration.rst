@@ -7,6 +7,59 @@ the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and traini
 leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
 floorplan and clocking in *MDB core plan*.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps the three layouts of release 1.5 byte for byte and adds a derivative top, ``mdb_core_c16``, with
+16-bit map counts (*MDB core interface*, Derivative mdb_core_c16). It is a hard block of its own, built from the same
+sources with the define ``MDB_C16`` on the sources of ECO 2, and holds the same four ``mdb_lane`` partitions. For a
+chip team that takes the derivative in place of ``mdb_core``, the differences are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mdb_core`` with ECO 2
+     - ``mdb_core_c16``
+   * - Cell name in the GDS, LEF, Liberty and netlist
+     - ``mdb_core``
+     - ``mdb_core_c16``
+   * - Outline
+     - 219.888 x 99.900 um
+     - 241.056 x 109.890 um (2.19:1)
+   * - Ports, pin sides and pin order
+     - as listed in Ports and Budgets
+     - the same ports on the same edges and in the same order, spread over the wider and taller edges
+   * - Map register files
+     - six ``fakeregfile_128x64``
+     - twelve, three high in two column pairs in the west block
+   * - ``ID``
+     - 0x4D444232
+     - 0x4D444332
+   * - Map counts and read format
+     - 8 bits, 0x8000 + 0x400M + 8w + 4h
+     - 16 bits, 0x8000 + 0x800M + 8p + 4h, two counts a read
+   * - Power in the workload at TT, register files at 5 mW each
+     - 97.25 mW
+     - 167.9 mW
+   * - Standard-cell area of the top
+     - 4,413.6 um\ :sup:`2`
+     - 5,161.6 um\ :sup:`2`
+
+- Clock: the RAM clock offset covers all 24 register file clock pins (102.5 to 116.7 ps early at SS). The RAM
+  branch hangs each column pair's RAM leaves on a buffer of its own. Every other hclk sink, the lane flops included,
+  sits at the common insertion of 595 ps at SS, as in the base.
+- Supply: the M7 straps keep the base's pitch and run over the derivative's full height. The top's static IR drop is
+  1.32%, within its 1.5% share, with twelve register files counted at 5 mW. The figure rests on the typical-only RAM
+  view and is an estimate.
+- Scan: the chains, their ports and their clock domains are those of the base, with more flops on the top's hclk
+  chains. Test patterns must be generated for the derivative.
+- Firmware tells the derivative by ``ID[31:8]``. Every map read returns two 16-bit counts, and a full map takes 512
+  reads. The recentering controller and every other register behave as in the base with ECO 2.
+- Hand-off: ``make handoff`` builds the derivative's views beside the base's under the name ``mdb_core_c16`` (GDS,
+  LEF, Liberty at three corners, netlists, SPEF, plain SDC of both modes at three corners, skew schedule and spare
+  inventory).
+
 Release 1.5
 -----------
 
