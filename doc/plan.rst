@@ -1443,7 +1443,7 @@ Size of the derivative
 
 The derivative adds to each map 64 accumulator bits, 64 write-back bits, 64 bits each of the forwarding mux, the
 merge after the adds, the zero of a clear and the read select, 32 bits of the point select, the wider adds and the
-select copies. We estimated about 520 cells a map and 25,600 cells in all. The first synthesis counted 26,176 cells
+select copies. We estimated about 520 cells a map and 25,600 cells in all. The first synthesis counted 26,176 cells with the twelve register files and four lanes
 (6,217 registers), against 22,070 for the top with ECO 2: each map grew from about 855 to about 1,300 cells, and the
 top's own glue, where synthesis counts the maps' point select into the read data, from about 1,900 to 3,400. The
 planned size is corrected to 26,200 cells. The ceiling in the limits stays 49,000, 1.9 times the planned size.
