@@ -17,6 +17,24 @@ mdb_core,setup_slack_ns,0.03133
 mdb_core,synth_cells,22213
 mdb_core,timed_endpoints,26831
 mdb_core,wire_length_um,242878
+mdb_core_c16,bench_cycles,126229
+mdb_core_c16,bench_host_rd_words_per_kcycle,1000
+mdb_core_c16,bench_host_wr_words_per_kcycle,1000
+mdb_core_c16,bench_map_points_per_kcycle,1000
+mdb_core_c16,bench_max_read_latency_hclk,12.5
+mdb_core_c16,cell_area_um2,5161.55
+mdb_core_c16,core_area_um2,26135.3
+mdb_core_c16,die_area_um2,26489.6
+mdb_core_c16,excepted_endpoints,5592
+mdb_core_c16,exceptions,16
+mdb_core_c16,hold_slack_ns,0.004713
+mdb_core_c16,max_delays_ns,8.83333
+mdb_core_c16,period_ns,0.83333
+mdb_core_c16,power_mw,167.899
+mdb_core_c16,setup_slack_ns,0.037513
+mdb_core_c16,synth_cells,26160
+mdb_core_c16,timed_endpoints,29505
+mdb_core_c16,wire_length_um,263025
 mdb_core_eco2,bench_cycles,70938
 mdb_core_eco2,bench_host_rd_words_per_kcycle,1000
 mdb_core_eco2,bench_host_wr_words_per_kcycle,1000
