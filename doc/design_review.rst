@@ -661,8 +661,9 @@ both. The address decode of the 2 KB map ranges, the ERROR of byte, unaligned an
      - medium
      - The width changes only the full-count test and the RAM instance, the flag's assignments stay single lines for
        both widths, and the build applies the patch without fuzz and stops on a failed hunk.
-     - Derivative bench: map run before any clear with counts of 65,535 (no flag), clear then saturate, and the
-       derivative's build from a clean checkout
+     - Four-state reset check of the derivative, every map fed before any clear (its bad case, the derivative
+       built without ECO 2's patch, fails on ``ahb_irq``); the derivative's build from a clean checkout in the release
+       run. No bench run raises an uncleared map to 65,535.
    * - C4
      - Map 0 runs and ``hrst_n`` falls in cycle c, the write cycle t of a point. The interface said that points in the
        pipeline are lost and unwritten, but the write enable is a flop with a synchronous reset and the RAM write port
@@ -671,8 +672,8 @@ both. The address decode of the 2 KB map ranges, the ERROR of byte, unaligned an
      - *MDB core interface*, Release 1.1, Resets: the point due in cycle c is written and sets no bit, later ones are
        lost. The derivative's section adds that it goes to its own register file alone. The plan's table of an hclk
        reset says the same.
-     - Derivative bench: reset cut part way, with a point written in cycle c and one in cycle c + 1, map read after
-       the reset
+     - Not covered. The derivative's bench cuts a clear by a reset part way, but no run writes a point in the cycle
+       of the reset (listed as open in the README).
    * - C5
      - Read of point 2k + 1 of map 2 after its last point was even. The plan selected the named register file "in
        the cycle of the read" without a register for it, and the base's request register loads the half only for a
@@ -680,7 +681,8 @@ both. The address decode of the 2 KB map ranges, the ERROR of byte, unaligned an
      - low
      - The request register takes ``shadow[0]`` of a read with its word, and its copy one stage later selects the
        read data in cycle s + 4.
-     - Derivative bench: a map read of every half, alternating with points to the other register file
+     - Derivative bench: every full-map check reads all 256 points and both halves after points to both register
+       files. Reads alternating with points to the other register file are not run.
    * - C6
      - Twelve register files at 5 mW each draw 60 mW, 95 mA at 0.63 V, twice the 48 mA that the base's grid in the
        west block was sized for within the top's 1.5%, and the RAM offset covered 12 clock pins where there are 24.
@@ -695,7 +697,8 @@ both. The address decode of the 2 KB map ranges, the ERROR of byte, unaligned an
      - low
      - About 520 cells a map, 3,100 in all, and a planned size of 25,600. The locked ceiling of 49,000 stays, 1.9
        times the planned size.
-     - First synthesis of the derivative (cell table by unit)
+     - First synthesis of the derivative: 26,176 cells with its macros, so the planned size was corrected again to
+       26,200 (cell table by unit)
    * - C8
      - A host point adds up to 8, so a host map point at full mismatch saturates after 8,192 points, 128 dwells at
        one point per hclk and the default ``RC_DWELL``, not 256.
