@@ -544,3 +544,35 @@ enable tree and a chain. The hand-off checks passed with the layers changed by E
 the hand-off bad cases failed as due.
 
 Not run here: the mutant draws with seeds 1 and 2, and release 1.3's rebuild at its commit.
+
+Release 1.6
+===========
+
+Run release-8 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``36a9bcb``, in a fresh clone with an empty
+``build/``, on 8 threads. It rebuilt release 1.5's lane, base top and top with ECO 2, built the derivative
+``mdb_core_c16`` (layout c16-layout-8) to GDS with its views, found all eight final DEF and GDS files byte for byte
+those recorded in ``signoff/``, ran the sign-off command with its release bars on the four configurations, timed the
+lane, the ECO'd top and the derivative at 8,500 MT/s, ran the own checks, wrote the diagnosis and built and checked
+the hand-off views of both tops. It took 78 minutes, the first 31 beside a CI run on 4 threads (ci-20, passed in
+22.6 minutes), and exited with status 2, from the spare check of the derivative alone.
+
+::
+
+    SIGNOFF PASS mdb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdb_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_c16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    FAIL coverage: 35830 cells, median 8.4 um and farthest 25.8 um (load_slew8756) from a group centre, reach 25.0 um;
+    1 beyond the reach, 0 unplaced: load_slew8756 at 25.8 um
+
+At 8,500 MT/s setup at SS is +180.7 ps in the lane, +137.9 ps at the ECO'd top and +145.4 ps at the derivative. The
+derivative's figures equal those of its dev run c16-signoff-3 on the same layout: setup +37.5 ps at SS, hold +4.7 ps
+at FF, 167.9 mW in the workload at TT, IR drop 1.32%, 30 of 30 mutants. Flat timing passed at SS, TT and FF in both
+modes for both tops (derivative: setup +37.4 ps at SS, hold +5.1 ps at FF, skew 28.0 ps at SS, 24 RAM clock pins
+101.5 to 115.7 ps early at SS). The spare check failed on one cell of the derivative, a repair buffer beside lane
+3's east edge, 0.8 um beyond the reach; every other item passed, and the cell's strip was already at 25.7 um when the
+spare stage placed its groups. The hand-off checks passed for the derivative's abstract, its three Liberty views and
+its twelve SDC files, and the bad cases failed as due.
+
+Not run here: release 1.5's rebuild at ``a41c7e4`` itself (run rebuild-1 rebuilt it at ``35b5c55``, whose sources
+are the same).

@@ -1299,3 +1299,33 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - 5,161.6
      - ``c16_layout.rst``
+   * - c16-signoff-3
+     - derivative
+     - whole sign-off with ``--record`` of c16-layout-8 (``36a9bcb``'s layout, rebuilt byte for byte): SIGNOFF PASS, 29 passed
+     - +37.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 5,161.6
+     - ``release.rst``
+   * - ci-20
+     - all
+     - ``.ci/run`` at ``36a9bcb``, empty ``HOME``, 4 threads, beside release-8: passed, 22.6 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - release-8
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--release`` at ``36a9bcb``, fresh clone, 8 threads, 78 min: eight final files as recorded, SIGNOFF PASS for the lane, the base top, the ECO'd top and the derivative; exit 2 from the derivative's spare reach (25.8 um against 25.0 um)
+     - +30.0 / +37.5
+     - 0
+     - +4.1 / +4.7
+     - 0
+     - 0
+     - 4,413.6 / 5,161.6
+     - ``release.rst``

@@ -9,7 +9,8 @@ and a 144-bit loopback pipeline. Four copies of the hardened lane partition `mdb
 nibble with read and write retiming FIFOs, bit-slip and a shadow comparator. The specification's grade is
 8,500 MT/s (hclk at 1.0625 GHz); releases 1.3 and 1.4 run the core at 9,600 MT/s and meet 8,500 MT/s as well.
 Since release 1.4 the core carries spare cells and a metal revision byte in its base layers, and hands off the top
-with ECO 2, a change made in metal alone. Release 1.5 wires the top's spare flops for such a change.
+with ECO 2, a change made in metal alone. Release 1.5 wires the top's spare flops for such a change. Release 1.6 adds a derivative top, `mdb_core_c16`, with
+16-bit map counts in twelve register files, built from the same sources.
 
 ![Routed top of release 1.5 with ECO 2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r15_route.png)
 
@@ -21,13 +22,14 @@ are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.5 is signed off. One clean `make signoff SIGNOFF_FLAGS=--release` at the release commit `a41c7e4` built
-the lane (release 1.4's DEF byte for byte), the new base top and the top with ECO 2, found all final DEF and GDS
-files as recorded, and gave SIGNOFF PASS for `mdb_lane`, `mdb_core` and `mdb_core_eco2` at 9,600 MT/s with the
-grade's goals and ECO 2's frozen table (section Release 1.5 below). `tb/pending` lists nothing. Release 1.4 is
-superseded and was never signed off, since sign-off's electrical check failed its scan enable tree. Release 1.3 stays
-signed off at its commit; its rebuild was not run again during release 1.5's work. The figures below come from the
-release run release-7 at `a41c7e4`, and the commits after it change documents and run records only.
+Release 1.6 is signed off. One clean `make signoff SIGNOFF_FLAGS=--release` at the release commit `36a9bcb` rebuilt
+the lane, the base top and the top with ECO 2 of release 1.5 byte for byte (DEF and GDS), built the derivative
+`mdb_core_c16`, found all eight final DEF and GDS files as recorded, and gave SIGNOFF PASS for `mdb_lane`,
+`mdb_core`, `mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the grade's goals and the derivative's frozen
+outline (section Release 1.6 below). One own check is not met: a repair buffer of the derivative lies 25.8 um from
+the nearest spare group against the plan's reach of 25.0 um, so the run exited with status 2. It is the one row of
+`tb/pending`. The figures below come from the release run release-8 at `36a9bcb`, and the commits after it change
+documents, run records and `tb/pending` only.
 
 ## Releases
 
@@ -42,12 +44,79 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 | 1.3 | `fcdc7ea` (`v1.3`) | the 9,600 MT/s grade: the lane of release 1.2, and the top laid out again at 1.2 GHz from the same RTL | `git checkout v1.3 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.4 | `e3179b8` (`v1.4`) | superseded, not signed off: spare cells and a metal revision byte in the base layers: the lane of release 1.3 with spares in its free sites, the top laid out again with its spares; and ECO 2 in metal alone on the base's routed top | `git checkout v1.4 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.5 | `a41c7e4` (`v1.5`) | the lane of release 1.4, the top laid out again with a bounded scan enable tree and spare flops wired to hclk, reset and scan, and ECO 2 made again on it in M2 to M5 | `git checkout v1.5 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.6 | `36a9bcb` (`v1.6`) | release 1.5's three layouts byte for byte, and the derivative `mdb_core_c16` (16-bit map counts, twelve register files, ECO 2's function) laid out from the same sources | `git checkout v1.6 && make signoff SIGNOFF_FLAGS=--release` |
 
 At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
 and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone at `10fcfcc` on 8 threads during
 release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), those of its release
 run release-4.
+
+## Release 1.6
+
+Release 1.6 was built at commit `36a9bcb` (tag `v1.6`). One `make signoff SIGNOFF_FLAGS=--release`, in a fresh clone
+with an empty `build/` on 8 threads, rebuilt release 1.5's lane, base top and ECO'd top, built the derivative
+`mdb_core_c16` to GDS with its views, checked all eight final DEF and GDS files against `signoff/*.sha256`, ran the
+sign-off command with its release bars on the four configurations, timed the lane, the ECO'd top and the derivative
+at 8,500 MT/s, ran the own checks on all levels, wrote the diagnosis and built and checked the hand-off views of both
+tops (run release-8, `runs/release.rst`). It took 78 minutes and exited with status 2 (the derivative's spare check, below):
+
+```
+build/mdb_lane/final.def: OK
+build/mdb_core/final.def: OK
+build/mdb_core_eco2/final.def: OK
+build/mdb_core_c16/final.def: OK
+build/mdb_lane/final.gds: OK
+build/mdb_core/final.gds: OK
+build/mdb_core_eco2/final.gds: OK
+build/mdb_core_c16/final.gds: OK
+SIGNOFF PASS mdb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS mdb_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+SIGNOFF PASS mdb_core_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+SIGNOFF PASS mdb_core_c16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+```
+
+- Derivative (`doc/plan.rst`, Derivative with 16-bit map counts; `doc/interface.rst`, Derivative mdb_core_c16):
+  four 16-bit per-DQ counts per point, saturating at 65,535, in two `fakeregfile_128x64` per map with a 128-bit
+  accumulate pipeline of the base's three stages. The define `MDB_C16` on the sources of ECO 2 builds it; without
+  the define the synthesized base, lane and ECO 2 netlists are byte for byte those of release 1.5. `ID` reads
+  0x4D444332, and a map occupies 2 KB of the register map.
+- Its plan was reviewed before its RTL (`doc/design_review.rst`, Derivative review): eight findings, among them the
+  RAM arrangement (three high in two column pairs, full core height), the select fan-out of the map loop and the
+  point written in the cycle of an hclk reset, which also corrects the base's interface text.
+- First synthesis: 26,160 standard cells (plan corrected to 26,200 cells, ceiling 49,000). Outline solved from it and
+  frozen: 241.056 x 109.890 um (2.19:1, 52.0% at the floorplan), a `die_area_um2` goal in
+  `signoff/mdb_core_c16.toml`. No logic path came within 5% of the period at placement; the map loop has +128 ps of
+  setup at SS with the RAM offset.
+- Layout (`runs/c16_layout.rst`, picture `runs/pictures/mdb_core_c16_route.png`): the east RAM pair had to stand on
+  the west pair's routing grid for the router to reach its pins, and the RAM clock branch hangs each column pair on a
+  buffer of its own with padded early leaves, so the 24 RAM clock pins stand 102.5 to 116.7 ps early at SS.
+- Bench: one source runs both tops. The derivative's runs check saturation at exactly 65,535, reads of every point
+  and half, back-to-back points to one point, one word and alternate register files, and a clear cut by `hrst_n`
+  in both register files; `make c16-bench-bad` breaks the accumulator two ways. Sign-off's draw catches 30 of 30
+  mutants and 20 of 20 in control logic on the derivative.
+- Release 1.5's bench gaps are closed: the tests for lane 0's point history address and a recentering fail bit are
+  in the bench, and the draws with seeds 1 and 2 on the base and the ECO 2 RTL catch 26, 27, 26 and 28 of 30 and
+  19, 20, 19 and 20 of 20 in control logic (runs mutants-1 to mutants-4, `runs/mutants.rst`).
+- Own checks take the derivative with their bad cases where the rules change (floorplan with its register file
+  pairs, hold and SLVT shares, four-state reset without ECO 2, spares with a cut revision bit, flat timing with a
+  late RAM leaf), and flat timing now runs at TT as well as SS and FF for both tops.
+- CI takes the derivative's design, bench, coverage and mutants, its synthesis, placement, early sign-off and
+  floorplan check (run ci-20: 22.6 minutes).
+
+| goal or target | bound | base with ECO 2 (release 1.5 layout) | derivative `mdb_core_c16` |
+|---|---|---|---|
+| hclk and rclk periods | at most 0.83334 and 1.66667 ns | 0.83333 and 1.66666 ns | 0.83333 and 1.66666 ns |
+| setup at SS, 9,600 MT/s | no negative slack | +30.0 ps | +37.5 ps |
+| hold at FF | no negative slack | +4.1 ps | +4.7 ps |
+| setup at SS, 8,500 MT/s | no negative slack | +137.9 ps | +145.4 ps |
+| die | the frozen outline | 21,967 um2 | 26,490 um2 (goal at most 26,490) |
+| cell area of the top | base at most 4,838.3 um2, no goal for the derivative | 4,413.6 um2 | 5,161.6 um2 |
+| power in the workload at TT | base at most 100.85 mW, no goal for the derivative | 97.248 mW | 167.9 mW (twelve register files at 5 mW) |
+
+Closed: every target of the specification at every level, the derivative included, and release 1.5's open bench
+gaps and targets table. Open: the derivative's spare reach (one cell at 25.8 um against 25.0 um; every other own
+check passed, the spare check's other items included), and the weaknesses listed below under release 1.6.
 
 ## Release 1.5
 
@@ -313,7 +382,9 @@ for write bit-slip and a read capture of every cycle. Each change names its reas
 
 ## Targets and results
 
-The table gives release 1.5 at 9,600 MT/s, from run rebuild-1: `make signoff` at `35b5c55` (the sources of
+The table gives release 1.5 at 9,600 MT/s, from run rebuild-1, and the derivative `mdb_core_c16` of release 1.6 from
+the release run release-8 at `36a9bcb`, where release 1.5's layouts came out byte for byte the same. Release 1.5's
+column comes from rebuild-1: `make signoff` at `35b5c55` (the sources of
 `a41c7e4`, with records only added) on a newly installed machine, in an empty `build/`, 8 threads. Its final DEF and
 GDS files of the lane, the base top and the ECO'd top were those recorded for release 1.5. Its three sign-off
 verdicts were FAIL on the lock check alone (with the levels check, which reads the lane's verdict), because the
@@ -322,47 +393,72 @@ specification's limits are those of 8,500 MT/s, whose periods are the longest al
 each of them at the shorter periods. The figures of releases 1.0 to 1.4 stand in their records (`runs/release.rst`).
 Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func and shift.
 
-| target | specification | release 1.5 (rebuild-1) |
-|---|---|---|
-| hclk setup at SS | 941.18 ps at most (833.33 ps from release 1.3), 30 ps uncertainty | lane +72.9 ps, base top +31.3 ps, ECO'd top +30.0 ps |
-| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) |
-| hold at FF | 10 ps uncertainty | lane +10.9 ps, base top +4.1 ps, ECO'd top +4.1 ps, flat +6.1 ps |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere |
-| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, ECO'd top +137.9 ps (`-D grade=8500`) |
-| slew, capacitance and fanout | Liberty's limits (320 ps of slew at SS) | met at every level; worst slew lane 182.4 ps, top 198.2 ps |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 9.0 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) |
-| flat timing of the hierarchy | no negative slack | setup +25.6 ps at SS, hold +6.1 ps at FF (ECO'd top with the lane) |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 21.0 ps at SS, 19.7 ps at FF over 13,500 registers |
-| insertion at lane flops | 595 ps at SS | 590.8 to 603.9 ps, mean 596.1 ps |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 107.2 to 109.7 ps at SS, 62.7 to 65.1 ps at FF, 12 pins |
-| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.83%, top 2.30% |
-| SLVT cells | at most 25% per level | lane 0.25%, top 4.38% |
-| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.3% |
-| channels between partitions | at most 12 um | 6.048 um |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um |
-| layers | lanes M1 to M5, top to M7 | as specified |
-| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 |
-| read latency | at most 14 hclk | 12.5 hclk worst |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, base top 22,213, ECO 2's patched synthesis 22,060 |
-| cell area and power (goals of releases 1.3 and 1.4) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,413.6 um2 and 97.246 mW (ECO 2 97.248 mW), lane 1,871.2 um2 and 3.147 mW |
-| coverage | 90% of lines and branches | lane 100% and 100%, base top 99.8% and 99.8%, ECO 2's bench 99.8% and 99.8% |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20, base top 29 of 30 and 20 of 20, ECO 2's bench 30 of 30 and 20 of 20 |
+| target | specification | release 1.5 (rebuild-1) | derivative (release-8) |
+|---|---|---|---|
+| hclk setup at SS | 941.18 ps at most (833.33 ps from release 1.3), 30 ps uncertainty | lane +72.9 ps, base top +31.3 ps, ECO'd top +30.0 ps | +37.5 ps |
+| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) | no rclk register at the top; the lane is release 1.5's |
+| hold at FF | 10 ps uncertainty | lane +10.9 ps, base top +4.1 ps, ECO'd top +4.1 ps, flat +6.1 ps | +4.7 ps, flat +5.1 ps |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | no negative setup or hold slack anywhere |
+| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, ECO'd top +137.9 ps (`-D grade=8500`) | setup at SS +145.4 ps |
+| slew, capacitance and fanout | Liberty's limits (320 ps of slew at SS) | met at every level; worst slew lane 182.4 ps, top 198.2 ps | met; worst slew 150.3 ps |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 9.0 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) | no negative slack, hclk port registers within 10.4 ps of the mean arrival |
+| flat timing of the hierarchy | no negative slack | setup +25.6 ps at SS, hold +6.1 ps at FF (ECO'd top with the lane) | setup +37.4 ps at SS, hold +5.1 ps at FF |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 21.0 ps at SS, 19.7 ps at FF over 13,500 registers | 28.0 ps at SS, 26.1 ps at FF over 14,122 registers |
+| insertion at lane flops | 595 ps at SS | 590.8 to 603.9 ps, mean 596.1 ps | 585.5 to 599.9 ps, mean 591.1 ps |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 107.2 to 109.7 ps at SS, 62.7 to 65.1 ps at FF, 12 pins | 101.5 to 115.7 ps at SS, 59.0 to 64.5 ps at FF, 24 pins |
+| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.83%, top 2.30% | 1.96% (aim 5.0%) |
+| SLVT cells | at most 25% per level | lane 0.25%, top 4.38% | 5.24% |
+| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% | 1.32% with twelve register files |
+| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.3% | top 52.0% |
+| channels between partitions | at most 12 um | 6.048 um | 6.048 um, 6.220 um beside the RAM block |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | 241.056 x 109.890 um (2.19:1), 26,490 um2 frozen |
+| layers | lanes M1 to M5, top to M7 | as specified | as specified |
+| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | writes 1000, reads 1000, map points 1000 |
+| read latency | at most 14 hclk | 12.5 hclk worst | 12.5 hclk worst |
+| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, base top 22,213, ECO 2's patched synthesis 22,060 | 26,160 against the ceiling of 49,000 (plan 26,200) |
+| cell area and power (goals of releases 1.3 and 1.4) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,413.6 um2 and 97.246 mW (ECO 2 97.248 mW), lane 1,871.2 um2 and 3.147 mW | 5,161.6 um2 and 167.9 mW (no goal) |
+| coverage | 90% of lines and branches | lane 100% and 100%, base top 99.8% and 99.8%, ECO 2's bench 99.8% and 99.8% | 99.8% and 99.8% |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20, base top 29 of 30 and 20 of 20, ECO 2's bench 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
 
 ## Open items and known weaknesses
 
-`tb/pending` holds no row. `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists,
-SPEF, plain SDC for both modes at three corners at the grade's periods, and the skew schedule) from the lane and the
-top in `build/`, and `make check-handoff` reads them back. In release 1.3 every hand-off SDC gave sign-off's worst
-setup and hold slack in a plain timer (`runs/release.rst`, `doc/integration.rst`). The views of releases 1.0 to 1.2
-build at their commits.
+`tb/pending` holds one row, the derivative's spare reach. `make handoff` builds the hand-off views (GDS, LEF,
+Liberty at three corners, netlists, SPEF, plain SDC for both modes at three corners at the grade's periods, the skew
+schedule and the spare inventories) of the lane, the top with ECO 2 and the derivative in `build/`, and
+`make check-handoff` reads them back. In release 1.6 every hand-off SDC gave sign-off's worst setup and hold slack in
+a plain timer (run release-8). The views of releases 1.0 to 1.5 build at their commits.
 
 Nothing below is hidden by a check:
 
-- Release 1.5: the two bench gaps that release 1.4's extra mutant draw on the patched RTL (`--seed 2`) found,
-  lane 0's point history address and a recentering fail bit, still have no test, and the draws with seeds 1 and 2
-  on the base and the patched RTL were not run again for this release. Sign-off's own draw catches 29 of 30 and 20
-  of 20 control mutants on the base top, and all of both on the ECO'd top.
+- Release 1.6: in the derivative no bench run writes a map point in the cycle in which `hrst_n` falls, so the
+  review's finding that such a point is written (*MDB core interface*, Release 1.1, Resets) has no test, in the base
+  or the derivative. Reads alternating with points to the other register file are not run either.
+- Release 1.6: in the derivative a point that follows its earlier copy after an idle cycle, or with another point
+  between, occurs only in the host maps, since lane points come in back-to-back pairs. All six maps are the same
+  module.
+- Release 1.6: the 24 RAM clock pins of the derivative stand 101.5 to 115.7 ps early at SS in flat timing, inside
+  the 100 to 120 ps window by 1.5 ps at the early end. The routed RAM pins still spread about 14 ps. Hold at FF is
+  +4.7 ps, on `lbt_in`.
+- Release 1.6: the router reaches the derivative's RAM pins only with the east RAM pair on the same routing grid as
+  the west pair. Two other offsets failed with 441 and 1,046 violations at one pin column, and the rule behind it was
+  not found (`runs/c16_layout.rst`).
+- Release 1.6: the interface does not say which `HOST_TIMING.phy_latency` tags a host word when the register is
+  written under traffic. The bench steps it only where the word of the changing cycle mismatches nowhere.
+- Release 1.6: seed 1's draw left lane 2's `rd_idle` ignoring a non-empty read FIFO as a survivor that a short test
+  could reach (a burst into lane 2 alone while its rank resynchronizes); it has none yet. A trial lane reset test
+  (first writes after an rclk reset at eight slot phases) failed once on the released RTL, with lane 1 sending a word
+  that the bench did not expect and `WR_DROPS` one above the bench's count, and passed with its register reads moved.
+  Whether the bench or the design is at fault was not found, and the test was not kept (`runs/mutants.rst`).
+- Release 1.6: survivors of the seed 1 and 2 draws that no port shows, by reasoning and not proved: a write FIFO
+  entry's clock gate inverted, lane 2's slot-count synchronizer bit, the sequencer's extra code requests, lane 3's
+  echo reset bypass, lane 2's rclk reset synchronizer first flop without reset, and lane 0's held codes loaded every
+  cycle (`runs/mutants.rst`).
+- Release 1.6: `duplicates` on the changes of releases 1.5 and 1.6 finds only stage rules of the Makefile, setup
+  sequences of the bench and declaration blocks of the same shape, and the derivative's two register file instances,
+  kept apart so that the floorplan finds each by name. None was merged.
+- Release 1.5 (closed in release 1.6): the two bench gaps that release 1.4's extra mutant draw on the patched RTL
+  (`--seed 2`) found, lane 0's point history address and a recentering fail bit, had no test, and the draws with
+  seeds 1 and 2 were not run again for release 1.5.
 - Release 1.5: setup at SS at the base top is +31.3 ps against +38.4 ps in release 1.3. The layout with larger
   setup margins reached +39.0 ps but would have made ECO 2 change M6 (`runs/setup_r14.rst`).
 - Release 1.5: ECO 2 removes 24.7 um of M5 and two VIA45 vias from base nets it reroutes, so M5 and V4 count among
