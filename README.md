@@ -22,13 +22,15 @@ are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.6 is signed off. One clean `make signoff SIGNOFF_FLAGS=--release` at the release commit `36a9bcb` rebuilt
+Release 1.6 has one open item, so the derivative is not signed off in full. One clean `make signoff
+SIGNOFF_FLAGS=--release` at the release commit `36a9bcb` rebuilt
 the lane, the base top and the top with ECO 2 of release 1.5 byte for byte (DEF and GDS), built the derivative
 `mdb_core_c16`, found all eight final DEF and GDS files as recorded, and gave SIGNOFF PASS for `mdb_lane`,
 `mdb_core`, `mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the grade's goals and the derivative's frozen
-outline (section Release 1.6 below). One own check is not met: a repair buffer of the derivative lies 25.8 um from
-the nearest spare group against the plan's reach of 25.0 um, so the run exited with status 2. It is the one row of
-`tb/pending`. The figures below come from the release run release-8 at `36a9bcb`, and the commits after it change
+outline (section Release 1.6 below). One of the project's own checks is not met: a repair buffer of the derivative
+lies 25.8 um from the nearest spare group against the plan's reach of 25.0 um, so the run exited with status 2. It
+is the one row of `tb/pending`. The lane, the base top and the ECO'd top passed every check and stay signed off as
+in release 1.5. The figures below come from the release run release-8 at `36a9bcb`, and the commits after it change
 documents, run records and `tb/pending` only.
 
 ## Releases
