@@ -436,7 +436,7 @@ path, Lane write path, Write bit-slip):
   UIs from that cycle.
 - rclkK runs without a stop between resets of lane K. Its phase may wander against hclk by up to the margins of the
   plan's drift table (5.6 ns early and about 26 ns late at the default ``wr_latency`` of 4), counted from the lane's
-  last reset, and no sustained frequency offset is allowed. Beyond the early margin ``LANE_STATUS.wr_late`` is set.
+  last reset, and no sustained frequency offset is allowed. Beyond the early margin words can leave late, and each late word sets ``LANE_STATUS.wr_late``.
 
 Port budgets
 ------------

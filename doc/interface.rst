@@ -19,6 +19,8 @@ Conventions
   at the rising edge that ends cycle n.
 - All resets are active low. "The hclk domain is in reset" means from the falling edge of ``hrst_n`` until the second
   rising ``hclk`` edge after ``hrst_n`` rises (the reset synchronizer). The same holds for ``rrstK_n`` with ``rclkK``.
+  A register takes its reset at the first rising edge of its clock after the reset port falls, so outputs keep their
+  values until that edge. Only the AHB outputs take ``ahb_hresetn`` at once (Resets of one domain).
 
 Clocks and resets
 -----------------
@@ -110,7 +112,9 @@ when valid, and zero otherwise.
 
 The host schedules its requests. A word's capture edge is the later of the two rclk edges at which its lanes sample
 it with ``dramK_rd_valid`` = 1. Counting the hclk cycle that holds the capture edge as cycle 1, a request made in
-cycle 4 or later finds the word in both lanes, and its ``host_rd_valid`` cycle is cycle 11 or later. A release
+cycle 4 or later finds the word in both lanes, and its ``host_rd_valid`` cycle is cycle 11 or later. A request made in
+cycle 3, or in cycle 4 when the capture edge falls within 50 ps before an hclk edge, may or may not find it, and one
+made in cycle 2 or earlier does not. A release
 latency of L hclk (11 to 14, programmed in the host) therefore puts the request in cycle L - 7. A capture edge that
 falls within 50 ps before an hclk edge may need its request one cycle later, because the write pointer synchronizer
 can miss that edge. Every word must reach ``host_rd_data`` within 14 hclk (11.67 ns at 9,600 MT/s, 13.18 ns at 8,500 MT/s) of its capture edge.
@@ -135,7 +139,8 @@ Host comparison. For every cycle with ``host_wr_valid`` = 1, the mismatch word `
 1 to each of the 64 host counters ``HCNT[8*d+u]`` whose bit is 1, saturating at 65535. It also forms one point for each
 of maps 4 and 5: per DQ, the number of mismatching UIs (0 to 8), tagged with the host point that stood on
 ``host_shadow_code`` and ``host_vref_step`` ``HOST_TIMING.phy_latency`` cycles earlier (0 means the same cycle). Map 4
-takes DQ 0 to 3, map 5 DQ 4 to 7. A dropped write word is compared too.
+takes DQ 0 to 3, map 5 DQ 4 to 7. A dropped write word is compared too. A ``HOST_TIMING`` write that starts in cycle s
+tags the host words from cycle s + 1 on.
 
 DRAM PHY, lane K (rclkK)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,8 +169,13 @@ The slave follows AHB-Lite with a 16-bit address and 32-bit data.
 - ``ahb_hrdata`` is valid in the last cycle of an OKAY read and zero otherwise.
 - ``ahb_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, registered in hclk and re-timed into fclk, so it
   follows ``STATUS`` one hclk and two fclk cycles late.
-- A top register access takes 5 wait states and a lane register or map access 6, counted from the address phase.
-  Transfers taken soon after an hclk reset, and one taken in the first cycle after ``ahb_hresetn`` rises, take more
+- Wait states are the data-phase cycles with ``ahb_hreadyout`` = 0. The bridge raises its answer at the hclk edge that
+  begins cycle s + 3 for a top register and s + 7 for a lane register or a map read that is served (Release 1.1,
+  Timing). A top register access therefore takes 5 wait states, and a lane register or map access 6 at 8,500 MT/s and
+  5 or 6 at 9,600 MT/s, set by the phase of fclk against hclk. An address in no listed range, and a map access that is
+  refused, are answered as a top register. A transfer refused for its size or alignment, or while the fclk side sees
+  the hclk domain in reset, gets the two-cycle ERROR with no wait state before it.
+- Transfers taken soon after an hclk reset, and one taken in the first cycle after ``ahb_hresetn`` rises, take more
   (see Resets of one domain).
 
 Scan
@@ -282,7 +292,8 @@ Top registers
      - ``RC_CTRL``
      - [0] host_en, [1] dram_en, [10:8] eval_vref
      - 0
-     - RW
+     - RW. Software changes eval_vref only while both enables are 0, since a change during a sweep mixes two rows in
+       that sweep's record.
    * - 0x054
      - ``RC_DWELL``
      - [15:0]
@@ -372,7 +383,8 @@ Map accumulation
 While a map's run bit is 1, every point delivered to it adds its four per-DQ counts into the addressed half, each count
 saturating at 255. Points arrive back to back, one per hclk per map, and points to the same word or half in
 consecutive cycles all count. While the run bit is 0, points are discarded. Clearing the run bit lets the points
-already accepted (at most three) finish, and the map stays busy until they are written.
+already accepted (at most three) finish, and the map stays busy until they are written. A ``MAP_RUN`` write that
+starts in cycle s decides for the points written from cycle s + 5 on (cycle t of Release 1.1, Timing).
 
 Map sources: map K (K from 0 to 3) takes lane K's points, map 4 host DQ 0 to 3 and map 5 host DQ 4 to 7.
 
@@ -393,15 +405,21 @@ that side's code registers and changes them itself.
   after the record is cleared and count in it. Software should set a point outside that row before it sets the
   enable.
 - After the last point, the sequencer waits 64 hclk for tagged words still in flight. Words are recorded during the
-  sweep and this wait only. The evaluation then takes 9 hclk on the host side and 17 on the DRAM side, and a code
+  sweep and this wait only. A word counts when its point reaches the controller in one of those cycles, two cycles
+  after a host word stands on the host port and one cycle after a lane's ``map_valid``. Words whose points reach it
+  during the evaluation and the cycle after it count in no record. The evaluation then takes 9 hclk on the host side and 17 on the DRAM side, and a code
   register is written only where a code moves. For each DQ whose row has at
   least one shadow code seen without a mismatch, with ``lo`` the least and ``hi`` the greatest such code,
   ``centre = (lo + hi) >> 1``. If ``centre`` is above 16 the DQ's main delay code goes up by 1, if below 16 it goes
   down by 1, saturating at 63 and 0. A DQ with no passing code keeps its code.
 - The sweep count in ``RC_SWEEPS`` goes up, ``STATUS.host_done`` or ``STATUS.dram_done`` is set, and a new sweep starts
-  while the enable is still 1.
+  while the enable is still 1. In the cycle after the evaluation the codes move, the sweep is counted, the done flag is
+  set and the next sweep writes point 0, so point 0 recurs every 256 x ``RC_DWELL`` + 74 hclk on the host side and
+  256 x ``RC_DWELL`` + 82 on the DRAM side.
 - Clearing the enable stops the sequencer at once and leaves the codes as they are. Setting it starts a sweep from
-  point 0.
+  point 0. For an ``RC_CTRL`` write that starts in cycle s, point 0 stands from cycle s + 3 after an enable is set.
+  After an enable is cleared, a change that its sequencer made at the end of cycle s + 1 still shows from s + 2, and
+  none follows.
 - The controller never starts, stops, reads or clears a map. A map that is clearing is simply busy to software.
 
 A DRAM-side code register write is sent to its lane with ``code_req`` in the first cycle that shows the new value,
@@ -559,7 +577,8 @@ Lane comparison. Every word delivered with ``rd_valid`` = 1 forms the mismatch w
 word. Each 1 bit adds 1 to the lane counter ``CNT[8*d+u]`` (saturating at 65535). The word also gives two map points
 with its tag, on consecutive hclk: first UI 0 to 3, then UI 4 to 7, each with per-DQ counts of mismatching UIs (0 to
 4). For a pop in cycle p at the lane port, the points appear in cycles p + 4 and p + 5 when the buffer is empty. A
-buffer holds two words, and a word that arrives in the cycle a slot frees is taken. A word that finds it full gives no
+buffer holds two words, and a word that arrives in the cycle a slot frees is taken. A word delivered for a pop in
+cycle p arrives in cycle p + 3, and its slot frees in the cycle of its second point. A word that finds it full gives no
 points and counts in ``LANE_STATUS.map_drops``, which saturates at 65535. Three pops in a row give all their points
 and a fourth in a row is dropped.
 With one pop every other hclk on average, no point is lost.
@@ -570,7 +589,9 @@ into a full FIFO.
 
 Ready. The lane is ready when both domains are out of reset, the codes held on the hclk side have been resent and
 acknowledged since the rclk domain last left reset, and ``2 * L + 4`` hclk cycles have passed since that
-acknowledge, so ``wr_space`` leaves 0 ``2 * L + 5`` cycles after the ``code_ack`` pulse. While not ready, the write
+acknowledge, so ``wr_space`` leaves 0 ``2 * L + 5`` cycles after the ``code_ack`` pulse. The resend's ``code_ack``
+pulse comes at most 17 hclk after the reset port rises, whichever way the synchronizers resolve, so ``wr_space``
+leaves 0 at most ``2 * L + 22`` hclk after it. While not ready, the write
 FIFO and read FIFO are held empty, ``wr_space`` is 0, ``rd_error`` is 1, and the read side acts as during a flush.
 
 Code crossing. The hclk side keeps the latest requested codes. When a request arrives while none is in flight they
@@ -607,8 +628,11 @@ Word addresses on ``cfg_addr``.
      - [0] rd_overflow, [1] wr_overflow, [2] rclk_reset_seen, [3] wr_late; [11:8] rd_peak (RO); [31:16] map_drops
        (RO)
      - 0
-     - [3:0] W1C sticky. rd_peak is the largest read FIFO occupancy seen by the hclk side since the last write to this
-       register. Any write clears rd_peak and map_drops.
+     - [3:0] W1C sticky. rclk_reset_seen is set in every hclk cycle outside the hclk domain's reset in which the rclk
+       reset, synchronized to hclk, is still asserted. The synchronized reset rises at the second rising hclk edge
+       after the rclk domain leaves reset, so after power-up the bit is set when that edge comes after the hclk domain
+       leaves reset. rd_peak is the largest read FIFO occupancy seen by the hclk side since the occupancy of cycle s
+       of the last write to this register. Any write clears rd_peak and map_drops.
    * - 3
      - ``CNT_CLEAR``
      - [0]
@@ -738,10 +762,15 @@ already at 255. The other half of the word is not looked at. Then:
 
 A register access starts in cycle s, the cycle in which the request reaches the hclk register file. For an AHB
 transfer whose address phase is sampled at ``fclk`` edge F, the bridge raises its request at the next rising ``fclk``
-edge F + 1, and cycle s begins at the third rising ``hclk`` edge after F + 1. When F + 1 falls within the
+edge F + 1, and cycle s begins at the third rising ``hclk`` edge after F + 1. When F is the edge that ends the data
+phase of an earlier transfer that crossed to hclk, the bridge first waits for that transfer's acknowledge to fall and
+raises the request at F + 2, so the transfer takes one wait state more. When F + 1 falls within the
 synchronizer's setup and hold window of an ``hclk`` edge, s may be one cycle later. This holds in release 1.0 as well,
 outside the hold-off after an hclk reset. An access that starts in cycle s reads the values that stand in cycle s + 1,
-the cycle in which it is read, and a write takes effect from cycle s + 2. A ``MAP_STATUS`` read that starts in cycle s
+the cycle in which it is read, and a write takes effect from cycle s + 2. ``HCNT`` differs by one cycle each way. A
+host write word of cycle n is in its counts from cycle n + 2. A read of ``HCNT[i]`` that starts in cycle s returns the
+count of cycle s, and an ``HCNT_CLEAR`` write that starts in cycle s clears the counters at the end of cycle s + 2,
+which loses the words of cycle s + 1. A ``MAP_STATUS`` read that starts in cycle s
 therefore shows a point written in cycle s or earlier. A W1C write of ``STATUS[4]`` that starts in cycle s clears the
 bit from cycle s + 2. ``ahb_irq`` falls as it rises, one hclk and two fclk cycles after ``STATUS & IRQ_ENABLE``
 becomes 0.

@@ -526,7 +526,7 @@ The host side and the DRAM side have independent sequencers with the same rules,
 
 - While a side is enabled it owns that side's code registers. A register write to them gets ERROR.
 - A sweep visits the 256 points, Vref outer and shadow code inner, and holds each for ``RC_DWELL`` hclk. A sweep takes
-  256 x ``RC_DWELL`` + 64 hclk, about 15.5 us at the default dwell.
+  256 x ``RC_DWELL`` + 74 hclk on the host side and + 82 hclk on the DRAM side, about 15.5 us at the default dwell.
 - For the row ``RC_CTRL.eval_vref`` it records per DQ and shadow code whether tagged words were seen and whether any
   mismatched.
 - At the end of a sweep each DQ's main delay code moves one step towards the centre of its passing shadow codes. A DQ

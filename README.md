@@ -444,8 +444,6 @@ Nothing below is hidden by a check:
 - Release 1.6: the router reaches the derivative's RAM pins only with the east RAM pair on the same routing grid as
   the west pair. Two other offsets failed with 441 and 1,046 violations at one pin column, and the rule behind it was
   not found (`runs/c16_layout.rst`).
-- Release 1.6: the interface does not say which `HOST_TIMING.phy_latency` tags a host word when the register is
-  written under traffic. The bench steps it only where the word of the changing cycle mismatches nowhere.
 - Release 1.6: seed 1's draw left lane 2's `rd_idle` ignoring a non-empty read FIFO as a survivor that a short test
   could reach (a burst into lane 2 alone while its rank resynchronizes); it has none yet. A trial lane reset test
   (first writes after an rclk reset at eight slot phases) failed once on the released RTL, with lane 1 sending a word
@@ -556,8 +554,8 @@ Nothing below is hidden by a check:
   every domain before the first clock edge.
 - IR drop is fed over each level's supply pins on its top layer, since the specification gives no bump or pad
   positions, so the figures leave out the package and the grid above M7.
-- The specification gives no bound on the time a DRAM-side code takes to cross and be acknowledged, so the bench
-  checks readiness after an rclk reset only relative to the PHY latency.
+- The bench checks readiness after an rclk reset only relative to the PHY latency, and not against the bound of 17
+  hclk from the release to the resend's `code_ack` (*MDB core interface*, Lane ports, Ready).
 - The detailed router repeats at a fixed thread count here, but route.tcl calls it again when violations remain.
 - Release 1.1: the sign-off command's mutant draw on the patched RTL fell on no line of the change. `make
   bench-flags-bad` breaks the flag logic in `rtl/` in 14 ways (`tests/cases/saturation_*.sed`, named `eco1_*.sed`
