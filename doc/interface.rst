@@ -692,7 +692,9 @@ are held empty, so the rclk sides stop sending write words and discard read word
 codes, which show their reset values. Maps keep their RAM contents but stop (run bits 0), and a clear in progress stops
 part way, so the map must be cleared again. The RAM write port has no reset, so with ``hrst_n`` falling in cycle c the
 zero due in cycle c is still written. The zeros due from cycle c + 1 on are not, and those words keep their old counts.
-AHB transfers get ERROR (see AHB responses). After release, the lanes resend their held codes (reset values), and each
+AHB transfers get ERROR (see AHB responses). The ``dramK_`` code ports keep their codes through the reset. A code send
+still in flight when ``hrst_n`` falls either lands whole on them, at the latest at the first rising ``rclkK`` edge after
+the fall, or is lost. After release, the lanes resend their held codes (reset values), and each
 lane is ready ``2 * L + 4`` hclk after the acknowledge, about 20 hclk. Host requests in the first cycle after the reset
 ends are taken: a write is dropped until its lanes are ready, a read returns ``host_rd_valid`` = 0 until its rank has
 resynchronized.

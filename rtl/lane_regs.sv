@@ -180,13 +180,14 @@ module lane_regs (
   end
 
   // SETTINGS TO THE LANE CLOCK
-  // Software changes these only while the lane is idle, which makes them quasi-static
+  // Software changes these only while the lane is idle, which makes them quasi-static. An hclk reset changes them at
+  // any time, so the lane clock copy holds their reset values through the link reset, which covers that change.
   sync_2ff #(
     .WIDTH       (31),
     .RESET_VALUE ({12'd0, 12'd0, 3'd0, RESET_WR_LATENCY})
   ) settings_sync (
     .clk   (rclk),
-    .rst_n (rclk_reset_n),
+    .rst_n (rclk_link_reset_n),
     .d     ({rd_slip_setting, wr_slip_setting, phy_latency_setting, wr_latency_setting}),
     .q     ({rd_slip, wr_slip, phy_latency, wr_latency})
   );
@@ -224,14 +225,16 @@ module lane_regs (
   always_ff @(posedge hclk) begin
     if (!hclk_reset_n) begin
       held_codes <= RESET_CODES;
-      sent_codes <= RESET_CODES;
-    end else begin
-      if (request) begin
-        held_codes <= request_codes;
-      end
-      if (send) begin
-        sent_codes <= request ? request_codes : held_codes;
-      end
+    end else if (request) begin
+      held_codes <= request_codes;
+    end
+  end
+
+  // The sent codes take no reset and hold through the link reset, because the lane clock may still load them at its
+  // first edge after either reset starts. The resend after the reset loads them from the held codes.
+  always_ff @(posedge hclk) begin
+    if (hclk_link_reset_n && send) begin
+      sent_codes <= request ? request_codes : held_codes;
     end
   end
 
@@ -316,5 +319,18 @@ module lane_regs (
     .d     (acknowledge_toggle),
     .q     (acknowledge_seen)
   );
+
+  // SENT CODES HELD FOR THE LOAD
+  // A load can follow while either toggle differs from the acknowledge, so the sent codes must not change at an
+  // hclk edge with such a state before it or one cycle earlier, which is the crossing's bound.
+  logic load_possible;
+
+  assign load_possible = send_toggle != acknowledge_toggle || send_seen != acknowledge_toggle;
+
+  always_ff @(posedge hclk) begin
+    if ($past(load_possible) || $past(load_possible, 2)) begin
+      assert (sent_codes == $past(sent_codes));
+    end
+  end
 
 endmodule
