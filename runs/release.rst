@@ -576,3 +576,14 @@ its twelve SDC files, and the bad cases failed as due.
 
 Not run here: release 1.5's rebuild at ``a41c7e4`` itself (run rebuild-1 rebuilt it at ``35b5c55``, whose sources
 are the same).
+
+Release 1.7
+===========
+
+Release 1.7 corrects the interface, the plan and the integration notes and changes no source, script or setting of
+the build. Run release-9 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``59bdef5``, in a fresh clone with
+an empty ``build/``, on 8 threads, with a CI run on 4 threads beside it for its first 20 minutes (ci-21, passed). It
+took 78 minutes and gave what release-8 gave: all eight final DEF and GDS files as recorded, SIGNOFF PASS on the four
+configurations with the same figures (setup at SS +72.9 ps in the lane, +31.3 ps at the base top, +30.0 ps with ECO
+2 and +37.5 ps at the derivative; 8,500 MT/s +180.7, +137.9 and +145.4 ps), and exit status 2 from the same spare
+check of the derivative (``load_slew8756`` at 25.8 um against 25.0 um).

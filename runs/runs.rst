@@ -1329,3 +1329,23 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - 4,413.6 / 5,161.6
      - ``release.rst``
+   * - ci-21
+     - all
+     - ``.ci/run`` at ``59bdef5``, empty ``HOME``, 4 threads, beside release-9: passed, 20 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - release-9
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--release`` at ``59bdef5``, fresh clone, 8 threads, 78 min: as release-8, eight final files as recorded, SIGNOFF PASS on the four configurations, exit 2 from the derivative's spare reach
+     - +30.0 / +37.5
+     - 0
+     - +4.1 / +4.7
+     - 0
+     - 0
+     - 4,413.6 / 5,161.6
+     - ``release.rst``

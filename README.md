@@ -22,16 +22,14 @@ are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.6 has one open item, so the derivative is not signed off in full. One clean `make signoff
-SIGNOFF_FLAGS=--release` at the release commit `36a9bcb` rebuilt
-the lane, the base top and the top with ECO 2 of release 1.5 byte for byte (DEF and GDS), built the derivative
-`mdb_core_c16`, found all eight final DEF and GDS files as recorded, and gave SIGNOFF PASS for `mdb_lane`,
-`mdb_core`, `mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the grade's goals and the derivative's frozen
-outline (section Release 1.6 below). One of the project's own checks is not met: a repair buffer of the derivative
-lies 25.8 um from the nearest spare group against the plan's reach of 25.0 um, so the run exited with status 2. It
-is the one row of `tb/pending`. The lane, the base top and the ECO'd top passed every check and stay signed off as
-in release 1.5. The figures below come from the release run release-8 at `36a9bcb`, and the commits after it change
-documents, run records and `tb/pending` only.
+Release 1.7 has one open item, so the derivative is not signed off in full. One clean `make signoff
+SIGNOFF_FLAGS=--release` at the release commit `59bdef5` (run release-9) rebuilt the lane, the base top, the top
+with ECO 2 and the derivative byte for byte (DEF and GDS, as recorded since release 1.6) and gave SIGNOFF PASS for
+`mdb_lane`, `mdb_core`, `mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the grade's goals and the derivative's
+frozen outline. One of the project's own checks is not met: a repair buffer of the derivative lies 25.8 um from the
+nearest spare group against the plan's reach of 25.0 um, so the run exited with status 2. It is the one row of
+`tb/pending`. The lane, the base top and the ECO'd top passed every check. The layout figures below come from
+release-8 at `36a9bcb` and are the same in release-9; release 1.7 changed documents only.
 
 ## Releases
 
@@ -47,12 +45,23 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 | 1.4 | `e3179b8` (`v1.4`) | superseded, not signed off: spare cells and a metal revision byte in the base layers: the lane of release 1.3 with spares in its free sites, the top laid out again with its spares; and ECO 2 in metal alone on the base's routed top | `git checkout v1.4 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.5 | `a41c7e4` (`v1.5`) | the lane of release 1.4, the top laid out again with a bounded scan enable tree and spare flops wired to hclk, reset and scan, and ECO 2 made again on it in M2 to M5 | `git checkout v1.5 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.6 | `36a9bcb` (`v1.6`) | release 1.5's three layouts byte for byte, and the derivative `mdb_core_c16` (16-bit map counts, twelve register files, ECO 2's function) laid out from the same sources | `git checkout v1.6 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.7 | `59bdef5` (`v1.7`) | release 1.6's four layouts byte for byte, with the interface, plan and integration notes corrected | `git checkout v1.7 && make signoff SIGNOFF_FLAGS=--release` |
 
 At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
 and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone at `10fcfcc` on 8 threads during
 release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), those of its release
 run release-4.
+
+## Release 1.7
+
+Release 1.7 (commit `59bdef5`, tag `v1.7`) changes documents only: five statements of the interface, the plan and the
+integration notes that the design did not meet are corrected, among them the AHB wait states at 9,600 MT/s and the
+sweep length of the recentering controller, and eight gaps are closed, among them the cycle from which a
+`HOST_TIMING` write tags host words and the bound on the resend's `code_ack` after a reset. Its release run
+release-9 (78 minutes, fresh clone, 8 threads) gave what release 1.6's gave: all eight final DEF and GDS files as
+recorded, SIGNOFF PASS on the four configurations with the same figures, and exit status 2 from the derivative's
+spare reach (`runs/release.rst`).
 
 ## Release 1.6
 
