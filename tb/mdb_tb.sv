@@ -1255,8 +1255,12 @@ module mdb_tb;
     fell = h_fall;
     h_fall = 1'b0;
     prev_reset = h_reset_edge;
+    // A pulse that falls and rises within one cycle still clears the synchronizer, so this edge is the first
+    // after the release.
     if (hrst_n !== 1'b1)
       h_release = 0;
+    else if (fell)
+      h_release = 1;
     else if (h_release < 3)
       h_release++;
     h_reset_edge = (h_release <= 2);
@@ -4830,6 +4834,9 @@ module mdb_tb;
     check_dram_codes_settled();
     check_maps(6'h3F);
     check_host_counters();
+
+    // DRAM_DLY code sends of lane 0 cut by hrst_n
+    code_sends_cut(0);
     reg_write(STATUS_ADDR, 32'h3FF);
     reg_write(RD_UNDERFLOWS_ADDR, 0);
     reg_write(WR_DROPS_ADDR, 0);
@@ -5026,6 +5033,229 @@ module mdb_tb;
 `ifdef MDB_C16
     clear_cut_both_points();
 `endif
+  endtask
+
+  // CODE SENDS CUT BY HRST_N
+
+  // One DRAM_DLY write of lane k, its access planned to start at the same rclk phase as in the reference pass
+  // (cut = 0), so the timing repeats exactly. The reference pass measures the rclk edge at which the written codes
+  // load. A cut pass drops hrst_n fall_offset ns after that edge for width ns. After every rising rclk edge from
+  // before the write until the lane must be ready again, the code ports must hold the old, the written or the
+  // reset codes, in that order.
+  task automatic code_send_pass(int k, bit cut, real fall_offset, real width, inout real load_delay,
+                                inout real rclk_offset, output bit in_flight, output bit landed);
+    logic [7:0]  point;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] sets [3];
+    logic [31:0] seen;
+    bit          error;
+    bit          fallen;
+    bit          open;
+    bit          open_at_fall;
+    bit          served_after;
+    int          ahead;
+    int          order;
+    int          now_order;
+    longint      cycle;
+    longint      start;
+    real         sample_time;
+    real         phase;
+    real         effect;
+    real         offset;
+    real         load_edge;
+    real         fall_time;
+    real         release_time;
+    real         window_end;
+    real         first_rise;
+    real         load_time;
+    real         rise;
+
+    // old codes
+    do
+      point = 8'($urandom);
+    while (point == RESET_POINT || point == point_of(regs.dram_point[k]));
+    reg_write(dram_point_addr(k), point_word(point));
+    do
+      value = random_dly_word(0, 63);
+    while (dly_codes(value) == RESET_DLY_CODES || dly_codes(value) == dly_codes(regs.dram_dly[k]));
+    wait_rclk(k, 2);
+    wait_rclk_fall(k);
+    sets[0] = dram_code_expected(k);
+    sets[1] = {dly_codes(value), point};
+    sets[2] = {RESET_DLY_CODES, RESET_POINT};
+    if ({dram_dly_code[k], dram_vref_step[k], dram_shadow_code[k]} !== sets[0])
+      fail($sformatf("lane %0d codes %06h %02h after the DRAM_POINT write, expected %08h", k, dram_dly_code[k],
+                     {dram_vref_step[k], dram_shadow_code[k]}, sets[0]));
+
+    // access start at the reference rclk phase
+    @(negedge hclk);
+    ahead = 4;
+    do begin
+      plan_edge(ahead, 1'b1, sample_time, cycle, phase);
+      start = access_start(sample_time);
+      effect = hedge_time + real'(start + 2 - hcycle) * hclk_period;
+      offset = effect - r_start_time[k];
+      offset = offset - rclk_period * $floor(offset / rclk_period);
+      ahead = int'((sample_time - $realtime) / hclk_period) + 2;
+    end while (rclk_offset >= 0.0 && abs_real(offset - rclk_offset) > 0.05);
+    rclk_offset = offset;
+    load_edge = effect + load_delay;
+    fall_time = load_edge + fall_offset;
+    if (cut && fall_time < $realtime + 1.0)
+      fail($sformatf("bench: hrst_n planned to fall at %0.3f ns, too soon", fall_time));
+
+    write_starts(dram_dly_addr(k), value);
+    fallen = 1'b0;
+    open = 1'b1;
+    open_at_fall = 1'b0;
+    release_time = -1.0;
+    window_end = effect + 12.0 * rclk_period;
+    first_rise = -1.0;
+    load_time = -1.0;
+    fork
+      begin : cut_transfer
+        timed_transfer(sample_time, dram_dly_addr(k), 1'b1, value, rdata, error);
+        open = 1'b0;
+        if (!fallen && error)
+          fail($sformatf("DRAM_DLY write of lane %0d got ERROR with no reset", k));
+        else if (!fallen)
+          write_ends(dram_dly_addr(k), value);
+      end
+      begin : cut_reset
+        if (cut) begin
+          // a fall at the load edge comes in the same time step as that edge
+          if (abs_real(fall_offset) < 0.01) begin
+            #(load_edge - rclk_period / 2.0 - $realtime);
+            wait_rclk(k, 1);
+            if (abs_real($realtime - load_edge) > 0.01)
+              fail($sformatf("bench: rclk%0d edge at %0.3f ns, the load edge planned at %0.3f ns", k, $realtime, load_edge));
+          end
+          else
+            #(fall_time - $realtime);
+          fall_time = $realtime;
+          hrst_n = 1'b0;
+          fallen = 1'b1;
+          open_at_fall = open;
+          hclk_reset_model();
+          #(width);
+          hrst_n = 1'b1;
+          release_time = $realtime;
+          window_end = release_time + 22.0 * hclk_period;
+
+          // A reset that the fclk side did not see leaves the write waiting, and the bridge serves it again
+          // after its hold-off, long after the resend.
+          #(22.0 * hclk_period);
+          if (open && width < fclk_period)
+            write_starts(dram_dly_addr(k), value);
+        end
+      end
+      begin : cut_ports
+        order = 0;
+        while (cut ? (release_time < 0.0 || $realtime < window_end) : $realtime < window_end) begin
+          wait_rclk(k, 1);
+          rise = $realtime;
+          if (cut && first_rise < 0.0 && rise > fall_time - 0.001)
+            first_rise = rise;
+          wait_rclk_fall(k);
+          seen = {dram_dly_code[k], dram_vref_step[k], dram_shadow_code[k]};
+          now_order = -1;
+          for (int i = 0; i < 3; i++)
+            if (seen === sets[i])
+              now_order = i;
+          if (now_order < 0)
+            fail($sformatf("lane %0d codes %06h %02h are neither the old %08h, the written %08h nor the reset codes",
+                           k, seen[31:8], seen[7:0], sets[0], sets[1]));
+          else if (now_order < order)
+            fail($sformatf("lane %0d codes went back to %08h", k, seen));
+          else begin
+            if (now_order == 1 && order == 0)
+              load_time = rise;
+            order = now_order;
+          end
+        end
+        if (cut && order != 2)
+          fail($sformatf("lane %0d codes not back at the reset codes %0.1f hclk after hrst_n rose", k,
+                         (window_end - release_time) / hclk_period));
+      end
+    join
+
+    // reference load
+    in_flight = 1'b0;
+    landed = load_time >= 0.0;
+    if (!cut) begin
+      if (!landed)
+        fail($sformatf("lane %0d never took the written codes", k));
+      load_delay = load_time - effect;
+      return;
+    end
+
+    // a cut send lands whole at its load edge, or is lost
+    in_flight = fall_time >= effect && fall_time < load_edge;
+    if (landed && abs_real(load_time - load_edge) > 0.01)
+      fail($sformatf("lane %0d took the written codes at %0.3f ns, expected at %0.3f ns as in the reference pass", k,
+                     load_time, load_edge));
+    if (landed && load_time > first_rise + 0.001)
+      fail($sformatf("lane %0d took the written codes at %0.3f ns, after the first rclk edge at %0.3f ns after hrst_n fell",
+                     k, load_time, first_rise));
+    if (!landed && fall_time > load_edge + 0.01)
+      fail($sformatf("lane %0d lost the written codes, though hrst_n fell %0.3f ns after their load edge", k,
+                     fall_time - load_edge));
+
+    // bridge answer and the lane ready again
+    served_after = open_at_fall && !error && ahb_done_time > release_time + 40.0 * hclk_period;
+    if (served_after && width >= fclk_period)
+      fail($sformatf("DRAM_DLY write waiting through a reset of %0.1f ns was served after it", width));
+    if (served_after) begin
+      write_ends(dram_dly_addr(k), value);
+      wait_hclk(12);
+    end
+    while ($realtime < release_time + 44.0 * hclk_period)
+      @(posedge hclk);
+    for (int j = 0; j < 4; j++) begin
+      if ({dram_dly_code[j], dram_vref_step[j], dram_shadow_code[j]} !== dram_code_expected(j))
+        fail($sformatf("lane %0d codes: registers hold %08h, ports show %06h %02h", j, dram_code_expected(j),
+                       dram_dly_code[j], {dram_vref_step[j], dram_shadow_code[j]}));
+      dcq_restart(j, dram_code_expected(j));
+    end
+  endtask
+
+  // hrst_n falls every 0.2 ns from just before a DRAM_DLY write of lane k takes effect to three rclk after its codes
+  // load, with pulses shorter than one hclk and of several hclk in turn. At 9,600 MT/s the step and the widths keep
+  // every fall and rise at least 16 ps off rising hclk edges, where the bench and the reset synchronizers would race.
+  task automatic code_sends_cut(int k);
+    real load_delay;
+    real rclk_offset;
+    real widths [4];
+    int  first;
+    int  last;
+    int  falls;
+    int  in_flight_falls;
+    int  landed_falls;
+    bit  in_flight;
+    bit  landed;
+    widths = '{0.3, 2.0, 0.6, 4.4};
+    load_delay = 0.0;
+    rclk_offset = -1.0;
+    code_send_pass(k, 1'b0, 0.0, 0.0, load_delay, rclk_offset, in_flight, landed);
+    first = -int'($ceil((load_delay + 0.2) / 0.2));
+    last = int'($ceil(3.0 * rclk_period / 0.2 - 0.01));
+    falls = 0;
+    in_flight_falls = 0;
+    landed_falls = 0;
+    for (int i = first; i <= last; i++) begin
+      code_send_pass(k, 1'b1, 0.2 * real'(i), widths[(i - first) % 4], load_delay, rclk_offset, in_flight, landed);
+      falls++;
+      if (in_flight)
+        in_flight_falls++;
+      if (in_flight && landed)
+        landed_falls++;
+    end
+    note($sformatf("lane %0d codes load %0.3f ns after a DRAM_DLY write takes effect; %0d of %0d falls of hrst_n came with the send in flight, %0d of those landed whole",
+                   k, load_delay, in_flight_falls, falls, landed_falls));
+    if (in_flight_falls == 0)
+      fail($sformatf("no fall of hrst_n came while the lane %0d code send was in flight", k));
+    wait_rank_state_clear(60);
   endtask
 
   //==========================================================================================================
