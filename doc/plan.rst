@@ -540,7 +540,9 @@ DRAM-side codes reach a lane on ``code_dly``, ``code_shadow`` and ``code_vref`` 
 ``lane_regs`` keeps the latest requested codes. A request is sent when none is in flight, and the lane holds the codes
 stable until ``code_ack`` returns from the rclk side. A change that arrives meanwhile is merged into the held codes and
 sent when the acknowledge returns. The rclk side moves all its code outputs together, so the PHY does not see half of a
-change. The top shows the pending state of each lane in ``RANK_STATE``.
+change. The sent codes have no reset and are not loaded while either domain is in reset, because the rclk side may
+still load a send that was in flight when the reset started. The resend after the reset loads them from the held
+codes. The top shows the pending state of each lane in ``RANK_STATE``.
 
 Special cases
 -------------

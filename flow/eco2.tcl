@@ -451,9 +451,9 @@ file copy -force $chain_file $reports/scan_chains.txt
 # ROUTE
 # Nets of the base that gained or lost a pin lose their wires and are routed
 # again with the new ones. Every other wire stays. The changed nets all lie
-# near their spares and are held to the lower layers, so that the upper
+# near their spares and are held below the frozen layers, so that the upper
 # masks keep their shapes.
-set eco_layers M2-M4
+set eco_layers M2-M5
 set held [get_nets [dict keys $changed_nets]]
 if {[llength $held] != [dict size $changed_nets]} {
   error "[dict size $changed_nets] nets changed, but the timer knows [llength $held] of them"

@@ -25,7 +25,10 @@ set lbt_in_window 12.0
 set lbt_out_window 5.0
 
 # TAPS
-set macro_halo_x 0.540
+# Rows stop 1.08 um short of a RAM's side. At 0.54 um they reached under the
+# M5 straps next to the pin column, whose vias to the rails blocked the M4
+# tracks of the pins beside the rails, and one pin was left unreachable.
+set macro_halo_x 1.080
 set macro_halo_y 0.540
 
 # GRID

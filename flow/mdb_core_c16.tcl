@@ -4,6 +4,11 @@ source flow/mdb_core.tcl
 set die_width 241.056
 set die_height 109.890
 
+# TAPS
+# The derivative's RAM pins stand on a routing grid of their own and keep the
+# narrower halo.
+set macro_halo_x 0.540
+
 # FLOORPLAN
 # Twelve RAMs, two a map, three high in two column pairs. A map's even RAM is
 # mirrored west of the map's logic column and its odd RAM stands east of it

@@ -44,7 +44,10 @@ set reset_ports {hrst_n rrst_n}
 set clock_layers M4-M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew 20
+# The builder keeps about 31 ps back for skew on purpose, which a 20 ps limit
+# used up, and its tree then took larger leaf buffers for some 30 ps of setup.
+# At 41 ps it builds a plain balanced tree that draws about 0.1 mW less.
+set clock_max_skew 41
 
 # REPAIR
 set setup_margin 10
