@@ -7,6 +7,23 @@ the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and traini
 leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
 floorplan and clocking in *MDB core plan*.
 
+Release 1.8
+-----------
+
+Release 1.8 changes one behaviour of the lane and lays every level out again. The ``dramK_`` code ports now keep
+their codes through an ``hrst_n`` pulse, and a code send in flight when ``hrst_n`` falls either lands whole or is lost
+(*MDB core interface*, Resets of one domain). The sent codes no longer take the hclk reset, so the max-delay exception
+on them holds as its reason states (Hand-off views). The outline, the pins and the pin order of the lane, of
+``mdb_core`` and of ``mdb_core_c16`` are those of release 1.7. For a chip team the change is:
+
+- New views of every level. The lane's hclk tree is a balanced tree (skew 7.4 ps in the flow), and its registers
+  land at 585 to 602 ps at SS in flat timing, mean 591.7 ps, against the 595 ps target.
+- Standard cell rows of ``mdb_core`` stop 1.08 um from the register files (0.54 um before), which frees the register
+  file pins on M4 from the rails' vias.
+- Flat timing of ``mdb_core`` with its lanes reads hold -2.4 ps at FF on hclk inputs into their first registers
+  (``lbt_in``, ``host_wr_data``, ``host_wr_shadow``), where the top alone reads +5.3 ps. A neighbour that drives these
+  inputs with no hold margin of its own must allow for it.
+
 Release 1.6
 -----------
 

@@ -72,17 +72,17 @@ Layouts
      - 3.147
      - +72.9
      - the grade's goal of 3.152 mW met
-   * - lane-layout-4 (signoff-1)
+   * - r18-lane-1 (r18-signoff-1)
      - new RTL, settings as released
      - 3.198
      - +48.5
      - power goal missed; all of it in the clock trees (0.961 against 0.909 mW), with 91 BUFx12 leaves against 64
-   * - lane-trial-1
+   * - r18-lane-trial-1
      - clock tree skew limit 41 ps
      - 3.091
      - +18.2
      - taken
-   * - lane-trial-3
+   * - r18-lane-trial-3
      - sink clusters of 24
      - 3.216
      - +43.9
@@ -110,7 +110,7 @@ Own checks on the new layouts
 -----------------------------
 
 Three of the project's own checks miss on these layouts and stand in ``tb/pending``, while the sign-off command passed
-all four configurations on them (run signoff-3):
+all four configurations on them (run r18-signoff-3):
 
 .. code-block:: text
 

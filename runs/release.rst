@@ -587,3 +587,26 @@ took 78 minutes and gave what release-8 gave: all eight final DEF and GDS files 
 configurations with the same figures (setup at SS +72.9 ps in the lane, +31.3 ps at the base top, +30.0 ps with ECO
 2 and +37.5 ps at the derivative; 8,500 MT/s +180.7, +137.9 and +145.4 ps), and exit status 2 from the same spare
 check of the derivative (``load_slew8756`` at 25.8 um against 25.0 um).
+
+Release 1.8
+===========
+
+Run release-10 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``6fcfcc7``, in a fresh clone with an empty
+``build/``, on 8 threads, with CI run ci-22 on 4 threads beside it (passed in 20.5 minutes). It built the mended lane,
+the base top, the top with ECO 2 and the derivative, found all eight final DEF and GDS files as recorded from
+layout-r18-1, and gave SIGNOFF PASS on the four configurations, with the record check against run r18-signoff-3's
+figures. It took 74 minutes and exited with status 2.
+
+::
+
+    SIGNOFF PASS mdb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdb_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_c16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    FAIL hold func fast: WNS -2.4 ps, TNS -34.3 ps, limit 0 ps
+
+At 8,500 MT/s setup at SS is +126.0 ps in the lane, +129.1 ps at the ECO'd top and +140.4 ps at the derivative. The
+own checks stopped at the base's flat hold at FF, so the spare, scan, four-state and the derivative's flat checks did
+not run in release-10. They ran in r18-signoff-3 on the same layouts and gave the base's spare reach (25.8 um) and the
+derivative's RAM clock offset (97.6 ps) as misses and passed the rest. The diagnosis and the hand-off checks ran; the
+hand-off bad cases failed as due.

@@ -1349,3 +1349,83 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - 4,413.6 / 5,161.6
      - ``release.rst``
+   * - r18-signoff-1
+     - all
+     - ``make signoff`` at ``f76508e`` (mended lane RTL, released settings): lane SIGNOFF FAIL on its power goal (3.198 mW against 3.152 mW); the base top did not route on the new lane views (3 violations at one register file pin) and its stale database failed LVS; ECO 2 changed M6 and M7; the derivative's RAM clock pins 105.3 to 120.1 ps
+     - +48.5 (lane)
+     - 0
+     - +9.3 (lane)
+     - 0
+     - 3 (base top)
+     - 1,876.1 (lane)
+     - ``code_reset.rst``
+   * - r18-lane-trial-1
+     - lane
+     - clock tree skew limit 41 ps, sign-off power and slack only: taken
+     - +18.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,859.5
+     - ``code_reset.rst``
+   * - r18-lane-trial-3
+     - lane
+     - clock sink clusters of 24, sign-off power and slack only: 3.216 mW, dropped
+     - +43.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - n/a
+     - ``code_reset.rst``
+   * - r18-route-1 to -3
+     - top
+     - detailed route of the base top again with the nets at the violation rerouted from their guides (1, 26 and 193 nets): the same 3 violations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3
+     - n/a
+     - ``code_reset.rst``
+   * - layout-r18-1 (r18-signoff-3)
+     - all
+     - base rows 1.08 um from the register files, ECO 2 in M2 to M5; ``make signoff`` with ``--record``: SIGNOFF PASS for the lane, the base top, the ECO'd top and the derivative; own checks miss flat hold (-2.4 ps), the base's spare reach (25.8 um) and the derivative's RAM offset (97.6 ps)
+     - +18.2 / +21.4 / +21.3 / +32.6
+     - 0
+     - +8.6 / +5.3 / +5.3 / +5.7
+     - 0
+     - 0
+     - 1,859.5 / 4,463.4 / 5,187.6
+     - ``code_reset.rst``
+   * - layout-r18-2
+     - top
+     - post-route hold margin 10 ps instead of 6: the base's route moved and ECO 2 changed M6 and M7 (frozen check failed), dropped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``code_reset.rst``
+   * - ci-22
+     - all
+     - ``.ci/run`` at ``6fcfcc7``, empty ``HOME``, 4 threads, beside release-10: passed, 20.5 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - release-10
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--release`` at ``6fcfcc7``, fresh clone, 8 threads, 74 min: eight final files as recorded, SIGNOFF PASS on the four configurations, exit 2 from the base's flat hold at FF (-2.4 ps)
+     - +18.2 / +21.4 / +21.3 / +32.6
+     - 0
+     - +8.6 / +5.3 / +5.3 / +5.7
+     - 0
+     - 0
+     - 1,859.5 / 4,463.4 / 5,187.6
+     - ``release.rst``

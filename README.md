@@ -10,26 +10,29 @@ nibble with read and write retiming FIFOs, bit-slip and a shadow comparator. The
 8,500 MT/s (hclk at 1.0625 GHz); releases 1.3 and 1.4 run the core at 9,600 MT/s and meet 8,500 MT/s as well.
 Since release 1.4 the core carries spare cells and a metal revision byte in its base layers, and hands off the top
 with ECO 2, a change made in metal alone. Release 1.5 wires the top's spare flops for such a change. Release 1.6 adds a derivative top, `mdb_core_c16`, with
-16-bit map counts in twelve register files, built from the same sources.
+16-bit map counts in twelve register files, built from the same sources. Release 1.8 mends the lane's DRAM-side code
+crossing across an hclk reset and lays every level out again on the new lane.
 
-![Routed top of release 1.5 with ECO 2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r15_route.png)
+![Routed top of release 1.8 with ECO 2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r18_route.png)
 
-The picture is the routed top of release 1.5 with ECO 2 from the release run release-7, drawn by `flow/image.tcl` and
-reduced to 800 pixels and 64 colours.
+The picture is the routed top of release 1.8 with ECO 2 from run layout-r18-1 (the layout that release-10 rebuilt byte
+for byte), drawn by `flow/image.tcl` and reduced to 800 pixels and 64 colours.
 
 The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review tables
 are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.7 has one open item, so the derivative is not signed off in full. One clean `make signoff
-SIGNOFF_FLAGS=--release` at the release commit `59bdef5` (run release-9) rebuilt the lane, the base top, the top
-with ECO 2 and the derivative byte for byte (DEF and GDS, as recorded since release 1.6) and gave SIGNOFF PASS for
-`mdb_lane`, `mdb_core`, `mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the grade's goals and the derivative's
-frozen outline. One of the project's own checks is not met: a repair buffer of the derivative lies 25.8 um from the
-nearest spare group against the plan's reach of 25.0 um, so the run exited with status 2. It is the one row of
-`tb/pending`. The lane, the base top and the ECO'd top passed every check. The layout figures below come from
-release-8 at `36a9bcb` and are the same in release-9; release 1.7 changed documents only.
+Release 1.8 is signed off by the sign-off command at every level, and three of the project's own checks are open. One
+clean `make signoff SIGNOFF_FLAGS=--release` at the release commit `6fcfcc7` (run release-10, fresh clone, 8 threads)
+built the mended lane, the base top, the top with ECO 2 and the derivative, found all eight final DEF and GDS files as
+recorded, and gave SIGNOFF PASS for `mdb_lane`, `mdb_core`, `mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the
+grade's goals, ECO 2's frozen layers and the derivative's frozen outline. It exited with status 2 from the own checks:
+flat hold at FF on the base top's hclk inputs reads -2.4 ps, and the run's own checks stopped there. The spare and
+flat RAM offset checks after it ran in the dev run r18-signoff-3 on the same layouts (byte for byte the same DEF
+files): the base top's spare reach misses by 0.8 um and the derivative's RAM clock pins by 2.4 ps. These three misses
+are the rows of `tb/pending`. The figures below come from release-10 at `6fcfcc7` where it measured them, and from
+r18-signoff-3 otherwise.
 
 ## Releases
 
@@ -46,12 +49,59 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 | 1.5 | `a41c7e4` (`v1.5`) | the lane of release 1.4, the top laid out again with a bounded scan enable tree and spare flops wired to hclk, reset and scan, and ECO 2 made again on it in M2 to M5 | `git checkout v1.5 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.6 | `36a9bcb` (`v1.6`) | release 1.5's three layouts byte for byte, and the derivative `mdb_core_c16` (16-bit map counts, twelve register files, ECO 2's function) laid out from the same sources | `git checkout v1.6 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.7 | `59bdef5` (`v1.7`) | release 1.6's four layouts byte for byte, with the interface, plan and integration notes corrected | `git checkout v1.7 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.8 | `6fcfcc7` (`v1.8`) | the lane with the sent codes held through either reset, laid out again, and the base top, the top with ECO 2 and the derivative laid out again on it | `git checkout v1.8 && make signoff SIGNOFF_FLAGS=--release` |
 
 At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
 and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone at `10fcfcc` on 8 threads during
 release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), those of its release
 run release-4.
+
+## Release 1.8
+
+Release 1.8 was built at commit `6fcfcc7` (tag `v1.8`) by run release-10 (74 minutes, with CI run ci-22 beside it,
+passed in 20.5 minutes):
+
+```
+build/mdb_lane/final.def: OK
+build/mdb_core/final.def: OK
+build/mdb_core_eco2/final.def: OK
+build/mdb_core_c16/final.def: OK
+build/mdb_lane/final.gds: OK
+build/mdb_core/final.gds: OK
+build/mdb_core_eco2/final.gds: OK
+build/mdb_core_c16/final.gds: OK
+SIGNOFF PASS mdb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS mdb_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+SIGNOFF PASS mdb_core_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+SIGNOFF PASS mdb_core_c16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+FAIL hold func fast: WNS -2.4 ps, TNS -34.3 ps, limit 0 ps
+```
+
+- Function (`doc/interface.rst`, Resets of one domain; `doc/plan.rst`, DRAM-side code crossing): the lane's sent
+  codes take no reset and are not loaded while either domain is in reset, so an `hrst_n` fall can no longer change
+  them while the rclk side loads them. The rclk copy of `LANE_SLIP` and `LANE_TIMING` is held at its reset values
+  through the rclk link reset. An assertion in `lane_regs` checks that the sent codes never change while a load is
+  possible, and `host_resets` sweeps an `hrst_n` fall across a code send of lane 0; with release 1.7's `lane_regs`
+  that run fails on the assertion (`runs/code_reset.rst`).
+- Lane: laid out again with a clock tree skew limit of 41 ps, at which the tree builder builds a plain balanced tree:
+  3.091 mW in the workload (goal 3.152 mW), setup +18.2 ps at SS, hold +8.6 ps at FF, +126.0 ps at 8,500 MT/s.
+- Tops: the base's rows stop 1.08 um from the register files, so that a file pin beside the rails' vias can be
+  reached; ECO 2 holds its nets to M2 to M5 and keeps its frozen layers. Setup at SS +21.4 ps (base), +21.3 ps (ECO
+  2), +32.6 ps (derivative); hold at FF +5.3, +5.3 and +5.7 ps; 8,500 MT/s +129.1 ps (ECO 2) and +140.4 ps
+  (derivative); power 96.708 mW (base, goal 100.85 mW) and 167.8 mW (derivative); cell area 4,463.4 um2 (goal 4,838.3
+  um2) and 5,187.6 um2.
+- Own checks in r18-signoff-3 on the same layouts: flat setup +12.9 ps at SS for both tops; flat hold at FF -2.4 ps
+  on the base (fail) and +6.1 ps on the derivative; hclk skew 24.7 ps at SS and 37.2 ps at FF over 13,504 registers
+  (derivative 21.3 and 26.7 ps); lane registers 585.0 to 602.1 ps at SS, mean 591.7 ps; RAM clock pins 111.8 to 113.9
+  ps early at SS on the base and 97.6 to 114.9 ps on the derivative (fail); hold buffers 3.91% of the lane's cell
+  area, 2.56% of the top's and 1.91% of the derivative's; SLVT 0.08%, 5.85% and 2.56%; the base's spare reach 25.8 um
+  (fail) and the derivative's 21.8 um.
+- Bench: lane mutants 27 of 30 and 19 of 20, base top 29 of 30 and 20 of 20 (release-10); coverage as in release 1.7.
+
+Closed: the code crossing across an hclk reset, and the derivative's spare reach. Open: the three own checks above and
+the weaknesses listed under release 1.8 below. The targets table below still gives releases 1.5 and 1.6; release
+1.8's figures are those of this section.
 
 ## Release 1.7
 
@@ -433,13 +483,33 @@ Slack is the sign-off command's, with its extracted parasitics and 5% derates, w
 
 ## Open items and known weaknesses
 
-`tb/pending` holds one row, the derivative's spare reach. `make handoff` builds the hand-off views (GDS, LEF,
+`tb/pending` holds three rows, all of them own checks: flat hold at FF on the base top's hclk inputs, the base top's
+spare reach and the derivative's RAM clock offset (release 1.8 below). `make handoff` builds the hand-off views (GDS, LEF,
 Liberty at three corners, netlists, SPEF, plain SDC for both modes at three corners at the grade's periods, the skew
 schedule and the spare inventories) of the lane, the top with ECO 2 and the derivative in `build/`, and
 `make check-handoff` reads them back. In release 1.6 every hand-off SDC gave sign-off's worst setup and hold slack in
-a plain timer (run release-8). The views of releases 1.0 to 1.5 build at their commits.
+a plain timer (run release-8). The views of releases 1.0 to 1.7 build at their commits.
 
 Nothing below is hidden by a check:
+
+- Release 1.8: flat timing of the base top reads hold -2.4 ps at FF (TNS -34.3 ps) on hclk inputs into their first
+  registers, which sign-off on the top alone reads at +5.3 ps. The inputs are timed from the mean register arrival,
+  which in flat timing takes in the lane registers. A post-route hold margin of 10 ps closed it, but on that layout
+  ECO 2 changed M6 and M7, so the release keeps 6 ps (`runs/code_reset.rst`).
+- Release 1.8: 28 cells of the base top, the farthest among map 4's logic, lie up to 25.8 um from a spare group
+  centre against the reach of 25.0 um, since the rows now stop 1.08 um from the register files. The derivative's
+  spare reach, open in releases 1.6 and 1.7, passes (farthest 21.8 um).
+- Release 1.8: the derivative's 24 register file clock pins stand 97.6 to 114.9 ps early at SS in flat timing, 2.4 ps
+  short of the window's early end. Its routed pins spread 17.3 ps in a window of 20 ps.
+- Release 1.8: the lane's write slot count crosses to rclk as a Gray count through a synchronizer on the rclk
+  domain's own reset, and an hclk reset jumps it to 0. With an `hrst_n` pulse shorter than one hclk and an rclk edge
+  one hclk after the reset's first hclk edge, a jump from 63 to 0 can look like the step that starts the lane count,
+  which would then run about one hclk early. This was found by reading the RTL, not simulated, and is not changed.
+- Release 1.8: the code send sweep runs on lane 0 only, and it leaves the AHB answer of a write cut by a short
+  `hrst_n` unjudged, since the interface allows OKAY when the acknowledge was taken before the fall. Metastability is
+  not simulated; the assertion in `lane_regs` shows the race in zero-delay simulation.
+- Release 1.8: the lane draws 3.091 mW in the workload (goal 3.152 mW) with a balanced clock tree, and its setup at
+  SS fell from +72.9 ps to +18.2 ps, since the tree no longer spends skew on setup.
 
 - Release 1.6: in the derivative no bench run writes a map point in the cycle in which `hrst_n` falls, so the
   review's finding that such a point is written (*MDB core interface*, Release 1.1, Resets) has no test, in the base
@@ -511,7 +581,7 @@ Nothing below is hidden by a check:
 - Release 1.3: the map loop meets 833.33 ps with the register file's typical-only view and its 10% derate. It
   closes as long as the register file's access at SS stays under about 256 ps; one that slowed from its typical view
   as the kit's buffers do would miss by some 44 ps at 9,600 MT/s and still meet 8,500 MT/s.
-- Release 1.3: the lane draws 3.147 mW in the workload against the grade's goal of 3.152 mW. Its layout is release
+- Release 1.3 (superseded in release 1.8, whose lane is laid out again): the lane draws 3.147 mW in the workload against the grade's goal of 3.152 mW. Its layout is release
   1.2's, made with the constraints of 8,500 MT/s (`constraints/mdb_lane.layout.sdc`) and signed off at 9,600 MT/s;
   three lanes laid out again at the new clocks drew 3.19 to 3.21 mW, mostly in a clock tree of larger leaf buffers.
   A change of the lane's RTL or layout must meet the power goal again.
