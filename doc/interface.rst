@@ -765,14 +765,14 @@ already at 255. The other half of the word is not looked at. Then:
 A register access starts in cycle s, the cycle in which the request reaches the hclk register file. For an AHB
 transfer whose address phase is sampled at ``fclk`` edge F, the bridge raises its request at the next rising ``fclk``
 edge F + 1, and cycle s begins at the third rising ``hclk`` edge after F + 1. When F is the edge that ends the data
-phase of an earlier transfer that crossed to hclk, the bridge first waits for that transfer's acknowledge to fall and
-raises the request at F + 2, so the transfer takes one wait state more. When F + 1 falls within the
-synchronizer's setup and hold window of an ``hclk`` edge, s may be one cycle later. This holds in release 1.0 as well,
-outside the hold-off after an hclk reset. An access that starts in cycle s reads the values that stand in cycle s + 1,
-the cycle in which it is read, and a write takes effect from cycle s + 2. ``HCNT`` differs by one cycle each way. A
-host write word of cycle n is in its counts from cycle n + 2. A read of ``HCNT[i]`` that starts in cycle s returns the
-count of cycle s, and an ``HCNT_CLEAR`` write that starts in cycle s clears the counters at the end of cycle s + 2,
-which loses the words of cycle s + 1. A ``MAP_STATUS`` read that starts in cycle s
+phase of an earlier transfer that crossed to hclk and ended with OKAY, the bridge first waits for that transfer's
+acknowledge to fall and raises the request at F + 2, so the transfer takes one wait state more. When F + 1 falls
+within the synchronizer's setup and hold window of an ``hclk`` edge, s may be one cycle later. This holds in release
+1.0 as well, outside the hold-off after an hclk reset. An access that starts in cycle s reads the values that stand
+in cycle s + 1, the cycle in which it is read, and a write takes effect from cycle s + 2. ``HCNT`` differs by one
+cycle each way. A host write word of cycle n is in its counts from cycle n + 2. A read of ``HCNT[i]`` that starts in
+cycle s returns the count of cycle s, and an ``HCNT_CLEAR`` write that starts in cycle s clears the counters at the
+end of cycle s + 2, which loses the words of cycle s + 1. A ``MAP_STATUS`` read that starts in cycle s
 therefore shows a point written in cycle s or earlier. A W1C write of ``STATUS[4]`` that starts in cycle s clears the
 bit from cycle s + 2. ``ahb_irq`` falls as it rises, one hclk and two fclk cycles after ``STATUS & IRQ_ENABLE``
 becomes 0.
