@@ -398,6 +398,17 @@ module mdb_tb;
   logic [31:0] slip_before [4];        // LANE_SLIP before an hclk reset
   longint      slip_grace [4];         // rclk cycle until which the old write slip may still apply
 
+  // SHORT RESETS AT THE SLOT COUNT WRAP
+  bit          wrap_watch [4];         // words of the lane are judged against the latency rule
+  longint      wrap_from [4];          // host cycle of the reset that opened the watch
+  int          wrap_words [4];         // words judged since that reset
+  real         wrap_low [4];           // d range of those words, rclk
+  real         wrap_high [4];
+  string       wrap_place [4];         // placement of that reset, for messages
+  longint      wrap_judged [4];
+  real         wrap_d_min [4];
+  real         wrap_d_max [4];
+
   // HOST HISTORY
   logic [7:0]  host_point_hist [64];
   logic [47:0] host_dly_hist [64];
@@ -1487,6 +1498,30 @@ module mdb_tb;
     return "";
   endfunction
 
+  // A word after a reset of the wrap sweep that waited behind no earlier word, against the write latency rule. The
+  // slack covers phase moves since the lane aligned, and the sweep makes none while it watches.
+  function automatic void wrap_word(int k, int q, longint j, real start, real dev);
+    real d;
+    real slack;
+    d = (start - wq_time[q][j % WQ]) / rclk_period + 0.5 * real'(wq_pos[q][j % WQ])
+        - real'(wq_wr_latency[q][j % WQ][k % 2] + 3);
+    slack = abs_real(dev - sched.align_dev[k]) / rclk_period + 0.02;
+    wrap_words[k]++;
+    wrap_judged[k]++;
+    if (d < wrap_low[k])
+      wrap_low[k] = d;
+    if (d > wrap_high[k])
+      wrap_high[k] = d;
+    if (d < wrap_d_min[k])
+      wrap_d_min[k] = d;
+    if (d > wrap_d_max[k])
+      wrap_d_max[k] = d;
+    if (d < 1.0 - slack || d > 2.0 + slack)
+      fail($sformatf("lane %0d word %0d after %s: rank %0d write %0d (hclk %0d, slot cycle %0d, W %0d) left with d %0.3f rclk, outside 1 to 2",
+                     k, wrap_words[k], wrap_place[k], q, j, wq_cycle[q][j % WQ], wq_pos[q][j % WQ],
+                     wq_wr_latency[q][j % WQ][k % 2], d));
+  endfunction
+
   function automatic void match_write(int k, longint r, logic [31:0] seen, real start, real dev, bit tail_allowed);
     int          q;
     int          half;
@@ -1554,6 +1589,8 @@ module mdb_tb;
       if (text != "")
         fail($sformatf("lane %0d rank %0d write %0d (hclk %0d): %s", k, q, j, wq_cycle[q][j % WQ], text));
     end
+    if (wrap_watch[k] && !sched.lost[k] && wq_cycle[q][j % WQ] > wrap_from[k] && (lag == 0 || !behind))
+      wrap_word(k, q, j, start, dev);
 
     wq_sent[q][j % WQ][half] = 1'b1;
     if (wq_sent[q][j % WQ] == 2'b11) begin
@@ -1714,8 +1751,11 @@ module mdb_tb;
       fell = r_fall[k];
       r_fall[k] = 1'b0;
       prev_reset = r_reset_edge[k];
+      // as on hclk, a pulse that falls and rises within one cycle still clears the synchronizer
       if (rrst_n[k] !== 1'b1)
         r_release[k] = 0;
+      else if (fell)
+        r_release[k] = 1;
       else if (r_release[k] < 3)
         r_release[k]++;
       r_reset_edge[k] = (r_release[k] <= 2);
@@ -1818,8 +1858,9 @@ module mdb_tb;
       end
 
       // A reset of either domain clears the PHY write register from the next edge, and the write slots
-      // are aligned again when both domains are out.
-      link = rrst_n[k] !== 1'b1 || r_release[k] <= 2 || hrst_n !== 1'b1 || h_release <= 2;
+      // are aligned again when both domains are out. An hrst_n pulse that has already risen counts from its
+      // fall, before the hclk monitor sees it.
+      link = rrst_n[k] !== 1'b1 || r_release[k] <= 2 || hrst_n !== 1'b1 || h_fall || h_release <= 2;
       wr_quiet[k] = link;
       if (link) begin
         wq_prev[k] = 32'h0;
@@ -4837,6 +4878,9 @@ module mdb_tb;
 
     // DRAM_DLY code sends of lane 0 cut by hrst_n
     code_sends_cut(0);
+
+    // short resets at the slot count wrap under writes
+    wrap_resets();
     reg_write(STATUS_ADDR, 32'h3FF);
     reg_write(RD_UNDERFLOWS_ADDR, 0);
     reg_write(WR_DROPS_ADDR, 0);
@@ -5256,6 +5300,283 @@ module mdb_tb;
     if (in_flight_falls == 0)
       fail($sformatf("no fall of hrst_n came while the lane %0d code send was in flight", k));
     wait_rank_state_clear(60);
+  endtask
+
+  // SHORT RESETS AT THE SLOT COUNT WRAP
+
+  localparam real WRAP_RATE  = 0.04;   // rclk phase move, ns per ns
+  localparam int  WRAP_WORDS = 4;      // words judged in each lane after each reset
+
+  // Moves the rclk phases the shorter way round so that lane k has a rising rclk edge lead[k] ns before the rising
+  // hclk edge that ends cycle c, and gives the time at which the last move ends. The edges repeat every two hclk, so
+  // the leads hold for every later cycle of the parity of c.
+  task automatic wrap_phases(longint c, real lead [4], output real settled);
+    real cycle_end;
+    real base;
+    real now_shift;
+    real target;
+    cycle_end = hedge_time + real'(c - hcycle + 1) * hclk_period;
+    settled = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      base = cycle_end - lead[k] - rclk_phase[k] - rclk_period / 2.0;
+      now_shift = phase_shift(k, $realtime);
+      target = base - rclk_period * $floor((base - now_shift) / rclk_period + 0.5);
+      if (abs_real(target - now_shift) > 0.0005) begin
+        move_phase(k, target, WRAP_RATE);
+        if ($realtime + abs_real(target - now_shift) / WRAP_RATE > settled)
+          settled = $realtime + abs_real(target - now_shift) / WRAP_RATE;
+      end
+    end
+  endtask
+
+  task automatic wrap_open(int first, int last, longint c);
+    for (int k = first; k <= last; k++) begin
+      wrap_watch[k] = 1'b1;
+      wrap_from[k] = c;
+      wrap_words[k] = 0;
+      wrap_low[k] = 1.0e9;
+      wrap_high[k] = -1.0e9;
+    end
+  endtask
+
+  function automatic string wrap_outcome(int first, int last);
+    string text;
+    text = "";
+    for (int k = first; k <= last; k++)
+      text = {text, $sformatf("%s lane %0d %0d writes, d %0.3f to %0.3f", (k == first) ? "" : ";", k, wrap_words[k],
+                              wrap_low[k], wrap_high[k])};
+    return text;
+  endfunction
+
+  // Waits until every lane watched has judged WRAP_WORDS words or limit hclk have passed. A lane with none fails.
+  task automatic wrap_close(int first, int last, int limit);
+    int waited;
+    bit enough;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+      enough = 1'b1;
+      for (int k = first; k <= last; k++)
+        if (wrap_words[k] < WRAP_WORDS)
+          enough = 1'b0;
+    end while (!enough && waited < limit);
+    for (int k = first; k <= last; k++) begin
+      wrap_watch[k] = 1'b0;
+      if (wrap_words[k] == 0)
+        fail($sformatf("lane %0d judged no write within %0d hclk after %s", k, limit, wrap_place[k]));
+    end
+  endtask
+
+  function automatic string signed_text(longint value);
+    return $sformatf("%s %0d", (value < 0) ? "-" : "+", (value < 0) ? -value : value);
+  endfunction
+
+  // One hrst_n pulse, falling fall ns after the rising hclk edge that begins cycle n0 + 128 m + offset, where m is
+  // the first wrap that the phase moves leave time for. placed is 0 unless the pulse and the rclk edges came as planned.
+  task automatic wrap_host_pulse(int index, int offset, real lead [4], real fall, real width, output bit placed);
+    longint n0;
+    longint c;
+    int     m;
+    real    settled;
+    real    start_edge;
+    real    fall_seen;
+    real    first_edge;
+    real    seen [4];
+    longint cycle_seen;
+
+    // rclk phases, then the first wrap after them
+    @(negedge hclk);
+    n0 = h_last_reset_cycle + 1;
+    c = n0 + 128 + offset;
+    wrap_phases(c, lead, settled);
+    m = 1;
+    while (hedge_time + real'(c - hcycle) * hclk_period < settled + 2.0 * rclk_period) begin
+      m++;
+      c += 128;
+    end
+
+    // pulse
+    while (hcycle < c - 1)
+      @(negedge hclk);
+    #(hclk_period / 2.0 + fall);
+    start_edge = hedge_time;
+    cycle_seen = hcycle;
+    fall_seen = $realtime - start_edge;
+    placed = cycle_seen == c && abs_real(fall_seen - fall) < 0.001;
+    hrst_n = 1'b0;
+    hclk_reset_model();
+    rank_loosen(0);
+    rank_loosen(1);
+    wrap_open(0, 3, c);
+    #(width);
+    hrst_n = 1'b1;
+
+    // rclk edge leads at the first rising hclk edge after the pulse
+    @(posedge hclk);
+    first_edge = $realtime;
+    if (abs_real(first_edge - start_edge - hclk_period) > 0.001)
+      placed = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      seen[k] = first_edge - r_start_time[k];
+      if (abs_real(seen[k] - lead[k]) > 0.002)
+        placed = 1'b0;
+      wrap_place[k] = $sformatf("hrst_n pulse %0d in cycle n0 + %0d %s (%0.3f ns from %0.3f ns after its rising hclk edge), rclk%0d edge %0.3f ns before the next",
+                                index, 128 * m, signed_text(offset), width, fall, k, seen[k]);
+    end
+    if (!placed)
+      fail($sformatf("bench: wrap pulse %0d planned in cycle %0d, %0.3f ns after its edge, with rclk edge leads %0.3f %0.3f %0.3f %0.3f ns; placed in cycle %0d, %0.3f ns after its edge, with the next rising hclk edge %0.3f ns after that edge and leads %0.3f %0.3f %0.3f %0.3f ns",
+                     index, c, fall, lead[0], lead[1], lead[2], lead[3], cycle_seen, fall_seen,
+                     first_edge - start_edge, seen[0], seen[1], seen[2], seen[3]));
+
+    // first words, then the code ports back at the register values
+    wrap_close(0, 3, 200);
+    note($sformatf("wrap pulse %0d: hrst_n in cycle n0 + %0d %s, %0.3f ns from %0.3f ns after the edge; rclk edge leads %0.3f %0.3f %0.3f %0.3f ns;%s",
+                   index, 128 * m, signed_text(offset), width, fall, seen[0], seen[1], seen[2], seen[3],
+                   wrap_outcome(0, 3)));
+    while ($realtime < first_edge + 44.0 * hclk_period)
+      @(posedge hclk);
+    for (int k = 0; k < 4; k++) begin
+      if ({dram_dly_code[k], dram_vref_step[k], dram_shadow_code[k]} !== dram_code_expected(k))
+        fail($sformatf("lane %0d codes: registers hold %08h, ports show %06h %02h after %s", k, dram_code_expected(k),
+                       dram_dly_code[k], {dram_vref_step[k], dram_shadow_code[k]}, wrap_place[k]));
+      dcq_restart(k, dram_code_expected(k));
+    end
+  endtask
+
+  // One rrstK_n pulse shorter than one rclk, falling fall ns after the rising rclk edge that is step edges after the
+  // hclk edge 8 cycles before the next wrap. placed is 0 when a rising rclk edge came inside the pulse.
+  task automatic wrap_lane_pulse(int k, int index, int step, real fall, real width, output bit placed);
+    int     q;
+    longint n0;
+    longint wrap;
+    longint cycle;
+    real    edge_time;
+    real    from_wrap;
+    q = k / 2;
+    @(negedge hclk);
+    n0 = h_last_reset_cycle + 1;
+    wrap = n0 + 128 * ((hcycle + 9 - n0) / 128 + 1);
+    while (hcycle < wrap - 9)
+      @(negedge hclk);
+    #(hclk_period / 2.0);
+    wait_rclk(k, step + 1);
+    edge_time = $realtime;
+    #(fall);
+    cycle = hcycle;
+    from_wrap = ($realtime - hedge_time) / hclk_period + real'(cycle - wrap);
+
+    // model side as in rclk_reset
+    rrst_n[k] = 1'b0;
+    rank_loosen(q);
+    wr_drop_ok[q] = 1'b1;
+    wr_lose_mask[q] = wr_lose_mask[q] | (2'b01 << (k % 2));
+    writes_may_lose(k);
+    if (dram_code_expected(k) != {RESET_DLY_CODES, RESET_POINT}) begin
+      dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
+      dcq_push(k, dram_code_expected(k));
+    end
+    else
+      dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
+    wrap_open(2 * q, 2 * q + 1, cycle);
+    #(width);
+    rrst_n[k] = 1'b1;
+    placed = abs_real(r_start_time[k] - edge_time) < 0.001;
+    for (int j = 2 * q; j <= 2 * q + 1; j++)
+      wrap_place[j] = $sformatf("rrst%0d_n pulse %0d in cycle n0 + %0d %s (%0.3f ns from %0.3f ns after a rising rclk%0d edge, %0.3f hclk from the wrap)",
+                                k, index, wrap - n0, signed_text(cycle - wrap), width, fall, k, from_wrap);
+    if (!placed)
+      fail($sformatf("bench: rrst%0d_n pulse %0d took in a rising rclk edge at %0.3f ns", k, index, r_start_time[k]));
+
+    // Words the top sent in the cycles before it saw the lane go out of reset may reach the other lane alone.
+    wait_hclk(8);
+    wr_lose_mask[q] = 2'b00;
+    wrap_close(2 * q, 2 * q + 1, 200);
+    note($sformatf("wrap pulse %0d: rrst%0d_n in cycle n0 + %0d %s, %0.3f ns from %0.3f ns after the rclk edge, %0.2f hclk from the wrap;%s",
+                   index, k, wrap - n0, signed_text(cycle - wrap), width, fall, from_wrap, wrap_outcome(2 * q, 2 * q + 1)));
+  endtask
+
+  // hrst_n pulses shorter than one hclk in every cycle from five before to four after a step of the slot count from
+  // 63 to 0, under writes to both ranks. In four turns every lane takes each of four rclk edge leads before the first
+  // rising hclk edge after the pulse, so the last rclk sample of the count before its reset falls before, inside and
+  // after the pulse. Then rrst3_n pulses shorter than one rclk around the wrap.
+  task automatic wrap_resets();
+    real lead_set [4];
+    real lead [4];
+    real fall;
+    real width;
+    real target;
+    real settled;
+    int  pulses;
+    int  placed_pulses;
+    int  lane_pulses;
+    int  lane_placed;
+    bit  placed;
+    lead_set = '{0.12 * hclk_period, 0.30 * hclk_period, 0.55 * hclk_period, 0.88 * hclk_period};
+    rd_mode[0] = RD_OFF;
+    rd_mode[1] = RD_OFF;
+    for (int q = 0; q < 2; q++) begin
+      rank_loosen(q);
+      wr_rank_on[q] = 1'b1;
+      wr_drop_ok[q] = 1'b1;
+      wr_lose_mask[q] = 2'b00;
+    end
+    wr_mode = WR_PATTERN;
+
+    // hrst_n pulses
+    pulses = 0;
+    placed_pulses = 0;
+    for (int turn = 0; turn < 4; turn++)
+      for (int offset = -5; offset <= 4; offset++) begin
+        for (int k = 0; k < 4; k++)
+          lead[k] = lead_set[(turn + k) % 4];
+        fall = ((offset + 5 + turn) % 2 == 0) ? 0.185 : 0.52;
+        width = ((offset + 5 + turn) % 2 == 0) ? 0.228 : 0.26;
+        wrap_host_pulse(pulses, offset, lead, fall * hclk_period, width * hclk_period, placed);
+        pulses++;
+        if (placed)
+          placed_pulses++;
+      end
+
+    // nominal phases again
+    settled = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      target = rclk_period * $floor(phase_shift(k, $realtime) / rclk_period + 0.5);
+      if ($realtime + abs_real(target - phase_shift(k, $realtime)) / WRAP_RATE > settled)
+        settled = $realtime + abs_real(target - phase_shift(k, $realtime)) / WRAP_RATE;
+      move_phase(k, target, WRAP_RATE);
+    end
+    #(settled - $realtime + 2.0 * rclk_period);
+
+    // rrst3_n pulses
+    lane_pulses = 0;
+    lane_placed = 0;
+    for (int step = 0; step < 8; step++) begin
+      wrap_lane_pulse(3, pulses + lane_pulses, step, ((step % 2 == 0) ? 0.15 : 0.55) * rclk_period, 0.3 * rclk_period,
+                      placed);
+      lane_pulses++;
+      if (placed)
+        lane_placed++;
+    end
+
+    wr_mode = WR_OFF;
+    wait_hclk(100);
+    wait_rank_state_clear(60);
+    for (int q = 0; q < 2; q++) begin
+      wr_drop_ok[q] = 1'b0;
+      wr_lose_mask[q] = 2'b00;
+    end
+    check_write_accounting();
+    reg_expect(lane_addr(3, LANE_STATUS), 32'h4, 32'h4, "lane 3 rclk_reset_seen after the rrst3_n wrap pulses");
+    reg_write(lane_addr(3, LANE_STATUS), 32'h4);
+    for (int k = 0; k < 4; k++)
+      note($sformatf("lane %0d: %0d writes judged after the wrap pulses, d %0.3f to %0.3f rclk", k, wrap_judged[k],
+                     wrap_d_min[k], wrap_d_max[k]));
+    note($sformatf("wrap pulses: %0d of %0d hrst_n pulses placed at offsets -5 to +4 from the wrap with rclk edge leads %0.3f, %0.3f, %0.3f and %0.3f ns in every lane; %0d of %0d rrst3_n pulses placed",
+                   placed_pulses, pulses, lead_set[0], lead_set[1], lead_set[2], lead_set[3], lane_placed, lane_pulses));
+    if (placed_pulses != pulses || lane_placed != lane_pulses)
+      fail($sformatf("bench: %0d of %0d hrst_n and %0d of %0d rrst3_n wrap pulses were placed as planned",
+                     placed_pulses, pulses, lane_placed, lane_pulses));
   endtask
 
   //==========================================================================================================
@@ -6053,6 +6374,13 @@ module mdb_tb;
       lane_words_out[k] = 0;
       slip_before[k] = 32'h0;
       slip_grace[k] = -1;
+      wrap_watch[k] = 1'b0;
+      wrap_from[k] = 0;
+      wrap_words[k] = 0;
+      wrap_place[k] = "";
+      wrap_judged[k] = 0;
+      wrap_d_min[k] = 1.0e9;
+      wrap_d_max[k] = -1.0e9;
       dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
       drc_state[k] = DRC_OFF;
       drc_point[k] = RESET_POINT;
