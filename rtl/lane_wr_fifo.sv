@@ -16,7 +16,6 @@ module lane_wr_fifo #(
 
   // DRAM SIDE
   input  logic        rclk,
-  input  logic        rclk_reset_n,
   input  logic        rclk_link_reset_n,
   input  logic [3:0]  wr_latency,
   output logic        read_pop,
@@ -212,11 +211,14 @@ module lane_wr_fifo #(
   logic [SLOT_WIDTH-1:0] lane_slot;
   logic                  lane_slot_running;
 
+  // An hclk reset resets the host count at any time, so its synchronizer is held through the link reset, which begins
+  // before that change and ends after it. It then passes only samples of the count taken after the change, and the
+  // reset's jump to zero is never seen as a step.
   sync_2ff #(
     .WIDTH (SLOT_WIDTH)
   ) slot_sync (
     .clk   (rclk),
-    .rst_n (rclk_reset_n),
+    .rst_n (rclk_link_reset_n),
     .d     (host_slot_gray),
     .q     (host_slot_gray_seen)
   );

@@ -241,7 +241,6 @@ module mdb_lane #(
     .overflow          (wr_overflow),
     .late              (wr_late),
     .rclk              (rclk),
-    .rclk_reset_n      (rclk_reset_n),
     .rclk_link_reset_n (rclk_link_reset_n),
     .wr_latency        (wr_latency),
     .read_pop          (write_pop),

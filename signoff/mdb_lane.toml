@@ -109,7 +109,7 @@ reason = "FIFO pointers cross in a code that changes one bit a step"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_wr_fifo.host_slot_gray"]
-reason = "the write slot count crosses in a Gray code that changes one bit a step, like the pointers"
+reason = "the write slot count crosses in a Gray code that changes one bit a step, like the pointers, and the lane clock's link reset holds its synchronizer through the jump of an hclk reset"
 
 [[crossing]]
 scheme = "synchroniser"
