@@ -591,7 +591,7 @@ check of the derivative (``load_slew8756`` at 25.8 um against 25.0 um).
 Release 1.8
 ===========
 
-Run release-10 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``6fcfcc7``, in a fresh clone with an empty
+Run release-10 is one ``make signoff SIGNOFF_FLAGS=--release`` at commit ``6fcfc7a``, in a fresh clone with an empty
 ``build/``, on 8 threads, with CI run ci-22 on 4 threads beside it (passed in 20.5 minutes). It built the mended lane,
 the base top, the top with ECO 2 and the derivative, found all eight final DEF and GDS files as recorded from
 layout-r18-1, and gave SIGNOFF PASS on the four configurations, with the record check against run r18-signoff-3's
@@ -610,3 +610,29 @@ own checks stopped at the base's flat hold at FF, so the spare, scan, four-state
 not run in release-10. They ran in r18-signoff-3 on the same layouts and gave the base's spare reach (25.8 um) and the
 derivative's RAM clock offset (97.6 ps) as misses and passed the rest. The diagnosis and the hand-off checks ran; the
 hand-off bad cases failed as due.
+
+Release 1.9
+===========
+
+Run release-11 is one ``make -k signoff SIGNOFF_FLAGS=--release`` at commit ``efdb9ad``, in a fresh clone with an empty
+``build/``, on 8 threads, with CI run ci-23 on 4 threads beside it (passed in 26 minutes). The release changes one
+sentence of the interface, so the layouts are release 1.8's. ``-k`` lets every own check run past the first miss. The
+run took 85 minutes on a new machine and exited with status 2.
+
+::
+
+    build/mdb_lane/final.def: OK        (and the seven other DEF and GDS files)
+    SIGNOFF PASS mdb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdb_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_c16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    FAIL hold func fast: WNS -2.4 ps, TNS -34.3 ps, limit 0 ps
+    FAIL hold shift fast: WNS -2.4 ps, TNS -34.3 ps, limit 0 ps
+    FAIL offset slow: 24 RAM clock pins 97.6 to 114.9 ps early, limit 100 to 120 ps
+    FAIL coverage: 30750 cells, median 8.0 um and farthest 25.8 um (u_map4._1237_) from a group centre, reach 25.0 um
+
+Every figure equals release-10's: at 8,500 MT/s +126.0 ps in the lane, +129.1 ps at the ECO'd top and +140.4 ps at the
+derivative. The coverage line stands twice, for the base and for the ECO'd top, which share the base's placement. All
+other own checks passed, the scan shift, four-state and derivative checks among them, and the hand-off bad cases
+failed as due. Release 1.9 is not signed off, because its own checks fail.
+

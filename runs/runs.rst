@@ -1411,7 +1411,7 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - ``code_reset.rst``
    * - ci-22
      - all
-     - ``.ci/run`` at ``6fcfcc7``, empty ``HOME``, 4 threads, beside release-10: passed, 20.5 min
+     - ``.ci/run`` at ``6fcfc7a``, empty ``HOME``, 4 threads, beside release-10: passed, 20.5 min
      - n/a
      - n/a
      - n/a
@@ -1421,7 +1421,27 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - ``release.rst``
    * - release-10
      - all
-     - ``make signoff SIGNOFF_FLAGS=--release`` at ``6fcfcc7``, fresh clone, 8 threads, 74 min: eight final files as recorded, SIGNOFF PASS on the four configurations, exit 2 from the base's flat hold at FF (-2.4 ps)
+     - ``make signoff SIGNOFF_FLAGS=--release`` at ``6fcfc7a``, fresh clone, 8 threads, 74 min: eight final files as recorded, SIGNOFF PASS on the four configurations, exit 2 from the base's flat hold at FF (-2.4 ps)
+     - +18.2 / +21.4 / +21.3 / +32.6
+     - 0
+     - +8.6 / +5.3 / +5.3 / +5.7
+     - 0
+     - 0
+     - 1,859.5 / 4,463.4 / 5,187.6
+     - ``release.rst``
+   * - ci-23
+     - all
+     - ``.ci/run`` at ``efdb9ad``, empty ``HOME``, 4 threads, beside release-11: passed, 26 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - release-11
+     - all
+     - ``make -k signoff SIGNOFF_FLAGS=--release`` at ``efdb9ad``, fresh clone, 8 threads, 85 min: eight final files as recorded, SIGNOFF PASS on the four configurations, every own check run, exit 2 from the three own checks of ``tb/pending``
      - +18.2 / +21.4 / +21.3 / +32.6
      - 0
      - +8.6 / +5.3 / +5.3 / +5.7

@@ -23,16 +23,15 @@ are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.8 is signed off by the sign-off command at every level, and three of the project's own checks are open. One
-clean `make signoff SIGNOFF_FLAGS=--release` at the release commit `6fcfcc7` (run release-10, fresh clone, 8 threads)
-built the mended lane, the base top, the top with ECO 2 and the derivative, found all eight final DEF and GDS files as
-recorded, and gave SIGNOFF PASS for `mdb_lane`, `mdb_core`, `mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the
-grade's goals, ECO 2's frozen layers and the derivative's frozen outline. It exited with status 2 from the own checks:
-flat hold at FF on the base top's hclk inputs reads -2.4 ps, and the run's own checks stopped there. The spare and
-flat RAM offset checks after it ran in the dev run r18-signoff-3 on the same layouts (byte for byte the same DEF
-files): the base top's spare reach misses by 0.8 um and the derivative's RAM clock pins by 2.4 ps. These three misses
-are the rows of `tb/pending`. The figures below come from release-10 at `6fcfcc7` where it measured them, and from
-r18-signoff-3 otherwise.
+Release 1.9 is not signed off. The sign-off command passes every level, but three of the project's own checks fail,
+and a release whose own checks fail is not signed off. One clean `make -k signoff SIGNOFF_FLAGS=--release` at the
+release commit `efdb9ad` (run release-11, fresh clone, 8 threads) built release 1.8's layouts again, found all eight
+final DEF and GDS files as recorded, and gave SIGNOFF PASS for `mdb_lane`, `mdb_core`, `mdb_core_eco2` and
+`mdb_core_c16` at 9,600 MT/s with the grade's goals, ECO 2's frozen layers and the derivative's frozen outline. Its own
+checks, all of which ran, failed on three figures: flat hold at FF on the base top's hclk inputs (-2.4 ps), the base
+top's spare reach (25.8 um against 25.0 um) and the derivative's RAM clock pins at SS in flat timing (97.6 ps early
+against 100 to 120 ps). These are the rows of `tb/pending`. Every other own check passed. The figures below come from
+release-11 at `efdb9ad`, which are those of release-10 at `6fcfc7a`.
 
 ## Releases
 
@@ -49,7 +48,8 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 | 1.5 | `a41c7e4` (`v1.5`) | the lane of release 1.4, the top laid out again with a bounded scan enable tree and spare flops wired to hclk, reset and scan, and ECO 2 made again on it in M2 to M5 | `git checkout v1.5 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.6 | `36a9bcb` (`v1.6`) | release 1.5's three layouts byte for byte, and the derivative `mdb_core_c16` (16-bit map counts, twelve register files, ECO 2's function) laid out from the same sources | `git checkout v1.6 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.7 | `59bdef5` (`v1.7`) | release 1.6's four layouts byte for byte, with the interface, plan and integration notes corrected | `git checkout v1.7 && make signoff SIGNOFF_FLAGS=--release` |
-| 1.8 | `6fcfcc7` (`v1.8`) | the lane with the sent codes held through either reset, laid out again, and the base top, the top with ECO 2 and the derivative laid out again on it | `git checkout v1.8 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.8 | `6fcfc7a` (`v1.8`) | the lane with the sent codes held through either reset, laid out again, and the base top, the top with ECO 2 and the derivative laid out again on it; not signed off (three own checks fail) | `git checkout v1.8 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.9 | `efdb9ad` (`v1.9`) | release 1.8's four layouts byte for byte, with one sentence of the interface corrected; not signed off (three own checks fail) | `git checkout v1.9 && make -k signoff SIGNOFF_FLAGS=--release` |
 
 At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
@@ -57,9 +57,19 @@ and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone 
 release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), those of its release
 run release-4.
 
+## Release 1.9
+
+Release 1.9 (commit `efdb9ad`, tag `v1.9`) changes one sentence of the interface (*MDB core interface*, Release 1.1,
+Timing): the bridge waits for the acknowledge of an earlier transfer only where that transfer crossed to hclk and ended
+with OKAY. After a two-cycle ERROR the transfer sampled at the edge that ends it takes no extra wait state. Its release
+run release-11 (85 minutes, fresh clone, 8 threads, with `make -k` so that every own check ran) gave what release-10
+gave: all eight final DEF and GDS files as recorded, SIGNOFF PASS on the four configurations with the same figures,
+and exit status 2 from the three own checks of `tb/pending` (`runs/release.rst`). CI run ci-23 passed in 26 minutes
+beside it. Release 1.9 is not signed off.
+
 ## Release 1.8
 
-Release 1.8 was built at commit `6fcfcc7` (tag `v1.8`) by run release-10 (74 minutes, with CI run ci-22 beside it,
+Release 1.8 was built at commit `6fcfc7a` (tag `v1.8`) by run release-10 (74 minutes, with CI run ci-22 beside it,
 passed in 20.5 minutes):
 
 ```
