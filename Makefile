@@ -54,12 +54,14 @@ FUNC_SDC_mdb_lane ?= constraints/mdb_lane.func.sdc
 FUNC_SDC_mdb_core ?= constraints/mdb_core.func.sdc
 # Synthesis and the layout stages read these, the timing views and sign-off
 # the functional ones. The lane keeps the layout of release 1.2 and reads
-# the constraints it was laid out with.
+# the constraints it was laid out with. The top's add a hold margin on its
+# hclk inputs to the functional ones.
 LAYOUT_SDC_mdb_lane ?= constraints/mdb_lane.layout.sdc
-LAYOUT_SDC_mdb_core ?= $(FUNC_SDC_mdb_core)
-# Each mode's constraints source their level's own file.
+LAYOUT_SDC_mdb_core ?= constraints/mdb_core.layout.sdc
+# Each mode's constraints source their level's own file, and the top's
+# layout constraints source its functional ones.
 LEVEL_SDC_mdb_lane := constraints/mdb_lane.sdc
-LEVEL_SDC_mdb_core := constraints/mdb_core.sdc
+LEVEL_SDC_mdb_core := constraints/mdb_core.sdc $(FUNC_SDC_mdb_core)
 
 # The top's synthesis takes the lane as a black box. Its layout takes the lane
 # as a block through the routed lane's abstract and timing views, or with
@@ -1013,7 +1015,7 @@ c16-bench-bad: $(ECO2_BENCH_LIST)
 
 # The patched RTL is synthesized as the top was, as the reference of the
 # equivalence proof.
-ECO2_SDC := $(LAYOUT_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc constraints/grade_9600.sdc \
+ECO2_SDC := $(LAYOUT_SDC_mdb_core) $(FUNC_SDC_mdb_core) constraints/mdb_core.sdc constraints/common.sdc constraints/grade_9600.sdc \
   constraints/grade_8500.sdc
 
 $(ECO2_CORE)/1_synth.stamp: $(ECO2_CORE_RTL) $(ECO2_SDC) tools/synth.tcl FORCE

@@ -98,10 +98,13 @@ proc pin_slew {pin corner} {
 
 # TUNING
 # The size of one buffer of the schedule that brings the sinks' mean nearest
-# the target.
-proc trim_buffer {inst sinks target} {
+# the target, from the tap buffers unless other cells are given.
+proc trim_buffer {inst sinks target {cells {}}} {
+  if {[llength $cells] == 0} {
+    set cells $::tap_buffers
+  }
   set best {}
-  foreach cell $::tap_buffers {
+  foreach cell $cells {
     $inst swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
     set error [expr {[mean_arrival $sinks hclk $::slow] - $target}]

@@ -242,10 +242,13 @@ detailed_placement
 
 # RAM LEAF PADDING
 # Where the settings ask for it, a RAM leaf that the head reaches earlier
-# than the latest leaf by more than ram_leaf_tolerance gets a buffer ahead of
-# it, sized to bring its RAM nearest the latest. A column three RAMs high puts
-# the middle tier about 20 ps ahead of the outer ones, more than the window
-# of the offset allows, and a smaller leaf would slow the RAM clock edges.
+# than the latest leaf by more than ram_leaf_tolerance is first sized down
+# from ram_leaf_buffers to bring its RAM nearest the latest, and where that
+# leaves it early by more than the tolerance, it gets a buffer ahead of it,
+# sized the same way, if that brings it nearer still. A column three RAMs
+# high puts the middle tier about 20 ps ahead of the outer ones, more than
+# the window of the offset allows, and a pad put that tier some 10 ps behind
+# them.
 if {[info exists ram_leaf_padding] && $ram_leaf_padding} {
   estimate_parasitics -placement
   set leaves {}
@@ -257,19 +260,46 @@ if {[info exists ram_leaf_padding] && $ram_leaf_padding} {
   }
   set latest [tcl::mathfunc::max {*}[lmap {name leaf} $leaves {lindex $leaf 2}]]
   set padded 0
+  set resized 0
   dict for {name leaf} $leaves {
     lassign $leaf inst sinks arrival
     if {$arrival > $latest - $ram_leaf_tolerance} {
       continue
     }
+    set master [$inst getMaster]
+    set size_error [trim_buffer $inst $sinks $latest $ram_leaf_buffers]
+    if {$size_error > -$ram_leaf_tolerance} {
+      incr resized
+      continue
+    }
+    set sized [$inst getMaster]
+    $inst swapMaster $master
     lassign [$inst getLocation] x y
     set pad [insert_buffer -load_pins [list $name/A] -buffer_cell [lindex $tap_buffers 0] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $chain_pitch}]] \
       -buffer_name hclk_maps_pad -net_name hclk_maps_pad]
-    trim_buffer [$block findInst [get_full_name $pad]] $sinks $latest
-    incr padded
+    set pad [$block findInst [get_full_name $pad]]
+    set pad_error [trim_buffer $pad $sinks $latest]
+    if {abs($pad_error) < abs($size_error)} {
+      incr padded
+      continue
+    }
+
+    # A pad that overshoots further than the sized leaf falls short is taken back.
+    set column [[$pad findITerm A] getNet]
+    set pad_net [[$pad findITerm Y] getNet]
+    set leaf_input [$inst findITerm A]
+    $leaf_input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $leaf_input connect $column
+    $inst swapMaster $sized
+    estimate_parasitics -placement
+    puts [format "%s: pad taken back, %s kept, %.1f ps from its target" $name [$sized getName] \
+      [expr {[mean_arrival $sinks hclk $slow] - $latest}]]
+    incr resized
   }
-  puts "RAM leaves: $padded of [dict size $leaves] padded to the latest"
+  puts "RAM leaves: $resized of [dict size $leaves] sized down and $padded padded to the latest"
 }
 
 set last [$block findInst [lindex $chain end]]

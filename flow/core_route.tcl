@@ -61,3 +61,52 @@ if {[llength $enable_nets] == 0} {
 }
 set_net_routing -layers M6-M7 [get_nets $enable_nets]
 puts "scan enable: [llength $enable_nets] upper nets held to M6 and M7"
+
+# MAP FLAG LAYERS
+# A fix in metal of the map flags joins the nets of the clearing and
+# saturated registers and their buffered copies, and is routed below the
+# frozen layers. These nets are held to M2 to M5 here, so that such a fix
+# can route them again without a change above M5.
+if {[llength $flag_net_patterns] > 0} {
+  set flag_nets [dict create]
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $flag_net_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]
+          && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $flag_nets [$net getName]]} {
+        continue
+      }
+      dict set flag_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $flag_nets] == 0} {
+    error "no map flag nets found for $flag_net_patterns"
+  }
+  set_net_routing -layers M2-M5 [get_nets [dict keys $flag_nets]]
+  puts "map flags: [dict size $flag_nets] nets held to M2 to M5"
+}

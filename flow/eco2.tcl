@@ -459,6 +459,53 @@ if {[llength $held] != [dict size $changed_nets]} {
   error "[dict size $changed_nets] nets changed, but the timer knows [llength $held] of them"
 }
 set_net_routing -layers $eco_layers $held
+
+# The router moves wires of other nets to make way, and the frozen layers
+# would change with them. Every other net with wire on M6 or above is
+# therefore made special for the route, with its wire as special shapes, so
+# that the router neither moves nor crosses it, and gets its own wire back
+# after the route.
+proc hold_upper_nets {changed} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[dict exists $changed [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"
+        || [top_level $net] < 6} {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        if {[$shape getTechVia] eq "NULL"} {
+          error "[$net getName] has a block via in its wire"
+        }
+        odb::dbSBox_create $swire [$shape getTechVia] {*}[$shape getViaXY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  puts "eco: [llength $held] nets with wire on M6 or above held for the route"
+  return $held
+}
+
+proc release_upper_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+set upper_nets [hold_upper_nets $changed_nets]
 global_route -end_incremental
 set rerouted 0
 dict for {name net} $changed_nets {
@@ -475,6 +522,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -o
 if {[file size $reports/eco2_route_drc.rpt] > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -output_drc $reports/eco2_route_drc.rpt
 }
+release_upper_nets $upper_nets
 global_connect
 check_supply_pins
 detailed_route -check_only -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \

@@ -80,6 +80,10 @@ set scan_en_keep 1
 # cells around it. The flops and delay cells are the kinds that the design
 # and hold repair use.
 set spare_reach 25.0                             ;# um
+# Placed after global placement, the served cells still move. With groups
+# placed to the full reach, 28 cells of the routed base of release 1.8 stood
+# up to 0.8 um beyond it.
+set spare_reach_margin 2.0                       ;# um
 set spare_units {
   registers {u_core_regs.*}
   bridge {u_reg_bridge.* u_ahb_slave.*}
@@ -198,6 +202,7 @@ set repair_constant_inputs 1
 set route_entry_setup -16.7
 set route_entry_hold -5.0
 set lbt_long_net 20.0                            ;# um, lbt_ nets between the stages held to M6 and M7
+set flag_net_patterns {u_map*.clearing* u_map*.saturated*}  ;# held to M2 to M5 for a fix in metal
 set scan_en_upper_level 2                        ;# scan enable levels from here up held to M6 and M7
 
 # POST-ROUTE REPAIR
@@ -208,6 +213,9 @@ set scan_en_upper_level 2                        ;# scan enable levels from here
 # margin of 6 ps keeps both positive.
 set repair_trigger 5.0
 set repair_hold_margin 6
+# The hclk inputs are repaired to a further margin, which the layout
+# constraints take (constraints/mdb_core.layout.sdc).
+set input_hold_margin 8.0                        ;# ps
 
 # SCHEDULE ECO
 set schedule_tolerance 4.0                       ;# ps at SS

@@ -26,11 +26,23 @@ set ram_tiers 3
 set ram_pair_pattern {^u_map([0-5])\.u_ram_(even|odd)\.}
 
 # SKEW SCHEDULE
-# RAM leaves early on their column buffer's net by more than 4 ps are padded
-# to the latest. Routed, the padded middle tier still comes out about 11 ps
-# after the outer tiers, and the RAM pins spread over some 14 ps, so the
-# offset is aimed at 112 ps, where the routed mean, within the schedule's
-# 4 ps, keeps every pin inside 100 to 120 ps.
+# RAM leaves early on their column buffer's net by more than 4 ps are sized
+# or padded to the latest. A pad put the middle tier about 10 ps after the
+# outer tiers, and a sized leaf about 7 ps before them, so the leaves are
+# sized. The RAM pins then spread over some 10 ps, and the offset keeps the
+# plan's aim of 110 ps.
 set ram_leaf_padding 1
 set ram_leaf_tolerance 4.0
-set ram_clock_offset 112.0
+set ram_leaf_buffers {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set ram_clock_offset 110.0
+
+# POST-ROUTE REPAIR
+# Flat hold at FF on the derivative's hclk inputs is met without the base's
+# input margin (+6.1 ps in release 1.8), which took its lbt_in setup at SS
+# to -1.2 ps.
+set input_hold_margin 0
+
+# ROUTING
+# The derivative carries ECO 2's function in its RTL and plans no fix on the
+# map flags.
+set flag_net_patterns {}

@@ -99,7 +99,14 @@ proc add_group {group} {
   }
 }
 
-set reach [expr {$spare_reach * $dbu}]
+# Cells placed after this stage, and a group's spares spread over the rows
+# around its centre, shift the served distances a little, so groups are
+# placed to a reach short of the level's by spare_reach_margin, where the
+# level sets one.
+if {![info exists spare_reach_margin]} {
+  set spare_reach_margin 0.0
+}
+set reach [expr {($spare_reach - $spare_reach_margin) * $dbu}]
 for {set round 0} {$round < 4} {incr round} {
   measure_cells
   while {1} {
