@@ -2449,12 +2449,10 @@ module mdb_tb;
   endtask
 
   // Lane k's rclk domain resets: its words in flight are lost and its rank resynchronizes.
-  task automatic rclk_reset(int k, int cycles);
+  // The model's side of an rclk reset of lane k, from its fall
+  function automatic void rclk_reset_model(int k);
     int q;
     q = k / 2;
-    wait_rclk_fall(k);
-    #0.1;
-    rrst_n[k] = 1'b0;
     rank_loosen(q);
     wr_drop_ok[q] = 1'b1;
     wr_lose_mask[q] = wr_lose_mask[q] | (2'b01 << (k % 2));
@@ -2465,6 +2463,13 @@ module mdb_tb;
     end
     else
       dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
+  endfunction
+
+  task automatic rclk_reset(int k, int cycles);
+    wait_rclk_fall(k);
+    #0.1;
+    rrst_n[k] = 1'b0;
+    rclk_reset_model(k);
     wait_rclk(k, cycles);
     wait_rclk_fall(k);
     rrst_n[k] = 1'b1;
@@ -5466,18 +5471,8 @@ module mdb_tb;
     cycle = hcycle;
     from_wrap = ($realtime - hedge_time) / hclk_period + real'(cycle - wrap);
 
-    // model side as in rclk_reset
     rrst_n[k] = 1'b0;
-    rank_loosen(q);
-    wr_drop_ok[q] = 1'b1;
-    wr_lose_mask[q] = wr_lose_mask[q] | (2'b01 << (k % 2));
-    writes_may_lose(k);
-    if (dram_code_expected(k) != {RESET_DLY_CODES, RESET_POINT}) begin
-      dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
-      dcq_push(k, dram_code_expected(k));
-    end
-    else
-      dcq_restart(k, {RESET_DLY_CODES, RESET_POINT});
+    rclk_reset_model(k);
     wrap_open(2 * q, 2 * q + 1, cycle);
     #(width);
     rrst_n[k] = 1'b1;
