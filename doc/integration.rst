@@ -7,6 +7,21 @@ the AHB-Lite fabric reaches its west edge. The PHY's 144-bit loopback and traini
 leaves on the south edge. Ports, registers and their behaviour are specified in *MDB core interface*, and the
 floorplan and clocking in *MDB core plan*.
 
+Release 1.10
+------------
+
+Release 1.10 mends one behaviour of the lane and lays every level out again. After an ``hrst_n`` pulse shorter than one
+hclk, every lane's write words keep the stated latency (*MDB core interface*, Write latency), where a lane could start
+its slot count one slot early and send every later word one rclk early until its next reset. The outline, the pins and
+the pin order of every level are those of release 1.9. For a chip team the change is:
+
+- New views of every level.
+- The hclk inputs of ``mdb_core`` (``host_wr_*``, ``host_rd_*``, ``lbt_in``) are repaired for hold to 8 ps more than
+  the top's other endpoints, so flat timing of the top with its lanes meets hold at FF there. ``lbt_in`` into its first
+  stage now has the top's least setup slack at SS.
+- The map flag nets of ``mdb_core`` are routed on M2 to M5, and ECO 2 leaves every net with wire on M6 or above as it
+  is in the base, so that ECO 2 changes no frozen layer.
+
 Release 1.8
 -----------
 
@@ -20,9 +35,6 @@ on them holds as its reason states (Hand-off views). The outline, the pins and t
   land at 585 to 602 ps at SS in flat timing, mean 591.7 ps, against the 595 ps target.
 - Standard cell rows of ``mdb_core`` stop 1.08 um from the register files (0.54 um before), which frees the register
   file pins on M4 from the rails' vias.
-- Flat timing of ``mdb_core`` with its lanes reads hold -2.4 ps at FF on hclk inputs into their first registers
-  (``lbt_in``, ``host_wr_data``, ``host_wr_shadow``), where the top alone reads +5.3 ps. A neighbour that drives these
-  inputs with no hold margin of its own must allow for it.
 
 Release 1.6
 -----------

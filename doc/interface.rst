@@ -473,9 +473,10 @@ Lane write path. Write words leave in the order they were pushed, at most one pe
 push cycles. The hclk cycles at the lane's ports are paired into write slots by ``wr_phase``, which is 1 in the second
 cycle of each slot. A push belongs to the slot that holds its ``wr_push`` cycle, so both pushes of a slot get the same
 slot number ``S``. The hclk side counts slots from its reset in 6 bits. The rclk side keeps a 6-bit slot count of its
-own, ``R``, which follows the hclk side's count through a synchronizer while the lane is in link reset (either domain
-in reset) and after it, until the first cycle in which the synchronized count is one more than in the cycle before.
-From that cycle on, ``R`` advances by one in every rclk cycle. A word of slot ``S`` is due in the cycles with
+own, ``R``, which follows the hclk side's count through a synchronizer from the end of the lane's link reset (either
+domain in reset) until the first cycle in which the synchronized count is one more than in the cycle before. The
+synchronizer holds 0 through the link reset, so it shows only samples of the count taken after an hclk reset has
+cleared it. From the cycle of that step on, ``R`` advances by one in every rclk cycle. A word of slot ``S`` is due in the cycles with
 ``(R - S - W) mod 64 < 32``, ``W`` = ``LANE_TIMING.wr_latency``. It is taken from the FIFO in the first cycle in
 which it is due, has reached the rclk side and every earlier word has been taken, and leaves in the next cycle. A word
 of the second push of a slot therefore leaves one rclk after the first.

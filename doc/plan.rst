@@ -380,7 +380,9 @@ same offset between the two lanes of a rank, between resets. The hclk side count
 FIFO entry. The rclk side keeps a slot count that follows the hclk side's count through a Gray-coded synchronizer
 until, after link reset, it sees the count step by exactly one, and from then on advances by one per rclk. Waiting for
 a step keeps the rclk count from starting on a value that the hclk side held through its reset, which would put it one
-slot ahead or behind. The rclk side sends the word at the FIFO head once its own count reaches the stamp plus
+slot ahead or behind. The synchronizer takes the link reset, which begins with an hclk reset, before that reset clears
+the hclk count, and ends two rclk edges after it, so the jump of the count to 0 never reaches the rclk side as a
+step. The rclk side sends the word at the FIFO head once its own count reaches the stamp plus
 ``LANE_TIMING.wr_latency`` (``W``, 4 by default), one word per rclk at most. Both counts are 6 bits, and a word is due
 while ``(R - S - W) mod 64 < 32``, which no word in the FIFO can alias: a word waits at most ``FIFO_DEPTH + W + 3``
 rclk.

@@ -1449,3 +1449,53 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - 0
      - 1,859.5 / 4,463.4 / 5,187.6
      - ``release.rst``
+   * - lane-r110-1
+     - lane
+     - the mended lane to GDS with release 1.8's settings (flow timing)
+     - +145.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 1,861.2
+     - ``slot_reset.rst``
+   * - layout-r110-1
+     - top
+     - base and ECO 2 on the new lane with the input hold margin and the spare margin; ECO 2 changed V5 to M7 (frozen failed); derivative with padded RAM leaves: pins 101.1 to 117.2 ps early; then with sized leaves at an aim of 112 ps: 109.5 to 119.5 ps, lbt_in setup -1.2 ps
+     - +20.4 / n/a / -1.2
+     - 0
+     - +6.2 / n/a / +5.7
+     - 0
+     - 0
+     - n/a
+     - ``slot_reset.rst``
+   * - eco2-probe-1 to -5
+     - top
+     - scratch runs of ECO 2 on that base: the last iteration, the loopback layers held, a global route without capacity limits and a route without timing left four unchanged nets moving on M6 and M7; nets with wire on M6 and above held as special nets left none
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``slot_reset.rst``
+   * - layout-r110-2
+     - top
+     - map flag nets on M2 to M5 in the base, ECO 2 with the upper nets held (frozen passed), derivative with sized RAM leaves, aim 110 ps and no input margin: the layouts of the release
+     - +12.6 / +12.6 / +31.7
+     - 0
+     - +6.0 / +6.0 / +5.5
+     - 0
+     - 0
+     - n/a
+     - ``slot_reset.rst``
+   * - r110-own-1
+     - all
+     - ``make -k check-own`` on lane-r110-1 and layout-r110-2: every own check passed (flat hold +6.0 and +6.2 ps, spare reach 22.1 um, derivative RAM pins 107.7 to 116.3 ps)
+     - +12.8 flat
+     - 0
+     - +6.0 flat
+     - n/a
+     - n/a
+     - n/a
+     - ``slot_reset.rst``

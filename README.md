@@ -493,28 +493,27 @@ Slack is the sign-off command's, with its extracted parasitics and 5% derates, w
 
 ## Open items and known weaknesses
 
-`tb/pending` holds three rows, all of them own checks: flat hold at FF on the base top's hclk inputs, the base top's
-spare reach and the derivative's RAM clock offset (release 1.8 below). `make handoff` builds the hand-off views (GDS, LEF,
+`tb/pending` holds no row. `make handoff` builds the hand-off views (GDS, LEF,
 Liberty at three corners, netlists, SPEF, plain SDC for both modes at three corners at the grade's periods, the skew
 schedule and the spare inventories) of the lane, the top with ECO 2 and the derivative in `build/`, and
 `make check-handoff` reads them back. In release 1.6 every hand-off SDC gave sign-off's worst setup and hold slack in
-a plain timer (run release-8). The views of releases 1.0 to 1.7 build at their commits.
+a plain timer (run release-8). The views of releases 1.0 to 1.9 build at their commits.
 
 Nothing below is hidden by a check:
 
-- Release 1.8: flat timing of the base top reads hold -2.4 ps at FF (TNS -34.3 ps) on hclk inputs into their first
-  registers, which sign-off on the top alone reads at +5.3 ps. The inputs are timed from the mean register arrival,
-  which in flat timing takes in the lane registers. A post-route hold margin of 10 ps closed it, but on that layout
-  ECO 2 changed M6 and M7, so the release keeps 6 ps (`runs/code_reset.rst`).
-- Release 1.8: 28 cells of the base top, the farthest among map 4's logic, lie up to 25.8 um from a spare group
-  centre against the reach of 25.0 um, since the rows now stop 1.08 um from the register files. The derivative's
-  spare reach, open in releases 1.6 and 1.7, passes (farthest 21.8 um).
-- Release 1.8: the derivative's 24 register file clock pins stand 97.6 to 114.9 ps early at SS in flat timing, 2.4 ps
-  short of the window's early end. Its routed pins spread 17.3 ps in a window of 20 ps.
-- Release 1.8: the lane's write slot count crosses to rclk as a Gray count through a synchronizer on the rclk
-  domain's own reset, and an hclk reset jumps it to 0. With an `hrst_n` pulse shorter than one hclk and an rclk edge
-  one hclk after the reset's first hclk edge, a jump from 63 to 0 can look like the step that starts the lane count,
-  which would then run about one hclk early. This was found by reading the RTL, not simulated, and is not changed.
+- Release 1.10: the slot count sweep places its `hrst_n` pulses around the first wrap after the reset before it
+  (`n0 + 128`), and later wraps are not swept. Metastability is not simulated (`runs/slot_reset.rst`).
+- Release 1.10: `lane_resets` fails at `+seed=2` (13 errors, a lane 0 write word that the bench holds for no pending
+  write of rank 0, near hclk 11,041), with this bench and with release 1.8's bench and RTL alike. Sign-off runs seed 1,
+  where it passes. Whether the bench or the design is at fault has not been looked into.
+- Release 1.10: the hclk inputs of the base top are repaired to 8 ps more hold than its other endpoints, so that flat
+  timing meets hold at FF there, and `lbt_in` into its first stage now has the top's least setup slack at SS.
+- Release 1.10: ECO 2 holds every other net with wire on M6 or above as a special net during its route, and the base
+  routes the map flag nets on M2 to M5. The frozen check passes, but a fix in metal that taps other nets wired above
+  M5 would still change the frozen layers.
+- Release 1.8 (closed in release 1.10): flat hold at FF on the base top's hclk inputs (-2.4 ps), the base top's spare
+  reach (25.8 um) and the derivative's RAM clock offset in flat timing (97.6 ps early), and the lane's slot count
+  after a short `hrst_n` pulse, which release 1.8 found by reading (`runs/slot_reset.rst`).
 - Release 1.8: the code send sweep runs on lane 0 only, and it leaves the AHB answer of a write cut by a short
   `hrst_n` unjudged, since the interface allows OKAY when the acknowledge was taken before the fall. Metastability is
   not simulated; the assertion in `lane_regs` shows the race in zero-delay simulation.
