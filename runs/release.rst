@@ -636,3 +636,27 @@ derivative. The coverage line stands twice, for the base and for the ECO'd top, 
 other own checks passed, the scan shift, four-state and derivative checks among them, and the hand-off bad cases
 failed as due. Release 1.9 is not signed off, because its own checks fail.
 
+Release 1.10
+============
+
+Run release-12 is one ``make -k signoff SIGNOFF_FLAGS=--release`` at commit ``b590d33``, in a fresh clone with an empty
+``build/``, on 8 threads, with CI run ci-24 on 4 threads beside it (passed in 26.5 minutes). It built the mended lane,
+the base top, the top with ECO 2 and the derivative, found all eight final DEF and GDS files as recorded from
+layout-r110-2, gave SIGNOFF PASS on the four configurations, with the record check against the ``--record`` runs on
+those layouts, and passed every own check. It took 81 minutes and exited with status 0.
+
+::
+
+    build/mdb_lane/final.def: OK        (and the seven other DEF and GDS files)
+    SIGNOFF PASS mdb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mdb_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS mdb_core_c16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS hold func fast: WNS 6.0 ps, TNS 0.0 ps, limit 0 ps                          (ECO'd top, flat)
+    PASS offset slow: 24 RAM clock pins 107.7 to 116.3 ps early, limit 100 to 120 ps  (derivative, flat)
+    PASS coverage: 30445 cells, median 7.7 um and farthest 22.1 um (input251) from a group centre, reach 25.0 um
+
+At 8,500 MT/s setup at SS is +150.0 ps in the lane, +121.1 ps at the ECO'd top and +134.7 ps at the derivative. The
+scan shift, four-state and hand-off checks passed, and the hand-off bad cases failed as due. The lock check was not
+applicable in the clone, which has no lock beside it; ``signoff lock`` in the working checkout passed.
+

@@ -1499,3 +1499,23 @@ the RAMs. "Sign-off" rows are whole runs of the sign-off command; their verdict 
      - n/a
      - n/a
      - ``slot_reset.rst``
+   * - ci-24
+     - all
+     - ``.ci/run`` at ``b590d33``, empty ``HOME``, 4 threads, beside release-12: passed, 26.5 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - release-12
+     - all
+     - ``make -k signoff SIGNOFF_FLAGS=--release`` at ``b590d33``, fresh clone, 8 threads, 81 min: eight final files as recorded, SIGNOFF PASS on the four configurations, every own check passed, exit 0
+     - +42.2 / +13.6 / +13.2 / +26.9
+     - 0
+     - +11.2 / +5.8 / +5.8 / +5.5
+     - 0
+     - 0
+     - 1,861.2 / 4,415.4 / 5,164.1
+     - ``release.rst``

@@ -11,27 +11,26 @@ nibble with read and write retiming FIFOs, bit-slip and a shadow comparator. The
 Since release 1.4 the core carries spare cells and a metal revision byte in its base layers, and hands off the top
 with ECO 2, a change made in metal alone. Release 1.5 wires the top's spare flops for such a change. Release 1.6 adds a derivative top, `mdb_core_c16`, with
 16-bit map counts in twelve register files, built from the same sources. Release 1.8 mends the lane's DRAM-side code
-crossing across an hclk reset and lays every level out again on the new lane.
+crossing across an hclk reset, and release 1.10 its write slot count across a short hclk reset, each laying every
+level out again on the new lane.
 
-![Routed top of release 1.8 with ECO 2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r18_route.png)
+![Routed top of release 1.10 with ECO 2, lanes in PHY order on the south edge and the RAM columns in the west](runs/pictures/mdb_core_r110_route.png)
 
-The picture is the routed top of release 1.8 with ECO 2 from run layout-r18-1 (the layout that release-10 rebuilt byte
-for byte), drawn by `flow/image.tcl` and reduced to 800 pixels and 64 colours.
+The picture is the routed top of release 1.10 with ECO 2 from run layout-r110-2 (the layout that release-12 rebuilt),
+drawn by `flow/image.tcl` and reduced to 800 pixels and 64 colours.
 
 The specification is `doc/plan.rst` with the port and register contract in `doc/interface.rst`. The review tables
 are in `doc/design_review.rst` and the hand-off notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.9 is not signed off. The sign-off command passes every level, but three of the project's own checks fail,
-and a release whose own checks fail is not signed off. One clean `make -k signoff SIGNOFF_FLAGS=--release` at the
-release commit `efdb9ad` (run release-11, fresh clone, 8 threads) built release 1.8's layouts again, found all eight
-final DEF and GDS files as recorded, and gave SIGNOFF PASS for `mdb_lane`, `mdb_core`, `mdb_core_eco2` and
-`mdb_core_c16` at 9,600 MT/s with the grade's goals, ECO 2's frozen layers and the derivative's frozen outline. Its own
-checks, all of which ran, failed on three figures: flat hold at FF on the base top's hclk inputs (-2.4 ps), the base
-top's spare reach (25.8 um against 25.0 um) and the derivative's RAM clock pins at SS in flat timing (97.6 ps early
-against 100 to 120 ps). These are the rows of `tb/pending`. Every other own check passed. The figures below come from
-release-11 at `efdb9ad`, which are those of release-10 at `6fcfc7a`.
+Release 1.10 is signed off. One clean `make -k signoff SIGNOFF_FLAGS=--release` at the release commit `b590d33` (run
+release-12, fresh clone, 8 threads, 81 minutes) built the mended lane, the base top, the top with ECO 2 and the
+derivative, found all eight final DEF and GDS files as recorded, gave SIGNOFF PASS for `mdb_lane`, `mdb_core`,
+`mdb_core_eco2` and `mdb_core_c16` at 9,600 MT/s with the grade's goals, ECO 2's frozen layers and the derivative's
+frozen outline, passed the slack checks at 8,500 MT/s and every one of the project's own checks, and exited with
+status 0. `tb/pending` holds no row. Releases 1.8 and 1.9 were not signed off, since three own checks failed there.
+The figures below come from release-12 at `b590d33`.
 
 ## Releases
 
@@ -50,12 +49,39 @@ patches stay at `720af75`, since `main` lays the top out again from `rtl/`. Each
 | 1.7 | `59bdef5` (`v1.7`) | release 1.6's four layouts byte for byte, with the interface, plan and integration notes corrected | `git checkout v1.7 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.8 | `6fcfc7a` (`v1.8`) | the lane with the sent codes held through either reset, laid out again, and the base top, the top with ECO 2 and the derivative laid out again on it; not signed off (three own checks fail) | `git checkout v1.8 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.9 | `efdb9ad` (`v1.9`) | release 1.8's four layouts byte for byte, with one sentence of the interface corrected; not signed off (three own checks fail) | `git checkout v1.9 && make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.10 | `b590d33` (`v1.10`) | the lane with the write slot count held through a short hclk reset, laid out again, and the base top, the top with ECO 2 and the derivative laid out again on it; signed off | `git checkout v1.10 && make -k signoff SIGNOFF_FLAGS=--release` |
 
 At `2d133a6` and `720af75` `tb/` holds the bench of release 1.0, while the locked bench is now that of release 1.1, so
 the sign-off command's lock check fails there (`signoff lock` at `2d133a6` and `720af75` finds `tb/mdb_model.sv`
 and `tb/mdb_tb.sv` changed). At `10fcfcc` it passes. Rebuilt from a fresh clone at `10fcfcc` on 8 threads during
 release 1.3's work, both levels' final DEFs were release 1.2's (`signoff/release-1.2.sha256`), those of its release
 run release-4.
+
+## Release 1.10
+
+Release 1.10 was built at commit `b590d33` (tag `v1.10`) by run release-12 (81 minutes, with CI run ci-24 beside it,
+passed in 26.5 minutes):
+
+```
+build/mdb_lane/final.def: OK        (and the seven other DEF and GDS files)
+SIGNOFF PASS mdb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS mdb_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+SIGNOFF PASS mdb_core_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+SIGNOFF PASS mdb_core_c16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+EXIT 0
+```
+
+- Function (`doc/interface.rst`, Write latency; `doc/plan.rst`): the lane's rclk copy of the write slot count is held
+  through the link reset, so an `hrst_n` pulse shorter than one hclk can no longer start the lane count one slot
+  early. `host_resets` sweeps such pulses around the count's wrap at four rclk phases in every lane, with short
+  `rrst3_n` pulses as well; on release 1.8's lane it fails with d down to 0.56 rclk (`runs/slot_reset.rst`).
+- Lane: laid out again with release 1.8's settings: 3.111 mW (goal 3.152 mW), setup +42.2 ps at SS, hold +11.2 ps at
+  FF, +150.0 ps at 8,500 MT/s.
+- Tops: the hclk inputs of the base are repaired to 8 ps more hold than its other endpoints (flat hold +6.0 ps, where
+  release 1.8 read -2.4 ps), spare groups are placed 2 um inside the reach (farthest cell 22.1 um), the derivative's
+  RAM leaves are sized instead of padded (RAM pins 107.7 to 116.3 ps early), the base routes its map flag nets below
+  M6, and ECO 2 routes without moving any wire on M6 or above. Setup at SS +13.6 ps (base), +13.2 ps (ECO 2), +26.9
+  ps (derivative), the base's and ECO 2's on `lbt_in`; hold at FF +5.8, +5.8 and +5.5 ps.
 
 ## Release 1.9
 
@@ -453,43 +479,40 @@ for write bit-slip and a read capture of every cycle. Each change names its reas
 
 ## Targets and results
 
-The table gives release 1.5 at 9,600 MT/s, from run rebuild-1, and the derivative `mdb_core_c16` of release 1.6 from
-the release run release-8 at `36a9bcb`, where release 1.5's layouts came out byte for byte the same. Release 1.5's
-column comes from rebuild-1: `make signoff` at `35b5c55` (the sources of
-`a41c7e4`, with records only added) on a newly installed machine, in an empty `build/`, 8 threads. Its final DEF and
-GDS files of the lane, the base top and the ECO'd top were those recorded for release 1.5. Its three sign-off
-verdicts were FAIL on the lock check alone (with the levels check, which reads the lane's verdict), because the
-specification's limits of the derivative had been added after that commit; every other check passed. The
-specification's limits are those of 8,500 MT/s, whose periods are the longest allowed, so the layouts are held to
-each of them at the shorter periods. The figures of releases 1.0 to 1.4 stand in their records (`runs/release.rst`).
-Slack is the sign-off command's, with its extracted parasitics and 5% derates, worst over func and shift.
+The table gives release 1.10 at 9,600 MT/s from its release run release-12 at `b590d33`, for the lane, the base top,
+the top with ECO 2 (the hand-off) and the derivative `mdb_core_c16`. The specification's limits are those of 8,500
+MT/s, whose periods are the longest allowed, so the layouts are held to each of them at the shorter periods. Slack is
+the sign-off command's, with its extracted parasitics and 5% derates, worst over func and shift. Flat figures are the
+project's own checks, on each top with its four lanes. The figures of earlier releases stand in their records
+(`runs/release.rst`).
 
-| target | specification | release 1.5 (rebuild-1) | derivative (release-8) |
-|---|---|---|---|
-| hclk setup at SS | 941.18 ps at most (833.33 ps from release 1.3), 30 ps uncertainty | lane +72.9 ps, base top +31.3 ps, ECO'd top +30.0 ps | +37.5 ps |
-| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met in the lane (included above) | no rclk register at the top; the lane is release 1.5's |
-| hold at FF | 10 ps uncertainty | lane +10.9 ps, base top +4.1 ps, ECO'd top +4.1 ps, flat +6.1 ps | +4.7 ps, flat +5.1 ps |
-| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative setup or hold slack anywhere | no negative setup or hold slack anywhere |
-| the grade of 8,500 MT/s | no negative slack | setup at SS lane +180.7 ps, ECO'd top +137.9 ps (`-D grade=8500`) | setup at SS +145.4 ps |
-| slew, capacitance and fanout | Liberty's limits (320 ps of slew at SS) | met at every level; worst slew lane 182.4 ps, top 198.2 ps | met; worst slew 150.3 ps |
-| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 9.0 ps of the mean arrival (limit 41.7 ps at 1.2 GHz) | no negative slack, hclk port registers within 10.4 ps of the mean arrival |
-| flat timing of the hierarchy | no negative slack | setup +25.6 ps at SS, hold +6.1 ps at FF (ECO'd top with the lane) | setup +37.4 ps at SS, hold +5.1 ps at FF |
-| hclk skew across the hierarchy | 100 ps outside scheduled offsets | 21.0 ps at SS, 19.7 ps at FF over 13,500 registers | 28.0 ps at SS, 26.1 ps at FF over 14,122 registers |
-| insertion at lane flops | 595 ps at SS | 590.8 to 603.9 ps, mean 596.1 ps | 585.5 to 599.9 ps, mean 591.1 ps |
-| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | 107.2 to 109.7 ps at SS, 62.7 to 65.1 ps at FF, 12 pins | 101.5 to 115.7 ps at SS, 59.0 to 64.5 ps at FF, 24 pins |
-| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | lane 3.83%, top 2.30% | 1.96% (aim 5.0%) |
-| SLVT cells | at most 25% per level | lane 0.25%, top 4.38% | 5.24% |
-| static IR drop | 1.5% per level (3% in all) | lane 0.13%, top 1.33% | 1.32% with twelve register files |
-| utilization at the floorplan | lanes 58%, top 52% | lane 59.7%, top 52.3% | top 52.0% |
-| channels between partitions | at most 12 um | 6.048 um | 6.048 um, 6.220 um beside the RAM block |
-| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 219.888 x 99.900 um (2.20:1), lanes 35.856 x 80.730 um | 241.056 x 109.890 um (2.19:1), 26,490 um2 frozen |
-| layers | lanes M1 to M5, top to M7 | as specified | as specified |
-| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | writes 1000, reads 1000, map points 1000 |
-| read latency | at most 14 hclk | 12.5 hclk worst | 12.5 hclk worst |
-| size | at most twice the planned 8,500 and 22,500 cells | lane 8,294, base top 22,213, ECO 2's patched synthesis 22,060 | 26,160 against the ceiling of 49,000 (plan 26,200) |
-| cell area and power (goals of releases 1.3 and 1.4) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | top 4,413.6 um2 and 97.246 mW (ECO 2 97.248 mW), lane 1,871.2 um2 and 3.147 mW | 5,161.6 um2 and 167.9 mW (no goal) |
-| coverage | 90% of lines and branches | lane 100% and 100%, base top 99.8% and 99.8%, ECO 2's bench 99.8% and 99.8% | 99.8% and 99.8% |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20, base top 29 of 30 and 20 of 20, ECO 2's bench 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
+| target | specification | lane | base top | ECO'd top | derivative |
+|---|---|---|---|---|---|
+| hclk setup at SS | 941.18 ps at most (833.33 ps from release 1.3), 30 ps uncertainty | +42.2 ps | +13.6 ps | +13.2 ps | +26.9 ps |
+| rclk setup at SS | 1882.35 ps at most (1666.66 ps), 50 ps uncertainty | met (included above) | no rclk register | no rclk register | no rclk register |
+| hold at FF | 10 ps uncertainty | +11.2 ps | +5.8 ps | +5.8 ps, flat +6.0 ps | +5.5 ps, flat +6.2 ps |
+| modes and corners | func and shift at SS, TT and FF, 5% OCV | no negative slack | no negative slack | no negative slack | no negative slack |
+| the grade of 8,500 MT/s | no negative slack | setup +150.0 ps | not run | setup +121.1 ps | setup +134.7 ps |
+| slew, capacitance and fanout | Liberty's limits (320 ps of slew at SS) | met, worst slew 162.7 ps | met, 190.1 ps | met, 221.1 ps | met, 183.7 ps |
+| port budgets against the mean leaf clock | host 330 ps, DRAM 750 ps in and 420 ps out, loopback 470 ps, AHB 1.8 ns | no negative slack, hclk port registers within 4.7 ps of the mean | within 12.5 ps (limit 41.7 ps) | within 12.3 ps | within 7.9 ps |
+| flat timing of the hierarchy | no negative slack | n/a | shares the ECO'd top's placement | setup +12.8 ps at SS, hold +6.0 ps at FF | setup +27.2 ps, hold +6.2 ps |
+| hclk skew across the hierarchy | 100 ps outside scheduled offsets | n/a | n/a | 25.2 ps at SS, 33.5 ps at FF, 13,510 registers | 22.5 and 22.7 ps, 14,132 registers |
+| insertion at lane flops | 595 ps at SS | n/a | n/a | 585.9 to 605.3 ps, mean 593.2 ps | 584.6 to 603.0 ps, mean 591.7 ps |
+| RAM clock offset | 100 to 120 ps early at SS, 30 ps or more at FF | n/a | n/a | 104.3 to 106.1 ps at SS, 59.7 to 61.3 ps at FF, 12 pins | 107.7 to 116.3 ps, 58.3 to 69.0 ps, 24 pins |
+| hold buffers | under 8% of cell area per level at FF, at most 5.0% at the top from release 1.2 | 4.03% | 2.36% | 2.36% | 1.75% |
+| SLVT cells | at most 25% per level | 0.13% | 5.85% | 5.85% | 2.80% |
+| static IR drop | 1.5% per level (3% in all) | 0.14% | 1.34% | 1.34% | 1.32% |
+| utilization at the floorplan | lanes 58%, top 52% | 59.6% | 52.3% | 52.3% | 52.0% |
+| channels between partitions | at most 12 um | n/a | 6.048 um | 6.048 um | 6.048 um |
+| die | about 2.2:1, the frozen outline (2,895 and 21,967 um2) | 35.856 x 80.730 um | 219.888 x 99.900 um (2.20:1) | as the base | 241.056 x 109.890 um (2.19:1), 26,490 um2 frozen |
+| layers | lanes M1 to M5, top to M7 | as specified | as specified | as specified, ECO 2 in M2 to M5 | as specified |
+| spare reach | 14 um in the lane, 25 um at the top (plan) | 11.8 um | 22.1 um | 22.1 um | 22.0 um |
+| throughput | 1000 words or points per kcycle each | writes 1000, reads 1000, map points 1000 | the same | the same | the same |
+| read latency | at most 14 hclk | 12.5 hclk worst | 12.5 hclk | 12.5 hclk | 12.5 hclk |
+| size | at most twice the planned 8,500 and 22,500 cells | 8,287 | 22,213 | 22,060 (patched synthesis) | 26,160 (ceiling 49,000) |
+| cell area and power (goals of releases 1.3 and 1.4) | top at most 4,838.3 um2 and 100.85 mW, lane at most 1,934.3 um2 and 3.152 mW | 1,861.2 um2, 3.111 mW | 4,415.4 um2, 96.708 mW | 4,415.4 um2, 96.709 mW | 5,164.1 um2, 167.8 mW (no goal) |
+| coverage | 90% of lines and branches | 100% and 100% | 99.8% and 99.8% | 99.8% and 99.8% | 99.8% and 99.8% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
 ## Open items and known weaknesses
 
