@@ -135,9 +135,8 @@ FAIL hold func fast: WNS -2.4 ps, TNS -34.3 ps, limit 0 ps
   (fail) and the derivative's 21.8 um.
 - Bench: lane mutants 27 of 30 and 19 of 20, base top 29 of 30 and 20 of 20 (release-10); coverage as in release 1.7.
 
-Closed: the code crossing across an hclk reset, and the derivative's spare reach. Open: the three own checks above and
-the weaknesses listed under release 1.8 below. The targets table below still gives releases 1.5 and 1.6; release
-1.8's figures are those of this section.
+Closed: the code crossing across an hclk reset, and the derivative's spare reach. Release 1.8 was not signed off: the
+three own checks above failed, and release 1.10 closed them.
 
 ## Release 1.7
 
